@@ -1,0 +1,214 @@
+Payette-GCR interface
+=====================
+
+This is what the block shows at its ports and registers. The function behind
+them is in ``specification.rst``.
+
+Ports
+-----
+
+==================  ===  =====  ====  ===================================================
+Port                Dir  Width  Edge  Function
+==================  ===  =====  ====  ===================================================
+``clk``             in   1      S     108 MHz video clock, pin in the middle of the edge
+``rst_n``           in   1      W     video domain reset, active low, asynchronous
+``vin_data``        in   10     W     composite sample, two's complement
+``vin_strobe``      in   1      W     sample valid, one cycle in every eight
+``vin_line_start``  in   1      W     first sample of a line (read with the strobe)
+``vin_field_start`` in   1      W     first sample of a field (read with the strobe)
+``vin_ref_line``    in   1      W     sample belongs to the reference line
+``vout_data``       out  10     E     cancelled sample
+``vout_strobe``     out  1      E     output valid, 523 cycles after its input strobe
+``vout_line_start`` out  1      E     flag of the sample, delayed with it
+``vout_field_start``out  1      E     flag of the sample, delayed with it
+``vout_ref_line``   out  1      E     flag of the sample, delayed with it
+``hclk``            in   1      N     50 MHz host clock
+``hresetn``         in   1      N     host domain reset, active low
+``hsel``            in   1      N     AHB-Lite slave select
+``haddr``           in   12     N     byte address
+``htrans``          in   2      N     transfer type
+``hwrite``          in   1      N     write
+``hsize``           in   3      N     transfer size, word only
+``hburst``          in   3      N     ignored
+``hprot``           in   4      N     ignored
+``hwdata``          in   32     N     write data
+``hready``          in   1      N     bus ready
+``hreadyout``       out  1      N     slave ready
+``hrdata``          out  32     N     read data
+``hresp``           out  1      N     error response
+``irq_update``      out  1      N     update-done interrupt, active high, level
+``scan_en``         in   1      S     scan shift enable, also the clock gates' test enable
+``test_mode``       in   1      S     test mode, bypasses the reset synchronizers
+``scan_in``         in   16     S     scan chain inputs
+``scan_out``        out  16     S     scan chain outputs
+==================  ===  =====  ====  ===================================================
+
+Every output comes straight from a register. ``vin_line_start``,
+``vin_field_start`` and ``vin_ref_line`` are read only with ``vin_strobe``. A
+field start is also a line start. While ``rst_n`` is low, ``vout_strobe`` and
+the output flags are low and inputs are ignored. In functional mode
+``scan_en`` and ``test_mode`` are low.
+
+AHB-Lite transfers
+------------------
+
+The slave takes a transfer when ``hsel``, ``hready`` and ``htrans[1]`` are
+high. IDLE and BUSY transfers get a zero-wait OKAY. A transfer whose
+``hsize`` is not 2 (word) or whose address is not word aligned gets the
+two-cycle ERROR response and changes nothing. Addresses that map no register
+read as zero, ignore writes and answer OKAY. Writes to read-only registers
+are ignored. Host registers answer with no wait state. Video registers and
+table data cross to ``clk`` and hold ``hreadyout`` low until the crossing
+returns, usually 8 to 12 ``hclk`` cycles. Such an access answers OKAY when
+the video domain performed it and ERROR when it did not (video reset, or a
+table access while adaptation runs).
+
+Registers
+---------
+
+Host registers (``hclk`` domain, reset by ``hresetn``):
+
+=======  ===============  ====  =======  ===========================================================
+Address  Name             Kind  Reset    Fields
+=======  ===============  ====  =======  ===========================================================
+0x000    ``ID``           RO    --       [31:16] 0x4743, [15:8] ``LANES``, [7:0] 0x01
+0x004    ``IRQ_STATUS``   W1C   0        [0] ``UPDATE_DONE``, [1] ``VIDEO_RESET``
+0x008    ``IRQ_ENABLE``   RW    0        [0] ``UPDATE_DONE`` drives ``irq_update``
+0x00C    ``UPDATE_COUNT`` RO    0        [15:0] updates since the video reset
+0x010    ``FIELD_COUNT``  RO    0        [15:0] output field starts since the video reset
+0x014    ``SAT_COUNT``    RO    0        [15:0] saturated output samples since the video reset
+0x018    ``HOST_STATUS``  RO    --       [0] video domain in reset, [1] crossing busy
+0x180    ``TABLE_SEL``    RW    0        [1:0] 0 spectrum, 1 twiddles, 2 tap store
+0x184    ``TABLE_ADDR``   RW    0        [10:0] entry, increments after each OKAY data access
+=======  ===============  ====  =======  ===========================================================
+
+Video registers (``clk`` domain, reset by ``rst_n``, reached through the
+crossing):
+
+=======  =================  ====  =======  ===========================================================
+Address  Name               Kind  Reset    Fields
+=======  =================  ====  =======  ===========================================================
+0x100    ``CTRL``           RW    0        [0] ``ENABLE``; [1] ``RESTART`` and [2] ``LOAD`` act on a
+                                           written 1 and read 0
+0x104    ``MU``             RW    4        [3:0] update step is ``2^-MU`` of the response
+0x108    ``CAP_OFFSET``     RW    0        [10:0] capture start after the reference line start
+0x10C    ``SPEC_SHIFT``     RW    15       [4:0] shift ``S`` of the spectrum product
+0x110    ``SEQ_PHASE``      RW    0        [2:0] sequence index of the current field
+0x114    ``STATUS``         RO    0        [0] ``BUSY``, [1] ``PLACED``, [2] ``FFT_SAT`` (sticky),
+                                           [3] ``REFUSED`` (last response), [4] ``CLEARING``
+0x118    ``DISCARD_COUNT``  RO    0        [7:0] discarded captures, wraps
+0x11C    ``REFUSE_COUNT``   RO    0        [7:0] refused responses, wraps
+0x120    ``EXPONENT``       RO    0        [3:0] ``E_F``, [11:8] ``E_I`` of the last transform
+0x124    ``MAIN_TAP``       RO    0        [17:0] ``v[0]`` of the last response, saturated to 18 bits
+0x128    ``UPDATE_CYCLES``  RO    0        [15:0] cycles from the capture's last sample to the end
+                                           of the last update
+0x140    ``WIN_DELAY[w]``   RW    3+32w    [9:0] delay of window ``w``, at 0x140 + 4w, w = 0 to 7
+0x188    ``TABLE_DATA``     RW    --       table entry ``TABLE_ADDR`` of table ``TABLE_SEL``
+=======  =================  ====  =======  ===========================================================
+
+``WIN_DELAY`` reads the delays in force in the lanes. A write sets the value
+that the next ``LOAD`` uses; placement overwrites it. Windows that
+``LANES`` does not build read zero. A ``WIN_DELAY`` value outside 3 to 992 is
+taken as written, and the model follows it.
+
+Tables
+------
+
+Table data are reached through ``TABLE_SEL``, ``TABLE_ADDR`` and ``TABLE_DATA``.
+Every data access crosses alone, and ``TABLE_ADDR`` increments after each
+one that answers OKAY. A table access while ``ENABLE`` or ``BUSY`` is set
+answers ERROR and changes nothing, so a table access never meets a transform
+or a tap update.
+
+=====  ==============  =======  ====================================================
+Sel    Table           Entries  Entry
+=====  ==============  =======  ====================================================
+0      spectrum        2048     bin ``k``: [15:0] ``Qr``, [31:16] ``Qi``
+1      twiddles        512      entry ``k``: [15:0] ``tr``, [31:16] ``ti`` (Q2.14)
+2      tap store       8 x L    tap: [15:0] Q1.15, read sign-extended
+=====  ==============  =======  ====================================================
+
+FIR tap ``i`` is tap-store entry ``i`` and tap ``j`` of window ``w`` is entry
+``64 + 32 w + j``. An entry beyond the table reads zero and ignores writes.
+
+The host loads the twiddles as ``tr = round(16384 cos(2 pi k / 2048))`` and
+``ti = round(-16384 sin(2 pi k / 2048))``. For a reference ``g`` (the
+difference signal that the eight-field sum leaves, 2048 samples) with
+transform ``G``, the spectrum is ``Q[k] = 2^(S+1) / G[k]`` in bins where the
+reference has energy and zero elsewhere, with ``S`` chosen so that every part
+fits in 16 bits. Then an echo-free channel gives ``v[0]`` near 32,768.
+
+Interrupt
+---------
+
+The video domain toggles a flag at each update-done event, and the toggle
+crosses to ``hclk``. Each change sets ``IRQ_STATUS.UPDATE_DONE``.
+``irq_update`` is ``UPDATE_DONE`` and ``IRQ_ENABLE[0]``, registered. A write of
+1 clears a status bit. When a set and a clear meet in one ``hclk`` cycle, the
+set wins and the bit stays 1. Neither reset raises an update-done event.
+
+Counters
+--------
+
+``UPDATE_COUNT``, ``FIELD_COUNT`` and ``SAT_COUNT`` are Gray-coded in the
+``clk`` domain and synchronized bit by bit. Each advances at most once per
+sample, so the host copy is never more than one step behind a value that
+the counter held. ``FIELD_COUNT`` is not the sequence index, so a write to
+``SEQ_PHASE`` never changes it.
+
+Where requests meet
+-------------------
+
+==============================================  =================================================
+Requests                                        Outcome
+==============================================  =================================================
+Table write against a transform read            never meet: the table access answers ERROR
+Tap read or write against a tap update          never meet: the table access answers ERROR
+Register write against its use                  each value is sampled when used (``CAP_OFFSET``
+                                                at each reference line start, ``SPEC_SHIFT``
+                                                when the product starts, ``MU`` when the update
+                                                starts); a write in that same cycle is used
+                                                next time
+Interrupt set against its clear                 set wins
+``SEQ_PHASE`` write against a field start       the write wins; the written index belongs to the
+                                                field that starts, and a capture in progress is
+                                                discarded
+``RESTART`` while an update runs               the update finishes with its swap, then the
+                                                clear runs
+``LOAD`` while adaptation runs                  ignored
+``ENABLE`` cleared during a capture             the capture is abandoned, not counted
+Two accesses to the crossing                    taken in order; the second waits
+==============================================  =================================================
+
+Resets
+------
+
+Each reset alone:
+
+* ``rst_n`` (video domain): every ``clk``-domain register returns to its reset
+  value, the filter's delay line, history and lane taps become zero, and the
+  solver writes zero to the tap store. The tables (spectrum, twiddles) keep
+  their contents. A video access in flight answers ERROR if the video reset
+  was seen before it was performed; it may have been performed. The host
+  port keeps running. While the video reset indicator is set, every video
+  access answers ERROR at once, the Gray copies hold, and the toggle
+  reference reloads without an event. ``IRQ_STATUS.VIDEO_RESET`` is set. The
+  counters restart at 0, and the host copies follow once the indicator
+  clears.
+* ``hresetn`` (host domain): every host register returns to its reset value
+  and ``irq_update`` falls. The video domain keeps running and keeps its
+  registers. An access in flight is lost; a write may or may not have been
+  performed, and no other entry changes. The held address and data of the
+  crossing have no reset. After ``hresetn`` the host port starts no new
+  crossing until it sees the video side idle, with wait states meanwhile.
+
+After each reset ends:
+
+* Video: the first strobe taken is the one sampled at the third rising
+  ``clk`` edge at which ``rst_n`` is high. The video reset indicator in the
+  ``hclk`` domain clears at the fifth rising ``hclk`` edge at which ``rst_n``
+  is high (a three-stage synchronizer that the reset sets directly, then two
+  plain flops). A video access whose address phase comes earlier answers
+  ERROR; host registers answer at once.
+* Host: the transfer whose address phase is sampled at the first rising
+  ``hclk`` edge with ``hresetn`` high is taken.

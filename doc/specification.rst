@@ -1,0 +1,345 @@
+Payette-GCR specification
+=========================
+
+Payette-GCR is the ghost canceller of the video decoder. It sits between the
+front end and the comb filter on their 108 MHz clock (``clk``, eight cycles
+per 13.5 MS/s sample), removes echoes from the composite video, and adapts
+itself from the ghost cancellation reference that the broadcaster places on
+one line of every field. The block is flat, in IHP SG13G2, with eight
+single-port SRAMs. Its size is set by the parameter ``LANES`` (16 to 40 in
+steps of 4).
+
+The ports, registers and tables are in ``interface.rst``. This document gives
+the function, the number formats that make the block bit-exact to the model
+in ``model/``, the units and their pipeline, and the rules that the testbench
+relies on.
+
+Data flow
+---------
+
+* Video enters on the west edge. The filter delays the main path by 64
+  samples, adds a 64-tap FIR over the 64 newer input samples (pre-ghosts) and
+  a set of 32-tap recursive windows over past outputs (post-ghosts), and sends
+  each result east at one fixed delay.
+* Capture adds the output samples of the reference line into its
+  accumulator, with the sign that the eight-field sequence gives each field.
+* After eight good fields the transform engine computes the forward FFT of
+  the capture, multiplies it by the host's inverse reference spectrum and
+  computes the inverse FFT. The result is the response of the channel as seen
+  at the output.
+* The tap solver places the windows on the first response. On every later
+  response it moves each tap against its response value and loads the
+  rounded taps into the lanes' shadow banks. The lanes swap banks at the next
+  field start.
+* The host loads the tables, sets the controls and reads status over
+  AHB-Lite on ``hclk``.
+
+Sizes
+-----
+
+=========================  =========================================
+Item                       Value
+=========================  =========================================
+Lanes                      ``LANES``, 16 to 40 in steps of 4
+Taps per lane              8
+FIR taps                   64 (lanes 0 to 7)
+Windows                    ``W = (LANES - 8) / 4``, 32 taps each
+Taps in all                ``8 * LANES`` (at most 320)
+Window delay ``d``         3 to 992, window covers ``d`` to ``d + 31``
+Post-ghost reach           3 to 1023 samples (0.22 us to 75.8 us)
+Pre-ghost reach            1 to 64 samples (4.7 us)
+Capture length             2048 samples
+Transform                  2048-point complex, radix 2
+=========================  =========================================
+
+Number formats
+--------------
+
+All arithmetic is two's complement. ``floor`` rounds toward minus infinity,
+``sat(v, n)`` clamps ``v`` to the range of an ``n``-bit signed number, and
+``rhu(v, k)`` is ``floor((v + 2^(k-1)) / 2^k)`` for ``k >= 1`` and ``v`` for
+``k = 0`` (round half up).
+
+========================  ==========================================================
+Quantity                  Format
+========================  ==========================================================
+Sample ``x``, ``y``       10-bit integer
+FIR operand               the sample as 12 bits with two zero fraction bits (``4x``)
+History ``h``             12 bits with two fraction bits
+Tap in the tap store      16 bits, Q1.15
+Tap in a lane ``c``       14 bits, Q1.13: ``min(rhu(t, 2), 8191)``
+Product                   26 bits, 15 fraction bits
+Accumulator               30 bits, 15 fraction bits, modulo ``2^30``
+Capture word              16 bits per sample, modulo ``2^16``
+Transform data            16-bit real and imaginary parts, block floating point
+Twiddle                   16-bit real and imaginary parts, Q2.14 (16384 is 1.0)
+Inverse spectrum bin      16-bit real and imaginary parts, scaled by the host
+========================  ==========================================================
+
+Filter
+------
+
+Output ``y[m]`` belongs to input ``x[m]`` (the main-path sample). With ``F[i]``
+the FIR taps (``i`` = 0 to 63), ``C[w][j]`` the taps of window ``w`` (``j`` =
+0 to 31) and ``d[w][k]`` the delay of window ``w`` in force for frame ``k``,
+the accumulator is
+
+.. code-block:: text
+
+   A[m] = ( x[m] * 2^15
+          + sum_i  F[i]    * 4 * x[m + 64 - i]
+          + sum_wj C[w][j] * h[m - j - d[w][m - j]] )  modulo 2^30
+
+read as a signed 30-bit number. Then
+
+.. code-block:: text
+
+   y[m] = sat(rhu(A[m], 15), 10)
+   h[m] = sat(rhu(A[m], 13), 12)
+
+The sum has no intermediate rounding, so the order of additions does not
+matter. An output is counted as saturated when ``rhu(A[m], 15)`` lies outside
+-512 to 511. Note that a window operand is the history value that entered the
+window's first register at frame ``m - j``, fetched with the delay in force
+for that frame. A delay change therefore moves through the window one
+register per sample, as the data does.
+
+After a video reset the delay line, the history and all lane taps are zero.
+Window delays reset to ``d[w] = 3 + 32 w``.
+
+Slot schedule
+~~~~~~~~~~~~~
+
+A frame is the eight cycles of one sample, started by ``vin_strobe``. During
+the frame of ``y[m]`` the delay line holds ``x[m+63]`` down to ``x[m]`` and the
+broadcast register receives ``x[m+64]`` before slot 7. In lane ``l`` (0 to 7)
+slot ``s`` (0 to 7) the FIR product uses tap ``i = 8 l + 7 - s``, so lane 0
+slot 7 alone reads the broadcast register. Window ``w`` occupies lanes
+``8 + 4 w`` to ``11 + 4 w``, and lane ``8 + 4 w + q`` slot ``s`` serves window
+tap ``j = 8 q + 7 - s``. The delay line and the window registers shift once,
+on the edge after slot 7's operands are selected. The main-path sample starts
+the accumulator in slot 0.
+
+Window ``w`` reads history copy ``w mod 2`` in read slot ``floor(w / 2)`` (0 to
+3). Every output is written to both copies. A window whose delay is too short
+for the SRAM's write-to-read time takes its head sample from a bypass chain
+of the latest outputs.
+
+Pipeline and delay
+~~~~~~~~~~~~~~~~~~
+
+=======================================  =====
+Stage (one register each)                Count
+=======================================  =====
+Input register at the port               1
+Broadcast register                       1
+Slot select and operand register         1
+Multiplier                               2
+Adder tree                               3
+Accumulator                              1
+Round and saturate                       1
+Output register at the port              1
+=======================================  =====
+
+``vout_strobe`` for ``y[m]`` is high exactly 523 cycles (512 + 11) after
+``vin_strobe`` of ``x[m]`` was high, for every sample. The output flags are
+the input flags of ``x[m]``, delayed with it. The limit is 512 + 18.
+
+The recursion is the tightest loop. ``y[n]`` is rounded 14 cycles after its
+frame starts, and a window at delay 3 needs ``h[n]`` in its first register at
+the shift edge that starts frame ``n + 3``, 24 cycles later.
+
+Capture
+-------
+
+Capture works on the filter's outputs and their flags, as they leave the
+filter. A field is the run of samples from one output field start to the
+next. The reference line starts at an output sample with both
+``line_start`` and ``ref_line`` set. Capture takes the ``2048`` samples that
+begin ``CAP_OFFSET`` samples after that sample (``CAP_OFFSET`` = 0 takes the
+line-start sample itself).
+
+The field sign comes from the sequence index ``p`` (``SEQ_PHASE``), which
+every output field start advances by one, modulo 8:
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+``p``  0    1    2    3    4    5    6    7
+sign   +1   -1   +1   -1   -1   +1   -1   +1
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+
+The signs add to zero, so any content that repeats unchanged in every field
+cancels, whichever field a capture starts on. A capture is eight consecutive
+fields. Its value is
+
+.. code-block:: text
+
+   c[n] = sum over its eight fields f of sign(p_f) * y_f[n]   (modulo 2^16, n = 0 to 2047)
+
+A field is good when it holds exactly one reference line start and its 2048
+samples complete before the next field start. A capture is discarded, and
+counted in ``DISCARD_COUNT``, at the first sign of a bad field: a second
+reference line start in a field, a field start while samples are being
+taken, or a field start after a field that took none. A discarded capture
+starts again as field 0 at that same field start. A write to ``SEQ_PHASE``
+also discards a capture in progress. A capture completes with the last sample
+of its eighth field.
+
+Transform
+---------
+
+The capture is loaded as ``re = c[n]``, ``im = 0``, in bit-reversed order. The
+forward transform is decimation in time (natural output), the inverse is
+decimation in frequency (natural input, bit-reversed output). ``W^k =
+exp(-2 pi j k / 2048)``. The twiddle table holds entry ``k`` (0 to 511) as the
+host loaded it, ``T[k] = (tr, ti)``. For ``k`` from 512 to 1023 the engine uses
+``W^k = -j T[k - 512] = (ti, -tr)``. The model takes the table as loaded, so
+exactness never depends on the table's values.
+
+``r14(v) = rhu(v, 14)`` and ``half(v) = rhu(v, 1)``.
+
+Forward stage ``s`` (0 to 10, ``m = 2^s``) pairs ``a = X[g + i]`` and ``b = X[g +
+i + m]`` for every group start ``g`` (a multiple of ``2m``) and ``i`` = 0 to
+``m - 1``, with ``(wr, wi) = W^(i * 1024 / m)``:
+
+.. code-block:: text
+
+   t  = ( r14(wr*br - wi*bi), r14(wr*bi + wi*br) )
+   X' = a + t,   Y' = a - t
+   if the stage halves: X' = half(X'), Y' = half(Y')   (each part)
+   X[g+i] = sat(X', 16),  X[g+i+m] = sat(Y', 16)      (each part)
+
+Inverse stage ``s`` (10 down to 0) uses the conjugate twiddle ``(wr, -wi)``:
+
+.. code-block:: text
+
+   X' = a + b
+   Y' = ( r14(wr*dr + wi*di), r14(wr*di - wi*dr) )   with d = a - b
+   if the stage halves: X' = half(X'), Y' = half(Y')
+   saturate each part to 16 bits
+
+Block floating point: a stage halves when the peak of the previous stage's
+outputs, the largest ``|re|`` or ``|im|`` after saturation, exceeds
+``2^14``. A peak of exactly 16,384 does not halve. The previous stage of
+forward stage 0 is the load, and that of inverse stage 10 is the product.
+``E_F`` and ``E_I`` count the halving stages of each transform. Every
+saturation sets the sticky status bit ``FFT_SAT``.
+
+The product with the inverse reference spectrum ``Q[k]`` (bin ``k`` as the
+host loaded it) is, with ``S = SPEC_SHIFT``,
+
+.. code-block:: text
+
+   P[k] = ( sat(rhu(Xr*Qr - Xi*Qi, S), 16), sat(rhu(Xr*Qi + Xi*Qr, S), 16) )
+
+The response ``R[n]`` is the real part of the inverse transform's output
+``n`` (natural order). Its value in tap units (Q1.15) is ``v[n] = R[n] *
+2^(E_F + E_I)``. The host chooses the spectrum and ``SPEC_SHIFT`` so that an
+echo-free channel gives ``v[0]`` near 32,768 (``interface.rst`` gives the
+rule).
+
+Tap solver
+----------
+
+Response index ``n`` stands for delay ``n`` for ``n`` < 1024 and for delay
+``n - 2048`` above. FIR tap ``i`` acts on ``x[m + 64 - i]``, a pre-ghost at
+delay ``i - 64``, so it reads ``R[1984 + i]``. Window tap ``j`` of window ``w``
+reads ``R[d[w] + j]``.
+
+Window placement
+~~~~~~~~~~~~~~~~
+
+The first response after a restart places the windows and changes no tap.
+For every start ``d`` from 3 to 992 the score is ``S(d) = sum over j = 0..31
+of |R[d + j]|`` (with ``|-32768| = 32768``). Window 0 takes the start with the
+highest score, window 1 the highest among starts whose span does not overlap
+window 0, and so on, ties going to the smaller start. Placement computes the
+scores as a running sum, one pass over the response for each window.
+
+Tap update
+~~~~~~~~~~
+
+Every later response is first checked: it is refused, and counted in
+``REFUSE_COUNT``, unless ``16384 <= v[0] <= 49152`` (the main tap within 0.5 to
+1.5). A refused response changes nothing. Otherwise every tap ``t`` in the
+tap store (Q1.15) becomes
+
+.. code-block:: text
+
+   t' = sat(t - floor(v[n] / 2^MU), 16)
+
+where ``n`` is the tap's response index and ``MU`` the register value at the
+start of the update. The residual is the response with its sign turned, so
+the tap moves against each echo it sees. The new taps are rounded to 14 bits
+and loaded into the lanes' shadow banks.
+
+Adaptation sequence
+-------------------
+
+All field starts below are output field starts.
+
+1. After a video reset, and on every ``RESTART``, the solver writes zero to
+   the whole tap store and both lane banks, and marks the windows unplaced.
+   New window delays take effect only while the active taps are zero.
+2. While ``ENABLE`` is set, a capture starts at a field start.
+3. When a capture completes, the transform runs, then placement (first
+   response) or the check and the update (later ones). This is one update,
+   and it takes fewer than 60,000 cycles from the capture's last sample.
+4. The lanes swap banks, and placed window delays take effect, at the first
+   field start after the update ends. No capture starts between the end of
+   an update and its swap. The next capture starts at the field start that
+   performs the swap, so it sees only the new taps.
+5. An update that ends in a swap toggles the update-done event and advances
+   ``UPDATE_COUNT``. Placement swaps too, with zero taps, and counts as an
+   update. A refused response swaps nothing, and the next capture starts at
+   the next field start.
+6. Clearing ``ENABLE`` abandons a capture in progress. A transform or update
+   already running finishes, with its swap. ``BUSY`` reads 1 until then.
+
+``LOAD`` copies the tap store and the ``WIN_DELAY`` registers into the lanes,
+rounded as above, and swaps at the next field start. It is taken only while
+adaptation is stopped.
+
+Verification timing
+-------------------
+
+The model works at sample level. These bounds let a stimulus place its field
+starts and host actions where the cycle-level outcome is fixed.
+
+=================================================  ======================================
+Event                                              Takes effect
+=================================================  ======================================
+Write to a clk-domain register                     within 16 samples of its address phase
+``ENABLE`` or ``RESTART``: first capture           first field start at least 80 samples
+                                                   after the write
+``LOAD``: swap                                     first field start at least 80 samples
+                                                   after the write
+Update or placement: swap, next capture            first field start at least 7,500
+                                                   samples after the capture's last sample
+Refused response: next capture                     same as an update
+Discarded capture: restart                         at the discarding field start
+=================================================  ======================================
+
+A stimulus keeps every field start out of the window between an event and
+its bound. Sample ``k`` of a stimulus is the ``k``-th strobe since the last
+video reset.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` runs at 108 MHz and ``hclk`` at 50 MHz, asynchronous to each other.
+``vin_strobe`` is high for one cycle in every eight, and its frames follow
+one another without gaps.
+
+``rst_n`` is synchronized into ``clk`` by two flops. The video domain leaves
+reset at the second rising edge of ``clk`` at which ``rst_n`` is high, and the
+first ``vin_strobe`` taken is the one sampled at the third such edge or
+later. ``hresetn`` is released in step with ``hclk`` by the system, so the
+host port's flops take it directly, and the first transfer taken is the one
+whose address phase is sampled at the first rising edge of ``hclk`` at which
+``hresetn`` is high. ``interface.rst`` gives what each reset alone does.
+
+Clock gates (the kit's ``sg13g2_slgcp_1`` behind ``gcr_clock_gate``, with the
+test enable on ``scan_en``) cover the delay line and window registers, the
+lanes' shadow banks, and the capture, transform and solver when idle. The
+design has full scan with 16 chains. ``test_mode`` bypasses the reset
+synchronizers so that the reset pins control every flop during test.
