@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each worked concrete cases through it and reported
+only faults they could show. A second reading of the plan later added S1 to
+S5. The table keeps each failing case, its severity, the fix now in the
+specification or the reason for none, and the test or run that covers it.
+Testbench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - Window candidates on one 16-sample grid from delay 3 end at 979 to
+       1010, so a post-ghost at delay 1011 to 1023 is never cancelled.
+     - serious
+     - Placement scores every start from 3 to 992 (see S5), which reaches
+       1023.
+     - run ``edges`` (ghosts at delays 3 and 1023)
+   * - R2
+     - A window at delay 3 in the fourth read slot gets its head from the
+       history SRAM at cycle 21 of 24, so added stages would make it use
+       ``y[n-4]``.
+     - serious
+     - A register bypass of the latest outputs feeds the head of every
+       short-delay window. The loop is counted to the head register.
+     - run ``short_windows`` (delays 3, 4, 5 in every read slot of both
+       copies)
+   * - R3
+     - The slot schedule was loose. If the delay line shifts when the newest
+       sample arrives, one sample is counted twice and one never.
+     - serious
+     - The schedule is stated: the delay line and the windows shift on the
+       edge after slot 7's operands are selected, and lane 0 slot 7 alone
+       reads the broadcast register.
+     - run ``taps`` (a distinct value on every FIR and window tap, isolated
+       impulses)
+   * - R4
+     - Two tap banks of ``8 x LANES`` entries overflow the 512x16 tap store
+       above 32 lanes.
+     - serious
+     - The store holds one entry per tap and is updated in place. The lanes'
+       two register banks give the atomic swap.
+     - synthesis at ``LANES`` = 16 and 40 in CI; the testbench at the chosen
+       ``LANES``
+   * - R5
+     - A square lane array does not fit the band between two SRAM rows, and
+       the north row left no room for the host pins below about 24 lanes.
+     - serious
+     - Twiddles move to the south row, the lane array is a strip, and
+       regions are sized from cell area at a stated density.
+     - the placed floorplan, its picture, and the floorplan check
+   * - R6
+     - A reset of one domain alone made false events and torn reads (a false
+       interrupt after an odd number of updates, a Gray count read as 127
+       for 85 going to 0, a write answered ERROR that still lands).
+     - serious
+     - Reset indicators set by the raw reset, toggle reference reloaded and
+       Gray copies held while set, the video side waits for the request low
+       after reset, counters restart at 0, no event from either reset.
+     - runs ``video_reset`` and ``host_reset`` (mid-traffic, odd update
+       count, a pulse shorter than one ``hclk`` period)
+   * - R7
+     - A posted video write answered OKAY is lost when ``rst_n`` falls before
+       the request is synchronized, leaving a stale table word.
+     - serious
+     - Every video write completes only on its acknowledge, OKAY if
+       performed and ERROR if the video reset was seen first. A sticky bit
+       records the video reset.
+     - run ``video_reset`` (table load with long and short pulses, response
+       and contents checked)
+   * - R8
+     - With ``hresetn`` through a synchronizer, a transfer in the first cycle
+       after reset is answered OKAY and dropped.
+     - serious
+     - The host flops take ``hresetn`` directly. It is timed as an ``hclk``
+       input.
+     - runs ``host_reset`` and ``video_reset`` (a read and a write in the
+       first cycle after each reset ends)
+   * - R9
+     - ``haddr[11:0]`` cannot map the 2,048-entry spectrum and the other
+       tables.
+     - minor
+     - Indirect table port with an incrementing address.
+     - run ``tables`` (full loads and read-back of every table)
+   * - R10
+     - A field without a reference line leaves seven fields in the
+       accumulator, so the next line's sync near delay 858 looks like an
+       echo.
+     - minor
+     - A capture is used only if all eight fields were good. Otherwise it is
+       discarded, counted and started again.
+     - run ``capture_faults`` (a missing reference flag, a field start inside
+       a capture)
+   * - R11
+     - The block floating point rule was ambiguous at exactly half scale.
+     - minor
+     - A stage halves when the peak exceeds ``2^14``. A peak of exactly
+       16,384 does not halve.
+     - model self-test and run ``bfp`` (product peaks of 16,384 and 16,385)
+   * - R12
+     - The SRAM list counted four 1024x32 macros, nine in all.
+     - minor
+     - Three 1024x32, eight macros in all.
+     - the macro list in the sign-off configuration and the placed design
+   * - R13
+     - SRAM input hold is 0.92 to 0.97 ns at the slow corner, so about 580
+       inputs need a delay cell.
+     - minor
+     - Noted in the plan. Hold repair covers it.
+     - hold at both corners in the first routed sign-off run
+   * - R14
+     - The clock insertion estimate is 2.1 to 2.4 ns against the 2.7 ns cap,
+       with the smallest clock gate driving long nets.
+     - minor
+     - Clock gates are followed by buffers.
+     - the insertion delay script after the first clock tree
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - After a restart nothing cleared the taps, so a tap converged at one
+       window delay acts at the new delay that placement picks, and a new
+       ghost appears. After power-up the tap store holds random values.
+     - serious
+     - After ``rst_n`` and on every restart the solver writes zero to the
+       whole tap store and both lane banks before the placement capture.
+       New window delays take effect only while the active taps are zero.
+     - run ``restart``
+   * - S2
+     - The reset indicators rose asynchronously to the logic that reads
+       them, so one flop of a response could see the reset and another not.
+     - serious
+     - Each indicator passes two plain flops before use.
+     - the sign-off crossing check (reset scheme); runs ``video_reset`` and
+       ``host_reset`` for the outcome
+   * - S3
+     - A host reset cleared the crossing's held address and data while the
+       video side was using them, so a table write could land on a wrong
+       word.
+     - serious
+     - The held register has no reset, and after ``hresetn`` no new request
+       starts until the video side is seen idle.
+     - run ``host_reset`` (a table write in flight, neighbours read back)
+   * - S4
+     - A capture could start between the end of an update and its bank
+       swap, so it mixed fields from before and after the swap.
+     - serious
+     - No capture starts between the end of an update and its swap. The
+       first field of the next capture is the one whose start performs the
+       swap.
+     - run ``workload`` (every output checked bit for bit across each swap)
+   * - S5
+     - With candidates on a 16-sample grid, two strong echoes at delays 18
+       and 35 cannot share one window, so the last echo is never cancelled.
+     - serious
+     - Placement scores every start from 3 to 992 with a running sum, one
+       pass per window, within the update budget.
+     - run ``edges`` and the solver's placement case
