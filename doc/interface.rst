@@ -107,9 +107,13 @@ Address  Name               Kind  Reset    Fields
 =======  =================  ====  =======  ===========================================================
 
 ``WIN_DELAY`` reads the delays in force in the lanes. A write sets the value
-that the next ``LOAD`` uses; placement overwrites it. Windows that
-``LANES`` does not build read zero. A ``WIN_DELAY`` value outside 3 to 992 is
-taken as written, and the model follows it.
+that the next ``LOAD`` uses, and placement overwrites it. A written value
+below 3 is stored as 3 and one above 992 as 992. Windows that ``LANES`` does
+not build read zero and ignore writes.
+
+``BUSY`` is set while the solver clears the tap store after a reset or a
+``RESTART``, from the end of a capture until its swap, and from a ``LOAD``
+until its swap. ``CLEARING`` marks the clear alone.
 
 Tables
 ------
