@@ -1,0 +1,177 @@
+Floorplan
+=========
+
+The block is a rectangle 1.5 times as wide as it is tall. Eight SRAMs stand
+in two rows along the north and south edges of the core, and the logic fills
+the band between them. Video enters on the west edge and leaves on the east
+edge, the host port sits on the north edge and the clock and scan pins on the
+south edge. The floorplan is built by ``flow/floorplan.tcl`` from the
+synthesized netlist, and every size below follows from the cell area, the
+macro sizes and the rules in ``flow/config.tcl``.
+
+The figures here come from run place-09, at ``LANES`` = 40.
+
+Outline
+-------
+
+We size the core so that the standard cells, with every flop already counted
+as its scan twin, and the macros fill 62% of it. The die keeps a 10 um margin
+on each side for pins, and its width is exactly 1.5 times its height.
+
+================================  ======================
+Item                              Value
+================================  ======================
+Standard cells with scan          1,837,162 um2
+Macros                            968,871 um2
+Core at 62%                       4,525,860 um2
+Die                               2630.53 x 1753.69 um
+Core                              2610.24 x 1731.24 um
+Core origin                       (10.08, 11.34) um
+Rows                              458 of 5438 sites
+Utilization at the outline        62.09%
+================================  ======================
+
+The core corner snaps to whole sites (0.48 um) and rows (3.78 um), which is
+why the core is slightly smaller than the die less twice the margin. Once the
+RTL is frozen the outline is fixed, and later changes of cell area show as a
+change of utilization, not of size.
+
+Tracks use the cell grid on Metal1 to Metal5: 0.48 um across the rows and
+0.42 um along them. Signals are routed on Metal2 to Metal5, with Metal1 for
+the cell pins. TopMetal1 carries only the supply grid, and TopMetal2 is left
+to the chip.
+
+Macro rows
+----------
+
+The macros are found by cell name and by the unit that owns them, never by a
+fixed instance name. Each keeps a 40 um halo, and neighbours in a row stand
+one 120 um channel apart: the two halos and 40 um of free channel, which
+carries a soft blockage so that only repair buffers land there. The SRAMs'
+own obstructions cover Metal1 to Metal4, so only Metal5 crosses them.
+
+North row, pins facing down (R0), from the east edge westward:
+
+=========================  ============  ========  ===================
+Macro                      Cell          Width um  West edge um
+=========================  ============  ========  ===================
+Inverse spectrum           1024x64       784.48    762.24
+FFT bank 0                 1024x32       416.64    1667.04
+FFT bank 1                 1024x32       416.64    2203.68
+=========================  ============  ========  ===================
+
+The banks sit at the east end over the transform logic. The west end of the
+row, 752.5 um wide, is the host strip with the AHB pins above it. The plan
+asks for at least 300 um there, and the flow stops if the strip gets
+narrower.
+
+South row, mirrored so that the pins face up (MX), west to east:
+
+=========================  ============  ========  ===================
+Macro                      Cell          Width um  West edge um
+=========================  ============  ========  ===================
+History copy 0             1024x16       236.80    209.76
+History copy 1             1024x16       236.80    566.88
+Tap store                  512x16        236.80    923.52
+Capture accumulator        1024x32       416.64    1667.04
+Twiddles                   512x32        416.64    2203.68
+=========================  ============  ========  ===================
+
+The history copies and the tap store sit under the window lanes, after a
+200 um strip for the scan pins. The capture SRAM and the twiddles close the
+east end. Between the tap store's halo and the capture SRAM's halo lies the
+clock channel, from 1200.32 to 1627.04 um. The ``clk`` pin is placed at the
+middle of the south edge (1315.20 um), and the flow moves the west group
+westward if that would bring the tap store's halo within 60 um of the pin,
+as long as the scan strip keeps 120 um.
+
+Note that this does not hold at 16 lanes. From the area of run synth-05 the
+die would be about 2,156 um wide, so the pin would stand at 1,078 um, while
+the scan strip, the west group and the clearance need 1,170 um. The flow
+stops with an error there. The west group would need channels of the halos
+alone (80 um) and a scan strip under 100 um.
+
+The band between the rows runs from 387.80 to 1366.12 um, 978 um tall.
+
+Regions
+-------
+
+Each unit has a region sized from its cell area at a stated density: 70% in
+the lane array and 55% for the rest.
+
+==============  ==================  ==================  =========  =================
+Unit            x um                y um                Density    Cell area um2
+==============  ==================  ==================  =========  =================
+Filter lanes    10.1 to 2239.0      387.8 to 1366.1     70%        1,526,437
+Transform       2353.4 to 2620.3    387.8 to 1366.1     55%        143,646
+Solver          1200.3 to 1627.0    11.3 to 450.9       55%        103,172
+Host port       10.1 to 722.2       1613.6 to 1742.6    55%        50,538
+==============  ==================  ==================  =========  =================
+
+The lane array spans the band from the west edge, with the FIR lanes next to
+the video inputs and the window lanes over the history SRAMs. At 40 lanes it
+is 2.23 x 0.98 mm, against 1.6 x 0.9 mm in the plan at 32 lanes. The solver
+fills the clock channel and reaches 63 um into the band, because the channel
+alone would hold it at 64%.
+
+The regions are not fences. The placer closes a region that holds cells to
+every other cell, so the clock tree and repair buffers of the lane array
+would have to stand outside it, and a partial blockage stops legalization
+outright (run place-01). Placement therefore starts each unit's cells spread
+over its region and lets timing-driven placement move them from there.
+
+Pins
+----
+
+===========  =====  ===================================================
+Edge         Pins   Ports
+===========  =====  ===================================================
+West         15     ``vin_*``, ``rst_n``, within the band
+East         14     ``vout_*``, within the band
+North        96     ``h*``, ``irq_update``, over the host strip
+South        35     ``clk`` at the middle; ``scan_*``, ``test_mode`` in
+                    the scan strip
+===========  =====  ===================================================
+
+Pins are on Metal2 on the north and south edges and on Metal3 on the east
+and west edges.
+
+Power grid
+----------
+
+==========================  ======================================================
+Layer                       Straps
+==========================  ======================================================
+Metal1                      rails of 0.44 um along every row (3.78 um pitch)
+Metal5 (core)               1.0 um wide, VDD and VSS pairs every 75.6 um, 37.8 um
+                            apart, along the middle of a row
+Metal5 (over each SRAM)     2.0 um wide every 20 um, from 5 um above its edge
+TopMetal1                   4.0 um wide, pairs every 75.6 um from 30 um; the
+                            block's supply pins
+==========================  ======================================================
+
+The rails join TopMetal1 through via stacks where they cross. The core
+Metal5 straps stay clear of the rails because a via stack from a rail
+cannot pass a strap of the other net, and the first grid with 2 um straps
+over the rails left rows of VDD unconnected. Over the SRAMs, Metal5 crosses
+the Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``. ``VDD!`` covers only
+the 39 um at the pin edge, so the 20 um pitch puts at least two straps across
+it in either orientation. ``VDDARRAY!`` joins ``VDD``, because the block has
+one supply.
+
+Checks
+------
+
+``make check-floorplan`` runs ``flow/check_floorplan.tcl`` on the floorplan
+and on the placed database. It holds them to the outline (aspect 1.5,
+utilization 62% within one point on the floorplan), the macro count,
+orientation, placement status and halos, the absence of cells inside a halo,
+the edge of every pin and the clock pin's place, the routing layers, the
+supply pins on TopMetal1 and nothing on TopMetal2, the scan swap (no plain
+flop left, every scan enable connected) and the flow's own settings. Scan
+chains are not stitched yet, so the check does not look at them.
+
+We saw the check fail twice: on the first floorplan of place-04, whose macros
+had no halo in the database (``macros/halo`` missed eight times), and on a
+copy of the place-09 floorplan with the spectrum SRAM mirrored to MX
+(``macros/orientation`` missed). Both times the script exited with 1.

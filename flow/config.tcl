@@ -1,0 +1,89 @@
+# COMMON
+set design gcr
+set results_dir $::env(GCR_RESULTS)
+set thread_count 8
+set sram_sizes {1024x16 1024x32 1024x64 512x16 512x32}
+
+# VIEWS
+# The sign-off reads the platform's technology and cell views, whose via rules differ from the kit's, so the
+# flow takes the same files. Two SRAMs' Liberty files in the platform give max_capacitance in farads, so
+# every SRAM takes the kit's Liberty, which the sign-off's corrected copies equal.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set cell_libs [dict create slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+
+proc sram_view {size kind {corner ""}} {
+  global platform kit
+  set name RM_IHPSG13_1P_${size}_c2_bm_bist[expr {$corner eq "" ? "" : "_$corner"}].$kind
+  if {$kind eq "lef" && [file exists $platform/$kind/$name]} {
+    return $platform/$kind/$name
+  }
+  return $kit/sg13g2_sram/$kind/$name
+}
+
+# CELLS
+set dont_use_cells {
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1
+  sg13g2_dlhq_* sg13g2_dlhr_* sg13g2_dlhrq_* sg13g2_dllr_* sg13g2_dllrq_*
+  sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
+}
+
+# FLOORPLAN
+# The outline follows the cell area until the RTL is frozen; from then on it holds the die's width and height
+# in um, and a change of area shows as a change of utilization.
+set frozen_outline {}
+set utilization 0.62
+set aspect_ratio 1.5
+set core_margin 10.0
+set row_height 3.78
+set site_width 0.48
+set macro_halo 40.0
+set macro_channel 120.0
+set host_strip_least 300.0
+set scan_strip 200.0
+set scan_strip_least 120.0
+set clock_clearance 60.0
+set lane_density 0.70
+set unit_density 0.55
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set signal_layers Metal2-Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# SCAN
+# Each plain flop of the netlist and its twin with a scan multiplexer.
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# POWER GRID
+set rail_width 0.44
+# Metal5 straps run along the middle of a row, clear of the rails, so that the via stacks from the rails up to
+# TopMetal1 never pass through them.
+set strap_m5_width 1.0
+set strap_m5_pitch [expr {20 * $row_height}]
+set strap_m5_offset [expr {5.5 * $row_height - $strap_m5_width / 2.0}]
+set strap_tm1_width 4.0
+set strap_tm1_pitch 75.6
+set strap_tm1_offset 30.0
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set sram_strap_offset 5.0
+
+# PLACEMENT
+set place_density 0.70
+set port_buffer sg13g2_buf_4
+set setup_margin 0.0
+
+# CLONING
+# Registers of the filter that reach every lane. A register with more loads than the cells' fanout limit is
+# copied so that each copy drives at most that many.
+set clone_registers {u_filter.broadcast_sample* u_filter.slot_select* u_filter.bank_swap*}
+set clone_fanout 8

@@ -1,0 +1,19 @@
+run,lanes,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,record,note
+synth-01,32,synthesis,-1.86,,,,,65142,2255435,synth-lanes.rst,crossing names of the constraints matched nothing inside kept units
+synth-02,32,synthesis,-0.13,,,,,65151,2255268,synth-lanes.rst,first full synthesis with the crossings in force
+synth-03,36,synthesis,-0.12,,,,,71314,2384934,synth-lanes.rst,
+synth-04,40,synthesis,-0.11,,,,,77714,2515455,synth-lanes.rst,nearest to 105000 cells; chosen
+synth-05,16,synthesis,-0.12,,,,,40027,1737078,synth-lanes.rst,39 percent fewer cells than at 32
+place-01,40,floorplan,,,,,,,,place-01.rst,DPL-0038 in global placement: partial blockages over the regions
+place-02,40,placement,-0.084,-0.252,-0.248,,,91728,,place-01.rst,regions as start places; no register copied at 64 loads a copy
+place-03,40,placement,-0.879,-1.192,-0.233,,,90827,,place-03.rst,new host RTL: video reset returned to clk without a bound
+place-04,40,placement,-0.083,-0.250,-0.227,0.0992,,90583,2901138,place-03.rst,crossings bounded at every synchronizer's first stage
+early-01,40,early check,,,,,,,,early-01.rst,ERROR: layout read with the sign-off's technology LEF lacks viaTop1Array
+place-05,40,placement,-0.082,-0.245,-0.218,0.0994,,90514,2900167,early-01.rst,platform LEF and Liberty; 88 max_capacitance misses at SRAM outputs
+place-06,40,placement,-0.082,-0.244,-0.227,0.0994,,91556,2907419,early-01.rst,kit Liberty for the SRAMs; no electrical miss
+place-07,40,placement,-0.082,-0.246,-0.187,0.0997,,91036,2902951,place-09.rst,RTL of a later drop
+early-02,40,early check,,,,,,,,place-09.rst,func and shift modes on place-07: SIGNOFF PARTIAL (lock sdc constrained exceptions pass)
+early-03,40,early check,,,,,,,,place-09.rst,signoff/gcr.toml without modes: SIGNOFF FAIL (sdc: the shift limits match no mode)
+place-08,40,placement,-0.082,-0.246,-0.187,0.0997,,91036,2902951,place-09.rst,worst paths reported by path group; same database as place-07
+place-09,40,placement,-0.083,-0.249,-0.222,0.0997,,91562,2909600,place-09.rst,final constraints and settings of this drop
+early-04,40,early check,,,,,,,,place-09.rst,func and shift modes on place-09: SIGNOFF PARTIAL (lock sdc constrained exceptions pass)
