@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from gcr_datapath import (DELAY_MIN, broadband_reference, FIR_TAPS, MAIN_TAP_HIGH, MAIN_TAP_LOW, POINTS, SIGNS,
+from gcr_datapath import (DELAY_MAX, DELAY_MIN, broadband_reference, FIR_TAPS, MAIN_TAP_HIGH, MAIN_TAP_LOW, POINTS, SIGNS,
                           WINDOW_TAPS, Filter, host_spectrum, host_twiddles, join_word, lane_tap,
                           place_windows, rhu, sat, signed16, taps_for, transform,
                           update_taps, windows_for, wrap)
@@ -115,7 +115,7 @@ def access_kind(action):
 
 
 # Durations from an action's start to the next action's start, and the window
-# in which an access takes effect, in clk cycles. A crossing takes 8 to 12 hclk
+# in which an access takes effect, in clk cycles. A crossing takes up to 17 hclk
 # cycles, and the bench adds at most one idle hclk cycle between actions.
 def duration(action):
     if action.op == IRQ_CHECK:
@@ -126,10 +126,10 @@ def duration(action):
     if kind in ("host", "bad"):
         return 4, 7
     if kind == "unmapped":
-        return 4, 29
+        return 4, 40
     if action.resp != OKAY:
-        return 4, 29
-    return 12, 29
+        return 4, 40
+    return 12, 40
 
 
 def effect_window(action):
@@ -323,7 +323,7 @@ class VideoDomain:
         elif WIN_DELAY <= address < WIN_DELAY + 32:
             window = (address - WIN_DELAY) // 4
             if window < self.windows:
-                self.pending_delays[window] = data & 0x3FF
+                self.pending_delays[window] = min(max(data & 0x3FF, DELAY_MIN), DELAY_MAX)
 
     def restart(self, frame):
         if self.solver_state != "idle" or self.swap_kind is not None:
@@ -341,17 +341,16 @@ class VideoDomain:
             return
         self.filter.load_shadow(self.store, self.pending_delays[:self.windows])
         self.swap_kind = "load"
+        self.busy = True
 
     def table_access(self, write, select, address, data):
-        if self.enable or self.busy:
+        if self.enable or self.busy or self.frame < self.clearing_until:
             return ERROR, None
         if select == 0:
             table, size = self.tables["spectrum"], POINTS
         elif select == 1:
             table, size = self.tables["twiddles"], 512
         elif select == 2:
-            if self.frame < self.clearing_until:
-                raise ModelError("tap store access while it is being cleared")
             table, size = self.store, self.tap_count
         else:
             raise ModelError("table select %d is not defined" % select)
@@ -469,6 +468,8 @@ class VideoDomain:
             self.solver_state = "idle"
             if self.enable:
                 self.capture_state = "armed"
+        else:
+            self.busy = False
         self.trace.append(("swap " + self.swap_kind, m))
         self.swap_kind = None
 

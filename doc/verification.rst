@@ -1,0 +1,274 @@
+Payette-GCR verification
+========================
+
+The block is verified at its ports by one self-checking testbench,
+``gcr_tb``, written from the specification and the interface document. It
+instantiates ``gcr`` once, at its default ``LANES``, and plays a case that
+``tests/gen_cases.py`` writes from the bit-exact model. Every output sample is
+compared bit for bit at its fixed delay, every host response and read is
+compared with the model's, and the testbench makes a set of checks of its own
+that need no model. The sign-off command runs the testbench in Verilator, in
+two states. The make targets run the same runs in the simulator, in four
+states by default, and a short four-state check after reset.
+
+Testbench
+---------
+
+The testbench drives ``clk`` with the period given by ``+period_ns`` (9.259 ns
+in sign-off, rounded to 10 ps steps) and ``hclk`` at 20 ns. ``hclk`` starts
+3.101 ns late. The odd picosecond keeps every ``hclk`` edge off every ``clk``
+edge, so no event in the testbench depends on the order of the two clocks.
+Inputs are driven and outputs read at the falling edge of their own clock.
+
+==================  ==========================================================
+Item                Value
+==================  ==========================================================
+Case folder         ``tests/cases/NAME`` for ``+test=NAME``
+Sample ``k``        ``vin_strobe`` high in ``clk`` cycle ``64 + 8k``
+Expected output     ``vout_strobe`` high in ``clk`` cycle ``64 + 8k + 523``
+First resets        ``hresetn`` rises in ``hclk`` cycle 4, ``rst_n`` in ``clk``
+                    cycle 16
+Between strobes     ``vin_data`` and the three flags carry the complement of
+                    the last sample
+After the video     zero samples at the same rate, because the strobes of
+                    later samples finish the last outputs
+``hready``          tied to ``hreadyout`` (the block is the only slave)
+Idle bus cycles     ``hsel`` high with an IDLE write to ``TABLE_DATA``
+Between transfers   one idle ``hclk`` cycle, as the generator assumes
+Run ends            when the end action is reached and the last expected
+                    output is due, or at the watchdog
+==================  ==========================================================
+
+A run passes when its last line is ``BENCH PASS``. A failing run prints up to
+twelve ``ERROR`` lines, stops at the twelfth, prints ``BENCH FAIL`` and raises
+``$error``. A missing or malformed case file, an action past the video and an
+unknown action code fail the run. Actions are numbered from 0 in file order,
+without the comment line.
+
+Case files
+~~~~~~~~~~
+
+The generator writes three files per run in ``$readmemh`` form, each after a
+comment line that names the generator.
+
+=================  ===============================================================
+File               One line per entry
+=================  ===============================================================
+``video.hex``      input sample: [9:0] data, [10] line start, [11] field start,
+                   [12] reference line
+``expected.hex``   output sample: [12:0] as above, [39:16] index ``k`` of its input
+                   sample, in rising order
+``host.hex``       action: [159:136] sample, [135:128] op, [127:112] address,
+                   [111:80] data, [79:48] expected read data, [47:16] mask,
+                   [15:8] response (0 OKAY, 1 ERROR, FF either), [0] timed,
+                   [1] half word
+=================  ===============================================================
+
+An action starts once the strobe of its sample has been driven and the action
+before it has finished. Transfers are single NONSEQ transfers of a word, or of
+a half word where bit 1 is set.
+
+====  ==================================================================
+Op    Action
+====  ==================================================================
+01    write ``data`` to ``address``, check the response
+02    read ``address``, check the response and ``(hrdata & mask)``
+03    ``rst_n`` low from ``clk`` cycle ``64 + 8 * sample + address`` for
+      ``data`` cycles, at that cycle even with a transfer in flight
+04    ``hresetn`` low for ``data`` ``hclk`` cycles from the next cycle,
+      even with a transfer in flight
+05    check ``irq_update`` against ``expect[0]``
+06    read ``UPDATE_CYCLES`` and keep the largest value for the figure
+07    end of the run
+====  ==================================================================
+
+The model's answer to a timed action assumes that it starts within 8 ``clk``
+cycles of its sample, so a later start fails the run as a late timed action.
+A video reset that comes while an earlier action of the case has not started
+fails the run in the same way. Both show a bus slower than the case assumes
+before it turns into wrong values. A transfer cut off by ``hresetn`` passes
+only where the case expects either response. A bus action that follows a host
+reset is handed over while ``hresetn`` is still low, so that it is the
+transfer taken at the first edge after the release. Actions may go back in
+sample. Such an action starts when the one before it ends, and the run prints
+a ``NOTE``.
+
+Runs
+----
+
+Each run is one ``+test=`` argument of the sign-off configuration. The
+generator decides the content of each case. The table gives what each run is
+built to show and the review cases that name it in the design review.
+
+==================  ============================================================  ==============
+Run                 Content                                                       Review cases
+==================  ============================================================  ==============
+``workload``        four adaptations on a five-echo channel, a ``LOAD`` while     S4
+                    adaptation runs, every output checked across each bank
+                    swap, so the next capture sees only the new taps; gives
+                    the figures and the activity for power
+``taps``            a distinct value on every FIR and window tap, loaded by       R3
+                    ``LOAD``, isolated impulses and noise
+``short_windows``   windows at delays 3, 4 and 5 in every read slot of both       R2
+                    history copies
+``edges``           echoes at delays 3, 1023 and -64, window placement on every   R1, S5
+                    start
+``capture_faults``  ``ENABLE`` cleared in a capture, a field without its          R10
+                    reference line, a field start inside a capture, a second
+                    reference line, a ``SEQ_PHASE`` write in a capture
+``bfp``             product peaks of exactly 16,384 and of 16,385                 R11
+``tables``          full loads and read-back of the spectrum, twiddles and tap    R4, R9
+                    store, entries past the tap store, half-word and
+                    misaligned accesses
+``video_reset``     ``rst_n`` alone in mid-traffic after an update, a long pulse  R6, R7, R8,
+                    with a write in flight, a pulse shorter than one ``hclk``     S2
+                    period, accesses inside the reset indicator, indicators
+                    that rise asynchronously
+``host_reset``      ``hresetn`` alone with a register write and a table write in  R6, R8, S3
+                    flight, neighbours of the table word read back, the first
+                    transfer after the release
+``irq_counters``    interrupt status against enable, set against clear,           R6
+                    ``hresetn`` with the interrupt pending, Gray counts and
+                    saturation count
+``restart``         two updates, then ``RESTART`` with a new echo: the tap        S1
+                    store cleared and windows placed anew at new delays
+==================  ============================================================  ==============
+
+Checks of the testbench
+-----------------------
+
+These checks come from the interface document alone and hold in every run.
+
+Video port:
+
+* ``vout_strobe`` is high in the cycles where the expected file has an output
+  and in no other cycle up to the last expected output. A strobe up to three
+  cycles from its due cycle is reported as a wrong delay, further away as an
+  output that should not be there, and a missing strobe as a missing output.
+* Data and the three flags equal the expected word, four-state equal.
+* The delay from input strobe to output strobe is 523 cycles for every sample
+  and never changes within a run.
+* While ``rst_n`` is low, ``vout_strobe`` and the output flags are low.
+
+Host port:
+
+* Every data phase ends OKAY with ``hresp`` low, or ERROR in two cycles:
+  ``hresp`` high with ``hreadyout`` low, then both high. Outside a data phase
+  ``hreadyout`` is high and ``hresp`` low, which covers IDLE transfers.
+* While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` and
+  ``irq_update`` are low. A write of 1 to ``IRQ_ENABLE`` is offered in every
+  cycle of every host reset, and ``IRQ_ENABLE`` is read back afterwards
+  against the value that the case left in it.
+* The transfer sampled at the first ``hclk`` edge with ``hresetn`` high is
+  taken. Where the case has no action waiting, the testbench uses its own
+  read of ``ID`` or its own write of ``TABLE_ADDR`` (read back, then
+  cleared), alternately.
+* After each host reset a byte write and a misaligned write to
+  ``IRQ_ENABLE`` answer ERROR and change nothing.
+* While ``rst_n`` is low, and at the first four ``hclk`` edges at which it is
+  high again, a video access answers ERROR. From the third ``hclk`` edge after
+  ``rst_n`` fell the ERROR comes at once, because the indicator has then
+  passed its two plain flops. The testbench reads ``STATUS`` and writes
+  ``MU`` in that window, and reads ``MU`` back as 4 afterwards unless the
+  case wrote it in between.
+* ``irq_update`` rises only while ``IRQ_ENABLE[0]`` may be set and
+  ``IRQ_STATUS.UPDATE_DONE`` may be set. The status is known clear after
+  ``hresetn``, after a clear or a zero read, and while ``irq_update`` stays low
+  with the enable set. It stays known clear while no update can end: from the
+  fall of ``rst_n`` until 16,384 samples (eight fields of 2048) after the first
+  write of ``ENABLE`` that follows it.
+
+Both ports:
+
+* No control output is X or Z once reset has acted (four-state simulation
+  only): ``vout_strobe``, the output flags, ``scan_out``, ``hreadyout``,
+  ``hresp`` and ``irq_update``.
+* A watchdog ends the run 40,000 ``clk`` cycles after its planned end, and a
+  data phase longer than 4,000 ``hclk`` cycles fails the run.
+
+These checks were seen to fail on stand-ins of the block, each with one fault:
+an output delay of 524 cycles, a dropped output, a changed data bit and a
+changed flag in the expected file, ``irq_update`` driven unknown, an ERROR
+response without its first cycle, a write taken during ``hresetn``, the first
+transfer after ``hresetn`` ignored, an update-done status set by the video
+reset, ``MU`` not back at its reset value after a video reset, and byte and
+misaligned writes answered OKAY. The late timed action and the overtaken
+video reset were seen to fail on the RTL.
+
+The testbench's own transfers go only into gaps of the case, where the next
+action is due later than the own transfer can end, so that no action starts
+later than the model assumed. A check that finds no gap is left out for that
+reset, and the run says so: a ``NOTE`` for an indicator window without an own
+access, and counts in the summary lines for the first transfer after each
+host release and for the ``MU`` read-back.
+
+Figures
+-------
+
+The workload run prints the figures that the locked goals read. Every other
+run prints them too, and the sign-off takes the workload's.
+
+===========================  ================================================
+Figure                       Measured as
+===========================  ================================================
+``cycles_per_sample``        mean ``clk`` cycles between the output strobes of
+                             consecutive samples over the whole run
+``update_cycles``            largest ``UPDATE_CYCLES`` read by an op 06 action
+``output_delay_cycles``      largest ``clk`` cycle count from the input strobe
+                             of a sample to its output strobe
+===========================  ================================================
+
+The summary also gives the shortest and longest data phase of an OKAY
+transfer to the video domain, which the case generator's timing depends on.
+
+Four-state check after reset
+----------------------------
+
+``gcr_xcheck_tb`` runs the block in four states from an unknown start, with
+the kit's SRAM models and the clock gate model. Both resets are applied and
+released as in the testbench, video samples arrive at the normal rate with
+line, field and reference flags, and the host reads and writes registers of
+both domains, including a transfer of the wrong size. For 1,200 ``clk``
+cycles after ``rst_n`` rises, no control output may be X or Z. The check
+prints ``XCHECK PASS`` or ``XCHECK FAIL`` and the make target fails with it.
+Unknown ``vout_data`` is reported as a note, because the data are compared in
+the testbench runs.
+
+The check was seen to fail on a scratch copy of the RTL in which
+``irq_update`` is driven unknown: it reported the output unknown in every
+``hclk`` cycle after reset and the target exited non-zero.
+
+Commands
+--------
+
+=================================  ==================================================
+Command                            Runs
+=================================  ==================================================
+``make bench``                     every run of the sign-off list, in four states
+``make bench SIM_STATES=2``        the same runs in two states, as in sign-off
+``make bench-one TEST=name``       one run
+``make xcheck``                    the four-state check after reset
+=================================  ==================================================
+
+The targets take the design files and the run list from the design
+description that the sign-off reads, so the two cannot drift apart. Logs go
+to ``build/bench``. The sign-off's own testbench check is
+``signoff run signoff/gcr.toml --only lock,design,bench``.
+
+Not covered
+-----------
+
+* Only the default ``LANES`` is simulated. Other sizes are covered by
+  synthesis alone.
+* Scan shift, ``test_mode`` and ``scan_en`` are held low here. The scan
+  chains have their own simulation.
+* ``hready`` from another slave is never low, BUSY transfers and bursts are
+  never issued, ``hburst`` and ``hprot`` keep one value, and no address phase
+  meets the last cycle of the data phase before it.
+* The simulation has no delays, so metastability and the timing of the
+  synchronizers are left to the crossing check of the sign-off.
+* The testbench cannot see update-done events. A false event from
+  ``hresetn`` while updates are possible is found only by the case's own
+  reads of ``IRQ_STATUS`` and its ``irq_update`` checks.
+* Outputs whose input sample lies in the last 80 samples of a video are not
+  in the expected file and are not checked.

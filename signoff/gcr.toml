@@ -1,0 +1,2 @@
+include = "signoff/gcr.limits.toml"
+design = "design.json"
