@@ -90,7 +90,8 @@ set held_result [get_cells {u_host.u_handshake.result[*}]
 set_max_delay 9.259 -ignore_clock_latency -from $held_result -to [get_clocks hclk]
 set_false_path -hold -from $held_result -to [get_clocks hclk]
 
-# The raw host reset presets the clk-side host reset indicator directly so that a short pulse is seen. Its 9 ns
-# input budget counts into this bound, so the path cannot meet it while the pin drives the indicator.
-set_max_delay 9.259 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
-set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
+# The host reset presets the clk-side host reset indicator through an hclk flop that hresetn clears directly,
+# so that a short pulse is seen. One clk period bounds the preset's arrival as for the other crossings.
+set host_running [get_cells {u_host.host_running*}]
+set_max_delay 9.259 -ignore_clock_latency -from $host_running -to [get_clocks clk]
+set_false_path -hold -from $host_running -to [get_clocks clk]

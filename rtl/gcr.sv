@@ -284,6 +284,7 @@ module gcr #(
     .irq_update(irq_update),
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .reset_n(reset_n),
     .enable(enable),
     .restart(restart),

@@ -21,6 +21,7 @@ module gcr_host #(
   // VIDEO DOMAIN
   input  logic clk,
   input  logic rst_n,                              // video reset pin, for the indicator only
+  input  logic test_mode,                          // scan test: reset pins act directly
   input  logic reset_n,
 
   // CONTROLS
@@ -420,12 +421,28 @@ module gcr_host #(
   logic table_ready;
 
   // HOST RESET INDICATOR
+  // hresetn clears an hclk flop directly and that flop presets the indicator, so that the crossing
+  // starts at a register whose delay fits one clk period while a pulse shorter than hclk is still
+  // seen. In test mode the pin drives the preset itself, so that scan controls it.
+  logic host_running;
+  logic host_reset_preset_n;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      host_running <= 1'b0;
+    end else begin
+      host_running <= 1'b1;
+    end
+  end
+
+  assign host_reset_preset_n = test_mode ? hresetn : host_running;
+
   gcr_sync #(
     .STAGES(3),
     .RESET_VALUE(1'b1)
   ) u_host_reset_sync (
     .clk(clk),
-    .reset_n(hresetn),
+    .reset_n(host_reset_preset_n),
     .d(1'b0),
     .q(host_reset_synchronized)
   );
