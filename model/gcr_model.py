@@ -259,7 +259,7 @@ class VideoDomain:
     # REGISTERS
     def status(self):
         clearing = self.frame < self.clearing_until
-        return (int(self.busy) | int(self.placed) << 1 | int(self.fft_saturated) << 2
+        return (int(self.busy or clearing) | int(self.placed) << 1 | int(self.fft_saturated) << 2
                 | int(self.refused) << 3 | int(clearing) << 4)
 
     def read_register(self, address):
@@ -297,6 +297,8 @@ class VideoDomain:
             # least 80 samples after the write
             self.blind_until = (cycle - FIRST_STROBE) / SAMPLE_CYCLES + 80
         if address == CTRL:
+            # BUSY covers a running clear, and the host port judges LOAD by BUSY before this write
+            clearing = frame < self.clearing_until
             if data & 2:
                 self.restart(frame)
             enable = data & 1
@@ -308,7 +310,7 @@ class VideoDomain:
                 self.enable = 0
                 self.capture_state = "off"
             if data & 4:
-                self.load(frame)
+                self.load(frame, clearing)
         elif address == MU:
             self.mu = data & 0xF
         elif address == CAP_OFFSET:
@@ -335,8 +337,8 @@ class VideoDomain:
         self.clearing_until = frame + (CLEAR_FRAMES if self.late else 1)
         self.trace.append(("restart", frame))
 
-    def load(self, frame):
-        if self.enable or self.busy:
+    def load(self, frame, clearing=False):
+        if self.enable or self.busy or clearing:
             self.trace.append(("load ignored", frame))
             return
         self.filter.load_shadow(self.store, self.pending_delays[:self.windows])

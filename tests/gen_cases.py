@@ -169,12 +169,14 @@ class Case:
         self.phase_writes.append((sample, value))
         return sample
 
-    def video_reset(self, offset, length):
+    def video_reset(self, offset, length, edge=False):
         # keep both reset edges clear of output strobes and of the edge that
-        # decides the first strobe taken
+        # decides the first strobe taken; with edge set, a strobe is sampled at
+        # the second rising edge after the release, one edge too early to be taken
         output_margin = (offset - OUTPUT_DELAY) % SAMPLE_CYCLES
         strobe_margin = (offset + length + 2) % SAMPLE_CYCLES
-        assert 3 <= output_margin <= 5 and 3 <= strobe_margin <= 5
+        assert 3 <= output_margin <= 5
+        assert strobe_margin == SAMPLE_CYCLES - 1 if edge else 3 <= strobe_margin <= 5
         sample = self.cursor
         self.act(Action(sample, VIDEO_RESET, offset, length))
         low = FIRST_STROBE + SAMPLE_CYCLES * sample + offset
@@ -722,7 +724,23 @@ def run_video_reset(lanes):
     after = case.add_field()
     case.at(max(case.cursor, after + AFTER_FIELD))
     case.read(FIELD_COUNT, want=1)
-    case.end(after + 400)
+
+    # a release one edge short of a strobe: the synchronizer drops that strobe
+    case.at(case.idle() + 40)
+    case.video_reset(7, 6, edge=True)
+    case.at(case.idle() + 4)
+    case.read(FIELD_COUNT, want=0)
+
+    # a LOAD written with RESTART waits for the clear, then swaps
+    case.at(case.idle() + CLEAR_FRAMES + 100)
+    case.write(WIN_DELAY + 4, 400)
+    load = case.write(CTRL, 6, timed=True, note="RESTART and LOAD")
+    swap = case.fill_to(load + AFTER_WRITE)
+    case.add_field()
+    case.at(max(case.idle(), swap + AFTER_FIELD))
+    case.read(WIN_DELAY + 4, want=400)
+    case.read(STATUS, want=0)
+    case.end(case.cursor + 400)
     return case
 
 
