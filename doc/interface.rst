@@ -59,7 +59,7 @@ two-cycle ERROR response and changes nothing. Addresses that map no register
 read as zero, ignore writes and answer OKAY. Writes to read-only registers
 are ignored. Host registers answer with no wait state. Video registers and
 table data cross to ``clk`` and hold ``hreadyout`` low until the crossing
-returns, usually 8 to 12 ``hclk`` cycles. Such an access answers OKAY when
+returns, usually 13 to 15 ``hclk`` cycles. Such an access answers OKAY when
 the video domain performed it and ERROR when it did not (video reset, or a
 table access while adaptation runs).
 
