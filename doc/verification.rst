@@ -272,3 +272,36 @@ Not covered
   reads of ``IRQ_STATUS`` and its ``irq_update`` checks.
 * Outputs whose input sample lies in the last 80 samples of a video are not
   in the expected file and are not checked.
+
+Coverage and mutants
+--------------------
+
+The sign-off's coverage and mutant checks run the same eleven runs. On the
+commit that added the reset-edge and held-LOAD cases they gave 97.7% of
+lines and 96.9% of branches, 26 of 30 mutants over all modules and 16 of 20
+in control logic (runs so3 and so5 of that commit). Before those two cases
+the draw over all modules stood at 25 of 30, and the two survivors they
+answer were a lost LOAD during a clear and the reset synchronizer's bypass.
+
+The survivors of the last draw, with what we found when we read them:
+
+=========  ==========================================================  =========================================
+Mutant     Change                                                      Reading
+=========  ==========================================================  =========================================
+0          the solver's ``delay_write`` is never reset                 a stray write after power-up lands in a
+                                                                       shadow delay that every later LOAD or
+                                                                       placement writes again before any swap,
+                                                                       so no output shows it
+9          one stage of the ``SAT_COUNT`` synchronizer is never reset  the host copy is held by the video reset
+                                                                       indicator until that stage has flushed
+13         the tap store's macro enable stuck at 1                     extra reads while idle, whose data the
+                                                                       solver never uses
+18         the reset synchronizer bypassed for one window lane         the lane's registers are held by gated
+                                                                       clocks that stay closed in the two cycles
+                                                                       that the bypass gains
+96         the start of the ``UPDATE_CYCLES`` count inverted           the model does not predict
+                                                                       ``UPDATE_CYCLES``, so no case checks its
+                                                                       value; this one is a test gap
+97, 99     tap sweep limits of the solver                              not analysed yet
+105        a history read issue condition in the filter                not analysed yet
+=========  ==========================================================  =========================================
