@@ -450,7 +450,8 @@ def run_edges(lanes):
 
 def run_capture_faults(lanes):
     case = Case("capture_faults", lanes, cap_offset=16)
-    case.channel(0, {120: 51, -8: -26})
+    # two echoes 17 samples apart that only a start between 4 and 18 covers together
+    case.channel(0, {18: 51, 35: 51, 120: 38, -8: -26})
     setup_adaptation(case, mu=2)
 
     # ENABLE cleared during a capture: abandoned, not counted
@@ -488,6 +489,14 @@ def run_capture_faults(lanes):
     case.stop_after(last)
     after_swap(case, swap, 1)
     case.read(DISCARD_COUNT, want=4)
+    case.read(WIN_DELAY, note="one window on the echoes at 18 and 35")
+
+    def one_window_covers_both(result):
+        delays = [record["delays"] for record in result.updates if record["kind"] == "placement"][-1]
+        if not any(d <= 18 and d + 31 >= 35 for d in delays):
+            raise ModelError("capture_faults: no window covers both echoes at 18 and 35: %s" % delays)
+
+    case.checks.append(one_window_covers_both)
     case.end(swap + 600)
     return case
 
@@ -792,8 +801,9 @@ def run_host_reset(lanes):
     case.read(IRQ_ENABLE, want=1)
     case.read(TABLE_ADDR, want=0)
     case.at(case.idle() + 8)
+    # the interrupted write may or may not have landed on entry 5; every other entry must be unchanged
     case.table(2, 5, [store[5] & 0xFFFF])
-    case.read_table(2, 4, [v & 0xFFFFFFFF for v in store[4:7]])
+    case.read_table(2, 0, [v & 0xFFFFFFFF for v in store])
     load = case.write(CTRL, 4, timed=True, note="LOAD")
     swap = case.fill_to(load + AFTER_WRITE)
     case.at(swap + AFTER_FIELD)
