@@ -161,7 +161,8 @@ Second review
      - serious
      - The held register has no reset, and after ``hresetn`` no new request
        starts until the video side is seen idle.
-     - run ``host_reset`` (a table write in flight, neighbours read back)
+     - run ``host_reset`` (a table write in flight, then the whole tap
+       store read back)
    * - S4
      - A capture could start between the end of an update and its bank
        swap, so it mixed fields from before and after the swap.
@@ -176,4 +177,5 @@ Second review
      - serious
      - Placement scores every start from 3 to 992 with a running sum, one
        pass per window, within the update budget.
-     - run ``edges`` and the solver's placement case
+     - run ``capture_faults`` (echoes at 18 and 35, one window reads back
+       between 4 and 18)
