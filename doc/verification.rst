@@ -238,6 +238,98 @@ The check was seen to fail on a scratch copy of the RTL in which
 ``irq_update`` is driven unknown: it reported the output unknown in every
 ``hclk`` cycle after reset and the target exited non-zero.
 
+Scan shift simulation
+---------------------
+
+``gcr_scan_tb`` shifts a pattern through all 16 scan chains of the layout
+netlist in four states and checks that each chain returns it intact. The
+netlist is written from the latest database of the flow (final, routed,
+clock tree or placed), provided that every stage after placement is newer
+than the one before it. A clock tree or route built on an earlier placement
+carries other chains than the report, so it is passed over. Standard cells
+are modelled from their Liberty functions. The clock gate, which the Liberty
+functions leave out, takes its own model, and the SRAMs take the kit's
+functional models.
+
+The testbench holds ``test_mode``, ``scan_en``, ``rst_n`` and ``hresetn``
+high and runs ``clk`` and ``hclk`` in phase at the 40 ns shift period. The
+clock gates are then open through their test enable and the reset
+synchronizers are bypassed. Chain ``k`` receives a marker (a one, then ``k``
+in four bits, most significant first), followed by alternating ones and
+zeros. The run lasts twice the longest chain plus 21 cycles, so that every
+chain is filled with the pattern and emptied again.
+
+=========================  ====================================================
+Check                      Passes when
+=========================  ====================================================
+Length                     the chain's own marker first appears at its
+                           ``scan_out`` in the cycle equal to its length in the
+                           placement's chain report
+Data                       from that cycle to the end of the run, ``scan_out``
+                           equals the input delayed by the chain length, four
+                           state equal
+Shift edges                at every rising clock edge of every scan flop, the
+                           clock rises from 0 to 1, the reset is high and the
+                           scan enable is high
+Flop count                 the netlist has as many scan flops as the reported
+                           chains hold, and no other flop or latch
+=========================  ====================================================
+
+The shift edge check is there because four-state simulation is optimistic
+in two places. A clock gate with an unknown enable still gives edges, and an
+unknown reset reads as inactive. Without the check, a clock gate whose test
+enable is tied low passed the run.
+
+The run prints one line per chain, one line for the cells, and ``SCAN PASS``
+or ``SCAN FAIL``. A missing chain report or length, a netlist that does not
+compile, or any failed check makes the target exit non-zero. The marker
+search relies on the chains starting unknown, so the testbench runs in four
+states only. In two states a random start could show a marker early, which
+fails the run.
+
+The first run of the check, on the final database at 40 lanes and the chain
+report of its placement, gave these figures. The placed database of the same
+flow gave the same result.
+
+=========================  ======  ======  ==============================
+Chains                     Clock   Length  Result
+=========================  ======  ======  ==============================
+0, 5, 10                   clk     1,303   marker at the length, no error
+1 to 4, 6 to 9, 11 to 14   clk     1,304   marker at the length, no error
+15                         hclk    321     marker at the length, no error
+=========================  ======  ======  ==============================
+
+All 19,878 scan flops were on the chains, every shift edge was clean, and
+the run took 2,629 shift cycles and about 45 s with four threads on a loaded
+machine. The check was seen to fail on scratch copies of that netlist, each
+with one fault:
+
+* the scan inputs of the first flops of chains 3 and 4 swapped (equal
+  lengths, so only the marker's index told them apart),
+* one scan input in chain 7 tied low,
+* one flop of chain 8 bypassed (marker one cycle early),
+* the ``test_mode`` select of both reset synchronizers tied low (every
+  ``clk`` chain corrupted),
+* the test enable of the capture clock gate tied low (caught by the shift
+  edge check alone),
+* a chain report giving chain 5 two flops more than it has.
+
+The simulation leaves out:
+
+* Capture. ``scan_en`` never falls, so the paths into the flops' data pins
+  and the capture clocking are not simulated, and no ATPG patterns are run.
+  We have no fault coverage figure.
+* Timing. The simulation has no delays, so hold and setup on the chains at
+  the shift period are left to the sign-off's timing of the shift mode.
+* Resets in test mode. Both resets stay high, so the run does not show that
+  the reset pins reach every flop, only that the bypass keeps the ``clk``
+  domain reset inactive while the synchronizer flops shift.
+* The functional enables of the clock gates, the SRAMs (none of their pins is
+  on a chain), and any phase of ``hclk`` other than in phase with ``clk``.
+* The order of flops within a chain. The report names only the first and
+  last flop of each chain, so the order is checked through the length and
+  the data alone.
+
 Commands
 --------
 
@@ -248,6 +340,9 @@ Command                            Runs
 ``make bench SIM_STATES=2``        the same runs in two states, as in sign-off
 ``make bench-one TEST=name``       one run
 ``make xcheck``                    the four-state check after reset
+``make scan-sim``                  the scan shift simulation on the latest layout
+                                   database (``SCAN_DB`` names another database,
+                                   ``SCAN_NETLIST`` a netlist)
 =================================  ==================================================
 
 The targets take the design files and the run list from the design

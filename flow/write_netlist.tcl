@@ -1,0 +1,2 @@
+read_db $::env(GCR_NETLIST_DB)
+write_verilog $::env(GCR_NETLIST)
