@@ -322,7 +322,6 @@ module gcr #(
     .refuse_event(refuse_event),
     .update_event(update_event),
     .field_event(field_event),
-    .out_strobe(out_strobe),
     .out_saturated(out_saturated)
   );
 

@@ -67,8 +67,7 @@ module gcr_host #(
   input  logic refuse_event,
   input  logic update_event,
   input  logic field_event,
-  input  logic out_strobe,
-  input  logic out_saturated
+  input  logic out_saturated                       // one pulse per saturated output sample
 );
 
   localparam int WINDOWS = (LANES - 8) / 4;
@@ -396,7 +395,7 @@ module gcr_host #(
   ) u_sat_count (
     .source_clk(clk),
     .source_reset_n(reset_n),
-    .increment(out_strobe && out_saturated),
+    .increment(out_saturated),
     .destination_clk(hclk),
     .destination_reset_n(hresetn),
     .hold(video_reset),

@@ -55,3 +55,9 @@ reason = "held request word: loaded before the request rises and read by the vid
 scheme = "qualified"
 from = ["u_host.u_handshake.result"]
 reason = "held result word: loaded before the acknowledge rises and read by the host side only after the synchronized acknowledge (What not to do in RTL, bus tearing, Gray vs binary, Do / don't decision map: handshake with a held register)"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "the slave takes single word transfers, so burst type and protection are ignored, and NONSEQ and SEQ are told from IDLE and BUSY by htrans[1] alone"
