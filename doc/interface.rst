@@ -133,7 +133,9 @@ Sel    Table           Entries  Entry
 =====  ==============  =======  ====================================================
 
 FIR tap ``i`` is tap-store entry ``i`` and tap ``j`` of window ``w`` is entry
-``64 + 32 w + j``. An entry beyond the table reads zero and ignores writes.
+``64 + 32 w + j``. An entry beyond the table, and every entry of
+``TABLE_SEL`` 3, reads zero and ignores writes. Such an access answers OKAY
+and advances ``TABLE_ADDR``.
 
 The host loads the twiddles as ``tr = round(16384 cos(2 pi k / 2048))`` and
 ``ti = round(-16384 sin(2 pi k / 2048))``. For a reference ``g`` (the
@@ -179,7 +181,10 @@ Interrupt set against its clear                 set wins
                                                 discarded
 ``RESTART`` while an update runs               the update finishes with its swap, then the
                                                 clear runs
-``LOAD`` while adaptation runs                  ignored
+``LOAD`` while adaptation runs                  ignored: ``LOAD`` is taken only when ``ENABLE`` is
+                                                clear before and after the write and ``BUSY`` is
+                                                low; a ``LOAD`` written with ``RESTART`` waits
+                                                for the clear
 ``ENABLE`` cleared during a capture             the capture is abandoned, not counted
 Two accesses to the crossing                    taken in order; the second waits
 ==============================================  =================================================
@@ -215,4 +220,10 @@ After each reset ends:
   plain flops). A video access whose address phase comes earlier answers
   ERROR; host registers answer at once.
 * Host: the transfer whose address phase is sampled at the first rising
-  ``hclk`` edge with ``hresetn`` high is taken.
+  ``hclk`` edge with ``hresetn`` high is taken. For six ``hclk`` cycles after
+  that edge the host port starts no crossing, so that it never reads an
+  acknowledge from before the video side saw the host reset. A video access
+  in that time waits.
+* After its own reset the video side takes no request until it has seen the
+  host port's video reset indicator rise and clear again, so a request raised
+  just before the indicator rose is never performed.
