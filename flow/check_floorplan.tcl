@@ -207,5 +207,158 @@ foreach name {VDD VSS} {
 check supply/pins [expr {![llength $supply_misses]}] [expr {[llength $supply_misses] ? [join $supply_misses {, }] : "VDD and VSS on TopMetal1"}]
 check supply/topmetal2 [expr {![llength $above]}] "[llength $above] grid shapes on TopMetal2"
 
+# SCAN CHAINS
+# Chains are stitched after the first global placement, so the floorplan has none to trace. Each chain
+# runs from its scan_in pin through the scan data pins (SCD), across any repair buffers, to its scan_out pin.
+# Repair may put buffers, delay cells or inverter pairs on a chain, so the trace passes through them and
+# keeps the count of inversions, which must be even at every scan data pin.
+proc repeater_kind {master} {
+  set name [$master getName]
+  if {[regexp {^sg13g2_(buf|dlygate)} $name]} {
+    return buffer
+  }
+  if {[regexp {^sg13g2_inv_} $name]} {
+    return inverter
+  }
+  return ""
+}
+
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next ""
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+        set next [$input getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc chain_sinks {net} {
+  set found {}
+  set nets [list [list $net 0]]
+  set seen {}
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net parity
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName] $parity]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set kind [repeater_kind [$inst getMaster]]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found [list flop $inst $parity]
+      } elseif {$kind ne ""} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [list [$output getNet] [expr {$kind eq "inverter" ? 1 - $parity : $parity}]]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+if {$stage ne "floorplan"} {
+  set chain_lengths {}
+  set chain_problems {}
+  set chained 0
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL"} {
+      set port [$block findBTerm "scan_in\[$chain\]"]
+    }
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      lappend chain_problems "chain $chain has no scan_in pin"
+      continue
+    }
+    set net [$port getNet]
+    set length 0
+    set clocks {}
+    set last ""
+    set ending ""
+    while {1} {
+      set sinks [chain_sinks $net]
+      if {[llength $sinks] != 1} {
+        set at [expr {$last eq "" ? "scan_in" : [$last getName]}]
+        lappend chain_problems "chain $chain forks or stops after $length flops at $at ([llength $sinks] sinks on [$net getName])"
+        break
+      }
+      lassign [lindex $sinks 0] kind item parity
+      if {$parity} {
+        lappend chain_problems "chain $chain inverts after $length flops"
+      }
+      if {$kind eq "port"} {
+        set ending $item
+        break
+      }
+      incr length
+      set last $item
+      set clock_pin [$item findITerm CLK]
+      lappend clocks [clock_root $clock_pin]
+      set net [[$item findITerm Q] getNet]
+      if {$net eq "NULL" || $length > 5000} {
+        lappend chain_problems "chain $chain breaks after $length flops"
+        break
+      }
+    }
+    incr chained $length
+    set clocks [lsort -unique $clocks]
+    if {$ending ne "scan_out\[$chain\]"} {
+      lappend chain_problems "chain $chain ends at '$ending'"
+    }
+    if {[llength $clocks] != 1} {
+      lappend chain_problems "chain $chain mixes clocks: $clocks"
+    } elseif {$chain == 15 && $clocks ne "hclk"} {
+      lappend chain_problems "chain 15 runs on $clocks, not hclk"
+    } elseif {$chain != 15 && $clocks ne "clk"} {
+      lappend chain_problems "chain $chain runs on $clocks, not clk"
+    }
+    if {$last ne "" && [string match {*stage\[0\]*} [$last getName]]} {
+      lappend chain_problems "chain $chain ends on the synchronizer stage [$last getName]"
+    }
+    if {$chain != 15} {
+      lappend chain_lengths $length
+    }
+  }
+  foreach problem $chain_problems {
+    puts "INFO  scan chain problem: $problem"
+  }
+  check scan/chains [expr {![llength $chain_problems]}] \
+    [expr {[llength $chain_problems] ? [join [lrange $chain_problems 0 3] {, }] : "16 chains traced from scan_in to scan_out"}]
+  check scan/chained [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain"
+  if {[llength $chain_lengths]} {
+    set spread [expr {[tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths]}]
+    check scan/balance [expr {$spread <= 1}] "clk chains of [tcl::mathfunc::min {*}$chain_lengths] to [tcl::mathfunc::max {*}$chain_lengths] flops"
+  }
+}
+
 puts "floorplan check ($stage): [expr {$checks - $misses}] passed, $misses failed"
 exit [expr {$misses > 0}]
