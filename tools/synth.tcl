@@ -70,7 +70,8 @@ puts -nonewline $output [regsub -all "\\m([join $units |])\\." $constraints {\1/
 close $output
 read_sdc -read_dir /opt/signoff $synthesis_sdc
 
-synthesize -effort medium
+# The stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages $result_dir/stages
 
 # REPORTS
 report_results > $result_dir/synth_results.txt
