@@ -159,6 +159,50 @@ the 39 um at the pin edge, so the 20 um pitch puts at least two straps across
 it in either orientation. ``VDDARRAY!`` joins ``VDD``, because the block has
 one supply.
 
+Clock tree and routing
+----------------------
+
+Both clocks get a tree of the kit's buffers (``sg13g2_buf_4``, ``_8`` and
+``_16``). Liberty limits every cell to eight loads, clock cells included, so
+the sink clusters hold eight. The tree builder is held to 0.2 ns of skew,
+because it otherwise spends skew on the data paths and the insertion delay
+must stay under 2.7 ns. The ``clk`` tree starts at the pin in the middle of
+the south edge.
+
+The tree builder puts macros on a tree of their own, balanced apart from the
+registers. We therefore take the SRAM clock pins off their nets before the
+tree is built, and afterwards hang each one on a copy of the nearest leaf
+buffer of its own tree (the root tree, the capture gate's or the transform
+gate's), driven from the same net as that leaf. A parent net that already
+has eight loads is passed over. Each SRAM then sees the latency of the
+registers at its pins. The kit's clock gate has a single drive strength, so
+a gate must drive one tree buffer within 20 um of it, or the flow puts a
+``sg13g2_buf_16`` beside it.
+
+The figures below are from run route-03 on the routed database, extracted
+with the kit's nominal rules and timed with the constraints' 5% derates.
+
+============================  ==========  ==========  ==========
+Insertion delay of ``clk``    slow        typical     fast
+============================  ==========  ==========  ==========
+Latest register clock pin     2.092 ns    1.352 ns    0.926 ns
+Earliest register clock pin   1.791 ns    1.157 ns    0.794 ns
+SRAM clock pins               1.877 to    1.209 to    0.824 to
+                              1.966 ns    1.279 ns    0.872 ns
+============================  ==========  ==========  ==========
+
+The ``clk`` tree has 5,474 buffers on up to 10 levels, and ``hclk`` 62
+buffers on 4 levels with 0.655 to 0.664 ns of latency. After the tree, we set
+``clock_tree_built``, read the constraints again so that the port budgets
+follow the mean clock arrival, and repair setup with a margin of 0.3 ns and
+hold with 0.03 ns, or 0.1 ns at the SRAM inputs.
+
+Signals are routed on Metal2 to Metal5. The global router keeps back 65% of
+Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 for the detailed router.
+In route-03 no gcell edge was over its track count, while 23,818 edges used
+part of that reserve, most of them in the east half of the lane array. The
+detailed router ended with no violation and no antenna violation.
+
 Checks
 ------
 
@@ -168,8 +212,9 @@ utilization 62% within one point on the floorplan), the macro count,
 orientation, placement status and halos, the absence of cells inside a halo,
 the edge of every pin and the clock pin's place, the routing layers, the
 supply pins on TopMetal1 and nothing on TopMetal2, the scan swap (no plain
-flop left, every scan enable connected) and the flow's own settings. Scan
-chains are not stitched yet, so the check does not look at them.
+flop left, every scan enable connected) and the flow's own settings. The
+chains are stitched during placement and listed in the chain report, which
+the check does not read.
 
 We saw the check fail twice: on the first floorplan of place-04, whose macros
 had no halo in the database (``macros/halo`` missed eight times), and on a

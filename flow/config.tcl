@@ -33,9 +33,9 @@ set dont_use_cells {
 }
 
 # FLOORPLAN
-# The outline follows the cell area until the RTL is frozen; from then on it holds the die's width and height
-# in um, and a change of area shows as a change of utilization.
-set frozen_outline {}
+# The outline followed the cell area until the RTL was frozen; it now holds the die's width and height in um
+# from run place-10, and a change of area shows as a change of utilization.
+set frozen_outline {2664.165 1776.11}
 set utilization 0.62
 set aspect_ratio 1.5
 set core_margin 10.0
@@ -62,6 +62,8 @@ set scan_twins {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+set scan_chain_count 16
+set scan_band_rows 4
 
 # POWER GRID
 set rail_width 0.44
@@ -82,8 +84,44 @@ set place_density 0.70
 set port_buffer sg13g2_buf_4
 set setup_margin 0.0
 
+# REPAIR AFTER THE TREE
+# The sign-off extracts 12% more capacitance at the slow corner than the flow's rules give. It read the slot
+# select paths 0.7 to 0.9 ns worse than the flow, where single-drive gates drove 100 to 180 fF with slews of
+# 1.0 to 1.5 ns, inside the Liberty limit of 2.5 ns. Repairs after the tree keep a fifth of each slew and load
+# limit in hand, hold every data net to a 0.6 ns slew, and keep a setup margin.
+set repair_slew_margin 20
+set repair_cap_margin 20
+set repair_max_slew 0.6
+set post_cts_setup_margin 0.3
+
+# CLOCK TREE
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_max_skew 0.2
+set gate_buffer_reach 20.0
+
+# HOLD
+# SRAM address and data inputs take 0.1 ns of hold margin in all, the rest of the design 0.03 ns.
+set hold_uncertainty 0.05
+set hold_margin 0.03
+set sram_hold_margin 0.07
+
 # CLONING
 # Registers of the filter that reach every lane. A register with more loads than the cells' fanout limit is
 # copied so that each copy drives at most that many.
 set clone_registers {u_filter.broadcast_sample* u_filter.slot_select* u_filter.bank_swap*}
 set clone_fanout 8
+
+# ROUTING
+# Global route keeps back 65% of Metal2 and 50% of Metal3 for pin access and 15% above.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set route_setup_gate 0.5
+set route_time_limit 3600
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# EXTRACTION
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -39,6 +39,7 @@ global_placement -timing_driven -skip_initial_place -density $place_density -kee
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] clone.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 # REPAIR
 repair_design

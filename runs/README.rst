@@ -8,8 +8,11 @@ columns are read so:
   For synthesis runs, the slack that synthesis estimates for its worst path.
 * ``hold_ns``: hold at the fast corner in functional mode. Before the clock
   tree the clocks are ideal, so this figure says little.
-* ``overflow``: the density overflow at the end of global placement. No run
-  has been routed yet, so there is no routing overflow and no DRC count.
+* ``overflow``: for runs that end at placement, the density overflow at the
+  end of global placement. For routed runs, the global route's overflow
+  against the real track count, with the share of the reserve that the
+  layer adjustments keep back given in the run's note.
+* ``drc``: the router's violations on the final database.
 * ``cells``: instances in the netlist or database, SRAMs included.
 * ``area_um2``: cell and macro area, by synthesis or after placement.
 

@@ -17,3 +17,9 @@ early-03,40,early check,,,,,,,,place-09.rst,signoff/gcr.toml without modes: SIGN
 place-08,40,placement,-0.082,-0.246,-0.187,0.0997,,91036,2902951,place-09.rst,worst paths reported by path group; same database as place-07
 place-09,40,placement,-0.083,-0.249,-0.222,0.0997,,91562,2909600,place-09.rst,final constraints and settings of this drop
 early-04,40,early check,,,,,,,,place-09.rst,func and shift modes on place-09: SIGNOFF PARTIAL (lock sdc constrained exceptions pass)
+place-10,40,placement,-0.082,-0.245,-0.171,0.0994,,104636,2999914,place-11.rst,filter lanes on three shared clock gates; no scan chains yet
+place-11,40,placement,-1.310,-91.886,-0.159,0.0990,,103343,2995786,place-11.rst,first scan stitching: hclk flops put on clk chains by an escaped-name mismatch; outline frozen from here on
+place-12,40,placement,0.777,0.000,-0.162,0.0990,,102993,2992047,place-11.rst,chains by clock domain: 15 of 1303 or 1304 clk flops and chain 15 of 321 hclk flops
+route-01,40,routed,0.352,0.000,0.032,0,0,239668,3105414,route-01.rst,flow's nominal extraction; global route used 23325 tracks of the layers' reserve on 17696 edges; cells with fill
+signoff-01,40,sign-off,-0.374,,,,,,,route-01.rst,on route-01; stopped at 23 minutes when route-02 rewrote the DEF; setup and scan port faults
+route-02,40,routed,0.053,0.000,0.068,0,0,236118,3136241,route-01.rst,rebuilt by a check target on a later RTL drop while signoff-01 ran; 25388 edges into the reserve; cells with fill
