@@ -343,3 +343,23 @@ test enable on ``scan_en``) cover the delay line and window registers, the
 lanes' shadow banks, and the capture, transform and solver when idle. The
 design has full scan with 16 chains. ``test_mode`` bypasses the reset
 synchronizers so that the reset pins control every flop during test.
+
+RTL freeze
+----------
+
+The RTL was frozen after the first full pass through routing and the whole
+sign-off (runs place-11 to route-03). The outline was fixed then from the
+synthesized area with scan at 62% utilization and 1.5 to 1:
+
+=========================  ==========================
+Item                       Value
+=========================  ==========================
+Die                        2664.165 x 1776.110 um
+Die area                   4.732 mm2
+Aspect ratio               1.500
+``LANES``                  40 (eight windows)
+=========================  ==========================
+
+Later RTL changes need a reason from a report, a review or a failing test,
+and the flow keeps this outline, so that a change of cell area shows as a
+change of utilization.
