@@ -52,35 +52,89 @@ signoff: finish
 	  $(MAKE) check-floorplan check-insertion check-stage-slack check-utilization scan-sim xcheck || status=1; exit $$status
 
 # CONTINUOUS INTEGRATION
-# Every step prints PASS or FAIL with its log, and the last line counts them. The flow runs at full size
-# through detailed routing; its own slack and router checks fail unless signoff/pending lists the item.
+# Every step runs whatever the others gave, prints PASS or FAIL with its time, and the last line counts them.
+# The flow runs at full size to the final database, whose slack and router checks fail unless signoff/pending
+# lists the item. A layout stage that the flow lacks prints SKIP and counts neither way. Once a stage fails, the
+# later ones fail without running.
 CI_DIR := build/ci
 CI_RESULTS := $(CI_DIR)/results
-CI_FUNCTION := lock,design,bench,coverage,mutants
+CI_THREADS := 4
+CI_FUNCTION_RUN := signoff run signoff/gcr.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function \
+  -j $(CI_THREADS)
+CI_LANES_RTL := $(or $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/gcr.sv),rtl)
+CI_DB_place := $(BUILD)/3_place.odb
+CI_DB_cts := $(BUILD)/4_cts.odb
+CI_DB_global-route := $(BUILD)/5_1_global_route.odb
+CI_DB_route := $(BUILD)/5_2_route.odb
+CI_DB_finish := $(BUILD)/6_final.odb
+CI_LAST_DB := $(CI_DIR)/last_database
+CI_STAGE_FAILED := $(CI_DIR)/stage_failed
 
-# A step that fails while signoff/pending lists its name as an own key stays open: it is printed with its
-# log and the pending reason, and does not stop the landing.
+# Prints the line of one step from its verdict, detail and start time, and the end of its log on a failure.
+define ci_report
+echo "$$verdict $(1)$${detail:+: $$detail} ($$(( $$(date +%s) - start )) s)" | tee -a $(CI_RESULTS); \
+if [ $$verdict = FAIL ] && [ -s $(CI_DIR)/$(1).log ]; then tail -n 25 $(CI_DIR)/$(1).log | sed 's/^/    /'; fi
+endef
+
+# A step that fails while signoff/pending lists its name as an own key stays OPEN: it is printed with the
+# pending reason and counts neither way, so that work may land with the miss written down.
 define ci_step
-	@mkdir -p $(CI_DIR)
-	@start=$$(date +%s); if $(2) > $(CI_DIR)/$(1).log 2>&1; then verdict=PASS; \
-	  elif grep -q '^$(1)[[:space:]]' signoff/pending 2>/dev/null; then verdict=OPEN; else verdict=FAIL; fi; \
-	  echo "$$verdict $(1) ($$(( $$(date +%s) - start )) s)" | tee -a $(CI_RESULTS); \
-	  if [ $$verdict != PASS ]; then tail -25 $(CI_DIR)/$(1).log; grep '^$(1)[[:space:]]' signoff/pending 2>/dev/null || true; fi
+	@start=$$(date +%s); detail=; \
+	if { $(2); } > $(CI_DIR)/$(1).log 2>&1; then verdict=PASS; \
+	elif grep -q '^$(1)[[:space:]]' signoff/pending 2>/dev/null; then verdict=OPEN; \
+	  detail="listed in signoff/pending: $$(grep '^$(1)[[:space:]]' signoff/pending | sed 's/^[^[:space:]]*[[:space:]]*//' | cut -c1-160)"; \
+	else verdict=FAIL; fi; \
+	$(call ci_report,$(1))
+endef
+
+# A sign-off run passes on exit 0 and a last line with one of the verdicts given.
+define ci_signoff
+	@start=$$(date +%s); \
+	$(2) > $(CI_DIR)/$(1).log 2>&1; status=$$?; \
+	detail=$$(tail -n 1 $(3) 2>/dev/null | sed -e 's/ (not signed off)//' -e 's/; not run:.*//'); \
+	if [ $$status -eq 0 ] && echo "$$detail" | grep -q -E '^SIGNOFF ($(4)) '; then verdict=PASS; else verdict=FAIL; fi; \
+	$(call ci_report,$(1))
+endef
+
+# Synthesis passes when it reports its cell count.
+define ci_synthesis
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory synth $(3) > $(CI_DIR)/$(1).log 2>&1; status=$$?; \
+	cells=$$(awk '$$1 == "cells" { print $$2 }' $(2)/synth_results.txt 2>/dev/null); \
+	if [ $$status -eq 0 ] && [ -n "$$cells" ]; then verdict=PASS; detail="$$cells cells"; else verdict=FAIL; detail=; fi; \
+	$(call ci_report,$(1))
+endef
+
+define ci_stage
+	@start=$$(date +%s); detail=; \
+	if [ -s $(CI_STAGE_FAILED) ]; then verdict=FAIL; detail="not run, $$(cat $(CI_STAGE_FAILED)) failed"; \
+	elif $(MAKE) --no-print-directory $(1) > $(CI_DIR)/$(1).log 2>&1; then verdict=PASS; detail=$(notdir $(CI_DB_$(1))); \
+	  echo $(CI_DB_$(1)) > $(CI_LAST_DB); \
+	elif grep -q -e '^make $(1): this stage is not implemented yet' -e "No rule to make target '$(1)'" $(CI_DIR)/$(1).log; \
+	then verdict=SKIP; detail="not implemented yet"; \
+	else verdict=FAIL; echo $(1) > $(CI_STAGE_FAILED); fi; \
+	$(call ci_report,$(1))
 endef
 
 .PHONY: ci ci-routed
 ci:
-	@rm -f $(CI_RESULTS)
-	$(call ci_step,function,signoff run signoff/gcr.toml --only $(CI_FUNCTION) --out $(CI_DIR)/function)
-	$(call ci_step,synthesis-16,$(MAKE) synth LANES=16 BUILD=build/gcr16)
-	$(call ci_step,synthesis,$(MAKE) synth)
-	$(call ci_step,place,$(MAKE) place)
-	$(call ci_step,early,$(MAKE) early)
-	$(call ci_step,route,$(MAKE) finish)
-	$(call ci_step,routed-checks,$(MAKE) ci-routed)
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_RESULTS) $(CI_LAST_DB) $(CI_STAGE_FAILED)
+	$(call ci_signoff,function,$(CI_FUNCTION_RUN),$(CI_DIR)/function.log,PASS|OPEN|PARTIAL)
+	$(call ci_synthesis,synthesis-$(CI_LANES_RTL),$(BUILD))
+	$(if $(filter-out 16,$(CI_LANES_RTL)),$(call ci_synthesis,synthesis-16,$(CI_DIR)/lanes16,LANES=16 BUILD=$(CI_DIR)/lanes16))
+	$(if $(filter-out 40,$(CI_LANES_RTL)),$(call ci_synthesis,synthesis-40,$(CI_DIR)/lanes40,LANES=40 BUILD=$(CI_DIR)/lanes40))
+	$(call ci_stage,place)
+	$(call ci_stage,cts)
+	$(call ci_stage,global-route)
+	$(call ci_stage,route)
+	$(call ci_stage,finish)
+	$(call ci_step,routed-checks,test "$$(cat $(CI_LAST_DB) 2>/dev/null)" = $(CI_DB_finish) && $(MAKE) ci-routed)
+	$(call ci_signoff,early,$(MAKE) early,$(BUILD)/early.log,PARTIAL)
 	$(call ci_step,check-floorplan,$(MAKE) check-floorplan)
 	$(call ci_step,scan-shift,$(MAKE) scan-sim)
-	$(call ci_step,equivalence,$(MAKE) equivalence-layout EQ_WALL_S=900)
+	$(call ci_step,equivalence-synthesis,$(MAKE) equivalence-synth)
+	$(call ci_step,equivalence,test -s $(CI_LAST_DB) && $(MAKE) equivalence-layout EQUIVALENCE_DB=$$(cat $(CI_LAST_DB)))
 	$(call ci_step,four-state,$(MAKE) xcheck)
 	@passed=$$(grep -c '^PASS' $(CI_RESULTS)); failed=$$(grep -c '^FAIL' $(CI_RESULTS)); \
 	  open=$$(grep -c '^OPEN' $(CI_RESULTS)); echo "open items listed in signoff/pending: $$open"; \

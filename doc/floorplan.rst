@@ -191,6 +191,10 @@ SRAM clock pins               1.877 to    1.209 to    0.824 to
                               1.966 ns    1.279 ns    0.872 ns
 ============================  ==========  ==========  ==========
 
+With the sign-off's own parasitics of the same database (signoff-02), the
+latest register clock pin reads 2.257, 1.467 and 1.018 ns, and the SRAM
+clock pins 2.042 to 2.153 ns at the slow corner.
+
 The ``clk`` tree has 5,474 buffers on up to 10 levels, and ``hclk`` 62
 buffers on 4 levels with 0.655 to 0.664 ns of latency. After the tree, we set
 ``clock_tree_built``, read the constraints again so that the port budgets
@@ -202,6 +206,13 @@ Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 for the detailed router.
 In route-03 no gcell edge was over its track count, while 23,818 edges used
 part of that reserve, most of them in the east half of the lane array. The
 detailed router ended with no violation and no antenna violation.
+
+In the sign-off run on route-03 (signoff-02), both supply nets pass the grid
+check with every shape connected, and the static drop at the workload's power
+is 0.69 mV on VDD (0.06%) and 0.57 mV on VSS (0.05%), against the
+specification's 3%. That run feeds each net over all its TopMetal1 pins (37
+for VDD, 35 for VSS), so the figure leaves out the chip's own grid above the
+block.
 
 Checks
 ------

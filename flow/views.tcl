@@ -19,7 +19,7 @@ if {$view eq "abstract"} {
   set ::clock_tree_built 1
   read_sdc $results_dir/1_synth.sdc
   write_abstract_lef -bloat_occupied_layers $view_dir/gcr.lef
-  write_verilog $view_dir/gcr.v
+  write_verilog -remove_cells [get_lib_cells {sg13g2_fill_*}] $view_dir/gcr.v
   write_sdc -no_timestamp $view_dir/gcr.sdc
   exit 0
 }

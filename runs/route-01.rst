@@ -96,6 +96,9 @@ Fixes, all in the next runs:
 * The scan port buffers are ``dont_touch``.
 * The old tie net is renamed and each scan output's net takes the port's
   name.
+* While a sign-off runs, our own checks read a copy of the database, since a
+  make target would rebuild the layout under it when anything upstream
+  changed.
 
 The stopped run also failed structure on eight unread AHB inputs
 (``hburst``, ``hprot``), which the interface defines as ignored. Its other

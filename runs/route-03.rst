@@ -16,10 +16,16 @@ nets broke a slew or capacitance limit::
         3.206 ns (at most 2.507)
   FAIL  electrical  capacitance/func/slow_1p08V_125C: load_slew157812/X 301.6 fF (at most 300)
 
-The slew and capacitance misses show in the shift mode too. Everything else
-that had finished by then passed: structure, crossings,
-equivalence, gate simulation, grid, antenna, placement, macros, clocks and
-every hold check.
+The slew and capacitance misses show in the shift mode too. Structure,
+crossings, equivalence with the synthesized netlist, gate simulation,
+mutants, placement, grid, antenna, power, drop, routing (no marker, open or
+short), macros, clocks, every hold check and LVS passed. The check against
+the RTL failed on 170 registers of the filter's window heads
+(``u_filter.g_head[*].g_staged.head_fetch``) and the history SRAMs' ``A_MEN``,
+and 768 registers on each side had no partner, those named in the report
+from the data registers of windows 6 and 7. The
+equivalence check with the synthesized netlist passes, so the layout kept
+the synthesized logic, and that miss lies between the RTL and synthesis.
 
 Diagnosis
 ---------

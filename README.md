@@ -10,28 +10,40 @@ eight single-port SRAMs, built at 40 multiplier lanes (eight windows).
 
 ![Placed layout](doc/images/placed.png)
 
-The picture is the placed design of run place-10 (SRAM rows north and south,
-the lane array in the band between them, pins by edge).
+The picture is the placed design (SRAM rows north and south, the lane array
+in the band between them, pins by edge, the Metal5 and TopMetal1 grid).
 
 ## Status
 
-The design is **not signed off**. The RTL, the model and the testbench are
-complete at full size, and the flow runs through placement and the clock
-tree. Routing, the GDS and the whole sign-off are in progress.
+The design is **not signed off**. It is complete at full size from RTL to
+GDS, and its first whole sign-off run (signoff-02, on the routed database
+route-03) passed every group but these, which stand in `signoff/pending`:
+
+* setup at the slow corner: -0.258 ns on 6 of 40,155 endpoints, from the
+  filter's slot select to the window lanes' tap operand registers;
+* electrical: one slew of 3.21 ns against 2.51 ns and one load of 301.6 fF
+  against 300 fF at the slow corner;
+* rtl: the register-by-register comparison with the RTL finds 170 filter
+  registers and two SRAM enables that differ, and 768 lane data bits without
+  a partner by name (gate simulation and the comparison with the synthesized
+  netlist pass);
+* drc: the kit's deck had not finished when these figures were taken.
+
+The RTL is frozen, with the outline fixed at 2664.165 x 1776.110 um.
 
 | Item | State |
 |---|---|
-| Specification, interface, model, RTL, testbench | done; all eleven bench runs pass |
-| Coverage and mutants | pass (97.7% lines, 96.9% branches, 26/30 and 16/20 mutants) |
-| Synthesis, sizing, floorplan, placement | done at 40 lanes |
-| Scan swap and stitching, clock tree | in progress |
-| Routing, GDS, hand-off views, whole sign-off | open |
-| RTL freeze | not declared |
+| Specification, interface, model, RTL, testbench | done; eleven bench runs pass, bit-exact |
+| Coverage, mutants, gate simulation | pass (97.7% lines, 96.9% branches; 26/30 and 16/20 mutants; 22 gate runs) |
+| Synthesis, sizing, floorplan, scan, clock tree, routing, GDS | done at 40 lanes |
+| Equivalence, crossings, structure, LVS, antenna, grid, IR, power | pass in signoff-02 |
+| Setup, electrical, rtl comparison | open (above) |
+| Hand-off views | make targets written; not yet checked against a sign-off |
 
 ## Targets and results
 
-Figures come from commit `HEAD` of this README's own commit unless a row
-names another run.
+Figures come from commit `HEAD` of this README's own commit, from the run
+named in each row.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -39,14 +51,15 @@ names another run.
 | Update time | under 60,000 cycles | 52,820 | bench `workload` |
 | Output delay | 512 to 530 cycles, fixed | 523, fixed | bench, every run |
 | Bit-exact to the model | every sample | every sample in 11 runs | bench |
-| Cells | about 105,000 (estimate) | 77,714 synthesized, 91,562 placed | synth-04, place-09 |
-| Setup at slow corner, 108 MHz | no negative slack | -0.083 ns at placement | place-09 |
-| Hold at fast corner | no negative slack | after the clock tree | open |
-| clk insertion delay | at most 2.7 ns | 1.89 to 2.01 ns from the tree builder | first clock tree run |
-| Utilization at the outline | 62% | 62.09% | place-09 |
-| Aspect ratio | 1.5:1, wider than tall | 1.500 | place-09 |
-| Static IR drop | within 3% per rail | not run | open |
-| Stage slack balance | within 1.0 ns | not run | open |
+| Cells | about 105,000 (estimate) | 77,714 synthesized, 102,993 placed | synth-04, place-12 |
+| Setup, slow corner, 108 MHz | no negative slack | -0.258 ns (flow's own extraction: +0.616 ns) | signoff-02, route-03 |
+| Hold, fast corner | no negative slack | met | signoff-02 |
+| clk insertion delay | at most 2.7 ns | 2.181 ns slow, 1.404 typical, 0.950 fast | route-03 |
+| Utilization at the outline | 62% | 62% at freeze; 67.6% routed with tree, repair and hold cells | place-11, route-03 |
+| Aspect ratio | 1.5:1, wider than tall | 1.500 | place-11 |
+| Static IR drop | within 3% per rail | 0.69 mV VDD, 0.57 mV VSS (0.06%), fed over all TopMetal1 straps | signoff-02 |
+| Stage slack balance | within 1.0 ns | 0.316 ns spread (0.680 to 0.996 ns) | route-02 |
+| Signals on Metal1 to Metal5 | no higher layer | met | signoff-02 routing |
 
 ## Using the repository
 
@@ -56,7 +69,8 @@ The project needs the installed tools listed in [tools/README.rst](tools/README.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage; synthesis at 16 and 40 lanes; the flow at full size as far as it goes; the early sign-off on the placed design; the floorplan check; equivalence; the four-state check |
+| `make ci` | the test command: lock, design, bench, mutants and coverage; synthesis at 16 and 40 lanes; the flow at full size through detailed routing with its slack and router checks; the early sign-off on the placed design; the floorplan and chain check; the scan shift run; equivalence; the four-state check |
+| `make signoff` | the layout rebuilt to GDS, the whole sign-off and the project's own checks |
 | `make place` | synthesis, floorplan, scan swap and placement into `build/gcr/` |
 | `make bench` | every testbench run in the simulator |
 | `signoff run signoff/gcr.toml` | the whole sign-off |
