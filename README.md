@@ -8,10 +8,11 @@ its taps from the ghost cancellation reference line through a 2,048-point
 block floating point transform. It is one flat hard block in IHP SG13G2 with
 eight single-port SRAMs, built at 40 multiplier lanes (eight windows).
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture is the placed design (SRAM rows north and south, the lane array
-in the band between them, pins by edge, the Metal5 and TopMetal1 grid).
+The picture is the routed design of run route-03, drawn from its DEF by
+`flow/picture.tcl` (SRAM rows north and south, the lane array in the band
+between them, pins by edge).
 
 ## Status
 
