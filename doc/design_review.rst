@@ -32,8 +32,10 @@ First review
        history SRAM at cycle 21 of 24, so added stages would make it use
        ``y[n-4]``.
      - serious
-     - A register bypass of the latest outputs feeds the head of every
-       short-delay window. The loop is counted to the head register.
+     - The loop is counted to the head register. Each output is written to
+       both history copies one cycle after rounding, and a delay-3 head is
+       read two to five edges later, so the fixed 523-cycle pipeline closes
+       the loop without a bypass. Added stages would need one.
      - run ``short_windows`` (delays 3, 4, 5 in every read slot of both
        copies)
    * - R3

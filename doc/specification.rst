@@ -121,9 +121,11 @@ on the edge after slot 7's operands are selected. The main-path sample starts
 the accumulator in slot 0.
 
 Window ``w`` reads history copy ``w mod 2`` in read slot ``floor(w / 2)`` (0 to
-3). Every output is written to both copies. A window whose delay is too short
-for the SRAM's write-to-read time takes its head sample from a bypass chain
-of the latest outputs.
+3). Every output is written to both copies one cycle after it is rounded,
+and a window at delay 3 reads that entry two to five edges later, by its
+read slot. The recursion therefore closes through the SRAMs at this
+pipeline, with no bypass register. A pipeline with added stages would need a
+bypass of the latest outputs for the shortest delays.
 
 Pipeline and delay
 ~~~~~~~~~~~~~~~~~~
