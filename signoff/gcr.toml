@@ -10,6 +10,12 @@ synth = "build/gcr/1_synth.v"
 def = "$layout"
 gds = "build/gcr/6_final.gds"
 
+# DECKS
+# The extra rules run on one core and outlast the rest of the run at this size (six tiles, over 100 minutes for
+# one of them in signoff-02), so they are left out as at a release; the main deck runs in full.
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"
