@@ -2,7 +2,7 @@
 EQCHECK := eqcheck
 EQ_BUILD := build/eqcheck
 EQ_THREADS := 4
-EQ_WALL_S := 1800
+EQ_WALL_S := 900
 
 # The last database of the layout flow, whose netlist is proved.
 EQUIVALENCE_DB ?= $(BUILD)/3_place.odb
