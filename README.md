@@ -41,7 +41,7 @@ The RTL is frozen, with the outline fixed at 2664.165 x 1776.110 um.
 | Specification, interface, model, RTL, testbench | done; eleven bench runs pass, bit-exact |
 | Coverage, mutants, gate simulation | pass (97.7% lines, 96.9% branches; 26/30 and 16/20 mutants; 22 gate runs) |
 | Synthesis, sizing, floorplan, scan, clock tree, routing, GDS | done at 40 lanes |
-| Equivalence, crossings, structure, LVS, antenna, grid, IR, power | pass in signoff-02 |
+| Equivalence, crossings, structure, LVS, antenna, grid, IR, power | pass in signoff-02; the routed netlist is also proved equal to the RTL in CI |
 | Setup, electrical, rtl comparison | open (above) |
 | Hand-off views | make targets written; not yet checked against a sign-off |
 
