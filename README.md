@@ -47,8 +47,11 @@ The RTL is frozen, with the outline fixed at 2664.165 x 1776.110 um.
 
 ## Targets and results
 
-Figures come from commit `HEAD` of this README's own commit, from the run
-named in each row.
+Each figure names its run. The bench, coverage and mutant figures come from
+the RTL of commit `ee41681`, which has not changed since. The layout and
+sign-off figures come from run signoff-02 on the routed database route-03,
+built from that RTL with the flow scripts of commit `7c4df8e`. A clean-clone
+CI run on commit `c600f7f` passed all 15 of its steps.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
