@@ -400,3 +400,108 @@ Mutant     Change                                                      Reading
 97, 99     tap sweep limits of the solver                              not analysed yet
 105        a history read issue condition in the filter                not analysed yet
 =========  ==========================================================  =========================================
+
+Continuous integration
+----------------------
+
+``make ci`` is the test command of every landing. ``.ci/run`` calls it after
+checking that the tools, the PDK and the flow platform are installed, and it
+sets their locations when the environment lacks them, so a clean checkout
+with an empty home folder builds everything from committed files. The steps
+run one after the other, and each runs whatever the ones before it gave. Each
+prints one line with ``PASS`` or ``FAIL`` and its time, the last line counts
+them as ``N passed, M failed``, and the target exits non-zero when a step
+failed. Logs go to ``build/ci``.
+
+A layout stage that the flow does not have yet prints ``SKIP`` and counts
+neither way. Once a stage fails, the later stages fail without running. An
+own check that fails while signoff/pending lists its name prints ``OPEN``
+with the pending reason and counts neither way.
+
+The times below are those of run ci-01, from a clean checkout of commit
+19a12ab, while a second CI run and a sign-off DRC run shared the machine.
+The whole run took 30.4 minutes.
+
+=====================  ===========================================================  ======
+Step                   What it shows                                                Time
+=====================  ===========================================================  ======
+function               sign-off with ``--only lock,design,bench,mutants,coverage``  859 s
+                       on 4 cores: every testbench run passes in two states, and
+                       coverage and the mutant draw meet their bars or are
+                       listed in signoff/pending (``SIGNOFF PARTIAL`` or
+                       ``OPEN`` pass)
+synthesis-40           the RTL at its own ``LANES`` (40) synthesizes and reports    16 s
+                       its cells (87,622)
+synthesis-16           the low end of the range synthesizes (44,341 cells), so      14 s
+                       the tap store and every memory hold from 16 to 40 lanes
+place                  floorplan, scan swap, placement and cloning at full size     96 s
+cts                    clock tree and its repair                                    156 s
+global-route           global routing                                               77 s
+route                  detailed routing                                             99 s
+finish                 fill, the final database and the GDS                         59 s
+routed-checks          setup and hold slack of the final database and router        1 s
+                       violations, each failing unless signoff/pending lists it
+early                  the early sign-off on the placed DEF ends                    183 s
+                       ``SIGNOFF PARTIAL`` (constraints in both modes)
+check-floorplan        the floorplan, pin, layer and scan chain targets             10 s
+scan-shift             the shift simulation through all 16 chains                   77 s
+equivalence-synthesis  the synthesized netlist equals the RTL                       31 s
+equivalence            the netlist of the last database that the flow reached       141 s
+                       (here ``6_final.odb``) equals the RTL in functional mode
+four-state             no control output is X or Z after reset                      1 s
+=====================  ===========================================================  ======
+
+Equivalence
+~~~~~~~~~~~
+
+Both proofs compare a netlist with a flat reference that synthesis writes
+from the RTL, and read synthesis's own record of its stages as hints. Both
+clocks are named. Registers are compared free rather than pair by pair, so
+each power-up state of the netlist must act as some state of the RTL. The
+registers that reset to 1 store their complement in the netlist, and this
+needs no setting because no pairing is asked for. We turn off the rule
+against pulses on clocks and resets, which the checker needs with two
+clocks, so glitches and the crossings between ``clk`` and ``hclk`` are not
+judged here. The crossing check of the sign-off covers the crossings.
+
+The layout netlist is written from the database, and scan is compared in
+functional mode. ``scan_en`` and ``test_mode`` are held at 0, and
+``scan_out`` is taken off both the reference and a copy of the netlist. The
+flow may copy a register that drives more than 8 loads. The synthesis hints
+know no such copy, and with one copy in the netlist the proof ran out of time
+with no relation found between the registers. The target therefore also
+writes the netlist with every copy folded into its original and passes it as
+a hint between the RTL and the real netlist, where each copy must equal its
+original. A copy can power up unlike its original, so a netlist with copies
+is proved from both resets. Hints guide the search and are not believed,
+so a wrong hint costs time and never a false pass.
+
+The proofs also run alone, as ``make equivalence-synth`` and ``make
+equivalence-layout``. The second takes its database from ``EQUIVALENCE_DB``,
+which CI sets to the last one that the flow reached and which defaults to
+``3_place.odb``.
+
+The wall budget is 900 s, and only exit 0 passes. An undecided proof fails
+like a difference, and both print their open points or differences. The
+check was seen to fail on a synthesized netlist in which one NAND gate of
+the host port was made a NOR gate: it ended not equivalent, with a
+difference on ``hresp`` 22 frames after power-up.
+
+===================================================  ======================  ========
+Netlist                                              Result                  Time
+===================================================  ======================  ========
+synthesized, run ci-01                               equivalent              31 s
+final routed database, run ci-01, no register copy   equivalent              141 s
+placed database with one register copy, before the   undecided at 1,800 s    1,800 s
+folded hint (trial on the RTL of commit 2782de8)
+the same with the folded hint, budget 900 s          equivalent              845 s
+a placed database with two copies added by a test    undecided: the search   1,808 s
+script, folded hint, budget 1,800 s, loaded machine  ended at 1,050 s and
+                                                     the check of its proof
+                                                     did not finish
+===================================================  ======================  ========
+
+With register copies the proof is slow and not yet reliable. Its report
+shows the search first trying the synthesis hints alone until that share of
+the budget runs out, and only then the folded netlist. The current flow
+makes no copy, as no listed register drives more than 8 loads.

@@ -24,3 +24,4 @@ route-01,40,routed,0.352,0.000,0.032,0,0,239668,3105414,route-01.rst,flow's nomi
 signoff-01,40,sign-off,-0.374,,,,,,,route-01.rst,on route-01; stopped at 23 minutes when route-02 rewrote the DEF; setup and scan port faults
 route-02,40,routed,0.053,0.000,0.068,0,0,236118,3136241,route-01.rst,rebuilt by a check target on a later RTL drop while signoff-01 ran; 25388 edges into the reserve; cells with fill
 route-03,40,routed,0.616,0.000,0.037,0,0,237776,3123995,route-03.rst,repair margins after the tree; scan port fixes; 23818 edges into the reserve; cells with fill
+ci-01,40,CI,0.616,0.000,0.037,0,0,,,,clean checkout of 19a12ab with an empty home folder: 15 passed and 0 failed in 30.4 minutes
