@@ -105,7 +105,7 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def: $(BUILD)/stamps/finish
 # Reads the final database, repairs or edits it and routes again; writes 6_eco.odb and .def beside it, and
 # make $(BUILD)/6_eco.gds streams it.
 eco-run: $(BUILD)/6_final.odb
-	$(call layout_stage,flow/eco.tcl,6_eco,$<)
+	$(call layout_stage,flow/eco.tcl,6_eco,$(BUILD)/stamps/finish)
 
 # HAND-OFF VIEWS
 # One session for each corner, as a timing view written with several corners loaded takes the slow clock to
