@@ -199,7 +199,9 @@ The ``clk`` tree has 5,474 buffers on up to 10 levels, and ``hclk`` 62
 buffers on 4 levels with 0.655 to 0.664 ns of latency. After the tree, we set
 ``clock_tree_built``, read the constraints again so that the port budgets
 follow the mean clock arrival, and repair setup with a margin of 0.3 ns and
-hold with 0.03 ns, or 0.1 ns at the SRAM inputs.
+hold with 0.03 ns, or 0.1 ns at the SRAM inputs. From route-04 on, these
+repairs also hold every data net to a slew of 0.6 ns, because the sign-off
+read long nets with slower edges up to 0.9 ns worse than the flow did.
 
 Signals are routed on Metal2 to Metal5. The global router keeps back 65% of
 Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 for the detailed router.

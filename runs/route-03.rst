@@ -19,7 +19,9 @@ nets broke a slew or capacitance limit::
 The slew and capacitance misses show in the shift mode too. Structure,
 crossings, equivalence with the synthesized netlist, gate simulation,
 mutants, placement, grid, antenna, power, drop, routing (no marker, open or
-short), macros, clocks, every hold check and LVS passed. The check against
+short), macros, clocks, every hold check, LVS and DRC (the kit's main and
+extra rules, no marker, after three hours) passed. The record check could
+not run, as ``runs/signoff.csv`` has no row yet. The check against
 the RTL failed on 170 registers of the filter's window heads
 (``u_filter.g_head[*].g_staged.head_fetch``) and the history SRAMs' ``A_MEN``,
 and 768 registers on each side had no partner, those named in the report

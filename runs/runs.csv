@@ -25,3 +25,8 @@ signoff-01,40,sign-off,-0.374,,,,,,,route-01.rst,on route-01; stopped at 23 minu
 route-02,40,routed,0.053,0.000,0.068,0,0,236118,3136241,route-01.rst,rebuilt by a check target on a later RTL drop while signoff-01 ran; 25388 edges into the reserve; cells with fill
 route-03,40,routed,0.616,0.000,0.037,0,0,237776,3123995,route-03.rst,repair margins after the tree; scan port fixes; 23818 edges into the reserve; cells with fill
 ci-01,40,CI,0.616,0.000,0.037,0,0,,,,clean checkout of 19a12ab with an empty home folder: 15 passed and 0 failed in 30.4 minutes
+signoff-02,40,sign-off,-0.258,,0.004,,0,,3123995,route-03.rst,whole sign-off of route-03: rtl slack electrical record fail; drc lvs routing grid ir 0.057% power 77.3 mW pass
+route-04,40,routed,0.528,0.000,0.052,0,0,251249,3314513,route-04.rst,data nets held to 0.6 ns slew after the tree; 49350 edges into the reserve; cells with fill
+signoff-03,40,timing and electrical,-0.095,,0.049,,,,,route-04.rst,route-04: one setup and one slew miss at the slow corner
+eco-01,40,ECO,0.479,0.000,0.076,0,0,,3347904,route-04.rst,ECO round on route-04 with the sign-off's SPEF; 7121 nets rerouted; own stage slack and utilization checks fail
+signoff-04,40,timing and electrical,0.194,,0.060,,,,,route-04.rst,eco-01: every slack and electrical item passes; pending rows of signoff-02 left with nothing under them

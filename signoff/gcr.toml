@@ -11,8 +11,8 @@ def = "$layout"
 gds = "build/gcr/6_final.gds"
 
 # DECKS
-# The extra rules run on one core and outlast the rest of the run at this size (six tiles, over 100 minutes for
-# one of them in signoff-02), so they are left out as at a release; the main deck runs in full.
+# The extra rules run on one core and took three hours of signoff-02's run, where they found no marker, so later
+# runs leave them out as a release does; the main deck runs in full.
 [decks]
 extra_rules = false
 

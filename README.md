@@ -18,7 +18,8 @@ between them, pins by edge).
 
 The design is **not signed off**. It is complete at full size from RTL to
 GDS, and its first whole sign-off run (signoff-02, on the routed database
-route-03) passed every group but these, which stand in `signoff/pending`:
+route-03) passed 26 checks and failed these four, which stand in
+`signoff/pending`:
 
 * setup at the slow corner: -0.258 ns on 6 of 40,155 endpoints, from the
   filter's slot select to the window lanes' tap operand registers;
@@ -28,11 +29,14 @@ route-03) passed every group but these, which stand in `signoff/pending`:
   registers and two SRAM enables that differ, and 768 lane data bits without
   a partner by name (gate simulation and the comparison with the synthesized
   netlist pass);
-* drc had not ended when these figures were taken: the kit's main deck
-  (front end, back end and wells) found no marker, and five of the six tiles
-  of the extra rules found none, while the sixth was still running after
-  100 minutes on one core. Later runs leave the extra rules out, as a
-  release does, and print that on every run.
+* record: the run's figures are not yet written to `runs/signoff.csv`.
+
+DRC passed with the kit's main deck and its extra rules (three hours of the
+run). Later runs leave the extra rules out, as a release does, and print
+that on every run. An ECO round on a later routing (eco-01, on route-04)
+passes every timing and electrical item of the sign-off, but misses our own
+stage-slack (1.093 ns spread) and utilization (72%) checks and has had no
+whole sign-off run yet.
 
 The RTL is frozen, with the outline fixed at 2664.165 x 1776.110 um.
 
@@ -41,7 +45,7 @@ The RTL is frozen, with the outline fixed at 2664.165 x 1776.110 um.
 | Specification, interface, model, RTL, testbench | done; eleven bench runs pass, bit-exact |
 | Coverage, mutants, gate simulation | pass (97.7% lines, 96.9% branches; 26/30 and 16/20 mutants; 22 gate runs) |
 | Synthesis, sizing, floorplan, scan, clock tree, routing, GDS | done at 40 lanes |
-| Equivalence, crossings, structure, LVS, antenna, grid, IR, power | pass in signoff-02; the routed netlist is also proved equal to the RTL in CI |
+| Equivalence, crossings, structure, DRC, LVS, antenna, grid, IR, power, goals | pass in signoff-02; the routed netlist is also proved equal to the RTL in CI |
 | Setup, electrical, rtl comparison | open (above) |
 | Hand-off views | make targets written; not yet checked against a sign-off |
 
