@@ -105,3 +105,10 @@ max = 59999
 figure = "bench_output_delay_cycles"
 min = 512
 max = 530
+
+# OUTLINE
+# Fixed at RTL freeze: 2664.165 x 1776.110 um, 1.5 to 1, cells with scan and macros at 62% of the core.
+[[goal]]
+figure = "die_area_um2"
+min = 4731800
+max = 4731900
