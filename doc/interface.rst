@@ -100,8 +100,8 @@ Address  Name               Kind  Reset    Fields
 0x11C    ``REFUSE_COUNT``   RO    0        [7:0] refused responses, wraps
 0x120    ``EXPONENT``       RO    0        [3:0] ``E_F``, [11:8] ``E_I`` of the last transform
 0x124    ``MAIN_TAP``       RO    0        [17:0] ``v[0]`` of the last response, saturated to 18 bits
-0x128    ``UPDATE_CYCLES``  RO    0        [15:0] cycles from the capture's last sample to the end
-                                           of the last update
+0x128    ``UPDATE_CYCLES``  RO    0        [15:0] ``clk`` cycles of the last update or placement
+                                           (specification, Update timing)
 0x140    ``WIN_DELAY[w]``   RW    3+32w    [9:0] delay of window ``w``, at 0x140 + 4w, w = 0 to 7
 0x188    ``TABLE_DATA``     RW    --       table entry ``TABLE_ADDR`` of table ``TABLE_SEL``
 =======  =================  ====  =======  ===========================================================

@@ -214,6 +214,10 @@ Figure                       Measured as
 ``cycles_per_sample``        mean ``clk`` cycles between the output strobes of
                              consecutive samples over the whole run
 ``update_cycles``            largest ``UPDATE_CYCLES`` read by an op 06 action
+                             (52,820, a placement, in run bench-cycles). Each
+                             such read is also compared exactly with the
+                             model's count in the case, and one without a
+                             count fails the run
 ``output_delay_cycles``      largest ``clk`` cycle count from the input strobe
                              of a sample to its output strobe
 ===========================  ================================================
@@ -394,9 +398,10 @@ Mutant     Change                                                      Reading
 18         the reset synchronizer bypassed for one window lane         the lane's registers are held by gated
                                                                        clocks that stay closed in the two cycles
                                                                        that the bypass gains
-96         the start of the ``UPDATE_CYCLES`` count inverted           the model does not predict
-                                                                       ``UPDATE_CYCLES``, so no case checks its
-                                                                       value; this one is a test gap
+96         the start of the ``UPDATE_CYCLES`` count inverted           killed in run mutants-cycles by the exact
+                                                                       check of op 06 reads (run bench-cycles),
+                                                                       where ``edges`` read 1 against the
+                                                                       model's 52,820
 97, 99     tap sweep limits of the solver                              not analysed yet
 105        a history read issue condition in the filter                not analysed yet
 =========  ==========================================================  =========================================

@@ -23,6 +23,25 @@ UPDATE_SAMPLES = 7500
 CLEAR_FRAMES = 80
 START_SLACK = 8                  # the bench starts an action within one sample of its strobe
 
+# UPDATE LENGTH
+# clk cycles from the output strobe of the capture's last sample to the last tap written to the shadow banks
+LOAD_PASS_CYCLES = 1028
+BUTTERFLY_PASS_CYCLES = 2056
+TRANSFORM_CYCLES = LOAD_PASS_CYCLES + 23 * BUTTERFLY_PASS_CYCLES + 2
+SWEEP_START_CYCLES = 1 + TRANSFORM_CYCLES + 7
+PLACE_PASS_CYCLES = 520
+TAP_WRITE_LATENCY = 7
+
+
+def update_cycles(lanes, placement):
+    taps = taps_for(lanes)
+    if placement:
+        sweep = (PLACE_PASS_CYCLES + 1) * windows_for(lanes) + taps - 1 + TAP_WRITE_LATENCY
+    else:
+        sweep = 2 * (taps - 1) + TAP_WRITE_LATENCY
+    return SWEEP_START_CYCLES + sweep
+
+
 # Spread of the cycle at which a frame's control events happen, around the
 # round stage of its output. Requests are mapped to frames with the same spread.
 EVENT_EARLY = -40
@@ -81,7 +100,7 @@ class Action:
         self.address = address
         self.data = data
         self.resp = resp
-        self.mask = mask if op == READ else 0
+        self.mask = mask if op in (READ, CYCLES_READ) else 0
         self.expect = 0
         self.timed = timed
         self.halfword = halfword
@@ -233,6 +252,7 @@ class VideoDomain:
         self.refuse_count = 0
         self.exponent = 0
         self.main_tap = 0
+        self.update_cycles = 0
         self.toggle = 0
         self.capture_state = "off"
         self.field_index = 0
@@ -284,7 +304,7 @@ class VideoDomain:
         if address == MAIN_TAP:
             return self.main_tap & 0x3FFFF
         if address == UPDATE_CYCLES:
-            return None
+            return self.update_cycles
         if WIN_DELAY <= address < WIN_DELAY + 32:
             window = (address - WIN_DELAY) // 4
             return self.filter.delays[window] if window < self.windows else 0
@@ -438,6 +458,7 @@ class VideoDomain:
             self.refused = False
             self.pending_delays[:self.windows] = delays
             self.filter.load_shadow_zero(delays)
+            self.update_cycles = update_cycles(self.lanes, True)
             self.swap_kind = "update"
             record["kind"] = "placement"
             record["delays"] = delays
@@ -453,6 +474,7 @@ class VideoDomain:
             self.refused = False
             update_taps(self.store, result, self.filter.delays, self.mu)
             self.filter.load_shadow(self.store, self.filter.delays)
+            self.update_cycles = update_cycles(self.lanes, False)
             self.swap_kind = "update"
             record["kind"] = "update"
             record["store"] = list(self.store)
@@ -833,7 +855,7 @@ def run_case(lanes, video, actions, tables=None):
             problems.append("%s: declared response %d, model gives %d"
                             % (action.describe(), action.resp, responses.pop()))
             continue
-        if action.op != READ:
+        if action.op not in (READ, CYCLES_READ):
             continue
         if action.resp != OKAY:
             action.mask = 0

@@ -654,6 +654,10 @@ module gcr_tb;
       fail($sformatf("%s: read %08h, expected %08h under mask %08h", action_name(index), data, expect_data, mask));
     end
     if (op == OP_UPDATE_CYCLES) begin
+      // The count is compared above like any read. A case that carries no expected count would pass unchecked.
+      if (mask[15:0] !== 16'hFFFF) begin
+        fail({action_name(index), ": UPDATE_CYCLES read without an expected count"});
+      end
       update_cycles_seen = 1'b1;
       if (int'(data[15:0]) > update_cycles_max) begin
         update_cycles_max = int'(data[15:0]);
