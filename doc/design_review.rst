@@ -181,3 +181,45 @@ Second review
        pass per window, within the update budget.
      - run ``capture_faults`` (echoes at 18 and 35, one window reads back
        between 4 and 18)
+
+After RTL freeze
+----------------
+
+Changes after RTL freeze get the same review and continue the R numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R15
+     - In signoff-02 (layout route-03) setup missed by 0.258 ns at the slow
+       corner on 6 endpoints, from ``u_filter.slot_select`` to the window
+       lanes' ``operand_tap`` registers. Every lane decoded the 3-bit slot
+       count, synthesis shared those decode gates, and they drove the
+       select across the 2.2 mm lane array. The count itself had only 4 to
+       6 loads, so the flow never copied it.
+     - serious
+     - The filter decodes the operand position one cycle early into a
+       one-hot register (``lane_select``) that drives the lanes directly,
+       and each lane selects by an AND-OR of its bits. The flow copies
+       ``lane_select`` by placed region, as it does the broadcast sample
+       and the bank swap.
+     - all testbench runs (bit-exact at 523 cycles, 8 cycles per sample);
+       the sign-off's slack and rtl checks on the next routed layout
+   * - R16
+     - The sign-off's rtl comparison of signoff-02 paired the wrong
+       registers. Its reader numbers an unpacked array's bits from the
+       last element and synthesis names them by element, so
+       ``read_stale[0]`` of one is ``read_stale[1]`` of the other. The
+       history read flags, the staged window heads and both history SRAM
+       enables were reported as different, and 768 data bits of windows
+       6 and 7 found no partner.
+     - minor
+     - Register arrays in the filter and its lanes are packed, so both
+       name every bit alike. The function is unchanged.
+     - the sign-off's rtl check

@@ -120,6 +120,16 @@ tap ``j = 8 q + 7 - s``. The delay line and the window registers shift once,
 on the edge after slot 7's operands are selected. The main-path sample starts
 the accumulator in slot 0.
 
+In slot ``s`` every lane selects its operands at position ``7 - s``. The
+filter decodes that position one cycle early, from the next value of the
+3-bit slot count, into a one-hot register of 8 bits (``lane_select``) that
+drives all lanes. Each lane forms its data and tap operands as an AND-OR of
+its eight positions with these bits, so no decoder lies between the register
+and the lane array, and the layout flow can copy the register by placed
+region as it does the broadcast sample and the bank swap. The register is
+clear during reset, when every operand source is zero, and the slot count
+itself stays for the history reads, the head fetches and the frame end.
+
 Window ``w`` reads history copy ``w mod 2`` in read slot ``floor(w / 2)`` (0 to
 3). Every output is written to both copies one cycle after it is rounded,
 and a window at delay 3 reads that entry two to five edges later, by its
@@ -135,7 +145,7 @@ Stage (one register each)                Count
 =======================================  =====
 Input register at the port               1
 Broadcast register                       1
-Slot select and operand register         1
+Operand register (one-hot select)        1
 Multiplier                               2
 Adder tree                               3
 Accumulator                              1
@@ -301,6 +311,51 @@ All field starts below are output field starts.
 rounded as above, and swaps at the next field start. It is taken only while
 adaptation is stopped.
 
+Update timing
+~~~~~~~~~~~~~
+
+An update takes a fixed number of ``clk`` cycles. Block floating point and
+saturation change only the data, and no pass or sweep waits on a value, so
+the length depends only on ``LANES`` and on whether the response is placed or
+updates the taps. It is counted from the cycle in which the capture's last
+sample leaves on ``vout_strobe`` to the cycle in which the solver writes the
+last tap into the lanes' shadow banks. With ``T = 8 * LANES`` taps and ``W``
+windows:
+
+==========================  ======================  ========  =========
+Step                        Cycles                  Update    Placement
+==========================  ======================  ========  =========
+Transform start             1                       1         1
+Transform                   1,028 + 23 * 2,056 + 2  48,318    48,318
+Main tap read and check     7                       7         7
+Window placement            520 W                             4,160
+Window delay writes         W                                 8
+Tap sweep                   update ``2T + 5``,      645       326
+                            placement ``T + 6``
+Total at ``LANES`` = 40                             48,971    52,820
+==========================  ======================  ========  =========
+
+The transform's load pass starts in the cycle after the transform start, reads
+the capture at one word a cycle and takes 1,028 cycles. Each of the 23
+butterfly and product passes (11 forward stages, the product and 11 inverse
+stages) issues one operation every other cycle and writes its last result 9
+cycles after its last read. A pass starts reading in the cycle after the
+previous pass wrote its last word, so it takes 2,056 cycles. The done flag
+rises 2 cycles after the last write of inverse stage 0. Placement steps
+through 512 response pairs per window, one a cycle, and needs 8 more cycles to
+empty its pipeline. The update sweep reads and writes the taps on alternate
+cycles, and the placement sweep loads zero taps at one a cycle. In both, the
+last tap reaches the shadow bank 7 cycles after its step of the sweep.
+
+In closed form an update takes ``48,331 + 2T`` cycles and a placement
+``48,332 + 521 W + T``. Both stay under the 60,000 cycles of step 3 at every
+``LANES``, and the longest is a placement at 40 lanes. The swap that follows
+waits for a field start and is not counted.
+
+``UPDATE_CYCLES`` holds this count for the last update or placement. A
+refused response leaves it unchanged, and a ``LOAD`` does not write it. A
+video reset clears it to 0, and ``RESTART`` keeps it.
+
 Verification timing
 -------------------
 
@@ -365,3 +420,8 @@ Aspect ratio               1.500
 Later RTL changes need a reason from a report, a review or a failing test,
 and the flow keeps this outline, so that a change of cell area shows as a
 change of utilization.
+
+The filter's lane select and the form of its register arrays were changed
+after freeze because of the signoff-02 report (a setup miss from
+``slot_select`` to the lanes' ``operand_tap`` registers, and register pairs
+that the RTL comparison could not match), with the function unchanged.

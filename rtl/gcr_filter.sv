@@ -39,19 +39,31 @@ module gcr_filter #(
   // SLOT SEQUENCER
 
   // The strobe arrives in slot 6, so slot 7 follows it whatever the phase after reset.
+  logic [2:0] slot_next;
   logic [2:0] slot_select;
+  logic [7:0] lane_select;
   logic frame_shift;
 
+  always_comb begin
+    if (in_strobe) begin
+      slot_next = 3'd7;
+    end else begin
+      slot_next = slot_select + 3'd1;
+    end
+  end
+
+  // Slot s serves lane position 7 - s, which the lanes take one-hot from this register so that the flow
+  // can copy the register itself. It resets to zero rather than to position 7, because the library has no
+  // flop with a set pin and a flop stored inverted drives the lanes through an inverter that the flow
+  // cannot copy. Every operand source is zero in reset, so the first operands are the same.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       slot_select <= '0;
+      lane_select <= '0;
       frame_shift <= 1'b0;
     end else begin
-      if (in_strobe) begin
-        slot_select <= 3'd7;
-      end else begin
-        slot_select <= slot_select + 3'd1;
-      end
+      slot_select <= slot_next;
+      lane_select <= 8'h80 >> slot_next;
       frame_shift <= in_strobe;
     end
   end
@@ -72,7 +84,7 @@ module gcr_filter #(
 
   // Entry p holds the flags of the sample p strobes older than the newest, entry 64 those of the main path.
   logic flag_clk;
-  logic [2:0] flag_line [65];
+  logic [64:0][2:0] flag_line;
 
   gcr_clock_gate u_flag_gate (
     .clk(clk),
@@ -83,14 +95,9 @@ module gcr_filter #(
 
   always_ff @(posedge flag_clk or negedge reset_n) begin
     if (!reset_n) begin
-      for (int p = 0; p < 65; p++) begin
-        flag_line[p] <= '0;
-      end
+      flag_line <= '0;
     end else begin
-      flag_line[0] <= in_flags;
-      for (int p = 1; p < 65; p++) begin
-        flag_line[p] <= flag_line[p-1];
-      end
+      flag_line <= {flag_line[63:0], in_flags};
     end
   end
 
@@ -160,9 +167,9 @@ module gcr_filter #(
 
   // WINDOW DELAYS
 
-  logic [9:0] delay_shadow [WINDOWS];
-  logic [9:0] delay_fetch [WINDOWS];
-  logic [9:0] window_delay [8];
+  logic [WINDOWS-1:0][9:0] delay_shadow;
+  logic [WINDOWS-1:0][9:0] delay_fetch;
+  logic [7:0][9:0] window_delay;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -202,15 +209,15 @@ module gcr_filter #(
   logic [9:0] frame_count;
   logic history_full;
   logic history_write;
-  logic history_select [2];
-  logic [9:0] history_address [2];
-  logic [15:0] history_read_data [2];
-  logic read_issued [2];
-  logic read_stale [2];
-  logic history_stale [2];
-  logic [11:0] history_data [2];
-  logic read_slot [2];
-  logic [9:0] read_address [2];
+  logic [1:0] history_select;
+  logic [1:0][9:0] history_address;
+  logic [1:0][15:0] history_read_data;
+  logic [1:0] read_issued;
+  logic [1:0] read_stale;
+  logic [1:0] history_stale;
+  logic [1:0][11:0] history_data;
+  logic [1:0] read_slot;
+  logic [1:0][9:0] read_address;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -235,10 +242,8 @@ module gcr_filter #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       history_write <= 1'b0;
-      for (int c = 0; c < 2; c++) begin
-        history_select[c] <= 1'b0;
-        history_address[c] <= '0;
-      end
+      history_select <= '0;
+      history_address <= '0;
     end else begin
       history_write <= in_strobe;
       for (int c = 0; c < 2; c++) begin
@@ -266,11 +271,9 @@ module gcr_filter #(
   // The copies have no reset, so an entry not written since reset reads as zero.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      for (int c = 0; c < 2; c++) begin
-        read_issued[c] <= 1'b0;
-        read_stale[c] <= 1'b0;
-        history_stale[c] <= 1'b0;
-      end
+      read_issued <= '0;
+      read_stale <= '0;
+      history_stale <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         read_issued[c] <= history_select[c] & ~history_write;
@@ -365,7 +368,7 @@ module gcr_filter #(
       .shadow_clk(shadow_clk),
       .data_in(fir_chain[l]),
       .data_out(fir_chain[l+1]),
-      .slot_select(slot_select),
+      .lane_select(lane_select),
       .shadow_position(shadow_position),
       .shadow_lane(shadow_lane),
       .shadow_all(shadow_all),
@@ -390,7 +393,7 @@ module gcr_filter #(
         .shadow_clk(shadow_clk),
         .data_in(window_chain[w][q]),
         .data_out(window_chain[w][q+1]),
-        .slot_select(slot_select),
+        .lane_select(lane_select),
         .shadow_position(shadow_position),
         .shadow_lane(shadow_lane),
         .shadow_all(shadow_all),

@@ -12,7 +12,7 @@ module gcr_lane #(
   input  logic reset_n,
   input  logic [DATA_WIDTH-1:0] data_in,
   output logic [DATA_WIDTH-1:0] data_out,
-  input  logic [2:0] slot_select,
+  input  logic [7:0] lane_select,   // one-hot operand position
   input  logic [7:0] shadow_position,
   input  logic [5:0] shadow_lane,
   input  logic shadow_all,
@@ -22,25 +22,20 @@ module gcr_lane #(
 
   // DATA REGISTERS
 
-  logic [DATA_WIDTH-1:0] data [8];
+  logic [7:0][DATA_WIDTH-1:0] data;
 
   always_ff @(posedge data_clk or negedge reset_n) begin
     if (!reset_n) begin
-      for (int p = 0; p < 8; p++) begin
-        data[p] <= '0;
-      end
+      data <= '0;
     end else begin
-      data[0] <= data_in;
-      for (int p = 1; p < 8; p++) begin
-        data[p] <= data[p-1];
-      end
+      data <= {data[6:0], data_in};
     end
   end
 
   assign data_out = data[7];
 
   // Operand p multiplies tap 8 * lane + p of the tap store.
-  logic [DATA_WIDTH-1:0] operand [8];
+  logic [7:0][DATA_WIDTH-1:0] operand;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
@@ -55,7 +50,7 @@ module gcr_lane #(
   // SHADOW BANK
 
   logic lane_hit;
-  logic [13:0] shadow [8];
+  logic [7:0][13:0] shadow;
 
   assign lane_hit = shadow_all | (shadow_lane == 6'(INDEX));
 
@@ -75,36 +70,42 @@ module gcr_lane #(
 
   // ACTIVE BANK
 
-  logic [13:0] active [8];
+  logic [7:0][13:0] active;
 
   always_ff @(posedge active_clk or negedge reset_n) begin
     if (!reset_n) begin
-      for (int p = 0; p < 8; p++) begin
-        active[p] <= '0;
-      end
+      active <= '0;
     end else begin
-      for (int p = 0; p < 8; p++) begin
-        active[p] <= shadow[p];
-      end
+      active <= shadow;
     end
   end
 
-  // SLOT SELECT
+  // OPERAND SELECT
 
-  logic [2:0] position;
+  // Each operand bit is an AND-OR over the one-hot select bits, which come straight from the filter's
+  // registers. A decoder here would be shared between lanes by synthesis and stand between those
+  // registers and the whole array.
+  logic [DATA_WIDTH-1:0] data_selected;
+  logic [13:0] tap_selected;
   logic signed [DATA_WIDTH-1:0] operand_data;
   logic signed [13:0] operand_tap;
 
-  // Slot s serves position 7 - s.
-  assign position = ~slot_select;
+  always_comb begin
+    data_selected = '0;
+    tap_selected = '0;
+    for (int p = 0; p < 8; p++) begin
+      data_selected = data_selected | (operand[p] & {DATA_WIDTH{lane_select[p]}});
+      tap_selected = tap_selected | (active[p] & {14{lane_select[p]}});
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       operand_data <= '0;
       operand_tap <= '0;
     end else begin
-      operand_data <= operand[position];
-      operand_tap <= active[position];
+      operand_data <= data_selected;
+      operand_tap <= tap_selected;
     end
   end
 
