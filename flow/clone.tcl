@@ -1,7 +1,7 @@
 # BROADCAST REGISTERS
-# Each register that drives every lane is copied so that each copy serves the loads of one stretch of the lane
-# array. Loads are split by their placed x, since the lanes lie west to east, and each copy is placed at the
-# centre of its loads.
+# Each register that drives every lane is copied so that each copy serves one placed cluster of its loads.
+# Buffers on its net are taken out first, the loads are grouped by their placed x and y, and each copy stands
+# at the centre of its group.
 set block [ord::get_db_block]
 
 proc register_output {inst} {
@@ -22,16 +22,76 @@ proc load_count {inst} {
   return [expr {[llength [[[register_output $inst] getNet] getITerms]] - 1}]
 }
 
+# Buffers that a net drives, and the buffers behind them.
+proc net_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend found [$inst getName]
+      lappend found {*}[net_buffers [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+
+# Groups of points by k-means on x and y. Centres start at evenly spaced points of the list sorted by x, and
+# ten rounds settle them; empty groups are dropped.
+proc cluster_loads {loads count} {
+  set loads [lsort -integer -index 0 $loads]
+  set centres {}
+  for {set index 0} {$index < $count} {incr index} {
+    set load [lindex $loads [expr {int(($index + 0.5) * [llength $loads] / $count)}]]
+    lappend centres [lrange $load 0 1]
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set groups [lrepeat [llength $centres] {}]
+    foreach load $loads {
+      lassign $load x y
+      set best 0
+      set best_distance inf
+      set index 0
+      foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lset groups $best [concat [lindex $groups $best] [list $load]]
+    }
+    set groups [lmap group $groups { expr {[llength $group] ? $group : [continue]} }]
+    set centres {}
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 0]
+        incr sum_y [lindex $load 1]
+      }
+      lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+  }
+  return [lmap group $groups centre $centres { list $centre $group }]
+}
+
 set clone_rows {}
 set clone_groups {}
 foreach pattern $clone_registers {
-  foreach cell [get_cells $pattern] {
+  foreach cell [get_cells -quiet $pattern] {
     set inst [$block findInst [get_full_name $cell]]
     if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
       continue
     }
     set output [register_output $inst]
     set net [$output getNet]
+    set buffers [net_buffers $net]
+    if {[llength $buffers]} {
+      remove_buffers {*}$buffers
+      set net [$output getNet]
+    }
+
     set loads {}
     foreach iterm [$net getITerms] {
       if {$iterm ne $output} {
@@ -40,58 +100,46 @@ foreach pattern $clone_registers {
       }
     }
     set fanout [llength $loads]
-    set copies [expr {int(ceil($fanout / double($clone_fanout)))}]
     set slack_before [pin_slack $inst]
+    set copies [expr {int(ceil($fanout / double($clone_share)))}]
     if {$copies < 2} {
-      lappend clone_rows [list [$inst getName] $fanout $slack_before 1]
+      lappend clone_rows [list [$inst getName] $fanout $slack_before 1 [llength $buffers]]
       continue
     }
 
-    # Split the loads into copies of about equal count, west to east.
-    set loads [lsort -integer -index 0 $loads]
-    set share [expr {int(ceil($fanout / double($copies)))}]
-    set members [list $inst]
-    for {set copy 1} {$copy < $copies} {incr copy} {
-      set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone$copy"]
-      set clone_net [odb::dbNet_create $block "[$net getName]_clone$copy"]
-      foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set pin_net [$iterm getNet]
-        if {$pin eq "Q"} {
-          [$clone findITerm Q] connect $clone_net
-        } elseif {$pin eq "SCD"} {
-          [$clone findITerm SCD] connect $clone_net
-        } elseif {$pin_net ne "NULL"} {
-          [$clone findITerm $pin] connect $pin_net
+    # The original keeps the first group; each other group gets a copy on a net of its own.
+    set clusters [cluster_loads $loads $copies]
+    set members {}
+    set copy 0
+    foreach cluster $clusters {
+      lassign $cluster centre group
+      if {$copy == 0} {
+        set member $inst
+      } else {
+        set member [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone$copy"]
+        set clone_net [odb::dbNet_create $block "[$net getName]_clone$copy"]
+        foreach iterm [$inst getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          set pin_net [$iterm getNet]
+          if {$pin in {Q SCD}} {
+            [$member findITerm $pin] connect $clone_net
+          } elseif {$pin_net ne "NULL"} {
+            [$member findITerm $pin] connect $pin_net
+          }
+        }
+        foreach load $group {
+          set iterm [lindex $load 2]
+          $iterm disconnect
+          $iterm connect $clone_net
         }
       }
-      set sum_x 0
-      set sum_y 0
-      set group [lrange $loads [expr {$copy * $share}] [expr {($copy + 1) * $share - 1}]]
-      foreach load $group {
-        lassign $load x y iterm
-        $iterm disconnect
-        $iterm connect $clone_net
-        incr sum_x $x
-        incr sum_y $y
-      }
-      $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $clone setPlacementStatus PLACED
-      lappend members $clone
+      $member setLocation {*}$centre
+      $member setPlacementStatus PLACED
+      lappend members [$member getName]
+      incr copy
     }
-
-    # The original keeps the westmost loads and moves to their centre.
-    set sum_x 0
-    set sum_y 0
-    set group [lrange $loads 0 [expr {$share - 1}]]
-    foreach load $group {
-      lassign $load x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    lappend clone_rows [list [$inst getName] $fanout $slack_before $copies]
-    lappend clone_groups [lmap member $members { $member getName }]
+    lappend clone_rows [list [$inst getName] $fanout $slack_before [llength $members] [llength $buffers]]
+    lappend clone_groups $members
   }
 }
 
@@ -105,9 +153,9 @@ proc report_clones {file title} {
   set block [ord::get_db_block]
   set report [open $file a]
   puts $report "$title\n"
-  puts $report [format "%-60s %7s %9s %7s" "register before cloning" fanout slack copies]
+  puts $report [format "%-60s %7s %9s %7s %8s" "register before cloning" fanout slack copies buffers]
   foreach row $clone_rows {
-    puts $report [format "%-60s %7d %9s %7d" {*}$row]
+    puts $report [format "%-60s %7d %9s %7d %8d" {*}$row]
   }
   puts $report [format "\n%-60s %7s %9s" "register or copy after" fanout slack]
   foreach row $clone_rows {

@@ -48,6 +48,8 @@ set scan_strip 200.0
 set scan_strip_least 120.0
 set clock_clearance 60.0
 set lane_density 0.70
+set lane_channel 15.0
+set spine_least 40.0
 set unit_density 0.55
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
@@ -85,14 +87,14 @@ set port_buffer sg13g2_buf_4
 set setup_margin 0.0
 
 # REPAIR AFTER THE TREE
-# The sign-off extracts 12% more capacitance at the slow corner than the flow's rules give. It read the slot
-# select paths 0.7 to 0.9 ns worse than the flow, where single-drive gates drove 100 to 180 fF with slews of
-# 1.0 to 1.5 ns, inside the Liberty limit of 2.5 ns. Repairs after the tree keep a fifth of each slew and load
-# limit in hand, hold every data net to a 0.6 ns slew, and keep a setup margin.
+# With the sign-off's capacitance spread and the LEF's cut resistance, the flow read the worst 100 sign-off
+# endpoints of route-04 at most 6 ps better than the sign-off (run corr-01), so the ECO round on extracted
+# wires keeps 0.05 ns of setup in hand. Repairs on estimated wires after the tree keep 0.3 ns, for the drift
+# from global routes to extracted wires, and a fifth of each slew and load limit.
 set repair_slew_margin 20
 set repair_cap_margin 20
-set repair_max_slew 0.6
 set post_cts_setup_margin 0.3
+set eco_setup_margin 0.05
 
 # CLOCK TREE
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -109,10 +111,14 @@ set hold_margin 0.03
 set sram_hold_margin 0.07
 
 # CLONING
-# Registers of the filter that reach every lane. A register with more loads than the cells' fanout limit is
-# copied so that each copy drives at most that many.
-set clone_registers {u_filter.broadcast_sample* u_filter.slot_select* u_filter.bank_swap*}
-set clone_fanout 8
+# Registers of the filter that reach every lane: the broadcast sample, the one-hot lane select, the bank swap
+# and the tap loader's word, position and lane. Each copy serves about one lane's share of the lane select's
+# loads (26 operand bits), and repair buffers the rest below the Liberty fanout limit.
+set clone_registers {
+  u_filter.broadcast_sample* u_filter.lane_select* u_filter.bank_swap*
+  u_filter.shadow_value* u_filter.shadow_position* u_filter.shadow_lane* u_filter.shadow_all*
+}
+set clone_share 26
 
 # ROUTING
 # Global route keeps back 65% of Metal2 and 50% of Metal3 for pin access and 15% above.
@@ -124,4 +130,79 @@ set route_time_limit 3600
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # EXTRACTION
+# The kit's rules are nominal. Each corner reads them with the capacitance spread of the kit's other rule sets,
+# as the sign-off does, and cuts keep the technology LEF's resistance.
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scale {slow 1.12 typical 1.0 fast 0.88}
+
+# Cut resistance of the technology LEF, layer by layer. A database written by a session that read the
+# platform's wire values holds a tenth of it, so the LEF is read again.
+proc lef_cut_resistance {} {
+  global tech_lef
+  set input [open $tech_lef r]
+  set lines [split [read $input] \n]
+  close $input
+  set found {}
+  set layer ""
+  set cut 0
+  foreach line $lines {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([-+.0-9eE]+)\s*;} $line -> ohms]} {
+      dict set found $layer $ohms
+    }
+  }
+  if {![dict size $found]} {
+    error "no cut resistance in $tech_lef"
+  }
+  return $found
+}
+
+# Extracts the routed wires once and reads them for each corner named, from a copy whose capacitance unit
+# carries the corner's scale. A session of one corner reads its copy without a corner name.
+proc read_extracted_parasitics {prefix corners} {
+  global extraction_rules capacitance_scale
+  dict for {layer ohms} [lef_cut_resistance] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $prefix.spef
+  foreach corner $corners {
+    set scale [dict get $capacitance_scale $corner]
+    exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $prefix.spef > ${prefix}_$corner.spef
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner ${prefix}_$corner.spef
+    } else {
+      read_spef ${prefix}_$corner.spef
+    }
+  }
+  file delete $prefix.spef
+}
+
+# Wire estimates before extraction take the platform's correlated layer values with the same capacitance
+# spread, and the cuts keep the technology LEF's resistance in place of the platform's tenth of it.
+proc set_estimate_rc {corners} {
+  global platform capacitance_scale
+  set input [open $platform/setRC.tcl r]
+  set lines [split [read $input] \n]
+  close $input
+  foreach corner $corners {
+    set scale [dict get $capacitance_scale $corner]
+    set options [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach line $lines {
+      if {![regexp {^(set_layer_rc|set_wire_rc) (.*-capacitance) (\S+)(.*)$} $line -> command head capacitance tail]} {
+        continue
+      }
+      {*}$command {*}$options {*}$head [expr {$capacitance * $scale}] {*}$tail
+    }
+    dict for {layer ohms} [lef_cut_resistance] {
+      set_layer_rc {*}$options -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+}

@@ -89,7 +89,7 @@ foreach entry $sram_clocks {
   foreach item $leaves {
     set leaf [lindex $item 1]
     set parent [[$leaf findITerm A] getNet]
-    if {[llength [$parent getITerms]] - 1 < $clone_fanout} {
+    if {[llength [$parent getITerms]] - 1 < $cts_cluster_size} {
       set chosen $leaf
       break
     }
@@ -154,7 +154,6 @@ estimate_parasitics -placement
 report_clock_latency -clock clk -corner slow > $results_dir/4_cts_latency_before_repair.rpt
 
 # REPAIR
-set_max_transition $repair_max_slew [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 estimate_parasitics -placement

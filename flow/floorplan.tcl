@@ -191,15 +191,59 @@ set host_x1 [expr {[lindex [macro_box [lindex $spectrum 0]] 0] - $macro_halo}]
 set host_height [expr {$unit_area(u_host) / ($unit_density * ($host_x1 - $core_x0))}]
 set host_box [list $core_x0 [expr {$core_y1 - $host_height}] $host_x1 $core_y1]
 
+# LANE ARRAY
+# The lane box holds the ten lane groups in five columns of two, in the adder tree's order: the FIR groups at
+# the west end by the video inputs, then windows 0 and 1, 2 and 3, 4 and 5, 6 and 7, so that the groups of each
+# second-stage sum (0 to 3, 4 to 7, 8 and 9) stand side by side. Even windows read history copy 0 and take the
+# south row, nearer the history SRAMs; odd windows read copy 1 from the north row. A spine between the rows
+# takes the later tree stages and the filter's control, and channels between the columns take clone copies
+# and repair buffers. Column widths follow the larger group of each column.
+source [file join [file dirname [info script]] lane_groups.tcl]
+set group_area [lrepeat $lane_group_count 0.0]
+dict for {inst group} [lane_groups] {
+  if {$group < 0} {
+    continue
+  }
+  set master [$inst getMaster]
+  if {[dict exists $scan_twins [$master getName]]} {
+    set master [$db findMaster [dict get $scan_twins [$master getName]]]
+  }
+  lset group_area $group [expr {[lindex $group_area $group] + [master_area $master]}]
+}
+set grouped_area [tcl::mathop::+ {*}$group_area]
+set spine_height [expr {max($spine_least, ($unit_area(u_filter) - $grouped_area) / ($unit_density * $lane_width))}]
+set row_height_um [expr {($band_height - $spine_height) / 2.0}]
+set column_area {}
+for {set column 0} {$column < $lane_group_count / 2} {incr column} {
+  lappend column_area [expr {max([lindex $group_area [expr {2 * $column}]], [lindex $group_area [expr {2 * $column + 1}]])}]
+}
+set columns_width [expr {$lane_width - ([llength $column_area] - 1) * $lane_channel}]
+set group_boxes {}
+set x $core_x0
+foreach area $column_area {
+  set width [expr {$columns_width * $area / [tcl::mathop::+ {*}$column_area]}]
+  lappend group_boxes [list $x $band_y0 [expr {$x + $width}] [expr {$band_y0 + $row_height_um}]]
+  lappend group_boxes [list $x [expr {$band_y1 - $row_height_um}] [expr {$x + $width}] $band_y1]
+  set x [expr {$x + $width + $lane_channel}]
+}
+set spine_box [list $core_x0 [expr {$band_y0 + $row_height_um}] [lindex $lane_box 2] [expr {$band_y1 - $row_height_um}]]
+
 # The placer closes a region that holds cells to every other cell, clock and repair buffers too, and a partial
-# blockage stops legalization. So each region is kept as an empty one, named after its unit, and placement
-# starts the unit's cells inside it.
+# blockage stops legalization. So each unit's region is kept as an empty one, named after its unit, and
+# placement starts the unit's cells inside it. The lane groups' regions hold their cells during global
+# placement only.
 set region_report {}
-foreach {name box density} [list \
-    u_filter $lane_box $lane_density \
+set regions [list \
+    u_filter $spine_box $unit_density \
     u_transform $transform_box $unit_density \
     u_solver $solver_box $unit_density \
-    u_host $host_box $unit_density] {
+    u_host $host_box $unit_density]
+for {set group 0} {$group < $lane_group_count} {incr group} {
+  lassign [lindex $group_boxes $group] x0 y0 x1 y1
+  lappend regions lane_group_$group [lindex $group_boxes $group] \
+    [expr {[lindex $group_area $group] / (($x1 - $x0) * ($y1 - $y0))}]
+}
+foreach {name box density} $regions {
   set region [odb::dbRegion_create $block $name]
   lassign $box x0 y0 x1 y1
   odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \

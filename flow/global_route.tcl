@@ -22,7 +22,6 @@ check_antennas
 
 # REPAIR ON ROUTES
 estimate_parasitics -global_routing
-set_max_transition $repair_max_slew [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $post_cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -11,25 +11,54 @@ foreach port {scan_en test_mode} {
   insert_buffer -buffer_cell $port_buffer -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
-# SEED
-# Each unit with a region of the floorplan starts spread over it, in a fixed pseudo-random order.
+# LANE GROUPS
+# Each lane group's cells are held in their region through global placement.
+source [file join [file dirname [info script]] lane_groups.tcl]
 set block [ord::get_db_block]
-set seeded 0
-foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
-  set prefix "[$region getName].*"
+set groups {}
+for {set group 0} {$group < $lane_group_count} {incr group} {
+  set region [$block findRegion lane_group_$group]
+  $region setRegionType EXCLUSIVE
+  lappend groups [odb::dbGroup_create $region lane_group_$group]
+}
+dict for {inst group} [lane_groups] {
+  if {$group >= 0} {
+    [lindex $groups $group] addInst $inst
+  }
+}
+
+# SEED
+# Each cell of a lane group or of a unit with a region starts spread over that region, in a fixed
+# pseudo-random order.
+proc seed_cells {box cells} {
   set index 0
-  foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock] || ![string match $prefix [$inst getName]]} {
-      continue
-    }
+  foreach inst $cells {
     set x [expr {[$box xMin] + ($index * 7919 % 1000) * [$box getDX] / 1000}]
     set y [expr {[$box yMin] + ($index * 104729 % 997) * [$box getDY] / 997}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr index
-    incr seeded
   }
+  return $index
+}
+
+set seeded 0
+foreach group $groups {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  incr seeded [seed_cells $box [$group getInsts]]
+}
+foreach region [$block getRegions] {
+  if {[llength [$region getGroups]]} {
+    continue
+  }
+  set prefix "[$region getName].*"
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] && ![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL" && [string match $prefix [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  incr seeded [seed_cells [lindex [$region getBoundaries] 0] $cells]
 }
 puts "seed: $seeded cells started in their regions"
 
@@ -37,6 +66,17 @@ puts "seed: $seeded cells started in their regions"
 # Timing weights the nets, but the netlist stays as it is until the broadcast registers are copied.
 global_placement -timing_driven -skip_initial_place -density $place_density -keep_resize_below_overflow 0
 estimate_parasitics -placement
+
+# The groups are released once placed, so that clone copies, repair buffers and the clock tree may stand among
+# their cells.
+foreach group $groups {
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 source [file join [file dirname [info script]] clone.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]

@@ -14,7 +14,7 @@ foreach size $sram_sizes {
 read_db $check_db
 set ::clock_tree_built 1
 read_sdc $results_dir/1_synth.sdc
-source $platform/setRC.tcl
+set_estimate_rc slow
 
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
@@ -26,7 +26,8 @@ foreach net [[ord::get_db_block] getNets] {
 if {[info exists ::env(GCR_SPEF)]} {
   read_spef $::env(GCR_SPEF)
 } elseif {$routed} {
-  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  read_extracted_parasitics $results_dir/stage_slack slow
+  file delete $results_dir/stage_slack_slow.spef
 } else {
   estimate_parasitics -placement
 }

@@ -28,6 +28,5 @@ if {[info exists start_db]} {
 read_sdc $results_dir/1_synth.sdc
 
 # RC
-# Wire values are those that the platform correlated against extraction.
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_estimate_rc {slow fast}
 set_dont_use $dont_use_cells
