@@ -2,7 +2,7 @@
 include $(wildcard tools/*.mk)
 
 .PHONY: synth floorplan place early check-floorplan cts global-route route finish gds eco views signoff
-.PHONY: check-insertion check-stage-slack check-utilization
+.PHONY: check-insertion check-stage-slack check-utilization report-clones report-lanes check-tools
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/1_synth.v
@@ -25,7 +25,7 @@ finish: $(BUILD)/6_final.odb gds
 
 gds: $(BUILD)/6_final.gds
 
-eco: eco-run
+eco: $(BUILD)/6_final.odb
 
 views: $(BUILD)/views/gcr.lef $(BUILD)/views/gcr.v $(BUILD)/views/gcr.sdc \
   $(foreach corner,slow typical fast,$(BUILD)/views/gcr_$(corner).spef) \
@@ -44,12 +44,24 @@ $(BUILD)/6_%.gds: $(BUILD)/6_%.def flow/merge_gds.py
 	klayout -b -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ > $(BUILD)/6_$*_gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/6_$*_gds.log; exit 1; }
 
+# LAYOUT PICTURE
+# The README's picture, with cells coloured by unit. PICTURE_DEF may name a copy of the final DEF, so that make
+# does not rebuild the layout before drawing it.
+PICTURE_DEF ?= $(BUILD)/6_final.def
+.PHONY: picture
+picture: $(PICTURE_DEF) flow/picture.py
+	@mkdir -p build/picture
+	klayout -b -zz -r flow/picture.py -rd def_file=$(PICTURE_DEF) -rd png_file=doc/images/layout.png \
+	  > build/picture/picture.log 2>&1 || { tail -20 build/picture/picture.log; exit 1; }
+	@tail -1 build/picture/picture.log
+
 # LATER STAGES
 # SIGN-OFF
 # The whole sign-off on the layout rebuilt from this checkout, then the project's own checks.
 signoff: finish
 	signoff run signoff/gcr.toml --out build/signoff/gcr > build/signoff_gcr.log 2>&1; status=$$?; tail -40 build/signoff_gcr.log; \
-	  $(MAKE) check-floorplan check-insertion check-stage-slack check-utilization scan-sim xcheck || status=1; exit $$status
+	  $(MAKE) check-floorplan check-insertion check-stage-slack check-utilization scan-sim xcheck \
+	    SIGNOFF_SPEF=build/signoff/gcr/parasitics/slow_1p08V_125C.spef || status=1; exit $$status
 
 # CONTINUOUS INTEGRATION
 # Every step runs whatever the others gave, prints PASS or FAIL with its time, and the last line counts them.

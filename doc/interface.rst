@@ -7,41 +7,41 @@ them is in ``specification.rst``.
 Ports
 -----
 
-==================  ===  =====  ====  ===================================================
-Port                Dir  Width  Edge  Function
-==================  ===  =====  ====  ===================================================
-``clk``             in   1      S     108 MHz video clock, pin in the middle of the edge
-``rst_n``           in   1      W     video domain reset, active low, asynchronous
-``vin_data``        in   10     W     composite sample, two's complement
-``vin_strobe``      in   1      W     sample valid, one cycle in every eight
-``vin_line_start``  in   1      W     first sample of a line (read with the strobe)
-``vin_field_start`` in   1      W     first sample of a field (read with the strobe)
-``vin_ref_line``    in   1      W     sample belongs to the reference line
-``vout_data``       out  10     E     cancelled sample
-``vout_strobe``     out  1      E     output valid, 523 cycles after its input strobe
-``vout_line_start`` out  1      E     flag of the sample, delayed with it
-``vout_field_start``out  1      E     flag of the sample, delayed with it
-``vout_ref_line``   out  1      E     flag of the sample, delayed with it
-``hclk``            in   1      N     50 MHz host clock
-``hresetn``         in   1      N     host domain reset, active low
-``hsel``            in   1      N     AHB-Lite slave select
-``haddr``           in   12     N     byte address
-``htrans``          in   2      N     transfer type
-``hwrite``          in   1      N     write
-``hsize``           in   3      N     transfer size, word only
-``hburst``          in   3      N     ignored
-``hprot``           in   4      N     ignored
-``hwdata``          in   32     N     write data
-``hready``          in   1      N     bus ready
-``hreadyout``       out  1      N     slave ready
-``hrdata``          out  32     N     read data
-``hresp``           out  1      N     error response
-``irq_update``      out  1      N     update-done interrupt, active high, level
-``scan_en``         in   1      S     scan shift enable, also the clock gates' test enable
-``test_mode``       in   1      S     test mode, bypasses the reset synchronizers
-``scan_in``         in   16     S     scan chain inputs
-``scan_out``        out  16     S     scan chain outputs
-==================  ===  =====  ====  ===================================================
+====================  ===  =====  ====  ===================================================
+Port                  Dir  Width  Edge  Function
+====================  ===  =====  ====  ===================================================
+``clk``               in   1      S     108 MHz video clock, pin in the middle of the edge
+``rst_n``             in   1      W     video domain reset, active low, asynchronous
+``vin_data``          in   10     W     composite sample, two's complement
+``vin_strobe``        in   1      W     sample valid, one cycle in every eight
+``vin_line_start``    in   1      W     first sample of a line (read with the strobe)
+``vin_field_start``   in   1      W     first sample of a field (read with the strobe)
+``vin_ref_line``      in   1      W     sample belongs to the reference line
+``vout_data``         out  10     E     cancelled sample
+``vout_strobe``       out  1      E     output valid, 523 cycles after its input strobe
+``vout_line_start``   out  1      E     flag of the sample, delayed with it
+``vout_field_start``  out  1      E     flag of the sample, delayed with it
+``vout_ref_line``     out  1      E     flag of the sample, delayed with it
+``hclk``              in   1      N     50 MHz host clock
+``hresetn``           in   1      N     host domain reset, active low
+``hsel``              in   1      N     AHB-Lite slave select
+``haddr``             in   12     N     byte address
+``htrans``            in   2      N     transfer type
+``hwrite``            in   1      N     write
+``hsize``             in   3      N     transfer size, word only
+``hburst``            in   3      N     ignored
+``hprot``             in   4      N     ignored
+``hwdata``            in   32     N     write data
+``hready``            in   1      N     bus ready
+``hreadyout``         out  1      N     slave ready
+``hrdata``            out  32     N     read data
+``hresp``             out  1      N     error response
+``irq_update``        out  1      N     update-done interrupt, active high, level
+``scan_en``           in   1      S     scan shift enable, also the clock gates' test enable
+``test_mode``         in   1      S     test mode, bypasses the reset synchronizers
+``scan_in``           in   16     S     scan chain inputs
+``scan_out``          out  16     S     scan chain outputs
+====================  ===  =====  ====  ===================================================
 
 Every output comes straight from a register. ``vin_line_start``,
 ``vin_field_start`` and ``vin_ref_line`` are read only with ``vin_strobe``. A
@@ -68,19 +68,19 @@ Registers
 
 Host registers (``hclk`` domain, reset by ``hresetn``):
 
-=======  ===============  ====  =======  ===========================================================
-Address  Name             Kind  Reset    Fields
-=======  ===============  ====  =======  ===========================================================
-0x000    ``ID``           RO    --       [31:16] 0x4743, [15:8] ``LANES``, [7:0] 0x01
-0x004    ``IRQ_STATUS``   W1C   0        [0] ``UPDATE_DONE``, [1] ``VIDEO_RESET``
-0x008    ``IRQ_ENABLE``   RW    0        [0] ``UPDATE_DONE`` drives ``irq_update``
-0x00C    ``UPDATE_COUNT`` RO    0        [15:0] updates since the video reset
-0x010    ``FIELD_COUNT``  RO    0        [15:0] output field starts since the video reset
-0x014    ``SAT_COUNT``    RO    0        [15:0] saturated output samples since the video reset
-0x018    ``HOST_STATUS``  RO    --       [0] video domain in reset, [1] crossing busy
-0x180    ``TABLE_SEL``    RW    0        [1:0] 0 spectrum, 1 twiddles, 2 tap store
-0x184    ``TABLE_ADDR``   RW    0        [10:0] entry, increments after each OKAY data access
-=======  ===============  ====  =======  ===========================================================
+=======  =================  ====  =======  ===========================================================
+Address  Name               Kind  Reset    Fields
+=======  =================  ====  =======  ===========================================================
+0x000    ``ID``             RO    --       [31:16] 0x4743, [15:8] ``LANES``, [7:0] 0x01
+0x004    ``IRQ_STATUS``     W1C   0        [0] ``UPDATE_DONE``, [1] ``VIDEO_RESET``
+0x008    ``IRQ_ENABLE``     RW    0        [0] ``UPDATE_DONE`` drives ``irq_update``
+0x00C    ``UPDATE_COUNT``   RO    0        [15:0] updates since the video reset
+0x010    ``FIELD_COUNT``    RO    0        [15:0] output field starts since the video reset
+0x014    ``SAT_COUNT``      RO    0        [15:0] saturated output samples since the video reset
+0x018    ``HOST_STATUS``    RO    --       [0] video domain in reset, [1] crossing busy
+0x180    ``TABLE_SEL``      RW    0        [1:0] 0 spectrum, 1 twiddles, 2 tap store
+0x184    ``TABLE_ADDR``     RW    0        [10:0] entry, increments after each OKAY data access
+=======  =================  ====  =======  ===========================================================
 
 Video registers (``clk`` domain, reset by ``rst_n``, reached through the
 crossing):
@@ -179,7 +179,7 @@ Interrupt set against its clear                 set wins
 ``SEQ_PHASE`` write against a field start       the write wins; the written index belongs to the
                                                 field that starts, and a capture in progress is
                                                 discarded
-``RESTART`` while an update runs               the update finishes with its swap, then the
+``RESTART`` while an update runs                the update finishes with its swap, then the
                                                 clear runs
 ``LOAD`` while adaptation runs                  ignored: ``LOAD`` is taken only when ``ENABLE`` is
                                                 clear before and after the write and ``BUSY`` is

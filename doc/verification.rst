@@ -78,7 +78,8 @@ Op    Action
 04    ``hresetn`` low for ``data`` ``hclk`` cycles from the next cycle,
       even with a transfer in flight
 05    check ``irq_update`` against ``expect[0]``
-06    read ``UPDATE_CYCLES`` and keep the largest value for the figure
+06    read ``UPDATE_CYCLES``, check the response, compare [15:0] exactly
+      with the model's count in ``expect``, keep the largest for the figure
 07    end of the run
 ====  ==================================================================
 
@@ -382,7 +383,8 @@ in control logic (runs so3 and so5 of that commit). Before those two cases
 the draw over all modules stood at 25 of 30, and the two survivors they
 answer were a lost LOAD during a clear and the reset synchronizer's bypass.
 
-The survivors of the last draw, with what we found when we read them:
+The survivors of run mutants-cycles (26 of 30 over all modules, 18 of 20 in
+control logic), with what we found when we read them:
 
 =========  ==========================================================  =========================================
 Mutant     Change                                                      Reading
@@ -391,8 +393,8 @@ Mutant     Change                                                      Reading
                                                                        shadow delay that every later LOAD or
                                                                        placement writes again before any swap,
                                                                        so no output shows it
-9          one stage of the ``SAT_COUNT`` synchronizer is never reset  the host copy is held by the video reset
-                                                                       indicator until that stage has flushed
+10         the stages of bit 6 of the ``SAT_COUNT`` synchronizer are   the host copy is held by the video reset
+           never reset                                                 indicator until those stages have flushed
 13         the tap store's macro enable stuck at 1                     extra reads while idle, whose data the
                                                                        solver never uses
 18         the reset synchronizer bypassed for one window lane         the lane's registers are held by gated
@@ -403,7 +405,11 @@ Mutant     Change                                                      Reading
                                                                        where ``edges`` read 1 against the
                                                                        model's 52,820
 97, 99     tap sweep limits of the solver                              not analysed yet
-105        a history read issue condition in the filter                not analysed yet
+104        the filter's ``read_slot[1]`` stuck at 1 as the condition   set aside without proof and redrawn by
+           of the history address load                                 the sign-off's rule for changes that
+                                                                       touch only a RAM's idle pins, unused
+                                                                       reads, order of words or scan mode. It
+                                                                       is not counted and not analysed yet
 =========  ==========================================================  =========================================
 
 Continuous integration

@@ -11,6 +11,13 @@ kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 sram_sizes = ["1024x16", "1024x32", "1024x64", "512x16", "512x32"]
 
 
+# Under klayout, sys.exit with a message exits 0 and prints nothing. Failures print to stderr and exit with a
+# number instead, so the make rule sees them.
+def fail(message):
+    print("merge: " + message, file=sys.stderr, flush=True)
+    sys.exit(1)
+
+
 def sram_lef(size):
     name = "RM_IHPSG13_1P_%s_c2_bm_bist.lef" % size
     local = os.path.join(platform, "lef", name)
@@ -23,7 +30,7 @@ gds_files = [os.path.join(kit, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")]
 gds_files += [os.path.join(kit, "sg13g2_sram", "gds", "RM_IHPSG13_1P_%s_c2_bm_bist.gds" % size) for size in sram_sizes]
 for path in lef_files + gds_files + [def_file]:
     if not os.path.exists(path):
-        sys.exit("merge: missing %s" % path)
+        fail("missing %s" % path)
 
 # DEF WITH ABSTRACTS
 # The layer map puts every pin shape on its metal's drawing datatype as well as on the pin datatype, so the
@@ -61,7 +68,7 @@ for path in gds_files:
 # A library cell that is used but still empty has no GDS.
 missing = [cell.name for cell in layout.each_cell() if cell.name in abstracts and cell.is_empty() and cell.parent_cells() > 0]
 if missing:
-    sys.exit("merge: no layout for %s" % " ".join(sorted(missing)[:20]))
+    fail("no layout for %s" % " ".join(sorted(missing)[:20]))
 
 # Cells of the libraries that the design does not use stand as extra top cells: drop them.
 for cell in list(layout.top_cells()):

@@ -8,11 +8,14 @@ its taps from the ghost cancellation reference line through a 2,048-point
 block floating point transform. It is one flat hard block in IHP SG13G2 with
 eight single-port SRAMs, built at 40 multiplier lanes (eight windows).
 
-![Routed layout](doc/images/routed.png)
+![Routed layout, cells coloured by unit](doc/images/layout.png)
 
-The picture is the routed design of run route-03, drawn from its DEF by
-`flow/picture.tcl` (SRAM rows north and south, the lane array in the band
-between them, pins by edge).
+The picture is the routed design of run route-04, drawn from its DEF by
+`make picture` (`flow/picture.py`). Cells are coloured by the unit in their
+instance names, and fill, wiring and the supply grid are left out. Synthesis
+keeps lane names only on registers, so the FIR lanes, the IIR windows and the
+adder tree show their registers, and all the filter's gates are other filter
+logic. Repair and clock buffers carry no unit and are drawn in light grey.
 
 ## Status
 
