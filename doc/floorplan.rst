@@ -96,29 +96,65 @@ The band between the rows runs from 387.80 to 1366.12 um, 978 um tall.
 Regions
 -------
 
-Each unit has a region sized from its cell area at a stated density: 70% in
-the lane array and 55% for the rest.
+Each unit has a region sized from its cell area at a stated density: 70% for
+the filter as a whole and 55% for the rest. The figures in this section come
+from run route-05.
 
 ==============  ==================  ==================  =========  =================
 Unit            x um                y um                Density    Cell area um2
 ==============  ==================  ==================  =========  =================
-Filter lanes    10.1 to 2239.0      387.8 to 1366.1     70%        1,526,437
-Transform       2353.4 to 2620.3    387.8 to 1366.1     55%        143,646
-Solver          1200.3 to 1627.0    11.3 to 450.9       55%        103,172
-Host port       10.1 to 722.2       1613.6 to 1742.6    55%        50,538
+Filter          10.1 to 2302.7      387.8 to 1388.8     70%        1,606,421
+Transform       2397.0 to 2653.9    387.8 to 1388.8     55%        141,438
+Solver          1200.3 to 1660.6    11.3 to 417.5       55%        102,824
+Host port       10.1 to 755.8       1650.6 to 1765.3    55%        47,031
 ==============  ==================  ==================  =========  =================
 
-The lane array spans the band from the west edge, with the FIR lanes next to
-the video inputs and the window lanes over the history SRAMs. At 40 lanes it
-is 2.23 x 0.98 mm, against 1.6 x 0.9 mm in the plan at 32 lanes. The solver
-fills the clock channel and reaches 63 um into the band, because the channel
-alone would hold it at 64%.
+The transform, solver and host regions are start places. The placer closes a
+region that holds cells to every other cell, so the clock tree and repair
+buffers would have to stand outside it (run place-01). Placement therefore
+starts each of these units spread over its region and lets timing-driven
+placement move the cells from there.
 
-The regions are not fences. The placer closes a region that holds cells to
-every other cell, so the clock tree and repair buffers of the lane array
-would have to stand outside it, and a partial blockage stops legalization
-outright (run place-01). Placement therefore starts each unit's cells spread
-over its region and lets timing-driven placement move them from there.
+Lane array
+----------
+
+The filter's region is divided into ten lane groups and a spine. A group is
+the four lanes that the adder tree's first stage sums: FIR lanes 0 to 3 and 4
+to 7, and the four lanes of each window. It holds the lanes' registers, the
+window's head register, the tree's first sum of the group, and the logic
+between them. Synthesis names only registers, so the flow finds that logic by
+a breadth-first search over nets of at most 12 pins from every register at
+once (``flow/lane_groups.tcl``). Broadcast nets are never crossed, and logic
+shared with the rest of the filter is split where the searches meet.
+
+The groups stand in five columns of two, in the tree's order from west to
+east, so that the groups of each second-stage sum (0 to 3, 4 to 7, 8 and 9)
+stand side by side and the FIR lanes sit by the video inputs:
+
+======  =====================  =====================  ==============
+Column  South row              North row              x um
+======  =====================  =====================  ==============
+0       FIR lanes 0 to 3       FIR lanes 4 to 7       10.1 to 433.0
+1       window 0               window 1               448.0 to 904.0
+2       window 2               window 3               919.0 to 1372.7
+3       window 4               window 5               1387.7 to 1839.8
+4       window 6               window 7               1854.8 to 2302.7
+======  =====================  =====================  ==============
+
+Even windows read history copy 0 and take the south row, nearer the history
+SRAMs. Odd windows read copy 1 from the north row. A column's width follows
+its larger group's cell area, and the rows are 475.4 um tall. Each group
+holds 142,000 to 155,000 um2 of cells, which fill its box to 72 or 73%.
+Between the rows, a 50 um spine (863.2 to 913.4 um) takes the later tree
+stages, the accumulator and the filter's control at 55%. Channels of 15 um
+between the columns take clone copies and repair buffers.
+
+The groups are fences through global placement only. The flow then releases
+them, so that clone copies, repair buffers and the clock tree can stand among
+the lanes, and legalization moves cells only locally. In route-05 the largest
+lane's registers span 455 x 476 um, the size of its group's box. In route-04,
+with a single start region for the whole filter, lanes spread over the whole
+band and beyond (2,627 x 1,697 um for the widest).
 
 Pins
 ----
@@ -199,9 +235,13 @@ The ``clk`` tree has 5,474 buffers on up to 10 levels, and ``hclk`` 62
 buffers on 4 levels with 0.655 to 0.664 ns of latency. After the tree, we set
 ``clock_tree_built``, read the constraints again so that the port budgets
 follow the mean clock arrival, and repair setup with a margin of 0.3 ns and
-hold with 0.03 ns, or 0.1 ns at the SRAM inputs. From route-04 on, these
-repairs also hold every data net to a slew of 0.6 ns, because the sign-off
-read long nets with slower edges up to 0.9 ns worse than the flow did.
+hold with 0.03 ns, or 0.1 ns at the SRAM inputs. Route-04 also held every
+data net to a slew of 0.6 ns, because the sign-off read long nets with slower
+edges up to 0.9 ns worse than the flow did. That cost about 32,000 buffers.
+From route-05 on, the flow reads wires as the sign-off does (run corr-01),
+the broadcast registers are copied by placed cluster and the lanes stay in
+their groups, so the blanket target is gone and repairs keep a fifth of the
+Liberty slew and load limits in hand.
 
 Signals are routed on Metal2 to Metal5. The global router keeps back 65% of
 Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 for the detailed router.

@@ -30,3 +30,7 @@ route-04,40,routed,0.528,0.000,0.052,0,0,251249,3314513,route-04.rst,data nets h
 signoff-03,40,timing and electrical,-0.095,,0.049,,,,,route-04.rst,route-04: one setup and one slew miss at the slow corner
 eco-01,40,ECO,0.479,0.000,0.076,0,0,,3347904,route-04.rst,ECO round on route-04 with the sign-off's SPEF; 7121 nets rerouted; own stage slack and utilization checks fail
 signoff-04,40,timing and electrical,0.194,,0.060,,,,,route-04.rst,eco-01: every slack and electrical item passes; pending rows of signoff-02 left with nothing under them
+corr-01,40,correlation,-0.096,,,,,,,corr-01.rst,route-04 timed three ways against the sign-off's SPEF; with the LEF's cut resistance and the capacitance spread the flow is at most 6 ps optimistic over the worst 100 endpoints
+route-05,40,routed,0.855,0.000,0.016,0,0,225618,,route-05.rst,one-hot lane select; lane groups; broadcast registers copied by placed cluster; no blanket slew target; ECO round found nothing to repair
+signoff-05,40,timing and rtl,0.859,,0.013,,,,,route-05.rst,sign-off timing and rtl groups on route-05: every slack and electrical item passes; rtl pairs every register
+route-06,40,routed,0.857,0.000,0.015,0,0,225496,3108547,route-05.rst,route-05's flow with the final margins; adopted layout
