@@ -57,9 +57,12 @@ picture: $(PICTURE_DEF) flow/picture.py
 
 # LATER STAGES
 # SIGN-OFF
-# The whole sign-off on the layout rebuilt from this checkout, then the project's own checks.
-signoff: finish
-	signoff run signoff/gcr.toml --out build/signoff/gcr > build/signoff_gcr.log 2>&1; status=$$?; tail -40 build/signoff_gcr.log; \
+# The whole sign-off on the layout and views rebuilt from this checkout, then the project's own checks.
+# SIGNOFF_FLAGS may add --record or --release.
+SIGNOFF_FLAGS ?=
+signoff: finish views
+	signoff run signoff/gcr.toml $(SIGNOFF_FLAGS) --out build/signoff/gcr > build/signoff_gcr.log 2>&1; status=$$?; \
+	  tail -40 build/signoff_gcr.log; \
 	  $(MAKE) check-floorplan check-insertion check-stage-slack check-utilization scan-sim xcheck \
 	    SIGNOFF_SPEF=build/signoff/gcr/parasitics/slow_1p08V_125C.spef || status=1; exit $$status
 
@@ -152,7 +155,8 @@ ci:
 	  open=$$(grep -c '^OPEN' $(CI_RESULTS)); echo "open items listed in signoff/pending: $$open"; \
 	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Negative slack or router violations of the routed database fail here unless signoff/pending lists them.
+# Negative slack or router violations of the routed database, after the detailed route and after the ECO
+# round, fail here unless signoff/pending lists them.
 ci-routed: $(BUILD)/6_final.rpt
 	@pending=$$(cat signoff/pending 2>/dev/null); status=0; \
 	  for figure in setup_wns_slow hold_wns_fast hold_wns_slow; do \
@@ -163,7 +167,9 @@ ci-routed: $(BUILD)/6_final.rpt
 	      else echo "ci-routed: $$figure $$value ns is negative and not listed"; status=1; fi; \
 	    else echo "ci-routed: $$figure $$value ns"; fi; \
 	  done; \
-	  violations=$$(grep -c . $(BUILD)/5_2_route_drc.rpt); \
+	  for report in $(BUILD)/5_2_route_drc.rpt $(BUILD)/6_final_drc.rpt; do \
+	    test -f $$report || { echo "ci-routed: $$report missing"; status=1; }; done; \
+	  violations=$$(cat $(BUILD)/5_2_route_drc.rpt $(BUILD)/6_final_drc.rpt 2>/dev/null | grep -c .); \
 	  if [ "$$violations" -ne 0 ] && ! echo "$$pending" | grep -q '^gcr:routing'; then \
 	    echo "ci-routed: $$violations router violations not listed"; status=1; else echo "ci-routed: $$violations router violations"; fi; \
 	  exit $$status

@@ -210,7 +210,15 @@ Changes after RTL freeze get the same review and continue the R numbers.
        ``lane_select`` by placed region, as it does the broadcast sample
        and the bank swap.
      - all testbench runs (bit-exact at 523 cycles, 8 cycles per sample);
-       the sign-off's slack and rtl checks on the next routed layout
+       the sign-off's slack and rtl checks on route-05 (signoff-05). The
+       change was also read by a reviewer with no part in it: no
+       functional fault, and a side-by-side simulation of the old and new
+       filter at 16, 20, 36 and 40 lanes (1 to 2 million cycles each,
+       random strobes, phase jumps and resets) matched every output and
+       operand in every cycle. The reading found that the copy list of the
+       RTL's commit still named ``slot_select``; the flow's next commit
+       (R17) names ``lane_select``. The review's synthesis puts the
+       change's own cost at 75 cells in the filter.
    * - R16
      - The sign-off's rtl comparison of signoff-02 paired the wrong
        registers. Its reader numbers an unpacked array's bits from the
@@ -223,3 +231,59 @@ Changes after RTL freeze get the same review and continue the R numbers.
      - Register arrays in the filter and its lanes are packed, so both
        name every bit alike. The function is unchanged.
      - the sign-off's rtl check
+   * - R17
+     - The flow copied a broadcast register only when it had more than 8
+       loads, split the loads by x alone and stopped at the first buffer,
+       so no register was ever copied (place-09: ``slot_select`` at 5 to 8
+       loads).
+     - serious
+     - Buffers on the net are removed first, then the loads are grouped by
+       k-means over their placed x and y, about 26 loads a copy, and each
+       copy stands at its group's centre. The tap loader's word, position
+       and lane registers are copied too. ``make report-clones`` lists each
+       register's copies with loads and slack.
+     - route-05 and route-06 cloning reports (``runs/route-05.rst``)
+   * - R18
+     - The filter had a single start region of 2.23 x 0.98 mm, so a
+       lane's cells spread over the band (route-04: the widest lane spans
+       2,627 x 1,697 um), and the window heads drove long nets (3.21 ns
+       slew in signoff-02).
+     - serious
+     - Ten lane groups (the adder tree's first-stage groups), fenced
+       through global placement in data-flow order and released before
+       repair (floorplan notes, Lane array).
+     - route-05 (widest lane 455 x 476 um); sign-off slew checks on
+       route-05
+   * - R19
+     - The flow read the same path 0.87 ns apart from the sign-off
+       (route-03: +0.616 ns against -0.258 ns). Its wires had nominal
+       capacitance and a tenth of the LEF's cut resistance.
+     - serious
+     - Estimates and extraction take the sign-off's capacitance spread and
+       the LEF's cut resistance. Repair margins follow the measured
+       difference.
+     - run corr-01 (at most 6 ps optimistic over the worst 100 endpoints)
+   * - R20
+     - A blanket 0.6 ns data slew target (route-04) added about 32,000
+       buffers and pushed routed utilization to 72% after eco-01, over our
+       70% ceiling, and the stage spread to 1.093 ns.
+     - minor
+     - Removed once R17 to R19 fixed the causes. Repairs keep a fifth of
+       the Liberty slew and load limits in hand.
+     - route-06: 67.04% routed, spread 0.587 ns, no slew miss
+   * - R21
+     - The sign-off fed each supply over every TopMetal1 strap along its
+       whole length, so its 0.06% drop left out where the chip's grid
+       really lands.
+     - minor
+     - The integration notes state the chip's TopMetal2 landing points,
+       and the sign-off's ``[power] sources`` are set to them.
+     - run ir-01; the whole sign-off's ir check
+   * - R22
+     - eco-01 wrote ``6_eco.gds`` while the sign-off configuration named
+       ``6_final.gds``, and no whole run read the ECO layout.
+     - minor
+     - The ECO round is the flow's last stage: it reads ``6_1_finish``
+       and writes ``6_final``, which the sign-off, the views and the own
+       checks read, so ``make signoff`` rebuilds it from a clean checkout.
+     - the whole sign-off from a clean checkout
