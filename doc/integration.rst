@@ -1,83 +1,350 @@
 Integration notes
 =================
 
-Payette-GCR is a flat hard block for the video decoder. It takes the front
-end's samples on its west edge, gives the cancelled samples to the comb
-filter on its east edge, and is programmed over AHB-Lite from the north.
-The scan and clock pins are on the south edge.
+Payette-GCR is a flat hard block for the video decoder in IHP SG13G2. It
+takes the front end's samples on its west edge, gives the cancelled samples
+to the comb filter on its east edge, and is programmed over AHB-Lite from the
+north. The clock, scan and test pins are on the south edge. The block holds
+eight single-port SRAMs and about 250,000 placed cells with fill.
+
+Every figure below names the run that gave it. Route-06 is the layout
+adopted for sign-off. The views and their checks were first made on route-04.
+Route-06 keeps route-04's outline, supply grid and the edge and layer of
+every pin, while the video pins moved along their edges. Each table that depends on
+placement has a row marked *final layout, to come*, to be filled from the
+make target that it names once the views are built on the adopted layout.
+
+Outline and layers
+------------------
+
+==========================  ===================================================
+Item                        Value
+==========================  ===================================================
+Die                         2664.165 x 1776.110 um (4.732 mm2), origin at the
+                            lower left corner
+Aspect ratio                1.5, wider than tall
+Core                        2643.84 x 1753.92 um at (10.08, 11.34) um
+Signal routing              Metal1 to Metal5
+Supply grid                 Metal1 rails, Metal5 and TopMetal1 straps
+TopMetal2                   not used by the block, free for the chip
+==========================  ===================================================
+
+The abstract obstructs the whole outline on Metal1 to Metal5 and TopMetal1.
+The chip may route over the block on TopMetal2 only.
+
+Pins
+----
+
+Every signal pin is a 0.2 x 0.72 um rectangle at the die edge. Positions are
+the pin centers along the edge, measured from the die origin, in route-06.
+The abstract that ``make views`` writes from the adopted layout gives each
+pin exactly.
+
+=====  ======  ==================================================  ===============
+Edge   Layer   Pins                                                Along the edge
+=====  ======  ==================================================  ===============
+West   Metal3  ``vin_field_start``, ``vin_ref_line``,              1252.9 to
+               ``vin_line_start``, ``vin_strobe``,                 1388.9 um
+               ``vin_data[9:0]``, ``rst_n``
+East   Metal3  ``vout_data[9:0]``, ``vout_ref_line``,              732.9 to
+               ``vout_line_start``, ``vout_strobe``,               1067.2 um
+               ``vout_field_start``
+North  Metal2  ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``,   10.1 to
+               ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,        756.0 um
+               ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``,
+               ``hready``, ``hreadyout``, ``hrdata[31:0]``,
+               ``hresp``, ``irq_update``
+South  Metal2  ``scan_in[15:0]``, ``scan_out[15:0]``,              10.1 to
+               ``test_mode``, ``scan_en``                          169.4 um
+South  Metal2  ``clk``                                             1332.0 um
+=====  ======  ==================================================  ===============
+
+``hburst``, ``hprot`` and ``htrans[0]`` are not read (the slave takes single
+word transfers), and their pins sit together at the west end of the north
+edge. Every other input drives one cell beside its pin (a buffer, an inverter
+or a hold delay cell, on a few pins with an antenna diode), and every output
+is driven by one buffer or inverter.
+
+Supplies
+--------
+
+The block has one supply pair. Its supply pins are the vertical TopMetal1
+straps of its grid, 4 um wide, which run the height of the core from
+y = 11.1 to 1765.5 um.
+
+======  ========  ======================================  =====================
+Net     Straps    Strap centers                           Pitch
+======  ========  ======================================  =====================
+VSS     35        x = 40.08 + 75.6 k um, k = 0 to 34      75.6 um
+VDD     35        x = 77.88 + 75.6 k um, k = 0 to 34      75.6 um
+======  ========  ======================================  =====================
+
+``VDD`` also has two short TopMetal1 pieces, 31 and 24 um long, at
+x = 863.48 and 505.52 um. They are part of its pin but need no connection
+from the chip.
+
+We assume that the chip's grid lands on these straps from TopMetal2 as
+follows:
+
+* TopMetal2 straps 10 um wide run east to west across the block, ``VDD`` and
+  ``VSS`` alternating, so that each net has a strap every 180 um.
+* In block coordinates the ``VDD`` straps lie at y = 45 + 180 k um and the
+  ``VSS`` straps at y = 135 + 180 k um (k = 0 to 9).
+* Each TopMetal2 strap joins every TopMetal1 strap of its own net that it
+  crosses, through TopVia2. That gives 350 landing points on each net.
+
+We chose 10 um straps at 180 um per net so that the two nets take 20 um of
+every 180 um and leave about nine tenths of TopMetal2 to the chip's own
+wiring, while no point of a block strap lies more than 90 um from a landing
+point. At 0.0145 ohm per square (technology LEF), such a strap has
+1.45 mohm per um. A chip that lands differently must repeat the drop
+analysis with its own points.
+
+The landing points are the ``[power]`` sources of the block's sign-off
+configuration. They are written by ``make power-sources`` from the TopMetal1
+straps of the final database, and hold for any placement, because the grid
+does not follow the cells.
+
+===============================  ============  ============  ======  ==================
+Static drop, fed                 ``VDD``       ``VSS``       Limit   Run
+===============================  ============  ============  ======  ==================
+over every TopMetal1 pin         0.69 mV,      0.57 mV,      3%      signoff-02
+                                 0.06%         0.05%                 (route-03)
+at the 350 landing points        0.47 mV,      0.44 mV,      3%      ir-03 (route-06)
+                                 0.04%         0.04%
+at every third chip strap only   0.67 mV,      0.65 mV,      3%      ir-02 (route-06)
+(140 points)                     0.06%         0.05%
+*final layout, to come*          --            --            3%      ``make signoff``
+===============================  ============  ============  ======  ==================
+
+The drop is the block's own, from the landing points down, at the power of
+the sign-off's workload (67.1 mW on route-06). The chip's TopMetal2 grid, its
+pads and the package add their own drop, so the chip must hold the sum of
+its share and the block's 3% within its total budget.
 
 Clocks
 ------
 
-=========  ==========  ==========  ====================================================
-Clock      Frequency   Pin         Notes
-=========  ==========  ==========  ====================================================
-``clk``    108 MHz     south, mid  shared with the front end and the comb filter
-``hclk``   50 MHz      north       asynchronous to ``clk``
-=========  ==========  ==========  ====================================================
+=========  ==========  ============  =====================  ==================
+Clock      Frequency   Pin           Uncertainty            Notes
+                                     (setup, hold)
+=========  ==========  ============  =====================  ==================
+``clk``    108 MHz     south,        0.28 ns, 0.05 ns       shared with the
+                       1332.0 um                            front end and the
+                                                            comb filter
+``hclk``   50 MHz      north,        0.6 ns, 0.05 ns        asynchronous to
+                       752.2 um                             ``clk``
+=========  ==========  ============  =====================  ==================
 
 The front end and the comb filter are balanced to the block's ``clk``
 insertion delay, which must stay at or below 2.7 ns at every corner, SRAM
-clock pins included. In scan shift both clocks run at 25 MHz.
+clock pins included. The figures are the latency from the ``clk`` pin,
+through the driving buffer that the constraints put on it, to every register
+and SRAM clock pin, with the 5% OCV derates and parasitics extracted as at
+sign-off (``make check-insertion``).
+
+==================================  ============  ============  ============
+Insertion delay of ``clk``          slow          typical       fast
+==================================  ============  ============  ============
+Latest register clock pin           2.323 ns      1.516 ns      1.039 ns
+Earliest register clock pin         1.953 ns      1.258 ns      0.855 ns
+SRAM clock pins                     2.027 to      1.300 to      0.881 to
+                                    2.183 ns      1.399 ns      0.941 ns
+Mean over all 19,565 pins           2.084 ns      1.345 ns      0.917 ns
+*Final layout, to come:* latest     --            --            --
+*Final layout, to come:* SRAMs      --            --            --
+==================================  ============  ============  ============
+
+These figures are from run views-01 on the route-04 database, and the latest
+pins at every corner are window lane registers. On route-06 the same report
+gave 2.036, 1.295 and 0.875 ns at the latest pin (run route-06). The rows of
+the final layout are filled from ``make check-insertion``.
+
+The timing views carry the insertion delay as the clock pins'
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so a chip that
+propagates its clocks sees the block's latency without further settings.
+Like every delay arc of the views, these leave out the driving buffer and
+the OCV derate, which the chip applies itself. At zero input slew the views
+of views-01 (route-04) read:
+
+==========  =====================  =====================
+Clock pin   slow                   fast
+==========  =====================  =====================
+``clk``     1.803 to 2.156 ns      0.794 to 0.969 ns
+``hclk``    0.513 to 0.535 ns      0.236 to 0.252 ns
+==========  =====================  =====================
+
+Nothing outside the block is balanced to ``hclk``.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers, in both
+modes. Every input has an ``sg13g2_buf_4`` as its driver, every minimum
+delay is 0 ns, and the 5% OCV derates apply to cells and nets.
+
+Functional mode (``scan_en`` and ``test_mode`` low):
+
+================================================  ======  =========  =========  ======
+Ports                                             Clock   Input      Output     Load
+================================================  ======  =========  =========  ======
+``vin_*``                                         clk     3.7 ns     --         --
+``vout_*``                                        clk     --         4.2 ns     10 fF
+``hsel``, ``haddr``, ``htrans``, ``hwrite``,      hclk    9.0 ns     --         --
+``hsize``, ``hburst``, ``hprot``, ``hwdata``,
+``hready``, ``hresetn``
+``hreadyout``, ``hrdata``, ``hresp``,             hclk    --         10.0 ns    20 fF
+``irq_update``
+``scan_in[14:0]``, ``scan_out[14:0]``             clk     3.704 ns   3.704 ns   20 fF
+``scan_in[15]``, ``scan_out[15]``                 hclk    8.0 ns     8.0 ns     20 fF
+``rst_n``                                         --      9.259 ns   --         --
+================================================  ======  =========  =========  ======
+
+``rst_n`` has no budget against a clock. It is held to a maximum delay of one
+``clk`` period (9.259 ns) to the reset synchronizers, ignoring the clock
+latency, and has no hold check.
+
+Scan shift (``scan_en`` and ``test_mode`` high, both clocks at 25 MHz): every
+port takes 16 ns (40% of the 40 ns period) against its clock, the host pins
+and chain 15 against ``hclk`` and all others against ``clk``. Every output
+has a load of 20 fF. ``rst_n`` and ``hresetn`` are held to 9.259 ns with no
+hold check, because in test mode each reaches every flop of its domain
+directly.
 
 Resets
 ------
 
-``rst_n`` resets the video domain. It may be asserted at any time and is
-synchronized inside the block, so the first sample taken is the one sampled
-at the third rising edge of ``clk`` after release. ``hresetn`` must be
-released in step with ``hclk``, as AHB requires, because the host port's
-flops take it directly. Either reset may be asserted alone. ``interface.rst``
-gives what each does. In test mode (``test_mode`` high) both reset pins reach
-every flop directly.
+=============  ===========  ====================================================
+Reset          Domain       What it does alone
+=============  ===========  ====================================================
+``rst_n``      ``clk``      Every ``clk`` register returns to its reset value,
+                            the delay line, history and lane taps become zero
+                            and the solver clears the tap store. The spectrum
+                            and twiddle tables keep their contents. The host
+                            port keeps running, answers every video access
+                            with ERROR while the video domain is in reset and
+                            sets ``IRQ_STATUS.VIDEO_RESET``.
+``hresetn``    ``hclk``     Every host register returns to its reset value and
+                            ``irq_update`` falls. The video domain keeps
+                            running and keeps its registers. An access in
+                            flight is lost.
+=============  ===========  ====================================================
 
-Port timing
------------
+``rst_n`` may be asserted at any time. Its release is synchronized by two
+flops, and the first sample taken is the one whose strobe is sampled at the
+third rising ``clk`` edge with ``rst_n`` high. ``hresetn`` must be released
+in step with ``hclk``, as AHB-Lite requires, because the host port's flops
+take it directly. The transfer whose address phase is sampled at the first
+rising ``hclk`` edge with ``hresetn`` high is taken. The full rules, with
+the accesses in flight, are in the Payette-GCR interface, Resets.
 
-Budgets count from the mean clock arrival at the block's registers. Every
-output comes straight from a register, and every input goes to a register
-after at most one level of logic.
+In test mode (``test_mode`` high) both reset pins bypass the synchronizers
+and reach every flop of their domain.
 
-==================  ==========  =========  ==========  =======  =========
-Interface           Clock       Input      Output      Load     Driver
-==================  ==========  =========  ==========  =======  =========
-Video in            ``clk``     3.7 ns     --          10 fF    buf_4
-Video out           ``clk``     --         4.2 ns      10 fF    --
-AHB and interrupt   ``hclk``    9 ns       10 ns       20 fF    buf_4
-Scan                ``clk``     40%        40%         20 fF    buf_4
-==================  ==========  =========  ==========  =======  =========
-
-Pins by edge
-------------
-
-=====  ==================================================================
-Edge   Pins
-=====  ==================================================================
-West   ``rst_n``, ``vin_data[9:0]``, ``vin_strobe``, ``vin_line_start``,
-       ``vin_field_start``, ``vin_ref_line``
-East   ``vout_data[9:0]``, ``vout_strobe``, ``vout_line_start``,
-       ``vout_field_start``, ``vout_ref_line``
-North  ``hclk``, ``hresetn``, the AHB-Lite slave, ``irq_update``
-South  ``clk`` (middle of the edge), ``scan_en``, ``test_mode``,
-       ``scan_in[15:0]``, ``scan_out[15:0]``
-=====  ==================================================================
-
-Signals use Metal1 to Metal5, and the pins sit on Metal3 (north and south)
-and Metal2 (east and west) within the block's outline.
-
-Power
------
-
-The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
-vertical TopMetal1 straps, on which the chip's TopMetal2 grid lands.
-TopMetal2 belongs to the chip and is not used inside the block. The block's
-own static drop is held to 3% of the supply on each rail at the workload's
-power. The chip's grid above it adds its own drop, so the chip must keep its
-share of the total within its budget less the block's 3%.
-
-Test
+Scan
 ----
 
-In functional mode ``scan_en`` and ``test_mode`` are held low. The block
-has 16 scan chains of balanced length, with the ``hclk`` flops on a chain
-of their own. ``scan_en`` is also the test enable of every clock gate.
+The block has full scan with 16 chains, stitched by placed location so that
+both ends of every chain lie near the south edge. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, each through
+one buffer. ``scan_en`` selects shift and is also the test enable of every
+clock gate, and ``test_mode`` must be high during test. The tester shifts
+both clocks at 25 MHz (40 ns).
+
+=====================================  ======  ===========  =======================
+Chains                                 Clock   Flops each   Run
+=====================================  ======  ===========  =======================
+0 to 2, 4 to 6, 8 to 10, 12, 13        clk     1,336        route-06
+3, 7, 11, 14                           clk     1,337        route-06
+15                                     hclk    321          route-06
+*Final layout, to come*                both    --           ``make place`` (chain
+                                                            report)
+=====================================  ======  ===========  =======================
+
+No chain crosses a clock domain and no chain ends on a synchronizer stage.
+The SRAMs are not on any chain. The scan shift simulation and what it leaves
+out are described in the Payette-GCR verification, Scan shift simulation.
+
+Views
+-----
+
+``make views`` builds every view from the final database into
+``build/gcr/views``. Each corner is written in a session of its own.
+
+=====================  ============================================  ==========
+File                   Contents                                      Kept
+=====================  ============================================  ==========
+``gcr.gds``            the layout, linked from the final GDS         built
+``gcr.lef``            abstract: pins on their edges and layers,     committed
+                       obstructions on Metal1 to Metal5 and
+                       TopMetal1, nothing on TopMetal2
+``gcr_slow.lib``,      timing models of the ports in functional      committed
+``gcr_fast.lib``       mode, slow and fast corner
+``gcr_typical.lib``    the same at the typical corner                built
+``gcr.v``              scan netlist of the final database, without   built
+                       fill cells
+``gcr_slow.spef``,     parasitics of the slow, typical and fast      built
+``gcr_typical.spef``,  corners
+``gcr_fast.spef``
+``gcr.sdc``,           the constraints of functional mode and of     built
+``gcr_shift.sdc``      scan shift
+=====================  ============================================  ==========
+
+The committed copies are in ``views/``, and the sign-off holds them equal to
+the ones just built (Liberty figures within 1% or 0.5 ps). Their first line
+names ``make views`` as their generator.
+
+The SPEF files are extracted as the sign-off extracts. They use its rules
+file, the via resistances of the technology LEF and the rules' nominal
+capacitance scaled by 1.12 at the slow corner, 1.0 at typical and 0.88 at
+fast, written as the SPEF's capacitance unit. The timing models are written
+from the functional constraints without their driving cells, so no arc
+contains a driver's delay. The mode constraints are written as they resolve
+at the slow corner with its SPEF, so each port budget names a reference
+register near the mean clock arrival and the file needs no helper script.
+
+The models leave the 5% OCV derate out of their delay arcs and keep it in
+their setup and hold arcs. A chip that applies the same cell derates then
+times the ports as the block does. ``make check-views`` checks the abstract
+(edges, layers, outline, supply pins) and then compares every port arc of the
+slow and fast models, as the chip reads them, with the block's own timing of
+the same paths. A figure may differ by 10 ps, a fifth of the hold
+uncertainty.
+
+===========================  =============================  =====================
+Check of the views           Result                         Run
+===========================  =============================  =====================
+Abstract                     all items pass                 views-01
+Slow model against block     584 of 586 figures within      views-01
+                             10 ps, 2 at 13 ps
+Fast model against block     586 of 586 within 10 ps        views-01
+                             (largest 6 ps)
+*Final layout, to come*      --                             ``make check-views``
+===========================  =============================  =====================
+
+Known limits and misses
+-----------------------
+
+The block is not signed off. These items stand open, each with its figure
+and the run that gave it.
+
+* The sign-off's record of figures is not written yet. It comes from a whole
+  sign-off run on the adopted layout, route-06.
+* Hold at the fast corner is thin: 13 ps in the sign-off's reading of
+  route-05 (signoff-05). A chip that adds skew at the block's ports will see
+  it.
+* Two setup arcs of the slow model (``haddr[1]`` rising and ``haddr[8]``
+  falling) are 13 ps more pessimistic than the block's own timing, so
+  ``make check-views`` fails at the slow corner, views-01. No model figure
+  is more optimistic than the block's by more than 1 ps.
+* ``rst_n`` has setup arcs in the models, but the block bounds it only by a
+  maximum delay of 9.259 ns that ignores the clock latency. The chip must
+  keep that bound itself, and the port check does not compare ``rst_n``.
+* The models give the block an area of 4,280,168 um2. The footprint is the
+  die in the abstract, 4,731,861 um2.
+* The layout tool's extraction, from which the views' SPEF files come, reads
+  1.3% more capacitance over all nets than the sign-off's extraction of the
+  same layout with the same rules (3.8% at the median net), while the
+  resistance agrees within 0.5%, views-01.
+* The drop at the landing points assumes the chip's grid above them to be
+  ideal, and feeds each point over a 4 x 4 um square rather than a via
+  array.

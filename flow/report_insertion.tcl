@@ -25,11 +25,11 @@ foreach size $sram_sizes {
 read_db $check_db
 set ::clock_tree_built 1
 read_sdc $results_dir/1_synth.sdc
-source $platform/setRC.tcl
+set_estimate_rc $corner
 
 # PARASITICS
-# A routed database is extracted, or takes the sign-off's SPEF of this corner where one is named; a placed one
-# is estimated.
+# A routed database is extracted as the sign-off does it, or takes the sign-off's SPEF of this corner where one
+# is named; a placed one is estimated.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -41,8 +41,9 @@ if {[info exists ::env(GCR_SPEF)]} {
   read_spef $::env(GCR_SPEF)
   set parasitics "SPEF $::env(GCR_SPEF)"
 } elseif {$routed} {
-  extract_parasitics -for_timing -ext_model_file $extraction_rules
-  set parasitics "extracted, nominal rules"
+  read_extracted_parasitics $results_dir/insertion_$corner $corner
+  file delete $results_dir/insertion_${corner}_$corner.spef
+  set parasitics "extracted as at sign-off, capacitance times [dict get $capacitance_scale $corner]"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
@@ -79,6 +80,10 @@ puts [format "pins %d, latest %.3f ns, earliest %.3f ns, mean %.3f ns, untimed %
   [lindex $rows end 0] [expr {$count ? $total / $count : 0.0}] $untimed]
 puts "latest pins"
 foreach row [lrange $rows 0 4] {
+  puts [format "  %7.3f  %s" [lindex $row 0] [lindex $row 1]]
+}
+puts "earliest pins"
+foreach row [lrange $rows end-4 end] {
   puts [format "  %7.3f  %s" [lindex $row 0] [lindex $row 1]]
 }
 puts "SRAM clock pins"
