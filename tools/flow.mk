@@ -17,7 +17,8 @@ CTS_SCRIPTS := $(LAYOUT_SETUP) flow/cts.tcl
 GLOBAL_ROUTE_SCRIPTS := $(LAYOUT_SETUP) flow/global_route.tcl
 ROUTE_SCRIPTS := $(LAYOUT_SETUP) flow/route.tcl
 FINISH_SCRIPTS := $(LAYOUT_SETUP) flow/finish.tcl
-VIEW_SCRIPTS := $(LAYOUT_SETUP) flow/views.tcl constraints/func.sdc
+ECO_SCRIPTS := $(LAYOUT_SETUP) flow/eco.tcl
+VIEW_SCRIPTS := $(LAYOUT_SETUP) flow/views.tcl constraints/func.sdc constraints/shift.sdc
 LAYOUT_RUN := GCR_RESULTS=$(BUILD) $(LAYOUT) -exit
 
 # CONTENT STAMPS
@@ -53,6 +54,9 @@ $(BUILD)/stamps/route: $(BUILD)/5_1_global_route.odb FORCE
 
 $(BUILD)/stamps/finish: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,$@,$(BUILD)/5_2_route.odb $(FINISH_SCRIPTS))
+
+$(BUILD)/stamps/eco: $(BUILD)/6_1_finish.odb FORCE
+	$(call stamp,$@,$(BUILD)/6_1_finish.odb $(ECO_SCRIPTS))
 
 # Every run's log is also kept under the hash of its inputs.
 define keep_log
@@ -97,27 +101,75 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/stamps/global_route
 $(BUILD)/5_2_route.odb: $(BUILD)/stamps/route
 	$(call layout_stage,flow/route.tcl,5_2_route,$<)
 
-# FILL AND FINAL DATABASE
-$(BUILD)/6_final.odb $(BUILD)/6_final.def: $(BUILD)/stamps/finish
-	$(call layout_stage,flow/finish.tcl,6_final,$<)
+# CHECKS AND EXTRACTION ON THE ROUTED DATABASE
+$(BUILD)/6_1_finish.odb: $(BUILD)/stamps/finish
+	$(call layout_stage,flow/finish.tcl,6_1_finish,$<)
 
-# ECO ROUND
-# Reads the final database, repairs or edits it and routes again; writes 6_eco.odb and .def beside it, and
-# make $(BUILD)/6_eco.gds streams it.
-eco-run: $(BUILD)/6_final.odb
-	$(call layout_stage,flow/eco.tcl,6_eco,$(BUILD)/stamps/finish)
+# ECO ROUND AND FINAL DATABASE
+# Repairs what the extracted wires still miss and routes the touched nets again; a clean database passes
+# through unchanged.
+$(BUILD)/6_final.odb $(BUILD)/6_final.def: $(BUILD)/stamps/eco
+	$(call layout_stage,flow/eco.tcl,6_final,$<)
 
 # HAND-OFF VIEWS
 # One session for each corner, as a timing view written with several corners loaded takes the slow clock to
-# output delays into the fast view.
+# output delays into the fast view. gcr.sdc holds the functional mode and gcr_shift.sdc scan shift, both
+# resolved with the slow corner's SPEF.
 VIEWS := $(BUILD)/views
-$(VIEWS)/gcr.lef $(VIEWS)/gcr.v $(VIEWS)/gcr.sdc: $(BUILD)/6_final.odb $(VIEW_SCRIPTS)
+$(VIEWS)/gcr.lef $(VIEWS)/gcr.v $(VIEWS)/gcr.sdc $(VIEWS)/gcr_shift.sdc &: $(BUILD)/6_final.odb $(VIEWS)/gcr_slow.spef $(VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS)
 	GCR_VIEW=abstract $(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
 
 $(VIEWS)/gcr_%.lib $(VIEWS)/gcr_%.spef: $(BUILD)/6_final.odb $(VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS)
 	GCR_VIEW=$* $(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+
+# CHECKED ABSTRACT
+# make views builds every view and checks the abstract.
+views: $(VIEWS)/check_abstract.log $(VIEWS)/gcr_slow.lib $(VIEWS)/gcr_fast.lib $(VIEWS)/gcr_typical.lib \
+  $(VIEWS)/gcr_shift.sdc $(VIEWS)/gcr.gds
+
+$(VIEWS)/gcr.gds: $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	ln -f $< $@ 2>/dev/null || cp $< $@
+
+$(VIEWS)/check_abstract.log: $(VIEWS)/gcr.lef $(VIEWS)/gcr.v flow/check_abstract.tcl
+	GCR_RESULTS=$(BUILD) tclsh flow/check_abstract.tcl $(VIEWS)/gcr.lef $(VIEWS)/gcr.v > $@.new 2>&1 \
+	  || { grep -v '^PASS' $@.new; exit 1; }
+	mv $@.new $@
+
+# COMMITTED VIEWS
+# The abstract and the slow and fast timing views are kept in views/, where the sign-off holds them equal to the
+# ones that make views builds. They are copied there only by hand, with make update-views, after a change of
+# the layout; make views never writes them.
+.PHONY: update-views
+update-views: views
+	@mkdir -p views
+	@for view in gcr.lef gcr_slow.lib gcr_fast.lib; do \
+	  head -1 $(VIEWS)/$$view | grep -q 'Written by make views' || { echo "$$view: its first line does not name make views"; exit 1; }; \
+	  cp $(VIEWS)/$$view views/$$view; done
+
+# CHIP SUPPLY POINTS
+# Prints the [power] sources of signoff/gcr.toml: where the chip's TopMetal2 straps land on the block's TopMetal1
+# straps in the final database.
+.PHONY: power-sources
+power-sources: $(BUILD)/6_final.odb
+	@$(LAYOUT_RUN) flow/power_sources.tcl 2>&1 | sed -n '/^# V\|^sources\|^  \[\|^\]/p'
+
+# CHECK OF THE VIEWS
+# The abstract's pins and layers, then the port arcs of the slow and fast timing views against the block's own
+# timing of the same paths, with the views' parasitics and constraints.
+.PHONY: check-views
+check-views: $(VIEWS)/gcr.lef $(VIEWS)/gcr.v $(VIEWS)/gcr_slow.lib $(VIEWS)/gcr_fast.lib
+	@status=0; \
+	GCR_RESULTS=$(BUILD) tclsh flow/check_abstract.tcl $(VIEWS)/gcr.lef $(VIEWS)/gcr.v > $(VIEWS)/check_abstract.log 2>&1 || status=1; \
+	grep -E '^FAIL|all passed' $(VIEWS)/check_abstract.log || { echo "FAIL abstract: no verdict"; status=1; }; \
+	for corner in slow fast; do \
+	  GCR_VIEW=$$corner GCR_SIDE=block $(LAYOUT_RUN) flow/compare_views.tcl > $(VIEWS)/compare_block_$$corner.log 2>&1 \
+	    || { echo "FAIL views/$$corner: the block's timing did not run"; tail -5 $(VIEWS)/compare_block_$$corner.log; status=1; continue; }; \
+	  GCR_VIEW=$$corner GCR_SIDE=model $(LAYOUT_RUN) flow/compare_views.tcl > $(VIEWS)/compare_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $(VIEWS)/compare_$$corner.log || { echo "FAIL views/$$corner: no verdict"; status=1; }; \
+	done; exit $$status
 
 # OWN CHECKS ON THE LAYOUT
 # Each reads the final database, or the one that CHECK_DB names, and exits non-zero on a miss. A copy keeps
@@ -130,9 +182,21 @@ check-insertion-run: $(CHECK_DB)
 	  grep -E '^(PASS|FAIL)' $(BUILD)/insertion_$$corner.log || { echo "FAIL insertion $$corner: no verdict"; status=1; }; \
 	done; exit $$status
 
+# SIGNOFF_SPEF names the slow corner's SPEF of a sign-off run on this database, which the stage slack then
+# reads; else the wires are extracted.
 check-stage-slack-run: $(CHECK_DB)
-	GCR_CHECK_DB=$(CHECK_DB) $(LAYOUT_RUN) flow/report_stage_slack.tcl > $(BUILD)/stage_slack.log 2>&1; status=$$?; \
+	GCR_CHECK_DB=$(CHECK_DB) $(if $(SIGNOFF_SPEF),GCR_SPEF=$(SIGNOFF_SPEF)) $(LAYOUT_RUN) flow/report_stage_slack.tcl > $(BUILD)/stage_slack.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|stage)' $(BUILD)/stage_slack.log || { echo "FAIL stage slack: no verdict"; status=1; }; exit $$status
+
+# HAND-OFF REPORTS
+# The broadcast registers and their copies on the final database, and the lane groups' extent.
+report-clones: $(CHECK_DB)
+	GCR_CHECK_DB=$(CHECK_DB) $(if $(SIGNOFF_SPEF),GCR_SPEF=$(SIGNOFF_SPEF)) $(LAYOUT_RUN) flow/report_clones.tcl \
+	  > $(BUILD)/clones.log 2>&1; status=$$?; sed -n '/^register /,/^registers /p' $(BUILD)/clones.log > $(BUILD)/6_final_clones.rpt; \
+	  cat $(BUILD)/6_final_clones.rpt; grep -q '^registers ' $(BUILD)/6_final_clones.rpt || { echo "FAIL clones: no report"; status=1; }; exit $$status
+
+report-lanes: $(CHECK_DB)
+	@GCR_CHECK_DB=$(CHECK_DB) $(LAYOUT_RUN) flow/report_lanes.tcl 2>&1 | sed -n '/^lane /,$$p'
 
 check-utilization-run: $(CHECK_DB)
 	GCR_CHECK_DB=$(CHECK_DB) $(LAYOUT_RUN) flow/report_utilization.tcl > $(BUILD)/utilization.log 2>&1; status=$$?; \
@@ -149,3 +213,13 @@ check-floorplan-run: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	  GCR_CHECK_DB=$(BUILD)/3_place.odb GCR_CHECK_STAGE=place $(LAYOUT_RUN) flow/check_floorplan.tcl \
 	  > $(BUILD)/check_place.log 2>&1 || status=1; grep -E '^(PASS|MISS|INFO|floorplan check)' $(BUILD)/check_place.log; \
 	  exit $$status
+
+# TOOL CHECK
+# Every program that the make includes call, and the kit and platform folders, must be on this machine.
+TOOLS := make python3 klayout openroad verilator $(SIGNOFF) $(SYNTHESIS) $(LAYOUT) poppy $(EQCHECK)
+check-tools:
+	@missing=0; \
+	  for tool in $(TOOLS); do command -v $$tool > /dev/null 2>&1 || { echo "FAIL tools: $$tool is missing"; missing=1; }; done; \
+	  for folder in $(PDK_ROOT)/ihp-sg13g2 $(FLOW_HOME)/platforms/ihp-sg13g2; do \
+	    test -d $$folder || { echo "FAIL tools: $$folder is missing"; missing=1; }; done; \
+	  exit $$missing
