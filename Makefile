@@ -2,7 +2,7 @@
 include $(wildcard tools/*.mk)
 
 .PHONY: synth floorplan place early check-floorplan cts global-route route finish gds eco views signoff
-.PHONY: check-insertion check-stage-slack check-utilization report-clones report-lanes check-tools
+.PHONY: check-insertion check-stage-slack check-utilization check-views report-clones report-lanes check-tools
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/1_synth.v
@@ -63,7 +63,7 @@ SIGNOFF_FLAGS ?=
 signoff: finish views
 	signoff run signoff/gcr.toml $(SIGNOFF_FLAGS) --out build/signoff/gcr > build/signoff_gcr.log 2>&1; status=$$?; \
 	  tail -40 build/signoff_gcr.log; \
-	  $(MAKE) check-floorplan check-insertion check-stage-slack check-utilization scan-sim xcheck \
+	  $(MAKE) check-floorplan check-insertion check-stage-slack check-utilization check-views scan-sim xcheck \
 	    SIGNOFF_SPEF=build/signoff/gcr/parasitics/slow_1p08V_125C.spef || status=1; exit $$status
 
 # CONTINUOUS INTEGRATION
