@@ -215,24 +215,24 @@ registers at its pins. The kit's clock gate has a single drive strength, so
 a gate must drive one tree buffer within 20 um of it, or the flow puts a
 ``sg13g2_buf_16`` beside it.
 
-The figures below are from run route-03 on the routed database, extracted
-with the kit's nominal rules and timed with the constraints' 5% derates.
+The figures below are from run route-06 on the routed database, extracted as
+the sign-off does (run corr-01) and timed with the constraints' 5% derates,
+one corner in each session (``make check-insertion``).
 
 ============================  ==========  ==========  ==========
 Insertion delay of ``clk``    slow        typical     fast
 ============================  ==========  ==========  ==========
-Latest register clock pin     2.092 ns    1.352 ns    0.926 ns
-Earliest register clock pin   1.791 ns    1.157 ns    0.794 ns
-SRAM clock pins               1.877 to    1.209 to    0.824 to
-                              1.966 ns    1.279 ns    0.872 ns
+Latest register clock pin     2.036 ns    1.295 ns    0.875 ns
+Earliest register clock pin   1.816 ns    1.143 ns    0.768 ns
+SRAM clock pins               1.843 to    1.168 to    0.792 to
+                              2.034 ns    1.294 ns    0.873 ns
 ============================  ==========  ==========  ==========
 
-With the sign-off's own parasitics of the same database (signoff-02), the
-latest register clock pin reads 2.257, 1.467 and 1.018 ns, and the SRAM
-clock pins 2.042 to 2.153 ns at the slow corner.
+The latest pins are the spectrum SRAM's read data registers at the north
+edge, and the earliest are lane registers of window 5.
 
-The ``clk`` tree has 5,474 buffers on up to 10 levels, and ``hclk`` 62
-buffers on 4 levels with 0.655 to 0.664 ns of latency. After the tree, we set
+In route-06 the trees hold 5,579 buffers, 55 of them on ``hclk`` (route-03:
+5,474 on up to 10 levels for ``clk``, and 62 on 4 levels for ``hclk``). After the tree, we set
 ``clock_tree_built``, read the constraints again so that the port budgets
 follow the mean clock arrival, and repair setup with a margin of 0.3 ns and
 hold with 0.03 ns, or 0.1 ns at the SRAM inputs. Route-04 also held every

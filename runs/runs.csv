@@ -34,3 +34,8 @@ corr-01,40,correlation,-0.096,,,,,,,corr-01.rst,route-04 timed three ways agains
 route-05,40,routed,0.855,0.000,0.016,0,0,225618,,route-05.rst,one-hot lane select; lane groups; broadcast registers copied by placed cluster; no blanket slew target; ECO round found nothing to repair
 signoff-05,40,timing and rtl,0.859,,0.013,,,,,route-05.rst,sign-off timing and rtl groups on route-05: every slack and electrical item passes; rtl pairs every register
 route-06,40,routed,0.857,0.000,0.015,0,0,225496,3108547,route-05.rst,route-05's flow with the final margins; adopted layout
+views-01,40,views,,,,,,,,views-01.rst,views rebuilt from a copy of route-04 with the sign-off's extraction; slow model 2 of 586 figures 13 ps pessimistic
+ir-01,40,IR drop,,,,,,,,ir-01.rst,route-05 fed at 350 landing points of the chip's TopMetal2 straps per net: VDD 0.10% VSS 0.05%
+ir-02,40,IR drop,,,,,,,,ir-01.rst,route-06 fed at every third chip strap only (140 points): VDD 0.67 mV VSS 0.65 mV
+ir-03,40,IR drop,,,,,,,,ir-01.rst,route-06 fed at 350 landing points per net: VDD 0.04% VSS 0.04%
+views-02,40,views,,,,,,,,views-01.rst,views of route-06; rebuilt 3 of 3; slow model 1 of 586 figures 12 ps pessimistic (check-views fails)

@@ -148,6 +148,22 @@ Not checked
   differ from the sign-off's own choice at each corner, near the same mean.
 * The netlist was not simulated, and the abstract was not read by a router at
   a chip level.
-* These runs used a copy of route-04's final database. ``build/gcr/views``
-  still holds the views of the old script until ``make views`` runs there,
-  and ``rebuilt`` fails against them until then.
+* These runs used a copy of route-04's final database.
+
+Views-02 on route-06
+--------------------
+
+``make views`` then built the views from route-06's final database, and
+``make update-views`` copied the abstract and the slow and fast models into
+``views/``. ``signoff run --only rebuilt`` (run rebuilt06) passed 3 of 3.
+``make check-views`` gave::
+
+  PASS  abstract: all passed
+  FAIL  views/slow: 586 figures compared, 1 beyond 0.010 ns, 1 ports not
+        compared, 10 untimed (haddr[1] slack_max_rise -0.012 ns)
+  PASS  views/fast: 586 figures compared, 0 beyond 0.010 ns, 1 ports not
+        compared, 10 untimed
+
+The one miss is pessimistic: the slow model gives the setup of ``haddr[1]``
+12 ps less slack than the block's own timing. It stands in the pending list
+under ``check-views``. We did not find its cause.

@@ -10,12 +10,15 @@ eight single-port SRAMs, built at 40 multiplier lanes (eight windows).
 
 ![Routed layout, cells coloured by unit](doc/images/layout.png)
 
-The picture is the routed design of run route-04, drawn from its DEF by
+The picture is the routed design of run route-06, drawn from its DEF by
 `make picture` (`flow/picture.py`). Cells are coloured by the unit in their
-instance names, and fill, wiring and the supply grid are left out. Synthesis
-keeps lane names only on registers, so the FIR lanes, the IIR windows and the
-adder tree show their registers, and all the filter's gates are other filter
-logic. Repair and clock buffers carry no unit and are drawn in light grey.
+instance names, and fill, wiring and the supply grid are left out. The ten
+lane groups of the filter stand in two rows of five: the FIR lanes at the
+west end by the video inputs, then the eight IIR windows, with the adder
+tree and the filter's control in the spine between the rows. Synthesis keeps
+lane names only on registers, so the lanes' gates show as other filter logic
+inside each group. Repair and clock buffers carry no unit and are drawn in
+light grey.
 
 ## Status
 
