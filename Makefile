@@ -63,7 +63,7 @@ SIGNOFF_FLAGS ?=
 signoff: finish views
 	signoff run signoff/gcr.toml $(SIGNOFF_FLAGS) --out build/signoff/gcr > build/signoff_gcr.log 2>&1; status=$$?; \
 	  tail -40 build/signoff_gcr.log; \
-	  $(MAKE) check-floorplan check-insertion check-stage-slack check-utilization check-views scan-sim xcheck \
+	  $(MAKE) -k check-floorplan check-insertion check-stage-slack check-utilization check-views scan-sim xcheck \
 	    SIGNOFF_SPEF=build/signoff/gcr/parasitics/slow_1p08V_125C.spef || status=1; exit $$status
 
 # CONTINUOUS INTEGRATION

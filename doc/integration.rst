@@ -8,11 +8,10 @@ north. The clock, scan and test pins are on the south edge. The block holds
 eight single-port SRAMs and about 250,000 placed cells with fill.
 
 Every figure below names the run that gave it. Route-06 is the layout
-adopted for sign-off. The views and their checks were first made on route-04.
-Route-06 keeps route-04's outline, supply grid and the edge and layer of
-every pin, while the video pins moved along their edges. Each table that depends on
-placement has a row marked *final layout, to come*, to be filled from the
-make target that it names once the views are built on the adopted layout.
+adopted for sign-off. The views and their checks were first made on route-04
+(views-01) and then on route-06 (views-02). Route-06 keeps route-04's
+outline, supply grid and the edge and layer of every pin, while the video
+pins moved along their edges.
 
 Outline and layers
 ------------------
@@ -146,19 +145,16 @@ sign-off (``make check-insertion``).
 ==================================  ============  ============  ============
 Insertion delay of ``clk``          slow          typical       fast
 ==================================  ============  ============  ============
-Latest register clock pin           2.323 ns      1.516 ns      1.039 ns
-Earliest register clock pin         1.953 ns      1.258 ns      0.855 ns
-SRAM clock pins                     2.027 to      1.300 to      0.881 to
-                                    2.183 ns      1.399 ns      0.941 ns
-Mean over all 19,565 pins           2.084 ns      1.345 ns      0.917 ns
-*Final layout, to come:* latest     --            --            --
-*Final layout, to come:* SRAMs      --            --            --
+Latest register clock pin           2.036 ns      1.295 ns      0.875 ns
+Earliest register clock pin         1.816 ns      1.143 ns      0.768 ns
+SRAM clock pins                     1.843 to      1.168 to      0.792 to
+                                    2.034 ns      1.294 ns      0.873 ns
 ==================================  ============  ============  ============
 
-These figures are from run views-01 on the route-04 database, and the latest
-pins at every corner are window lane registers. On route-06 the same report
-gave 2.036, 1.295 and 0.875 ns at the latest pin (run route-06). The rows of
-the final layout are filled from ``make check-insertion``.
+These figures are from route-06. The latest pins are the spectrum SRAM's
+read data registers at the north edge and the earliest are lane registers of
+window 5. On route-04 (views-01) the latest pin read 2.323, 1.516 and
+1.039 ns.
 
 The timing views carry the insertion delay as the clock pins'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so a chip that
@@ -245,8 +241,8 @@ Scan
 ----
 
 The block has full scan with 16 chains, stitched by placed location so that
-both ends of every chain lie near the south edge. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, each through
-one buffer. ``scan_en`` selects shift and is also the test enable of every
+both ends of every chain lie near the south edge. Chain ``k`` runs from
+``scan_in[k]`` to ``scan_out[k]``, each through one buffer. ``scan_en`` selects shift and is also the test enable of every
 clock gate, and ``test_mode`` must be high during test. The tester shifts
 both clocks at 25 MHz (40 ns).
 
@@ -256,8 +252,6 @@ Chains                                 Clock   Flops each   Run
 0 to 2, 4 to 6, 8 to 10, 12, 13        clk     1,336        route-06
 3, 7, 11, 14                           clk     1,337        route-06
 15                                     hclk    321          route-06
-*Final layout, to come*                both    --           ``make place`` (chain
-                                                            report)
 =====================================  ======  ===========  =======================
 
 No chain crosses a clock domain and no chain ends on a synchronizer stage.
@@ -313,12 +307,12 @@ uncertainty.
 ===========================  =============================  =====================
 Check of the views           Result                         Run
 ===========================  =============================  =====================
-Abstract                     all items pass                 views-01
-Slow model against block     584 of 586 figures within      views-01
-                             10 ps, 2 at 13 ps
-Fast model against block     586 of 586 within 10 ps        views-01
-                             (largest 6 ps)
-*Final layout, to come*      --                             ``make check-views``
+Abstract                     all items pass                 views-02 (route-06)
+Slow model against block     585 of 586 figures within      views-02 (route-06)
+                             10 ps, 1 at 12 ps
+Fast model against block     586 of 586 within 10 ps        views-02 (route-06)
+Views equal to the           3 of 3                         rebuilt06 (route-06)
+committed ones
 ===========================  =============================  =====================
 
 Known limits and misses
@@ -332,10 +326,10 @@ and the run that gave it.
 * Hold at the fast corner is thin: 13 ps in the sign-off's reading of
   route-05 (signoff-05). A chip that adds skew at the block's ports will see
   it.
-* Two setup arcs of the slow model (``haddr[1]`` rising and ``haddr[8]``
-  falling) are 13 ps more pessimistic than the block's own timing, so
-  ``make check-views`` fails at the slow corner, views-01. No model figure
-  is more optimistic than the block's by more than 1 ps.
+* One setup arc of the slow model (``haddr[1]`` rising) is 12 ps more
+  pessimistic than the block's own timing, so ``make check-views`` fails
+  at the slow corner, views-02 on route-06. No model figure is more
+  optimistic than the block's by more than 1 ps.
 * ``rst_n`` has setup arcs in the models, but the block bounds it only by a
   maximum delay of 9.259 ns that ignores the clock latency. The chip must
   keep that bound itself, and the port check does not compare ``rst_n``.
