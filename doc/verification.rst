@@ -304,6 +304,10 @@ Chains                     Clock   Length  Result
 15                         hclk    321     marker at the length, no error
 =========================  ======  ======  ==============================
 
+On route-06, with the broadcast registers' copies on the chains, the same
+check in ``make signoff`` (signoff-06) passed with chains of 1,336 and 1,337
+clk flops and 321 hclk flops, 20,365 flops in all, in 2,695 shift cycles.
+
 All 19,878 scan flops were on the chains, every shift edge was clean, and
 the run took 2,629 shift cycles and about 45 s with four threads on a loaded
 machine. The check was seen to fail on scratch copies of that netlist, each
@@ -382,9 +386,13 @@ lines and 96.9% of branches, 26 of 30 mutants over all modules and 16 of 20
 in control logic (runs so3 and so5 of that commit). Before those two cases
 the draw over all modules stood at 25 of 30, and the two survivors they
 answer were a lost LOAD during a clear and the reset synchronizer's bypass.
+On the final RTL, the whole sign-off signoff-06 read 98.2% of lines and
+97.3% of branches.
 
-The survivors of run mutants-cycles (26 of 30 over all modules, 18 of 20 in
-control logic), with what we found when we read them:
+The whole sign-off on route-06 (signoff-06) drew 30 mutants over all
+modules and 20 in control logic from the final RTL and killed 26 and 18, as
+run mutants-cycles did on the bench of that RTL. Its survivors, with what we
+found when we read them:
 
 =========  ==========================================================  =========================================
 Mutant     Change                                                      Reading
@@ -393,17 +401,17 @@ Mutant     Change                                                      Reading
                                                                        shadow delay that every later LOAD or
                                                                        placement writes again before any swap,
                                                                        so no output shows it
-10         the stages of bit 6 of the ``SAT_COUNT`` synchronizer are   the host copy is held by the video reset
+9          the stages of bit 6 of the ``SAT_COUNT`` synchronizer are   the host copy is held by the video reset
            never reset                                                 indicator until those stages have flushed
 13         the tap store's macro enable stuck at 1                     extra reads while idle, whose data the
                                                                        solver never uses
 18         the reset synchronizer bypassed for one window lane         the lane's registers are held by gated
                                                                        clocks that stay closed in the two cycles
                                                                        that the bypass gains
-96         the start of the ``UPDATE_CYCLES`` count inverted           killed in run mutants-cycles by the exact
-                                                                       check of op 06 reads (run bench-cycles),
-                                                                       where ``edges`` read 1 against the
-                                                                       model's 52,820
+96         the start of the ``UPDATE_CYCLES`` count inverted           not a survivor any more: killed in run
+           (drawn in mutants-cycles)                                   mutants-cycles by the exact check of op
+                                                                       06 reads, where ``edges`` read 1 against
+                                                                       the model's 52,820
 97, 99     tap sweep limits of the solver                              not analysed yet
 104        the filter's ``read_slot[1]`` stuck at 1 as the condition   set aside without proof and redrawn by
            of the history address load                                 the sign-off's rule for changes that
