@@ -113,7 +113,9 @@ at the 350 landing points        0.47 mV,      0.44 mV,      3%      ir-03 (rout
                                  0.04%         0.04%
 at every third chip strap only   0.67 mV,      0.65 mV,      3%      ir-02 (route-06)
 (140 points)                     0.06%         0.05%
-*final layout, to come*          --            --            3%      ``make signoff``
+in the whole sign-off, at        at most       at most       3%      signoff-06 (route-06)
+the same points                  0.47 mV,      0.47 mV,
+                                 0.039%        0.039%
 ===============================  ============  ============  ======  ==================
 
 The drop is the block's own, from the landing points down, at the power of
@@ -318,13 +320,11 @@ committed ones
 Known limits and misses
 -----------------------
 
-The block is not signed off. These items stand open, each with its figure
-and the run that gave it.
+The whole sign-off passes on route-06 (signoff-06). These items are known
+limits, each with its figure and the run that gave it.
 
-* The sign-off's record of figures is not written yet. It comes from a whole
-  sign-off run on the adopted layout, route-06.
-* Hold at the fast corner is thin: 13 ps in the sign-off's reading of
-  route-05 (signoff-05). A chip that adds skew at the block's ports will see
+* Hold at the fast corner is thin: 15 ps in the sign-off's reading of
+  route-06 (signoff-06). A chip that adds skew at the block's ports will see
   it.
 * One setup arc of the slow model (``haddr[1]`` rising) is 12 ps more
   pessimistic than the block's own timing, so ``make check-views`` fails
