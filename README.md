@@ -22,62 +22,73 @@ light grey.
 
 ## Status
 
-The design is **not signed off**. It is complete at full size from RTL to
-GDS, and its first whole sign-off run (signoff-02, on the routed database
-route-03) passed 26 checks and failed these four, which stand in
-`signoff/pending`:
+The block is **signed off**: the whole sign-off gave **SIGNOFF PASS** in run
+signoff-06, a `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+commit `7477207` that rebuilt the layout (route-06) and its views from
+synthesis to GDS, and again in the release run on commit `ae8fe87`. The
+figures are recorded in `runs/signoff.csv`, and the run's record is
+[runs/signoff-06.rst](runs/signoff-06.rst). The own scripts that the
+specification asks for pass in the same runs: scan shift through all 16
+chains, the four-state check, insertion delay, stage slack, utilization and
+the floorplan and chain check.
 
-* setup at the slow corner: -0.258 ns on 6 of 40,155 endpoints, from the
-  filter's slot select to the window lanes' tap operand registers;
-* electrical: one slew of 3.21 ns against 2.51 ns and one load of 301.6 fF
-  against 300 fF at the slow corner;
-* rtl: the register-by-register comparison with the RTL finds 170 filter
-  registers and two SRAM enables that differ, and 768 lane data bits without
-  a partner by name (gate simulation and the comparison with the synthesized
-  netlist pass);
-* record: the run's figures are not yet written to `runs/signoff.csv`.
+One further own check stays open in `signoff/pending`: the check of the
+hand-off timing models finds one setup figure of the slow model (`haddr[1]`,
+on a path with 17.6 ns of slack) 12 ps more pessimistic than the block's own
+timing, against its 10 ps tolerance. No model figure is optimistic by more
+than 1 ps.
 
-DRC passed with the kit's main deck and its extra rules (three hours of the
-run). Later runs leave the extra rules out, as a release does, and print
-that on every run. An ECO round on a later routing (eco-01, on route-04)
-passes every timing and electrical item of the sign-off, but misses our own
-stage-slack (1.093 ns spread) and utilization (72%) checks and has had no
-whole sign-off run yet.
-
-The RTL is frozen, with the outline fixed at 2664.165 x 1776.110 um.
+The RTL was changed once after freeze, for the sign-off's setup miss and
+register comparison of signoff-02 (the one-hot lane select and packed
+register arrays, review rows R15 and R16). The outline is unchanged at
+2664.165 x 1776.110 um.
 
 | Item | State |
 |---|---|
 | Specification, interface, model, RTL, testbench | done; eleven bench runs pass, bit-exact |
-| Coverage, mutants, gate simulation | pass (97.7% lines, 96.9% branches; 26/30 and 16/20 mutants; 22 gate runs) |
-| Synthesis, sizing, floorplan, scan, clock tree, routing, GDS | done at 40 lanes |
-| Equivalence, crossings, structure, DRC, LVS, antenna, grid, IR, power, goals | pass in signoff-02; the routed netlist is also proved equal to the RTL in CI |
-| Setup, electrical, rtl comparison | open (above) |
-| Hand-off views | make targets written; not yet checked against a sign-off |
+| Coverage, mutants, gate simulation | pass in signoff-06 (98.2% lines, 97.3% branches; 26/30 and 18/20 mutants; 22 gate runs) |
+| Synthesis, floorplan, scan, clock tree, routing, ECO round, GDS | done at 40 lanes (route-06) |
+| Timing, electrical, rtl, equivalence, crossings, DRC, LVS, antenna, grid, IR, power | pass in signoff-06 |
+| Hand-off views | built by `make views`; LEF and slow and fast Liberty committed in `views/` and held equal by the sign-off; the slow model misses our own view check by one figure |
+| Integration notes | [doc/integration.rst](doc/integration.rst) |
 
 ## Targets and results
 
-Each figure names its run. The bench, coverage and mutant figures come from
-the RTL of commit `ee41681`, which has not changed since. The layout and
-sign-off figures come from run signoff-02 on the routed database route-03,
-built from that RTL with the flow scripts of commit `7c4df8e`. A clean-clone
-CI run on commit `c600f7f` passed all 15 of its steps.
+Each figure names its run. The sign-off figures come from signoff-06 on
+commit `7477207` (route-06 rebuilt in a clean clone). The layout was built by
+the same flow scripts as route-06. A clean-clone CI run on commit `3eaf1bc`,
+which differs from `7477207` only in documents and run records, passed all
+15 of its steps in 36 minutes (ci-02).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Output rate | 8 cycles per sample | 8 | bench `workload` |
-| Update time | under 60,000 cycles | 52,820 | bench `workload` |
-| Output delay | 512 to 530 cycles, fixed | 523, fixed | bench, every run |
-| Bit-exact to the model | every sample | every sample in 11 runs | bench |
-| Cells | about 105,000 (estimate) | 77,714 synthesized, 102,993 placed | synth-04, place-12 |
-| Setup, slow corner, 108 MHz | no negative slack | -0.258 ns (flow's own extraction: +0.616 ns) | signoff-02, route-03 |
-| Hold, fast corner | no negative slack | met | signoff-02 |
-| clk insertion delay | at most 2.7 ns | 2.181 ns slow, 1.404 typical, 0.950 fast | route-03 |
-| Utilization at the outline | 62% | 62% at freeze; 67.6% routed with tree, repair and hold cells | place-11, route-03 |
-| Aspect ratio | 1.5:1, wider than tall | 1.500 | place-11 |
-| Static IR drop | within 3% per rail | 0.69 mV VDD, 0.57 mV VSS (0.06%), fed over all TopMetal1 straps | signoff-02 |
-| Stage slack balance | within 1.0 ns | 0.316 ns spread (0.680 to 0.996 ns) | route-02 |
-| Signals on Metal1 to Metal5 | no higher layer | met | signoff-02 routing |
+| Output rate | 8 cycles per sample | 8 | signoff-06 bench `workload` |
+| Update time | under 60,000 cycles | 52,820 at placement, 48,971 at an update | signoff-06 bench |
+| Output delay | 64 sample periods plus at most 18 cycles, fixed | 523 cycles, fixed | signoff-06 bench |
+| Bit-exact to the model | every sample | every sample in 11 runs | signoff-06 bench |
+| Cells | about 105,000 (estimate) | 87,854 synthesized, 108,505 placed without fill | signoff-06 |
+| Setup, slow corner, 108 MHz | no negative slack | +0.862 ns (shift mode +2.612 ns) | signoff-06 |
+| Hold, fast corner | no negative slack | +0.015 ns | signoff-06 |
+| clk insertion delay | at most 2.7 ns | 2.036 ns slow, 1.295 typical, 0.875 fast | signoff-06, `make check-insertion` |
+| Utilization at the outline | 62% | 62.11% at the floorplan; 67.04% routed | signoff-06 |
+| Aspect ratio | 1.5:1, wider than tall | 1.500 (2664.165 x 1776.110 um) | signoff-06 |
+| Static IR drop | within 3% per rail | 0.47 mV (0.039%), fed at 350 chip landing points per net | signoff-06 |
+| Stage slack balance | within 1.0 ns | 0.575 ns spread (1.512 to 2.087 ns) | signoff-06, `make check-stage-slack` |
+| Signals on Metal1 to Metal5 | no higher layer | met, 0 router and 0 DRC violations | signoff-06 |
+| Scan | full scan, 16 chains | 20,365 flops shift clean | signoff-06, `make scan-sim` |
+| Power at the workload | (reported) | 67.1 mW | signoff-06 |
+
+## Release
+
+Release 1.0 is commit `ae8fe87`, tagged `v1.0`. The release run
+(`make signoff SIGNOFF_FLAGS=--release` on a clean clone of that commit)
+ended with:
+
+    SIGNOFF PASS gcr: 31 passed; not applicable: frozen, levels, faults
+
+Its record, with what was run and what was not, is
+[runs/release-1.0.rst](runs/release-1.0.rst). Later commits change only
+documents and run records.
 
 ## Using the repository
 
@@ -88,7 +99,14 @@ The project needs the installed tools listed in [tools/README.rst](tools/README.
 | Command | Does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage; synthesis at 16 and 40 lanes; the flow at full size through detailed routing with its slack and router checks; the early sign-off on the placed design; the floorplan and chain check; the scan shift run; equivalence; the four-state check |
-| `make signoff` | the layout rebuilt to GDS, the whole sign-off and the project's own checks |
+| `make signoff` | the layout and views rebuilt to GDS, the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` for those runs) |
+| `make finish` | the flow to the final database `build/gcr/6_final.odb` and its GDS, ECO round included |
+| `make views` | the hand-off views in `build/gcr/views/`: GDS, LEF, slow, typical and fast Liberty, scan netlist, SPEF of three corners, SDC of both modes |
+| `make update-views` | copies the LEF and the slow and fast Liberty into `views/` after a layout change |
+| `make check-views` | the abstract's check and each timing model against the block's own timing |
+| `make report-clones` | the broadcast registers and their copies with loads and slack |
+| `make check-insertion check-stage-slack check-utilization` | own checks on the final database |
+| `make picture` | the layout picture above |
 | `make place` | synthesis, floorplan, scan swap and placement into `build/gcr/` |
 | `make bench` | every testbench run in the simulator |
 | `signoff run signoff/gcr.toml` | the whole sign-off |
