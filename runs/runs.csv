@@ -42,3 +42,4 @@ views-02,40,views,,,,,,,,views-01.rst,views of route-06; rebuilt 3 of 3; slow mo
 signoff-06,40,sign-off,0.862,,0.015,0,0,108505,3108547,signoff-06.rst,whole sign-off with --record on a clean clone of 7477207 (route-06 rebuilt): SIGNOFF PASS; own checks pass but the slow model's view check (12 ps)
 ci-02,40,CI,0.857,0.000,0.015,,0,,,,clean clone of 3eaf1bc with an empty home folder: 15 passed and 0 failed in 36 minutes
 release-01,40,sign-off,0.862,,0.015,0,0,108505,3108547,release-1.0.rst,whole sign-off with --release on a clean clone of ae8fe87 in the project's place: SIGNOFF PASS (31 passed); own checks pass but the slow model's view check
+ci-03,40,CI,0.857,0.000,0.015,,0,,,,clean clone of c6de6e0 with an empty home folder: 15 passed and 0 failed in 39 minutes

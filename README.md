@@ -56,9 +56,9 @@ register arrays, review rows R15 and R16). The outline is unchanged at
 
 Each figure names its run. The sign-off figures come from signoff-06 on
 commit `7477207` (route-06 rebuilt in a clean clone). The layout was built by
-the same flow scripts as route-06. A clean-clone CI run on commit `3eaf1bc`,
-which differs from `7477207` only in documents and run records, passed all
-15 of its steps in 36 minutes (ci-02).
+the same flow scripts as route-06. Clean-clone CI runs with an empty home
+folder passed all 15 of their steps on commit `3eaf1bc` (ci-02, 36 minutes)
+and on commit `c6de6e0` (ci-03, 39 minutes).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
