@@ -412,7 +412,28 @@ Mutant     Change                                                      Reading
            (drawn in mutants-cycles)                                   mutants-cycles by the exact check of op
                                                                        06 reads, where ``edges`` read 1 against
                                                                        the model's 52,820
-97, 99     tap sweep limits of the solver                              not analysed yet
+97         the end test ``index < TAPS`` of the solver's tap sweep     no output can change. The sweep runs on
+           stuck at 1                                                  until its state ends, so an update also
+                                                                       writes tap store entry 320, which the
+                                                                       host reads as 0 without a store access,
+                                                                       and a LOAD or placement writes lane tap
+                                                                       320, which addresses the absent lane 40.
+                                                                       All eleven runs passed on the mutated RTL
+                                                                       in two and four states, and traces of the
+                                                                       solver's ports, tap store accesses and
+                                                                       lane banks differed from the released
+                                                                       RTL's only there and in the read data
+                                                                       returned with a host table write, which
+                                                                       the host port drops
+99         the solver's update clock gate enabled in every state       no output can change. The gated update
+           (``state == S_UPDATE`` stuck at 1)                          registers are read only in the main tap
+                                                                       check, the update and LOAD, and each read
+                                                                       depends only on edges inside those
+                                                                       states, so the extra edges cost only
+                                                                       clock power. All eleven runs passed on
+                                                                       the mutated RTL in two and four states,
+                                                                       and the traces were equal to the released
+                                                                       RTL's
 104        the filter's ``read_slot[1]`` stuck at 1 as the condition   set aside without proof and redrawn by
            of the history address load                                 the sign-off's rule for changes that
                                                                        touch only a RAM's idle pins, unused
