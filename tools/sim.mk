@@ -47,12 +47,12 @@ bench_verdict = if [ "$$(grep -v '^- ' $(SIM_BUILD)/$(1).log | tail -n 1)" = "BE
 .PHONY: bench bench-one xcheck
 
 bench: $(BENCH_PROGRAM)
-	@failed=0; \
+	@mkdir -p $(SIM_BUILD); failed=0; \
 	$(foreach test,$(SIM_TESTS),$(call run_bench,$(test)); $(call bench_verdict,$(test)) || failed=1;) \
 	exit $$failed
 
 bench-one: $(BENCH_PROGRAM)
-	@$(call run_bench,$(TEST)); $(call bench_verdict,$(TEST))
+	@mkdir -p $(SIM_BUILD); $(call run_bench,$(TEST)); $(call bench_verdict,$(TEST))
 
 # FOUR-STATE CHECK AFTER RESET
 xcheck:
