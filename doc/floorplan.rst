@@ -256,6 +256,109 @@ specification's 3%. That run feeds each net over all its TopMetal1 pins (37
 for VDD, 35 for VSS), so the figure leaves out the chip's own grid above the
 block.
 
+Spare cells
+-----------
+
+The block carries spare cells so that a fault found after tape-out can be
+fixed by a change of metal and via masks alone. ``flow/spares.tcl`` adds them
+after global placement, before the scan chains are stitched, so that
+legalization moves only a few neighbours. Each cluster holds the mix below.
+
+====================  ===================  =====  ==========================================
+Type                  Cell                 Count  Why
+====================  ===================  =====  ==========================================
+Inverter              ``sg13g2_inv_2``     2      polarity fixes, the most frequent late
+                                                  change, and a second inverter to build
+                                                  any two-input function with the gates
+NAND2, NOR2           ``sg13g2_nand2_2``,  2, 2   gating a term in or out of a condition
+                      ``sg13g2_nor2_2``
+Multiplexer           ``sg13g2_mux2_2``    1      choosing between two sources, such as a
+                                                  missed bypass or a wrong select
+AND-OR                ``sg13g2_a21o_2``    1      adding a term to an enable
+Exclusive or          ``sg13g2_xor2_1``    1      compares, parity and an inverter under
+                                                  control; the library has only this drive
+Buffer                ``sg13g2_buf_8``     1      a new load far away, or the way back for
+                                                  the exclusive or
+Scan flop with reset  ``sg13g2_sdfrbpq_1`` 1      a missed pipeline stage or state bit; the
+                                                  design's own scan flop
+Tie-low, tie-high     ``sg13g2_tielo``,    3, 1   one tie-low for every eight inputs, one
+                      ``sg13g2_tiehi``            tie-high for the flop resets
+====================  ===================  =====  ==========================================
+
+The gates are of the 2x drive, because a spare usually drives a longer wire
+than the cell it replaces. Every gate input and each flop's data pin is tied
+low, and each flop's reset high, through the cluster's own tie cells, so a
+metal-only change only cuts and reconnects wires. Outputs stay open. The
+gates, the ties and the tie nets are ``dont_touch`` from the start, so that
+repair, resizing and buffer removal leave them alone. The flops are left
+free until the clock tree is built, because a flop that may not be touched
+stops the tree builder, and are ``dont_touch`` from then on.
+
+Each flop takes its domain's clock from the tree: clusters in the host strip
+carry one flop on ``hclk`` and one on ``clk``, all others one on ``clk``. A
+spare flop's reset is tied inactive rather than taken from its domain's
+reset. A spare holds no state that matters until a change uses it, and the
+tie keeps the reset nets' loads, recovery timing and the crossing check
+exactly as in the design. A change that needs a reset reconnects the pin to
+a nearby net of its domain's reset, which reaches flops all over the core.
+The spare flops are stitched into the scan
+chains like any other flop, so a change that uses one connects only its data
+input and output and leaves the chain whole. A spare flop then also gets
+stuck-at coverage through the chain.
+
+Clusters stand on a regular grid of 220 um, starting half a pitch inside the
+core, wherever two rows of 34 um fit clear of the macros' halos. The host
+strip and the solver, where late fixes are most likely (the host port and its
+crossing, the solver's control), take a grid of half that pitch, and the
+filter's control spine, which runs between two rows of the grid, takes a line
+of clusters at the full pitch. The flow then samples every row every 10 um
+and puts a further cluster at each point still beyond the reach below, less
+the cluster's own extent. In route-07 that added 18 clusters, in the channels
+between macros and along the core's edges.
+
+We derive the reach from the delay that one detour may add. A spare at a
+Manhattan distance *d* from the logic that it repairs adds up to *d* of wire
+on the net into it and *d* on the net out. Metal2 to Metal5 carry 0.173 fF/um
+in the platform's correlated values, 0.194 fF/um with the slow corner's 1.12
+spread, and 2.07 ohm/um. At the slow corner the 2x gates of the mix and the
+flop slow down by at most 4.6 ns/pF of load (``sg13g2_nor2_2`` at a 0.17 ns
+input slew), and we take the same for the design's driver into the spare. The
+detour then adds 9.2 ns/pF x 0.194 fF/um x *d* = 1.79 ps/um x *d*, and the
+wires' own delay, 0.0004 ps/um2 x *d* squared. We allow 0.5 ns for it, so
+that a path at the worst slack of any region at sign-off (+0.862 ns in
+signoff-06) keeps more than 0.3 ns for the fix's own gates. That gives 264
+um, which we round down to a reach of 250 um. The exclusive or, at 9.1 ns/pF,
+drives the way back through the cluster's buffer (0.55 ns/pF and about
+0.1 ns of its own), which stays within 0.4 ns at 250 um.
+
+``make report-spares`` lists the spares by type and region and the largest
+distance from any row to the nearest spare of each type, from cell centre to
+cell centre, with every row sampled each micron. It fails on a spare input
+that is floating or not tied, on a cluster short of a type of the mix, and
+on a type beyond the reach (for the ``hclk`` flop, beyond the reach of any
+row of the host strip). ``make check-report-spares`` cuts one NAND input from
+its tie and removes one cluster's exclusive or in a copy of the database, and
+passes only if the report fails on both. On route-07 (before the video
+reset tree was held as built):
+
+==========  ====  ======  =====  =====  =========  =====  =====  ========
+Type        Host  Solver  Spine  Lanes  Transform  Other  Total  Reach um
+==========  ====  ======  =====  =====  =========  =====  =====  ========
+inv         14    32      20     108    12         28     214    224.4
+nand2       14    32      20     108    12         28     214    227.6
+nor2        14    32      20     108    12         28     214    235.9
+mux2        7     16      10     54     6          14     107    240.6
+ao21        7     16      10     54     6          14     107    232.7
+xor2        7     16      10     54     6          14     107    228.8
+buf         7     16      10     54     6          14     107    227.8
+flop_clk    7     16      10     54     6          14     107    235.3
+flop_hclk   7     0       0      0      0          0      7      161.0
+==========  ====  ======  =====  =====  =========  =====  =====  ========
+
+The 107 clusters hold 1,612 cells and 24,330 um2, 1.13% of the routed
+standard-cell area of 2,148,197 um2. "Other" counts the clusters by the
+macro rows, in the channels and along the core's edges.
+
 Checks
 ------
 

@@ -120,6 +120,26 @@ set clone_registers {
 }
 set clone_share 26
 
+# SPARE CELLS
+# Each cluster holds the gates that late fixes most often need, one scan flop of its clock domain and the tie
+# cells for their inputs. Clusters stand on a regular grid over the core, at half its pitch over the host strip
+# and the solver, and along the filter's control spine between the grid's rows. The floorplan notes derive the
+# pitch, the reach and the mix.
+set spare_pitch 220.0
+set spare_dense_pitch 110.0
+set spare_cluster_width 34.0
+set spare_gates {
+  inv sg13g2_inv_2 inv sg13g2_inv_2
+  nand2 sg13g2_nand2_2 nand2 sg13g2_nand2_2
+  nor2 sg13g2_nor2_2 nor2 sg13g2_nor2_2
+  mux2 sg13g2_mux2_2 ao21 sg13g2_a21o_2 xor2 sg13g2_xor2_1 buf sg13g2_buf_8
+}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+set spare_reach 250.0
+
 # ROUTING
 # Global route keeps back 65% of Metal2 and 50% of Metal3 for pin access and 15% above.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

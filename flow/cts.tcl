@@ -28,6 +28,9 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -max_skew $cts_max_skew
 
+# The spare flops have their clock now and stay out of repair from here on.
+set_dont_touch [get_cells spare_*_flop_*]
+
 proc is_register_clock {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {[$master isBlock] || ([$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK")}]

@@ -79,7 +79,9 @@ foreach group $groups {
 }
 
 source [file join [file dirname [info script]] clone.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
+detailed_placement
 
 # REPAIR
 repair_design
