@@ -120,6 +120,15 @@ set clone_registers {
 }
 set clone_share 26
 
+# VIDEO RESET
+# The trunk and the three halving levels take the strongest buffer, with repeaters at most 500 um apart; the
+# levels below take smaller buffers as their groups shrink, down to eight loads a leaf.
+set reset_top_buffer sg13g2_buf_16
+set reset_repeater_spacing 500.0
+set reset_top_levels 3
+set reset_tree_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set reset_fanout 8
+
 # SPARE CELLS
 # Each cluster holds the gates that late fixes most often need, one scan flop of its clock domain and the tie
 # cells for their inputs. Clusters stand on a regular grid over the core, at half its pitch over the host strip

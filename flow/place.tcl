@@ -81,6 +81,7 @@ foreach group $groups {
 source [file join [file dirname [info script]] clone.tcl]
 source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
+source [file join [file dirname [info script]] reset_tree.tcl]
 detailed_placement
 
 # REPAIR
