@@ -21,9 +21,21 @@ proc report_violations {label figures} {
     [dict get $figures fanout]]
 }
 
+# HOLD MARGIN
+# The round holds the flow's own hold margin, with the SRAM inputs' extra margin as an uncertainty on their
+# clock pins, as the repair after the tree does.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_clock_pins [$inst getName]/A_CLK
+  }
+}
+set sram_clock_pins [get_pins $sram_clock_pins]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin}] $sram_clock_pins
+
 set before [violations]
 report_violations start $before
-set clean [expr {[dict get $before setup] >= $eco_setup_margin && [dict get $before hold] >= 0 &&
+set clean [expr {[dict get $before setup] >= $eco_setup_margin && [dict get $before hold] >= $hold_margin &&
   [dict get $before slew] == 0 && [dict get $before capacitance] == 0 && [dict get $before fanout] == 0}]
 
 if {!$clean} {
@@ -87,6 +99,8 @@ if {!$clean} {
   puts "eco: nothing to repair"
   drt::check_drc -output_file $results_dir/6_final_drc.rpt
 }
+
+unset_clock_uncertainty -hold $sram_clock_pins
 
 # RESULTS
 # The database is written ahead of extraction, which drops the router's patches from it.
