@@ -76,6 +76,8 @@ proc cluster_loads {loads count} {
   return [lmap group $groups centre $centres { list $centre $group }]
 }
 
+# GCR_CLONING=off leaves every register single, for a placement run that shows what the copies gain.
+set cloning [expr {![info exists ::env(GCR_CLONING)] || $::env(GCR_CLONING) ne "off"}]
 set clone_rows {}
 set clone_groups {}
 foreach pattern $clone_registers {
@@ -86,7 +88,7 @@ foreach pattern $clone_registers {
     }
     set output [register_output $inst]
     set net [$output getNet]
-    set buffers [net_buffers $net]
+    set buffers [expr {$cloning ? [net_buffers $net] : {}}]
     if {[llength $buffers]} {
       remove_buffers {*}$buffers
       set net [$output getNet]
@@ -102,7 +104,7 @@ foreach pattern $clone_registers {
     set fanout [llength $loads]
     set slack_before [pin_slack $inst]
     set copies [expr {int(ceil($fanout / double($clone_share)))}]
-    if {$copies < 2} {
+    if {$copies < 2 || !$cloning} {
       lappend clone_rows [list [$inst getName] $fanout $slack_before 1 [llength $buffers]]
       continue
     }
