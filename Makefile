@@ -3,6 +3,7 @@ include $(wildcard tools/*.mk)
 
 .PHONY: synth floorplan place early check-floorplan cts global-route route finish gds eco views signoff
 .PHONY: check-insertion check-stage-slack check-utilization check-views report-clones report-lanes check-tools
+.PHONY: report-spares check-report-spares report-reset clones-before drc-extra
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/1_synth.v

@@ -12,7 +12,8 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 
 LAYOUT_SETUP := flow/config.tcl flow/setup.tcl
 FLOORPLAN_SCRIPTS := $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
-PLACE_SCRIPTS := $(LAYOUT_SETUP) flow/place.tcl flow/clone.tcl flow/scan_chains.tcl
+PLACE_SCRIPTS := $(LAYOUT_SETUP) flow/place.tcl flow/lane_groups.tcl flow/clone.tcl flow/spares.tcl flow/scan_chains.tcl \
+  flow/reset_tree.tcl
 CTS_SCRIPTS := $(LAYOUT_SETUP) flow/cts.tcl
 GLOBAL_ROUTE_SCRIPTS := $(LAYOUT_SETUP) flow/global_route.tcl
 ROUTE_SCRIPTS := $(LAYOUT_SETUP) flow/route.tcl
@@ -194,6 +195,52 @@ report-clones: $(CHECK_DB)
 	GCR_CHECK_DB=$(CHECK_DB) $(if $(SIGNOFF_SPEF),GCR_SPEF=$(SIGNOFF_SPEF)) $(LAYOUT_RUN) flow/report_clones.tcl \
 	  > $(BUILD)/clones.log 2>&1; status=$$?; sed -n '/^register /,/^registers /p' $(BUILD)/clones.log > $(BUILD)/6_final_clones.rpt; \
 	  cat $(BUILD)/6_final_clones.rpt; grep -q '^registers ' $(BUILD)/6_final_clones.rpt || { echo "FAIL clones: no report"; status=1; }; exit $$status
+
+# Spare cells by type and region, with the largest distance from a row to the nearest of each type. Fails on a
+# spare input that is floating or not tied, a cluster short of a type, or a type beyond the reach that the
+# configuration states.
+report-spares: $(CHECK_DB)
+	@GCR_CHECK_DB=$(CHECK_DB) GCR_SPARE_DATA=$(BUILD)/spares.txt $(LAYOUT_RUN) flow/report_spares.tcl > $(BUILD)/spares.log 2>&1 \
+	  || { tail -5 $(BUILD)/spares.log; echo "FAIL spares: the database was not read"; exit 1; }
+	@$(PYTHON) flow/report_spares.py $(BUILD)/spares.txt $$(sed -n 's/^set spare_reach //p' flow/config.tcl) \
+	  > $(BUILD)/6_final_spares.rpt; status=$$?; cat $(BUILD)/6_final_spares.rpt; exit $$status
+
+# The spare report must fail on a database with a floating spare input and a cluster short of a type.
+check-report-spares: $(CHECK_DB)
+	@GCR_CHECK_DB=$(CHECK_DB) GCR_FAULT_DB=$(BUILD)/spares_fault.odb $(LAYOUT_RUN) flow/spares_fault.tcl > $(BUILD)/spares_fault.log 2>&1 \
+	  || { tail -5 $(BUILD)/spares_fault.log; echo "FAIL spare report check: no faulty database"; exit 1; }
+	@if $(MAKE) --no-print-directory report-spares CHECK_DB=$(BUILD)/spares_fault.odb > $(BUILD)/spares_fault_report.log 2>&1; then \
+	  echo "FAIL spare report check: the report passed a faulty database"; exit 1; fi
+	@grep -E '^FAIL spares: (spare_0_nand2_0 A floating|cluster 1 has 0 xor2)' $(BUILD)/spares_fault_report.log
+	@test $$(grep -cE '^FAIL spares: (spare_0_nand2_0 A floating|cluster 1 has 0 xor2)' $(BUILD)/spares_fault_report.log) -eq 2 \
+	  && echo "PASS spare report check: both faults reported"
+
+# The video reset's tree: buffers, the deepest chain, the arrival spread at the reset pins, and the recovery
+# and removal slack on extracted wires at both corners.
+report-reset: $(CHECK_DB)
+	@GCR_CHECK_DB=$(CHECK_DB) $(LAYOUT_RUN) flow/report_reset.tcl > $(BUILD)/reset.log 2>&1; status=$$?; \
+	  sed -n '/^reset root\|^buffers\|^deepest\|^arrival\|^recovery\|^FAIL/p' $(BUILD)/reset.log | tee $(BUILD)/6_final_reset.rpt; \
+	  grep -q '^recovery' $(BUILD)/6_final_reset.rpt || { echo "FAIL reset: no report"; status=1; }; exit $$status
+
+# Placement again with every broadcast register left single, from the same floorplan, so that the clone
+# report can set the copies against the slack that repair alone reaches.
+NOCLONE := $(BUILD)-noclone
+$(NOCLONE)/3_place.odb: $(BUILD)/2_floorplan.odb $(PLACE_SCRIPTS)
+	@mkdir -p $(NOCLONE)
+	cp $(BUILD)/2_floorplan.odb $(BUILD)/1_synth.sdc $(NOCLONE)/
+	GCR_CLONING=off GCR_RESULTS=$(NOCLONE) $(LAYOUT) -exit flow/place.tcl > $(NOCLONE)/3_place.log 2>&1 \
+	  || { tail -20 $(NOCLONE)/3_place.log; exit 1; }
+
+clones-before: $(NOCLONE)/3_place.odb $(BUILD)/3_place.odb
+	@$(PYTHON) flow/compare_clones.py $(NOCLONE)/3_place_clones.rpt $(BUILD)/3_place_clones.rpt | tee $(BUILD)/3_place_clones_gain.rpt
+
+# The deck's extra rules, which the sign-off's configuration leaves out, on the final GDS alone.
+drc-extra: $(BUILD)/6_final.gds
+	@mkdir -p build/drc-extra
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/gcr.toml > build/drc-extra/gcr.toml
+	grep -q '^extra_rules = true' build/drc-extra/gcr.toml
+	$(SIGNOFF) run build/drc-extra/gcr.toml --only drc --out build/drc-extra/run > build/drc-extra/drc.log 2>&1; status=$$?; \
+	  tail -5 build/drc-extra/drc.log; exit $$status
 
 report-lanes: $(CHECK_DB)
 	@GCR_CHECK_DB=$(CHECK_DB) $(LAYOUT_RUN) flow/report_lanes.tcl 2>&1 | sed -n '/^lane /,$$p'
