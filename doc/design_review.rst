@@ -287,3 +287,34 @@ Changes after RTL freeze get the same review and continue the R numbers.
        and writes ``6_final``, which the sign-off, the views and the own
        checks read, so ``make signoff`` rebuilds it from a clean checkout.
      - the whole sign-off from a clean checkout
+   * - R23
+     - Route-06 carried no spare cells, so any fix to release 1.0 needs
+       every mask again.
+     - serious
+     - Clusters of spare gates and one scan flop, on a 220 um grid with
+       denser clusters in the host strip, the solver and the spine, inputs
+       tied, outputs open, flops on their domain's tree and on the scan
+       chains (floorplan notes, Spare cells).
+     - ``make report-spares`` and ``make check-report-spares``; the sign-off's
+       rtl, structure, crossings and equiv checks with the spares in
+   * - R24
+     - The video reset reached the clk flops through whatever repair left:
+       in route-06 up to 30 buffers after the test-mode multiplexer, most
+       of them 1x or 2x, with arrivals spread over 5.0 ns.
+     - minor
+     - A tree built for it after placement: a trunk of 16x repeaters to the
+       loads' centre, three halving levels, then groups of at most eight
+       down to eight flops a leaf, held as built. The crossing still reads
+       one synchronizer.
+     - ``make report-reset`` (deepest chain, arrival spread, recovery and
+       removal slack); the sign-off's crossings and slack checks
+   * - R25
+     - The flow states 0.03 ns of hold margin (0.1 ns at SRAM inputs), but
+       the ECO round took a database as clean at zero hold, so route-06
+       kept +0.015 ns at the fast corner.
+     - minor
+     - The ECO round holds the stated margin, with the SRAM inputs' extra
+       margin as an uncertainty on their clock pins, and repairs and routes
+       again when it is not met.
+     - the ECO round's start and end lines in the flow log; the sign-off's
+       hold slack
