@@ -91,7 +91,14 @@ read_db $$::env(EQ_DB)
 set run $$::env(EQ_RUN)
 write_verilog $$run/layout.v
 
+# The reset tree and the spares are held as built in the database, which would stop the folding here.
 set block [ord::get_db_block]
+foreach net [$$block getNets] {
+  $$net setDoNotTouch 0
+}
+foreach inst [$$block getInsts] {
+  $$inst setDoNotTouch 0
+}
 set index 0
 set words [open $$run/copies.lec w]
 foreach inst [$$block getInsts] {
