@@ -149,6 +149,8 @@ ci:
 	$(call ci_signoff,early,$(MAKE) early,$(BUILD)/early.log,PARTIAL)
 	$(call ci_step,check-floorplan,$(MAKE) check-floorplan)
 	$(call ci_step,scan-shift,$(MAKE) scan-sim)
+	$(call ci_step,spares,$(MAKE) report-spares check-report-spares)
+	$(call ci_step,reset-tree,$(MAKE) report-reset)
 	$(call ci_step,equivalence-synthesis,$(MAKE) equivalence-synth)
 	$(call ci_step,equivalence,test -s $(CI_LAST_DB) && $(MAKE) equivalence-layout EQUIVALENCE_DB=$$(cat $(CI_LAST_DB)))
 	$(call ci_step,four-state,$(MAKE) xcheck)

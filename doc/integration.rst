@@ -239,6 +239,15 @@ the accesses in flight, are in the Payette-GCR interface, Resets.
 In test mode (``test_mode`` high) both reset pins bypass the synchronizers
 and reach every flop of their domain.
 
+Inside the block the video reset leaves the test-mode multiplexer behind the
+synchronizer through a tree of its own (floorplan notes, review row R24): a
+trunk of 16x repeaters to the loads' centre, three halving levels and then
+groups of eight, so every one of the 19,117 clk flop resets sits exactly 10
+buffers below the multiplexer. In route-09 its arrivals at the slow corner
+lie within 0.243 ns of each other, with +5.905 ns of recovery and +0.846 ns
+of removal slack on the flow's extraction (``make report-reset``). The host
+reset keeps its repair buffering, because it reaches only the 328 host flops.
+
 Scan
 ----
 
@@ -251,10 +260,13 @@ both clocks at 25 MHz (40 ns).
 =====================================  ======  ===========  =======================
 Chains                                 Clock   Flops each   Run
 =====================================  ======  ===========  =======================
-0 to 2, 4 to 6, 8 to 10, 12, 13        clk     1,336        route-06
-3, 7, 11, 14                           clk     1,337        route-06
-15                                     hclk    321          route-06
+0, 1, 3, 5, 6, 8, 10, 11, 13           clk     1,343        route-09
+2, 4, 7, 9, 12, 14                     clk     1,344        route-09
+15                                     hclk    328          route-09
 =====================================  ======  ===========  =======================
+
+The chains include the 114 spare flops (107 on ``clk``, 7 on ``hclk``), so
+a metal-only change that uses one leaves its chain whole.
 
 No chain crosses a clock domain and no chain ends on a synchronizer stage.
 The SRAMs are not on any chain. The scan shift simulation and what it leaves
