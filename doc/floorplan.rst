@@ -215,24 +215,26 @@ registers at its pins. The kit's clock gate has a single drive strength, so
 a gate must drive one tree buffer within 20 um of it, or the flow puts a
 ``sg13g2_buf_16`` beside it.
 
-The figures below are from run route-06 on the routed database, extracted as
-the sign-off does (run corr-01) and timed with the constraints' 5% derates,
-one corner in each session (``make check-insertion``).
+The figures below are from run route-09, rebuilt as route-10, on the routed
+database, extracted as the sign-off does (run corr-01) and timed with the
+constraints' 5% derates, one corner in each session (``make check-insertion``).
 
 ============================  ==========  ==========  ==========
 Insertion delay of ``clk``    slow        typical     fast
 ============================  ==========  ==========  ==========
-Latest register clock pin     2.036 ns    1.295 ns    0.875 ns
-Earliest register clock pin   1.816 ns    1.143 ns    0.768 ns
-SRAM clock pins               1.843 to    1.168 to    0.792 to
-                              2.034 ns    1.294 ns    0.873 ns
+Latest register clock pin     1.953 ns    1.244 ns    0.848 ns
+Earliest register clock pin   1.754 ns    1.106 ns    0.738 ns
+SRAM clock pins               1.804 to    1.130 to    0.754 to
+                              1.935 ns    1.221 ns    0.822 ns
 ============================  ==========  ==========  ==========
 
-The latest pins are the spectrum SRAM's read data registers at the north
-edge, and the earliest are lane registers of window 5.
+At the slow corner the latest pins are the capture SRAM's read data
+registers, and the earliest are FIR lane registers and spare flops at the
+west end. Route-06 read 2.036, 1.295 and 0.875 ns at the latest pin.
 
-In route-06 the trees hold 5,579 buffers, 55 of them on ``hclk`` (route-03:
-5,474 on up to 10 levels for ``clk``, and 62 on 4 levels for ``hclk``). After the tree, we set
+In route-09 the tree builder made 5,303 buffers on up to 11 levels for
+``clk`` and 63 on 4 levels for ``hclk`` (route-06: 5,579 in all, 55 of them
+on ``hclk``). After the tree, we set
 ``clock_tree_built``, read the constraints again so that the port budgets
 follow the mean clock arrival, and repair setup with a margin of 0.3 ns and
 hold with 0.03 ns, or 0.1 ns at the SRAM inputs. Route-04 also held every
@@ -313,7 +315,7 @@ crossing, the solver's control), take a grid of half that pitch, and the
 filter's control spine, which runs between two rows of the grid, takes a line
 of clusters at the full pitch. The flow then samples every row every 10 um
 and puts a further cluster at each point still beyond the reach below, less
-the cluster's own extent. In route-07 that added 18 clusters, in the channels
+the cluster's own extent. In route-09 that added 18 clusters, in the channels
 between macros and along the core's edges.
 
 We derive the reach from the delay that one detour may add. A spare at a
@@ -338,8 +340,8 @@ that is floating or not tied, on a cluster short of a type of the mix, and
 on a type beyond the reach (for the ``hclk`` flop, beyond the reach of any
 row of the host strip). ``make check-report-spares`` cuts one NAND input from
 its tie and removes one cluster's exclusive or in a copy of the database, and
-passes only if the report fails on both. On route-07 (before the video
-reset tree was held as built):
+passes only if the report fails on both. On route-09, whose spares stand
+exactly where route-07's do:
 
 ==========  ====  ======  =====  =====  =========  =====  =====  ========
 Type        Host  Solver  Spine  Lanes  Transform  Other  Total  Reach um

@@ -307,6 +307,10 @@ Chains                     Clock   Length  Result
 On route-06, with the broadcast registers' copies on the chains, the same
 check in ``make signoff`` (signoff-06) passed with chains of 1,336 and 1,337
 clk flops and 321 hclk flops, 20,365 flops in all, in 2,695 shift cycles.
+On route-09, with the 114 spare flops also on the chains, it passed with
+chains of 1,343 and 1,344 clk flops and 328 hclk flops, 20,479 flops in
+all, in 2,709 shift cycles (``make scan-sim`` on route-09's final
+database).
 
 All 19,878 scan flops were on the chains, every shift edge was clean, and
 the run took 2,629 shift cycles and about 45 s with four threads on a loaded
