@@ -100,22 +100,26 @@ was read on the bare net before any repair. ``make clones-before`` places
 the same floorplan with the same flow and every broadcast register single
 (``GCR_CLONING=off``), and sets the register's worst slack after the
 placement's repair against the worst over its copies in the real
-placement::
+placement. ``make report-clones`` now prints that table after the copies on
+the final database. With route-09's scripts (place-14)::
 
   register                                fanout  single ns  copies  copied ns  gain ns
-  u_filter.lane_select[3]$_DFF_PN0_            1      2.020      40      4.978    2.958
-  u_filter.shadow_value[0]$_DFFE_PN0P_         1      2.494      13      5.345    2.851
-  u_filter.shadow_position[7]$_DFF_PN0_        6      2.787       2      4.133    1.346
-  u_filter.shadow_lane[1]$_DFFE_PN0P_          6      2.817       1      2.359   -0.458
-  worst: 2.020 ns single, 2.359 ns copied
+  u_filter.lane_select[3]$_DFF_PN0_            1      1.727      40      4.978    3.251
+  u_filter.lane_select[6]$_DFF_PN0_            5      1.824      40      5.336    3.512
+  u_filter.shadow_value[11]$_DFFE_PN0P_        1      2.420      12      4.584    2.164
+  u_filter.shadow_lane[1]$_DFFE_PN0P_          6      2.514       1      2.576    0.062
+  u_filter.shadow_position[7]$_DFF_PN0_        6      2.793       2      4.112    1.319
+  worst: 1.727 ns single, 2.576 ns copied
 
-Copying gains 1.8 to 3.3 ns on the lane select and 0.1 to 2.9 ns on the
-tap loader's word, at placement. With the registered one-hot lane select,
-repair alone reaches +2.02 ns on these registers, so the design's worst
-placed slack is the same either way (+0.906 ns single, +0.905 ns copied,
-on other paths). The registers that stay single move by up to 0.46 ns
-between the two placements. The clone-off layout was not routed, so we
-have no sign-off figure for it.
+Copying gains 2.26 to 3.51 ns on the lane select, 0.10 to 2.68 ns on the
+tap loader's word and 0.28 to 1.32 ns on its position and broadcast flag,
+at placement. The registers that stay single move by -0.02 to +0.16 ns
+between the two placements. With the registered one-hot lane select, repair
+alone keeps these registers 1.7 ns or more positive, so the design's worst
+placed slack is the same either way (+0.904 ns single, +0.905 ns copied, on
+other paths). Place-13, the same comparison with route-07's scripts, read
+2.020 ns single against 2.359 ns copied. The clone-off layout was not
+routed, so there is no sign-off figure for it.
 
 Results
 -------

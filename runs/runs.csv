@@ -45,7 +45,8 @@ release-01,40,sign-off,0.862,,0.015,0,0,108505,3108547,release-1.0.rst,whole sig
 ci-03,40,CI,0.857,0.000,0.015,,0,,,,clean clone of c6de6e0 with an empty home folder: 15 passed and 0 failed in 39 minutes
 route-07,40,routed,0.857,0.000,0.083,,0,223384,,route-07.rst,spare cells in; reset tree built but sized down by placement repair (deepest reset chain 33)
 route-08,40,routed,0.871,0.000,0.089,,0,223667,,route-07.rst,reset tree held but its root and first-level nets (deepest reset chain 23)
-place-13,40,placement,0.906,0.000,-0.156,,,100100,,route-07.rst,route-09's placement with every broadcast register single (GCR_CLONING=off): worst register 2.020 ns against 2.359 ns copied
+place-13,40,placement,0.906,0.000,-0.156,,,100100,,route-07.rst,route-07's placement with every broadcast register single (GCR_CLONING=off): worst register 2.020 ns against 2.359 ns copied
 route-09,40,routed,0.873,0.000,0.093,,0,223105,3123106,route-07.rst,reset tree with trunk and halving levels held as built (10 buffers deep); ECO round holds 0.03 ns; 11 congested gcells in the global route report (route-06: 9); adopted layout
 route-10,40,routed,0.873,0.000,0.093,,0,223105,3123106,route-07.rst,route-09 rebuilt in the project's build folder: final DEF identical
 views-03,40,views,,,,,,,,route-07.rst,views of route-09; slow model 1 of 586 figures 11 ps pessimistic (check-views fails); fast passes
+place-14,40,placement,0.904,0.000,-0.181,,,100112,,route-07.rst,route-09's placement with every broadcast register single (GCR_CLONING=off): worst register 1.727 ns against 2.576 ns copied
