@@ -191,10 +191,13 @@ check-stage-slack-run: $(CHECK_DB)
 
 # HAND-OFF REPORTS
 # The broadcast registers and their copies on the final database, and the lane groups' extent.
-report-clones: $(CHECK_DB)
+# The copies on the final database, then what they gained at placement against a placement without them.
+report-clones: $(CHECK_DB) clones-before
 	GCR_CHECK_DB=$(CHECK_DB) $(if $(SIGNOFF_SPEF),GCR_SPEF=$(SIGNOFF_SPEF)) $(LAYOUT_RUN) flow/report_clones.tcl \
 	  > $(BUILD)/clones.log 2>&1; status=$$?; sed -n '/^register /,/^registers /p' $(BUILD)/clones.log > $(BUILD)/6_final_clones.rpt; \
-	  cat $(BUILD)/6_final_clones.rpt; grep -q '^registers ' $(BUILD)/6_final_clones.rpt || { echo "FAIL clones: no report"; status=1; }; exit $$status
+	  cat $(BUILD)/6_final_clones.rpt; grep -q '^registers ' $(BUILD)/6_final_clones.rpt || { echo "FAIL clones: no report"; status=1; }; \
+	  echo "copies against single registers, worst slack after the placement's repair:"; cat $(BUILD)/3_place_clones_gain.rpt; \
+	  exit $$status
 
 # Spare cells by type and region, with the largest distance from a row to the nearest of each type. Fails on a
 # spare input that is floating or not tied, a cluster short of a type, or a type beyond the reach that the
@@ -232,7 +235,8 @@ $(NOCLONE)/3_place.odb: $(BUILD)/2_floorplan.odb $(PLACE_SCRIPTS)
 	  || { tail -20 $(NOCLONE)/3_place.log; exit 1; }
 
 clones-before: $(NOCLONE)/3_place.odb $(BUILD)/3_place.odb
-	@$(PYTHON) flow/compare_clones.py $(NOCLONE)/3_place_clones.rpt $(BUILD)/3_place_clones.rpt | tee $(BUILD)/3_place_clones_gain.rpt
+	@$(PYTHON) flow/compare_clones.py $(NOCLONE)/3_place_clones.rpt $(BUILD)/3_place_clones.rpt > $(BUILD)/3_place_clones_gain.rpt \
+	  || { cat $(BUILD)/3_place_clones_gain.rpt; exit 1; }
 
 # The deck's extra rules, which the sign-off's configuration leaves out, on the final GDS alone.
 drc-extra: $(BUILD)/6_final.gds
