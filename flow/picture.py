@@ -107,7 +107,7 @@ die = [value / units_per_um for value in die]
 
 # GROUPS BY UNIT
 # Drawn in this order, so a later group covers an earlier one where both fall into one pixel. The repair and
-# clock buffers carry no unit in their names and are drawn first and faint.
+# clock buffers carry no unit in their names and are drawn first and faint, the spare cells last and black.
 window_shades = [0x1B3A8C, 0x2F6FDF, 0x56B4E9, 0x0F9B9B, 0x5B2C8F, 0x8E5BD6, 0xC084FC, 0x3FD0D0]
 groups = [
     ("other", "buffers and top level", 0xD2D2D2),
@@ -120,7 +120,9 @@ groups = [
     ("fir", "FIR lanes", 0xF28E2B),
 ]
 groups += [("window%d" % window, "window %d" % window, shade) for window, shade in enumerate(window_shades)]
+groups += [("spare", "spare cells", 0x000000)]
 unit_patterns = [
+    (r"^spare_", "spare"),
     (r"^u_filter\.g_window\[(\d+)\]\.", "window"),
     (r"^u_filter\.g_fir\[", "fir"),
     (r"^u_filter\.u_tree\.", "tree"),
@@ -234,6 +236,7 @@ legend = [
     [("macro", "SRAM macro"), ("fir", None), ("windows", "IIR windows 0 to %d" % (len(window_shades) - 1))],
     [("tree", None), ("filter", None), ("transform", None), ("solver", None)],
     [("host", None), ("capture", None), ("other", None), ("pins", "signal pins")],
+    [("spare", None)],
 ]
 width_px = 900
 row_px = 22
