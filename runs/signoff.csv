@@ -2,16 +2,16 @@ name,figure,value
 gcr,bench_cycles_per_sample,8
 gcr,bench_output_delay_cycles,523
 gcr,bench_update_cycles,52820
-gcr,cell_area_um2,2.13968e+06
+gcr,cell_area_um2,2.15603e+06
 gcr,core_area_um2,4.63708e+06
 gcr,die_area_um2,4.73185e+06
 gcr,excepted_endpoints,39710
 gcr,exceptions,22
-gcr,hold_slack_ns,0.015044
+gcr,hold_slack_ns,0.092725
 gcr,max_delays_ns,9.259
 gcr,period_ns,9.259
-gcr,power_mw,67.0803
-gcr,setup_slack_ns,0.862292
+gcr,power_mw,67.9631
+gcr,setup_slack_ns,0.878376
 gcr,synth_cells,87854
-gcr,timed_endpoints,121175
-gcr,wire_length_um,6.2662e+06
+gcr,timed_endpoints,121403
+gcr,wire_length_um,6.329e+06
