@@ -5,13 +5,14 @@ Payette-GCR is a flat hard block for the video decoder in IHP SG13G2. It
 takes the front end's samples on its west edge, gives the cancelled samples
 to the comb filter on its east edge, and is programmed over AHB-Lite from the
 north. The clock, scan and test pins are on the south edge. The block holds
-eight single-port SRAMs and about 250,000 placed cells with fill.
+eight single-port SRAMs and about 223,000 placed cells with fill, spare
+cells included.
 
-Every figure below names the run that gave it. Route-06 is the layout
-adopted for sign-off. The views and their checks were first made on route-04
-(views-01) and then on route-06 (views-02). Route-06 keeps route-04's
-outline, supply grid and the edge and layer of every pin, while the video
-pins moved along their edges.
+Every figure below names the run that gave it. Route-09 is the layout of
+release 1.1, signed off in signoff-07; route-06 was release 1.0's. The views
+and their checks were first made on route-04 (views-01), then on route-06
+(views-02) and route-09 (views-03). Route-09 keeps route-06's outline,
+supply grid and pins, and adds spare cells and a video reset tree.
 
 Outline and layers
 ------------------
@@ -116,10 +117,12 @@ at every third chip strap only   0.67 mV,      0.65 mV,      3%      ir-02 (rout
 in the whole sign-off, at        at most       at most       3%      signoff-06 (route-06)
 the same points                  0.47 mV,      0.47 mV,
                                  0.039%        0.039%
+in the whole sign-off, at        0.51 mV,      0.43 mV,      3%      signoff-07 (route-09)
+the same points                  0.042%        0.036%
 ===============================  ============  ============  ======  ==================
 
 The drop is the block's own, from the landing points down, at the power of
-the sign-off's workload (67.1 mW on route-06). The chip's TopMetal2 grid, its
+the sign-off's workload (68.0 mW on route-09, 67.1 mW on route-06). The chip's TopMetal2 grid, its
 pads and the package add their own drop, so the chip must hold the sum of
 its share and the block's 3% within its total budget.
 
@@ -147,16 +150,17 @@ sign-off (``make check-insertion``).
 ==================================  ============  ============  ============
 Insertion delay of ``clk``          slow          typical       fast
 ==================================  ============  ============  ============
-Latest register clock pin           2.036 ns      1.295 ns      0.875 ns
-Earliest register clock pin         1.816 ns      1.143 ns      0.768 ns
-SRAM clock pins                     1.843 to      1.168 to      0.792 to
-                                    2.034 ns      1.294 ns      0.873 ns
+Latest register clock pin           1.953 ns      1.244 ns      0.848 ns
+Earliest register clock pin         1.754 ns      1.106 ns      0.738 ns
+SRAM clock pins                     1.804 to      1.130 to      0.754 to
+                                    1.935 ns      1.221 ns      0.822 ns
 ==================================  ============  ============  ============
 
-These figures are from route-06. The latest pins are the spectrum SRAM's
-read data registers at the north edge and the earliest are lane registers of
-window 5. On route-04 (views-01) the latest pin read 2.323, 1.516 and
-1.039 ns.
+These figures are from route-09, in signoff-07's ``make signoff``. At the
+slow corner the latest pins are the capture SRAM's read data registers and
+the earliest are FIR lane registers and spare flops at the west end. On
+route-06 the latest pin read 2.036, 1.295 and 0.875 ns, and on route-04
+(views-01) 2.323, 1.516 and 1.039 ns.
 
 The timing views carry the insertion delay as the clock pins'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so a chip that
@@ -321,31 +325,33 @@ uncertainty.
 ===========================  =============================  =====================
 Check of the views           Result                         Run
 ===========================  =============================  =====================
-Abstract                     all items pass                 views-02 (route-06)
-Slow model against block     585 of 586 figures within      views-02 (route-06)
-                             10 ps, 1 at 12 ps
-Fast model against block     586 of 586 within 10 ps        views-02 (route-06)
-Views equal to the           3 of 3                         rebuilt06 (route-06)
+Abstract                     all items pass                 views-03 (route-09)
+Slow model against block     585 of 586 figures within      views-03 (route-09)
+                             10 ps, 1 at 11 ps
+Fast model against block     586 of 586 within 10 ps        views-03 (route-09)
+Views equal to the           3 of 3                         signoff-07 (route-09)
 committed ones
 ===========================  =============================  =====================
 
 Known limits and misses
 -----------------------
 
-The whole sign-off passes on route-06 (signoff-06). These items are known
+The whole sign-off passes on route-09 (signoff-07). These items are known
 limits, each with its figure and the run that gave it.
 
-* Hold at the fast corner is thin: 15 ps in the sign-off's reading of
-  route-06 (signoff-06). A chip that adds skew at the block's ports will see
-  it.
-* One setup arc of the slow model (``haddr[1]`` rising) is 12 ps more
+* Hold at the fast corner is +0.093 ns beyond the constraints' 0.05 ns hold
+  uncertainty in signoff-07 (route-09), where release 1.0 had +0.015 ns. The
+  flow holds 0.03 ns of margin, and 0.1 ns at the SRAM inputs, in the ECO
+  round too. A chip that adds more skew than that at the block's ports must
+  repair hold at its own level.
+* One setup arc of the slow model (``haddr[1]`` rising) is 11 ps more
   pessimistic than the block's own timing, so ``make check-views`` fails
-  at the slow corner, views-02 on route-06. No model figure is more
-  optimistic than the block's by more than 1 ps.
+  at the slow corner, views-03 on route-09. No model figure is more
+  optimistic than the block's.
 * ``rst_n`` has setup arcs in the models, but the block bounds it only by a
   maximum delay of 9.259 ns that ignores the clock latency. The chip must
   keep that bound itself, and the port check does not compare ``rst_n``.
-* The models give the block an area of 4,280,168 um2. The footprint is the
+* The models give the block an area of 4,272,524 um2. The footprint is the
   die in the abstract, 4,731,861 um2.
 * The layout tool's extraction, from which the views' SPEF files come, reads
   1.3% more capacitance over all nets than the sign-off's extraction of the
@@ -354,3 +360,7 @@ limits, each with its figure and the run that gave it.
 * The drop at the landing points assumes the chip's grid above them to be
   ideal, and feeds each point over a 4 x 4 um square rather than a via
   array.
+* The 107 spare clusters are for metal-only changes of the block itself.
+  Their outputs are open and their inputs tied, and the spare flops sit on
+  the scan chains, so a chip's test program shifts through them (floorplan
+  notes, Spare cells).
