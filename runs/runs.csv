@@ -51,3 +51,5 @@ route-10,40,routed,0.873,0.000,0.093,,0,223105,3123106,route-07.rst,route-09 reb
 views-03,40,views,,,,,,,,route-07.rst,views of route-09; slow model 1 of 586 figures 11 ps pessimistic (check-views fails); fast passes
 place-14,40,placement,0.904,0.000,-0.181,,,100112,,route-07.rst,route-09's placement with every broadcast register single (GCR_CLONING=off): worst register 1.727 ns against 2.576 ns copied
 signoff-07,40,sign-off,0.878,,0.093,,0,108533,3124897,signoff-07.rst,whole sign-off with --record on a clean clone of 7782149 in the project's place (route-09 rebuilt): SIGNOFF PASS (30 passed); own checks pass but the slow model's view check (11 ps)
+release-02,40,sign-off,0.878,,0.093,,0,108533,3124897,release-1.1.rst,whole sign-off with --release on a clean clone of 545442c in the project's place (route-09 rebuilt): SIGNOFF PASS (31 passed); own checks pass but the slow model's view check
+drc-extra-01,40,DRC,,,,,0,,,release-1.1.rst,the deck's extra rules on route-09's GDS (route-10 build): 862 rules, 0 markers, 9030 s on one core; density not checked

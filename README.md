@@ -25,13 +25,14 @@ light grey, and the spare cell clusters are drawn in black.
 Release 1.1 is **signed off**: the whole sign-off gave **SIGNOFF PASS** in
 run signoff-07, a `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
 commit `7782149` in the project's place, which rebuilt the layout (route-09)
-and its views from synthesis to GDS. The figures are recorded in
-`runs/signoff.csv`, and the run's record is
-[runs/signoff-07.rst](runs/signoff-07.rst). The release run with
-`--release` is made on the commit that adds this record. The own scripts
-that the specification asks for pass in the same run: scan shift through
-all 16 chains, the four-state check, insertion delay, stage slack,
-utilization and the floorplan and chain check.
+and its views from synthesis to GDS, and again in the release run
+(release-02) on commit `545442c`. The figures are recorded in
+`runs/signoff.csv`, and the runs' records are
+[runs/signoff-07.rst](runs/signoff-07.rst) and
+[runs/release-1.1.rst](runs/release-1.1.rst). The own scripts that the
+specification asks for pass in the same runs: scan shift through all 16
+chains, the four-state check, insertion delay, stage slack, utilization and
+the floorplan and chain check.
 
 Release 1.1 adds to release 1.0 (same RTL, same outline):
 
@@ -62,7 +63,7 @@ outline is unchanged at 2664.165 x 1776.110 um.
 | Coverage, mutants, gate simulation | pass in signoff-07 (98.2% lines, 97.3% branches; 26/30 and 18/20 mutants; 22 gate runs) |
 | Synthesis, floorplan, scan, spare cells, reset tree, clock tree, routing, ECO round, GDS | done at 40 lanes (route-09) |
 | Timing, electrical, rtl, equivalence, crossings, DRC, LVS, antenna, grid, IR, power | pass in signoff-07 |
-| The deck's extra rules | run on route-09's GDS on their own (`make drc-extra`); the result is in the release record |
+| The deck's extra rules | pass on route-09's GDS, run on their own (`make drc-extra`, 862 rules, 0 markers); density not checked |
 | Hand-off views | built by `make views`; LEF and slow and fast Liberty committed in `views/` and held equal by the sign-off; the slow model misses our own view check by one figure |
 | Integration notes | [doc/integration.rst](doc/integration.rst) |
 
@@ -92,11 +93,18 @@ figures, from signoff-06 on route-06, stand beside them.
 
 ## Release
 
-Release 1.1 is the commit that adds the record of signoff-07; its release
-run and record follow in [runs/release-1.1.rst](runs/release-1.1.rst).
-Release 1.0 is commit `ae8fe87` ([runs/release-1.0.rst](runs/release-1.0.rst));
-it is rebuilt by checking out that commit and running `make signoff` there.
-No release is tagged; releases are named by commit.
+Release 1.1 is commit `545442c`. The release run
+(`make signoff SIGNOFF_FLAGS=--release` on a clean clone of that commit in
+the project's place, with an empty build folder) ended with:
+
+    SIGNOFF PASS gcr: 31 passed; not applicable: frozen, levels, faults
+
+Its record, with what was run and what was not, is
+[runs/release-1.1.rst](runs/release-1.1.rst). Later commits change only
+documents and run records. Release 1.0 is commit `ae8fe87`
+([runs/release-1.0.rst](runs/release-1.0.rst)); it is rebuilt by checking
+out that commit and running `make signoff` there. No release is tagged;
+releases are named by commit.
 
 ## Using the repository
 
