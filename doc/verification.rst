@@ -391,12 +391,14 @@ in control logic (runs so3 and so5 of that commit). Before those two cases
 the draw over all modules stood at 25 of 30, and the two survivors they
 answer were a lost LOAD during a clear and the reset synchronizer's bypass.
 On the final RTL, the whole sign-off signoff-06 read 98.2% of lines and
-97.3% of branches.
+97.3% of branches, and signoff-07 and the release run of release 1.1 read
+the same.
 
 The whole sign-off on route-06 (signoff-06) drew 30 mutants over all
 modules and 20 in control logic from the final RTL and killed 26 and 18, as
-run mutants-cycles did on the bench of that RTL. Its survivors, with what we
-found when we read them:
+run mutants-cycles did on the bench of that RTL. Signoff-07 drew the same
+mutants with the same survivors. The survivors, with what we found when we
+read them:
 
 =========  ==========================================================  =========================================
 Mutant     Change                                                      Reading
