@@ -440,11 +440,16 @@ Mutant     Change                                                      Reading
                                                                        the mutated RTL in two and four states,
                                                                        and the traces were equal to the released
                                                                        RTL's
-104        the filter's ``read_slot[1]`` stuck at 1 as the condition   set aside without proof and redrawn by
-           of the history address load                                 the sign-off's rule for changes that
-                                                                       touch only a RAM's idle pins, unused
-                                                                       reads, order of words or scan mode. It
-                                                                       is not counted and not analysed yet
+104        the filter's ``read_slot[1]`` stuck at 1 as the condition   no output can change, because the extra
+           of the history address load                                 loads of copy 1's address register change
+                                                                       its value only in cycles with the macro's
+                                                                       select low, when the macro ignores the
+                                                                       address and the stale check keeps no
+                                                                       result. All eleven runs passed on the
+                                                                       mutated RTL in two and four states, and
+                                                                       traces of every history access, window
+                                                                       head and filter output were equal to the
+                                                                       released RTL's
 =========  ==========================================================  =========================================
 
 Continuous integration
