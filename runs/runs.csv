@@ -53,3 +53,4 @@ place-14,40,placement,0.904,0.000,-0.181,,,100112,,route-07.rst,route-09's place
 signoff-07,40,sign-off,0.878,,0.093,,0,108533,3124897,signoff-07.rst,whole sign-off with --record on a clean clone of 7782149 in the project's place (route-09 rebuilt): SIGNOFF PASS (30 passed); own checks pass but the slow model's view check (11 ps)
 release-02,40,sign-off,0.878,,0.093,,0,108533,3124897,release-1.1.rst,whole sign-off with --release on a clean clone of 545442c in the project's place (route-09 rebuilt): SIGNOFF PASS (31 passed); own checks pass but the slow model's view check
 drc-extra-01,40,DRC,,,,,0,,,release-1.1.rst,the deck's extra rules on route-09's GDS (route-10 build): 862 rules, 0 markers, 9030 s on one core; density not checked
+ci-04,40,CI,0.873,0.000,0.093,,0,,,,clean clone of 545442c with an empty home folder: 17 passed and 0 failed in 32 minutes (spare and reset reports added)

@@ -71,7 +71,9 @@ outline is unchanged at 2664.165 x 1776.110 um.
 
 Each figure names its run. The sign-off figures come from signoff-07 on
 commit `7782149` (route-09 rebuilt in a clean clone); release 1.0's
-figures, from signoff-06 on route-06, stand beside them.
+figures, from signoff-06 on route-06, stand beside them. A clean-clone CI
+run with an empty home folder passed all 17 of its steps on the release
+commit `545442c` (ci-04, 32 minutes).
 
 | Target | Limit | Release 1.1 (signoff-07) | Release 1.0 (signoff-06) |
 |---|---|---|---|
