@@ -242,13 +242,19 @@ clones-before: $(NOCLONE)/3_place.odb $(BUILD)/3_place.odb
 	@$(PYTHON) flow/compare_clones.py $(NOCLONE)/3_place_clones.rpt $(BUILD)/3_place_clones.rpt > $(BUILD)/3_place_clones_gain.rpt \
 	  || { cat $(BUILD)/3_place_clones_gain.rpt; exit 1; }
 
-# The deck's extra rules, which the sign-off's configuration leaves out, on the final GDS alone.
-drc-extra: $(BUILD)/6_final.gds
-	@mkdir -p build/drc-extra
-	sed 's/^extra_rules = false/extra_rules = true/' signoff/gcr.toml > build/drc-extra/gcr.toml
-	grep -q '^extra_rules = true' build/drc-extra/gcr.toml
-	$(SIGNOFF) run build/drc-extra/gcr.toml --only drc --out build/drc-extra/run > build/drc-extra/drc.log 2>&1; status=$$?; \
-	  tail -5 build/drc-extra/drc.log; exit $$status
+# The deck's extra rules, which the sign-off's configuration leaves out, on the final GDS alone. The setting
+# stands in the common configuration, so a copy of it is included in place of the committed one.
+DRC_EXTRA_CONFIG ?= signoff/gcr.toml
+DRC_EXTRA_GDS ?= $(BUILD)/6_final.gds
+DRC_EXTRA_BUILD ?= build/drc-extra
+drc-extra: $(DRC_EXTRA_GDS)
+	@mkdir -p $(DRC_EXTRA_BUILD)
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/gcr_common.toml > $(DRC_EXTRA_BUILD)/common.toml
+	grep -q '^extra_rules = true' $(DRC_EXTRA_BUILD)/common.toml
+	sed 's|"signoff/gcr_common.toml"|"$(DRC_EXTRA_BUILD)/common.toml"|' $(DRC_EXTRA_CONFIG) > $(DRC_EXTRA_BUILD)/config.toml
+	grep -q '"$(DRC_EXTRA_BUILD)/common.toml"' $(DRC_EXTRA_BUILD)/config.toml
+	$(SIGNOFF) run $(DRC_EXTRA_BUILD)/config.toml --only drc --out $(DRC_EXTRA_BUILD)/run > $(DRC_EXTRA_BUILD)/drc.log 2>&1; status=$$?; \
+	  tail -5 $(DRC_EXTRA_BUILD)/drc.log; exit $$status
 
 report-lanes: $(CHECK_DB)
 	@GCR_CHECK_DB=$(CHECK_DB) $(LAYOUT_RUN) flow/report_lanes.tcl 2>&1 | sed -n '/^lane /,$$p'
