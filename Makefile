@@ -1,6 +1,9 @@
 # Tool names and stage recipes stand in the make includes of tools/.
 include $(wildcard tools/*.mk)
 
+# Release checks of revision 2 and the derivative gcr16's sources and layout.
+include $(wildcard eco/*.mk gcr16/*.mk)
+
 .PHONY: synth floorplan place early check-floorplan cts global-route route finish gds eco views signoff
 .PHONY: check-insertion check-stage-slack check-utilization check-views report-clones report-lanes check-tools
 .PHONY: report-spares check-report-spares report-reset clones-before drc-extra
@@ -171,6 +174,12 @@ equivalence-rev2: $(REV2)/6_final.odb
 $(REV2)/6_final.gds: $(REV2)/6_final.def flow/merge_gds.py
 	klayout -b -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ > $(REV2)/6_final_gds.log 2>&1 \
 	  || { tail -20 $(REV2)/6_final_gds.log; exit 1; }
+
+# EXTRA RULES ON REVISION 2
+.PHONY: drc-extra-rev2
+drc-extra-rev2: $(REV2)/6_final.gds
+	$(MAKE) --no-print-directory drc-extra DRC_EXTRA_CONFIG=signoff/gcr_eco.toml DRC_EXTRA_GDS=$(REV2)/6_final.gds \
+	  DRC_EXTRA_BUILD=build/drc-extra-rev2 -o $(REV2)/6_final.gds -o $(REV2)/6_final.def
 
 # HAND-OFF VIEWS OF REVISION 2
 # Written from the ECO's database as release 1.1's are, and kept in views/rev2 by make update-views-rev2.
