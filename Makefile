@@ -1,9 +1,6 @@
 # Tool names and stage recipes stand in the make includes of tools/.
 include $(wildcard tools/*.mk)
 
-# Release checks of revision 2 and the derivative gcr16's sources and layout.
-include $(wildcard eco/*.mk gcr16/*.mk)
-
 .PHONY: synth floorplan place early check-floorplan cts global-route route finish gds eco views signoff
 .PHONY: check-insertion check-stage-slack check-utilization check-views report-clones report-lanes check-tools
 .PHONY: report-spares check-report-spares report-reset clones-before drc-extra
@@ -385,3 +382,6 @@ ci-routed: $(BUILD)/6_final.rpt
 	  if [ "$$violations" -ne 0 ] && ! echo "$$pending" | grep -q '^gcr:routing'; then \
 	    echo "ci-routed: $$violations router violations not listed"; status=1; else echo "ci-routed: $$violations router violations"; fi; \
 	  exit $$status
+
+# Release checks of revision 2 and the derivative gcr16's sources and layout.
+include $(wildcard eco/*.mk gcr16/*.mk)
