@@ -1,4 +1,4 @@
-include = ["signoff/gcr.limits.toml", "signoff/gcr_common.toml"]
+include = ["signoff/gcr.limits.toml", "signoff/gcr_common.toml", "signoff/gcr_power.toml"]
 design = "eco/design.json"
 patience = 3
 
