@@ -5,9 +5,13 @@ Payette-GCR is the ghost canceller of the video decoder. It sits between the
 front end and the comb filter on their 108 MHz clock (``clk``, eight cycles
 per 13.5 MS/s sample), removes echoes from the composite video, and adapts
 itself from the ghost cancellation reference that the broadcaster places on
-one line of every field. The block is flat, in IHP SG13G2, with eight
-single-port SRAMs. Its size is set by the parameter ``LANES`` (16 to 40 in
-steps of 4).
+one line of every field. The block is flat, in IHP SG13G2, with single-port
+SRAMs. Its size is set by the parameter ``LANES`` (16 to 40 in steps of 4).
+
+Two blocks are built from it. ``gcr`` has 40 lanes and eight SRAMs.
+``gcr16`` has 16 lanes and seven SRAMs, carries revision 2's function, and
+is pin for pin a drop-in for ``gcr`` in an outline of its own. Where the two
+differ, the tables below give both.
 
 The ports, registers and tables are in the Payette-GCR interface. This document gives
 the function, the number formats that make the block bit-exact to the model
@@ -51,7 +55,41 @@ Post-ghost reach           3 to 1023 samples (0.22 us to 75.8 us)
 Pre-ghost reach            1 to 64 samples (4.7 us)
 Capture length             2048 samples
 Transform                  2048-point complex, radix 2
+History copies             ``ceil(W / 4)``
 =========================  =========================================
+
+==========================  ==================  ==================
+Item                        ``gcr``             ``gcr16``
+==========================  ==================  ==================
+``LANES``                   40                  16
+Windows                     8                   2
+Taps in all                 320                 128
+History copies              2                   1
+==========================  ==================  ==================
+
+Memories
+--------
+
+Every memory is a single-port SRAM of the kit with no reset. The filter
+writes the history, the capture its accumulator, the transform its working
+data, and the solver the tap store. The host loads the spectrum, the
+twiddles and the tap store through the table port.
+
+============================  ================  ================
+Memory                        ``gcr``           ``gcr16``
+============================  ================  ================
+Capture accumulator           1024x32           1024x32
+FFT working data              2 x 1024x32       2 x 1024x32
+Inverse reference spectrum    1024x64           1024x64
+Twiddles                      512x32            512x32
+Output history                2 x 1024x16       1 x 1024x16
+Tap store                     512x16            256x16
+============================  ================  ================
+
+The tap store holds one entry per tap (``8 * LANES``) and is updated in
+place, because the lanes' two register banks keep the old set in use until
+the swap. In ``gcr16`` it is the smallest macro of the kit that holds 128
+taps.
 
 Number formats
 --------------
@@ -131,28 +169,40 @@ region as it does the broadcast sample and the bank swap. The register is
 clear during reset, when every operand source is zero, and the slot count
 itself stays for the history reads, the head fetches and the frame end.
 
-Window ``w`` reads history copy ``w mod 2`` in read slot ``floor(w / 2)`` (0 to
-3). Every output is written to both copies one cycle after it is rounded,
-and a window at delay 3 reads that entry two to five edges later, by its
-read slot. The recursion therefore closes through the SRAMs at this
+Each history copy serves up to four windows, with four reads and one write
+in a frame. With ``C`` copies, window ``w`` reads copy ``w mod C`` in read
+slot ``floor(w / C)`` (0 to 3). In ``gcr`` that is copy ``w mod 2`` in slot
+``floor(w / 2)``, and in ``gcr16`` windows 0 and 1 read the one copy in
+slots 0 and 1. Every output is written to every copy one cycle after it is
+rounded, and a window at delay 3 reads that entry two to five edges later,
+by its read slot. The recursion therefore closes through the SRAMs at this
 pipeline, with no bypass register. A pipeline with added stages would need a
 bypass of the latest outputs for the shortest delays.
 
 Pipeline and delay
 ~~~~~~~~~~~~~~~~~~
 
-=======================================  =====
-Stage (one register each)                Count
-=======================================  =====
-Input register at the port               1
-Broadcast register                       1
-Operand register (one-hot select)        1
-Multiplier                               2
-Adder tree                               3
-Accumulator                              1
-Round and saturate                       1
-Output register at the port              1
-=======================================  =====
+=======================================  =========  =========
+Stage (one register each)                ``gcr``    ``gcr16``
+=======================================  =========  =========
+Input register at the port               1          1
+Broadcast register                       1          1
+Operand register (one-hot select)        1          1
+Multiplier                               2          2
+Adder tree                               3          2
+Accumulator                              1          1
+Round and saturate                       1          1
+Output path after saturation             0          1
+Output register at the port              1          1
+Total                                    11         11
+=======================================  =========  =========
+
+Sixteen products need only four adder levels. Over three stages, one or two
+stages would hold a single level and gain an estimated 1.5 to 3 ns of slack
+at the slow corner, against the 1.0 ns allowed between the worst slacks of
+the multiplier and tree stages. ``gcr16`` therefore splits the levels evenly
+over two stages, and its freed register stands after rounding and
+saturation, which keeps the output delay of ``gcr``.
 
 ``vout_strobe`` for ``y[m]`` is high exactly 523 cycles (512 + 11) after
 ``vin_strobe`` of ``x[m]`` was high, for every sample. The output flags are
@@ -349,8 +399,9 @@ cycles, and the placement sweep loads zero taps at one a cycle. In both, the
 last tap reaches the shadow bank 7 cycles after its step of the sweep.
 
 In closed form an update takes ``48,331 + 2T`` cycles and a placement
-``48,332 + 521 W + T``. Both stay under the 60,000 cycles of step 3 at every
-``LANES``, and the longest is a placement at 40 lanes. The swap that follows
+``48,332 + 521 W + T``. In ``gcr16`` (``T`` = 128, ``W`` = 2) that is
+48,587 and 49,502 cycles. Both stay under the 60,000 cycles of step 3 at
+every ``LANES``, and the longest is a placement at 40 lanes. The swap that follows
 waits for a field start and is not counted.
 
 ``UPDATE_CYCLES`` holds this count for the last update or placement. A
@@ -422,6 +473,9 @@ Later RTL changes need a reason from a report, a review or a failing test,
 and the flow keeps this outline, so that a change of cell area shows as a
 change of utilization.
 
+``gcr16`` has an outline of its own, fixed by the same rule at its own RTL
+freeze from its 16-lane synthesis. The floorplan notes derive it.
+
 The filter's lane select and the form of its register arrays were changed
 after freeze because of the signoff-02 report (a setup miss from
 ``slot_select`` to the lanes' ``operand_tap`` registers, and register pairs
@@ -437,7 +491,8 @@ It is made as a metal-only change on release 1.1's spare cells, with no
 cell added, removed, moved or resized. The RTL change is a patch to the
 host port that make applies to a copy, so the frozen RTL and scripts still
 rebuild release 1.1. The video domain, the crossing, the tables, the
-counters and what each reset does stay as in revision 1.
+counters and what each reset does stay as in revision 1. ``gcr16`` has
+revision 2's host port in its RTL from the start.
 
 The host port (``gcr_host``) changes in three places:
 
@@ -472,3 +527,29 @@ Hold on the new paths from ``hwdata[1]`` and ``haddr`` is met by tapping
 those nets after the buffers that already serve them, or with a spare
 inverter pair, since no buffer can be added. New and cut nets are routed on
 Metal1 to Metal3, and every layer from Via3 up stays as in release 1.1.
+
+Derivative ``gcr16``
+--------------------
+
+``gcr16`` is ``gcr`` at ``LANES`` = 16 with revision 2's host port, for
+receivers that need only two post-ghost windows. Its ports, clocks, resets,
+modes, scan chains, register map and output delay are those of ``gcr``. It
+differs in the sizes and memories given above and in ``ID[15:8]``
+(Payette-GCR interface, Registers).
+
+The RTL in ``rtl/`` stays as release 1.1 was released, because revision 2's
+ECO rebuilds its base from it and a new generate scope would rename cells
+there. ``make gcr16-sources`` builds the derivative's RTL in
+``build/gcr16/rtl`` from that RTL, revision 2's patch and the derivative's
+own patches in ``gcr16/``. The patches apply with no fuzz. They change:
+
+* the top module's name to ``gcr16`` and ``LANES`` to 16
+* the history to ``ceil(W / 4)`` copies with the mapping of the filter
+  above
+* the tap store to the 256x16 macro, with table entries from 128 up reading
+  zero and ignoring writes
+* the adder tree to two stages, with one more register on the output path
+  after saturation
+
+The window recursion keeps its rule. An output is back in the window
+registers within 24 cycles of its own first product.
