@@ -7,6 +7,12 @@ revision 2 is release 1.2. Revision 2 differs only in ``ID[7:0]``, in
 ``IRQ_ENABLE[1]`` and in the interrupt, and each difference below names its
 revision.
 
+The 16-lane block ``gcr16`` has the same ports, timing at the ports and
+registers as ``gcr``, and behaves as revision 2 wherever the revisions
+differ. It builds two windows and 128 taps instead of eight and 320, which
+shows in ``ID[15:8]``, in the ``WIN_DELAY`` registers and in the size of the
+tap store table.
+
 Ports
 -----
 
@@ -74,12 +80,15 @@ Host registers (``hclk`` domain, reset by ``hresetn``):
 =======  =================  ====  =======  ===========================================================
 Address  Name               Kind  Reset    Fields
 =======  =================  ====  =======  ===========================================================
-0x000    ``ID``             RO    --       [31:16] 0x4743, [15:8] ``LANES``, [7:0] revision:
-                                           0x01 in revision 1, 0x02 in revision 2
+0x000    ``ID``             RO    --       [31:16] 0x4743, [15:8] ``LANES``, [7:0] revision.
+                                           It reads 0x4743_28_01 in ``gcr`` revision 1,
+                                           0x4743_28_02 in ``gcr`` revision 2 and
+                                           0x4743_10_02 in ``gcr16``
 0x004    ``IRQ_STATUS``     W1C   0        [0] ``UPDATE_DONE``, [1] ``VIDEO_RESET``
 0x008    ``IRQ_ENABLE``     RW    0        [0] ``UPDATE_DONE`` drives ``irq_update``, [1]
-                                           ``VIDEO_RESET`` drives it (revision 2; in
-                                           revision 1 bit 1 reads 0 and ignores writes)
+                                           ``VIDEO_RESET`` drives it (revision 2 and
+                                           ``gcr16``; in revision 1 bit 1 reads 0 and
+                                           ignores writes)
 0x00C    ``UPDATE_COUNT``   RO    0        [15:0] updates since the video reset
 0x010    ``FIELD_COUNT``    RO    0        [15:0] output field starts since the video reset
 0x014    ``SAT_COUNT``      RO    0        [15:0] saturated output samples since the video reset
@@ -119,7 +128,7 @@ revision 2 does with ``IRQ_ENABLE[1]``.
 ``WIN_DELAY`` reads the delays in force in the lanes. A write sets the value
 that the next ``LOAD`` uses, and placement overwrites it. A written value
 below 3 is stored as 3 and one above 992 as 992. Windows that ``LANES`` does
-not build read zero and ignore writes.
+not build read zero and ignore writes (windows 2 to 7 in ``gcr16``).
 
 ``BUSY`` is set while the solver clears the tap store after a reset or a
 ``RESTART``, from the end of a capture until its swap, and from a ``LOAD``
@@ -134,18 +143,19 @@ one that answers OKAY. A table access while ``ENABLE`` or ``BUSY`` is set
 answers ERROR and changes nothing, so a table access never meets a transform
 or a tap update.
 
-=====  ==============  =======  ====================================================
-Sel    Table           Entries  Entry
-=====  ==============  =======  ====================================================
-0      spectrum        2048     bin ``k``: [15:0] ``Qr``, [31:16] ``Qi``
-1      twiddles        512      entry ``k``: [15:0] ``tr``, [31:16] ``ti`` (Q2.14)
-2      tap store       8 x L    tap: [15:0] Q1.15, read sign-extended
-=====  ==============  =======  ====================================================
+=====  ==============  ===========  =============  ====================================================
+Sel    Table           ``gcr``      ``gcr16``      Entry
+=====  ==============  ===========  =============  ====================================================
+0      spectrum        2048         2048           bin ``k``: [15:0] ``Qr``, [31:16] ``Qi``
+1      twiddles        512          512            entry ``k``: [15:0] ``tr``, [31:16] ``ti`` (Q2.14)
+2      tap store       320          128            tap: [15:0] Q1.15, read sign-extended
+=====  ==============  ===========  =============  ====================================================
 
 FIR tap ``i`` is tap-store entry ``i`` and tap ``j`` of window ``w`` is entry
 ``64 + 32 w + j``. An entry beyond the table, and every entry of
 ``TABLE_SEL`` 3, reads zero and ignores writes. Such an access answers OKAY
-and advances ``TABLE_ADDR``.
+and advances ``TABLE_ADDR``. In ``gcr16`` the tap store table ends at entry
+127, so entries 128 to 2047 read zero and ignore writes.
 
 The host loads the twiddles as ``tr = round(16384 cos(2 pi k / 2048))`` and
 ``ti = round(-16384 sin(2 pi k / 2048))``. For a reference ``g`` (the
@@ -167,17 +177,17 @@ bit stays 1. Neither reset raises an update-done event.
 ``irq_update`` is a register. At each ``hclk`` edge it takes the value below,
 formed from the register values before that edge.
 
-========  ==============================================================
-Revision  ``irq_update`` next
-========  ==============================================================
-1         ``UPDATE_DONE`` and ``IRQ_ENABLE[0]``
-2         ``UPDATE_DONE`` and ``IRQ_ENABLE[0]``, or ``VIDEO_RESET`` and
-          ``IRQ_ENABLE[1]`` and the video reset indicator clear
-========  ==============================================================
+===========  ==============================================================
+Revision     ``irq_update`` next
+===========  ==============================================================
+1            ``UPDATE_DONE`` and ``IRQ_ENABLE[0]``
+2, and       ``UPDATE_DONE`` and ``IRQ_ENABLE[0]``, or ``VIDEO_RESET`` and
+``gcr16``    ``IRQ_ENABLE[1]`` and the video reset indicator clear
+===========  ==============================================================
 
-In revision 2 the video reset term is held low while the indicator is set,
-because the status bit is set again in every cycle of a video reset and a
-write of 1 cannot clear it until the indicator clears. With
+In revision 2 and ``gcr16`` the video reset term is held low while the
+indicator is set, because the status bit is set again in every cycle of a
+video reset and a write of 1 cannot clear it until the indicator clears. With
 ``IRQ_ENABLE[1]`` set:
 
 * A video reset of any length raises ``irq_update`` once, at the ``hclk``
