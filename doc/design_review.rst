@@ -411,3 +411,143 @@ sound:
        Interrupt and revisions).
      - the interface specification and the integration notes; revision 2's
        bench run ``reset_irq``, case ``enable_bit``
+
+Derivative ``gcr16``
+--------------------
+
+The plan for ``gcr16`` (Payette-GCR specification, Derivative ``gcr16``) was
+reviewed before design work by reviewers who had only the requirements, the
+plan and the kit's SRAM abstracts. They worked cases in ordinary operation,
+at limits and mode changes, and against the budgets, and the plan was fixed
+as the table shows. The review also worked through these points and found
+them sound:
+
+* 0.872 mm2 of macros, and a band of 590 to 630 um between the rows for the
+  lane array at 70% density
+* the ``clk`` pin inside the clock channel for any scan strip up to about
+  220 um, and a clock reach of about 2.05 mm, inside ``gcr``'s 2.6 mm
+* at most four reads per history copy for every ``LANES`` from 16 to 40, and
+  both window heads of ``gcr16`` read by cycle 19 of the 24 that the
+  recursion allows
+* the output delay of 523 cycles against the limit of 530
+* 256x16 as the smallest macro of the kit for 128 taps, and ``ID[15:8]`` =
+  0x10
+* the cell estimate, well under the 140,000 ceiling
+
+None of the covers below has run yet. Each row names what covers it, and
+the outcomes are added from the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - D1
+     - The tap store stood on top of the history copy. Every SRAM of the
+       kit has its signal pins along one long edge, so the 110 pins of the
+       history copy faced the tap store across 80 um of halo, with no site
+       for their read registers, hold cells or ties. The nearest site was up
+       to 270 um away, on the 7.25 ns SRAM read path and on the window
+       recursion. The fallback (twiddles over the capture SRAM) had the same
+       fault.
+     - serious
+     - No macro is stacked on another. The south row runs, from the west,
+       scan strip, capture SRAM, history copy, clock channel, tap store and
+       twiddles, 80 um apart, every pin edge facing the band.
+     - the placed floorplan picture of ``gcr16`` and the ``gcr16``
+       floorplan check; setup of every SRAM read register at the slow
+       corner in ``gcr16``'s sign-off
+   * - D2
+     - The copy count and the tap store size were to become parameters of
+       ``rtl/``. A generate scope around the tap store puts its name into
+       the macro's instance name at 40 lanes too, so release 1.1's rebuilt
+       final DEF loses its recorded digest and revision 2's ECO stops. A
+       comparator for the table range would also change ``gcr_host``, which
+       revision 2's patch edits.
+     - serious
+     - ``rtl/`` stays as release 1.1 was released. ``gcr16``'s RTL is built
+       in ``build/gcr16/rtl`` from it, revision 2's patch and patches of its
+       own (Payette-GCR specification, Derivative ``gcr16``).
+     - the CI step that compares ``rtl/`` with release 1.1's recorded
+       digests (``make check-rtl``, seen to fail in ``make
+       check-rtl-fault``); release 1.1's base digest check (``make
+       check-base``)
+   * - D3
+     - The history copy did not sit under the window lanes. The FIR lanes
+       take the west half of a lane array about 1,450 um long, while the
+       west group of the south row ended near 730 um. The band over a
+       stacked pair was also 440 um, not 630.
+     - minor
+     - The history copy moves under the west end of the windows, and the
+       capture SRAM (one write per sample, one read per update) under the
+       FIR lanes.
+     - timing of the history write and read paths at the slow corner in
+       ``gcr16``'s sign-off
+   * - D4
+     - The north row is the tight one (1,818 um with 80 um gaps), yet the
+       fallback moved a south-row macro. Below about 47,000 placed cells the
+       host strip falls under 180 um, and at 42,000 cells to about 130 um
+       for 96 host pins and the ``hclk`` registers.
+     - minor
+     - A check of our own at RTL freeze: host strip at least 150 um wide,
+       the clock channel over the middle of the south edge, and no macro
+       facing another's pin edge. A fallback acts on the north row.
+     - the ``gcr16`` floorplan check, seen to fail once on an outline that
+       is too small
+   * - D5
+     - The solver stood in the clock channel, while every channel carried a
+       soft blockage, so global placement would push it out. The channel
+       (about 380 x 376 um) also holds less than the solver's cell area at
+       55%.
+     - minor
+     - Soft blockages cover only the 80 um gaps between macros. The solver
+       gets a region in the clock channel with a corridor for the trunk, and
+       the band east of the lane array as its area needs.
+     - the placed picture and the region densities in the ``gcr16``
+       floorplan notes
+   * - D6
+     - Sixteen products need four adder levels, not six. In ``gcr``'s three
+       tree stages the split at 16 lanes gives single-level stages, which
+       gain a 30-bit carry-propagate add of slack, an estimated 1.5 to 3 ns
+       at the slow corner against the 1.0 ns stage-slack limit.
+     - serious
+     - At 16 lanes the tree has two stages of two levels each, and the freed
+       register stands on the output path after rounding and saturation, so
+       the output delay stays 523 cycles.
+     - the stage-slack report on ``gcr16``'s first placed database; the
+       testbench's ``output_delay_cycles`` figure
+   * - D7
+     - The outline estimate applied the area per cell of synthesized counts
+       to placed counts. On synthesized counts the cells take about
+       0.75 mm2, the core about 1,983 x 1,322 um, the host strip about
+       80 um and the channels 120 um. The fallback moved a south-row macro
+       although that row had about 600 um to spare.
+     - serious
+     - The estimate is a range from measured areas (core 2,010 to 2,070 um
+       wide), neighbouring macros stand 80 um apart, the 16-lane synthesis
+       fixes the outline, and the fallback acts on the north row (D4).
+     - the ``gcr16`` floorplan notes at RTL freeze; the ``gcr16`` floorplan
+       check
+   * - D8
+     - The 256x16 tap store is 118.78 um tall, the first macro under
+       191 um, so Metal5 straps at a fixed pair pitch above about 110 um can
+       miss its ``VDD!`` or ``VSS!`` pins and leave a supply unconnected.
+     - minor
+     - The straps must cross every SRAM's ``VDD!``, ``VDDARRAY!`` and
+       ``VSS!`` pins, found by query or by a pitch under 110 um.
+     - the grid and LVS items of ``gcr16``'s sign-off
+   * - D9
+     - Release 1.2 is built from patches on ``rtl/``, and only release
+       1.1's final DEF has a recorded digest, so a patch that applies with
+       fuzz, or a flow change after the ECO, would change release 1.2
+       unseen.
+     - minor
+     - A digest of revision 2's final DEF, recorded from release 1.2, is
+       checked in ``make signoff``, and the patches apply with no fuzz.
+     - the digest of revision 2's final DEF checked by ``make signoff``
+       (``make check-rev2-def``, seen to fail in ``make
+       check-rev2-def-fault``)
