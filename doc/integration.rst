@@ -20,6 +20,9 @@ release 1.1's spare cells that adds one interrupt source and changes
 cells, pins, outline and supply grid. The figures in these notes are
 release 1.1's.
 
+The 16-lane block ``gcr16`` has the same pins in an outline of its own. The
+last section gives what differs for a chip that uses it.
+
 Outline and layers
 ------------------
 
@@ -413,3 +416,45 @@ limits, each with its figure and the run that gave it.
   Their outputs are open and their inputs tied, and the spare flops sit on
   the scan chains, so a chip's test program shifts through them (floorplan
   notes, Spare cells).
+
+The 16-lane block ``gcr16``
+---------------------------
+
+``gcr16`` is the block at 16 lanes, for receivers that need only two
+post-ghost windows. It is pin for pin a drop-in for ``gcr``. Port names,
+directions, widths and edges, the clocks, the resets, the port budgets, the
+scan chains (16, with chain 15 on ``hclk``) and the output delay of 523
+cycles are those of ``gcr``, so the comb filter needs no retiming and the
+chip's constraints carry over. The insertion delay of ``clk`` has the same
+2.7 ns cap. ``gcr16`` has revision 2's function from the start.
+
+A chip team must take these from ``gcr16``'s own data, not from ``gcr``'s:
+
+* The outline is its own and smaller. It is fixed at ``gcr16``'s RTL freeze
+  by the same rule (1.5 to 1, 62% utilization) and derived in the floorplan
+  notes. The pins keep their edges and the ``clk`` pin stays near the middle
+  of the south edge, but every pin position and TopMetal1 strap position
+  follows the new outline.
+* The views are its own. ``make views DESIGN=gcr16`` writes them into
+  ``build/gcr16/views`` with the cell name ``gcr16``, and the committed
+  abstract and slow and fast timing models are in ``views/gcr16``.
+* The supply landing points follow the same scheme as ``gcr``'s (TopMetal2
+  straps every 180 um per net) on ``gcr16``'s own straps, and are written
+  into its sign-off configuration from its final database.
+* It holds seven SRAMs (one output history copy and a 256x16 tap store).
+
+Software sees these differences:
+
+* ``ID`` reads 0x4743_10_02. A driver takes the lane count from
+  ``ID[15:8]``, and the revision 2 rules for ``IRQ_ENABLE[1]`` above apply.
+* Only windows 0 and 1 exist. ``WIN_DELAY[2]`` to ``WIN_DELAY[7]`` read zero
+  and ignore writes.
+* The tap store table has 128 entries. An access to entries 128 and up
+  answers OKAY, reads zero and stores nothing, so a driver written for
+  ``gcr`` that loads 320 taps must load 128.
+* An update takes 48,587 cycles and a placement 49,502 (Payette-GCR
+  specification, Update timing), as ``UPDATE_CYCLES`` shows.
+
+No figure of ``gcr16``'s layout, timing, supply drop or views is given here
+yet, because its layout and sign-off have not run. Each will be added with
+the run that made it.
