@@ -8,21 +8,28 @@ DESIGN := gcr
 BUILD := build/$(DESIGN)
 # Empty takes the RTL's own LANES.
 LANES ?=
-# A revision's own design file names its RTL copy.
-DESIGN_JSON ?= design.json
+# A revision's own design file names its RTL copy. A derivative keeps its design file in a folder named after
+# it, and its own layout scripts under flow/ in a folder of the same name.
+DESIGN_JSON ?= $(firstword $(wildcard $(DESIGN)/design.json) design.json)
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+DESIGN_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 
-LAYOUT_SETUP := flow/config.tcl flow/setup.tcl
-FLOORPLAN_SCRIPTS := $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+block_script = $(firstword $(wildcard flow/$(DESIGN)/$(1)) flow/$(1))
+FLOORPLAN_SCRIPT := $(call block_script,floorplan.tcl)
+CTS_SCRIPT := $(call block_script,cts.tcl)
+ECO_SCRIPT := $(call block_script,eco.tcl)
+
+LAYOUT_SETUP := flow/config.tcl flow/setup.tcl $(wildcard flow/$(DESIGN)/config.tcl)
+FLOORPLAN_SCRIPTS := $(LAYOUT_SETUP) $(FLOORPLAN_SCRIPT) flow/scan.tcl flow/pdn.tcl
 PLACE_SCRIPTS := $(LAYOUT_SETUP) flow/place.tcl flow/lane_groups.tcl flow/clone.tcl flow/spares.tcl flow/scan_chains.tcl \
   flow/reset_tree.tcl
-CTS_SCRIPTS := $(LAYOUT_SETUP) flow/cts.tcl
+CTS_SCRIPTS := $(LAYOUT_SETUP) $(CTS_SCRIPT)
 GLOBAL_ROUTE_SCRIPTS := $(LAYOUT_SETUP) flow/global_route.tcl
 ROUTE_SCRIPTS := $(LAYOUT_SETUP) flow/route.tcl
 FINISH_SCRIPTS := $(LAYOUT_SETUP) flow/finish.tcl
-ECO_SCRIPTS := $(LAYOUT_SETUP) flow/eco.tcl
+ECO_SCRIPTS := $(LAYOUT_SETUP) $(ECO_SCRIPT)
 VIEW_SCRIPTS := $(LAYOUT_SETUP) flow/views.tcl constraints/func.sdc constraints/shift.sdc
-LAYOUT_RUN := GCR_RESULTS=$(BUILD) $(LAYOUT) -exit
+LAYOUT_RUN := GCR_DESIGN=$(DESIGN) GCR_RESULTS=$(BUILD) $(LAYOUT) -exit
 
 # CONTENT STAMPS
 # A stage reruns only when the hash of its inputs changes, whatever their dates. The stamp file is rewritten
@@ -70,13 +77,13 @@ endef
 
 # SYNTHESIS
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
-	$(SYNTHESIS) tools/synth.tcl $(BUILD) $(or $(LANES),rtl) constraints/func.sdc $(RTL_FILES) > $(BUILD)/1_synth.log 2>&1 \
+	$(SYNTHESIS) tools/synth.tcl $(BUILD) $(or $(LANES),rtl) constraints/func.sdc $(DESIGN_TOP) $(RTL_FILES) > $(BUILD)/1_synth.log 2>&1 \
 	  || { cp $(BUILD)/1_synth.log $(BUILD)/1_synth.failed.log; tail -20 $(BUILD)/1_synth.log; exit 1; }
 	$(call keep_log,$(BUILD)/1_synth.log,$<)
 
 # FLOORPLAN, SCAN SWAP AND POWER GRID
 $(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan
-	$(LAYOUT_RUN) flow/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1 \
+	$(LAYOUT_RUN) $(FLOORPLAN_SCRIPT) > $(BUILD)/2_floorplan.log 2>&1 \
 	  || { cp $(BUILD)/2_floorplan.log $(BUILD)/2_floorplan.failed.log; tail -20 $(BUILD)/2_floorplan.log; exit 1; }
 	$(call keep_log,$(BUILD)/2_floorplan.log,$<)
 
@@ -95,7 +102,7 @@ endef
 
 # CLOCK TREE AND REPAIR
 $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts
-	$(call layout_stage,flow/cts.tcl,4_cts,$<)
+	$(call layout_stage,$(CTS_SCRIPT),4_cts,$<)
 
 # GLOBAL ROUTING
 $(BUILD)/5_1_global_route.odb: $(BUILD)/stamps/global_route
@@ -113,32 +120,32 @@ $(BUILD)/6_1_finish.odb: $(BUILD)/stamps/finish
 # Repairs what the extracted wires still miss and routes the touched nets again; a clean database passes
 # through unchanged.
 $(BUILD)/6_final.odb $(BUILD)/6_final.def: $(BUILD)/stamps/eco
-	$(call layout_stage,flow/eco.tcl,6_final,$<)
+	$(call layout_stage,$(ECO_SCRIPT),6_final,$<)
 
 # HAND-OFF VIEWS
 # One session for each corner, as a timing view written with several corners loaded takes the slow clock to
-# output delays into the fast view. gcr.sdc holds the functional mode and gcr_shift.sdc scan shift, both
-# resolved with the slow corner's SPEF.
+# output delays into the fast view. Views take the design's name: gcr.sdc holds the functional mode and
+# gcr_shift.sdc scan shift, both resolved with the slow corner's SPEF.
 VIEWS := $(BUILD)/views
-$(VIEWS)/gcr.lef $(VIEWS)/gcr.v $(VIEWS)/gcr.sdc $(VIEWS)/gcr_shift.sdc &: $(BUILD)/6_final.odb $(VIEWS)/gcr_slow.spef $(VIEW_SCRIPTS)
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_shift.sdc &: $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS)
 	GCR_VIEW=abstract $(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
 
-$(VIEWS)/gcr_%.lib $(VIEWS)/gcr_%.spef: $(BUILD)/6_final.odb $(VIEW_SCRIPTS)
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/6_final.odb $(VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS)
 	GCR_VIEW=$* $(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
 # CHECKED ABSTRACT
 # make views builds every view and checks the abstract.
-views: $(VIEWS)/check_abstract.log $(VIEWS)/gcr_slow.lib $(VIEWS)/gcr_fast.lib $(VIEWS)/gcr_typical.lib \
-  $(VIEWS)/gcr_shift.sdc $(VIEWS)/gcr.gds
+views: $(VIEWS)/check_abstract.log $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_typical.lib \
+  $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).gds
 
-$(VIEWS)/gcr.gds: $(BUILD)/6_final.gds
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(VIEWS)
 	ln -f $< $@ 2>/dev/null || cp $< $@
 
-$(VIEWS)/check_abstract.log: $(VIEWS)/gcr.lef $(VIEWS)/gcr.v flow/check_abstract.tcl
-	GCR_RESULTS=$(BUILD) tclsh flow/check_abstract.tcl $(VIEWS)/gcr.lef $(VIEWS)/gcr.v > $@.new 2>&1 \
+$(VIEWS)/check_abstract.log: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v flow/check_abstract.tcl
+	GCR_DESIGN=$(DESIGN) GCR_RESULTS=$(BUILD) tclsh flow/check_abstract.tcl $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v > $@.new 2>&1 \
 	  || { grep -v '^PASS' $@.new; exit 1; }
 	mv $@.new $@
 
@@ -150,7 +157,7 @@ COMMITTED_VIEWS ?= views
 .PHONY: update-views
 update-views: views
 	@mkdir -p $(COMMITTED_VIEWS)
-	@for view in gcr.lef gcr_slow.lib gcr_fast.lib; do \
+	@for view in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib; do \
 	  head -1 $(VIEWS)/$$view | grep -q 'Written by make views' || { echo "$$view: its first line does not name make views"; exit 1; }; \
 	  cp $(VIEWS)/$$view $(COMMITTED_VIEWS)/$$view; done
 
@@ -165,9 +172,9 @@ power-sources: $(BUILD)/6_final.odb
 # The abstract's pins and layers, then the port arcs of the slow and fast timing views against the block's own
 # timing of the same paths, with the views' parasitics and constraints.
 .PHONY: check-views
-check-views: $(VIEWS)/gcr.lef $(VIEWS)/gcr.v $(VIEWS)/gcr_slow.lib $(VIEWS)/gcr_fast.lib
+check-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
 	@status=0; \
-	GCR_RESULTS=$(BUILD) tclsh flow/check_abstract.tcl $(VIEWS)/gcr.lef $(VIEWS)/gcr.v > $(VIEWS)/check_abstract.log 2>&1 || status=1; \
+	GCR_DESIGN=$(DESIGN) GCR_RESULTS=$(BUILD) tclsh flow/check_abstract.tcl $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v > $(VIEWS)/check_abstract.log 2>&1 || status=1; \
 	grep -E '^FAIL|all passed' $(VIEWS)/check_abstract.log || { echo "FAIL abstract: no verdict"; status=1; }; \
 	for corner in slow fast; do \
 	  GCR_VIEW=$$corner GCR_SIDE=block $(LAYOUT_RUN) flow/compare_views.tcl > $(VIEWS)/compare_block_$$corner.log 2>&1 \

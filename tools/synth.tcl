@@ -1,5 +1,5 @@
-lassign $argv result_dir lanes sdc_file
-set sources [lrange $argv 3 end]
+lassign $argv result_dir lanes sdc_file top
+set sources [lrange $argv 4 end]
 set_thread_count 8
 
 # LIBRARIES
@@ -18,12 +18,13 @@ proc sram_view {size kind {corner ""}} {
 }
 
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach size {1024x16 1024x32 1024x64 512x16 512x32} {
+set sram_sizes {1024x16 1024x32 1024x64 512x16 512x32 256x16}
+foreach size $sram_sizes {
   read_liberty [sram_view $size lib slow_1p08V_125C]
 }
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach size {1024x16 1024x32 1024x64 512x16 512x32} {
+foreach size $sram_sizes {
   read_lef [sram_view $size lef]
 }
 
@@ -53,9 +54,9 @@ set_keep_hierarchy gcr_video_in gcr_filter gcr_capture gcr_transform gcr_solver 
 
 # DESIGN
 if {$lanes eq "rtl"} {
-  read_rtl -top gcr {*}$sources
+  read_rtl -top $top {*}$sources
 } else {
-  read_rtl -top gcr -parameter LANES=$lanes {*}$sources
+  read_rtl -top $top -parameter LANES=$lanes {*}$sources
 }
 
 # The constraints name cells by their flat path, as the netlist has them. A kept unit shows as a level of its
