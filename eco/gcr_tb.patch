@@ -1,6 +1,6 @@
 --- a/tb/gcr_tb.sv
 +++ b/tb/gcr_tb.sv
-@@ -40,6 +40,7 @@
+@@ -40,18 +40,23 @@
    localparam logic [11:0] ADDRESS_ID = 12'h000;
    localparam logic [11:0] ADDRESS_IRQ_STATUS = 12'h004;
    localparam logic [11:0] ADDRESS_IRQ_ENABLE = 12'h008;
@@ -8,7 +8,11 @@
    localparam logic [11:0] ADDRESS_CTRL = 12'h100;
    localparam logic [11:0] ADDRESS_MU = 12'h104;
    localparam logic [11:0] ADDRESS_STATUS = 12'h114;
-@@ -49,9 +50,11 @@
++  localparam logic [31:0] STATUS_BUSY = 32'h1;
+   localparam logic [11:0] ADDRESS_UPDATE_CYCLES = 12'h128;
++  localparam logic [11:0] ADDRESS_TABLE_SEL = 12'h180;
+   localparam logic [11:0] ADDRESS_TABLE_ADDR = 12'h184;
+   localparam logic [11:0] ADDRESS_TABLE_DATA = 12'h188;
    localparam logic [31:0] OWN_TABLE_ADDR = 32'h5A5;
    localparam logic [31:0] OWN_MU = 32'h9;
    localparam logic [3:0] MU_RESET = 4'd4;
@@ -20,15 +24,15 @@
    localparam logic [7:0] OP_VIDEO_RESET = 8'h03;
    localparam logic [7:0] OP_HOST_RESET = 8'h04;
    localparam logic [7:0] OP_IRQ = 8'h05;
-@@ -81,6 +84,29 @@
+@@ -81,6 +86,39 @@
    localparam int OWN_MU_READ = 10;
    localparam int RELEASE_STEPS = 7;
  
 +  // REVISION 2 RUN
-+  // Its video resets start 7 clk cycles after a strobe and last 2 or 2,162 cycles, which keeps both of their
++  // Its video resets start 7 clk cycles after a strobe and last 8n + 2 cycles, which keeps both of their
 +  // edges clear of output strobes and of the strobe that decides the first one taken.
 +  localparam string RESET_IRQ_TEST = "reset_irq";
-+  localparam int RESET_IRQ_SAMPLES = 1050;
++  localparam int RESET_IRQ_SAMPLES = 35600;
 +  localparam int UNCHECKED_TAIL = 80;           // last samples without an expected output
 +  localparam int RESET_OFFSET = 7;              // clk cycles after the strobe of the reset's sample
 +  localparam int LONG_RESET = 2162;             // clk cycles, over 1,000 hclk cycles
@@ -39,6 +43,16 @@
 +  localparam int ENABLE_SAMPLE = 720;
 +  localparam int PENDING_SAMPLE = 800;
 +  localparam int AFTER_HOST_SAMPLE = 900;
++  localparam int HOST_INSIDE_SAMPLE = 1000;
++  localparam int HOST_INSIDE_RESET = 1042;      // clk cycles, about 480 hclk cycles
++  localparam int UPDATE_RESET_SAMPLE = 35268;
++  localparam int UPDATE_RESET = 402;            // clk cycles, about 190 hclk cycles
++  localparam int SECOND_RESET_SAMPLE = 35400;
++  localparam int LONG_FIELD_FROM = 2200;        // first sample of the fields that a capture can take
++  localparam int LONG_FIELD = 2200;             // samples, room for the reference line and 2,048 more
++  localparam int ADAPT_SAMPLE = 10000;          // ENABLE is written at this sample, after the table loads
++  localparam int TWIDDLE_ENTRIES = 512;
++  localparam int SPECTRUM_ENTRIES = 2048;
 +  localparam int IN_FLIGHT_LEAD = 12;           // clk cycles from a crossing's address phase to the reset
 +  localparam int RISE_EDGE = INDICATOR_EDGES + 2;   // hclk edge with rst_n high at which irq_update rises
 +  localparam int SETTLED_EDGES = INDICATOR_EDGES + 20;
@@ -50,7 +64,7 @@
    // PORTS
    logic clk = 1'b0;
    logic rst_n = 1'b0;
-@@ -229,7 +255,7 @@
+@@ -229,7 +267,7 @@
    int first_writes = 0;
    int first_actions = 0;
    int first_skipped = 0;
@@ -59,7 +73,7 @@
  
    // HOST ACTIONS
    bit request_valid = 1'b0;                     // an action handed over and not yet started
-@@ -250,6 +276,40 @@
+@@ -250,6 +288,44 @@
    int enable_known_from = NEVER_CYCLE;
    bit status_known_clear = 1'b1;
  
@@ -84,6 +98,10 @@
 +  int irq_rise_edges = -1;                      // hclk edges with rst_n high at the last rise
 +  int irq_fall_cycle = -1;
 +  int irq_fall_edges = -1;                      // hclk edges since rst_n fell at the last fall
++  bit update_status = 1'b0;                     // IRQ_STATUS.UPDATE_DONE, modelled in the directed run only
++  bit update_status_known = 1'b1;
++  bit update_open = 1'b0;                       // an update may end
++  bit update_clear_due = 1'b0;
 +
 +  // REVISION 2 RUN
 +  bit directed = 1'b0;                          // the run plays its own video and host sequence
@@ -100,7 +118,7 @@
    // FIGURES
    int crossing_min = NEVER_CYCLE;               // hclk cycles of an OKAY transfer that crosses to clk
    int crossing_max = 0;
-@@ -266,6 +326,11 @@
+@@ -266,6 +342,11 @@
               windows_checked, windows_missed, window_accesses);
      $display("MU read back after a refused write %0d times, dropped %0d times because the case wrote MU",
               mu_checks, mu_checks_dropped);
@@ -112,7 +130,7 @@
      if (crossing_max > 0) begin
        $display("data phases of OKAY transfers to the video domain: %0d to %0d hclk cycles", crossing_min,
                 crossing_max);
-@@ -300,6 +365,27 @@
+@@ -300,6 +381,27 @@
      end
    endfunction
  
@@ -140,7 +158,7 @@
    // CASE LOADING
    function automatic bit file_exists(input string path);
      int handle;
-@@ -351,6 +437,10 @@
+@@ -351,6 +453,10 @@
      foreach (video[i]) video[i] = {1'b1, 16'h0};
      foreach (expected[i]) expected[i] = {1'b1, 40'h0};
      foreach (actions[i]) actions[i] = {1'b1, 160'h0};
@@ -151,7 +169,7 @@
      if (!read_case_file("video.hex") || !read_case_file("expected.hex") || !read_case_file("host.hex")) begin
        return;
      end
-@@ -431,6 +521,70 @@
+@@ -431,6 +537,75 @@
               test_name, video_count, expected_count, action_count, 2.0 * clk_half);
    endfunction
  
@@ -169,6 +187,7 @@
 +    logic [31:0] seed;
 +    logic [9:0] data;
 +    int line;
++    int field;
 +    bit lost;
 +
 +    directed = 1'b1;
@@ -182,8 +201,11 @@
 +    add_video_reset(ENABLE_SAMPLE, SHORT_RESET);
 +    add_video_reset(PENDING_SAMPLE, SHORT_RESET);
 +    add_video_reset(AFTER_HOST_SAMPLE, SHORT_RESET);
++    add_video_reset(HOST_INSIDE_SAMPLE, HOST_INSIDE_RESET);
++    add_video_reset(UPDATE_RESET_SAMPLE, UPDATE_RESET);
++    add_video_reset(SECOND_RESET_SAMPLE, SHORT_RESET);
 +
-+    // samples on lines of 100 and fields of 500, with both extreme values
++    // samples on lines of 100, in fields of 500 and then of 2,200, with both extreme values
 +    seed = 32'h2545_F491;
 +    for (int k = 0; k < RESET_IRQ_SAMPLES; k++) begin
 +      seed = seed * 32'd1103515245 + 32'd12345;
@@ -193,8 +215,9 @@
 +      end else if (k % 41 == 7) begin
 +        data = 10'h1FF;
 +      end
-+      line = k % 500 / 100;
-+      video[k] = {4'b0000, line == 1, k % 500 == 0, k % 100 == 0, data};
++      field = k < LONG_FIELD_FROM ? 500 : LONG_FIELD;
++      line = k % field / 100;
++      video[k] = {4'b0000, line == 1, k % field == 0, k % 100 == 0, data};
 +    end
 +    video_count = RESET_IRQ_SAMPLES;
 +
@@ -222,17 +245,19 @@
    initial begin
      load_case();
      if (errors > 0) begin
-@@ -477,6 +631,9 @@
+@@ -477,6 +652,11 @@
    end
  
    always @(posedge hclk) begin
 +    bit reset_known;
 +    bit reset_term;
++    bit update_known;
++    bit update_term;
 +
      if (!rst_n) begin
        rst_high_edges = 0;
        rst_fell = 1'b0;
-@@ -492,7 +649,7 @@
+@@ -492,7 +672,7 @@
      if (rst_high_edges == INDICATOR_EDGES + 1) begin
        if (window_access_seen) begin
          windows_checked++;
@@ -241,7 +266,7 @@
          windows_missed++;
          $display("NOTE at %0.3f ns: the case kept the bus busy through the indicator window of this video reset",
                   $realtime);
-@@ -500,6 +657,53 @@
+@@ -500,6 +680,65 @@
        window_access_seen = 1'b0;
      end
      quiet_edge = $realtime > quiet_from && $realtime < quiet_until;
@@ -249,6 +274,8 @@
 +    // interrupt model: irq_update at this edge from the registers before it, then the registers
 +    reset_known = !enable_register[1] || (reset_status_known && indicator_known);
 +    reset_term = enable_register[1] && reset_status && !indicator;
++    update_known = !enable_register[0] || (directed && update_status_known);
++    update_term = directed && enable_register[0] && update_status;
 +    reset_term_open = hresetn && enable_register[1] && !(reset_status_known && !reset_status)
 +                      && !(indicator_known && indicator);
 +    if (!hresetn) begin
@@ -259,10 +286,20 @@
 +      enable_register = '0;
 +      enable_write_due = 1'b0;
 +      status_clear_due = 1'b0;
++      update_status = 1'b0;
++      update_status_known = 1'b1;
++      update_clear_due = 1'b0;
 +      host_edges = 0;
 +    end else begin
-+      irq_due_known = reset_known && (reset_term || !enable_register[0] || directed);
-+      irq_due = reset_term;
++      irq_due_known = (reset_known && update_known) || (reset_known && reset_term) || (update_known && update_term);
++      irq_due = reset_term || update_term;
++      if (update_clear_due) begin
++        update_status = 1'b0;
++        update_status_known = !update_open;
++      end else if (update_open && !update_status) begin
++        update_status_known = 1'b0;
++      end
++      update_clear_due = 1'b0;
 +      if (indicator_known && indicator) begin
 +        reset_status = 1'b1;
 +        reset_status_known = 1'b1;
@@ -295,7 +332,7 @@
    end
  
    // VIDEO PORT: outputs are read and inputs driven at the falling edge of clk
-@@ -599,7 +803,7 @@
+@@ -599,7 +838,7 @@
      if (!run_over && (end_seen || actions_over) && clk_cycle > final_cycle && next_output == expected_count
          && !request_valid && !action_busy && bus_state == BUS_IDLE && host_reset_left == 0
          && release_index >= release_length
@@ -304,7 +341,7 @@
        run_over = 1'b1;
        report_run();
      end
-@@ -650,6 +854,10 @@
+@@ -650,6 +889,10 @@
      if (op == OP_WRITE || outcome != OUTCOME_OKAY) begin
        return;
      end
@@ -315,7 +352,7 @@
      if ((data & mask) !== (expect_data & mask)) begin
        fail($sformatf("%s: read %08h, expected %08h under mask %08h", action_name(index), data, expect_data, mask));
      end
-@@ -688,8 +896,8 @@
+@@ -688,8 +931,8 @@
        OWN_ADDR_WRITE: drive_address(source, 1'b1, ADDRESS_TABLE_ADDR, OWN_TABLE_ADDR, 3'b010);
        OWN_ADDR_READ: drive_address(source, 1'b0, ADDRESS_TABLE_ADDR, '0, 3'b010);
        OWN_ADDR_CLEAR: drive_address(source, 1'b1, ADDRESS_TABLE_ADDR, '0, 3'b010);
@@ -326,7 +363,7 @@
        OWN_ENABLE_READ: drive_address(source, 1'b0, ADDRESS_IRQ_ENABLE, '0, 3'b010);
        OWN_WINDOW_READ: drive_address(source, 1'b0, ADDRESS_STATUS, '0, 3'b010);
        OWN_WINDOW_WRITE: drive_address(source, 1'b1, ADDRESS_MU, OWN_MU, 3'b010);
-@@ -723,7 +931,7 @@
+@@ -723,7 +966,7 @@
      hsize <= 3'b010;
    endtask
  
@@ -335,7 +372,7 @@
    // release must still find the value that the case left.
    task automatic drive_reset_traffic();
      hsel <= 1'b1;
-@@ -731,7 +939,7 @@
+@@ -731,7 +974,7 @@
      haddr <= ADDRESS_IRQ_ENABLE;
      hwrite <= 1'b1;
      hsize <= 3'b010;
@@ -344,7 +381,7 @@
    endtask
  
    function automatic bit own_allowed(input int cost);
-@@ -832,7 +1040,7 @@
+@@ -832,7 +1075,7 @@
      name = $sformatf("own %s of %03h", transfer_write ? "write" : "read", transfer_address);
      case (transfer_source)
        OWN_ID_READ: begin
@@ -353,7 +390,7 @@
              || data[15:8] < 16 || data[15:8] > 40 || data[9:8] != 2'b00) begin
            fail($sformatf("%s: ID read as %08h", name, data));
          end
-@@ -853,7 +1061,7 @@
+@@ -853,7 +1096,7 @@
          end
        end
        OWN_ENABLE_READ: begin
@@ -362,7 +399,7 @@
            fail({name, ": IRQ_ENABLE changed by a write offered during hresetn or by a refused write"});
          end
        end
-@@ -888,8 +1096,11 @@
+@@ -888,8 +1131,11 @@
        check_own(outcome, data);
        return;
      end
@@ -375,7 +412,7 @@
        if (transfer_data[0]) begin
          enable_known_from = hclk_cycle;
        end else begin
-@@ -976,7 +1187,10 @@
+@@ -976,7 +1222,10 @@
        enable_may_be_set = 1'b0;
        enable_clear_due = 1'b0;
        enable_known_from = NEVER_CYCLE;
@@ -387,16 +424,16 @@
        irq_seen = 1'b0;
      end else begin
        if (accepted) begin
-@@ -1002,7 +1216,7 @@
+@@ -1002,7 +1251,7 @@
        end
  
        // interrupt
 -      if (irq_update === 1'b1 && !irq_seen) begin
-+      if (irq_update === 1'b1 && !irq_seen && !reset_term_open) begin
++      if (irq_update === 1'b1 && !irq_seen && !reset_term_open && !directed) begin
          if (!enable_may_be_set) begin
            fail("irq_update rose while IRQ_ENABLE[0] was clear");
          end else if (status_known_clear) begin
-@@ -1014,6 +1228,26 @@
+@@ -1014,6 +1263,26 @@
        end else if (hclk_cycle - 1 >= enable_known_from && irq_update === 1'b0) begin
          status_known_clear = 1'b1;
        end
@@ -423,7 +460,7 @@
        irq_seen = irq_update === 1'b1;
        if (enable_clear_due) begin
          enable_may_be_set = 1'b0;
-@@ -1036,7 +1270,7 @@
+@@ -1036,7 +1305,7 @@
        end else begin
          drive_reset_traffic();
        end
@@ -432,7 +469,7 @@
        case (bus_state)
          BUS_IDLE: start_next();
          BUS_ADDRESS: begin
-@@ -1119,4 +1353,310 @@
+@@ -1119,4 +1388,415 @@
      actions_over = 1'b1;
    end
  
@@ -442,9 +479,21 @@
 +    if (address == ADDRESS_IRQ_ENABLE) begin
 +      enable_write_due = 1'b1;
 +      enable_write_value = data[1:0];
-+    end else if (address == ADDRESS_IRQ_STATUS && data[1]) begin
++    end
++    if (address == ADDRESS_IRQ_STATUS && data[1]) begin
 +      status_clear_due = 1'b1;
 +    end
++    if (address == ADDRESS_IRQ_STATUS && data[0]) begin
++      update_clear_due = 1'b1;
++    end
++  endfunction
++
++  // Called by the directed run once it has seen the update-done interrupt rise. No second update can end
++  // before the video reset that follows it.
++  function automatic void note_update_done();
++    update_status = 1'b1;
++    update_status_known = 1'b1;
++    update_open = 1'b0;
 +  endfunction
 +
 +  // REVISION 2 RUN: HOST
@@ -567,9 +616,20 @@
 +    end
 +  endfunction
 +
++  task automatic table_fill(input logic [1:0] table_select, input int entries);
++    host_write(ADDRESS_TABLE_SEL, {30'b0, table_select}, RESP_OKAY);
++    host_write(ADDRESS_TABLE_ADDR, 32'h0, RESP_OKAY);
++    repeat (entries) host_write(ADDRESS_TABLE_DATA, 32'h0, RESP_OKAY);
++  endtask
++
++  task automatic wait_indicator_set(input int reset);
++    while (rst_n || video_reset_next != reset || fall_edges < INDICATOR_SET_EDGES + 2) @(negedge hclk);
++  endtask
++
 +  task automatic run_reset_irq();
 +    int rises;
 +    int start;
++    int update_cycle;
 +
 +    // power-up host reset, then the first video reset indicator clears
 +    drive_reset_traffic();
@@ -731,6 +791,88 @@
 +    host_write(ADDRESS_IRQ_STATUS, 32'h2, RESP_OKAY);
 +    repeat (2) @(negedge hclk);
 +    check_irq_edge(1'b0, rises + 1, "the write of 1 after the rise");
++    host_read(ADDRESS_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
++
++    // hresetn falls and rises again while rst_n is low, and IRQ_ENABLE[1] is written before the release
++    start_case("host_reset_in_video_reset");
++    check_ahead_of(6);
++    rises = irq_rises;
++    start = hclk_cycle;
++    wait_indicator_set(6);
++    host_read(ADDRESS_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF);
++    case_check(irq_update === 1'b0, "irq_update high while the indicator is set");
++    host_reset(5);
++    host_write(ADDRESS_IRQ_ENABLE, 32'h2, RESP_OKAY);
++    host_read(ADDRESS_IRQ_ENABLE, 32'h2, 32'hFFFF_FFFF);
++    host_read(ADDRESS_HOST_STATUS, 32'h1, 32'h1);
++    host_read(ADDRESS_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF);
++    host_write(ADDRESS_MU, 32'h7, RESP_ERROR);
++    host_write(ADDRESS_IRQ_STATUS, 32'h2, RESP_OKAY);
++    host_read(ADDRESS_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF);
++    case_check(!rst_n, "rst_n rose before the host reset and its accesses ended");
++    wait_high_edges(6, SETTLED_EDGES);
++    check_single_rise(rises, start);
++    host_read(ADDRESS_MU, {28'b0, MU_RESET}, 32'hF);
++    host_read(ADDRESS_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF);
++    host_write(ADDRESS_IRQ_STATUS, 32'h2, RESP_OKAY);
++    repeat (2) @(negedge hclk);
++    check_irq_edge(1'b0, rises + 1, "the write of 1 after the rise");
++
++    // Both status bits set: an update ends, then a video reset follows before either bit is cleared. The
++    // tables are loaded with zeros first, so that the transform gives a known response in four states.
++    start_case("update_with_video_reset");
++    host_write(ADDRESS_IRQ_ENABLE, 32'h3, RESP_OKAY);
++    host_read(ADDRESS_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
++    // The solver is still clearing the tap store after the last video reset, and table accesses wait for it.
++    start = hclk_cycle;
++    do begin
++      directed_access(1'b0, ADDRESS_STATUS, '0, RESP_OKAY, '0, '0, 1'b1);
++    end while ((access_data & STATUS_BUSY) != 0 && hclk_cycle < start + DATA_PHASE_LIMIT);
++    case_check((access_data & STATUS_BUSY) == 0, "STATUS.BUSY still set after the video reset");
++    table_fill(2'd1, TWIDDLE_ENTRIES);
++    table_fill(2'd0, SPECTRUM_ENTRIES);
++    $display("table loads ended in clk cycle %0d", clk_cycle);
++    case_check(clk_cycle < sample_cycle(ADAPT_SAMPLE),
++               $sformatf("the table loads ended in clk cycle %0d, after the planned ENABLE", clk_cycle));
++    wait_clk_cycle(sample_cycle(ADAPT_SAMPLE));
++    update_open = 1'b1;
++    host_write(ADDRESS_CTRL, 32'h1, RESP_OKAY);
++    rises = irq_rises;
++    while (irq_update !== 1'b1 && clk_cycle < video_reset_start[7] - IN_FLIGHT_LEAD) @(negedge hclk);
++    case_check(irq_update === 1'b1, "no update-done interrupt before the video reset that should follow it");
++    note_update_done();
++    update_cycle = hclk_cycle;
++    host_read(ADDRESS_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF);
++    wait_indicator_set(7);
++    $display("update-done interrupt in hclk cycle %0d, video reset indicator set in hclk cycle %0d",
++             update_cycle, hclk_cycle - fall_edges + INDICATOR_SET_EDGES - 1);
++    host_read(ADDRESS_IRQ_STATUS, 32'h3, 32'hFFFF_FFFF);
++    host_write(ADDRESS_IRQ_STATUS, 32'h2, RESP_OKAY);
++    host_read(ADDRESS_IRQ_STATUS, 32'h3, 32'hFFFF_FFFF);
++    wait_high_edges(7, SETTLED_EDGES);
++    case_check(irq_update === 1'b1 && irq_rises == rises + 1 && irq_fall_cycle < update_cycle,
++               "irq_update fell or rose again in the video reset with UPDATE_DONE set");
++    host_read(ADDRESS_IRQ_STATUS, 32'h3, 32'hFFFF_FFFF);
++    host_write(ADDRESS_IRQ_STATUS, 32'h2, RESP_OKAY);
++    repeat (2) @(negedge hclk);
++    case_check(irq_update === 1'b1 && irq_fall_cycle < update_cycle,
++               "irq_update fell when IRQ_STATUS[1] was cleared with UPDATE_DONE set");
++    host_read(ADDRESS_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF);
++
++    // A second video reset sets the bit again, and this time UPDATE_DONE is cleared first.
++    check_ahead_of(8);
++    wait_high_edges(8, SETTLED_EDGES);
++    case_check(irq_update === 1'b1 && irq_rises == rises + 1 && irq_fall_cycle < update_cycle,
++               "irq_update fell or rose again in the second video reset");
++    host_read(ADDRESS_IRQ_STATUS, 32'h3, 32'hFFFF_FFFF);
++    host_write(ADDRESS_IRQ_STATUS, 32'h1, RESP_OKAY);
++    repeat (2) @(negedge hclk);
++    case_check(irq_update === 1'b1 && irq_fall_cycle < update_cycle,
++               "irq_update fell when IRQ_STATUS[0] was cleared with VIDEO_RESET set");
++    host_read(ADDRESS_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF);
++    host_write(ADDRESS_IRQ_STATUS, 32'h2, RESP_OKAY);
++    repeat (2) @(negedge hclk);
++    check_irq_edge(1'b0, rises + 1, "the last status bit cleared");
 +    host_read(ADDRESS_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
 +    directed_busy = 1'b0;
 +  endtask
