@@ -173,10 +173,11 @@ Each history copy serves up to four windows, with four reads and one write
 in a frame. With ``C`` copies, window ``w`` reads copy ``w mod C`` in read
 slot ``floor(w / C)`` (0 to 3). In ``gcr`` that is copy ``w mod 2`` in slot
 ``floor(w / 2)``, and in ``gcr16`` windows 0 and 1 read the one copy in
-slots 0 and 1. Every output is written to every copy one cycle after it is
-rounded, and a window at delay 3 reads that entry two to five edges later,
-by its read slot. The recursion therefore closes through the SRAMs at this
-pipeline, with no bypass register. A pipeline with added stages would need a
+slots 0 and 1. Every output is written to every copy on the edge that
+starts the frame after next, which is one cycle after rounding in ``gcr``
+and two in ``gcr16``. A window at delay 3 reads that entry two to five
+edges later, by its read slot. The recursion therefore closes through the
+SRAMs at this pipeline, with no bypass register. A pipeline with added stages would need a
 bypass of the latest outputs for the shortest delays.
 
 Pipeline and delay
@@ -209,7 +210,7 @@ saturation, which keeps the output delay of ``gcr``.
 the input flags of ``x[m]``, delayed with it. The limit is 512 + 18.
 
 The recursion is the tightest loop. ``y[n]`` is rounded 14 cycles after its
-frame starts, and a window at delay 3 needs ``h[n]`` in its first register at
+frame starts (13 in ``gcr16``), and a window at delay 3 needs ``h[n]`` in its first register at
 the shift edge that starts frame ``n + 3``, 24 cycles later.
 
 Capture
@@ -541,15 +542,22 @@ The RTL in ``rtl/`` stays as release 1.1 was released, because revision 2's
 ECO rebuilds its base from it and a new generate scope would rename cells
 there. ``make gcr16-sources`` builds the derivative's RTL in
 ``build/gcr16/rtl`` from that RTL, revision 2's patch and the derivative's
-own patches in ``gcr16/``. The patches apply with no fuzz. They change:
+own patches and SRAM wrapper in ``gcr16/``. The patches apply with no fuzz.
+They change:
 
 * the top module's name to ``gcr16`` and ``LANES`` to 16
 * the history to ``ceil(W / 4)`` copies with the mapping of the filter
   above
-* the tap store to the 256x16 macro, with table entries from 128 up reading
-  zero and ignoring writes
-* the adder tree to two stages, with one more register on the output path
-  after saturation
+* the tap store to the 256x16 macro, with an 8-bit address
+* the adder tree to two stages, the frame end one slot earlier, and one more
+  register on the output path after saturation
+
+The host port needs no change of its own for the table size. It already
+answers a tap store entry from ``8 * LANES`` up with zero and passes no such
+access to the solver, so in ``gcr16`` entries from 128 up read zero and
+ignore writes. The capture and the saturation count take the outputs after
+the added register, in the same cycle as in ``gcr``, so the update timing
+above holds for both blocks.
 
 The window recursion keeps its rule. An output is back in the window
 registers within 24 cycles of its own first product.
