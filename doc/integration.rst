@@ -445,15 +445,15 @@ A chip team must take these from ``gcr16``'s own data, not from ``gcr``'s:
 
 Software sees these differences:
 
-* ``ID`` reads 0x4743_10_02. A driver takes the lane count from
-  ``ID[15:8]``, and the revision 2 rules for ``IRQ_ENABLE[1]`` above apply.
-* Only windows 0 and 1 exist. ``WIN_DELAY[2]`` to ``WIN_DELAY[7]`` read zero
-  and ignore writes.
-* The tap store table has 128 entries. An access to entries 128 and up
-  answers OKAY, reads zero and stores nothing, so a driver written for
-  ``gcr`` that loads 320 taps must load 128.
-* An update takes 48,587 cycles and a placement 49,502 (Payette-GCR
-  specification, Update timing), as ``UPDATE_CYCLES`` shows.
+* ``ID[15:8]`` gives the lane count, and ``ID[7:0]`` reads 0x02, so the
+  revision 2 rules for ``IRQ_ENABLE[1]`` above apply.
+* Only windows 0 and 1 exist, and the tap store table is shorter
+  (Payette-GCR interface, Registers and Tables). A driver written for
+  ``gcr`` must size its window and tap loads from ``ID[15:8]``. Entries past
+  the table answer OKAY and store nothing, so a full ``gcr`` load raises no
+  error.
+* Updates and placements take fewer cycles (Payette-GCR specification,
+  Update timing).
 
 No figure of ``gcr16``'s layout, timing, supply drop or views is given here
 yet, because its layout and sign-off have not run. Each will be added with

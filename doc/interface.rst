@@ -9,9 +9,8 @@ revision.
 
 The 16-lane block ``gcr16`` has the same ports, timing at the ports and
 registers as ``gcr``, and behaves as revision 2 wherever the revisions
-differ. It builds two windows and 128 taps instead of eight and 320, which
-shows in ``ID[15:8]``, in the ``WIN_DELAY`` registers and in the size of the
-tap store table.
+differ. It builds fewer windows and taps, which shows in ``ID[15:8]``, in
+the ``WIN_DELAY`` registers and in the size of the tap store table.
 
 Ports
 -----
