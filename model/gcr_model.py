@@ -642,7 +642,12 @@ def indicator_windows(actions, timings, late):
     return windows
 
 
-def simulate(lanes, video, actions, late, tables=None):
+# ID[7:0] is the revision: 0x01 for release 1.1, 0x02 for revision 2 and gcr16.
+def id_value(lanes, revision=1):
+    return 0x4743 << 16 | lanes << 8 | revision
+
+
+def simulate(lanes, video, actions, late, tables=None, revision=1):
     samples = [signed16(word << 6) >> 6 for word in video]
     flags = [word & (LINE_FLAG | FIELD_FLAG | REF_FLAG) for word in video]
     timings = schedule(actions)
@@ -706,7 +711,7 @@ def simulate(lanes, video, actions, late, tables=None):
                 elif action.address == TABLE_ADDR:
                     table_address = action.data & 0x7FF
             elif action.address == ID:
-                result.values[index] = (0x4743 << 16 | lanes << 8 | 0x01, 0xFFFFFFFF)
+                result.values[index] = (id_value(lanes, revision), 0xFFFFFFFF)
             elif action.address == IRQ_ENABLE:
                 result.values[index] = (irq_enable, 0xFFFFFFFF)
             elif action.address == TABLE_SEL:
@@ -819,11 +824,11 @@ def normalize(value):
     return (value, 0xFFFFFFFF)
 
 
-def run_case(lanes, video, actions, tables=None):
+def run_case(lanes, video, actions, tables=None, revision=1):
     early = simulate(lanes, video, actions, False, None if tables is None else {
-        name: list(table) for name, table in tables.items()})
+        name: list(table) for name, table in tables.items()}, revision)
     late = simulate(lanes, video, actions, True, None if tables is None else {
-        name: list(table) for name, table in tables.items()})
+        name: list(table) for name, table in tables.items()}, revision)
     problems = []
     if early.outputs != late.outputs:
         for (m_early, y_early), (m_late, y_late) in zip(early.outputs, late.outputs):

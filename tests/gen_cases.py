@@ -17,7 +17,7 @@ from gcr_model import (CAP_OFFSET, CTRL, CYCLES_READ, DISCARD_COUNT, EITHER, END
                        IRQ_ENABLE, IRQ_STATUS, LINE_FLAG, MAIN_TAP, MU, OKAY, OUTPUT_DELAY, READ,
                        REF_FLAG, REFUSE_COUNT, SAMPLE_CYCLES, SAT_COUNT, SEQ_PHASE, SPEC_SHIFT, STATUS,
                        TABLE_ADDR, TABLE_DATA, TABLE_SEL, UPDATE_COUNT, UPDATE_CYCLES, VIDEO_RESET, WIN_DELAY, WRITE,
-                       HCLK, START_SLACK, CLEAR_FRAMES, Action, ModelError, duration, run_case)
+                       HCLK, START_SLACK, CLEAR_FRAMES, Action, ModelError, duration, id_value, run_case)
 
 # VIDEO LAYOUT
 LINE = 858
@@ -58,7 +58,15 @@ class Field:
         self.phase = None
 
 
+def shared_copy(lanes):
+    # Cases added with gcr16 run only where every window reads the one history copy, so the cases of the
+    # 40-lane gcr stay as released.
+    return windows_for(lanes) <= 4
+
+
 class Case:
+    revision = 1
+
     def __init__(self, name, lanes, cap_offset=0):
         self.name = name
         self.lanes = lanes
@@ -204,7 +212,7 @@ class Case:
         self.read(IRQ_STATUS, mask=0x1, want=0)
         self.write(IRQ_STATUS, 3)
         self.read(IRQ_STATUS, want=0)
-        self.read(ID, want=0x4743 << 16 | self.lanes << 8 | 0x01)
+        self.read(ID, want=id_value(self.lanes, self.revision))
 
     def load_transform_tables(self, spectrum, twiddles):
         self.table(1, 0, twiddles)
@@ -430,8 +438,40 @@ def run_short_windows(lanes):
         case.override(noise_start, [generator.randint(-150, 150) for _ in range(swap + 700 - noise_start)])
         case.override(swap + 350, [400])
         case.at(swap + 700)
+    if shared_copy(lanes):
+        far_windows(case, generator, previous, levels)
     case.end(case.cursor + 200)
     return case
+
+
+def far_windows(case, generator, previous, levels):
+    # Both windows share the history copy, one at the longest delay and one at the shortest, in either read
+    # slot. Tap 31 of the far window reaches delay 1023.
+    windows = case.windows
+    for delays in ([992] + [3] * (windows - 1), [3] * (windows - 1) + [992]):
+        for w in range(windows):
+            case.write(WIN_DELAY + 4 * w, delays[w])
+        for w in range(windows):
+            case.table(2, FIR_TAPS + WINDOW_TAPS * w, [0] * WINDOW_TAPS)
+        load = case.write(CTRL, 4, timed=True, note="LOAD zero taps")
+        swap = case.fill_to(load + AFTER_WRITE)
+        case.add_field(10)
+
+        case.at(swap + AFTER_FIELD)
+        for w in range(windows):
+            signs = [1 if (w + j) % 2 == 0 else -1 for j in range(4)]
+            taps = [s * level for s, level in zip(signs, levels)] + [0] * (WINDOW_TAPS - 4) + [signs[3] * levels[0]]
+            case.table(2, FIR_TAPS + WINDOW_TAPS * w, [tap & 0xFFFF for tap in taps])
+        load = case.write(CTRL, 4, timed=True, note="LOAD taps")
+        swap = case.fill_to(load + AFTER_WRITE)
+        case.add_field(10)
+        case.at(swap + AFTER_FIELD)
+        for w in range(8):
+            case.read(WIN_DELAY + 4 * w, want=delays[w] if w < windows else 0)
+        noise_start = load - 200
+        case.override(noise_start, [generator.randint(-150, 150) for _ in range(swap + 1400 - noise_start)])
+        case.override(swap + 350, [400])
+        case.at(swap + 1400)
 
 
 def run_edges(lanes):
@@ -614,11 +654,12 @@ def run_tables(lanes):
                                  (SEQ_PHASE, 6, 6), (IRQ_ENABLE, 1, 1), (TABLE_SEL, 2, 2), (TABLE_ADDR, 1234, 1234)):
         case.write(address, data)
         case.read(address, want=value)
-    case.write(WIN_DELAY + 8, 500)
-    case.read(WIN_DELAY + 8, want=67)
+    window = min(2, windows - 1)
+    case.write(WIN_DELAY + 4 * window, 500)
+    case.read(WIN_DELAY + 4 * window, want=3 + 32 * window)
     for address in (ID, STATUS, UPDATE_COUNT, DISCARD_COUNT):
         case.write(address, 0x5A5A5A5A)
-    case.read(ID, want=0x4743 << 16 | lanes << 8 | 0x01)
+    case.read(ID, want=id_value(lanes, case.revision))
     case.read(STATUS, want=0)
     case.read(UPDATE_COUNT, want=0)
     case.read(DISCARD_COUNT, want=0)
@@ -651,6 +692,8 @@ def run_tables(lanes):
     case.read_table(1, 600, [0])
     case.read_table(2, 0, [((w & 0xFFFF) ^ 0x8000) - 0x8000 & 0xFFFFFFFF for w in store])
     case.read_table(2, beyond, [0])
+    if shared_copy(lanes):
+        table_end_load(case, store)
 
     # table access while ENABLE is set
     case.write(TABLE_SEL, 2)
@@ -673,6 +716,19 @@ def run_tables(lanes):
     case.read(IRQ_ENABLE, want=1)
     case.end(case.cursor + 200, new_field=False)
     return case
+
+
+def table_end_load(case, store):
+    # A load across the end of the tap table: from the table size up, writes change nothing and reads give zero.
+    size = case.tap_count
+    generator = random.Random(17)
+    words = [generator.getrandbits(16) for _ in range(12)]
+    case.table(2, size - 4, words)
+    case.read(TABLE_ADDR, want=size - 4 + len(words))
+    case.read_table(2, size - 4, [(w ^ 0x8000) - 0x8000 & 0xFFFFFFFF for w in words[:4]] + [0] * 8)
+    case.read_table(2, 0, [((w & 0xFFFF) ^ 0x8000) - 0x8000 & 0xFFFFFFFF for w in store[:8]])
+    for address in (255, 256, 511, 2047):
+        case.read_table(2, address, [0])
 
 
 def run_video_reset(lanes):
@@ -775,10 +831,11 @@ def run_host_reset(lanes):
     case.read(TABLE_ADDR, want=77)
 
     # hresetn with a register write in flight
+    window = min(5, windows_for(lanes) - 1)
     case.at(case.idle() + 10)
-    case.write(WIN_DELAY + 20, 700, resp=EITHER, timed=True, note="in flight")
+    case.write(WIN_DELAY + 4 * window, 700, resp=EITHER, timed=True, note="in flight")
     case.host_reset(6)
-    case.read(ID, want=0x4743 << 16 | lanes << 8 | 0x01, note="first transfer after hresetn")
+    case.read(ID, want=id_value(lanes, case.revision), note="first transfer after hresetn")
     for address in (IRQ_ENABLE, TABLE_SEL, TABLE_ADDR, IRQ_STATUS):
         case.read(address, want=0)
     case.irq(0)
@@ -786,10 +843,10 @@ def run_host_reset(lanes):
     # the first crossing after hresetn may wait for the one that was cut off
     case.at(case.idle() + 8)
     case.read(MU, want=4)
-    case.read(WIN_DELAY + 20, want=163)
+    case.read(WIN_DELAY + 4 * window, want=3 + 32 * window)
     case.at(case.idle() + 4)
     case.read(FIELD_COUNT)
-    case.write(WIN_DELAY + 20, 163)
+    case.write(WIN_DELAY + 4 * window, 3 + 32 * window)
 
     # hresetn with a table write in flight
     case.write(TABLE_SEL, 2)
@@ -1010,7 +1067,7 @@ def generate(name, lanes, folder):
     case = RUNS[name](lanes)
     video = case.render()
     result = run_case(lanes, video, case.actions,
-                      {"spectrum": [None] * POINTS, "twiddles": [None] * 512})
+                      {"spectrum": [None] * POINTS, "twiddles": [None] * 512}, case.revision)
     for check in case.checks:
         check(result)
 
@@ -1027,8 +1084,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lanes", type=int, default=32)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--revision", type=int, default=1, help="ID[7:0] that the cases expect")
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     arguments = parser.parse_args()
+    Case.revision = arguments.revision
     total = 0
     began = time.time()
     print("reference: %d samples, spectrum shift %d" % (sum(1 for v in REFERENCE if v), SHIFT))
