@@ -283,3 +283,14 @@ After each reset ends:
 * After its own reset the video side takes no request until it has seen the
   host port's video reset indicator rise and clear again, so a request raised
   just before the indicator rose is never performed.
+
+A host reset inside a video reset:
+
+* ``hresetn`` clears the host registers and ``irq_update`` as above, but the
+  video reset indicator is reset by ``rst_n`` alone and stays set. So
+  ``IRQ_STATUS.VIDEO_RESET`` is set again at the first ``hclk`` edge after
+  the host release, ``HOST_STATUS[0]`` reads 1, and video accesses answer
+  ERROR until the indicator clears.
+* In revision 2 and ``gcr16``, an ``IRQ_ENABLE[1]`` written after the host
+  release and before the indicator clears raises ``irq_update`` once, at
+  the edge after the indicator clears (Interrupt).
