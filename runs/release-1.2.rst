@@ -139,8 +139,9 @@ find none.
 What was not run
 ----------------
 
-* The deck's extra rules and its density check; the extra rules ran once on
-  release 1.1's GDS (``release-1.1.rst``), not on revision 2's.
+* The deck's extra rules and its density check at the release; the extra
+  rules ran once on release 1.1's GDS (``release-1.1.rst``). They were run on
+  revision 2's GDS after the release (below); density is still unchecked.
 * Inside the SRAMs: DRC and LVS take the kit's macros as black boxes.
 * Faults: the configurations list none; the project's own planted-fault
   checks run in CI (``make check-base-fault``, ``make
@@ -148,6 +149,22 @@ What was not run
 * The timing models were compared at zero input slew and the constraints'
   loads only.
 * No chip-level run read revision 2's views.
+
+Extra rules on revision 2
+-------------------------
+
+Run drc-extra-02 took ``make drc-extra-rev2`` on revision 2's GDS, rebuilt
+from an empty build folder on commit ``6e220ba``, whose final DEF is the
+one recorded in ``eco/release-1.2.sha256``. The
+deck ran all 862 rules, main and extra, on one GDS in 3,980 s and found no
+marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3980 s
+           note: density was not checked
+
+The SRAMs stay black boxes, as in every DRC run of the project.
 
 Rebuilding
 ----------
