@@ -33,7 +33,7 @@ set input [open $netlist_file r]
 set ports {}
 set in_top 0
 while {[gets $input line] >= 0} {
-  if {[regexp {^\s*module\s+gcr\y} $line]} {
+  if {[regexp "^\\s*module\\s+$design\\y" $line]} {
     set in_top 1
   } elseif {$in_top && [regexp {^\s*(input|output)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;\s]+)\s*;} $line -> direction high low name]} {
     if {$high eq ""} {

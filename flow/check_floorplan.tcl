@@ -84,7 +84,7 @@ check scan/enable [expr {$free_scan_enables == 0}] "$free_scan_enables scan flop
 # MACROS
 # North row macros face their pins down (R0), south row macros face them up (MX).
 set die_middle [expr {$die_height / 2.0}]
-check macros/count [expr {[llength $macros] == 8}] "[llength $macros] SRAMs"
+check macros/count [expr {[llength $macros] == $macro_count}] "[llength $macros] SRAMs"
 foreach inst $macros {
   set box [$inst getBBox]
   set name [$inst getName]
@@ -99,6 +99,154 @@ foreach inst $macros {
     set least [microns [tcl::mathfunc::min [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]]
     check macros/halo [expr {$least >= $macro_halo}] "$name [format %.1f $least] um"
   }
+}
+
+# ROWS
+# The host strip is the core's width west of the north row. The clock pin must stand in the south row's
+# channel, clear of both halos by the set margin. No macro may stand within three halos in front of another's
+# pin edge, where the registers at the pins belong.
+proc box_um {box} {
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+set core_x0 [microns [$core xMin]]
+set north_x0 [microns [$die xMax]]
+set south_boxes {}
+foreach inst $macros {
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  if {($y0 + $y1) / 2.0 > $die_middle} {
+    set north_x0 [expr {min($north_x0, $x0)}]
+  } else {
+    lappend south_boxes [list [expr {$x0 - $macro_halo}] [expr {$x1 + $macro_halo}]]
+  }
+}
+set host_strip [expr {$north_x0 - $core_x0}]
+check rows/host_strip [expr {$host_strip >= $host_strip_least}] [format "%.1f um west of the north row, least %.1f um" $host_strip $host_strip_least]
+
+set clock_x [microns [[[$block findBTerm clk] getBBox] xCenter]]
+set clearance inf
+foreach span $south_boxes {
+  lassign $span x0 x1
+  if {$clock_x > $x0 && $clock_x < $x1} {
+    set clearance 0.0
+  } else {
+    set clearance [expr {min($clearance, abs($clock_x - $x0), abs($clock_x - $x1))}]
+  }
+}
+check rows/clock_channel [expr {$clearance >= $clock_clearance}] [format "clk %.1f um from the nearest south halo, least %.1f um" $clearance $clock_clearance]
+
+set facing {}
+foreach inst $macros {
+  set low 0
+  set high 0
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      continue
+    }
+    if {[microns $y] < ($y0 + $y1) / 2.0} {
+      incr low
+    } else {
+      incr high
+    }
+  }
+  set depth [expr {3.0 * $macro_halo}]
+  set front [expr {$high > $low ? [list $x0 $y1 $x1 [expr {$y1 + $depth}]] : [list $x0 [expr {$y0 - $depth}] $x1 $y0]}]
+  lassign $front fx0 fy0 fx1 fy1
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    lassign [box_um [$other getBBox]] ox0 oy0 ox1 oy1
+    if {$ox0 < $fx1 && $ox1 > $fx0 && $oy0 < $fy1 && $oy1 > $fy0} {
+      lappend facing "[$other getName] faces [$inst getName]"
+    }
+  }
+}
+check rows/pin_edges [expr {![llength $facing]}] [expr {[llength $facing] ? [join $facing {, }] : "no macro within [format %.0f [expr {3.0 * $macro_halo}]] um of another's pin edge"}]
+
+# SRAM SUPPLY
+# Every VDD!, VDDARRAY! and VSS! pin of every SRAM must be crossed by a Metal5 strap of its supply.
+set straps {VDD {} VSS {}}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5"} {
+        dict lappend straps $name [box_um $box]
+      }
+    }
+  }
+}
+set supply_pins 0
+set uncrossed {}
+foreach inst $macros {
+  lassign [box_um [$inst getBBox]] ix0 iy0 ix1 iy1
+  set orient [$inst getOrient]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    set pin [$mterm getName]
+    if {$pin ni {VDD! VDDARRAY! VSS!}} {
+      continue
+    }
+    set supply [expr {$pin eq "VSS!" ? "VSS" : "VDD"}]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "Metal4"} {
+          continue
+        }
+        incr supply_pins
+        lassign [box_um $box] bx0 by0 bx1 by1
+        set px0 [expr {$ix0 + $bx0}]
+        set px1 [expr {$ix0 + $bx1}]
+        if {$orient eq "MX"} {
+          set py0 [expr {$iy1 - $by1}]
+          set py1 [expr {$iy1 - $by0}]
+        } else {
+          set py0 [expr {$iy0 + $by0}]
+          set py1 [expr {$iy0 + $by1}]
+        }
+        set crossed 0
+        foreach strap [dict get $straps $supply] {
+          lassign $strap sx0 sy0 sx1 sy1
+          if {$sx0 < $px1 && $sx1 > $px0 && $sy0 < $py1 && $sy1 > $py0} {
+            set crossed 1
+            break
+          }
+        }
+        if {!$crossed} {
+          lappend uncrossed "[$inst getName] $pin at [format %.1f,%.1f $px0 $py0]"
+        }
+      }
+    }
+  }
+}
+check supply/sram_straps [expr {$supply_pins > 0 && ![llength $uncrossed]}] \
+  [expr {[llength $uncrossed] ? [join [lrange $uncrossed 0 3] {, }] : "$supply_pins SRAM supply pins on Metal4, each crossed by a Metal5 strap"}]
+
+# REGIONS
+# On the floorplan, no lane group may overlap the transform's region.
+set transform_region [$block findRegion u_transform]
+if {$stage eq "floorplan" && $transform_region ne "NULL"} {
+  lassign [box_um [lindex [$transform_region getBoundaries] 0]] tx0 ty0 tx1 ty1
+  set overlaps {}
+  foreach region [$block getRegions] {
+    if {![string match lane_group_* [$region getName]]} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lassign [box_um $box] x0 y0 x1 y1
+      if {$x0 < $tx1 && $x1 > $tx0 && $y0 < $ty1 && $y1 > $ty0} {
+        lappend overlaps [$region getName]
+      }
+    }
+  }
+  check regions/band [expr {![llength $overlaps]}] [expr {[llength $overlaps] ? "[join $overlaps {, }] overlap the transform" : "lane groups clear of the transform"}]
 }
 
 # KEEP-OUTS

@@ -3,7 +3,7 @@ set view $::env(GCR_VIEW)
 set side $::env(GCR_SIDE)
 set view_dir $results_dir/views
 set constraints_dir [file join [file dirname [info script]] .. constraints]
-set model_lib $view_dir/gcr_$view.lib
+set model_lib $view_dir/${design}_$view.lib
 set block_figures $view_dir/compare_block_$view.tsv
 
 # A model arc may lie this far from the block's own timing of the same path. It is a fifth of the hold
@@ -97,7 +97,7 @@ if {$side eq "block"} {
     read_liberty [sram_view $size lib $sram_suffix]
   }
   read_db $results_dir/6_final.odb
-  read_spef $view_dir/gcr_$view.spef
+  read_spef $view_dir/${design}_$view.spef
   read_constraints {} {set_driving_cell set_input_delay set_output_delay}
   zero_port_delays
 
@@ -116,11 +116,11 @@ if {$side eq "block"} {
 # The timing view as the chip reads it: one instance under a top whose ports carry the block's names, with
 # the clocks, uncertainty, OCV derates and loads of the functional constraints.
 read_liberty $model_lib
-set library [get_name [lindex [get_libs gcr_$view] 0]]
+set library [get_name [lindex [get_libs ${design}_$view] 0]]
 set buses {}
 set directions {}
 set bits {}
-foreach pin [get_lib_pins -of_objects [get_lib_cells $library/gcr]] {
+foreach pin [get_lib_pins -of_objects [get_lib_cells $library/$design]] {
   set name [get_name $pin]
   set direction [get_property $pin direction]
   if {$direction ni {input output}} {
@@ -137,7 +137,7 @@ foreach pin [get_lib_pins -of_objects [get_lib_cells $library/gcr]] {
 set bits [lmap name $bits {expr {[dict exists $buses $name] ? [continue] : $name}}]
 set wrapper $view_dir/compare_top_$view.v
 set output [open $wrapper w]
-puts $output "module gcr_top ([join [dict keys $directions] {, }]);"
+puts $output "module ${design}_top ([join [dict keys $directions] {, }]);"
 foreach name $bits {
   puts $output "  [dict get $directions $name] $name;"
 }
@@ -145,11 +145,11 @@ dict for {bus indices} $buses {
   puts $output "  [dict get $directions $bus] \[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\] $bus;"
 }
 set connections [lmap name [dict keys $directions] {format ".%s(%s)" $name $name}]
-puts $output "  gcr u_gcr ([join $connections {, }]);"
+puts $output "  $design u_$design ([join $connections {, }]);"
 puts $output "endmodule"
 close $output
 read_verilog $wrapper
-link_design gcr_top
+link_design ${design}_top
 read_constraints {source create_clock set_clock_uncertainty set_timing_derate set_load} {}
 set_propagated_clock [all_clocks]
 zero_port_delays

@@ -3,6 +3,7 @@ set design gcr
 set results_dir $::env(GCR_RESULTS)
 set thread_count 8
 set sram_sizes {1024x16 1024x32 1024x64 512x16 512x32}
+set macro_count 8
 
 # VIEWS
 # The sign-off reads the platform's technology and cell views, whose via rules differ from the kit's, so the
@@ -48,6 +49,7 @@ set scan_strip 200.0
 set scan_strip_least 120.0
 set clock_clearance 60.0
 set lane_density 0.70
+set lane_group_count 10
 set lane_channel 15.0
 set spine_least 40.0
 set unit_density 0.55
@@ -80,6 +82,18 @@ set strap_tm1_offset 30.0
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 set sram_strap_offset 5.0
+
+# FILTER STAGES
+# Each stage of the multiply and add pipeline, by the registers that launch and capture it, for the stage
+# slack report.
+set filter_stages {
+  multiply_1 {u_filter.*u_lane.operand_*} {u_filter.*u_lane.partial_high* u_filter.*u_lane.held_*}
+  multiply_2 {u_filter.*u_lane.partial_high* u_filter.*u_lane.held_*} {u_filter.*u_lane.lane_product*}
+  tree_1 {u_filter.*u_lane.lane_product*} {u_filter.u_tree.first_sum*}
+  tree_2 {u_filter.u_tree.first_sum*} {u_filter.u_tree.second_sum*}
+  tree_3 {u_filter.u_tree.second_sum*} {u_filter.u_tree.sum*}
+  accumulator {u_filter.u_tree.sum*} {u_filter.accumulator*}
+}
 
 # PLACEMENT
 set place_density 0.70
@@ -233,5 +247,14 @@ proc set_estimate_rc {corners} {
     dict for {layer ohms} [lef_cut_resistance] {
       set_layer_rc {*}$options -via $layer -resistance [expr {$ohms / 1000.0}]
     }
+  }
+}
+
+# DERIVATIVE
+# A derivative block's own settings stand in flow/<design>/config.tcl and replace those above.
+if {[info exists ::env(GCR_DESIGN)]} {
+  set block_config [file join [file dirname [info script]] $::env(GCR_DESIGN) config.tcl]
+  if {[file exists $block_config]} {
+    source $block_config
   }
 }

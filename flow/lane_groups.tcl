@@ -3,8 +3,8 @@
 # 4 to 7, then window w for w = 0 to 7. A group holds its lanes' registers, the window's head register and the
 # tree's first sum of that group. Synthesis names only registers, so the logic between them is found by a
 # breadth-first search over nets of few pins from every register at once. Logic that a group shares with the
-# rest of the filter is split where the searches meet, and broadcast nets are never crossed.
-set lane_group_count 10
+# rest of the filter is split where the searches meet, and broadcast nets are never crossed. The settings give
+# the number of groups.
 set lane_group_net_pins 12
 
 # Names in the database keep the netlist's escaped brackets.

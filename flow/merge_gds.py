@@ -1,5 +1,6 @@
 import glob
 import os
+import re
 import sys
 
 import pya
@@ -8,7 +9,7 @@ import pya
 # def_file and gds_file come from klayout's -rd options.
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-sram_sizes = ["1024x16", "1024x32", "1024x64", "512x16", "512x32"]
+known_sizes = ["1024x16", "1024x32", "1024x64", "512x16", "512x32", "256x16"]
 
 
 # Under klayout, sys.exit with a message exits 0 and prints nothing. Failures print to stderr and exit with a
@@ -23,6 +24,15 @@ def sram_lef(size):
     local = os.path.join(platform, "lef", name)
     return local if os.path.exists(local) else os.path.join(kit, "sg13g2_sram", "lef", name)
 
+
+# Only the SRAMs that the DEF places are read, so that each block takes the views of its own macros.
+if not os.path.exists(def_file):
+    fail("missing %s" % def_file)
+with open(def_file) as source:
+    placed = set(re.findall(r"RM_IHPSG13_1P_(\w+?)_c2_bm_bist", source.read()))
+sram_sizes = [size for size in known_sizes if size in placed]
+if not sram_sizes:
+    fail("no SRAM in %s" % def_file)
 
 lef_files = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef")]
 lef_files += [sram_lef(size) for size in sram_sizes]

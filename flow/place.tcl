@@ -58,7 +58,19 @@ foreach region [$block getRegions] {
       lappend cells $inst
     }
   }
-  incr seeded [seed_cells [lindex [$region getBoundaries] 0] $cells]
+  # A region of several boxes shares its unit's cells among them by area.
+  set boxes [$region getBoundaries]
+  set total 0.0
+  foreach box $boxes {
+    set total [expr {$total + double([$box getDX]) * [$box getDY]}]
+  }
+  set start 0
+  foreach box $boxes {
+    set share [expr {$box eq [lindex $boxes end] ? [llength $cells] - $start :
+      round([llength $cells] * double([$box getDX]) * [$box getDY] / $total)}]
+    incr seeded [seed_cells $box [lrange $cells $start [expr {$start + $share - 1}]]]
+    incr start $share
+  }
 }
 puts "seed: $seeded cells started in their regions"
 

@@ -12,7 +12,9 @@ foreach size $sram_sizes {
   read_liberty [sram_view $size lib slow_1p08V_125C]
 }
 read_db $check_db
-set ::clock_tree_built 1
+
+# A placed database has no clock tree yet, so its clocks stay ideal there.
+set ::clock_tree_built [expr {[[ord::get_db_block] findInst clkbuf_0_clk] ne "NULL"}]
 read_sdc $results_dir/1_synth.sdc
 set_estimate_rc slow
 
@@ -33,20 +35,11 @@ if {[info exists ::env(GCR_SPEF)]} {
 }
 
 # STAGES
-# Each stage of the filter's multiply and add pipeline, by the registers that launch and capture it.
-set stages {
-  multiply_1 {u_filter.*u_lane.operand_*} {u_filter.*u_lane.partial_high* u_filter.*u_lane.held_*}
-  multiply_2 {u_filter.*u_lane.partial_high* u_filter.*u_lane.held_*} {u_filter.*u_lane.lane_product*}
-  tree_1 {u_filter.*u_lane.lane_product*} {u_filter.u_tree.first_sum*}
-  tree_2 {u_filter.u_tree.first_sum*} {u_filter.u_tree.second_sum*}
-  tree_3 {u_filter.u_tree.second_sum*} {u_filter.u_tree.sum*}
-  accumulator {u_filter.u_tree.sum*} {u_filter.accumulator*}
-}
 set limit 1.0
 
 set slacks {}
 set missing {}
-foreach {stage from to} $stages {
+foreach {stage from to} $filter_stages {
   set from_cells [get_cells -quiet $from]
   set to_cells [get_cells -quiet $to]
   if {![llength $from_cells] || ![llength $to_cells]} {

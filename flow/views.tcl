@@ -33,13 +33,13 @@ if {$view eq "abstract"} {
     read_liberty [sram_view $size lib slow_1p08V_125C]
   }
   read_db $final_db
-  write_abstract_lef -bloat_occupied_layers $view_dir/gcr.lef
-  name_generator $view_dir/gcr.lef "#" ""
-  write_verilog -remove_cells [get_lib_cells [concat $fill_cells sg13g2_decap_*]] $view_dir/gcr.v
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  name_generator $view_dir/$design.lef "#" ""
+  write_verilog -remove_cells [get_lib_cells [concat $fill_cells sg13g2_decap_*]] $view_dir/$design.v
 
-  read_spef $view_dir/gcr_slow.spef
+  read_spef $view_dir/${design}_slow.spef
   set ::clock_tree_built 1
-  foreach {mode sdc} {func gcr.sdc shift gcr_shift.sdc} {
+  foreach {mode sdc} [list func $design.sdc shift ${design}_shift.sdc] {
     set_mode $mode
     read_sdc $constraints_dir/$mode.sdc
     write_sdc -mode $mode $view_dir/$sdc
@@ -65,7 +65,7 @@ read_db $final_db
 # PARASITICS
 # Extracted as the sign-off extracts, with the corner's capacitance scale in the SPEF's unit.
 read_extracted_parasitics $view_dir/extracted_$view $view
-file rename -force $view_dir/extracted_${view}_$view.spef $view_dir/gcr_$view.spef
+file rename -force $view_dir/extracted_${view}_$view.spef $view_dir/${design}_$view.spef
 
 # TIMING VIEW
 # Written from the functional constraints without set_driving_cell, which would otherwise count the driving
@@ -79,5 +79,5 @@ puts -nonewline $output [regsub -all -line {^set_driving_cell .*$} $constraints 
 close $output
 set ::clock_tree_built 1
 read_sdc $model_sdc
-write_timing_model -library_name gcr_$view -cell_name gcr $view_dir/gcr_$view.lib
-name_generator $view_dir/gcr_$view.lib "/*" " */"
+write_timing_model -library_name ${design}_$view -cell_name $design $view_dir/${design}_$view.lib
+name_generator $view_dir/${design}_$view.lib "/*" " */"
