@@ -1,0 +1,72 @@
+# GCR16 LAYOUT
+# The derivative runs the common flow with DESIGN=gcr16 (make place DESIGN=gcr16, and so on) in build/gcr16,
+# with the settings and floorplan of flow/gcr16. Its RTL is built first.
+ifeq ($(DESIGN),gcr16)
+$(BUILD)/stamps/synth: gcr16-sources
+
+# The scan run takes the 256x16 tap store's model in place of the 512x16.
+SCAN_SRAM_MODELS = $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach size,1024x16 1024x32 1024x64 256x16 512x32,$(SRAM_MODEL_DIR)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
+endif
+
+GCR16_BUILD := build/gcr16
+GCR16_RUN = $(MAKE) --no-print-directory DESIGN=gcr16
+
+# VIEWS
+# The common views rule with the derivative's names (gcr16.lef, gcr16_slow.lib and so on).
+GCR16_VIEWS := $(addprefix $(GCR16_BUILD)/views/,gcr16.lef gcr16.v gcr16.sdc gcr16_shift.sdc check_abstract.log gcr16.gds \
+  gcr16_slow.spef gcr16_typical.spef gcr16_fast.spef gcr16_slow.lib gcr16_typical.lib gcr16_fast.lib)
+.PHONY: gcr16-views
+gcr16-views:
+	$(GCR16_RUN) $(GCR16_VIEWS)
+
+# STAGE SLACK AT PLACEMENT
+# The tree's split over two stages is judged on the placed database as well, with ideal clocks.
+.PHONY: gcr16-stage-slack-place
+gcr16-stage-slack-place:
+	$(GCR16_RUN) check-stage-slack-run CHECK_DB=$(GCR16_BUILD)/3_place.odb
+
+# FLOORPLAN CHECK ON AN OUTLINE THAT IS TOO SMALL
+# The floorplan is drawn again in a scratch folder on a die 1938 x 1292 um, which leaves the host strip under
+# its least width, and the floorplan check must fail there on the host strip.
+GCR16_SMALL := build/gcr16-small
+GCR16_SMALL_OUTLINE := 1938.0 1292.0
+.PHONY: gcr16-check-floorplan-small
+gcr16-check-floorplan-small:
+	$(GCR16_RUN) synth
+	@mkdir -p $(GCR16_SMALL)
+	cp $(GCR16_BUILD)/1_synth.v $(GCR16_BUILD)/1_synth.sdc $(GCR16_SMALL)/
+	GCR_OUTLINE="$(GCR16_SMALL_OUTLINE)" GCR_DESIGN=gcr16 GCR_RESULTS=$(GCR16_SMALL) $(LAYOUT) -exit flow/gcr16/floorplan.tcl \
+	  > $(GCR16_SMALL)/2_floorplan.log 2>&1 || { tail -20 $(GCR16_SMALL)/2_floorplan.log; exit 1; }
+	@if GCR_CHECK_DB=$(GCR16_SMALL)/2_floorplan.odb GCR_CHECK_STAGE=floorplan GCR_DESIGN=gcr16 GCR_RESULTS=$(GCR16_SMALL) \
+	  $(LAYOUT) -exit flow/check_floorplan.tcl > $(GCR16_SMALL)/check_floorplan.log 2>&1; then \
+	  echo "FAIL floorplan check: the outline of $(GCR16_SMALL_OUTLINE) um passed"; exit 1; fi
+	@grep -E '^(MISS|floorplan check)' $(GCR16_SMALL)/check_floorplan.log
+	@grep -q '^MISS  rows/host_strip' $(GCR16_SMALL)/check_floorplan.log \
+	  || { echo "FAIL floorplan check: no host strip miss on the small outline"; exit 1; }
+	@echo "PASS floorplan check: the outline of $(GCR16_SMALL_OUTLINE) um fails on its host strip"
+
+# SCAN SHIFT
+# The shift testbench instantiates gcr, so the netlist's top module takes that name in a copy; the ports are
+# the same.
+.PHONY: gcr16-scan-sim
+gcr16-scan-sim:
+	$(GCR16_RUN) scan-netlist SCAN_BUILD=$(GCR16_BUILD)/scan
+	sed 's/^module gcr16 *(/module gcr (/' $(GCR16_BUILD)/scan/gcr_scan.v > $(GCR16_BUILD)/scan/gcr16_as_gcr.v
+	grep -q '^module gcr (' $(GCR16_BUILD)/scan/gcr16_as_gcr.v
+	$(GCR16_RUN) scan-sim SCAN_BUILD=$(GCR16_BUILD)/scan SCAN_NETLIST=$(GCR16_BUILD)/scan/gcr16_as_gcr.v \
+	  SCAN_REPORT=$(GCR16_BUILD)/3_place_chains.rpt
+
+# OWN CHECKS
+# Every own check of the layout on the derivative's final database, whatever the others gave.
+GCR16_KEEP := -o $(GCR16_BUILD)/6_final.odb -o $(GCR16_BUILD)/6_final.def -o $(GCR16_BUILD)/6_final.gds
+.PHONY: gcr16-checks
+gcr16-checks:
+	@status=0; \
+	$(GCR16_RUN) check-floorplan-run || status=1; \
+	$(GCR16_RUN) gcr16-stage-slack-place || status=1; \
+	$(GCR16_RUN) -k check-insertion-run check-stage-slack-run check-utilization-run check-views report-spares \
+	  check-report-spares report-reset $(GCR16_KEEP) || status=1; \
+	$(GCR16_RUN) gcr16-check-floorplan-small || status=1; \
+	$(GCR16_RUN) gcr16-scan-sim || status=1; \
+	exit $$status
