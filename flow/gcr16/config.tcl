@@ -15,6 +15,7 @@ set lane_group_count 4
 # The clock trunk runs up the middle of the channel between the south row's two groups, in a corridor that the
 # solver's region leaves free.
 set clock_corridor 40.0
+set corridor_density 10
 
 # FILTER STAGES
 # The adder tree has two stages at 16 lanes.

@@ -191,6 +191,10 @@ set transform_box [list [expr {$core_x1 - $transform_width}] $band_y0 $core_x1 $
 set corridor_x0 [expr {$clock_x - $clock_corridor / 2.0}]
 set corridor_x1 [expr {$clock_x + $clock_corridor / 2.0}]
 set channel_area [expr {($channel_x1 - $channel_x0 - $clock_corridor) * ($band_y0 - $core_y0)}]
+
+# The corridor takes a partial blockage to keep the solver's logic out of it. The legalizer treats it as full,
+# so it stays empty of cells and fill, and the trunk's buffers stand at its edges.
+create_blockage -region [list $corridor_x0 $core_y0 $corridor_x1 $band_y0] -max_density $corridor_density
 set solver_boxes [list \
   [list $channel_x0 $core_y0 $corridor_x0 $band_y0] \
   [list $corridor_x1 $core_y0 $channel_x1 $band_y0]]
