@@ -462,15 +462,26 @@ applied by ``make rev2-sources`` to a copy in ``build/rev2/tb``, and
 still give as 0x01. It tracks ``IRQ_ENABLE``, ``IRQ_STATUS.VIDEO_RESET`` and
 the video reset indicator edge by edge, as the Payette-GCR interface gives
 them, and checks ``irq_update`` exactly wherever the update-done term is
-known to be zero. The writes offered during ``hresetn`` and the refused byte
+known (zero in every run but ``reset_irq``). The writes offered during ``hresetn`` and the refused byte
 and misaligned writes now write 3 instead of 1, and the read-back after a
 host reset compares both enable bits.
 
 One run is added, ``reset_irq``. It drives its own video and bus sequence
-with no case file, never enables adaptation, so that every output must equal
-its input sample (304 are checked), and takes a tenth of a second. Each case
-reports its first mismatch only, so one failing run names every case that
-fails.
+with no case file. Every tap stays zero, so every output must equal its
+input sample (34,476 are checked). Adaptation is enabled once, with the
+twiddles and the spectrum loaded as zeros so that the response is known in
+four states as well. The placement that follows swaps zero taps and raises
+the update-done event. The video has lines of 100 samples, in fields of 500
+and, from sample 2,200 on, of 2,200, which hold the reference line and the
+2,048 captured samples. The run covers 35,600 samples and takes about 7 s in
+two states. Each case reports its first mismatch only, so one failing run
+names every case that fails.
+
+The testbench models ``IRQ_STATUS.UPDATE_DONE`` only in this run. It is
+unknown from the ``ENABLE`` write until the case sees ``irq_update`` rise,
+known set from then on, and known clear after a write of 1 while no update
+can end. ``irq_update`` is judged exactly at every edge where both terms are
+known.
 
 =============================  ==============================================================  =====
 Case                           Checks                                                          Cases
@@ -499,25 +510,45 @@ Case                           Checks                                           
                                host reset has a write of the bit as its first transfer
 ``video_reset_after_``         a short ``rst_n`` pulse after the host resets gives one rise,   E1
 ``host_reset``                 then a clear
+``host_reset_in_video_reset``  ``hresetn`` low for 5 cycles while ``rst_n`` is low (1,042      E1
+                               ``clk`` cycles): ``IRQ_STATUS[1]`` reads 1 before and after
+                               it, ``IRQ_ENABLE[1]`` written as the first transfer after the
+                               release and read back, a video write answering ERROR and a
+                               write of 1 to the bit losing, then one rise at the edge after
+                               the indicator clears, ``MU`` back at 4 and a clear
+``update_with_video_``         an update ends with both enables set and ``irq_update`` rises,  E1
+``reset``                      and the video reset indicator sets 17 ``hclk`` cycles later,
+                               so both status bits are set before either is cleared.
+                               ``irq_update`` stays high through the reset, a write of 1 to
+                               bit 1 inside it loses, and after it a write of 1 to bit 1
+                               leaves ``irq_update`` high on the update-done term. A second
+                               short reset sets bit 1 again. Clearing bit 0 then leaves
+                               ``irq_update`` high on the video reset term, and clearing
+                               bit 1 makes it fall one cycle after the write
 =============================  ==============================================================  =====
 
-All twelve runs pass on revision 2 in two states, and ``reset_irq`` also in
-four states. The eleven older runs were not run again in four states with
-the patched testbench. ``make rev2-bench-rev1`` runs ``reset_irq`` on the
-frozen RTL and passes only when every case fails there. On revision 1 the
-eleven older runs fail only on the ID read (``read 47432801, expected
-47432802``), and ``reset_irq`` fails in all nine cases, for example
-``enable_bit: read of 008: read 00000000, expected 00000002`` and
-``long_video_reset: irq_update 0 in hclk cycle 1595, expected 1``. The
-target was seen to fail on the revision 2 RTL and on a scratch RTL in which
-only one case differs.
+All twelve runs pass on revision 2 in two states (``make bench`` on
+commit ``a5f6710``), and ``reset_irq`` also in four states. The eleven older
+runs were not run again in four states with the patched testbench. ``make
+rev2-bench-rev1`` runs ``reset_irq`` on the frozen RTL and passes only when
+every case that it lists fails there. On revision 1 the eleven older runs
+fail only on the ID read (``read 47432801, expected 47432802``), and
+``reset_irq`` fails in all eleven cases, for example ``enable_bit: read of
+008: read 00000000, expected 00000002``, ``long_video_reset: irq_update 0
+in hclk cycle 1595, expected 1``, ``host_reset_in_video_reset: read of 008:
+read 00000000, expected 00000002`` and ``update_with_video_reset:
+irq_update 0 in hclk cycle 131184, expected 1`` (the clear of bit 0 with
+bit 1 still set). The target was seen to fail on the revision 2 RTL and on a
+scratch RTL in which only one case differs.
 
 The sign-off's mutant draw on the patched RTL (``signoff run
 signoff/gcr_eco.toml --only lock,design,bench,mutants``) killed 26 of 30
 over all modules and 18 of 20 in control logic, with release 1.1's
-survivors (0, 9, 13, 18, 97 and 99; 104 set aside). No drawn mutant falls on
-the revision 2 lines of the host port, so the draw says nothing of the new
-logic. Nine mutants of those lines were therefore made by hand in scratch
+survivors (0, 9, 13, 18, 97 and 99; 104 set aside). The same partial
+sign-off on commit ``a5f6710``, with the two newer cases, gave the same
+figures and survivors, 98.36% of lines and 97.47% of branches. No drawn
+mutant falls on the revision 2 lines of the host port, so the draw says
+nothing of the new logic. Nine mutants of those lines were therefore made by hand in scratch
 copies of the RTL, which are not kept: the reset lost, a reset to 1, the
 wrong ``hwdata`` bit, no hold-off, the wrong enable in the term, next-state
 values in the term, the read-back stuck at 0, the read-back from the current
@@ -527,10 +558,32 @@ once by a read in ``enable_bit`` now kills it.
 
 Not covered in revision 2:
 
-* The update-done term together with the new term. No update runs in
-  ``reset_irq``, and the older runs never set bit 1.
-* ``hresetn`` overlapping a video reset, where the model marks the indicator
-  unknown.
+* An update-done event that meets the fall of ``rst_n`` in the
+  synchronizers. The interface leaves open whether such an event is seen, so
+  ``update_with_video_reset`` lets the event reach the status first.
+* ``hresetn`` held low until after the indicator clears. The testbench takes
+  the indicator as unknown for two edges after each host release, because
+  the interface does not say whether ``hresetn`` acts on its flops.
+* The hand-made mutants above were run before the two newer cases were
+  added, and were not run again.
+
+Release checks
+~~~~~~~~~~~~~~
+
+Two make targets hold the released files. ``make check-rtl`` compares every file of ``rtl/`` with the digests of
+release 1.1's RTL (commit ``545442c``) in ``eco/release-1.1-rtl.sha256``,
+which ``make record-rtl`` writes from git, and fails on a changed, missing
+or added file. ``make check-rev2-def`` compares revision 2's final DEF
+(``REV2_DEF``) with the digest in ``eco/release-1.2.sha256``. That digest
+was recorded with ``make record-rev2-def`` from a rebuild of both revisions
+from an empty build folder, and a clean clone of commit ``e5c195a``, rebuilt
+from an empty build folder, gave the same digest and release 1.1's.
+
+Each was seen to fail on a bad input. ``make check-rtl-fault`` stops a copy
+of ``rtl/`` with one byte changed in ``gcr_host.sv``, one with a file added
+and one with ``gcr_gray_sync.sv`` removed. ``make check-rev2-def-fault``
+stops a copy of the DEF in which the first placed cell's x coordinate is 1
+nm larger. A missing or malformed digest record fails both checks.
 
 The ECO's netlist is proved equal to the patched RTL by ``make
 equivalence-rev2``, in the same way as release 1.1's layout netlist, with
