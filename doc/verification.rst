@@ -554,7 +554,12 @@ wrong ``hwdata`` bit, no hold-off, the wrong enable in the term, next-state
 values in the term, the read-back stuck at 0, the read-back from the current
 value and a clear that beats the set. ``reset_irq`` kills all nine. The
 read-back from the current value first survived, and the write followed at
-once by a read in ``enable_bit`` now kills it.
+once by a read in ``enable_bit`` now kills it. Two more were run with the
+newer cases on commit ``a5f6710``. Without the hold-off, six cases fail,
+``host_reset_in_video_reset`` among them (``irq_update 1 in hclk cycle
+3741, expected 0``). With the update-done term also held off while the
+indicator is set, only ``update_with_video_reset`` fails (``irq_update 0 in
+hclk cycle 130668, expected 1``).
 
 Not covered in revision 2:
 
@@ -564,8 +569,8 @@ Not covered in revision 2:
 * ``hresetn`` held low until after the indicator clears. The testbench takes
   the indicator as unknown for two edges after each host release, because
   the interface does not say whether ``hresetn`` acts on its flops.
-* The hand-made mutants above were run before the two newer cases were
-  added, and were not run again.
+* The first nine hand-made mutants above were run before the two newer
+  cases were added, and were not run again.
 
 Release checks
 ~~~~~~~~~~~~~~
