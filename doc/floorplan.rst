@@ -418,11 +418,219 @@ utilization 62% within one point on the floorplan), the macro count,
 orientation, placement status and halos, the absence of cells inside a halo,
 the edge of every pin and the clock pin's place, the routing layers, the
 supply pins on TopMetal1 and nothing on TopMetal2, the scan swap (no plain
-flop left, every scan enable connected) and the flow's own settings. The
-chains are stitched during placement and listed in the chain report, which
-the check does not read.
+flop left, every scan enable connected) and the flow's own settings. It also
+measures the host strip against its least width, the clock pin's clearance
+from the south row's halos, that no macro stands within three halos in front
+of another's pin edge, that every SRAM's ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+pin on Metal4 is crossed by a Metal5 strap of its supply, and on the
+floorplan that no lane group overlaps the transform's region. On the placed
+database it traces the 16 chains from ``scan_in`` to ``scan_out``.
 
 We saw the check fail twice: on the first floorplan of place-04, whose macros
 had no halo in the database (``macros/halo`` missed eight times), and on a
 copy of the place-09 floorplan with the spectrum SRAM mirrored to MX
 (``macros/orientation`` missed). Both times the script exited with 1.
+
+Derivative gcr16
+----------------
+
+``gcr16`` is the same block at ``LANES`` = 16, with one history copy and a
+256x16 tap store, so it carries seven SRAMs. It runs the common flow with
+``DESIGN=gcr16`` (``make place DESIGN=gcr16`` and so on) in ``build/gcr16``.
+Its settings and floorplan stand in ``flow/gcr16``, and the other stages and
+checks are the common scripts. ``gcr16/layout.mk`` adds the targets for its
+views, own checks and scan shift run.
+
+Outline
+~~~~~~~
+
+The outline follows ``gcr``'s rule: the standard cells with scan and the
+macros fill 62% of the core, the die is 1.5 times as wide as tall, and the
+margin is 10 um. The RTL was frozen at commit ec82d95, and its synthesis
+(43,961 cells) gave the area below. The outline is fixed in
+``flow/gcr16/config.tcl``.
+
+================================  ======================
+Item                              Value
+================================  ======================
+Standard cells with scan          928,962 um2
+Macros (seven SRAMs)              872,015 um2
+Core at 62%                       2,904,801 um2
+Die                               2112.39 x 1408.26 um
+Die area                          2.975 mm2
+Core                              2091.84 x 1383.48 um
+Core origin                       (10.08, 11.34) um
+Rows                              366 of 4358 sites
+Utilization at the outline        62.23%
+================================  ======================
+
+The cells came out above the plan's estimate of 0.80 to 0.90 mm2, so the
+core is some 20 um wider than the plan's range of 2,010 to 2,070 um. Every
+row below still fits with room to spare.
+
+Macro rows
+~~~~~~~~~~
+
+A core about 2,090 um wide cannot hold ``gcr``'s rows with 120 um channels,
+so neighbours in a row stand 80 um apart, the two halos. No macro is stacked
+on another, because each SRAM has its pins along one long edge, and that edge
+faces the band. North row, pins facing down (R0), from the east edge:
+
+=========================  ============  ========  ============
+Macro                      Cell          Width um  West edge um
+=========================  ============  ========  ============
+Inverse spectrum           1024x64       784.48    324.00
+FFT bank 0                 1024x32       416.64    1188.48
+FFT bank 1                 1024x32       416.64    1685.28
+=========================  ============  ========  ============
+
+The row is 1,777.76 um wide, and the host strip west of it is 313.9 um, where
+the plan asks for at least 150 um. South row, pins facing up (MX):
+
+=========================  ============  ========  ============
+Macro                      Cell          Width um  West edge um
+=========================  ============  ========  ============
+Capture                    1024x32       416.64    70.08
+History copy 0             1024x16       236.80    566.40
+Tap store                  256x16        236.80    1368.48
+Twiddles                   512x32        416.64    1685.28
+=========================  ============  ========  ============
+
+The west group starts after a 60 um strip for the 34 scan pins. The scan
+pins take the whole strip up to the capture SRAM's edge, because the halo
+leaves only 20 um of the strip to the sites. The capture SRAM sits under the
+FIR lanes and the history copy under the west end of the windows. The east
+group ends at the east edge, with the tap store beside the solver. The clock
+channel between the halos runs from 843.20 to 1328.48 um, and the ``clk`` pin
+at the middle of the edge (1056.00 um) stands 212.8 um from the west halo and
+272.5 um from the east one. The band between the rows runs from 387.80 to
+1018.36 um, 630.6 um tall.
+
+Soft blockages cover only the 80 um gaps. The clock trunk has a corridor 40 um
+wide up the middle of the channel, from the core's edge to the band, held by a
+partial blockage of 10%. The legalizer treats it as full, so it stays free of
+cells and fill, and the trunk's buffers stand at its edges. Before the
+corridor, 371 solver cells stood there (run gcr16-route-01).
+
+Regions and lane groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The regions are sized as for ``gcr``: 70% in the lane array and 55% for the
+rest. The solver takes the channel on both sides of the corridor, which holds
+its cell area at 55% (157,700 um2 against 167,600 um2), so it needs none of
+the band. Its region is two boxes, and placement starts its cells spread over
+both in proportion to their area.
+
+==============  ====================  ==================  =========  =============
+Unit            x um                  y um                Density    Cells um2
+==============  ====================  ==================  =========  =============
+Lane array      10.1 to 1465.6        387.8 to 1018.4     70%        642,445
+Transform       1699.1 to 2101.9      387.8 to 1018.4     55%        139,711
+Solver          843.2 to 1036.0 and   11.3 to 387.8       55%        86,757
+                1076.0 to 1328.5
+Host port       10.1 to 284.0         1083.0 to 1394.8    55%        46,980
+==============  ====================  ==================  =========  =============
+
+The 16 lanes form four groups of four in two columns: FIR lanes 0 to 3 and 4
+to 7 at the west end by the video inputs, then window 0 in the south row over
+the history copy, and window 1 in the north row. Both windows read the one
+copy. The spine between the rows (678.9 to 727.3 um) takes the two tree
+stages, the accumulator and the filter's control.
+
+Power grid
+~~~~~~~~~~
+
+The grid is ``gcr``'s. The SRAM grid's Metal5 straps stand every 20 um, well
+under the 110 um at which a fixed pitch could miss the supply pins of the
+118.78 um tall tap store. The floorplan check finds all 728 ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pin shapes of the seven SRAMs crossed by a strap
+of their supply.
+
+Results
+~~~~~~~
+
+The figures come from run gcr16-route-02 (commit e2f0234), timed at
+placement on estimated wires and after the ECO round on the flow's own
+extraction, one corner and one mode in each session.
+
+==================================  =====================  =====================
+Item                                Slow                   Fast
+==================================  =====================  =====================
+Setup slack at placement            0.720 ns
+Setup slack, functional mode        0.698 ns               4.345 ns
+Hold slack, functional mode         0.309 ns               0.088 ns
+Setup slack, scan shift             1.535 ns               6.617 ns
+Hold slack, scan shift              0.309 ns               0.088 ns
+``clk`` insertion delay             1.874 ns               0.807 ns
+==================================  =====================  =====================
+
+The insertion delay at the typical corner is 1.195 ns, against the cap of
+2.7 ns. The detailed router ended with no violation. Global routing left no
+gcell edge over its track count, and 31 edges used part of the reserve. The
+sign-off's own slack, electrical and clock checks on the same database
+(gcr16-signoff-02) passed, with 0.716 ns of setup and 0.088 ns of hold.
+
+=================================  ==========  ==========  ==========
+Cells by unit                      Synthesis   Placement   Final
+=================================  ==========  ==========  ==========
+Filter                             28,067      26,931      26,858
+Transform                          9,921       9,886       9,775
+Solver                             3,336       3,262       3,260
+Host port                          1,972       1,889       1,873
+Capture                            614         699         695
+Video input                        17          17          17
+Top level, buffers, tree, spares   34          7,914       11,932
+Total                              43,961      50,598      54,410
+=================================  ==========  ==========  ==========
+
+The final count leaves out fill. The plan expected about 45,000 synthesized
+and 55,000 placed cells. After placement and repair the cells and macros fill
+66.6% of the core.
+
+The stage slack of the filter pipeline is judged on the placed database too,
+with ideal clocks, because the tree is split over two stages at 16 lanes. On
+the first placed database (gcr16-place-01, before the corridor) the spread was
+1.004 ns, 4 ps over the limit, and on gcr16-route-02 it is 0.934 ns at
+placement and 0.520 ns on the routed database.
+
+==============  ================  ================  ================
+Stage           place-01, placed  route-02, placed  route-02, routed
+==============  ================  ================  ================
+multiply_1      1.752 ns          1.701 ns          1.738 ns
+multiply_2      1.138 ns          1.403 ns          1.496 ns
+tree_1          1.459 ns          1.572 ns          1.575 ns
+tree_2          0.748 ns          0.767 ns          1.219 ns
+accumulator     1.593 ns          1.365 ns          1.599 ns
+Spread          1.004 ns          0.934 ns          0.520 ns
+==============  ================  ================  ================
+
+The second tree stage adds the four first sums in 46 cells of carry logic,
+about 7.5 ns of gates with little wire, so the placement cannot shorten it.
+Its margin to the limit at placement is small.
+
+Checks
+~~~~~~
+
+``make gcr16-checks`` runs the floorplan check on the floorplan and the
+placed database, the stage slack at placement, the insertion delay at three
+corners, the stage slack and utilization on the final database, the view
+check, the spare report and its fault check, the reset report, the floorplan
+check on an outline that is too small, and the scan shift run. On
+gcr16-route-02 every one passes but the view check.
+
+* ``make gcr16-check-floorplan-small`` draws the floorplan again on a die of
+  1938 x 1292 um. The check then fails on the host strip (139.7 um), the
+  utilization (73.95%) and the lane groups overlapping the transform, and the
+  target passes only on that failure.
+* The slow timing view misses the view check on one arc (``haddr[1]``, 12 ps
+  against the tolerance of 10 ps), the same cause as ``gcr``'s listed miss.
+  The fast view passes.
+* The spare report finds 60 clusters, 906 cells and 1.31% of the standard
+  cell area, every type within 250 um of every row. The share is above
+  ``gcr``'s 1.13%, because the dense grid over the host strip and the solver
+  covers a larger part of the smaller core.
+* The scan shift run passes all 16 chains, 626 or 627 flops on each ``clk``
+  chain and 328 on the ``hclk`` chain.
+
+.. image:: images/gcr16_layout.png
+   :alt: gcr16 layout with cells coloured by unit

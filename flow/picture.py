@@ -8,7 +8,7 @@ import pya
 # def_file and png_file come from klayout's -rd options.
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-sram_sizes = ["1024x16", "1024x32", "1024x64", "512x16", "512x32"]
+sram_sizes = ["1024x16", "1024x32", "1024x64", "512x16", "512x32", "256x16"]
 
 
 def sram_lef(size):
