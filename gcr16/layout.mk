@@ -70,3 +70,14 @@ gcr16-checks:
 	$(GCR16_RUN) gcr16-check-floorplan-small || status=1; \
 	$(GCR16_RUN) gcr16-scan-sim || status=1; \
 	exit $$status
+
+# COMMITTED VIEWS
+# The abstract and the slow and fast timing views go to views/gcr16 by hand, as for gcr, after a change of the
+# layout.
+.PHONY: gcr16-update-views
+gcr16-update-views: gcr16-views
+	@mkdir -p views/gcr16
+	@for view in gcr16.lef gcr16_slow.lib gcr16_fast.lib; do \
+	  head -1 $(GCR16_BUILD)/views/$$view | grep -q 'Written by make views' \
+	    || { echo "$$view: its first line does not name make views"; exit 1; }; \
+	  cp $(GCR16_BUILD)/views/$$view views/gcr16/$$view; done
