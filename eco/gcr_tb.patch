@@ -73,7 +73,7 @@
  
    // HOST ACTIONS
    bit request_valid = 1'b0;                     // an action handed over and not yet started
-@@ -250,6 +288,44 @@
+@@ -250,6 +288,43 @@
    int enable_known_from = NEVER_CYCLE;
    bit status_known_clear = 1'b1;
  
@@ -82,7 +82,6 @@
 +  // or no update can end, so irq_update is judged exactly only there.
 +  bit indicator = 1'b1;                         // video reset indicator after the last hclk edge
 +  bit indicator_known = 1'b0;
-+  int host_edges = 0;                           // hclk edges with hresetn high since it last fell
 +  bit reset_status = 1'b0;                      // IRQ_STATUS.VIDEO_RESET
 +  bit reset_status_known = 1'b0;
 +  logic [1:0] enable_register = '0;             // IRQ_ENABLE
@@ -118,7 +117,7 @@
    // FIGURES
    int crossing_min = NEVER_CYCLE;               // hclk cycles of an OKAY transfer that crosses to clk
    int crossing_max = 0;
-@@ -266,6 +342,11 @@
+@@ -266,6 +341,11 @@
               windows_checked, windows_missed, window_accesses);
      $display("MU read back after a refused write %0d times, dropped %0d times because the case wrote MU",
               mu_checks, mu_checks_dropped);
@@ -130,7 +129,7 @@
      if (crossing_max > 0) begin
        $display("data phases of OKAY transfers to the video domain: %0d to %0d hclk cycles", crossing_min,
                 crossing_max);
-@@ -300,6 +381,27 @@
+@@ -300,6 +380,27 @@
      end
    endfunction
  
@@ -158,7 +157,7 @@
    // CASE LOADING
    function automatic bit file_exists(input string path);
      int handle;
-@@ -351,6 +453,10 @@
+@@ -351,6 +452,10 @@
      foreach (video[i]) video[i] = {1'b1, 16'h0};
      foreach (expected[i]) expected[i] = {1'b1, 40'h0};
      foreach (actions[i]) actions[i] = {1'b1, 160'h0};
@@ -169,7 +168,7 @@
      if (!read_case_file("video.hex") || !read_case_file("expected.hex") || !read_case_file("host.hex")) begin
        return;
      end
-@@ -431,6 +537,75 @@
+@@ -431,6 +536,75 @@
               test_name, video_count, expected_count, action_count, 2.0 * clk_half);
    endfunction
  
@@ -245,7 +244,7 @@
    initial begin
      load_case();
      if (errors > 0) begin
-@@ -477,6 +652,11 @@
+@@ -477,6 +651,11 @@
    end
  
    always @(posedge hclk) begin
@@ -257,7 +256,7 @@
      if (!rst_n) begin
        rst_high_edges = 0;
        rst_fell = 1'b0;
-@@ -492,7 +672,7 @@
+@@ -492,7 +671,7 @@
      if (rst_high_edges == INDICATOR_EDGES + 1) begin
        if (window_access_seen) begin
          windows_checked++;
@@ -266,7 +265,7 @@
          windows_missed++;
          $display("NOTE at %0.3f ns: the case kept the bus busy through the indicator window of this video reset",
                   $realtime);
-@@ -500,6 +680,65 @@
+@@ -500,6 +679,57 @@
        window_access_seen = 1'b0;
      end
      quiet_edge = $realtime > quiet_from && $realtime < quiet_until;
@@ -289,7 +288,6 @@
 +      update_status = 1'b0;
 +      update_status_known = 1'b1;
 +      update_clear_due = 1'b0;
-+      host_edges = 0;
 +    end else begin
 +      irq_due_known = (reset_known && update_known) || (reset_known && reset_term) || (update_known && update_term);
 +      irq_due = reset_term || update_term;
@@ -314,25 +312,18 @@
 +      end
 +      enable_write_due = 1'b0;
 +      status_clear_due = 1'b0;
-+      if (host_edges < 1000) begin
-+        host_edges++;
-+      end
 +    end
 +
 +    // The indicator is set from the second edge after rst_n falls and clears at the fifth edge with rst_n high.
-+    // Whether hresetn acts on its flops is not specified, so a set indicator is taken as unknown around a host
-+    // reset.
++    // hresetn does not act on it.
 +    if (fall_edges >= INDICATOR_SET_EDGES - 1) begin
 +      indicator = rst_high_edges <= INDICATOR_EDGES;
 +      indicator_known = 1'b1;
 +    end
-+    if (indicator && host_edges < 2) begin
-+      indicator_known = 1'b0;
-+    end
    end
  
    // VIDEO PORT: outputs are read and inputs driven at the falling edge of clk
-@@ -599,7 +838,7 @@
+@@ -599,7 +829,7 @@
      if (!run_over && (end_seen || actions_over) && clk_cycle > final_cycle && next_output == expected_count
          && !request_valid && !action_busy && bus_state == BUS_IDLE && host_reset_left == 0
          && release_index >= release_length
@@ -341,7 +332,7 @@
        run_over = 1'b1;
        report_run();
      end
-@@ -650,6 +889,10 @@
+@@ -650,6 +880,10 @@
      if (op == OP_WRITE || outcome != OUTCOME_OKAY) begin
        return;
      end
@@ -352,7 +343,7 @@
      if ((data & mask) !== (expect_data & mask)) begin
        fail($sformatf("%s: read %08h, expected %08h under mask %08h", action_name(index), data, expect_data, mask));
      end
-@@ -688,8 +931,8 @@
+@@ -688,8 +922,8 @@
        OWN_ADDR_WRITE: drive_address(source, 1'b1, ADDRESS_TABLE_ADDR, OWN_TABLE_ADDR, 3'b010);
        OWN_ADDR_READ: drive_address(source, 1'b0, ADDRESS_TABLE_ADDR, '0, 3'b010);
        OWN_ADDR_CLEAR: drive_address(source, 1'b1, ADDRESS_TABLE_ADDR, '0, 3'b010);
@@ -363,7 +354,7 @@
        OWN_ENABLE_READ: drive_address(source, 1'b0, ADDRESS_IRQ_ENABLE, '0, 3'b010);
        OWN_WINDOW_READ: drive_address(source, 1'b0, ADDRESS_STATUS, '0, 3'b010);
        OWN_WINDOW_WRITE: drive_address(source, 1'b1, ADDRESS_MU, OWN_MU, 3'b010);
-@@ -723,7 +966,7 @@
+@@ -723,7 +957,7 @@
      hsize <= 3'b010;
    endtask
  
@@ -372,7 +363,7 @@
    // release must still find the value that the case left.
    task automatic drive_reset_traffic();
      hsel <= 1'b1;
-@@ -731,7 +974,7 @@
+@@ -731,7 +965,7 @@
      haddr <= ADDRESS_IRQ_ENABLE;
      hwrite <= 1'b1;
      hsize <= 3'b010;
@@ -381,7 +372,7 @@
    endtask
  
    function automatic bit own_allowed(input int cost);
-@@ -832,7 +1075,7 @@
+@@ -832,7 +1066,7 @@
      name = $sformatf("own %s of %03h", transfer_write ? "write" : "read", transfer_address);
      case (transfer_source)
        OWN_ID_READ: begin
@@ -390,7 +381,7 @@
              || data[15:8] < 16 || data[15:8] > 40 || data[9:8] != 2'b00) begin
            fail($sformatf("%s: ID read as %08h", name, data));
          end
-@@ -853,7 +1096,7 @@
+@@ -853,7 +1087,7 @@
          end
        end
        OWN_ENABLE_READ: begin
@@ -399,7 +390,7 @@
            fail({name, ": IRQ_ENABLE changed by a write offered during hresetn or by a refused write"});
          end
        end
-@@ -888,8 +1131,11 @@
+@@ -888,8 +1122,11 @@
        check_own(outcome, data);
        return;
      end
@@ -412,7 +403,7 @@
        if (transfer_data[0]) begin
          enable_known_from = hclk_cycle;
        end else begin
-@@ -976,7 +1222,10 @@
+@@ -976,7 +1213,10 @@
        enable_may_be_set = 1'b0;
        enable_clear_due = 1'b0;
        enable_known_from = NEVER_CYCLE;
@@ -424,7 +415,7 @@
        irq_seen = 1'b0;
      end else begin
        if (accepted) begin
-@@ -1002,7 +1251,7 @@
+@@ -1002,7 +1242,7 @@
        end
  
        // interrupt
@@ -433,7 +424,7 @@
          if (!enable_may_be_set) begin
            fail("irq_update rose while IRQ_ENABLE[0] was clear");
          end else if (status_known_clear) begin
-@@ -1014,6 +1263,26 @@
+@@ -1014,6 +1254,26 @@
        end else if (hclk_cycle - 1 >= enable_known_from && irq_update === 1'b0) begin
          status_known_clear = 1'b1;
        end
@@ -460,7 +451,7 @@
        irq_seen = irq_update === 1'b1;
        if (enable_clear_due) begin
          enable_may_be_set = 1'b0;
-@@ -1036,7 +1305,7 @@
+@@ -1036,7 +1296,7 @@
        end else begin
          drive_reset_traffic();
        end
@@ -469,7 +460,7 @@
        case (bus_state)
          BUS_IDLE: start_next();
          BUS_ADDRESS: begin
-@@ -1119,4 +1388,415 @@
+@@ -1119,4 +1379,418 @@
      actions_over = 1'b1;
    end
  
@@ -793,7 +784,8 @@
 +    check_irq_edge(1'b0, rises + 1, "the write of 1 after the rise");
 +    host_read(ADDRESS_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
 +
-+    // hresetn falls and rises again while rst_n is low, and IRQ_ENABLE[1] is written before the release
++    // hresetn falls and rises twice while rst_n is low. The indicator stays set through both, and IRQ_ENABLE[1]
++    // is written as the first transfer after the second.
 +    start_case("host_reset_in_video_reset");
 +    check_ahead_of(6);
 +    rises = irq_rises;
@@ -802,9 +794,11 @@
 +    host_read(ADDRESS_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF);
 +    case_check(irq_update === 1'b0, "irq_update high while the indicator is set");
 +    host_reset(5);
++    host_read(ADDRESS_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF);
++    host_read(ADDRESS_HOST_STATUS, 32'h1, 32'h1);
++    host_reset(3);
 +    host_write(ADDRESS_IRQ_ENABLE, 32'h2, RESP_OKAY);
 +    host_read(ADDRESS_IRQ_ENABLE, 32'h2, 32'hFFFF_FFFF);
-+    host_read(ADDRESS_HOST_STATUS, 32'h1, 32'h1);
 +    host_read(ADDRESS_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF);
 +    host_write(ADDRESS_MU, 32'h7, RESP_ERROR);
 +    host_write(ADDRESS_IRQ_STATUS, 32'h2, RESP_OKAY);
