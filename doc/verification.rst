@@ -462,7 +462,8 @@ applied by ``make rev2-sources`` to a copy in ``build/rev2/tb``, and
 still give as 0x01. It tracks ``IRQ_ENABLE``, ``IRQ_STATUS.VIDEO_RESET`` and
 the video reset indicator edge by edge, as the Payette-GCR interface gives
 them, and checks ``irq_update`` exactly wherever the update-done term is
-known (zero in every run but ``reset_irq``). The writes offered during ``hresetn`` and the refused byte
+known (zero in every run but ``reset_irq``). ``hresetn`` leaves the
+indicator as it is. The writes offered during ``hresetn`` and the refused byte
 and misaligned writes now write 3 instead of 1, and the read-back after a
 host reset compares both enable bits.
 
@@ -510,12 +511,14 @@ Case                           Checks                                           
                                host reset has a write of the bit as its first transfer
 ``video_reset_after_``         a short ``rst_n`` pulse after the host resets gives one rise,   E1
 ``host_reset``                 then a clear
-``host_reset_in_video_reset``  ``hresetn`` low for 5 cycles while ``rst_n`` is low (1,042      E1
-                               ``clk`` cycles): ``IRQ_STATUS[1]`` reads 1 before and after
-                               it, ``IRQ_ENABLE[1]`` written as the first transfer after the
-                               release and read back, a video write answering ERROR and a
-                               write of 1 to the bit losing, then one rise at the edge after
-                               the indicator clears, ``MU`` back at 4 and a clear
+``host_reset_in_video_reset``  two host resets while ``rst_n`` is low (1,042 ``clk``           E1
+                               cycles). ``IRQ_STATUS[1]`` reads 1 before them and as the
+                               first transfer after the first release, and
+                               ``HOST_STATUS[0]`` reads 1. ``IRQ_ENABLE[1]`` is written as
+                               the first transfer after the second release and read back, a
+                               video write answers ERROR and a write of 1 to the bit loses.
+                               Then one rise at the edge after the indicator clears, ``MU``
+                               back at 4 and a clear
 ``update_with_video_``         an update ends with both enables set and ``irq_update`` rises,  E1
 ``reset``                      and the video reset indicator sets 17 ``hclk`` cycles later,
                                so both status bits are set before either is cleared.
@@ -528,7 +531,7 @@ Case                           Checks                                           
 =============================  ==============================================================  =====
 
 All twelve runs pass on revision 2 in two states (``make bench`` on
-commit ``a5f6710``), and ``reset_irq`` also in four states. The eleven older
+commit ``e7f6b57``), and ``reset_irq`` also in four states. The eleven older
 runs were not run again in four states with the patched testbench. ``make
 rev2-bench-rev1`` runs ``reset_irq`` on the frozen RTL and passes only when
 every case that it lists fails there. On revision 1 the eleven older runs
@@ -554,21 +557,21 @@ wrong ``hwdata`` bit, no hold-off, the wrong enable in the term, next-state
 values in the term, the read-back stuck at 0, the read-back from the current
 value and a clear that beats the set. ``reset_irq`` kills all nine. The
 read-back from the current value first survived, and the write followed at
-once by a read in ``enable_bit`` now kills it. Two more were run with the
-newer cases on commit ``a5f6710``. Without the hold-off, six cases fail,
+once by a read in ``enable_bit`` now kills it. Three more were run with the
+newer cases. Without the hold-off, six cases fail,
 ``host_reset_in_video_reset`` among them (``irq_update 1 in hclk cycle
 3741, expected 0``). With the update-done term also held off while the
 indicator is set, only ``update_with_video_reset`` fails (``irq_update 0 in
-hclk cycle 130668, expected 1``).
+hclk cycle 130668, expected 1``). With the indicator's two plain flops
+cleared by ``hresetn``, only ``host_reset_in_video_reset`` fails (``read of
+004: read 00000000, expected 00000002``).
 
 Not covered in revision 2:
 
 * An update-done event that meets the fall of ``rst_n`` in the
   synchronizers. The interface leaves open whether such an event is seen, so
   ``update_with_video_reset`` lets the event reach the status first.
-* ``hresetn`` held low until after the indicator clears. The testbench takes
-  the indicator as unknown for two edges after each host release, because
-  the interface does not say whether ``hresetn`` acts on its flops.
+* ``hresetn`` held low until after the indicator clears.
 * The first nine hand-made mutants above were run before the two newer
   cases were added, and were not run again.
 
