@@ -459,8 +459,8 @@ the outcomes are added from the runs.
        scan strip, capture SRAM, history copy, clock channel, tap store and
        twiddles, 80 um apart, every pin edge facing the band.
      - the placed floorplan picture of ``gcr16`` and the ``gcr16``
-       floorplan check; setup of every SRAM read register at the slow
-       corner in ``gcr16``'s sign-off
+       floorplan check (``make check-floorplan DESIGN=gcr16``); setup of
+       every SRAM read register at the slow corner in ``gcr16``'s sign-off
    * - D2
      - The copy count and the tap store size were to become parameters of
        ``rtl/``. A generate scope around the tap store puts its name into
@@ -496,8 +496,8 @@ the outcomes are added from the runs.
      - A check of our own at RTL freeze: host strip at least 150 um wide,
        the clock channel over the middle of the south edge, and no macro
        facing another's pin edge. A fallback acts on the north row.
-     - the ``gcr16`` floorplan check, seen to fail once on an outline that
-       is too small
+     - the ``gcr16`` floorplan check, seen to fail on the host strip of a
+       1938 x 1292 um outline in ``make gcr16-check-floorplan-small``
    * - D5
      - The solver stood in the clock channel, while every channel carried a
        soft blockage, so global placement would push it out. The channel
@@ -518,8 +518,9 @@ the outcomes are added from the runs.
      - At 16 lanes the tree has two stages of two levels each, and the freed
        register stands on the output path after rounding and saturation, so
        the output delay stays 523 cycles.
-     - the stage-slack report on ``gcr16``'s first placed database; the
-       testbench's ``output_delay_cycles`` figure
+     - the stage-slack report on ``gcr16``'s first placed database (``make
+       gcr16-stage-slack-place``); the testbench's ``output_delay_cycles``
+       figure
    * - D7
      - The outline estimate applied the area per cell of synthesized counts
        to placed counts. On synthesized counts the cells take about
