@@ -615,13 +615,19 @@ Checks
 placed database, the stage slack at placement, the insertion delay at three
 corners, the stage slack and utilization on the final database, the view
 check, the spare report and its fault check, the reset report, the floorplan
-check on an outline that is too small, and the scan shift run. On
+check on an outline that is too small and on a faulty floorplan, and the scan
+shift run. On
 gcr16-route-02 every one passes but the view check.
 
 * ``make gcr16-check-floorplan-small`` draws the floorplan again on a die of
   1938 x 1292 um. The check then fails on the host strip (139.7 um), the
   utilization (73.95%) and the lane groups overlapping the transform, and the
   target passes only on that failure.
+* ``make gcr16-check-floorplan-fault`` stacks the tap store on the history
+  copy, puts the ``clk`` pin inside the history copy's halo and removes the
+  Metal5 straps over the history copy, in a copy of the floorplan. The check
+  fails there on the pin edges, the clock channel and the SRAM straps, and the
+  target passes only if it fails on all three.
 * The slow timing view misses the view check on one arc (``haddr[1]``, 12 ps
   against the tolerance of 10 ps), the same cause as ``gcr``'s listed miss.
   The fast view passes.

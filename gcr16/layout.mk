@@ -46,6 +46,26 @@ gcr16-check-floorplan-small:
 	  || { echo "FAIL floorplan check: no host strip miss on the small outline"; exit 1; }
 	@echo "PASS floorplan check: the outline of $(GCR16_SMALL_OUTLINE) um fails on its host strip"
 
+# FLOORPLAN CHECK ON A FAULTY FLOORPLAN
+# A copy of the floorplan with the tap store stacked on the history copy, the clk pin inside the history copy's
+# halo and the Metal5 straps over the history copy removed must fail on each of the three.
+GCR16_FAULT := build/gcr16-fault
+.PHONY: gcr16-check-floorplan-fault
+gcr16-check-floorplan-fault:
+	$(GCR16_RUN) floorplan
+	@mkdir -p $(GCR16_FAULT)
+	GCR_CHECK_DB=$(GCR16_BUILD)/2_floorplan.odb GCR_FAULT_DB=$(GCR16_FAULT)/2_floorplan.odb GCR_DESIGN=gcr16 \
+	  GCR_RESULTS=$(GCR16_FAULT) $(LAYOUT) -exit flow/gcr16/floorplan_fault.tcl > $(GCR16_FAULT)/fault.log 2>&1 \
+	  || { tail -20 $(GCR16_FAULT)/fault.log; exit 1; }
+	@if GCR_CHECK_DB=$(GCR16_FAULT)/2_floorplan.odb GCR_CHECK_STAGE=floorplan GCR_DESIGN=gcr16 GCR_RESULTS=$(GCR16_FAULT) \
+	  $(LAYOUT) -exit flow/check_floorplan.tcl > $(GCR16_FAULT)/check_floorplan.log 2>&1; then \
+	  echo "FAIL floorplan check: the faulty floorplan passed"; exit 1; fi
+	@grep -E '^(MISS|floorplan check)' $(GCR16_FAULT)/check_floorplan.log
+	@for item in rows/clock_channel rows/pin_edges supply/sram_straps; do \
+	  grep -q "^MISS  $$item " $(GCR16_FAULT)/check_floorplan.log \
+	    || { echo "FAIL floorplan check: no $$item miss on the faulty floorplan"; exit 1; }; done
+	@echo "PASS floorplan check: the faulty floorplan fails on the clock channel, the pin edges and the straps"
+
 # SCAN SHIFT
 # The shift testbench instantiates gcr, so the netlist's top module takes that name in a copy; the ports are
 # the same.
@@ -68,6 +88,7 @@ gcr16-checks:
 	$(GCR16_RUN) -k check-insertion-run check-stage-slack-run check-utilization-run check-views report-spares \
 	  check-report-spares report-reset $(GCR16_KEEP) || status=1; \
 	$(GCR16_RUN) gcr16-check-floorplan-small || status=1; \
+	$(GCR16_RUN) gcr16-check-floorplan-fault || status=1; \
 	$(GCR16_RUN) gcr16-scan-sim || status=1; \
 	exit $$status
 
