@@ -805,8 +805,38 @@ def run_video_reset(lanes):
     case.at(max(case.idle(), swap + AFTER_FIELD))
     case.read(WIN_DELAY + 4, want=400)
     case.read(STATUS, want=0)
+    if shared_copy(lanes):
+        stale_history(case)
     case.end(case.cursor + 400)
     return case
+
+
+def stale_history(case):
+    # History entries not written since the video reset read as zero, although the copy still holds the
+    # outputs from before it. Far windows with non-zero taps swap in before the frame count reaches their delays,
+    # one in the staged read slot 0 and one in the last slot, whose head comes straight from the copy. The reset
+    # leaves time for the clear and the LOAD before the field start that swaps.
+    case.at(max(case.idle() + 20, case.video_end - 520))
+    reset = case.video_reset(7, 2)
+    case.at(case.clear_end + 100)
+    delays = [990 - 90 * w for w in range(case.windows)]
+    for w, delay in enumerate(delays):
+        case.write(WIN_DELAY + 4 * w, delay)
+    for w in range(case.windows):
+        taps = [2621, -1311, 655, -2621] if w % 2 == 0 else [-1966, 983, -2293, 1311]
+        case.table(2, FIR_TAPS + WINDOW_TAPS * w, [tap & 0xFFFF for tap in taps])
+    load = case.write(CTRL, 4, timed=True, note="LOAD far windows")
+    swap = case.fill_to(load + AFTER_WRITE)
+    case.add_field()
+    case.at(max(case.idle(), swap + AFTER_FIELD))
+    for w, delay in enumerate(delays):
+        case.read(WIN_DELAY + 4 * w, want=delay)
+    case.log.append("video reset at %d, far windows %s swapped in at %d" % (reset, delays, swap))
+    if swap - reset > min(delays) - 100:
+        raise ModelError("video_reset: the far windows swap in %d samples after the reset" % (swap - reset))
+    generator = random.Random(19)
+    case.override(swap - 100, [generator.randint(-150, 150) for _ in range(max(delays) + 300)])
+    case.at(reset + max(delays) + 250)
 
 
 def run_host_reset(lanes):
