@@ -20,6 +20,16 @@ GCR16_VIEWS := $(addprefix $(GCR16_BUILD)/views/,gcr16.lef gcr16.v gcr16.sdc gcr
 gcr16-views:
 	$(GCR16_RUN) $(GCR16_VIEWS)
 
+# LAYOUT PICTURE
+# doc/images/gcr16_layout.png, with cells coloured by unit, from the final DEF.
+.PHONY: gcr16-picture
+gcr16-picture:
+	$(GCR16_RUN) $(GCR16_BUILD)/6_final.def
+	@mkdir -p build/picture
+	klayout -b -zz -r flow/picture.py -rd def_file=$(GCR16_BUILD)/6_final.def -rd png_file=doc/images/gcr16_layout.png \
+	  > build/picture/gcr16.log 2>&1 || { tail -20 build/picture/gcr16.log; exit 1; }
+	@tail -1 build/picture/gcr16.log
+
 # STAGE SLACK AT PLACEMENT
 # The tree's split over two stages is judged on the placed database as well, with ideal clocks.
 .PHONY: gcr16-stage-slack-place
