@@ -570,6 +570,21 @@ gcell edge over its track count, and 31 edges used part of the reserve. The
 sign-off's own slack, electrical and clock checks on the same database
 (gcr16-signoff-02) passed, with 0.716 ns of setup and 0.088 ns of hold.
 
+Every SRAM's read registers sit at its pin edge, and the read paths keep
+their setup slack at the slow corner on the flow's extraction:
+
+=========================  ==============  ===============
+SRAM                       Read to flop    Into the SRAM
+=========================  ==============  ===============
+Capture                    0.750 ns        7.153 ns
+History copy 0             0.833 ns        7.163 ns
+Tap store                  2.774 ns        7.219 ns
+FFT bank 0                 0.704 ns        5.241 ns
+FFT bank 1                 0.936 ns        5.264 ns
+Inverse spectrum           0.698 ns        7.046 ns
+Twiddles                   1.526 ns        7.321 ns
+=========================  ==============  ===============
+
 =================================  ==========  ==========  ==========
 Cells by unit                      Synthesis   Placement   Final
 =================================  ==========  ==========  ==========
@@ -637,6 +652,8 @@ gcr16-route-02 every one passes but the view check.
   covers a larger part of the smaller core.
 * The scan shift run passes all 16 chains, 626 or 627 flops on each ``clk``
   chain and 328 on the ``hclk`` chain.
+
+The picture shows gcr16-route-02's final database (``make gcr16-picture``).
 
 .. image:: images/gcr16_layout.png
    :alt: gcr16 layout with cells coloured by unit
