@@ -548,7 +548,8 @@ The sign-off's mutant draw on the patched RTL (``signoff run
 signoff/gcr_eco.toml --only lock,design,bench,mutants``) killed 26 of 30
 over all modules and 18 of 20 in control logic, with release 1.1's
 survivors (0, 9, 13, 18, 97 and 99; 104 set aside). The same partial
-sign-off on commit ``a5f6710``, with the two newer cases, gave the same
+sign-off with the testbench of commit ``e7f6b57``, with the two newer
+cases, gave the same
 figures and survivors, 98.36% of lines and 97.47% of branches. No drawn
 mutant falls on the revision 2 lines of the host port, so the draw says
 nothing of the new logic. Nine mutants of those lines were therefore made by hand in scratch
