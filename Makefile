@@ -213,23 +213,36 @@ endif
 
 # LATER STAGES
 # SIGN-OFF
-# The whole sign-off on the layout and views rebuilt from this checkout, then the project's own checks.
-# SIGNOFF_FLAGS may add --record or --release.
-# Release 1.1 and revision 2 are signed off side by side, each run on half the cores.
+# The whole sign-off on the layouts and views rebuilt from this checkout, then the project's own checks.
+# SIGNOFF_FLAGS may add --record or --release. Release 1.1 and revision 2 are signed off side by side, each run
+# on half the cores, and gcr16 after them on all of them, since three runs together would not fit the memory.
+# Revision 2's final DEF must first be release 1.2's, and rtl/ release 1.1's.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 7
-signoff: finish views rev2-views
+SIGNOFF_GCR16_THREADS ?= 14
+.PHONY: gcr16-layout
+gcr16-layout:
+	$(MAKE) --no-print-directory DESIGN=gcr16 finish
+	$(MAKE) --no-print-directory gcr16-views
+
+signoff: finish views rev2-views gcr16-layout
 	@mkdir -p build/signoff
+	$(MAKE) --no-print-directory check-rtl
+	$(MAKE) --no-print-directory check-rev2-def
 	signoff run signoff/gcr.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/gcr > build/signoff_gcr.log 2>&1 & \
 	  base=$$!; \
 	  signoff run signoff/gcr_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/gcr_eco \
 	    > build/signoff_gcr_eco.log 2>&1 & \
 	  eco=$$!; status=0; wait $$base || status=1; wait $$eco || status=1; \
-	  tail -40 build/signoff_gcr.log; tail -40 build/signoff_gcr_eco.log; \
+	  signoff run signoff/gcr16.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_GCR16_THREADS) --out build/signoff/gcr16 \
+	    > build/signoff_gcr16.log 2>&1 || status=1; \
+	  tail -40 build/signoff_gcr.log; tail -40 build/signoff_gcr_eco.log; tail -40 build/signoff_gcr16.log; \
 	  $(MAKE) -k check-floorplan check-insertion check-stage-slack check-utilization check-views scan-sim xcheck \
 	    SIGNOFF_SPEF=build/signoff/gcr/parasitics/slow_1p08V_125C.spef || status=1; \
 	  $(MAKE) -k rev2-checks || status=1; \
-	  tail -1 build/signoff_gcr.log; tail -1 build/signoff_gcr_eco.log; exit $$status
+	  $(MAKE) -k gcr16-checks || status=1; \
+	  $(MAKE) -k xcheck SIM_DESIGN=gcr16/design.json SIM_BUILD=build/gcr16/xcheck || status=1; \
+	  tail -1 build/signoff_gcr.log; tail -1 build/signoff_gcr_eco.log; tail -1 build/signoff_gcr16.log; exit $$status
 
 # CONTINUOUS INTEGRATION
 # Every step runs whatever the others gave, prints PASS or FAIL with its time, and the last line counts them.
@@ -243,6 +256,8 @@ CI_FUNCTION_RUN := signoff run signoff/gcr.toml --only lock,design,bench,mutants
   -j $(CI_THREADS)
 CI_FUNCTION_REV2_RUN := signoff run signoff/gcr_eco.toml --only lock,design,bench,mutants,coverage \
   --out $(CI_DIR)/function-rev2 -j $(CI_THREADS)
+CI_FUNCTION_GCR16_RUN := signoff run signoff/gcr16.toml --only lock,design,bench,mutants,coverage \
+  --out $(CI_DIR)/function-gcr16 -j $(CI_THREADS)
 CI_LANES_RTL := $(or $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/gcr.sv),rtl)
 CI_DB_place := $(BUILD)/3_place.odb
 CI_DB_cts := $(BUILD)/4_cts.odb
@@ -319,10 +334,11 @@ ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_RESULTS) $(CI_LAST_DB) $(CI_STAGE_FAILED)
 	$(call ci_background,function-rev2,$(MAKE) --no-print-directory rev2-sources && $(CI_FUNCTION_REV2_RUN))
+	$(call ci_background,function-gcr16,$(MAKE) --no-print-directory gcr16-sources && $(CI_FUNCTION_GCR16_RUN))
+	$(call ci_step,rtl-release-1.1,$(MAKE) check-rtl && $(MAKE) check-rtl-fault)
 	$(call ci_signoff,function,$(CI_FUNCTION_RUN),$(CI_DIR)/function.log,PASS|OPEN|PARTIAL)
 	$(call ci_synthesis,synthesis-$(CI_LANES_RTL),$(BUILD))
-	$(if $(filter-out 16,$(CI_LANES_RTL)),$(call ci_synthesis,synthesis-16,$(CI_DIR)/lanes16,LANES=16 BUILD=$(CI_DIR)/lanes16))
-	$(if $(filter-out 40,$(CI_LANES_RTL)),$(call ci_synthesis,synthesis-40,$(CI_DIR)/lanes40,LANES=40 BUILD=$(CI_DIR)/lanes40))
+	$(call ci_synthesis,synthesis-gcr16,build/gcr16,DESIGN=gcr16)
 	$(call ci_stage,place)
 	$(call ci_stage,cts)
 	$(call ci_stage,global-route)
@@ -331,6 +347,10 @@ ci:
 	$(call ci_step,routed-checks,test "$$(cat $(CI_LAST_DB) 2>/dev/null)" = $(CI_DB_finish) && $(MAKE) ci-routed)
 	$(call ci_step,rev2-base-check,$(MAKE) check-base-fault)
 	$(call ci_step,rev2-eco,test "$$(cat $(CI_LAST_DB) 2>/dev/null)" = $(CI_DB_finish) && $(MAKE) rev2-eco && $(MAKE) ci-rev2-routed)
+	$(call ci_step,rev2-def,$(MAKE) check-rev2-def && $(MAKE) check-rev2-def-fault)
+	$(call ci_step,gcr16-route,$(MAKE) DESIGN=gcr16 finish)
+	$(call ci_step,gcr16-routed-checks,$(MAKE) DESIGN=gcr16 ci-routed)
+	$(call ci_step,gcr16-floorplan,$(MAKE) DESIGN=gcr16 check-floorplan-run && $(MAKE) gcr16-check-floorplan-small)
 	$(call ci_background,rev2-equivalence,grep -q '^PASS rev2-eco' $(CI_RESULTS) && $(MAKE) equivalence-rev2)
 	$(call ci_signoff,early,$(MAKE) early,$(BUILD)/early.log,PARTIAL)
 	$(call ci_step,check-floorplan,$(MAKE) check-floorplan)
@@ -344,6 +364,7 @@ ci:
 	$(call ci_step,rev2-bench-on-rev1,$(MAKE) rev2-bench-rev1)
 	$(call ci_background_wait,rev2-equivalence,)
 	$(call ci_background_wait,function-rev2,PASS|OPEN|PARTIAL)
+	$(call ci_background_wait,function-gcr16,PASS|OPEN|PARTIAL)
 	@passed=$$(grep -c '^PASS' $(CI_RESULTS)); failed=$$(grep -c '^FAIL' $(CI_RESULTS)); \
 	  open=$$(grep -c '^OPEN' $(CI_RESULTS)); echo "open items listed in signoff/pending: $$open"; \
 	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
@@ -373,14 +394,14 @@ ci-routed: $(BUILD)/6_final.rpt
 	    value=$$(awk -v key=$$figure '$$1 == key {print $$2}' $(BUILD)/6_final.rpt); \
 	    if [ -z "$$value" ]; then echo "ci-routed: $$figure missing from the final report"; status=1; \
 	    elif awk -v v=$$value 'BEGIN {exit !(v < 0)}'; then \
-	      if echo "$$pending" | grep -q '^gcr:slack'; then echo "ci-routed: $$figure $$value ns, listed in signoff/pending"; \
+	      if echo "$$pending" | grep -q '^$(DESIGN):slack'; then echo "ci-routed: $$figure $$value ns, listed in signoff/pending"; \
 	      else echo "ci-routed: $$figure $$value ns is negative and not listed"; status=1; fi; \
 	    else echo "ci-routed: $$figure $$value ns"; fi; \
 	  done; \
 	  for report in $(BUILD)/5_2_route_drc.rpt $(BUILD)/6_final_drc.rpt; do \
 	    test -f $$report || { echo "ci-routed: $$report missing"; status=1; }; done; \
 	  violations=$$(cat $(BUILD)/5_2_route_drc.rpt $(BUILD)/6_final_drc.rpt 2>/dev/null | grep -c .); \
-	  if [ "$$violations" -ne 0 ] && ! echo "$$pending" | grep -q '^gcr:routing'; then \
+	  if [ "$$violations" -ne 0 ] && ! echo "$$pending" | grep -q '^$(DESIGN):routing'; then \
 	    echo "ci-routed: $$violations router violations not listed"; status=1; else echo "ci-routed: $$violations router violations"; fi; \
 	  exit $$status
 
