@@ -64,3 +64,4 @@ release-03,40,sign-off,0.878,,0.093,,0,108533,3124897,release-1.2.rst,whole sign
 ci-06,40,CI,0.873,0.000,0.093,,0,,,,"clean clone of ab6a92c with an empty home folder: 22 passed and 1 failed in 17 minutes (rev2-equivalence: the background make lost a content stamp's scratch file to the foreground; fixed in 7266a4e)"
 ci-07,40,CI,0.873,0.000,0.093,,0,,,,"the continuous integration run on the landing commit 40f4bb4 (a clean checkout with an empty home folder): passed in 1312 s (22 minutes), the first whole run with the per-process stamp scratch file of 7266a4e"
 drc-extra-02,40,DRC,,,,,0,,,release-1.2.rst,"the deck's extra rules on revision 2's GDS (make drc-extra-rev2; GDS rebuilt from an empty build folder on 6e220ba): 862 rules, 0 markers, 3980 s; density not checked"
+eco-05,40,ECO,,,,,0,,,eco-05.rst,"trace of the 18 markers of revision 2's scratch routing session (a scratch copy of its script on copies of the inputs): 8 minimum-area and 8 short markers on the eight pins cut off the two tapped nets, one Metal1 spacing beside one of them and the branch's duplicate Via1; the splice leaves them out and the final database has none"
