@@ -457,30 +457,31 @@ synchronizers so that the reset pins control every flop during test.
 RTL freeze
 ----------
 
-The RTL was frozen after the first full pass through routing and the whole
-sign-off (runs place-11 to route-03). The outline was fixed then from the
-synthesized area with scan at 62% utilization and 1.5 to 1:
+The RTL of ``gcr`` was frozen after the first full pass through routing and
+the whole sign-off (runs place-11 to route-03). The outline was fixed then
+from the synthesized area with scan at 62% utilization and 1.5 to 1.
+``gcr16`` has an outline of its own, fixed by the same rule from the
+synthesis of its RTL at its own freeze (commit ec82d95, 43,961 cells). The
+floorplan notes derive both.
 
-=========================  ==========================
-Item                       Value
-=========================  ==========================
-Die                        2664.165 x 1776.110 um
-Die area                   4.732 mm2
-Aspect ratio               1.500
-``LANES``                  40 (eight windows)
-=========================  ==========================
+=========================  ==========================  ==========================
+Item                       ``gcr``                     ``gcr16``
+=========================  ==========================  ==========================
+Die                        2664.165 x 1776.110 um      2112.39 x 1408.26 um
+Die area                   4.732 mm2                   2.975 mm2
+Aspect ratio               1.500                       1.500
+=========================  ==========================  ==========================
 
 Later RTL changes need a reason from a report, a review or a failing test,
-and the flow keeps this outline, so that a change of cell area shows as a
+and the flow keeps each outline, so that a change of cell area shows as a
 change of utilization.
-
-``gcr16`` has an outline of its own, fixed by the same rule at its own RTL
-freeze from its 16-lane synthesis. The floorplan notes derive it.
 
 The filter's lane select and the form of its register arrays were changed
 after freeze because of the signoff-02 report (a setup miss from
 ``slot_select`` to the lanes' ``operand_tap`` registers, and register pairs
-that the RTL comparison could not match), with the function unchanged.
+that the RTL comparison could not match), with the function unchanged. In
+``gcr16`` the history read index was formed unsigned after freeze (commit
+7bf2c3c), because synthesis warned that a negative index named no place.
 
 Revision 2
 ----------
