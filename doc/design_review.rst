@@ -434,8 +434,9 @@ them sound:
   0x10
 * the cell estimate, well under the 140,000 ceiling
 
-None of the covers below has run yet. Each row names what covers it, and
-the outcomes are added from the runs.
+Each row gives the outcome of its cover in the run named. ``gcr16`` has not
+been through the whole sign-off yet, so every cover that lies in it is
+open. The floorplan figures are in the floorplan notes, Derivative gcr16.
 
 .. list-table::
    :header-rows: 1
@@ -459,8 +460,10 @@ the outcomes are added from the runs.
        scan strip, capture SRAM, history copy, clock channel, tap store and
        twiddles, 80 um apart, every pin edge facing the band.
      - the placed floorplan picture of ``gcr16`` and the ``gcr16``
-       floorplan check (``make check-floorplan DESIGN=gcr16``); setup of
-       every SRAM read register at the slow corner in ``gcr16``'s sign-off
+       floorplan check (``make check-floorplan DESIGN=gcr16``), which
+       passes on gcr16-route-02; setup of every SRAM read register at the
+       slow corner in ``gcr16``'s sign-off, open. On the flow's extraction
+       of gcr16-route-02 the worst read path has 0.698 ns of slack.
    * - D2
      - The copy count and the tap store size were to become parameters of
        ``rtl/``. A generate scope around the tap store puts its name into
@@ -473,9 +476,10 @@ the outcomes are added from the runs.
        in ``build/gcr16/rtl`` from it, revision 2's patch and patches of its
        own (Payette-GCR specification, Derivative ``gcr16``).
      - the CI step that compares ``rtl/`` with release 1.1's recorded
-       digests (``make check-rtl``, seen to fail in ``make
-       check-rtl-fault``); release 1.1's base digest check (``make
-       check-base``)
+       digests (``make check-rtl``), seen to fail on a changed, an added
+       and a removed file in ``make check-rtl-fault``; release 1.1's base
+       digest check (``make check-base``), in CI and at the start of
+       ``make signoff``
    * - D3
      - The history copy did not sit under the window lanes. The FIR lanes
        take the west half of a lane array about 1,450 um long, while the
@@ -486,7 +490,9 @@ the outcomes are added from the runs.
        capture SRAM (one write per sample, one read per update) under the
        FIR lanes.
      - timing of the history write and read paths at the slow corner in
-       ``gcr16``'s sign-off
+       ``gcr16``'s sign-off, open. On the flow's extraction of
+       gcr16-route-02 the history copy's read path has 0.833 ns of slack
+       and its inputs 7.163 ns.
    * - D4
      - The north row is the tight one (1,818 um with 80 um gaps), yet the
        fallback moved a south-row macro. Below about 47,000 placed cells the
@@ -496,8 +502,10 @@ the outcomes are added from the runs.
      - A check of our own at RTL freeze: host strip at least 150 um wide,
        the clock channel over the middle of the south edge, and no macro
        facing another's pin edge. A fallback acts on the north row.
-     - the ``gcr16`` floorplan check, seen to fail on the host strip of a
-       1938 x 1292 um outline in ``make gcr16-check-floorplan-small``
+     - the ``gcr16`` floorplan check, seen to fail on the host strip
+       (139.7 um) of a 1938 x 1292 um outline in ``make
+       gcr16-check-floorplan-small``. On the frozen outline the strip is
+       313.9 um and the check passes (gcr16-route-02).
    * - D5
      - The solver stood in the clock channel, while every channel carried a
        soft blockage, so global placement would push it out. The channel
@@ -508,7 +516,10 @@ the outcomes are added from the runs.
        gets a region in the clock channel with a corridor for the trunk, and
        the band east of the lane array as its area needs.
      - the placed picture and the region densities in the ``gcr16``
-       floorplan notes
+       floorplan notes. The solver's region takes both sides of a 40 um
+       trunk corridor in the channel at 55%. In gcr16-route-01 371 solver
+       cells stood in the corridor, and a partial blockage keeps it empty
+       from gcr16-route-02 on.
    * - D6
      - Sixteen products need four adder levels, not six. In ``gcr``'s three
        tree stages the split at 16 lanes gives single-level stages, which
@@ -519,8 +530,10 @@ the outcomes are added from the runs.
        register stands on the output path after rounding and saturation, so
        the output delay stays 523 cycles.
      - the stage-slack report on ``gcr16``'s first placed database (``make
-       gcr16-stage-slack-place``); the testbench's ``output_delay_cycles``
-       figure
+       gcr16-stage-slack-place``). It missed by 4 ps on gcr16-place-01
+       (spread 1.004 ns, the second tree stage lowest), and gave 0.934 ns
+       placed and 0.520 ns routed on gcr16-route-02. The testbench's
+       ``output_delay_cycles`` figure for ``gcr16``, not yet recorded.
    * - D7
      - The outline estimate applied the area per cell of synthesized counts
        to placed counts. On synthesized counts the cells take about
@@ -531,8 +544,10 @@ the outcomes are added from the runs.
      - The estimate is a range from measured areas (core 2,010 to 2,070 um
        wide), neighbouring macros stand 80 um apart, the 16-lane synthesis
        fixes the outline, and the fallback acts on the north row (D4).
-     - the ``gcr16`` floorplan notes at RTL freeze; the ``gcr16`` floorplan
-       check
+     - the ``gcr16`` floorplan notes at RTL freeze. The cells came out at
+       0.93 mm2, above the estimate, so the core is 2,092 um wide, about
+       20 um over the planned range, and every row still fits. The
+       ``gcr16`` floorplan check passes on gcr16-route-02.
    * - D8
      - The 256x16 tap store is 118.78 um tall, the first macro under
        191 um, so Metal5 straps at a fixed pair pitch above about 110 um can
@@ -540,15 +555,19 @@ the outcomes are added from the runs.
      - minor
      - The straps must cross every SRAM's ``VDD!``, ``VDDARRAY!`` and
        ``VSS!`` pins, found by query or by a pitch under 110 um.
-     - the grid and LVS items of ``gcr16``'s sign-off
+     - the grid and LVS items of ``gcr16``'s sign-off, open. The floorplan
+       check finds every one of the 728 supply pin shapes of the seven
+       SRAMs crossed by a strap of its net (gcr16-route-02).
    * - D9
      - Release 1.2 is built from patches on ``rtl/``, and only release
        1.1's final DEF has a recorded digest, so a patch that applies with
        fuzz, or a flow change after the ECO, would change release 1.2
        unseen.
      - minor
-     - A digest of revision 2's final DEF, recorded from release 1.2, is
-       checked in ``make signoff``, and the patches apply with no fuzz.
+     - A digest of revision 2's final DEF, recorded from a clean rebuild of
+       release 1.2's sources, is checked in ``make signoff``, and the
+       patches apply with no fuzz.
      - the digest of revision 2's final DEF checked by ``make signoff``
-       (``make check-rev2-def``, seen to fail in ``make
-       check-rev2-def-fault``)
+       (``make check-rev2-def``), seen to fail on a DEF with one coordinate
+       1 nm larger in ``make check-rev2-def-fault``. A clean clone rebuilt
+       from an empty build folder gave the recorded digest.
