@@ -435,7 +435,7 @@ A chip team must take these from ``gcr16``'s own data, not from ``gcr``'s:
   notes. The pins keep their edges and the ``clk`` pin stays near the middle
   of the south edge, but every pin position and TopMetal1 strap position
   follows the new outline.
-* The views are its own. ``make views DESIGN=gcr16`` writes them into
+* The views are its own. ``make gcr16-views`` writes them into
   ``build/gcr16/views`` with the cell name ``gcr16``, and the committed
   abstract and slow and fast timing models are in ``views/gcr16``.
 * The supply landing points follow the same scheme as ``gcr``'s (TopMetal2
@@ -455,6 +455,36 @@ Software sees these differences:
 * Updates and placements take fewer cycles (Payette-GCR specification,
   Update timing).
 
-No figure of ``gcr16``'s layout, timing, supply drop or views is given here
-yet, because its layout and sign-off have not run. Each will be added with
-the run that made it.
+The figures below are from run gcr16-route-02, whose final database wrote
+the committed views. Positions are measured from the die origin, as for
+``gcr``, and every signal pin is the same 0.2 x 0.72 um rectangle.
+
+==========================  ===================================================
+Item                        ``gcr16``
+==========================  ===================================================
+Die                         2112.39 x 1408.26 um (2.975 mm2)
+Core                        2091.84 x 1383.48 um at (10.08, 11.34) um
+West pins, Metal3           601.0 to 905.1 um
+East pins, Metal3           393.5 to 572.5 um
+North pins, Metal2          10.1 to 283.7 um (``hclk`` at 276.0 um)
+South pins, Metal2          scan pins 10.1 to 69.6 um, ``clk`` at 1056.0 um
+``VSS`` TopMetal1 straps    28 at x = 40.08 + 75.6 k um, y = 11.1 to 1395.0 um
+``VDD`` TopMetal1 straps    27 at x = 77.88 + 75.6 k um, y = 11.1 to 1395.0 um
+Landing points              216 on ``VDD`` and 196 on ``VSS``
+``clk`` insertion delay     1.874 ns slow, 1.195 ns typical, 0.807 ns fast
+==========================  ===================================================
+
+The insertion delay is the flow's own figure on its extraction, not yet the
+sign-off's (``make check-insertion``). The landing points follow the
+TopMetal2 scheme of Supplies above on ``gcr16``'s straps. Each supply also
+has one short TopMetal1 piece in its pin near the west edge (about 23 um
+long, ``VDD`` at x = 17.6 um and ``VSS`` at x = 24.4 um, near y = 382 um).
+They carry no landing point, and the floorplan notes do not yet explain
+them.
+
+``gcr16`` is not signed off yet. The sign-off's slack, electrical and clock
+checks passed on gcr16-route-02 (gcr16-signoff-02), and no whole sign-off
+has run on it, so its drop at the landing points is not given. Its slow timing
+view misses the view check on one arc (``haddr[1]``, 12 ps against the
+10 ps tolerance), for the cause given for ``gcr`` under Known limits and
+misses, and the fast view passes.
