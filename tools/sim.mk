@@ -18,9 +18,9 @@ SIM_TESTS := $(shell $(call read_design," ".join(p.split("=")[1] for p in design
 SIM_PERIOD := $(shell $(call read_design,design["clocks"][0]["period_ns"]))
 SIM_BENCH := $(shell $(call read_design," ".join(design["bench"]["files"])))
 SIM_RTL := $(patsubst rtl/%,$(SIM_RTL_DIR)/%,$(SIM_DESIGN_FILES))
+SIM_MACROS := $(shell $(call read_design," ".join(design["macros"])))
 SIM_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(foreach size,1024x16 1024x32 1024x64 512x16 512x32,$(SRAM_MODEL_DIR)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
-  $(CLOCK_GATE_MODEL)
+  $(foreach macro,$(SIM_MACROS),$(SRAM_MODEL_DIR)/$(macro).v) $(CLOCK_GATE_MODEL)
 SIM_SOURCES := -DFUNCTIONAL --timescale 1ns/1ps $(SIM_MODELS) $(SIM_RTL)
 
 # TWO-STATE BUILD
@@ -58,9 +58,11 @@ bench-one: $(BENCH_PROGRAM)
 	@mkdir -p $(SIM_BUILD); $(call run_bench,$(TEST)); $(call bench_verdict,$(TEST))
 
 # FOUR-STATE CHECK AFTER RESET
+# A derivative names its own four-state testbench.
+XCHECK_BENCH ?= tb/gcr_xcheck_tb.sv
 xcheck:
 	mkdir -p $(SIM_BUILD)
-	@poppy sim $(SIM_SOURCES) tb/gcr_xcheck_tb.sv --top gcr_xcheck_tb > $(SIM_BUILD)/xcheck.log 2>&1; \
+	@poppy sim $(SIM_SOURCES) $(XCHECK_BENCH) --top gcr_xcheck_tb > $(SIM_BUILD)/xcheck.log 2>&1; \
 	status=$$?; \
 	grep -E '^(XCHECK|ERROR|NOTE)|checked after' $(SIM_BUILD)/xcheck.log | head -n 20; \
 	if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(SIM_BUILD)/xcheck.log; then true; \
