@@ -241,7 +241,8 @@ signoff: finish views rev2-views gcr16-layout
 	    SIGNOFF_SPEF=build/signoff/gcr/parasitics/slow_1p08V_125C.spef || status=1; \
 	  $(MAKE) -k rev2-checks || status=1; \
 	  $(MAKE) -k gcr16-checks || status=1; \
-	  $(MAKE) -k xcheck SIM_DESIGN=gcr16/design.json SIM_BUILD=build/gcr16/xcheck || status=1; \
+	  $(MAKE) -k gcr16-sources xcheck SIM_DESIGN=gcr16/design.json SIM_BUILD=build/gcr16/xcheck \
+	    XCHECK_BENCH=build/gcr16/tb/gcr_xcheck_tb.sv || status=1; \
 	  tail -1 build/signoff_gcr.log; tail -1 build/signoff_gcr_eco.log; tail -1 build/signoff_gcr16.log; exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -360,6 +361,7 @@ ci:
 	$(call ci_step,equivalence-synthesis,$(MAKE) equivalence-synth)
 	$(call ci_step,equivalence,test -s $(CI_LAST_DB) && $(MAKE) equivalence-layout EQUIVALENCE_DB=$$(cat $(CI_LAST_DB)))
 	$(call ci_step,four-state,$(MAKE) xcheck)
+	$(call ci_step,gcr16-four-state,$(MAKE) gcr16-sources && $(MAKE) xcheck SIM_DESIGN=gcr16/design.json SIM_BUILD=build/gcr16/xcheck XCHECK_BENCH=build/gcr16/tb/gcr_xcheck_tb.sv)
 	$(call ci_step,rev2-four-state,$(MAKE) xcheck SIM_DESIGN=eco/design.json SIM_BUILD=$(REV2)/bench)
 	$(call ci_step,rev2-bench-on-rev1,$(MAKE) rev2-bench-rev1)
 	$(call ci_background_wait,rev2-equivalence,)
