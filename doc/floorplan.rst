@@ -568,7 +568,11 @@ The insertion delay at the typical corner is 1.195 ns, against the cap of
 2.7 ns. The detailed router ended with no violation. Global routing left no
 gcell edge over its track count, and 31 edges used part of the reserve. The
 sign-off's own slack, electrical and clock checks on the same database
-(gcr16-signoff-02) passed, with 0.716 ns of setup and 0.088 ns of hold.
+(gcr16-signoff-02) passed, with 0.716 ns of setup and 0.088 ns of hold. Its
+placement, macro, grid, routing, antenna and constraint checks
+(gcr16-signoff-03) and its DRC and LVS (gcr16-signoff-04, without the deck's
+extra rules or density) passed as well. The rest of the sign-off was not run
+on it.
 
 Every SRAM's read registers sit at its pin edge, and the read paths keep
 their setup slack at the slow corner on the flow's extraction:
