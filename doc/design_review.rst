@@ -434,9 +434,12 @@ them sound:
   0x10
 * the cell estimate, well under the 140,000 ceiling
 
-Each row gives the outcome of its cover in the run named. ``gcr16`` has not
-been through the whole sign-off yet, so every cover that lies in it is
-open. The floorplan figures are in the floorplan notes, Derivative gcr16.
+Each row gives the outcome of its cover in the run named. The sign-off
+covers rest on the partial runs gcr16-signoff-02 (slack, electrical and
+clock checks), gcr16-signoff-03 (placement, macro, grid, routing, antenna
+and constraints) and gcr16-signoff-04 (DRC and LVS) on gcr16-route-02. The
+whole sign-off of ``gcr16`` has not run. The floorplan figures are in the
+floorplan notes, Derivative gcr16.
 
 .. list-table::
    :header-rows: 1
@@ -462,8 +465,9 @@ open. The floorplan figures are in the floorplan notes, Derivative gcr16.
      - the placed floorplan picture of ``gcr16`` and the ``gcr16``
        floorplan check (``make check-floorplan DESIGN=gcr16``), which
        passes on gcr16-route-02; setup of every SRAM read register at the
-       slow corner in ``gcr16``'s sign-off, open. On the flow's extraction
-       of gcr16-route-02 the worst read path has 0.698 ns of slack.
+       slow corner in ``gcr16``'s sign-off, met in gcr16-signoff-02 (worst
+       setup of the block 0.716 ns). On the flow's extraction the worst
+       read path has 0.698 ns.
    * - D2
      - The copy count and the tap store size were to become parameters of
        ``rtl/``. A generate scope around the tap store puts its name into
@@ -490,9 +494,9 @@ open. The floorplan figures are in the floorplan notes, Derivative gcr16.
        capture SRAM (one write per sample, one read per update) under the
        FIR lanes.
      - timing of the history write and read paths at the slow corner in
-       ``gcr16``'s sign-off, open. On the flow's extraction of
-       gcr16-route-02 the history copy's read path has 0.833 ns of slack
-       and its inputs 7.163 ns.
+       ``gcr16``'s sign-off, met in gcr16-signoff-02. On the flow's
+       extraction of gcr16-route-02 the history copy's read path has
+       0.833 ns of slack and its inputs 7.163 ns.
    * - D4
      - The north row is the tight one (1,818 um with 80 um gaps), yet the
        fallback moved a south-row macro. Below about 47,000 placed cells the
@@ -555,9 +559,10 @@ open. The floorplan figures are in the floorplan notes, Derivative gcr16.
      - minor
      - The straps must cross every SRAM's ``VDD!``, ``VDDARRAY!`` and
        ``VSS!`` pins, found by query or by a pitch under 110 um.
-     - the grid and LVS items of ``gcr16``'s sign-off, open. The floorplan
-       check finds every one of the 728 supply pin shapes of the seven
-       SRAMs crossed by a strap of its net (gcr16-route-02).
+     - the grid and LVS items of ``gcr16``'s sign-off, passed in
+       gcr16-signoff-03 and gcr16-signoff-04. The floorplan check finds
+       every one of the 728 supply pin shapes of the seven SRAMs crossed by
+       a strap of its net (gcr16-route-02).
    * - D9
      - Release 1.2 is built from patches on ``rtl/``, and only release
        1.1's final DEF has a recorded digest, so a patch that applies with
