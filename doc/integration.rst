@@ -482,9 +482,12 @@ long, ``VDD`` at x = 17.6 um and ``VSS`` at x = 24.4 um, near y = 382 um).
 They carry no landing point, and the floorplan notes do not yet explain
 them.
 
-``gcr16`` is not signed off yet. The sign-off's slack, electrical and clock
-checks passed on gcr16-route-02 (gcr16-signoff-02), and no whole sign-off
-has run on it, so its drop at the landing points is not given. Its slow timing
+``gcr16`` is not signed off yet. On gcr16-route-02 the sign-off's slack,
+electrical and clock checks passed (gcr16-signoff-02), as did its
+placement, macro, grid, routing, antenna and constraint checks
+(gcr16-signoff-03) and its DRC and LVS without the deck's extra rules or
+density (gcr16-signoff-04). The rest, the drop at the landing points among
+it, has not run. Its slow timing
 view misses the view check on one arc (``haddr[1]``, 12 ps against the
 10 ps tolerance), for the cause given for ``gcr`` under Known limits and
 misses, and the fast view passes.
