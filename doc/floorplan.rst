@@ -570,9 +570,11 @@ gcell edge over its track count, and 31 edges used part of the reserve. The
 sign-off's own slack, electrical and clock checks on the same database
 (gcr16-signoff-02) passed, with 0.716 ns of setup and 0.088 ns of hold. Its
 placement, macro, grid, routing, antenna and constraint checks
-(gcr16-signoff-03) and its DRC and LVS (gcr16-signoff-04, without the deck's
-extra rules or density) passed as well. The rest of the sign-off was not run
-on it.
+(gcr16-signoff-03), its DRC and LVS (gcr16-signoff-04, without the deck's
+extra rules or density), and its power, static drop, corners and rebuilt
+views (gcr16-signoff-05) passed as well. The drop is 0.047% on ``VDD`` and
+0.034% on ``VSS`` at 32.2 mW. The function, equivalence, crossing and record
+items of the sign-off were not run here.
 
 Every SRAM's read registers sit at its pin edge, and the read paths keep
 their setup slack at the slow corner on the flow's extraction:
