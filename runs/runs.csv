@@ -65,3 +65,13 @@ ci-06,40,CI,0.873,0.000,0.093,,0,,,,"clean clone of ab6a92c with an empty home f
 ci-07,40,CI,0.873,0.000,0.093,,0,,,,"the continuous integration run on the landing commit 40f4bb4 (a clean checkout with an empty home folder): passed in 1312 s (22 minutes), the first whole run with the per-process stamp scratch file of 7266a4e"
 drc-extra-02,40,DRC,,,,,0,,,release-1.2.rst,"the deck's extra rules on revision 2's GDS (make drc-extra-rev2; GDS rebuilt from an empty build folder on 6e220ba): 862 rules, 0 markers, 3980 s; density not checked"
 eco-05,40,ECO,,,,,0,,,eco-05.rst,"trace of the 18 markers of revision 2's scratch routing session (a scratch copy of its script on copies of the inputs): 8 minimum-area and 8 short markers on the eight pins cut off the two tapped nets, one Metal1 spacing beside one of them and the branch's duplicate Via1; the splice leaves them out and the final database has none"
+gcr16-synth-01,16,synthesis,-1.20,-69.92,,,,43961,1663152,,"make synth DESIGN=gcr16 on the frozen RTL ec82d95: ideal-clock estimate; filter 28067, transform 9921, solver 3336, host 1972, capture 614, video input 17, top 34 cells"
+gcr16-place-01,16,placement,0.627,0.000,-0.133,,,50597,,,"first placed database of c81a1bb (outline 2112.39 x 1408.26 um): stage slack spread 1.004 ns with ideal clocks, 4 ps over the limit (tree_2 0.748 ns)"
+gcr16-route-01,16,final,0.722,0.000,0.084,0,0,118852,,,"c81a1bb (cells with fill) to the ECO round: 23 gcell edges in the reserve, none over capacity; 371 solver cells in the trunk corridor"
+gcr16-signoff-01,16,sign-off,0.731,,0.081,,,,,,"signoff run signoff/gcr16.toml --only slack,electrical on gcr16-route-01: both pass"
+gcr16-route-02,16,final,0.698,0.000,0.088,0,0,118222,1926880,,"e2f0234 (cells with fill; 54410 without), partial blockage in the trunk corridor: stage slack spread 0.934 ns placed, 0.520 ns routed; insertion 1.874/1.195/0.807 ns; utilization 66.58%; clean rebuild gives the same DEF"
+gcr16-signoff-02,16,sign-off,0.716,,0.088,,,,,,"signoff run signoff/gcr16.toml --only slack,electrical,clocks on gcr16-route-02: all three pass; shift setup 1.507 ns slow"
+gcr16-signoff-03,16,sign-off,,,,,,,,,"signoff run signoff/gcr16.toml --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,structure on gcr16-route-02: all nine pass"
+gcr16-signoff-04,16,sign-off,,,,,0,,,,"--only drc,lvs on copies of gcr16-route-02's DEF, GDS and netlist (a copy of signoff/gcr16.toml naming them, so CI's rebuild could not rewrite them mid-run): both pass; extra rules and density not run; SRAMs black boxes"
+gcr16-signoff-05,16,sign-off,,,,,,,,,"--only power,ir,rebuilt,parasitics,corners on gcr16-route-02 (same copy): all pass; 32.19 mW, drop 0.047% on VDD and 0.034% on VSS at the 216 and 196 supply points"
+ci-08,40,CI,0.873,0.000,0.093,,0,,,,"clean clone of 29c759b with an empty home folder: 29 passed and 0 failed in 21 minutes, with gcr16's function run, synthesis, route and routed checks, floorplan check, the rtl/ check and revision 2's DEF digest added"
