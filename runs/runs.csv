@@ -75,3 +75,4 @@ gcr16-signoff-03,16,sign-off,,,,,,,,,"signoff run signoff/gcr16.toml --only plac
 gcr16-signoff-04,16,sign-off,,,,,0,,,,"--only drc,lvs on copies of gcr16-route-02's DEF, GDS and netlist (a copy of signoff/gcr16.toml naming them, so CI's rebuild could not rewrite them mid-run): both pass; extra rules and density not run; SRAMs black boxes"
 gcr16-signoff-05,16,sign-off,,,,,,,,,"--only power,ir,rebuilt,parasitics,corners on gcr16-route-02 (same copy): all pass; 32.19 mW, drop 0.047% on VDD and 0.034% on VSS at the 216 and 196 supply points"
 ci-08,40,CI,0.873,0.000,0.093,,0,,,,"clean clone of 29c759b with an empty home folder: 29 passed and 0 failed in 21 minutes, with gcr16's function run, synthesis, route and routed checks, floorplan check, the rtl/ check and revision 2's DEF digest added"
+gcr16-signoff-06,16,sign-off,0.716,,0.088,,0,43954,1054860,gcr16-signoff-06.rst,"whole sign-off with --record on a clean clone of 7881eca, layout rebuilt from its sources: SIGNOFF PASS gcr16, 30 passed; rebuilt views equal the committed ones"

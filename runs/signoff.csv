@@ -15,6 +15,22 @@ gcr,setup_slack_ns,0.878376
 gcr,synth_cells,87854
 gcr,timed_endpoints,121403
 gcr,wire_length_um,6.329e+06
+gcr16,bench_cycles_per_sample,8
+gcr16,bench_output_delay_cycles,523
+gcr16,bench_update_cycles,49502
+gcr16,cell_area_um2,1.05486e+06
+gcr16,core_area_um2,2.89402e+06
+gcr16,die_area_um2,2.97479e+06
+gcr16,excepted_endpoints,18310
+gcr16,exceptions,22
+gcr16,hold_slack_ns,0.087866
+gcr16,max_delays_ns,9.259
+gcr16,period_ns,9.259
+gcr16,power_mw,32.1886
+gcr16,setup_slack_ns,0.715608
+gcr16,synth_cells,43954
+gcr16,timed_endpoints,57007
+gcr16,wire_length_um,3.56789e+06
 gcr_eco,bench_cycles_per_sample,8
 gcr_eco,bench_output_delay_cycles,523
 gcr_eco,bench_update_cycles,52820
