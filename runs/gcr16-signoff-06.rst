@@ -45,7 +45,7 @@ Excerpts
 
 ::
 
-  PASS  lvs          14 of 14 items passed, 1110 s
+  PASS  lvs          14 of 14 items passed, 1114 s
   PASS  drc          3 of 3 items passed, 1158 s
   PASS  rtl          7 of 7 items passed, 1306 s
           note: not a full proof: 645 of 30109 compare points rest on 20000 random cycles
