@@ -612,6 +612,80 @@ from four start states), equiv (every point) and rtl (every host register;
 1,961 datapath registers and one SRAM address bit rest on 64 random runs of
 20,000 cycles, as on release 1.1).
 
+Derivative gcr16
+----------------
+
+``gcr16`` is verified by the same testbench, built for it in
+``build/gcr16/tb`` from ``tb/gcr_tb.sv``, revision 2's patch and the
+derivative's own patch (``gcr16/gcr_tb.patch``), which instantiates
+``gcr16`` and reads ``tests/cases16``. Those cases come from the model at 16
+lanes (``tests/gen_cases.py --lanes 16 --revision 2 --out tests/cases16``)
+and are committed with it. Regenerated at 40 lanes into a scratch folder,
+the generator's files equal ``tests/cases``. The testbench sets no
+parameter, and ``gcr16/design.json`` lists the same twelve runs as
+revision 2, which run in about 13 s together.
+
+Every case of ``gcr`` runs at 16 lanes, bit-exact to the model, with
+revision 2's cases in ``reset_irq``. Windows that do not exist at 16 lanes
+are replaced by the last one (``tables`` and ``host_reset``). Three steps
+run only where every window shares one history copy:
+
+=================  ===============================================================
+Run                Derivative step
+=================  ===============================================================
+``short_windows``  both windows at delays 3, 4 and 5 in read slots 0 and 1, then
+                   992 in one slot with 3 in the other and the reverse, with tap 31
+                   set, so that the output reaches delay 1023
+``tables``         twelve tap words loaded from entry 124 across the end of the
+                   128-entry table: the four that land read back, entries 128 to
+                   135, 255, 256, 511 and 2047 read zero, and entries 0 to 7 are
+                   unchanged
+``video_reset``    a video reset, then windows at 990 and 900 with taps swapped in
+                   520 samples later, so that history older than the reset must
+                   read as zero
+=================  ===============================================================
+
+``ID`` is read as 0x4743_10_02 in ``reset_irq``.
+
+In gcr16-signoff-06 the bench gave 8 cycles per sample, 49,502 update
+cycles and a 523-cycle output delay. Coverage was 98.36% of lines (1,381 of
+1,404) and 97.47% of branches (578 of 593). Mutants: 27 of 30 caught, and 18
+of 20 in control logic, with one set aside by the sign-off's rule. Gate
+simulation passed all twelve runs on the synthesis and final netlists from
+four start states each.
+
+The ``video_reset`` step was added after the first function run, where
+mutants 101 and 107 of the history's stale-read logic survived. Both were
+reproduced in a scratch copy of the RTL, and the new step kills them. For
+the five survivors of gcr16-signoff-06 we found no test:
+
+====  ==================================================================
+#     Mutant and why no test sees it
+====  ==================================================================
+0     ``delay_write`` never reset: the clock runs during reset, so the
+      flop is cleared before any delay write can land
+9     bit 6 of the saturation count's synchronizer never reset: it shows
+      only in a read within a few ``hclk`` cycles of ``hresetn``, which
+      the specification leaves open
+17    one lane's reset taken from ``rst_n`` in test mode: it releases two
+      cycles early, while that lane's clock gates are still held
+97    the sweep's ``index < TAPS`` bound stuck at 1: it adds reads of
+      tap store rows 128 to 130, whose data no register keeps
+99    the update pipeline's clock enable stuck on: every register behind
+      the gate is refilled before it is used, so only power changes
+====  ==================================================================
+
+The four-state check runs on ``gcr16`` with its own patched testbench
+(``gcr16/gcr_xcheck_tb.patch``) and passes (1,200 ``clk`` cycles, 79 output
+strobes, 9 host transfers). It failed on a scratch copy in which the new
+``round_strobe`` register had no reset. ``make gcr16-bench`` runs the twelve
+runs two-state in the simulator.
+
+Not covered for ``gcr16``: the scan shift and floorplan checks are the
+layout's (floorplan notes), and the stage-slack limit was missed by 4 ps on
+the first placed database (gcr16-place-01) before the floorplan change of
+gcr16-route-02.
+
 Continuous integration
 ----------------------
 
