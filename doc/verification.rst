@@ -669,8 +669,8 @@ the five survivors of gcr16-signoff-06 we found no test:
       the specification leaves open
 17    one lane's reset taken from ``rst_n`` in test mode: it releases two
       cycles early, while that lane's clock gates are still held
-97    the sweep's ``index < TAPS`` bound stuck at 1: it adds reads of
-      tap store rows 128 to 130, whose data no register keeps
+97    the sweep's ``index < TAPS`` bound stuck at 1: it only adds
+      accesses to tap store rows 128 to 130, which no host access reaches
 99    the update pipeline's clock enable stuck on: every register behind
       the gate is refilled before it is used, so only power changes
 ====  ==================================================================
