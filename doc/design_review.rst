@@ -366,8 +366,10 @@ sound:
        (``rst_n`` low for over 1,000 ``hclk`` cycles with ``IRQ_ENABLE[1]``
        set, ``irq_update`` low throughout, one rise after the indicator
        clears, a fall after one write of 1 and a video write answering OKAY),
-       with cases ``clear_against_set`` and ``reset_while_pending``; ``make
-       rev2-bench-rev1`` shows each case failing on revision 1
+       with cases ``clear_against_set``, ``reset_while_pending``,
+       ``update_with_video_reset`` (both interrupt terms set in one window)
+       and ``host_reset_in_video_reset``; ``make rev2-bench-rev1`` shows
+       each case failing on revision 1
    * - E2
      - The frozen start was make's rebuild of release 1.1, not the layout
        that was released. After a tool update that moves one host cell,
@@ -435,10 +437,9 @@ them sound:
 * the cell estimate, well under the 140,000 ceiling
 
 Each row gives the outcome of its cover in the run named. The sign-off
-covers rest on the partial runs gcr16-signoff-02 (slack, electrical and
-clock checks), gcr16-signoff-03 (placement, macro, grid, routing, antenna
-and constraints) and gcr16-signoff-04 (DRC and LVS) on gcr16-route-02. The
-whole sign-off of ``gcr16`` has not run. The floorplan figures are in the
+covers rest on the whole run gcr16-signoff-06 (SIGNOFF PASS, 30 items) on a
+clean rebuild of commit ``7881eca``, after the partial runs
+gcr16-signoff-02 to 05 on gcr16-route-02. The floorplan figures are in the
 floorplan notes, Derivative gcr16.
 
 .. list-table::
@@ -465,8 +466,8 @@ floorplan notes, Derivative gcr16.
      - the placed floorplan picture of ``gcr16`` and the ``gcr16``
        floorplan check (``make check-floorplan DESIGN=gcr16``), which
        passes on gcr16-route-02; setup of every SRAM read register at the
-       slow corner in ``gcr16``'s sign-off, met in gcr16-signoff-02 (worst
-       setup of the block 0.716 ns). On the flow's extraction the worst
+       slow corner in ``gcr16``'s sign-off, met in gcr16-signoff-06 (worst
+       setup of the block 0.716 ns, a spectrum SRAM read register). On the flow's extraction the worst
        read path has 0.698 ns.
    * - D2
      - The copy count and the tap store size were to become parameters of
@@ -494,7 +495,7 @@ floorplan notes, Derivative gcr16.
        capture SRAM (one write per sample, one read per update) under the
        FIR lanes.
      - timing of the history write and read paths at the slow corner in
-       ``gcr16``'s sign-off, met in gcr16-signoff-02. On the flow's
+       ``gcr16``'s sign-off, met in gcr16-signoff-06. On the flow's
        extraction of gcr16-route-02 the history copy's read path has
        0.833 ns of slack and its inputs 7.163 ns.
    * - D4
@@ -537,7 +538,8 @@ floorplan notes, Derivative gcr16.
        gcr16-stage-slack-place``). It missed by 4 ps on gcr16-place-01
        (spread 1.004 ns, the second tree stage lowest), and gave 0.934 ns
        placed and 0.520 ns routed on gcr16-route-02. The testbench's
-       ``output_delay_cycles`` figure for ``gcr16``, not yet recorded.
+       output delay is 523 cycles in gcr16-signoff-06 (recorded in the
+       sign-off's figures).
    * - D7
      - The outline estimate applied the area per cell of synthesized counts
        to placed counts. On synthesized counts the cells take about
@@ -560,7 +562,7 @@ floorplan notes, Derivative gcr16.
      - The straps must cross every SRAM's ``VDD!``, ``VDDARRAY!`` and
        ``VSS!`` pins, found by query or by a pitch under 110 um.
      - the grid and LVS items of ``gcr16``'s sign-off, passed in
-       gcr16-signoff-03 and gcr16-signoff-04. The floorplan check finds
+       gcr16-signoff-06 (and before in gcr16-signoff-03 and 04). The floorplan check finds
        every one of the 728 supply pin shapes of the seven SRAMs crossed by
        a strap of its net (gcr16-route-02).
    * - D9
