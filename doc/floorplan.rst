@@ -438,8 +438,11 @@ Derivative gcr16
 256x16 tap store, so it carries seven SRAMs. It runs the common flow with
 ``DESIGN=gcr16`` (``make place DESIGN=gcr16`` and so on) in ``build/gcr16``.
 Its settings and floorplan stand in ``flow/gcr16``, and the other stages and
-checks are the common scripts. ``gcr16/layout.mk`` adds the targets for its
-views, own checks and scan shift run.
+checks are the common scripts. The clock tree and the ECO round needed no
+script of their own: the common ones read the block's settings, and the
+make include would take a ``flow/gcr16/cts.tcl`` or ``eco.tcl`` if one were
+added. ``gcr16/layout.mk`` adds the targets for its views, own checks and
+scan shift run.
 
 Outline
 ~~~~~~~
@@ -448,7 +451,12 @@ The outline follows ``gcr``'s rule: the standard cells with scan and the
 macros fill 62% of the core, the die is 1.5 times as wide as tall, and the
 margin is 10 um. The RTL was frozen at commit ec82d95, and its synthesis
 (43,961 cells) gave the area below. The outline is fixed in
-``flow/gcr16/config.tcl``.
+``flow/gcr16/config.tcl``. The only RTL change after the freeze (7bf2c3c,
+an unsigned cast of the history read index) gives the same netlist.
+
+At the freeze ``gcr16``'s outline is 2112.39 um wide and 1408.26 um tall,
+and the sign-off reports ``die_area_um2`` = 2.97479e+06 (gcr16-signoff-06).
+These three figures are the outline that a locked goal can hold.
 
 ================================  ======================
 Item                              Value
@@ -574,7 +582,9 @@ placement, macro, grid, routing, antenna and constraint checks
 extra rules or density), and its power, static drop, corners and rebuilt
 views (gcr16-signoff-05) passed as well. The drop is 0.047% on ``VDD`` and
 0.034% on ``VSS`` at 32.2 mW. The function, equivalence, crossing and record
-items of the sign-off were not run here.
+items were not run in those partial runs. The whole sign-off
+gcr16-signoff-06 on a clean rebuild of commit ``7881eca`` then passed every
+item (``SIGNOFF PASS gcr16: 30 passed``), with the same setup and hold.
 
 Every SRAM's read registers sit at its pin edge, and the read paths keep
 their setup slack at the slow corner on the flow's extraction:
