@@ -482,12 +482,12 @@ long, ``VDD`` at x = 17.6 um and ``VSS`` at x = 24.4 um, near y = 382 um).
 They carry no landing point, and the floorplan notes do not yet explain
 them.
 
-``gcr16`` is not signed off yet. On gcr16-route-02 the sign-off's slack,
-electrical and clock checks passed (gcr16-signoff-02), as did its
-placement, macro, grid, routing, antenna and constraint checks
-(gcr16-signoff-03) and its DRC and LVS without the deck's extra rules or
-density (gcr16-signoff-04). The rest, the drop at the landing points among
-it, has not run. Its slow timing
+``gcr16`` is signed off but not released. The whole sign-off passed on a
+clean rebuild of commit ``7881eca`` (gcr16-signoff-06, 30 items, with
+``--record``) and again inside ``make signoff`` on ``f1c955b``
+(signoff-09, 31 items), the drop at the 216 and 196 landing points (0.047%
+and 0.034%) among them. The deck's extra rules and density were not run on
+its GDS. Its slow timing
 view misses the view check on one arc (``haddr[1]``, 12 ps against the
 10 ps tolerance), for the cause given for ``gcr`` under Known limits and
 misses, and the fast view passes.

@@ -736,6 +736,18 @@ equivalence            the netlist of the last database that the flow reached   
 four-state             no control output is X or Z after reset                      1 s
 =====================  ===========================================================  ======
 
+Later runs added steps. ci-08 (a clean clone of ``29c759b``, 21 minutes)
+ran 29: besides those above, ``rtl-release-1.1`` (``make check-rtl`` and its
+fault run), the function runs of revision 2 and ``gcr16`` in the
+background, ``synthesis-gcr16`` (43,961 cells, in place of the old 16-lane
+run of ``gcr``), the revision 2 ECO and its equivalence proof, ``rev2-def``
+(``make check-rev2-def`` and its fault run), ``gcr16-route`` with
+``gcr16-routed-checks`` (``gcr16``'s flow to its final database, its slack
+and router checks), ``gcr16-floorplan`` (its floorplan check, and the check
+run on a too small outline, which must fail), the spare and reset reports,
+and revision 2's four-state check. ``gcr16-four-state`` came after it, in
+commit ``bbe8c0b``.
+
 Equivalence
 ~~~~~~~~~~~
 
