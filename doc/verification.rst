@@ -746,7 +746,8 @@ run of ``gcr``), the revision 2 ECO and its equivalence proof, ``rev2-def``
 and router checks), ``gcr16-floorplan`` (its floorplan check, and the check
 run on a too small outline, which must fail), the spare and reset reports,
 and revision 2's four-state check. ``gcr16-four-state`` came after it, in
-commit ``bbe8c0b``.
+commit ``bbe8c0b``, and ci-09 (a clean clone of ``692a1a2``, 19 minutes)
+passed all 30 steps.
 
 Equivalence
 ~~~~~~~~~~~

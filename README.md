@@ -6,7 +6,9 @@ their 108 MHz clock, cancels pre-ghosts out to 4.7 us with a 64-tap FIR and
 post-ghosts from 0.22 us to 75.8 us with 32-tap recursive windows, and adapts
 its taps from the ghost cancellation reference line through a 2,048-point
 block floating point transform. It is one flat hard block in IHP SG13G2 with
-eight single-port SRAMs, built at 40 multiplier lanes (eight windows).
+eight single-port SRAMs, built at 40 multiplier lanes (eight windows). Its
+derivative `gcr16` is the same block at 16 lanes (two windows), pin for pin
+a drop-in, with seven SRAMs and its own outline.
 
 ![Routed layout, cells coloured by unit](doc/images/layout.png)
 
@@ -22,6 +24,12 @@ light grey, and the spare cell clusters are drawn in black.
 
 ## Status
 
+| Block | State | Figures from |
+|---|---|---|
+| `gcr` release 1.1 | signed off, released (commit `545442c`) | release-03, and signoff-09 below |
+| `gcr` revision 2, release 1.2 | signed off, released (commit `ab6a92c`) | release-03, and signoff-09 below |
+| `gcr16` | RTL frozen (commit `ec82d95`), routed to GDS and signed off once; not released, its outline not yet a locked goal | gcr16-signoff-06 on `7881eca`, and signoff-09 below |
+
 Release 1.2 is **signed off**: the release run release-03, a
 `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit `ab6a92c`
 in the project's place with an empty build folder, rebuilt release 1.1 and
@@ -35,6 +43,19 @@ both (30 and 31 passed). The records are
 [runs/release-1.2.rst](runs/release-1.2.rst) and
 [runs/signoff-08.rst](runs/signoff-08.rst). The own checks pass on both
 layouts in the same run, except the listed misses below.
+
+Since then the shared flow files, the make includes and the sign-off
+configurations changed for `gcr16`. `make signoff` on a clean clone of
+commit `f1c955b` (signoff-09, 72 minutes; [runs/signoff-09.rst](runs/signoff-09.rst))
+held `rtl/` to release 1.1 and revision 2's final DEF to release 1.2's
+recorded digest, rebuilt all three layouts and ended with
+
+    SIGNOFF PASS gcr: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS gcr_eco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS gcr16: 31 passed; not applicable: frozen, levels, faults
+
+Its own checks pass on all three layouts except the listed misses below.
+Later commits change only documents and run records.
 
 ### Revision 2 (release 1.2)
 
@@ -72,6 +93,37 @@ flop (kept by name as `IRQ_ENABLE[1]`), mux2, AND-OR, two inverters, two
 NOR2 and two NAND2, and one NAND2 of cluster 62. 1,602 remain in 107
 clusters (`make rev2-checks`, spare report).
 
+### Derivative `gcr16`
+
+`gcr16` has `LANES` = 16: the 64-tap FIR and two 32-tap windows, one output
+history SRAM that both windows read (in read slots 0 and 1), a 256x16 tap
+store holding 128 taps (table entries from 128 up read zero and ignore
+writes), revision 2's registers and `ID` 0x4743_10_02. The adder tree has
+two stages of two levels, and the freed register sits on the output path
+after rounding and saturation, so the output delay stays 523 cycles
+([doc/specification.rst](doc/specification.rst),
+[doc/interface.rst](doc/interface.rst)).
+
+Its RTL is built in `build/gcr16/rtl` by `make gcr16-sources` from `rtl/`,
+revision 2's patch and the derivative's patches in `gcr16/`, each applied
+with no fuzz, so `rtl/` stays byte for byte release 1.1's (`make
+check-rtl`). Its testbench runs `gcr`'s cases at 16 lanes from
+`tests/cases16` (written by the model's generator) with derivative steps
+for the shared history copy and the table's end. The layout is the common
+flow with `DESIGN=gcr16` and the block's settings and floorplan in
+`flow/gcr16` ([doc/floorplan.rst](doc/floorplan.rst), Derivative gcr16).
+
+The RTL was frozen at `ec82d95`, and the outline fixed from its synthesis
+is 2112.39 x 1408.26 um (`die_area_um2` 2.97479e+06 in gcr16-signoff-06).
+The whole sign-off gcr16-signoff-06, with `--record`, on a clean rebuild of
+`7881eca` ended with
+
+    SIGNOFF PASS gcr16: 30 passed; not applicable: frozen, levels, faults, record
+
+([runs/gcr16-signoff-06.rst](runs/gcr16-signoff-06.rst)).
+
+Its routed layout is pictured in [doc/images/gcr16_layout.png](doc/images/gcr16_layout.png).
+
 ### Open items (own checks, listed in `signoff/pending`)
 
 * `check-views` and `rev2-check-views`: one setup figure of the slow timing
@@ -80,6 +132,8 @@ clusters (`make rev2-checks`, spare report).
   tolerance, on both revisions. Cause: the model writer times each input's
   setup arc with the other data inputs at the library's 2.507 ns slew limit
   (views-04). No model figure is optimistic, and the fast model passes.
+* `gcr16-check-views`: `gcr16`'s slow model misses the same check by
+  12 ps on the same `haddr[1]` arc, with the same cause (gcr16-route-02).
 * `rev2-report-spares`: after revision 2, the host strip's north-east rows
   near (755, 1763) um lie 283 to 308 um from a free spare of six types,
   over the 250 um reach; a further change there takes its spares from
@@ -88,16 +142,32 @@ clusters (`make rev2-checks`, spare report).
 The sign-off's `rtl` check proves every output, clock and reset, and leaves
 the next states of 1,961 datapath registers and one SRAM address bit to 64
 random runs of 20,000 cycles (filter lanes, transform, solver; none in the
-host unit), on both revisions. `equiv` proves every point.
+host unit), on both revisions. `equiv` proves every point. On `gcr16` it
+leaves 645 filter lane registers of 9,660 to the same random runs
+(gcr16-signoff-06).
+
+### Open for `gcr16`
+
+* Its outline (2112.39 x 1408.26 um) is not yet a locked goal, and it has
+  no release; closure work and a release follow.
+* Spare cells take 1.31% of the cell area against the plan's 1.1%, because
+  the spare grid over the host strip and the solver covers more of the
+  smaller core (every type within 250 um of every row).
+* The stage-slack spread was 1.004 ns, 4 ps over the limit, on the first
+  placed database (gcr16-place-01), and is 0.934 ns placed and 0.520 ns
+  routed since the floorplan change of gcr16-route-02.
+* The clock tree and ECO round run the common scripts with the block's
+  settings; `gcr16` has no clock or ECO script of its own.
+* The deck's extra rules and density were not run on its GDS.
 
 | Item | State |
 |---|---|
-| Specification, interface, model, RTL, testbench | done; release 1.1's eleven bench runs and revision 2's twelve pass, bit-exact |
-| Coverage, mutants, gate simulation | pass in release-03 on both revisions (revision 2: 98.4% lines, 97.5% branches; 26/30 and 18/20 mutants; 24 gate runs on the synthesis and ECO netlists) |
-| Synthesis, floorplan, scan, spare cells, reset tree, clock tree, routing, ECO round, GDS | done at 40 lanes (route-09); revision 2 by the ECO stage (eco-04) |
-| Timing, electrical, rtl, equivalence, crossings, DRC, LVS, antenna, grid, IR, power, frozen | pass in release-03 |
-| The deck's extra rules | pass on release 1.1's GDS, run on their own (`make drc-extra`, 862 rules, 0 markers); not run on revision 2's; density not checked |
-| Hand-off views | release 1.1's in `views/`, revision 2's in `views/rev2/`, each held equal to the rebuilt ones by its configuration; the slow models miss our own view check by one figure |
+| Specification, interface, model, RTL, testbench | done; release 1.1's eleven bench runs, revision 2's twelve and `gcr16`'s twelve pass, bit-exact |
+| Coverage, mutants, gate simulation | pass in release-03 on both revisions (revision 2: 98.4% lines, 97.5% branches; 26/30 and 18/20 mutants; 24 gate runs on the synthesis and ECO netlists); `gcr16` in gcr16-signoff-06: 98.4% lines, 97.5% branches, 27/30 and 18/20 mutants, 24 gate runs |
+| Synthesis, floorplan, scan, spare cells, reset tree, clock tree, routing, ECO round, GDS | done at 40 lanes (route-09); revision 2 by the ECO stage (eco-04); `gcr16` at 16 lanes (gcr16-route-02) |
+| Timing, electrical, rtl, equivalence, crossings, DRC, LVS, antenna, grid, IR, power, frozen | pass in release-03; `gcr16`'s in gcr16-signoff-06 (frozen not applicable) |
+| The deck's extra rules | pass on release 1.1's GDS (`make drc-extra`, 862 rules, 0 markers) and on revision 2's (`make drc-extra-rev2`, drc-extra-02, 0 markers); not run on `gcr16`'s; density not checked |
+| Hand-off views | release 1.1's in `views/`, revision 2's in `views/rev2/`, `gcr16`'s in `views/gcr16/`, each held equal to the rebuilt ones by its configuration; the slow models miss our own view check by one figure |
 | Integration notes | [doc/integration.rst](doc/integration.rst) |
 
 ## Targets and results
@@ -124,18 +194,39 @@ same); release 1.0's from signoff-06 on route-06.
 | Scan | full scan, 16 chains | 20,479 flops shift clean, the new register among them | 20,479 flops, 114 of them spares | 20,365 flops |
 | Power at the workload | (reported) | 67.96 mW | 67.96 mW | 67.1 mW |
 
+`gcr16`'s figures come from gcr16-signoff-06 on `7881eca` where the
+sign-off gives them, and from the flow's own reports of gcr16-route-02
+(commit `e2f0234`, the same layout) otherwise.
+
+| Target | Limit | `gcr16` |
+|---|---|---|
+| Output rate | 8 cycles per sample | 8 (bench `workload`) |
+| Update time | under 60,000 cycles | 49,502 at placement (bench) |
+| Output delay | 64 sample periods plus at most 18 cycles, fixed | 523 cycles, fixed (bench) |
+| Bit-exact to the model | every sample | every sample in 12 runs |
+| Cells | about 70,000 at 16 lanes (estimate); at most 140,000 | 43,954 synthesized; 50,598 placed, 54,410 final without fill |
+| Setup, slow corner, 108 MHz | no negative slack | +0.716 ns (shift mode +1.507 ns) |
+| Hold, fast corner | no negative slack | +0.088 ns |
+| clk insertion delay | at most 2.7 ns | 1.874 ns slow, 1.195 typical, 0.807 fast |
+| Utilization at the outline | 62% | 62.23% at the floorplan; 66.58% routed |
+| Aspect ratio | 1.5:1, wider than tall | 1.500 (2112.39 x 1408.26 um) |
+| Static IR drop | within 3% per rail | 0.56 mV (0.047%) on VDD, 0.41 mV (0.034%) on VSS, at 216 and 196 landing points |
+| Stage slack balance | within 1.0 ns | 0.520 ns spread routed; 0.934 ns placed (1.004 ns on the first placed database, gcr16-place-01) |
+| Signals on Metal1 to Metal5 | no higher layer | met, 0 router and 0 DRC violations |
+| Scan | full scan, 16 chains | 9,719 flops shift clean, `hclk` flops on chain 15 |
+| Power at the workload | (reported) | 32.19 mW |
+
 Own checks (insertion, stage slack, utilization, floorplan, scan shift,
 four-state) ran on both layouts in release-03 (`make signoff`). The
 revision 2 register and `irq_update` meet hold at the fast corner without
 a buffer (+0.22 and +0.30 ns in the ECO stage's report).
 
-A clean-clone CI run with an empty home folder passed all 23 of its steps
-on `f3a199e` (ci-05, 55 minutes with background steps run in turn). On the
-release commit `ab6a92c` (ci-06, 17 minutes) 22 steps passed and one
-failed: revision 2's equivalence proof, run in the background, lost a
-content stamp's scratch file to the foreground steps before it started.
-Commit `7266a4e` gives each make its own scratch file; no CI run on it was
-seen to its end before this commit.
+The landing CI run on `40f4bb4`, the first with each make's own stamp
+scratch file (`7266a4e`), passed in 1,312 s (ci-07). With `gcr16`'s steps
+added, a clean-clone CI run with an empty home folder on `29c759b` passed
+all 29 steps in 21 minutes (ci-08), and on `692a1a2`, with `gcr16`'s
+four-state check added, all 30 in 19 minutes (ci-09). Later commits change
+only documents and run records.
 
 ## Release
 
@@ -144,7 +235,8 @@ Release 1.2 is commit `ab6a92c` (release-03, verdicts above;
 documents and run records.
 
 * Release 1.2: `make signoff` rebuilds release 1.1, runs the ECO and signs
-  off both; `make rev2-eco rev2-views` gives revision 2's database and views
+  off both (and `gcr16`), after holding revision 2's final DEF to the digest
+  in `eco/release-1.2.sha256`; `make rev2-eco rev2-views` gives revision 2's database and views
   alone (`build/rev2/`).
 * Release 1.1 (commit `545442c`, [runs/release-1.1.rst](runs/release-1.1.rst))
   is rebuilt from the same checkout: `make finish views` and
@@ -152,6 +244,10 @@ documents and run records.
   `eco/release-1.1.sha256`.
 * Release 1.0 is commit `ae8fe87` ([runs/release-1.0.rst](runs/release-1.0.rst));
   check out that commit and run `make signoff` there.
+
+`gcr16` has no release yet. Its RTL freeze is `ec82d95`, and it is rebuilt
+and signed off from this checkout with `make gcr16-layout` and `signoff run
+signoff/gcr16.toml`, or as part of `make signoff`.
 
 No release is tagged; releases are named by commit.
 
@@ -163,8 +259,8 @@ The project needs the installed tools listed in [tools/README.rst](tools/README.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage of both revisions; synthesis at 16 and 40 lanes; the flow at full size to the final database with its slack and router checks; the base check's fault run; revision 2's ECO stage with its router and slack checks; the early sign-off on the placed design; the floorplan and chain check; the scan shift run; the spare report and its fault check; the reset report; equivalence of synthesis, layout and revision 2's ECO netlist; the four-state check of both revisions; revision 2's new cases run on revision 1, where each must fail |
-| `make signoff` | the layout and views rebuilt to GDS, the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` for those runs) |
+| `make ci` | the test command: `rtl/` against release 1.1 and that check's fault run; lock, design, bench, mutants and coverage of `gcr`, revision 2 and `gcr16`; synthesis of `gcr` and `gcr16`; `gcr`'s flow at full size to the final database with its slack and router checks; the base check's fault run; revision 2's ECO stage with its router and slack checks, and its DEF digest with that check's fault run; `gcr16`'s flow to its final database with its slack and router checks, its floorplan check and the check's run on an outline that is too small; the early sign-off on the placed design; the floorplan and chain check; the scan shift run; the spare report and its fault check; the reset report; equivalence of synthesis, layout and revision 2's ECO netlist; the four-state check of `gcr16` and both revisions; revision 2's new cases run on revision 1, where each must fail |
+| `make signoff` | the layouts and views of `gcr`, revision 2 and `gcr16` rebuilt to GDS, the `rtl/` and revision 2 digest checks, the three whole sign-offs (`gcr` and revision 2 side by side, then `gcr16`) and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` for those runs) |
 | `make finish` | the flow to the final database `build/gcr/6_final.odb` and its GDS, ECO round included |
 | `make views` | the hand-off views in `build/gcr/views/`: GDS, LEF, slow, typical and fast Liberty, scan netlist, SPEF of three corners, SDC of both modes |
 | `make update-views` | copies the LEF and the slow and fast Liberty into `views/` after a layout change |
@@ -180,10 +276,18 @@ The project needs the installed tools listed in [tools/README.rst](tools/README.
 | `make rev2-views rev2-checks` | revision 2's hand-off views and the own checks on its layout (`make update-views-rev2` copies the views into `views/rev2/`) |
 | `make equivalence-rev2` | the ECO netlist proved equal to the patched RTL |
 | `make rev2-bench-rev1` | revision 2's new run on revision 1's RTL; passes only when every case fails there |
+| `make check-rtl` | `rtl/` against the digests of release 1.1's RTL in `eco/release-1.1-rtl.sha256` (`make check-rtl-fault`: three bad copies, each of which it must stop) |
+| `make check-rev2-def` | revision 2's final DEF against the digest in `eco/release-1.2.sha256` (`make check-rev2-def-fault`: a changed copy, which it must stop) |
+| `make drc-extra-rev2` | the deck's extra rules on revision 2's GDS |
+| `make gcr16-sources` | `gcr16`'s RTL and testbenches in `build/gcr16/` from `rtl/`, `tb/` and the patches of `eco/` and `gcr16/` |
+| `make finish DESIGN=gcr16` | `gcr16`'s flow to its final database and GDS in `build/gcr16/` (any stage takes `DESIGN=gcr16`) |
+| `make gcr16-layout` | `gcr16`'s final database and hand-off views (`make gcr16-update-views` copies them into `views/gcr16/`) |
+| `make gcr16-checks` | the own checks on `gcr16`'s layout: floorplan and chains, stage slack placed and routed, insertion, utilization, views, spares and their fault check, reset tree, the floorplan check on a too small outline, scan shift |
+| `make gcr16-bench` | `gcr16`'s twelve testbench runs in the simulator |
 | `make picture` | the layout picture above |
 | `make place` | synthesis, floorplan, scan swap and placement into `build/gcr/` |
 | `make bench` | every testbench run in the simulator |
-| `signoff run signoff/gcr.toml` | the whole sign-off of release 1.1 (`signoff/gcr_eco.toml`: revision 2's) |
+| `signoff run signoff/gcr.toml` | the whole sign-off of release 1.1 (`signoff/gcr_eco.toml`: revision 2's; `signoff/gcr16.toml`: `gcr16`'s) |
 
 `build/` is a work folder and is not committed.
 
