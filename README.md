@@ -231,8 +231,10 @@ only documents and run records.
 ## Release
 
 Release 1.2 is commit `ab6a92c` (release-03, verdicts above;
-[runs/release-1.2.rst](runs/release-1.2.rst)). Later commits change only
-documents and run records.
+[runs/release-1.2.rst](runs/release-1.2.rst)). Later commits add `gcr16`
+and change flow files and make includes that `gcr` shares with it. From
+them release 1.1's final DEF and revision 2's still rebuild with their
+recorded digests, and both still sign off (signoff-09).
 
 * Release 1.2: `make signoff` rebuilds release 1.1, runs the ECO and signs
   off both (and `gcr16`), after holding revision 2's final DEF to the digest
