@@ -105,3 +105,10 @@ max = 59999
 figure = "bench_output_delay_cycles"
 min = 512
 max = 530
+
+# OUTLINE
+# Fixed at RTL freeze: 2112.39 x 1408.26 um, 1.5 to 1, cells with scan and macros at 62% of the core.
+[[goal]]
+figure = "die_area_um2"
+min = 2974750
+max = 2974850
