@@ -112,3 +112,11 @@ gcr16-update-views: gcr16-views
 	  head -1 $(GCR16_BUILD)/views/$$view | grep -q 'Written by make views' \
 	    || { echo "$$view: its first line does not name make views"; exit 1; }; \
 	  cp $(GCR16_BUILD)/views/$$view views/gcr16/$$view; done
+
+# EXTRA RULES ON GCR16
+# The deck's extra rules, which the sign-off's configuration leaves out, run once on the derivative's final GDS,
+# as drc-extra-rev2 does for revision 2. Density is not checked.
+.PHONY: drc-extra-gcr16
+drc-extra-gcr16:
+	$(MAKE) --no-print-directory drc-extra DESIGN=gcr16 DRC_EXTRA_CONFIG=signoff/gcr16.toml \
+	  DRC_EXTRA_GDS=$(GCR16_BUILD)/6_final.gds DRC_EXTRA_BUILD=build/drc-extra-gcr16 $(GCR16_KEEP)
