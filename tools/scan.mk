@@ -11,6 +11,9 @@ SCAN_NETLIST ?=
 # Empty takes the latest stage's database; a path takes that one.
 SCAN_DB ?=
 SCAN_THREADS ?= 4
+# The testbench instantiates the design's own top and sizes its scan ports by the chains of the report.
+SCAN_TOP ?= $(DESIGN_TOP)
+SCAN_CHAINS ?= $(shell awk '$$1 ~ /^[0-9]+$$/ && $$2 ~ /^[0-9]+$$/ { count++ } END { print count + 0 }' $(SCAN_REPORT) 2>/dev/null)
 
 .PHONY: scan-sim scan-netlist
 
@@ -39,12 +42,17 @@ scan-netlist:
 	  > $(SCAN_BUILD)/netlist.log 2>&1 || { tail -20 $(SCAN_BUILD)/netlist.log; exit 1; }
 
 # SHIFT RUN
-# The chain lengths of the report are handed to the testbench, which fails on a missing one.
+# The chain lengths of the report are handed to the testbench, which fails on a missing or extra one. A chain
+# count that differs from the netlist's scan ports fails where the ports are connected.
 scan-sim: $(SCAN_CELLS) $(if $(SCAN_NETLIST),,scan-netlist)
 	@test -f $(SCAN_REPORT) || { echo "scan-sim: no chain report $(SCAN_REPORT)" >&2; exit 1; }
+	@test -n "$(SCAN_TOP)" && [ "$(SCAN_CHAINS)" -gt 0 ] 2>/dev/null \
+	  || { echo "scan-sim: no top ($(SCAN_TOP)) or no chains ($(SCAN_CHAINS))" >&2; exit 1; }
+	@echo "scan-sim: top $(SCAN_TOP), $(SCAN_CHAINS) chains, report $(SCAN_REPORT)"
 	@lengths=$$(awk '$$1 ~ /^[0-9]+$$/ && $$2 ~ /^[0-9]+$$/ { printf "+length%d=%d ", $$1, $$2 }' $(SCAN_REPORT)); \
 	start=$$(date +%s); \
 	poppy sim -DFUNCTIONAL --timescale 1ns/1ps --threads $(SCAN_THREADS) --cache $(SCAN_BUILD)/cache --top gcr_scan_tb \
+	  -DSCAN_TOP=$(SCAN_TOP) -DSCAN_CHAINS=$(SCAN_CHAINS) \
 	  $(SCAN_CELLS) $(CLOCK_GATE_MODEL) $(SCAN_SRAM_MODELS) $(or $(SCAN_NETLIST),$(SCAN_BUILD)/gcr_scan.v) tests/scan/gcr_scan_tb.sv \
 	  $$lengths > $(SCAN_BUILD)/scan_sim.log 2>&1; \
 	status=$$?; \
