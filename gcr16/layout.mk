@@ -77,15 +77,11 @@ gcr16-check-floorplan-fault:
 	@echo "PASS floorplan check: the faulty floorplan fails on the clock channel, the pin edges and the straps"
 
 # SCAN SHIFT
-# The shift testbench instantiates gcr, so the netlist's top module takes that name in a copy; the ports are
-# the same.
+# The shift testbench takes gcr16 as its top and the chains of gcr16's own report.
+GCR16_SCAN_BUILD ?= $(GCR16_BUILD)/scan
 .PHONY: gcr16-scan-sim
 gcr16-scan-sim:
-	$(GCR16_RUN) scan-netlist SCAN_BUILD=$(GCR16_BUILD)/scan
-	sed 's/^module gcr16 *(/module gcr (/' $(GCR16_BUILD)/scan/gcr_scan.v > $(GCR16_BUILD)/scan/gcr16_as_gcr.v
-	grep -q '^module gcr (' $(GCR16_BUILD)/scan/gcr16_as_gcr.v
-	$(GCR16_RUN) scan-sim SCAN_BUILD=$(GCR16_BUILD)/scan SCAN_NETLIST=$(GCR16_BUILD)/scan/gcr16_as_gcr.v \
-	  SCAN_REPORT=$(GCR16_BUILD)/3_place_chains.rpt
+	$(GCR16_RUN) scan-sim SCAN_BUILD=$(GCR16_SCAN_BUILD)
 
 # OWN CHECKS
 # Every own check of the layout on the derivative's final database, whatever the others gave.

@@ -5,8 +5,10 @@ module gcr_scan_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int CHAINS = 16;
-  localparam int MARKER_BITS = 5;
+  // The top module and its chain count come from the command line.
+  localparam int CHAINS = `SCAN_CHAINS;
+  localparam int INDEX_BITS = CHAINS > 1 ? $clog2(CHAINS) : 1;
+  localparam int MARKER_BITS = INDEX_BITS + 1;
   localparam real QUARTER_PERIOD = 10.0;
 
   // TEST PORTS
@@ -44,11 +46,11 @@ module gcr_scan_tb;
   wire hresp;
   wire irq_update;
 
-  gcr dut (.*);
+  `SCAN_TOP dut (.*);
 
   // STREAM
-  // Every chain starts with a marker (a one, then its own index in four bits, most significant first) and
-  // continues with alternating ones and zeros.
+  // Every chain starts with a marker (a one, then its own index, most significant first) and continues with
+  // alternating ones and zeros.
   function automatic logic stream_bit(int chain, int position);
     if (position == 0) begin
       return 1'b1;
@@ -89,6 +91,9 @@ module gcr_scan_tb;
         $fatal(1, "SCAN FAIL: no reported length for chain %0d", chain);
       end
       longest = reported[chain] > longest ? reported[chain] : longest;
+    end
+    if ($value$plusargs($sformatf("length%0d=%%d", CHAINS), flops)) begin
+      $fatal(1, "SCAN FAIL: a length is reported for chain %0d, beyond the %0d chains given", CHAINS, CHAINS);
     end
 
     // SHIFT
