@@ -121,6 +121,15 @@ groups = [
 ]
 groups += [("window%d" % window, "window %d" % window, shade) for window, shade in enumerate(window_shades)]
 groups += [("spare", "spare cells", 0x000000)]
+
+# The IIR windows are counted from the instance names, so the legend follows the design's lane count.
+windows = sorted({int(match.group(1)) for match in
+                  (re.match(r"^u_filter\.g_window\[(\d+)\]\.", name) for name, _, _, _, _ in components) if match})
+if not windows:
+    fail("no IIR window cells in %s" % def_file)
+if windows != list(range(len(windows))) or len(windows) > len(window_shades):
+    fail("IIR windows %s are not numbered 0 to n - 1 with n at most %d" % (windows, len(window_shades)))
+
 unit_patterns = [
     (r"^spare_", "spare"),
     (r"^u_filter\.g_window\[(\d+)\]\.", "window"),
@@ -233,7 +242,7 @@ top.shapes(outline_layer).insert(pya.DBox(*die))
 # LEGEND
 # Laid out in pixels below the die, as the view draws text at a fixed size in pixels.
 legend = [
-    [("macro", "SRAM macro"), ("fir", None), ("windows", "IIR windows 0 to %d" % (len(window_shades) - 1))],
+    [("macro", "SRAM macro"), ("fir", None), ("windows", "IIR windows 0 to %d" % windows[-1])],
     [("tree", None), ("filter", None), ("transform", None), ("solver", None)],
     [("host", None), ("capture", None), ("other", None), ("pins", "signal pins")],
     [("spare", None)],
@@ -256,7 +265,7 @@ for row, entries in enumerate(legend):
     for column, (key, text) in enumerate(entries):
         left = target.left + (column * column_px + 12) * um_per_px
         bottom = die[1] - margin - (row + 1) * row_px * um_per_px
-        parts = ["window%d" % window for window in range(len(window_shades))] if key == "windows" else [key]
+        parts = ["window%d" % window for window in windows] if key == "windows" else [key]
         for position, part in enumerate(parts):
             box = pya.DBox(left, bottom, left + swatch, bottom + swatch)
             top.shapes(swatch_layers[part]).insert(box.moved(position * swatch_pitch, 0))
@@ -283,5 +292,6 @@ for number, fill, frame, hollow in layer_styles:
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.save_image_with_options(png_file, width_px, height_px, 0, 1, 0, target, False)
-print("picture: %s, %d x %d px, %d cells by unit, %d macros, %d pins, %d fill cells left out"
-      % (png_file, width_px, height_px, len(components) - skipped - len(macros), len(macros), len(pins), skipped))
+print("picture: %s, %d x %d px, %d cells by unit, %d IIR windows, %d macros, %d pins, %d fill cells left out"
+      % (png_file, width_px, height_px, len(components) - skipped - len(macros), len(windows), len(macros), len(pins),
+         skipped))
