@@ -554,6 +554,37 @@ under the 110 um at which a fixed pitch could miss the supply pins of the
 ``VDDARRAY!`` and ``VSS!`` pin shapes of the seven SRAMs crossed by a strap
 of their supply.
 
+``gcr16`` has two short TopMetal1 pieces too, one on each net, made by the
+same channel repair of the grid generator as ``gcr``'s (Power grid above).
+They stand at the west edge, ``VDD`` at x = 17.60 um (y = 370.22 to
+393.75 um) and ``VSS`` at x = 24.44 um (y = 370.22 to 393.34 um). The
+capture SRAM stands at x = 70.08 um, east of the 60 um scan strip, and its
+40 um halo leaves row pieces 19.68 um wide between the core edge and the
+halo (x = 10.08 to 29.76 um). The first core straps lie east of them
+(``VSS`` at x = 40.08 um, ``VDD`` at 77.88 um), so those rails reach no
+strap. The generator draws a strap of each net inside the strip, removes
+the 97 row pieces below y = 378.00 um that it cannot join, and keeps the
+three rows at y = 378.00, 381.78 and 385.56 um under the first full row.
+The ``VDD`` piece lands on the rails at y = 378.00, 385.56 and 393.12 um
+and the ``VSS`` piece at 381.78 and 389.34 um, and the rails at 389.34 and
+393.12 um run the whole core width, so the pieces join the three short rows
+to the rest of the grid. The lowest 7.8 um of each piece carries no via.
+
+The pieces feed 15 of the 32 scan port buffers and three fill cells in those
+rows. With their via stacks taken out of gcr16-route-02's final database in
+memory, the router's ``check_power_grid`` finds the ``VDD`` rails at
+y = 378.00 and 385.56 um cut off with 18 cell supply pins and the ``VSS``
+rail at 381.78 um with 12. With the pieces in, every shape of both nets is
+connected. A rebuild of the grid step alone on a copy of the floorplan
+database (grid-01) gives the same two pieces, and none once the three rows
+are removed as well. The pieces stay, as ``gcr``'s do, and carry no landing
+point.
+
+Because no rows remain under the capture SRAM's halo, the 32 scan port
+buffers stand about 380 um north of their pins on the south edge, in and
+just above those short rows. The shift budgets hold them (shift setup
++1.507 ns in gcr16-signoff-06), and nothing checks the distance itself.
+
 Results
 ~~~~~~~
 

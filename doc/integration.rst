@@ -421,73 +421,135 @@ The 16-lane block ``gcr16``
 ---------------------------
 
 ``gcr16`` is the block at 16 lanes, for receivers that need only two
-post-ghost windows. It is pin for pin a drop-in for ``gcr``. Port names,
-directions, widths and edges, the clocks, the resets, the port budgets, the
-scan chains (16, with chain 15 on ``hclk``) and the output delay of 523
-cycles are those of ``gcr``, so the comb filter needs no retiming and the
-chip's constraints carry over. The insertion delay of ``clk`` has the same
-2.7 ns cap. ``gcr16`` has revision 2's function from the start.
+post-ghost windows. It carries revision 2's function from the start and is
+pin for pin a drop-in for ``gcr``. A chip that already integrates ``gcr``
+keeps its connections, constraints and test program, and takes the
+outline, the supply landing points and the views from ``gcr16``'s own data.
 
-A chip team must take these from ``gcr16``'s own data, not from ``gcr``'s:
+The figures below come from the release run release-04 (``make signoff``
+on the release commit of release 1.3) unless another run is named.
 
-* The outline is its own and smaller. It is fixed at ``gcr16``'s RTL freeze
-  by the same rule (1.5 to 1, 62% utilization) and derived in the floorplan
-  notes. The pins keep their edges and the ``clk`` pin stays near the middle
-  of the south edge, but every pin position and TopMetal1 strap position
-  follows the new outline.
-* The views are its own. ``make gcr16-views`` writes them into
-  ``build/gcr16/views`` with the cell name ``gcr16``, and the committed
-  abstract and slow and fast timing models are in ``views/gcr16``.
-* The supply landing points follow the same scheme as ``gcr``'s (TopMetal2
-  straps every 180 um per net) on ``gcr16``'s own straps, and are written
-  into its sign-off configuration from its final database.
-* It holds seven SRAMs (one output history copy and a 256x16 tap store).
+What stays as in ``gcr``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+===============================  ==================================================
+Item                             In ``gcr16``
+===============================  ==================================================
+Ports                            the same names, directions and widths
+Pin edges and layers             video inputs and ``rst_n`` west on Metal3, video
+                                 outputs east on Metal3, the host port and
+                                 ``irq_update`` north on Metal2, scan pins and
+                                 ``clk`` south on Metal2; every pin the same
+                                 0.2 x 0.72 um rectangle at the die edge
+Clocks                           ``clk`` 108 MHz and ``hclk`` 50 MHz, asynchronous,
+                                 with the uncertainties of Clocks above
+Port budgets                     those of Port budgets above, in both modes; the
+                                 block uses ``gcr``'s constraint files unchanged
+Insertion delay limit            at most 2.7 ns at every corner, SRAM clock pins
+                                 included
+Output delay                     523 ``clk`` cycles from input strobe to output
+                                 strobe, so the comb filter needs no retiming
+Resets                           as in Resets above, with revision 2's rules
+Interrupt                        revision 2's (``IRQ_ENABLE[1]``), as in Interrupt
+                                 and revisions above; ``ID[7:0]`` reads 0x02
+Scan                             16 chains, chain 15 on ``hclk``, the same
+                                 ``scan_en`` and ``test_mode`` use and 25 MHz shift
+Supply scheme                    one supply pair, TopMetal1 straps 4 um wide at a
+                                 75.6 um pitch as the pins, landed by TopMetal2
+                                 straps every 180 um per net as in Supplies above
+Routing layers                   signals on Metal1 to Metal5, TopMetal2 free for
+                                 the chip
+===============================  ==================================================
+
+What differs
+~~~~~~~~~~~~
+
+===============================  ============================  =========================
+Item                             ``gcr`` (release 1.1, 1.2)     ``gcr16``
+===============================  ============================  =========================
+Die                              2664.165 x 1776.110 um        2112.39 x 1408.26 um
+                                 (4.732 mm2)                   (2.975 mm2)
+Core                             2643.84 x 1753.92 um          2091.84 x 1383.48 um
+                                 at (10.08, 11.34) um          at (10.08, 11.34) um
+West pins, Metal3                1252.9 to 1388.9 um           601.0 to 905.1 um
+East pins, Metal3                732.9 to 1067.2 um            393.5 to 572.5 um
+North pins, Metal2               10.1 to 756.0 um              10.1 to 283.7 um
+                                 (``hclk`` at 752.2 um)        (``hclk`` at 276.0 um)
+South pins, Metal2               scan pins 10.1 to             scan pins 10.1 to
+                                 169.4 um, ``clk`` at          69.6 um, ``clk`` at
+                                 1332.0 um                     1056.0 um
+Lanes and windows                40 lanes, windows 0 to 7      16 lanes, windows 0 and 1
+Taps                             320                           128
+Post-ghost reach                 3 to 1023 samples, eight      3 to 1023 samples, two
+                                 windows of 32 taps            windows of 32 taps
+SRAMs                            eight: tap store 512x16,      seven: tap store 256x16,
+                                 two history copies            one history copy
+                                 1024x16                       1024x16
+Update time (bench)              48,971 cycles, 52,820 for     49,502 cycles for a
+                                 a placement                   placement
+``ID``                           0x4743_28_01 (revision        0x4743_10_02
+                                 1), 0x4743_28_02
+                                 (revision 2)
+``clk`` insertion delay          1.953, 1.244, 0.848 ns        1.874, 1.195, 0.807 ns
+(slow, typical, fast)
+Power at the workload            67.96 mW                      32.19 mW
+TopMetal1 straps                 35 ``VSS``, 35 ``VDD``        28 ``VSS``, 27 ``VDD``
+Landing points                   350 on each net               216 on ``VDD``, 196 on
+                                                               ``VSS``
+Static drop at the points        0.042% ``VDD``,               0.047% ``VDD``,
+                                 0.036% ``VSS``                0.034% ``VSS``
+Flops on the scan chains         20,479                        9,719
+===============================  ============================  =========================
+
+The SRAMs that both blocks hold (capture 1024x32, transform banks 1024x32,
+spectrum 1024x64, twiddles 512x32) are the same macros. ``gcr16``'s scan
+chains 0 to 13 hold 626 flops each, chain 14 holds 627 and chain 15 on
+``hclk`` holds 328, so the tester's shift count differs from ``gcr``'s.
 
 Software sees these differences:
 
-* ``ID[15:8]`` gives the lane count, and ``ID[7:0]`` reads 0x02, so the
-  revision 2 rules for ``IRQ_ENABLE[1]`` above apply.
-* Only windows 0 and 1 exist, and the tap store table is shorter
-  (Payette-GCR interface, Registers and Tables). A driver written for
-  ``gcr`` must size its window and tap loads from ``ID[15:8]``. Entries past
-  the table answer OKAY and store nothing, so a full ``gcr`` load raises no
-  error.
+* ``ID[15:8]`` gives the lane count (16). A driver sizes its window and
+  tap loads from it.
+* Only windows 0 and 1 exist. ``WIN_DELAY`` of windows 2 to 7 reads zero
+  and ignores writes, and tap store entries from 128 up read zero, answer
+  OKAY and store nothing, so a full ``gcr`` load raises no error
+  (Payette-GCR interface, Registers and Tables).
 * Updates and placements take fewer cycles (Payette-GCR specification,
   Update timing).
 
-The figures below are from run gcr16-route-02, whose final database wrote
-the committed views. Positions are measured from the die origin, as for
-``gcr``, and every signal pin is the same 0.2 x 0.72 um rectangle.
+Views to use
+~~~~~~~~~~~~
 
-==========================  ===================================================
-Item                        ``gcr16``
-==========================  ===================================================
-Die                         2112.39 x 1408.26 um (2.975 mm2)
-Core                        2091.84 x 1383.48 um at (10.08, 11.34) um
-West pins, Metal3           601.0 to 905.1 um
-East pins, Metal3           393.5 to 572.5 um
-North pins, Metal2          10.1 to 283.7 um (``hclk`` at 276.0 um)
-South pins, Metal2          scan pins 10.1 to 69.6 um, ``clk`` at 1056.0 um
-``VSS`` TopMetal1 straps    28 at x = 40.08 + 75.6 k um, y = 11.1 to 1395.0 um
-``VDD`` TopMetal1 straps    27 at x = 77.88 + 75.6 k um, y = 11.1 to 1395.0 um
-Landing points              216 on ``VDD`` and 196 on ``VSS``
-``clk`` insertion delay     1.874 ns slow, 1.195 ns typical, 0.807 ns fast
-==========================  ===================================================
+``make gcr16-views`` writes ``gcr16``'s views into ``build/gcr16/views``
+with the cell name ``gcr16``, each corner in a session of its own, in the
+same form as ``gcr``'s (Views above). A chip uses:
 
-The insertion delay is the flow's own figure on its extraction, not yet the
-sign-off's (``make check-insertion``). The landing points follow the
-TopMetal2 scheme of Supplies above on ``gcr16``'s straps. Each supply also
-has one short TopMetal1 piece in its pin near the west edge (about 23 um
-long, ``VDD`` at x = 17.6 um and ``VSS`` at x = 24.4 um, near y = 382 um).
-They carry no landing point, and the floorplan notes do not yet explain
-them.
+=================================  ==================================  ==========
+File                               Use                                 Kept
+=================================  ==================================  ==========
+``views/gcr16/gcr16.lef``          abstract for the chip's placement   committed
+                                   and routing
+``views/gcr16/gcr16_slow.lib``,    timing models for the chip's        committed
+``views/gcr16/gcr16_fast.lib``     setup and hold
+``gcr16_typical.lib``              timing at the typical corner        built
+``gcr16.gds``                      the layout for the chip's GDS       built
+``gcr16.v``                        scan netlist for the chip's         built
+                                   netlist and test program
+``gcr16_slow.spef``,               parasitics for flat timing          built
+``gcr16_typical.spef``,
+``gcr16_fast.spef``
+``gcr16.sdc``,                     the block's constraints of both     built
+``gcr16_shift.sdc``                modes
+=================================  ==================================  ==========
 
-``gcr16`` is signed off but not released. The whole sign-off passed on a
-clean rebuild of commit ``7881eca`` (gcr16-signoff-06, 30 items, with
-``--record``) and again inside ``make signoff`` on ``f1c955b``
-(signoff-09, 31 items), the drop at the 216 and 196 landing points (0.047%
-and 0.034%) among them. The deck's extra rules and density were not run on
-its GDS. Its slow timing
-view misses the view check on one arc (``haddr[1]``, 12 ps against the
-10 ps tolerance), for the cause given for ``gcr`` under Known limits and
-misses, and the fast view passes.
+``gcr``'s views must not stand in for ``gcr16``'s: the outline, the pin
+positions, the strap positions and every arc differ. The sign-off holds the
+committed views equal to the ones just built (``rebuilt``). ``gcr16``'s slow
+model misses our view check on one arc (``haddr[1]`` setup, 12 ps
+pessimistic against the 10 ps tolerance) for the cause given under Known
+limits and misses, and the fast model passes.
+
+``gcr16`` also has two short TopMetal1 pieces in its supply pins near the
+west edge (``VDD`` at x = 17.6 um and ``VSS`` at x = 24.4 um, about 23 um
+long near y = 382 um). They need no landing point (floorplan notes,
+Derivative gcr16).
