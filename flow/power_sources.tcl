@@ -19,8 +19,8 @@ set core [$block getCoreArea]
 set core_height [expr {double([$core yMax] - [$core yMin]) / $units}]
 
 # LANDING POINTS
-# Only straps that run over most of the core take a chip strap, and the two short TopMetal1 pieces of VDD
-# do not.
+# Only straps that run over most of the core take a chip strap, and the short TopMetal1 pieces beside
+# macro halos do not.
 foreach net_name {VDD VSS} {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
