@@ -356,6 +356,7 @@ ci:
 	$(call ci_signoff,early,$(MAKE) early,$(BUILD)/early.log,PARTIAL)
 	$(call ci_step,check-floorplan,$(MAKE) check-floorplan)
 	$(call ci_step,scan-shift,$(MAKE) scan-sim)
+	$(call ci_step,gcr16-scan-shift,$(MAKE) gcr16-scan-sim)
 	$(call ci_step,spares,$(MAKE) report-spares check-report-spares)
 	$(call ci_step,reset-tree,$(MAKE) report-reset)
 	$(call ci_step,equivalence-synthesis,$(MAKE) equivalence-synth)
