@@ -1,9 +1,10 @@
 --- a/tb/gcr_tb.sv
 +++ b/tb/gcr_tb.sv
-@@ -40,18 +40,23 @@
+@@ -40,18 +40,24 @@
    localparam logic [11:0] ADDRESS_ID = 12'h000;
    localparam logic [11:0] ADDRESS_IRQ_STATUS = 12'h004;
    localparam logic [11:0] ADDRESS_IRQ_ENABLE = 12'h008;
++  localparam logic [11:0] ADDRESS_UPDATE_COUNT = 12'h00C;
 +  localparam logic [11:0] ADDRESS_HOST_STATUS = 12'h018;
    localparam logic [11:0] ADDRESS_CTRL = 12'h100;
    localparam logic [11:0] ADDRESS_MU = 12'h104;
@@ -24,7 +25,7 @@
    localparam logic [7:0] OP_VIDEO_RESET = 8'h03;
    localparam logic [7:0] OP_HOST_RESET = 8'h04;
    localparam logic [7:0] OP_IRQ = 8'h05;
-@@ -81,6 +86,39 @@
+@@ -81,6 +87,44 @@
    localparam int OWN_MU_READ = 10;
    localparam int RELEASE_STEPS = 7;
  
@@ -32,7 +33,7 @@
 +  // Its video resets start 7 clk cycles after a strobe and last 8n + 2 cycles, which keeps both of their
 +  // edges clear of output strobes and of the strobe that decides the first one taken.
 +  localparam string RESET_IRQ_TEST = "reset_irq";
-+  localparam int RESET_IRQ_SAMPLES = 35600;
++  localparam int RESET_IRQ_SAMPLES = 34100;
 +  localparam int UNCHECKED_TAIL = 80;           // last samples without an expected output
 +  localparam int RESET_OFFSET = 7;              // clk cycles after the strobe of the reset's sample
 +  localparam int LONG_RESET = 2162;             // clk cycles, over 1,000 hclk cycles
@@ -45,12 +46,17 @@
 +  localparam int AFTER_HOST_SAMPLE = 900;
 +  localparam int HOST_INSIDE_SAMPLE = 1000;
 +  localparam int HOST_INSIDE_RESET = 1042;      // clk cycles, about 480 hclk cycles
-+  localparam int UPDATE_RESET_SAMPLE = 35268;
-+  localparam int UPDATE_RESET = 402;            // clk cycles, about 190 hclk cycles
-+  localparam int SECOND_RESET_SAMPLE = 35400;
-+  localparam int LONG_FIELD_FROM = 2200;        // first sample of the fields that a capture can take
++  localparam int ADAPT_SAMPLE = 9450;           // ENABLE is written at this sample, after the table loads
++  localparam int LONG_FIELD_FROM = 9600;        // first sample of the eight capture fields
 +  localparam int LONG_FIELD = 2200;             // samples, room for the reference line and 2,048 more
-+  localparam int ADAPT_SAMPLE = 10000;          // ENABLE is written at this sample, after the table loads
++  localparam int SWAP_FIELD = 8800;             // samples from the last capture field start to the swap
++  // The swap changes the update-done toggle in clk cycle 270972 at both lane counts. The reset that meets it
++  // falls one cycle after a strobe, 13 ns after the second hclk edge that follows the change.
++  localparam int UPDATE_FALL_CYCLE = 270977;
++  localparam int UPDATE_RESET = 402;            // clk cycles, about 190 hclk cycles
++  localparam int HOST_OVER_SAMPLE = 33960;
++  localparam int HOST_OVER_RESET = 402;
++  localparam int HOST_OVER_EDGES = INDICATOR_EDGES + 7;   // hclk edge with rst_n high at which hresetn rises
 +  localparam int TWIDDLE_ENTRIES = 512;
 +  localparam int SPECTRUM_ENTRIES = 2048;
 +  localparam int IN_FLIGHT_LEAD = 12;           // clk cycles from a crossing's address phase to the reset
@@ -64,7 +70,7 @@
    // PORTS
    logic clk = 1'b0;
    logic rst_n = 1'b0;
-@@ -229,7 +267,7 @@
+@@ -229,7 +273,7 @@
    int first_writes = 0;
    int first_actions = 0;
    int first_skipped = 0;
@@ -73,7 +79,7 @@
  
    // HOST ACTIONS
    bit request_valid = 1'b0;                     // an action handed over and not yet started
-@@ -250,6 +288,43 @@
+@@ -250,6 +294,43 @@
    int enable_known_from = NEVER_CYCLE;
    bit status_known_clear = 1'b1;
  
@@ -117,7 +123,7 @@
    // FIGURES
    int crossing_min = NEVER_CYCLE;               // hclk cycles of an OKAY transfer that crosses to clk
    int crossing_max = 0;
-@@ -266,6 +341,11 @@
+@@ -266,6 +347,11 @@
               windows_checked, windows_missed, window_accesses);
      $display("MU read back after a refused write %0d times, dropped %0d times because the case wrote MU",
               mu_checks, mu_checks_dropped);
@@ -129,7 +135,7 @@
      if (crossing_max > 0) begin
        $display("data phases of OKAY transfers to the video domain: %0d to %0d hclk cycles", crossing_min,
                 crossing_max);
-@@ -300,6 +380,27 @@
+@@ -300,6 +386,27 @@
      end
    endfunction
  
@@ -157,7 +163,7 @@
    // CASE LOADING
    function automatic bit file_exists(input string path);
      int handle;
-@@ -351,6 +452,10 @@
+@@ -351,6 +458,10 @@
      foreach (video[i]) video[i] = {1'b1, 16'h0};
      foreach (expected[i]) expected[i] = {1'b1, 40'h0};
      foreach (actions[i]) actions[i] = {1'b1, 160'h0};
@@ -168,13 +174,17 @@
      if (!read_case_file("video.hex") || !read_case_file("expected.hex") || !read_case_file("host.hex")) begin
        return;
      end
-@@ -431,6 +536,75 @@
+@@ -431,6 +542,88 @@
               test_name, video_count, expected_count, action_count, 2.0 * clk_half);
    endfunction
  
 +  // REVISION 2 RUN: VIDEO
 +  function automatic void add_video_reset(input int sample, input int length);
-+    video_reset_start[video_reset_count] = sample_cycle(sample) + RESET_OFFSET;
++    add_video_reset_at(sample_cycle(sample) + RESET_OFFSET, length);
++  endfunction
++
++  function automatic void add_video_reset_at(input int cycle, input int length);
++    video_reset_start[video_reset_count] = cycle;
 +    video_reset_length[video_reset_count] = length;
 +    video_reset_entry[video_reset_count] = -1;
 +    video_reset_count++;
@@ -185,8 +195,8 @@
 +  function automatic void build_reset_irq();
 +    logic [31:0] seed;
 +    logic [9:0] data;
-+    int line;
-+    int field;
++    int field_begin;
++    int field_end;
 +    bit lost;
 +
 +    directed = 1'b1;
@@ -201,11 +211,14 @@
 +    add_video_reset(PENDING_SAMPLE, SHORT_RESET);
 +    add_video_reset(AFTER_HOST_SAMPLE, SHORT_RESET);
 +    add_video_reset(HOST_INSIDE_SAMPLE, HOST_INSIDE_RESET);
-+    add_video_reset(UPDATE_RESET_SAMPLE, UPDATE_RESET);
-+    add_video_reset(SECOND_RESET_SAMPLE, SHORT_RESET);
++    add_video_reset_at(UPDATE_FALL_CYCLE, UPDATE_RESET);
++    add_video_reset(HOST_OVER_SAMPLE, HOST_OVER_RESET);
 +
-+    // samples on lines of 100, in fields of 500 and then of 2,200, with both extreme values
++    // Samples on lines of 100, with both extreme values, in fields of 500 but for the eight capture fields of
++    // 2,200. The last of these runs on to the swap, which it places after the longest placement (40 lanes).
 +    seed = 32'h2545_F491;
++    field_begin = 0;
++    field_end = 500;
 +    for (int k = 0; k < RESET_IRQ_SAMPLES; k++) begin
 +      seed = seed * 32'd1103515245 + 32'd12345;
 +      data = seed[25:16];
@@ -214,9 +227,15 @@
 +      end else if (k % 41 == 7) begin
 +        data = 10'h1FF;
 +      end
-+      field = k < LONG_FIELD_FROM ? 500 : LONG_FIELD;
-+      line = k % field / 100;
-+      video[k] = {4'b0000, line == 1, k % field == 0, k % 100 == 0, data};
++      if (k == field_end) begin
++        field_begin = k;
++        if (k >= LONG_FIELD_FROM && k <= LONG_FIELD_FROM + 7 * LONG_FIELD) begin
++          field_end = k + (k == LONG_FIELD_FROM + 7 * LONG_FIELD ? SWAP_FIELD : LONG_FIELD);
++        end else begin
++          field_end = k + 1000 <= LONG_FIELD_FROM || k >= LONG_FIELD_FROM ? k + 500 : LONG_FIELD_FROM;
++        end
++      end
++      video[k] = {4'b0000, (k - field_begin) / 100 == 1, k == field_begin, k % 100 == 0, data};
 +    end
 +    video_count = RESET_IRQ_SAMPLES;
 +
@@ -244,7 +263,7 @@
    initial begin
      load_case();
      if (errors > 0) begin
-@@ -477,6 +651,11 @@
+@@ -477,6 +670,11 @@
    end
  
    always @(posedge hclk) begin
@@ -256,7 +275,7 @@
      if (!rst_n) begin
        rst_high_edges = 0;
        rst_fell = 1'b0;
-@@ -492,7 +671,7 @@
+@@ -492,7 +690,7 @@
      if (rst_high_edges == INDICATOR_EDGES + 1) begin
        if (window_access_seen) begin
          windows_checked++;
@@ -265,7 +284,7 @@
          windows_missed++;
          $display("NOTE at %0.3f ns: the case kept the bus busy through the indicator window of this video reset",
                   $realtime);
-@@ -500,6 +679,57 @@
+@@ -500,6 +698,57 @@
        window_access_seen = 1'b0;
      end
      quiet_edge = $realtime > quiet_from && $realtime < quiet_until;
@@ -323,7 +342,7 @@
    end
  
    // VIDEO PORT: outputs are read and inputs driven at the falling edge of clk
-@@ -599,7 +829,7 @@
+@@ -599,7 +848,7 @@
      if (!run_over && (end_seen || actions_over) && clk_cycle > final_cycle && next_output == expected_count
          && !request_valid && !action_busy && bus_state == BUS_IDLE && host_reset_left == 0
          && release_index >= release_length
@@ -332,7 +351,7 @@
        run_over = 1'b1;
        report_run();
      end
-@@ -650,6 +880,10 @@
+@@ -650,6 +899,10 @@
      if (op == OP_WRITE || outcome != OUTCOME_OKAY) begin
        return;
      end
@@ -343,7 +362,7 @@
      if ((data & mask) !== (expect_data & mask)) begin
        fail($sformatf("%s: read %08h, expected %08h under mask %08h", action_name(index), data, expect_data, mask));
      end
-@@ -688,8 +922,8 @@
+@@ -688,8 +941,8 @@
        OWN_ADDR_WRITE: drive_address(source, 1'b1, ADDRESS_TABLE_ADDR, OWN_TABLE_ADDR, 3'b010);
        OWN_ADDR_READ: drive_address(source, 1'b0, ADDRESS_TABLE_ADDR, '0, 3'b010);
        OWN_ADDR_CLEAR: drive_address(source, 1'b1, ADDRESS_TABLE_ADDR, '0, 3'b010);
@@ -354,7 +373,7 @@
        OWN_ENABLE_READ: drive_address(source, 1'b0, ADDRESS_IRQ_ENABLE, '0, 3'b010);
        OWN_WINDOW_READ: drive_address(source, 1'b0, ADDRESS_STATUS, '0, 3'b010);
        OWN_WINDOW_WRITE: drive_address(source, 1'b1, ADDRESS_MU, OWN_MU, 3'b010);
-@@ -723,7 +957,7 @@
+@@ -723,7 +976,7 @@
      hsize <= 3'b010;
    endtask
  
@@ -363,7 +382,7 @@
    // release must still find the value that the case left.
    task automatic drive_reset_traffic();
      hsel <= 1'b1;
-@@ -731,7 +965,7 @@
+@@ -731,7 +984,7 @@
      haddr <= ADDRESS_IRQ_ENABLE;
      hwrite <= 1'b1;
      hsize <= 3'b010;
@@ -372,7 +391,7 @@
    endtask
  
    function automatic bit own_allowed(input int cost);
-@@ -832,7 +1066,7 @@
+@@ -832,7 +1085,7 @@
      name = $sformatf("own %s of %03h", transfer_write ? "write" : "read", transfer_address);
      case (transfer_source)
        OWN_ID_READ: begin
@@ -381,7 +400,7 @@
              || data[15:8] < 16 || data[15:8] > 40 || data[9:8] != 2'b00) begin
            fail($sformatf("%s: ID read as %08h", name, data));
          end
-@@ -853,7 +1087,7 @@
+@@ -853,7 +1106,7 @@
          end
        end
        OWN_ENABLE_READ: begin
@@ -390,7 +409,7 @@
            fail({name, ": IRQ_ENABLE changed by a write offered during hresetn or by a refused write"});
          end
        end
-@@ -888,8 +1122,11 @@
+@@ -888,8 +1141,11 @@
        check_own(outcome, data);
        return;
      end
@@ -403,7 +422,7 @@
        if (transfer_data[0]) begin
          enable_known_from = hclk_cycle;
        end else begin
-@@ -976,7 +1213,10 @@
+@@ -976,7 +1232,10 @@
        enable_may_be_set = 1'b0;
        enable_clear_due = 1'b0;
        enable_known_from = NEVER_CYCLE;
@@ -415,7 +434,7 @@
        irq_seen = 1'b0;
      end else begin
        if (accepted) begin
-@@ -1002,7 +1242,7 @@
+@@ -1002,7 +1261,7 @@
        end
  
        // interrupt
@@ -424,7 +443,7 @@
          if (!enable_may_be_set) begin
            fail("irq_update rose while IRQ_ENABLE[0] was clear");
          end else if (status_known_clear) begin
-@@ -1014,6 +1254,26 @@
+@@ -1014,6 +1273,26 @@
        end else if (hclk_cycle - 1 >= enable_known_from && irq_update === 1'b0) begin
          status_known_clear = 1'b1;
        end
@@ -451,7 +470,7 @@
        irq_seen = irq_update === 1'b1;
        if (enable_clear_due) begin
          enable_may_be_set = 1'b0;
-@@ -1036,7 +1296,7 @@
+@@ -1036,7 +1315,7 @@
        end else begin
          drive_reset_traffic();
        end
@@ -460,7 +479,7 @@
        case (bus_state)
          BUS_IDLE: start_next();
          BUS_ADDRESS: begin
-@@ -1119,4 +1379,418 @@
+@@ -1119,4 +1398,441 @@
      actions_over = 1'b1;
    end
  
@@ -812,10 +831,11 @@
 +    repeat (2) @(negedge hclk);
 +    check_irq_edge(1'b0, rises + 1, "the write of 1 after the rise");
 +
-+    // Both status bits set: an update ends, then a video reset follows before either bit is cleared. The
-+    // tables are loaded with zeros first, so that the transform gives a known response in four states.
++    // The run's one update. The tables are loaded with zeros first, so that the transform gives a known
++    // response in four states.
 +    start_case("update_with_video_reset");
 +    host_write(ADDRESS_IRQ_ENABLE, 32'h3, RESP_OKAY);
++    host_read(ADDRESS_IRQ_ENABLE, 32'h3, 32'hFFFF_FFFF);
 +    host_read(ADDRESS_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
 +    // The solver is still clearing the tap store after the last video reset, and table accesses wait for it.
 +    start = hclk_cycle;
@@ -832,41 +852,63 @@
 +    update_open = 1'b1;
 +    host_write(ADDRESS_CTRL, 32'h1, RESP_OKAY);
 +    rises = irq_rises;
-+    while (irq_update !== 1'b1 && clk_cycle < video_reset_start[7] - IN_FLIGHT_LEAD) @(negedge hclk);
-+    case_check(irq_update === 1'b1, "no update-done interrupt before the video reset that should follow it");
++    check_ahead_of(7);
++    while (rst_n || video_reset_next != 7) @(negedge hclk);
++    case_check(irq_rises == rises, "irq_update rose before rst_n fell on the update-done toggle");
++
++    // rst_n falls after the toggle change has passed two stages of its synchronizer, the last fall that lets the
++    // event through. UPDATE_DONE and UPDATE_COUNT take it at the edge at which the indicator sets, one edge
++    // ahead of VIDEO_RESET. The write of 1 to UPDATE_DONE ends its data phase one edge later, when the reset's
++    // own change of the toggle reaches the comparison, and must win.
++    start_case("update_meets_video_reset");
++    while (fall_edges < INDICATOR_SET_EDGES - 1) @(negedge hclk);
++    case_check(irq_update === 1'b0, "irq_update high before the event was counted");
 +    note_update_done();
 +    update_cycle = hclk_cycle;
-+    host_read(ADDRESS_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF);
-+    wait_indicator_set(7);
-+    $display("update-done interrupt in hclk cycle %0d, video reset indicator set in hclk cycle %0d",
-+             update_cycle, hclk_cycle - fall_edges + INDICATOR_SET_EDGES - 1);
-+    host_read(ADDRESS_IRQ_STATUS, 32'h3, 32'hFFFF_FFFF);
-+    host_write(ADDRESS_IRQ_STATUS, 32'h2, RESP_OKAY);
-+    host_read(ADDRESS_IRQ_STATUS, 32'h3, 32'hFFFF_FFFF);
-+    wait_high_edges(7, SETTLED_EDGES);
-+    case_check(irq_update === 1'b1 && irq_rises == rises + 1 && irq_fall_cycle < update_cycle,
-+               "irq_update fell or rose again in the video reset with UPDATE_DONE set");
-+    host_read(ADDRESS_IRQ_STATUS, 32'h3, 32'hFFFF_FFFF);
-+    host_write(ADDRESS_IRQ_STATUS, 32'h2, RESP_OKAY);
-+    repeat (2) @(negedge hclk);
-+    case_check(irq_update === 1'b1 && irq_fall_cycle < update_cycle,
-+               "irq_update fell when IRQ_STATUS[1] was cleared with UPDATE_DONE set");
-+    host_read(ADDRESS_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF);
-+
-+    // A second video reset sets the bit again, and this time UPDATE_DONE is cleared first.
-+    check_ahead_of(8);
-+    wait_high_edges(8, SETTLED_EDGES);
-+    case_check(irq_update === 1'b1 && irq_rises == rises + 1 && irq_fall_cycle < update_cycle,
-+               "irq_update fell or rose again in the second video reset");
-+    host_read(ADDRESS_IRQ_STATUS, 32'h3, 32'hFFFF_FFFF);
 +    host_write(ADDRESS_IRQ_STATUS, 32'h1, RESP_OKAY);
-+    repeat (2) @(negedge hclk);
-+    case_check(irq_update === 1'b1 && irq_fall_cycle < update_cycle,
-+               "irq_update fell when IRQ_STATUS[0] was cleared with VIDEO_RESET set");
 +    host_read(ADDRESS_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF);
++    case_check(irq_rises == rises + 1 && irq_rise_cycle == update_cycle + 1 && irq_fall_cycle == update_cycle + 3
++               && irq_fall_edges == INDICATOR_SET_EDGES + 2,
++               $sformatf("irq_update rose %0d times, in hclk cycle %0d and fell in %0d, expected once in %0d to %0d",
++                         irq_rises - rises, irq_rise_cycle, irq_fall_cycle, update_cycle + 1, update_cycle + 3));
++    host_read(ADDRESS_UPDATE_COUNT, 32'h1, 32'hFFFF_FFFF);
++    host_write(ADDRESS_IRQ_STATUS, 32'h2, RESP_OKAY);
++    host_read(ADDRESS_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF);
++    case_check(!rst_n, "rst_n rose before the accesses inside the video reset ended");
++    wait_high_edges(7, SETTLED_EDGES);
++    check_single_rise(rises + 1, update_cycle);
++    host_read(ADDRESS_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF);
++    host_read(ADDRESS_UPDATE_COUNT, 32'h0, 32'hFFFF_FFFF);
 +    host_write(ADDRESS_IRQ_STATUS, 32'h2, RESP_OKAY);
 +    repeat (2) @(negedge hclk);
-+    check_irq_edge(1'b0, rises + 1, "the last status bit cleared");
++    check_irq_edge(1'b0, rises + 2, "the write of 1 after the rise");
++    host_read(ADDRESS_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
++
++    // hresetn falls inside a video reset and rises six edges after the indicator has cleared, so the host port
++    // never sees the indicator set after its release.
++    start_case("host_reset_over_indicator");
++    check_ahead_of(8);
++    rises = irq_rises;
++    wait_indicator_set(8);
++    host_read(ADDRESS_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF);
++    host_read(ADDRESS_HOST_STATUS, 32'h1, 32'h1);
++    #(DRIVE_DELAY);
++    hresetn <= 1'b0;
++    drive_reset_traffic();
++    wait_high_edges(8, HOST_OVER_EDGES);
++    #(DRIVE_DELAY);
++    hresetn <= 1'b1;
++    host_read(ADDRESS_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
++    case_check(access_edges == HOST_OVER_EDGES + 1,
++               $sformatf("the first read after the release was taken at edge %0d", access_edges));
++    host_read(ADDRESS_HOST_STATUS, 32'h0, 32'h1);
++    host_write(ADDRESS_IRQ_ENABLE, 32'h3, RESP_OKAY);
++    host_read(ADDRESS_IRQ_ENABLE, 32'h3, 32'hFFFF_FFFF);
++    host_write(ADDRESS_MU, 32'h8, RESP_OKAY);
++    host_read(ADDRESS_MU, 32'h8, 32'hF);
++    host_read(ADDRESS_UPDATE_COUNT, 32'h0, 32'hFFFF_FFFF);
++    repeat (SETTLED_EDGES) @(negedge hclk);
++    case_check(irq_rises == rises && irq_update === 1'b0, "irq_update rose after the host release");
 +    host_read(ADDRESS_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
 +    directed_busy = 1'b0;
 +  endtask
