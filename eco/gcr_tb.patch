@@ -25,7 +25,7 @@
    localparam logic [7:0] OP_VIDEO_RESET = 8'h03;
    localparam logic [7:0] OP_HOST_RESET = 8'h04;
    localparam logic [7:0] OP_IRQ = 8'h05;
-@@ -81,6 +87,44 @@
+@@ -81,6 +87,46 @@
    localparam int OWN_MU_READ = 10;
    localparam int RELEASE_STEPS = 7;
  
@@ -33,7 +33,7 @@
 +  // Its video resets start 7 clk cycles after a strobe and last 8n + 2 cycles, which keeps both of their
 +  // edges clear of output strobes and of the strobe that decides the first one taken.
 +  localparam string RESET_IRQ_TEST = "reset_irq";
-+  localparam int RESET_IRQ_SAMPLES = 34100;
++  localparam int RESET_IRQ_SAMPLES = 25700;       // without the table loads
 +  localparam int UNCHECKED_TAIL = 80;           // last samples without an expected output
 +  localparam int RESET_OFFSET = 7;              // clk cycles after the strobe of the reset's sample
 +  localparam int LONG_RESET = 2162;             // clk cycles, over 1,000 hclk cycles
@@ -46,15 +46,17 @@
 +  localparam int AFTER_HOST_SAMPLE = 900;
 +  localparam int HOST_INSIDE_SAMPLE = 1000;
 +  localparam int HOST_INSIDE_RESET = 1042;      // clk cycles, about 480 hclk cycles
-+  localparam int ADAPT_SAMPLE = 9450;           // ENABLE is written at this sample, after the table loads
-+  localparam int LONG_FIELD_FROM = 9600;        // first sample of the eight capture fields
-+  localparam int LONG_FIELD = 2200;             // samples, room for the reference line and 2,048 more
-+  localparam int SWAP_FIELD = 8800;             // samples from the last capture field start to the swap
-+  // The swap changes the update-done toggle in clk cycle 270972 at both lane counts. The reset that meets it
-+  // falls one cycle after a strobe, 13 ns after the second hclk edge that follows the change.
-+  localparam int UPDATE_FALL_CYCLE = 270977;
++  localparam int ADAPT_SAMPLE = 1450;           // ENABLE is written at this sample
++  localparam int LONG_FIELD_FROM = 1600;        // first sample of the eight capture fields
++  localparam int LONG_FIELD = 2100;             // samples, room for the reference line of 2,048
++  localparam int SWAP_FIELD = 8700;             // samples from the last capture field start to the swap
++  // The swap changes the update-done toggle in clk cycle 200572 at both lane counts. The reset that meets it
++  // falls 11 ns after the second hclk edge that follows the change.
++  localparam int UPDATE_FALL_CYCLE = 200575;
 +  localparam int UPDATE_RESET = 402;            // clk cycles, about 190 hclk cycles
-+  localparam int HOST_OVER_SAMPLE = 33960;
++  localparam int HOST_OVER_SAMPLE = 25560;
++  // The table loads take 64,000 clk cycles, a whole number of hclk periods, so every later edge keeps its phase.
++  localparam int TABLE_SAMPLES = 8000;
 +  localparam int HOST_OVER_RESET = 402;
 +  localparam int HOST_OVER_EDGES = INDICATOR_EDGES + 7;   // hclk edge with rst_n high at which hresetn rises
 +  localparam int TWIDDLE_ENTRIES = 512;
@@ -70,7 +72,7 @@
    // PORTS
    logic clk = 1'b0;
    logic rst_n = 1'b0;
-@@ -229,7 +273,7 @@
+@@ -229,7 +275,7 @@
    int first_writes = 0;
    int first_actions = 0;
    int first_skipped = 0;
@@ -79,7 +81,7 @@
  
    // HOST ACTIONS
    bit request_valid = 1'b0;                     // an action handed over and not yet started
-@@ -250,6 +294,43 @@
+@@ -250,6 +296,45 @@
    int enable_known_from = NEVER_CYCLE;
    bit status_known_clear = 1'b1;
  
@@ -110,6 +112,8 @@
 +
 +  // REVISION 2 RUN
 +  bit directed = 1'b0;                          // the run plays its own video and host sequence
++  logic unknown_probe;                          // never driven, so unknown only in a four-state simulator
++  int table_samples = 0;                        // TABLE_SAMPLES where the run loads the tables
 +  bit directed_busy = 1'b0;
 +  string case_label = "power-up";
 +  bit case_failed = 1'b0;
@@ -123,7 +127,7 @@
    // FIGURES
    int crossing_min = NEVER_CYCLE;               // hclk cycles of an OKAY transfer that crosses to clk
    int crossing_max = 0;
-@@ -266,6 +347,11 @@
+@@ -266,6 +351,11 @@
               windows_checked, windows_missed, window_accesses);
      $display("MU read back after a refused write %0d times, dropped %0d times because the case wrote MU",
               mu_checks, mu_checks_dropped);
@@ -135,7 +139,7 @@
      if (crossing_max > 0) begin
        $display("data phases of OKAY transfers to the video domain: %0d to %0d hclk cycles", crossing_min,
                 crossing_max);
-@@ -300,6 +386,27 @@
+@@ -300,6 +390,27 @@
      end
    endfunction
  
@@ -163,7 +167,7 @@
    // CASE LOADING
    function automatic bit file_exists(input string path);
      int handle;
-@@ -351,6 +458,10 @@
+@@ -351,6 +462,10 @@
      foreach (video[i]) video[i] = {1'b1, 16'h0};
      foreach (expected[i]) expected[i] = {1'b1, 40'h0};
      foreach (actions[i]) actions[i] = {1'b1, 160'h0};
@@ -174,7 +178,7 @@
      if (!read_case_file("video.hex") || !read_case_file("expected.hex") || !read_case_file("host.hex")) begin
        return;
      end
-@@ -431,6 +542,88 @@
+@@ -431,6 +546,98 @@
               test_name, video_count, expected_count, action_count, 2.0 * clk_half);
    endfunction
  
@@ -195,10 +199,18 @@
 +  function automatic void build_reset_irq();
 +    logic [31:0] seed;
 +    logic [9:0] data;
++    int long_from;
 +    int field_begin;
 +    int field_end;
 +    bit lost;
 +
++    // A four-state simulator would carry the macros' unknown contents through placement into the window
++    // delays and so into every output. There the tables are loaded with zeros first, and the update and all
++    // that follows it come TABLE_SAMPLES later. With two states the placement's window delays depend on the
++    // macros' start values, but every tap stays zero, so no output does.
++    if ($isunknown(unknown_probe)) begin
++      table_samples = TABLE_SAMPLES;
++    end
 +    directed = 1'b1;
 +    directed_busy = 1'b1;
 +    host_reset_left = 0;
@@ -211,15 +223,17 @@
 +    add_video_reset(PENDING_SAMPLE, SHORT_RESET);
 +    add_video_reset(AFTER_HOST_SAMPLE, SHORT_RESET);
 +    add_video_reset(HOST_INSIDE_SAMPLE, HOST_INSIDE_RESET);
-+    add_video_reset_at(UPDATE_FALL_CYCLE, UPDATE_RESET);
-+    add_video_reset(HOST_OVER_SAMPLE, HOST_OVER_RESET);
++    add_video_reset_at(UPDATE_FALL_CYCLE + FRAME * table_samples, UPDATE_RESET);
++    add_video_reset(HOST_OVER_SAMPLE + table_samples, HOST_OVER_RESET);
 +
 +    // Samples on lines of 100, with both extreme values, in fields of 500 but for the eight capture fields of
-+    // 2,200. The last of these runs on to the swap, which it places after the longest placement (40 lanes).
++    // 2,100. The last of these runs on to the swap, which it places after the longest placement (40 lanes).
++    // The reference line is the first of each field.
 +    seed = 32'h2545_F491;
++    long_from = LONG_FIELD_FROM + table_samples;
 +    field_begin = 0;
 +    field_end = 500;
-+    for (int k = 0; k < RESET_IRQ_SAMPLES; k++) begin
++    for (int k = 0; k < RESET_IRQ_SAMPLES + table_samples; k++) begin
 +      seed = seed * 32'd1103515245 + 32'd12345;
 +      data = seed[25:16];
 +      if (k % 37 == 5) begin
@@ -229,15 +243,15 @@
 +      end
 +      if (k == field_end) begin
 +        field_begin = k;
-+        if (k >= LONG_FIELD_FROM && k <= LONG_FIELD_FROM + 7 * LONG_FIELD) begin
-+          field_end = k + (k == LONG_FIELD_FROM + 7 * LONG_FIELD ? SWAP_FIELD : LONG_FIELD);
++        if (k >= long_from && k <= long_from + 7 * LONG_FIELD) begin
++          field_end = k + (k == long_from + 7 * LONG_FIELD ? SWAP_FIELD : LONG_FIELD);
 +        end else begin
-+          field_end = k + 1000 <= LONG_FIELD_FROM || k >= LONG_FIELD_FROM ? k + 500 : LONG_FIELD_FROM;
++          field_end = k + 1000 <= long_from || k >= long_from ? k + 500 : long_from;
 +        end
 +      end
-+      video[k] = {4'b0000, (k - field_begin) / 100 == 1, k == field_begin, k % 100 == 0, data};
++      video[k] = {4'b0000, k - field_begin < 100, k == field_begin, k % 100 == 0, data};
 +    end
-+    video_count = RESET_IRQ_SAMPLES;
++    video_count = RESET_IRQ_SAMPLES + table_samples;
 +
 +    expected_count = 0;
 +    for (int k = 0; k < video_count - UNCHECKED_TAIL; k++) begin
@@ -263,7 +277,7 @@
    initial begin
      load_case();
      if (errors > 0) begin
-@@ -477,6 +670,11 @@
+@@ -477,6 +684,11 @@
    end
  
    always @(posedge hclk) begin
@@ -275,7 +289,7 @@
      if (!rst_n) begin
        rst_high_edges = 0;
        rst_fell = 1'b0;
-@@ -492,7 +690,7 @@
+@@ -492,7 +704,7 @@
      if (rst_high_edges == INDICATOR_EDGES + 1) begin
        if (window_access_seen) begin
          windows_checked++;
@@ -284,7 +298,7 @@
          windows_missed++;
          $display("NOTE at %0.3f ns: the case kept the bus busy through the indicator window of this video reset",
                   $realtime);
-@@ -500,6 +698,57 @@
+@@ -500,6 +712,57 @@
        window_access_seen = 1'b0;
      end
      quiet_edge = $realtime > quiet_from && $realtime < quiet_until;
@@ -342,7 +356,7 @@
    end
  
    // VIDEO PORT: outputs are read and inputs driven at the falling edge of clk
-@@ -599,7 +848,7 @@
+@@ -599,7 +862,7 @@
      if (!run_over && (end_seen || actions_over) && clk_cycle > final_cycle && next_output == expected_count
          && !request_valid && !action_busy && bus_state == BUS_IDLE && host_reset_left == 0
          && release_index >= release_length
@@ -351,7 +365,7 @@
        run_over = 1'b1;
        report_run();
      end
-@@ -650,6 +899,10 @@
+@@ -650,6 +913,10 @@
      if (op == OP_WRITE || outcome != OUTCOME_OKAY) begin
        return;
      end
@@ -362,7 +376,7 @@
      if ((data & mask) !== (expect_data & mask)) begin
        fail($sformatf("%s: read %08h, expected %08h under mask %08h", action_name(index), data, expect_data, mask));
      end
-@@ -688,8 +941,8 @@
+@@ -688,8 +955,8 @@
        OWN_ADDR_WRITE: drive_address(source, 1'b1, ADDRESS_TABLE_ADDR, OWN_TABLE_ADDR, 3'b010);
        OWN_ADDR_READ: drive_address(source, 1'b0, ADDRESS_TABLE_ADDR, '0, 3'b010);
        OWN_ADDR_CLEAR: drive_address(source, 1'b1, ADDRESS_TABLE_ADDR, '0, 3'b010);
@@ -373,7 +387,7 @@
        OWN_ENABLE_READ: drive_address(source, 1'b0, ADDRESS_IRQ_ENABLE, '0, 3'b010);
        OWN_WINDOW_READ: drive_address(source, 1'b0, ADDRESS_STATUS, '0, 3'b010);
        OWN_WINDOW_WRITE: drive_address(source, 1'b1, ADDRESS_MU, OWN_MU, 3'b010);
-@@ -723,7 +976,7 @@
+@@ -723,7 +990,7 @@
      hsize <= 3'b010;
    endtask
  
@@ -382,7 +396,7 @@
    // release must still find the value that the case left.
    task automatic drive_reset_traffic();
      hsel <= 1'b1;
-@@ -731,7 +984,7 @@
+@@ -731,7 +998,7 @@
      haddr <= ADDRESS_IRQ_ENABLE;
      hwrite <= 1'b1;
      hsize <= 3'b010;
@@ -391,7 +405,7 @@
    endtask
  
    function automatic bit own_allowed(input int cost);
-@@ -832,7 +1085,7 @@
+@@ -832,7 +1099,7 @@
      name = $sformatf("own %s of %03h", transfer_write ? "write" : "read", transfer_address);
      case (transfer_source)
        OWN_ID_READ: begin
@@ -400,7 +414,7 @@
              || data[15:8] < 16 || data[15:8] > 40 || data[9:8] != 2'b00) begin
            fail($sformatf("%s: ID read as %08h", name, data));
          end
-@@ -853,7 +1106,7 @@
+@@ -853,7 +1120,7 @@
          end
        end
        OWN_ENABLE_READ: begin
@@ -409,7 +423,7 @@
            fail({name, ": IRQ_ENABLE changed by a write offered during hresetn or by a refused write"});
          end
        end
-@@ -888,8 +1141,11 @@
+@@ -888,8 +1155,11 @@
        check_own(outcome, data);
        return;
      end
@@ -422,7 +436,7 @@
        if (transfer_data[0]) begin
          enable_known_from = hclk_cycle;
        end else begin
-@@ -976,7 +1232,10 @@
+@@ -976,7 +1246,10 @@
        enable_may_be_set = 1'b0;
        enable_clear_due = 1'b0;
        enable_known_from = NEVER_CYCLE;
@@ -434,7 +448,7 @@
        irq_seen = 1'b0;
      end else begin
        if (accepted) begin
-@@ -1002,7 +1261,7 @@
+@@ -1002,7 +1275,7 @@
        end
  
        // interrupt
@@ -443,7 +457,7 @@
          if (!enable_may_be_set) begin
            fail("irq_update rose while IRQ_ENABLE[0] was clear");
          end else if (status_known_clear) begin
-@@ -1014,6 +1273,26 @@
+@@ -1014,6 +1287,26 @@
        end else if (hclk_cycle - 1 >= enable_known_from && irq_update === 1'b0) begin
          status_known_clear = 1'b1;
        end
@@ -470,7 +484,7 @@
        irq_seen = irq_update === 1'b1;
        if (enable_clear_due) begin
          enable_may_be_set = 1'b0;
-@@ -1036,7 +1315,7 @@
+@@ -1036,7 +1329,7 @@
        end else begin
          drive_reset_traffic();
        end
@@ -479,7 +493,7 @@
        case (bus_state)
          BUS_IDLE: start_next();
          BUS_ADDRESS: begin
-@@ -1119,4 +1398,441 @@
+@@ -1119,4 +1412,442 @@
      actions_over = 1'b1;
    end
  
@@ -831,8 +845,7 @@
 +    repeat (2) @(negedge hclk);
 +    check_irq_edge(1'b0, rises + 1, "the write of 1 after the rise");
 +
-+    // The run's one update. The tables are loaded with zeros first, so that the transform gives a known
-+    // response in four states.
++    // the run's one update
 +    start_case("update_with_video_reset");
 +    host_write(ADDRESS_IRQ_ENABLE, 32'h3, RESP_OKAY);
 +    host_read(ADDRESS_IRQ_ENABLE, 32'h3, 32'hFFFF_FFFF);
@@ -843,12 +856,14 @@
 +      directed_access(1'b0, ADDRESS_STATUS, '0, RESP_OKAY, '0, '0, 1'b1);
 +    end while ((access_data & STATUS_BUSY) != 0 && hclk_cycle < start + DATA_PHASE_LIMIT);
 +    case_check((access_data & STATUS_BUSY) == 0, "STATUS.BUSY still set after the video reset");
-+    table_fill(2'd1, TWIDDLE_ENTRIES);
-+    table_fill(2'd0, SPECTRUM_ENTRIES);
-+    $display("table loads ended in clk cycle %0d", clk_cycle);
-+    case_check(clk_cycle < sample_cycle(ADAPT_SAMPLE),
-+               $sformatf("the table loads ended in clk cycle %0d, after the planned ENABLE", clk_cycle));
-+    wait_clk_cycle(sample_cycle(ADAPT_SAMPLE));
++    if (table_samples > 0) begin
++      table_fill(2'd1, TWIDDLE_ENTRIES);
++      table_fill(2'd0, SPECTRUM_ENTRIES);
++      $display("table loads ended in clk cycle %0d", clk_cycle);
++    end
++    case_check(clk_cycle < sample_cycle(ADAPT_SAMPLE + table_samples),
++               $sformatf("the setup of the update ended in clk cycle %0d, after the planned ENABLE", clk_cycle));
++    wait_clk_cycle(sample_cycle(ADAPT_SAMPLE + table_samples));
 +    update_open = 1'b1;
 +    host_write(ADDRESS_CTRL, 32'h1, RESP_OKAY);
 +    rises = irq_rises;
