@@ -82,6 +82,10 @@ WRITE, READ, VIDEO_RESET, HOST_RESET, IRQ_CHECK, CYCLES_READ, END = 1, 2, 3, 4, 
 OKAY, ERROR, EITHER = 0, 1, 0xFF
 SPARE_TIMED = 1
 SPARE_HALFWORD = 2
+EDGE_SHIFT = 2                   # spare bits [7:2]: the hclk edge after a host release that takes the transfer
+EDGE_LIMIT = 63
+REFILL_EDGES = 4                 # reads at these first edges after hresetn give a counter copy of zero
+SETTLE_EDGES = 6                 # the crossing is reported busy at these first edges after hresetn
 
 LINE_FLAG = 1 << 10
 FIELD_FLAG = 1 << 11
@@ -94,7 +98,7 @@ class ModelError(Exception):
 
 class Action:
     def __init__(self, sample, op, address=0, data=0, resp=OKAY, mask=0xFFFFFFFF, timed=False,
-                 halfword=False, want=None, note=""):
+                 halfword=False, want=None, note="", edge=0):
         self.sample = sample
         self.op = op
         self.address = address
@@ -106,11 +110,13 @@ class Action:
         self.halfword = halfword
         self.want = want
         self.note = note
+        self.edge = edge
         self.kind = access_kind(self)
 
     @property
     def spare(self):
-        return (SPARE_TIMED if self.timed else 0) | (SPARE_HALFWORD if self.halfword else 0)
+        return ((SPARE_TIMED if self.timed else 0) | (SPARE_HALFWORD if self.halfword else 0)
+                | self.edge << EDGE_SHIFT)
 
     def describe(self):
         names = {WRITE: "write", READ: "read", VIDEO_RESET: "rst_n", HOST_RESET: "hresetn",
@@ -172,9 +178,12 @@ def schedule(actions):
     early_free = 0.0
     late_free = 0.0
     late_free_before = 0.0
+    release = None
+    next_edge = 0
     for action in actions:
         timing = Timing()
         base = FIRST_STROBE + SAMPLE_CYCLES * action.sample
+        check_edge(action, next_edge, base, release)
         if action.timed and late_free > base:
             raise ModelError("%s: timed action may start %.0f cycles late"
                              % (action.describe(), late_free - base))
@@ -195,6 +204,10 @@ def schedule(actions):
         else:
             timing.early = max(base, early_free)
             timing.late = max(base + START_SLACK, late_free)
+            if action.edge:
+                # hresetn rises at a falling hclk edge, half a period before the first edge that sees it high
+                timing.early = release[0] + (action.edge - 1) * HCLK
+                timing.late = release[1] + action.edge * HCLK
             shortest, longest = duration(action)
             late_free_before = late_free
             early_free = timing.early + shortest
@@ -203,8 +216,29 @@ def schedule(actions):
             late_free_before = late_free
             early_free = timing.release[0]
             late_free = timing.release[1] + 3
+        if action.op == HOST_RESET:
+            release = timing.release
+            next_edge = 1
+        elif action.edge:
+            next_edge = action.edge + 1
+        elif action.op != VIDEO_RESET:
+            next_edge = 0
         timings.append(timing)
     return timings
+
+
+# The bench takes an action with an edge number at exactly that hclk edge after the last host release, so such
+# actions must start right at the release and follow each other with no wait state.
+def check_edge(action, next_edge, base, release):
+    if not action.edge:
+        return
+    if action.edge != next_edge or action.edge > EDGE_LIMIT:
+        raise ModelError("%s: placed at hclk edge %d after the host release, where edge %d comes next"
+                         % (action.describe(), action.edge, next_edge))
+    if action.kind != "host" or action.timed:
+        raise ModelError("%s: only untimed host register accesses take an edge" % action.describe())
+    if base > release[0]:
+        raise ModelError("%s: its sample comes after the host release" % action.describe())
 
 
 def frame_at_cycle(cycle, late):
@@ -613,6 +647,29 @@ class HostPort:
             self.status.set(cycle, (update_done | (video_reset or 0) << 1, known))
             self.irq.set(cycle + lag, update_done & enable)
 
+    # hresetn clears the copy and every synchronizer stage, and the copy then reloads at every edge, so a read
+    # at one of the first four edges after the release gives zero and a read at edge e after them gives the
+    # count that the first stage sampled at edge e - 4. Reads are sampled at both ends of that edge's window.
+    def counter_after_reset(self, history, release, edge):
+        end = release[1] + (edge + 1) * HCLK
+        if any(low < end and clear > release[0] for low, clear in self.indicator):
+            return [None]
+        if edge <= REFILL_EDGES:
+            return [(0, 0xFFFFFFFF)]
+        sampled = (release[0] + (edge - REFILL_EDGES - 1) * HCLK, release[1] + (edge - REFILL_EDGES) * HCLK)
+        return [(counter_value(history, sampled[0] - 8), 0xFFFFFFFF),
+                (counter_value(history, sampled[1]), 0xFFFFFFFF)]
+
+    # The crossing counts as busy until the port has settled after hresetn, and from then on until the video
+    # side is seen idle, which the model does not follow.
+    def host_status_after_reset(self, release, edge, cycles):
+        indicator = {int(self.in_indicator(c)) for c in cycles}
+        if len(indicator) > 1:
+            return [None]
+        if edge <= SETTLE_EDGES:
+            return [(indicator.pop() | 2, 0xFFFFFFFF)]
+        return [(indicator.pop(), 0xFFFFFFFD)]
+
     def counter(self, history, cycle):
         for low, release in self.host_resets:
             if low <= cycle <= release + 10 * HCLK:
@@ -666,6 +723,8 @@ def simulate(lanes, video, actions, late, tables=None, revision=1):
     # HOST SEQUENCE
     requests = []
     host_reads = []
+    releases = {}
+    release = None
     table_select = 0
     table_address = 0
     irq_enable = 0
@@ -675,12 +734,15 @@ def simulate(lanes, video, actions, late, tables=None, revision=1):
         low, high = effect_window(action)
         first = start + low
         last = max(first, min(start + high, following - 1))
+        if action.edge:
+            releases[index] = release
         if action.op == HOST_RESET:
+            release = timings[index].release
             low_cycle = timings[index].low[1 if late else 0]
-            release = timings[index].release[1 if late else 0]
-            host.host_resets.append((low_cycle, release))
+            high_cycle = release[1 if late else 0]
+            host.host_resets.append((low_cycle, high_cycle))
             host.events.append((low_cycle, 2, "host low", 0))
-            host.events.append((release, 2, "host high", 0))
+            host.events.append((high_cycle, 2, "host high", 0))
             table_select = 0
             table_address = 0
             irq_enable = 0
@@ -800,6 +862,11 @@ def simulate(lanes, video, actions, late, tables=None, revision=1):
             values = [(host.irq.at(first), 1), (host.irq.at(last), 1)]
         elif action.address == IRQ_STATUS:
             values = [host.status.at(first), host.status.at(last)]
+        elif action.address in COUNTERS and action.edge:
+            history = video_domain.counter_history[COUNTERS[action.address]]
+            values = host.counter_after_reset(history, releases[index], action.edge)
+        elif action.address == HOST_STATUS and action.edge:
+            values = host.host_status_after_reset(releases[index], action.edge, (first, last))
         elif action.address in COUNTERS:
             history = video_domain.counter_history[COUNTERS[action.address]]
             values = []

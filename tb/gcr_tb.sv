@@ -8,6 +8,7 @@ module gcr_tb;
   // CASE FILES
   localparam int VIDEO_DEPTH = 1 << 19;
   localparam int HOST_DEPTH = 1 << 14;
+  localparam string HOST_CASES = "";            // default of +host_cases, empty for the +cases folder
 
   // FRAME OF THE BENCH
   localparam int FRAME = 8;
@@ -164,6 +165,9 @@ module gcr_tb;
   int video_reset_entry [HOST_DEPTH];
   string test_name;
   string case_folder;
+  string host_folder;                           // host.hex and id.hex
+  logic [31:0] id_file [1];
+  logic [31:0] id_expected;                     // ID as the case folder gives it
   real clk_period = 9.259;
   real clk_half;
   bit setup_done = 1'b0;
@@ -221,6 +225,7 @@ module gcr_tb;
   bit hready_seen = 1'b1;
   int host_reset_left = HOST_RELEASE + 1;
   int host_reset_request = 0;
+  int host_edges = 0;                           // rising hclk edges with hresetn high since it rose
   int release_plan [RELEASE_STEPS];             // own transfers after a host release
   int release_index = 0;
   int release_length = 0;
@@ -315,7 +320,7 @@ module gcr_tb;
   function automatic bit read_case_file(input string name);
     string path;
 
-    path = {case_folder, "/", test_name, "/", name};
+    path = {name == "host.hex" ? host_folder : case_folder, "/", test_name, "/", name};
     if (!file_exists(path)) begin
       fail({"missing case file ", path});
       return 1'b0;
@@ -325,6 +330,24 @@ module gcr_tb;
       "expected.hex": $readmemh(path, expected);
       default: $readmemh(path, actions);
     endcase
+    return 1'b1;
+  endfunction
+
+  function automatic bit read_id();
+    string path;
+
+    path = {host_folder, "/id.hex"};
+    if (!file_exists(path)) begin
+      fail({"missing case file ", path});
+      return 1'b0;
+    end
+    id_file[0] = 'x;
+    $readmemh(path, id_file);
+    id_expected = id_file[0];
+    if ($isunknown(id_expected)) begin
+      fail({path, " holds no ID word"});
+      return 1'b0;
+    end
     return 1'b1;
   endfunction
 
@@ -343,8 +366,14 @@ module gcr_tb;
     if (!$value$plusargs("cases=%s", case_folder)) begin
       case_folder = "tests/cases";
     end
+    if (!$value$plusargs("host_cases=%s", host_folder)) begin
+      host_folder = HOST_CASES == "" ? case_folder : HOST_CASES;
+    end
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test=NAME given");
+      return;
+    end
+    if (!read_id()) begin
       return;
     end
 
@@ -460,6 +489,8 @@ module gcr_tb;
   always @(posedge clk) clk_cycle <= clk_cycle + 1;
 
   always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
+
+  always @(posedge hclk) host_edges <= hresetn ? host_edges + 1 : 0;
 
   initial begin
     wait (setup_done);
@@ -884,6 +915,10 @@ module gcr_tb;
   endfunction
 
   function automatic void complete_transfer(input int outcome, input logic [31:0] data);
+    if (transfer_source == OWN_ID_READ && outcome == OUTCOME_OKAY && data[15:8] !== id_expected[15:8]) begin
+      fail($sformatf("own read of ID: ID[15:8] reads %0d, the case folder's ID has %0d", data[15:8],
+                     id_expected[15:8]));
+    end
     if (transfer_source != SOURCE_ACTION) begin
       check_own(outcome, data);
       return;
@@ -917,6 +952,11 @@ module gcr_tb;
     transfer_edges = rst_high_edges;
     transfer_fall_edges = fall_edges;
     transfer_cycles = 0;
+    if (transfer_source == SOURCE_ACTION && actions[action_index][7:2] != 0
+        && host_edges != int'(actions[action_index][7:2])) begin
+      fail($sformatf("%s: taken at hclk edge %0d after the host release, not at edge %0d", action_name(action_index),
+                     host_edges, actions[action_index][7:2]));
+    end
     if (transfer_source != SOURCE_ACTION || !transfer_write) begin
       return;
     end
@@ -1106,9 +1146,16 @@ module gcr_tb;
           actions_done++;
         end
         default: begin
-          wait (!request_valid && !action_busy);
-          wait (driven > action_sample);
-          @(posedge hclk);
+          // An action placed at the second edge after a host release or later is handed over once the one
+          // before it has started, so that it follows with no idle cycle.
+          if (actions[i][7:2] > 1) begin
+            wait (!request_valid);
+            wait (driven > action_sample);
+          end else begin
+            wait (!request_valid && !action_busy);
+            wait (driven > action_sample);
+            @(posedge hclk);
+          end
           action_cursor = i + 1;
           request_index = i;
           request_valid = 1'b1;

@@ -146,7 +146,7 @@ class Case:
         return action.sample
 
     def access(self, op, address, data=0, resp=OKAY, mask=0xFFFFFFFF, timed=False, want=None,
-               halfword=False, note=""):
+               halfword=False, note="", edge=0):
         # the tap store clear after a reset or RESTART holds BUSY, so table data wait for it
         if address == TABLE_DATA and resp == OKAY and self.cursor < self.clear_end:
             self.at(self.clear_end)
@@ -155,7 +155,7 @@ class Case:
             self.cursor = sample
         if op == WRITE and address == CTRL and data & 2:
             self.clear_end = sample + CLEAR_FRAMES + 20
-        return self.act(Action(sample, op, address, data, resp, mask, timed, halfword, want, note))
+        return self.act(Action(sample, op, address, data, resp, mask, timed, halfword, want, note, edge))
 
     def write(self, address, data, **options):
         return self.access(WRITE, address, data, **options)
@@ -194,6 +194,12 @@ class Case:
 
     def host_reset(self, length):
         return self.act(Action(self.cursor, HOST_RESET, 0, length))
+
+    def reads_after_host_reset(self, length, reads):
+        # one read at every hclk edge from the first with hresetn high, with no idle cycle between them
+        self.host_reset(length)
+        for edge, (address, options) in enumerate(reads, 1):
+            self.read(address, edge=edge, **options)
 
     def table(self, select, address, words, resp=OKAY, timed=False):
         self.write(TABLE_SEL, select)
@@ -962,7 +968,20 @@ def run_irq_counters(lanes):
     case.at(loaded + 1300)
     case.read(SAT_COUNT)
     case.read(FIELD_COUNT)
-    case.end(loaded + 1600)
+
+    # A stretch at high level takes the saturation count past 64, so Gray bit 6 is set when hresetn comes.
+    # The copies read zero at the first four edges after the release and the counts from the fifth.
+    case.override(loaded + 1400, [300] * 150)
+    case.at(loaded + 1800)
+    case.read(SAT_COUNT)
+    case.at(case.idle() + 2)
+    case.reads_after_host_reset(4, [(SAT_COUNT, {"want": 0})] * 4 + [(SAT_COUNT, {})] * 4)
+    case.at(case.idle() + 20)
+    case.reads_after_host_reset(3, [(HOST_STATUS, {"want": 2}), (UPDATE_COUNT, {"want": 0}),
+                                    (FIELD_COUNT, {"want": 0}), (IRQ_STATUS, {"want": 0}),
+                                    (UPDATE_COUNT, {"want": 1}), (FIELD_COUNT, {}),
+                                    (IRQ_STATUS, {"want": 0}), (HOST_STATUS, {"want": 0, "mask": 0x1})])
+    case.end(loaded + 2100)
     return case
 
 
@@ -1071,19 +1090,20 @@ def echo_report(record):
             % (record["kind"], main, ratio, result.value(largest) / float(main), delay))
 
 
-def write_case(case, video, outputs, folder):
+def write_case(case, video, outputs, folder, host_only):
     os.makedirs(folder, exist_ok=True)
-    with open(os.path.join(folder, "video.hex"), "w") as stream:
-        stream.write(HEADER + "\n")
-        for word in video:
-            stream.write("%04x\n" % word)
     last = len(video) - 80
     expected = [(m, y) for m, y in outputs if m <= last]
-    with open(os.path.join(folder, "expected.hex"), "w") as stream:
-        stream.write(HEADER + "\n")
-        for m, y in expected:
-            flags = video[m] & (LINE_FLAG | FIELD_FLAG | REF_FLAG)
-            stream.write("%010x\n" % (m << 16 | flags | (y & 0x3FF)))
+    if not host_only:
+        with open(os.path.join(folder, "video.hex"), "w") as stream:
+            stream.write(HEADER + "\n")
+            for word in video:
+                stream.write("%04x\n" % word)
+        with open(os.path.join(folder, "expected.hex"), "w") as stream:
+            stream.write(HEADER + "\n")
+            for m, y in expected:
+                flags = video[m] & (LINE_FLAG | FIELD_FLAG | REF_FLAG)
+                stream.write("%010x\n" % (m << 16 | flags | (y & 0x3FF)))
     with open(os.path.join(folder, "host.hex"), "w") as stream:
         stream.write(HEADER + "\n")
         for action in case.actions:
@@ -1093,7 +1113,7 @@ def write_case(case, video, outputs, folder):
     return expected
 
 
-def generate(name, lanes, folder):
+def generate(name, lanes, folder, host_only=False):
     case = RUNS[name](lanes)
     video = case.render()
     result = run_case(lanes, video, case.actions,
@@ -1105,7 +1125,7 @@ def generate(name, lanes, folder):
     for record in result.updates:
         if record["result"].product_saturated:
             raise ModelError("%s: the spectrum product saturates at sample %d" % (name, record["frame"]))
-    expected = write_case(case, video, result.outputs, folder)
+    expected = write_case(case, video, result.outputs, folder, host_only)
     cycles = FIRST_STROBE + SAMPLE_CYCLES * expected[-1][0] + OUTPUT_DELAY
     return case, result, expected, cycles
 
@@ -1115,16 +1135,24 @@ def main():
     parser.add_argument("--lanes", type=int, default=32)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--revision", type=int, default=1, help="ID[7:0] that the cases expect")
+    parser.add_argument("--host-only", action="store_true",
+                        help="write host.hex alone, for a revision whose video and outputs are another folder's")
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     arguments = parser.parse_args()
     Case.revision = arguments.revision
     total = 0
     began = time.time()
     print("reference: %d samples, spectrum shift %d" % (sum(1 for v in REFERENCE if v), SHIFT))
+
+    # the ID that every run of the folder reads, for the testbench's own ID checks
+    os.makedirs(arguments.out, exist_ok=True)
+    with open(os.path.join(arguments.out, "id.hex"), "w") as stream:
+        stream.write(HEADER + "\n")
+        stream.write("%08x\n" % id_value(arguments.lanes, arguments.revision))
     for name in arguments.runs:
         clock = time.time()
         case, result, expected, cycles = generate(name, arguments.lanes,
-                                                  os.path.join(arguments.out, name))
+                                                  os.path.join(arguments.out, name), arguments.host_only)
         total += cycles
         saturated = sum(1 for m, y in expected if y in (511, -512))
         print("%-15s %7d outputs %8d cycles %5d actions %4d at full scale %4.1f s"
