@@ -54,7 +54,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/cases_rev2"
     ],
     "timescale": "1ns/1ps",
     "seconds": 30,
