@@ -214,6 +214,33 @@ sample, so the host copy is never more than one step behind a value that
 the counter held. ``FIELD_COUNT`` is not the sequence index, so a write to
 ``SEQ_PHASE`` never changes it.
 
+``hresetn`` clears the host copies and every stage of their synchronizers,
+so after the release a copy reads 0 until its synchronizer has refilled.
+Below, edge ``n`` is the ``n``-th rising ``hclk`` edge at which ``hresetn``
+is high, and a read belongs to the edge that samples its address phase, so
+the first transfer after the release is read at edge 1. With ``rst_n`` high
+and the video reset indicator clear from the release on, the registers that
+follow the ``clk`` domain read as follows.
+
+=================  ====================================================================
+Register           Read at edge ``n`` after the release of ``hresetn``
+=================  ====================================================================
+``UPDATE_COUNT``,  0 at edges 1 to 4. From edge 5, the count that the ``clk`` domain
+``FIELD_COUNT``,   held at edge ``n - 4``, so a count that does not change reads its
+``SAT_COUNT``      value from edge 5 on
+``IRQ_STATUS``     [0] reads 0 at edges 1 to 6. A change of the update-done toggle
+                   that its synchronizer samples at edges 1 to 3 sets no status, and a
+                   later one sets ``UPDATE_DONE`` from edge 7 at the earliest.
+                   ``UPDATE_COUNT`` counts every update. [1] reads 0
+``HOST_STATUS``    [1] reads 1 at edges 1 to 6. If ``hresetn`` cut off no crossing, it
+                   reads 0 from edge 7, because the video side answers the release
+                   within six ``clk`` cycles of edge 1. [0] reads 0
+=================  ====================================================================
+
+While the indicator is set, the copies hold 0 and follow once it clears, as
+after ``rst_n``. ``IRQ_STATUS[1]`` and ``HOST_STATUS[0]`` then read 1 from
+edge 1.
+
 Where requests meet
 -------------------
 
@@ -279,7 +306,8 @@ After each reset ends:
   ``hclk`` edge with ``hresetn`` high is taken. For six ``hclk`` cycles after
   that edge the host port starts no crossing, so that it never reads an
   acknowledge from before the video side saw the host reset. A video access
-  in that time waits.
+  in that time waits. The registers that follow the ``clk`` domain read 0
+  at the first edges after the release (Counters).
 * After its own reset the video side takes no request until it has seen the
   host port's video reset indicator rise and clear again, so a request raised
   just before the indicator rose is never performed.
