@@ -1,6 +1,15 @@
 --- a/tb/gcr_tb.sv
 +++ b/tb/gcr_tb.sv
-@@ -40,18 +40,24 @@
+@@ -8,7 +8,7 @@
+   // CASE FILES
+   localparam int VIDEO_DEPTH = 1 << 19;
+   localparam int HOST_DEPTH = 1 << 14;
+-  localparam string HOST_CASES = "";            // default of +host_cases, empty for the +cases folder
++  localparam string HOST_CASES = "tests/cases_rev2";   // default of +host_cases: revision 2's ID in the host files
+ 
+   // FRAME OF THE BENCH
+   localparam int FRAME = 8;
+@@ -41,10 +41,14 @@
    localparam logic [11:0] ADDRESS_ID = 12'h000;
    localparam logic [11:0] ADDRESS_IRQ_STATUS = 12'h004;
    localparam logic [11:0] ADDRESS_IRQ_ENABLE = 12'h008;
@@ -15,17 +24,7 @@
    localparam logic [11:0] ADDRESS_TABLE_ADDR = 12'h184;
    localparam logic [11:0] ADDRESS_TABLE_DATA = 12'h188;
    localparam logic [31:0] OWN_TABLE_ADDR = 32'h5A5;
-   localparam logic [31:0] OWN_MU = 32'h9;
-   localparam logic [3:0] MU_RESET = 4'd4;
-+  localparam logic [7:0] ID_REVISION = 8'h02;   // release 1.1 read 0x01
- 
-   // ACTIONS
-   localparam logic [7:0] OP_WRITE = 8'h01;
-+  localparam logic [7:0] OP_READ = 8'h02;
-   localparam logic [7:0] OP_VIDEO_RESET = 8'h03;
-   localparam logic [7:0] OP_HOST_RESET = 8'h04;
-   localparam logic [7:0] OP_IRQ = 8'h05;
-@@ -81,6 +87,46 @@
+@@ -82,6 +86,46 @@
    localparam int OWN_MU_READ = 10;
    localparam int RELEASE_STEPS = 7;
  
@@ -72,7 +71,7 @@
    // PORTS
    logic clk = 1'b0;
    logic rst_n = 1'b0;
-@@ -229,7 +275,7 @@
+@@ -234,7 +278,7 @@
    int first_writes = 0;
    int first_actions = 0;
    int first_skipped = 0;
@@ -81,7 +80,7 @@
  
    // HOST ACTIONS
    bit request_valid = 1'b0;                     // an action handed over and not yet started
-@@ -250,6 +296,45 @@
+@@ -255,6 +299,45 @@
    int enable_known_from = NEVER_CYCLE;
    bit status_known_clear = 1'b1;
  
@@ -127,7 +126,7 @@
    // FIGURES
    int crossing_min = NEVER_CYCLE;               // hclk cycles of an OKAY transfer that crosses to clk
    int crossing_max = 0;
-@@ -266,6 +351,11 @@
+@@ -271,6 +354,11 @@
               windows_checked, windows_missed, window_accesses);
      $display("MU read back after a refused write %0d times, dropped %0d times because the case wrote MU",
               mu_checks, mu_checks_dropped);
@@ -139,7 +138,7 @@
      if (crossing_max > 0) begin
        $display("data phases of OKAY transfers to the video domain: %0d to %0d hclk cycles", crossing_min,
                 crossing_max);
-@@ -300,6 +390,27 @@
+@@ -305,6 +393,27 @@
      end
    endfunction
  
@@ -167,7 +166,7 @@
    // CASE LOADING
    function automatic bit file_exists(input string path);
      int handle;
-@@ -351,6 +462,10 @@
+@@ -380,6 +489,10 @@
      foreach (video[i]) video[i] = {1'b1, 16'h0};
      foreach (expected[i]) expected[i] = {1'b1, 40'h0};
      foreach (actions[i]) actions[i] = {1'b1, 160'h0};
@@ -178,7 +177,7 @@
      if (!read_case_file("video.hex") || !read_case_file("expected.hex") || !read_case_file("host.hex")) begin
        return;
      end
-@@ -431,6 +546,98 @@
+@@ -460,6 +573,98 @@
               test_name, video_count, expected_count, action_count, 2.0 * clk_half);
    endfunction
  
@@ -277,7 +276,7 @@
    initial begin
      load_case();
      if (errors > 0) begin
-@@ -477,6 +684,11 @@
+@@ -508,6 +713,11 @@
    end
  
    always @(posedge hclk) begin
@@ -289,7 +288,7 @@
      if (!rst_n) begin
        rst_high_edges = 0;
        rst_fell = 1'b0;
-@@ -492,7 +704,7 @@
+@@ -523,7 +733,7 @@
      if (rst_high_edges == INDICATOR_EDGES + 1) begin
        if (window_access_seen) begin
          windows_checked++;
@@ -298,7 +297,7 @@
          windows_missed++;
          $display("NOTE at %0.3f ns: the case kept the bus busy through the indicator window of this video reset",
                   $realtime);
-@@ -500,6 +712,57 @@
+@@ -531,6 +741,57 @@
        window_access_seen = 1'b0;
      end
      quiet_edge = $realtime > quiet_from && $realtime < quiet_until;
@@ -356,7 +355,7 @@
    end
  
    // VIDEO PORT: outputs are read and inputs driven at the falling edge of clk
-@@ -599,7 +862,7 @@
+@@ -630,7 +891,7 @@
      if (!run_over && (end_seen || actions_over) && clk_cycle > final_cycle && next_output == expected_count
          && !request_valid && !action_busy && bus_state == BUS_IDLE && host_reset_left == 0
          && release_index >= release_length
@@ -365,18 +364,7 @@
        run_over = 1'b1;
        report_run();
      end
-@@ -650,6 +913,10 @@
-     if (op == OP_WRITE || outcome != OUTCOME_OKAY) begin
-       return;
-     end
-+    // The cases hold release 1.1's ID, and the revision changes only ID[7:0].
-+    if (op == OP_READ && actions[index][123:112] == ADDRESS_ID) begin
-+      expect_data[7:0] = ID_REVISION;
-+    end
-     if ((data & mask) !== (expect_data & mask)) begin
-       fail($sformatf("%s: read %08h, expected %08h under mask %08h", action_name(index), data, expect_data, mask));
-     end
-@@ -688,8 +955,8 @@
+@@ -719,8 +980,8 @@
        OWN_ADDR_WRITE: drive_address(source, 1'b1, ADDRESS_TABLE_ADDR, OWN_TABLE_ADDR, 3'b010);
        OWN_ADDR_READ: drive_address(source, 1'b0, ADDRESS_TABLE_ADDR, '0, 3'b010);
        OWN_ADDR_CLEAR: drive_address(source, 1'b1, ADDRESS_TABLE_ADDR, '0, 3'b010);
@@ -387,7 +375,7 @@
        OWN_ENABLE_READ: drive_address(source, 1'b0, ADDRESS_IRQ_ENABLE, '0, 3'b010);
        OWN_WINDOW_READ: drive_address(source, 1'b0, ADDRESS_STATUS, '0, 3'b010);
        OWN_WINDOW_WRITE: drive_address(source, 1'b1, ADDRESS_MU, OWN_MU, 3'b010);
-@@ -723,7 +990,7 @@
+@@ -754,7 +1015,7 @@
      hsize <= 3'b010;
    endtask
  
@@ -396,7 +384,7 @@
    // release must still find the value that the case left.
    task automatic drive_reset_traffic();
      hsel <= 1'b1;
-@@ -731,7 +998,7 @@
+@@ -762,7 +1023,7 @@
      haddr <= ADDRESS_IRQ_ENABLE;
      hwrite <= 1'b1;
      hsize <= 3'b010;
@@ -405,16 +393,17 @@
    endtask
  
    function automatic bit own_allowed(input int cost);
-@@ -832,7 +1099,7 @@
+@@ -863,8 +1124,7 @@
      name = $sformatf("own %s of %03h", transfer_write ? "write" : "read", transfer_address);
      case (transfer_source)
        OWN_ID_READ: begin
 -        if (outcome != OUTCOME_OKAY || data[31:16] !== 16'h4743 || data[7:0] !== 8'h01
-+        if (outcome != OUTCOME_OKAY || data[31:16] !== 16'h4743 || data[7:0] !== ID_REVISION
-             || data[15:8] < 16 || data[15:8] > 40 || data[9:8] != 2'b00) begin
+-            || data[15:8] < 16 || data[15:8] > 40 || data[9:8] != 2'b00) begin
++        if (outcome != OUTCOME_OKAY || data !== id_expected) begin
            fail($sformatf("%s: ID read as %08h", name, data));
          end
-@@ -853,7 +1120,7 @@
+       end
+@@ -884,7 +1144,7 @@
          end
        end
        OWN_ENABLE_READ: begin
@@ -423,7 +412,7 @@
            fail({name, ": IRQ_ENABLE changed by a write offered during hresetn or by a refused write"});
          end
        end
-@@ -888,8 +1155,11 @@
+@@ -923,8 +1183,11 @@
        check_own(outcome, data);
        return;
      end
@@ -436,7 +425,7 @@
        if (transfer_data[0]) begin
          enable_known_from = hclk_cycle;
        end else begin
-@@ -976,7 +1246,10 @@
+@@ -1016,7 +1279,10 @@
        enable_may_be_set = 1'b0;
        enable_clear_due = 1'b0;
        enable_known_from = NEVER_CYCLE;
@@ -448,7 +437,7 @@
        irq_seen = 1'b0;
      end else begin
        if (accepted) begin
-@@ -1002,7 +1275,7 @@
+@@ -1042,7 +1308,7 @@
        end
  
        // interrupt
@@ -457,7 +446,7 @@
          if (!enable_may_be_set) begin
            fail("irq_update rose while IRQ_ENABLE[0] was clear");
          end else if (status_known_clear) begin
-@@ -1014,6 +1287,26 @@
+@@ -1054,6 +1320,26 @@
        end else if (hclk_cycle - 1 >= enable_known_from && irq_update === 1'b0) begin
          status_known_clear = 1'b1;
        end
@@ -484,7 +473,7 @@
        irq_seen = irq_update === 1'b1;
        if (enable_clear_due) begin
          enable_may_be_set = 1'b0;
-@@ -1036,7 +1329,7 @@
+@@ -1076,7 +1362,7 @@
        end else begin
          drive_reset_traffic();
        end
@@ -493,7 +482,7 @@
        case (bus_state)
          BUS_IDLE: start_next();
          BUS_ADDRESS: begin
-@@ -1119,4 +1412,442 @@
+@@ -1166,4 +1452,440 @@
      actions_over = 1'b1;
    end
  
@@ -677,9 +666,7 @@
 +    case_check(irq_rises == 0, "irq_update rose with IRQ_STATUS clear");
 +
 +    start_case("id");
-+    host_read(ADDRESS_ID, {16'h4743, 8'h00, ID_REVISION}, 32'hFFFF_00FF);
-+    case_check(access_data[15:8] >= 16 && access_data[15:8] <= 40 && access_data[9:8] == 2'b00,
-+               $sformatf("ID[15:8] reads %0d, not a lane count", access_data[15:8]));
++    host_read(ADDRESS_ID, id_expected, 32'hFFFF_FFFF);
 +
 +    // rst_n low for over 1,000 hclk cycles with a video write in flight and host traffic throughout
 +    start_case("long_video_reset");
