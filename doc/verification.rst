@@ -61,8 +61,16 @@ File               One line per entry
 ``host.hex``       action: [159:136] sample, [135:128] op, [127:112] address,
                    [111:80] data, [79:48] expected read data, [47:16] mask,
                    [15:8] response (0 OKAY, 1 ERROR, FF either), [0] timed,
-                   [1] half word
+                   [1] half word, [7:2] ``hclk`` edge after the last host
+                   release that must take it (0 for any)
+``id.hex``         one per case folder: the whole ``ID`` that the design must read
 =================  ===============================================================
+
+The host files may come from another folder than the video and expected
+files (``+host_cases``). Revision 2 reads its host files and ``id.hex`` from
+``tests/cases_rev2``, written by the generator with ``--host-only`` at 40
+lanes and revision 2. Regenerated in full, its video and expected files equal
+``tests/cases``.
 
 An action starts once the strobe of its sample has been driven and the action
 before it has finished. Transfers are single NONSEQ transfers of a word, or of
@@ -90,7 +98,11 @@ fails the run in the same way. Both show a bus slower than the case assumes
 before it turns into wrong values. A transfer cut off by ``hresetn`` passes
 only where the case expects either response. A bus action that follows a host
 reset is handed over while ``hresetn`` is still low, so that it is the
-transfer taken at the first edge after the release. Actions may go back in
+transfer taken at the first edge after the release. An action that names an
+edge after the release is handed over as soon as the one before it starts,
+so such actions follow each other with no idle cycle. The testbench counts
+the rising ``hclk`` edges with ``hresetn`` high and fails the run when such
+an action is taken at another edge. Actions may go back in
 sample. Such an action starts when the one before it ends, and the run prints
 a ``NOTE``.
 
@@ -130,10 +142,56 @@ Run                 Content                                                     
                     transfer after the release
 ``irq_counters``    interrupt status against enable, set against clear,           R6
                     ``hresetn`` with the interrupt pending, Gray counts and
-                    saturation count
+                    saturation count, 106 saturated outputs and then reads at
+                    the first eight ``hclk`` edges after two host releases
 ``restart``         two updates, then ``RESTART`` with a new echo: the tap        S1
                     store cleared and windows placed anew at new delays
 ==================  ============================================================  ==============
+
+Reads after the host release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers that follow the ``clk`` domain read 0 at the first ``hclk``
+edges after ``hresetn`` rises, while their synchronizers refill (Payette-GCR
+interface, Counters). ``irq_counters`` checks this at the edges the
+interface names. It saturates 106 outputs, so that bit 6 of the Gray count
+is set, and after one host release reads ``SAT_COUNT`` at edges 1 to 8 (0 at
+edges 1 to 4, then 106). After a second release it reads ``HOST_STATUS``
+(0x2), ``UPDATE_COUNT`` (0), ``FIELD_COUNT`` (0), ``IRQ_STATUS`` (0),
+``UPDATE_COUNT`` (1), ``FIELD_COUNT`` (12), ``IRQ_STATUS`` (0) and
+``HOST_STATUS[0]`` (0) at edges 1 to 8. Each read is compared exactly with
+the model. The edge check was seen to fail on a copy of the case in which
+one read names edge 3 instead of 2 (``host.hex entry 2609 (op 02 at 014):
+taken at hclk edge 2 after the host release, not at edge 3``).
+
+These reads kill mutant 9 of the sign-off's draw (the stages of bit 6 of the
+``SAT_COUNT`` synchronizer never reset) on every level, with the same
+message on all three: ``host.hex entry 2609 (op 02 at 014): read 0000007f,
+expected 00000000 under mask ffffffff``, and the same for the reads at edges
+3 and 4. On ``gcr16`` the sign-off drew the mutant itself (run tb-01, Derivative gcr16). On
+``gcr`` and revision 2 we made the same mutant by hand in scratch copies of
+the RTL and ran the bench (``make bench SIM_STATES=2``), and only
+``irq_counters`` failed.
+
+Two statements of the interface rest on reading the RTL and a scratch probe,
+not on a committed test: that ``HOST_STATUS[1]`` reads 0 from edge 7 (seen
+in a probe of the host port at eight ``clk`` phases), and that an update-done
+toggle change sampled at edges 1 to 3 sets no status.
+
+ID
+~~
+
+Every read of ``ID`` compares the whole word with the case folder's
+``id.hex`` (0x4743_28_01 for ``gcr``, 0x4743_28_02 for revision 2,
+0x4743_10_02 for ``gcr16``), in the case runs, in the testbench's own ID read
+after a host release and in ``reset_irq``'s ``id`` case. Nothing is forced or
+masked. On scratch RTL whose lanes byte is wrong (32 on revision 2, 40 on
+``gcr16``), ``host_reset`` failed with ``own read of ID: ID[15:8] reads 32,
+the case folder's ID has 40`` and ``host.hex entry 3 (op 02 at 000): read
+47432002, expected 47432802``, and ``reset_irq`` with ``id: read of 000:
+read 47432002, expected 47432802``. On ``gcr16`` the same runs failed with
+``read 47432802, expected 47431002``. ``reset_irq`` on revision 1's RTL
+fails its ``id`` case with ``read 47432801, expected 47432802``.
 
 Checks of the testbench
 -----------------------
@@ -246,8 +304,14 @@ The check was seen to fail on a scratch copy of the RTL in which
 Scan shift simulation
 ---------------------
 
-``gcr_scan_tb`` shifts a pattern through all 16 scan chains of the layout
+``gcr_scan_tb`` shifts a pattern through every scan chain of the layout
 netlist in four states and checks that each chain returns it intact. The
+make rule gives it the design's top module (``gcr`` or ``gcr16``, from the
+design file) and the chain count of the placement's chain report, so both
+designs run their own netlists unchanged (``make scan-sim``, ``make
+gcr16-scan-sim``). A wrong top name or a chain count that differs from the
+netlist's ports stops the compile, and a length reported for a chain past
+the count fails the run. The
 netlist is written from the latest database of the flow (final, routed,
 clock tree or placed), provided that every stage after placement is newer
 than the one before it. A clock tree or route built on an earlier placement
@@ -457,9 +521,8 @@ Revision 2
 
 Revision 2's testbench is release 1.1's with the patch ``eco/gcr_tb.patch``,
 applied by ``make rev2-sources`` to a copy in ``build/rev2/tb``, and
-``eco/design.json`` names it with the patched RTL. It expects ``ID[7:0]`` =
-0x02 in its own ID read and in the cases' ID reads, which the case files
-still give as 0x01. It tracks ``IRQ_ENABLE``, ``IRQ_STATUS.VIDEO_RESET`` and
+``eco/design.json`` names it with the patched RTL. It reads its host files
+and ``ID`` from ``tests/cases_rev2`` (ID above). It tracks ``IRQ_ENABLE``, ``IRQ_STATUS.VIDEO_RESET`` and
 the video reset indicator edge by edge, as the Payette-GCR interface gives
 them, and checks ``irq_update`` exactly wherever the update-done term is
 known (zero in every run but ``reset_irq``). ``hresetn`` leaves the
@@ -645,7 +708,7 @@ Run                Derivative step
                    read as zero
 =================  ===============================================================
 
-``ID`` is read as 0x4743_10_02 in ``reset_irq``.
+``ID`` is read as 0x4743_10_02 from ``tests/cases16/id.hex`` in every run.
 
 In gcr16-signoff-06 the bench gave 8 cycles per sample, 49,502 update
 cycles and a 523-cycle output delay. Coverage was 98.36% of lines (1,381 of
@@ -666,7 +729,8 @@ the five survivors of gcr16-signoff-06 we found no test:
       flop is cleared before any delay write can land
 9     bit 6 of the saturation count's synchronizer never reset: it shows
       only in a read within a few ``hclk`` cycles of ``hresetn``, which
-      the specification leaves open
+      the specification left open. Killed since the interface gives those
+      reads (Reads after the host release)
 17    one lane's reset taken from ``rst_n`` in test mode: it releases two
       cycles early, while that lane's clock gates are still held
 97    the sweep's ``index < TAPS`` bound stuck at 1: it only adds
@@ -674,6 +738,12 @@ the five survivors of gcr16-signoff-06 we found no test:
 99    the update pipeline's clock enable stuck on: every register behind
       the gate is refilled before it is used, so only power changes
 ====  ==================================================================
+
+With the reads after the host release in ``irq_counters``, the sign-off's
+partial run ``--only lock,design,bench,mutants,coverage`` on ``gcr16``
+(tb-01) caught 28 of 30 mutants over all modules and 18 of 20 in control
+logic, one set aside, with survivors 0, 17, 97 and 99, at 98.36% of lines
+and 97.47% of branches.
 
 The four-state check runs on ``gcr16`` with its own patched testbench
 (``gcr16/gcr_xcheck_tb.patch``) and passes (1,200 ``clk`` cycles, 79 output
