@@ -80,7 +80,7 @@ REV1_BENCH := $(REV2)/bench_rev1
 REV2_RUN := reset_irq
 REV2_CASES := enable_bit id long_video_reset clear_against_set clear_after_indicator enable_with_status_set \
   reset_while_pending host_reset_with_enable video_reset_after_host_reset host_reset_in_video_reset \
-  update_with_video_reset
+  update_with_video_reset update_meets_video_reset
 .PHONY: rev2-bench-rev1
 rev2-bench-rev1: rev2-sources
 	@mkdir -p $(REV1_BENCH)

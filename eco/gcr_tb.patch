@@ -24,7 +24,7 @@
    localparam logic [11:0] ADDRESS_TABLE_ADDR = 12'h184;
    localparam logic [11:0] ADDRESS_TABLE_DATA = 12'h188;
    localparam logic [31:0] OWN_TABLE_ADDR = 32'h5A5;
-@@ -82,6 +86,46 @@
+@@ -82,6 +86,47 @@
    localparam int OWN_MU_READ = 10;
    localparam int RELEASE_STEPS = 7;
  
@@ -53,6 +53,7 @@
 +  // falls 11 ns after the second hclk edge that follows the change.
 +  localparam int UPDATE_FALL_CYCLE = 200575;
 +  localparam int UPDATE_RESET = 402;            // clk cycles, about 190 hclk cycles
++  localparam int SECOND_RESET_SAMPLE = 25300;
 +  localparam int HOST_OVER_SAMPLE = 25560;
 +  // The table loads take 64,000 clk cycles, a whole number of hclk periods, so every later edge keeps its phase.
 +  localparam int TABLE_SAMPLES = 8000;
@@ -71,7 +72,7 @@
    // PORTS
    logic clk = 1'b0;
    logic rst_n = 1'b0;
-@@ -234,7 +278,7 @@
+@@ -234,7 +279,7 @@
    int first_writes = 0;
    int first_actions = 0;
    int first_skipped = 0;
@@ -80,7 +81,7 @@
  
    // HOST ACTIONS
    bit request_valid = 1'b0;                     // an action handed over and not yet started
-@@ -255,6 +299,45 @@
+@@ -255,6 +300,45 @@
    int enable_known_from = NEVER_CYCLE;
    bit status_known_clear = 1'b1;
  
@@ -126,7 +127,7 @@
    // FIGURES
    int crossing_min = NEVER_CYCLE;               // hclk cycles of an OKAY transfer that crosses to clk
    int crossing_max = 0;
-@@ -271,6 +354,11 @@
+@@ -271,6 +355,11 @@
               windows_checked, windows_missed, window_accesses);
      $display("MU read back after a refused write %0d times, dropped %0d times because the case wrote MU",
               mu_checks, mu_checks_dropped);
@@ -138,7 +139,7 @@
      if (crossing_max > 0) begin
        $display("data phases of OKAY transfers to the video domain: %0d to %0d hclk cycles", crossing_min,
                 crossing_max);
-@@ -305,6 +393,27 @@
+@@ -305,6 +394,27 @@
      end
    endfunction
  
@@ -166,7 +167,7 @@
    // CASE LOADING
    function automatic bit file_exists(input string path);
      int handle;
-@@ -380,6 +489,10 @@
+@@ -380,6 +490,10 @@
      foreach (video[i]) video[i] = {1'b1, 16'h0};
      foreach (expected[i]) expected[i] = {1'b1, 40'h0};
      foreach (actions[i]) actions[i] = {1'b1, 160'h0};
@@ -177,7 +178,7 @@
      if (!read_case_file("video.hex") || !read_case_file("expected.hex") || !read_case_file("host.hex")) begin
        return;
      end
-@@ -460,6 +573,98 @@
+@@ -460,6 +574,99 @@
               test_name, video_count, expected_count, action_count, 2.0 * clk_half);
    endfunction
  
@@ -223,6 +224,7 @@
 +    add_video_reset(AFTER_HOST_SAMPLE, SHORT_RESET);
 +    add_video_reset(HOST_INSIDE_SAMPLE, HOST_INSIDE_RESET);
 +    add_video_reset_at(UPDATE_FALL_CYCLE + FRAME * table_samples, UPDATE_RESET);
++    add_video_reset(SECOND_RESET_SAMPLE + table_samples, SHORT_RESET);
 +    add_video_reset(HOST_OVER_SAMPLE + table_samples, HOST_OVER_RESET);
 +
 +    // Samples on lines of 100, with both extreme values, in fields of 500 but for the eight capture fields of
@@ -276,7 +278,7 @@
    initial begin
      load_case();
      if (errors > 0) begin
-@@ -508,6 +713,11 @@
+@@ -508,6 +715,11 @@
    end
  
    always @(posedge hclk) begin
@@ -288,7 +290,7 @@
      if (!rst_n) begin
        rst_high_edges = 0;
        rst_fell = 1'b0;
-@@ -523,7 +733,7 @@
+@@ -523,7 +735,7 @@
      if (rst_high_edges == INDICATOR_EDGES + 1) begin
        if (window_access_seen) begin
          windows_checked++;
@@ -297,7 +299,7 @@
          windows_missed++;
          $display("NOTE at %0.3f ns: the case kept the bus busy through the indicator window of this video reset",
                   $realtime);
-@@ -531,6 +741,57 @@
+@@ -531,6 +743,57 @@
        window_access_seen = 1'b0;
      end
      quiet_edge = $realtime > quiet_from && $realtime < quiet_until;
@@ -355,7 +357,7 @@
    end
  
    // VIDEO PORT: outputs are read and inputs driven at the falling edge of clk
-@@ -630,7 +891,7 @@
+@@ -630,7 +893,7 @@
      if (!run_over && (end_seen || actions_over) && clk_cycle > final_cycle && next_output == expected_count
          && !request_valid && !action_busy && bus_state == BUS_IDLE && host_reset_left == 0
          && release_index >= release_length
@@ -364,7 +366,7 @@
        run_over = 1'b1;
        report_run();
      end
-@@ -719,8 +980,8 @@
+@@ -719,8 +982,8 @@
        OWN_ADDR_WRITE: drive_address(source, 1'b1, ADDRESS_TABLE_ADDR, OWN_TABLE_ADDR, 3'b010);
        OWN_ADDR_READ: drive_address(source, 1'b0, ADDRESS_TABLE_ADDR, '0, 3'b010);
        OWN_ADDR_CLEAR: drive_address(source, 1'b1, ADDRESS_TABLE_ADDR, '0, 3'b010);
@@ -375,7 +377,7 @@
        OWN_ENABLE_READ: drive_address(source, 1'b0, ADDRESS_IRQ_ENABLE, '0, 3'b010);
        OWN_WINDOW_READ: drive_address(source, 1'b0, ADDRESS_STATUS, '0, 3'b010);
        OWN_WINDOW_WRITE: drive_address(source, 1'b1, ADDRESS_MU, OWN_MU, 3'b010);
-@@ -754,7 +1015,7 @@
+@@ -754,7 +1017,7 @@
      hsize <= 3'b010;
    endtask
  
@@ -384,7 +386,7 @@
    // release must still find the value that the case left.
    task automatic drive_reset_traffic();
      hsel <= 1'b1;
-@@ -762,7 +1023,7 @@
+@@ -762,7 +1025,7 @@
      haddr <= ADDRESS_IRQ_ENABLE;
      hwrite <= 1'b1;
      hsize <= 3'b010;
@@ -393,7 +395,7 @@
    endtask
  
    function automatic bit own_allowed(input int cost);
-@@ -863,8 +1124,7 @@
+@@ -863,8 +1126,7 @@
      name = $sformatf("own %s of %03h", transfer_write ? "write" : "read", transfer_address);
      case (transfer_source)
        OWN_ID_READ: begin
@@ -403,7 +405,7 @@
            fail($sformatf("%s: ID read as %08h", name, data));
          end
        end
-@@ -884,7 +1144,7 @@
+@@ -884,7 +1146,7 @@
          end
        end
        OWN_ENABLE_READ: begin
@@ -412,7 +414,7 @@
            fail({name, ": IRQ_ENABLE changed by a write offered during hresetn or by a refused write"});
          end
        end
-@@ -923,8 +1183,11 @@
+@@ -923,8 +1185,11 @@
        check_own(outcome, data);
        return;
      end
@@ -425,7 +427,7 @@
        if (transfer_data[0]) begin
          enable_known_from = hclk_cycle;
        end else begin
-@@ -1016,7 +1279,10 @@
+@@ -1016,7 +1281,10 @@
        enable_may_be_set = 1'b0;
        enable_clear_due = 1'b0;
        enable_known_from = NEVER_CYCLE;
@@ -437,7 +439,7 @@
        irq_seen = 1'b0;
      end else begin
        if (accepted) begin
-@@ -1042,7 +1308,7 @@
+@@ -1042,7 +1310,7 @@
        end
  
        // interrupt
@@ -446,7 +448,7 @@
          if (!enable_may_be_set) begin
            fail("irq_update rose while IRQ_ENABLE[0] was clear");
          end else if (status_known_clear) begin
-@@ -1054,6 +1320,26 @@
+@@ -1054,6 +1322,26 @@
        end else if (hclk_cycle - 1 >= enable_known_from && irq_update === 1'b0) begin
          status_known_clear = 1'b1;
        end
@@ -473,7 +475,7 @@
        irq_seen = irq_update === 1'b1;
        if (enable_clear_due) begin
          enable_may_be_set = 1'b0;
-@@ -1076,7 +1362,7 @@
+@@ -1076,7 +1364,7 @@
        end else begin
          drive_reset_traffic();
        end
@@ -482,7 +484,7 @@
        case (bus_state)
          BUS_IDLE: start_next();
          BUS_ADDRESS: begin
-@@ -1166,4 +1452,440 @@
+@@ -1166,4 +1454,456 @@
      actions_over = 1'b1;
    end
  
@@ -860,44 +862,60 @@
 +
 +    // rst_n falls after the toggle change has passed two stages of its synchronizer, the last fall that lets the
 +    // event through. UPDATE_DONE and UPDATE_COUNT take it at the edge at which the indicator sets, one edge
-+    // ahead of VIDEO_RESET. The write of 1 to UPDATE_DONE ends its data phase one edge later, when the reset's
-+    // own change of the toggle reaches the comparison, and must win.
++    // ahead of VIDEO_RESET, and both status bits are then set before either is cleared.
 +    start_case("update_meets_video_reset");
 +    while (fall_edges < INDICATOR_SET_EDGES - 1) @(negedge hclk);
 +    case_check(irq_update === 1'b0, "irq_update high before the event was counted");
 +    note_update_done();
 +    update_cycle = hclk_cycle;
-+    host_write(ADDRESS_IRQ_STATUS, 32'h1, RESP_OKAY);
-+    host_read(ADDRESS_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF);
-+    case_check(irq_rises == rises + 1 && irq_rise_cycle == update_cycle + 1 && irq_fall_cycle == update_cycle + 3
-+               && irq_fall_edges == INDICATOR_SET_EDGES + 2,
-+               $sformatf("irq_update rose %0d times, in hclk cycle %0d and fell in %0d, expected once in %0d to %0d",
-+                         irq_rises - rises, irq_rise_cycle, irq_fall_cycle, update_cycle + 1, update_cycle + 3));
++    wait_indicator_set(7);
++    case_check(irq_rises == rises + 1 && irq_rise_cycle == update_cycle + 1,
++               $sformatf("irq_update rose %0d times, last in hclk cycle %0d, expected once in %0d", irq_rises - rises,
++                         irq_rise_cycle, update_cycle + 1));
++    host_read(ADDRESS_IRQ_STATUS, 32'h3, 32'hFFFF_FFFF);
 +    host_read(ADDRESS_UPDATE_COUNT, 32'h1, 32'hFFFF_FFFF);
 +    host_write(ADDRESS_IRQ_STATUS, 32'h2, RESP_OKAY);
-+    host_read(ADDRESS_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF);
++    host_read(ADDRESS_IRQ_STATUS, 32'h3, 32'hFFFF_FFFF);
 +    case_check(!rst_n, "rst_n rose before the accesses inside the video reset ended");
 +    wait_high_edges(7, SETTLED_EDGES);
-+    check_single_rise(rises + 1, update_cycle);
-+    host_read(ADDRESS_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF);
++    case_check(irq_update === 1'b1 && irq_rises == rises + 1 && irq_fall_cycle < update_cycle,
++               "irq_update fell or rose again in the video reset with UPDATE_DONE set");
++    host_read(ADDRESS_IRQ_STATUS, 32'h3, 32'hFFFF_FFFF);
 +    host_read(ADDRESS_UPDATE_COUNT, 32'h0, 32'hFFFF_FFFF);
 +    host_write(ADDRESS_IRQ_STATUS, 32'h2, RESP_OKAY);
 +    repeat (2) @(negedge hclk);
-+    check_irq_edge(1'b0, rises + 2, "the write of 1 after the rise");
++    case_check(irq_update === 1'b1 && irq_fall_cycle < update_cycle,
++               "irq_update fell when IRQ_STATUS[1] was cleared with UPDATE_DONE set");
++    host_read(ADDRESS_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF);
++
++    // A second video reset sets the bit again, and this time UPDATE_DONE is cleared first.
++    check_ahead_of(8);
++    wait_high_edges(8, SETTLED_EDGES);
++    case_check(irq_update === 1'b1 && irq_rises == rises + 1 && irq_fall_cycle < update_cycle,
++               "irq_update fell or rose again in the second video reset");
++    host_read(ADDRESS_IRQ_STATUS, 32'h3, 32'hFFFF_FFFF);
++    host_write(ADDRESS_IRQ_STATUS, 32'h1, RESP_OKAY);
++    repeat (2) @(negedge hclk);
++    case_check(irq_update === 1'b1 && irq_fall_cycle < update_cycle,
++               "irq_update fell when IRQ_STATUS[0] was cleared with VIDEO_RESET set");
++    host_read(ADDRESS_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF);
++    host_write(ADDRESS_IRQ_STATUS, 32'h2, RESP_OKAY);
++    repeat (2) @(negedge hclk);
++    check_irq_edge(1'b0, rises + 1, "the last status bit cleared");
 +    host_read(ADDRESS_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
 +
 +    // hresetn falls inside a video reset and rises six edges after the indicator has cleared, so the host port
 +    // never sees the indicator set after its release.
 +    start_case("host_reset_over_indicator");
-+    check_ahead_of(8);
++    check_ahead_of(9);
 +    rises = irq_rises;
-+    wait_indicator_set(8);
++    wait_indicator_set(9);
 +    host_read(ADDRESS_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF);
 +    host_read(ADDRESS_HOST_STATUS, 32'h1, 32'h1);
 +    #(DRIVE_DELAY);
 +    hresetn <= 1'b0;
 +    drive_reset_traffic();
-+    wait_high_edges(8, HOST_OVER_EDGES);
++    wait_high_edges(9, HOST_OVER_EDGES);
 +    #(DRIVE_DELAY);
 +    hresetn <= 1'b1;
 +    host_read(ADDRESS_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
