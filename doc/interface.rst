@@ -173,6 +173,27 @@ reset indicator (``HOST_STATUS[0]``) is set. A write of 1 clears a status
 bit. When a set and a clear meet in one ``hclk`` cycle, the set wins and the
 bit stays 1. Neither reset raises an update-done event.
 
+An update-done event that meets the start of a video reset is either
+reported once or lost. The toggle's change passes three synchronizer stages
+clocked by ``hclk`` and counts only while the video reset indicator is
+clear, and the indicator sets at the second rising ``hclk`` edge after
+``rst_n`` falls. So:
+
+* If ``rst_n`` falls after the second rising ``hclk`` edge that follows the
+  toggle change, the event is reported. ``IRQ_STATUS.UPDATE_DONE`` is set
+  and ``UPDATE_COUNT`` advances at the same edge, at least one edge before
+  ``IRQ_STATUS.VIDEO_RESET`` is set.
+* If ``rst_n`` falls before that edge, the event is lost, and neither
+  ``UPDATE_DONE`` nor ``UPDATE_COUNT`` shows it.
+* A fall close to that edge can give either outcome.
+
+The reset's own return of the toggle is never reported. From the edge at
+which ``VIDEO_RESET`` is set, no update-done event of the interrupted update
+comes, during the reset or after the indicator clears, so a write of 1 to
+``UPDATE_DONE`` from then on clears it for good. ``UPDATE_COUNT`` holds
+while the indicator is set and reads 0 once it clears. This holds in every
+revision.
+
 ``irq_update`` is a register. At each ``hclk`` edge it takes the value below,
 formed from the register values before that edge.
 
@@ -255,6 +276,9 @@ Register write against its use                  each value is sampled when used 
                                                 starts); a write in that same cycle is used
                                                 next time
 Interrupt set against its clear                 set wins
+Update-done event against the start of a        reported once, at least one ``hclk`` edge before
+video reset                                     ``VIDEO_RESET`` is set, or lost (Interrupt); never
+                                                reported after that
 ``IRQ_ENABLE[1]`` set against the indicator     ``irq_update`` rises one cycle after the later of
 clearing (revision 2)                           the write's data phase and the edge at which the
                                                 indicator clears, if ``VIDEO_RESET`` is set
@@ -322,3 +346,16 @@ A host reset inside a video reset:
 * In revision 2 and ``gcr16``, an ``IRQ_ENABLE[1]`` written after the host
   release and before the indicator clears raises ``irq_update`` once, at
   the edge after the indicator clears (Interrupt).
+
+A host reset that outlasts the video reset indicator (``hresetn`` low from
+inside a video reset until after the indicator clears):
+
+* The host port leaves its reset with the indicator already clear, so it
+  never sees it set. ``IRQ_STATUS.VIDEO_RESET`` and ``HOST_STATUS[0]`` read
+  0, and no ``irq_update`` comes from that video reset, even with
+  ``IRQ_ENABLE[1]`` written after the release.
+* Video accesses answer OKAY once the six settling cycles have passed,
+  because the video side has already seen the indicator rise and clear.
+* Software that must learn of such a video reset reads the video registers
+  or the counters, which are back at their reset values (``MU`` reads 4 and
+  ``UPDATE_COUNT`` 0, for example).
