@@ -532,18 +532,33 @@ host reset compares both enable bits.
 
 One run is added, ``reset_irq``. It drives its own video and bus sequence
 with no case file. Every tap stays zero, so every output must equal its
-input sample (34,476 are checked). Adaptation is enabled once, with the
-twiddles and the spectrum loaded as zeros so that the response is known in
-four states as well. The placement that follows swaps zero taps and raises
-the update-done event. The video has lines of 100 samples, in fields of 500
-and, from sample 2,200 on, of 2,200, which hold the reference line and the
-2,048 captured samples. The run covers 35,600 samples and takes about 7 s in
-two states. Each case reports its first mismatch only, so one failing run
-names every case that fails.
+input sample. Adaptation is enabled once. The video has lines of 100
+samples in fields of 500, except for eight capture fields of 2,100 from
+sample 1,600, whose first line is the reference line. The eighth field runs
+8,700 samples, so that the swap comes at sample 25,000, 50 samples after a
+placement at 40 lanes ends, and the update-done toggle changes in ``clk``
+cycle 200,572 at both lane counts. The run covers 25,700 samples and checks
+24,460 outputs in two states. Each case reports its first mismatch only, so
+one failing run names every case that fails.
+
+In a four-state simulator the macros' unknown contents would reach the
+window delays through placement, and from there every output. There the run
+first loads the twiddles and the spectrum with zeros, which takes 8,000
+samples (64,000 ``clk`` cycles, a whole number of ``hclk`` periods), and
+everything after it moves by that much with each ``hclk`` phase kept
+(33,700 samples, 32,460 outputs). In two states the window delays follow the
+macros' start values, which no check reads, so the sign-off's bench and gate
+runs do not load the tables. The loaded path passes in four states on both
+levels.
+
+Most of the run's length is the update itself: eight fields of at least
+2,048 samples, then a placement of 6,603 samples at 40 lanes (6,188 at 16).
+Before, the run covered 35,600 samples and took about 7 s. A second update
+would add about 24,000 samples, so the cases that need an update share one.
 
 The testbench models ``IRQ_STATUS.UPDATE_DONE`` only in this run. It is
-unknown from the ``ENABLE`` write until the case sees ``irq_update`` rise,
-known set from then on, and known clear after a write of 1 while no update
+unknown from the ``ENABLE`` write until the edge at which the run's event is
+counted, which the run places exactly, known set from then on, and known clear after a write of 1 while no update
 can end. ``irq_update`` is judged exactly at every edge where both terms are
 known.
 
@@ -552,8 +567,7 @@ Case                           Checks                                           
 =============================  ==============================================================  =====
 ``enable_bit``                 reset value 0, write and read-back of bit 1 with bit 0          E4
                                unchanged, a read straight after the write
-``id``                         ``ID[31:16]`` = 0x4743, ``[15:8]`` a lane count, ``[7:0]`` =
-                               0x02
+``id``                         the whole ``ID`` equal to the case folder's ``id.hex``
 ``long_video_reset``           ``rst_n`` low for over 1,000 ``hclk`` cycles with the bit set,  E1
                                a video write in flight and host traffic throughout:
                                ``irq_update`` low, a write of 1 at the first edge after the
@@ -582,15 +596,29 @@ Case                           Checks                                           
                                video write answers ERROR and a write of 1 to the bit loses.
                                Then one rise at the edge after the indicator clears, ``MU``
                                back at 4 and a clear
-``update_with_video_``         an update ends with both enables set and ``irq_update`` rises,  E1
-``reset``                      and the video reset indicator sets 17 ``hclk`` cycles later,
-                               so both status bits are set before either is cleared.
-                               ``irq_update`` stays high through the reset, a write of 1 to
-                               bit 1 inside it loses, and after it a write of 1 to bit 1
-                               leaves ``irq_update`` high on the update-done term. A second
-                               short reset sets bit 1 again. Clearing bit 0 then leaves
+``update_with_video_``         the run's one update: both enables written and read back,        E1
+``reset``                      ``BUSY`` clear, the tables loaded in four states, ``ENABLE``,
+                               and no interrupt before ``rst_n`` falls
+``update_meets_video_reset``   ``rst_n`` falls in ``clk`` cycle 200,575, 11 ns after the       E1
+                               second ``hclk`` edge after the toggle change, the latest fall
+                               that still lets the event through. ``UPDATE_DONE`` and
+                               ``UPDATE_COUNT`` take the event at the edge at which the
+                               indicator sets, and ``irq_update`` rises at the next edge, so
+                               both status bits are set before either is cleared.
+                               ``IRQ_STATUS`` reads 3 and ``UPDATE_COUNT`` 1 inside the
+                               reset, and a write of 1 to bit 1 loses. After it,
+                               ``UPDATE_COUNT`` reads 0 and a write of 1 to bit 1 leaves
+                               ``irq_update`` high on the update-done term. A second short
+                               reset sets bit 1 again. Clearing bit 0 then leaves
                                ``irq_update`` high on the video reset term, and clearing
                                bit 1 makes it fall one cycle after the write
+``host_reset_over_indicator``  ``hresetn`` falls with the indicator set and rises at the 11th
+                               ``hclk`` edge with ``rst_n`` high, six edges after the
+                               indicator clears. ``IRQ_STATUS`` reads 0 as the first
+                               transfer after the release, ``HOST_STATUS[0]`` reads 0, both
+                               enables are written and read back, ``MU`` is written and
+                               read back OKAY, ``UPDATE_COUNT`` reads 0, and ``irq_update``
+                               stays low for 24 more cycles
 =============================  ==============================================================  =====
 
 All twelve runs pass on revision 2 in two states (``make bench`` on

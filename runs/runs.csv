@@ -81,3 +81,4 @@ ci-09,40,CI,0.873,0.000,0.093,,0,,,,"clean clone of 692a1a2 with an empty home f
 grid-01,16,grid,,,,,,,,,"the grid step alone (flow/pdn.tcl) rebuilt by a scratch script on a copy of gcr16-route-02's floorplan database with its removed rows restored: the same two short TopMetal1 pieces at x = 17.60 (VDD) and 24.44 um (VSS), none with the three short rows removed too; with the pieces' via stacks removed in memory, check_power_grid finds 18 VDD and 12 VSS cell supply pins cut off"
 drc-extra-03,16,DRC,,,,,0,,,release-1.3.rst,"the deck's extra rules on gcr16's GDS (make drc-extra-gcr16 on the final GDS of build/gcr16, DEF sha256 0adf5e2b...): 862 rules, 0 markers, 2075 s; gds/wires and gds/cells pass; SRAMs are black boxes; density not checked"
 tb-01,16,function,,,,,,,,,"signoff run signoff/gcr16.toml --only lock,design,bench,mutants,coverage -j 4 with the reads after the host release in irq_counters: 28 of 30 mutants (mutant 9 killed by irq_counters), 18 of 20 in control logic, survivors 0, 17, 97, 99; 98.36% lines, 97.47% branches"
+tb-02,40,function,,,,,,,,,"signoff run --only lock,design,bench,mutants,coverage -j 4 on d7ad196 for gcr, gcr_eco and gcr16: all pass; gcr 27 of 30 mutants (survivors 0, 13, 18, 97, 99), 98.22% lines, 97.30% branches; revision 2 27 of 30 (the same survivors), 98.36%, 97.47%; gcr16 28 of 30 (0, 17, 97, 99), 98.36%, 97.47%; 18 of 20 in control logic on each; mutant 9 killed by irq_counters on all three"
