@@ -444,6 +444,10 @@ Not covered
   reads of ``IRQ_STATUS`` and its ``irq_update`` checks.
 * Outputs whose input sample lies in the last 80 samples of a video are not
   in the expected file and are not checked.
+* An update-done event that meets the fall of ``rst_n``, and ``hresetn``
+  held low past the video reset indicator's clear. Release 1.1 has the same
+  logic for both (but ``IRQ_ENABLE[1]``), and only revision 2's and
+  ``gcr16``'s ``reset_irq`` run covers them (Revision 2).
 
 Coverage and mutants
 --------------------
@@ -471,8 +475,9 @@ Mutant     Change                                                      Reading
                                                                        shadow delay that every later LOAD or
                                                                        placement writes again before any swap,
                                                                        so no output shows it
-9          the stages of bit 6 of the ``SAT_COUNT`` synchronizer are   the host copy is held by the video reset
-           never reset                                                 indicator until those stages have flushed
+9          the stages of bit 6 of the ``SAT_COUNT`` synchronizer are   not a survivor any more: killed by the
+           never reset                                                 reads after the host release in
+                                                                       ``irq_counters`` (tb-02)
 13         the tap store's macro enable stuck at 1                     extra reads while idle, whose data the
                                                                        solver never uses
 18         the reset synchronizer bypassed for one window lane         the lane's registers are held by gated
@@ -515,6 +520,12 @@ Mutant     Change                                                      Reading
                                                                        head and filter output were equal to the
                                                                        released RTL's
 =========  ==========================================================  =========================================
+
+With the reads after the host release in ``irq_counters``, the draw on
+release 1.1 with the testbench of commit ``d7ad196`` (tb-02) killed 27 of 30
+over all modules, mutant 9 among them, and 18 of 20 in control logic, with
+survivors 0, 13, 18, 97 and 99, at 98.22% of lines and 97.30% of
+branches.
 
 Revision 2
 ----------
@@ -621,29 +632,59 @@ Case                           Checks                                           
                                stays low for 24 more cycles
 =============================  ==============================================================  =====
 
-All twelve runs pass on revision 2 in two states (``make bench`` on
-commit ``e7f6b57``), and ``reset_irq`` also in four states. The eleven older
-runs were not run again in four states with the patched testbench. ``make
+All twelve runs pass on revision 2 and ``gcr16`` in two states (``make
+bench SIM_DESIGN=eco/design.json SIM_STATES=2`` and ``make gcr16-bench`` on
+commit ``d7ad196``), and ``reset_irq`` also in four states. ``make
 rev2-bench-rev1`` runs ``reset_irq`` on the frozen RTL and passes only when
-every case that it lists fails there. On revision 1 the eleven older runs
-fail only on the ID read (``read 47432801, expected 47432802``), and
-``reset_irq`` fails in all eleven cases, for example ``enable_bit: read of
-008: read 00000000, expected 00000002``, ``long_video_reset: irq_update 0
-in hclk cycle 1595, expected 1``, ``host_reset_in_video_reset: read of 008:
-read 00000000, expected 00000002`` and ``update_with_video_reset:
-irq_update 0 in hclk cycle 131184, expected 1`` (the clear of bit 0 with
-bit 1 still set). The target was seen to fail on the revision 2 RTL and on a
-scratch RTL in which only one case differs.
+every case that it lists fails there. On revision 1 the ``id`` case fails
+with ``read 47432801, expected 47432802``, ``update_with_video_reset`` with
+``read of 008: read 00000001, expected 00000003`` and
+``update_meets_video_reset`` with ``irq_update 0 in hclk cycle 93774,
+expected 1``. The run stops at its twelfth mismatch, before
+``host_reset_over_indicator``, which the target therefore does not list.
+Earlier the target was seen to fail on the revision 2 RTL and on a scratch
+RTL in which only one case differs.
 
-The sign-off's mutant draw on the patched RTL (``signoff run
-signoff/gcr_eco.toml --only lock,design,bench,mutants``) killed 26 of 30
-over all modules and 18 of 20 in control logic, with release 1.1's
-survivors (0, 9, 13, 18, 97 and 99; 104 set aside). The same partial
-sign-off with the testbench of commit ``e7f6b57``, with the two newer
-cases, gave the same
-figures and survivors, 98.36% of lines and 97.47% of branches. No drawn
-mutant falls on the revision 2 lines of the host port, so the draw says
-nothing of the new logic. Nine mutants of those lines were therefore made by hand in scratch
+The exact window of the fall of ``rst_n`` in ``update_meets_video_reset``
+was found with scratch runs that moved the fall from ``clk`` cycle 200,573
+to 200,577. Falls in cycles 200,574 to 200,576 give the same result. A fall
+in 200,573 loses the event and one in 200,577 reports it one edge later, and
+either fails the case at its first check. Only the reporting side of the
+boundary is a committed case.
+
+The new cases were seen to fail on hand-made mutants of the logic they
+cover, each in a scratch copy of the patched RTL's host port and run on the
+twelve runs in two states:
+
+* The update-done event held off by the indicator's first flop, one edge
+  early: only ``reset_irq`` fails (``update_meets_video_reset: irq_update 0
+  in hclk cycle 92869, expected 1``).
+* The update-done synchronizer with four stages: only ``reset_irq`` fails,
+  with the same message.
+* The indicator's two plain flops held while ``hresetn`` is low: only
+  ``reset_irq`` fails (``host_reset_over_indicator: read of 004: read
+  00000002, expected 00000000``).
+* No ``!video_reset`` term in the event: ``video_reset`` fails (``irq_update
+  rose without an update-done event``).
+* The toggle reference held during the reset: ``video_reset`` fails, with the
+  same message.
+
+The last two are killed by the older ``video_reset`` run and not by the new
+cases, since ``update_meets_video_reset`` no longer clears ``UPDATE_DONE``
+at the edge at which the reset's own toggle change is compared. That clear
+was part of an earlier version of the case, which killed both, and it was
+dropped so that the case keeps release 1.2's checks with both status bits
+set. A clear that meets the reset's own toggle change is therefore not in a
+committed case.
+
+The sign-off's mutant draw on the patched RTL with the testbench of commit
+``d7ad196`` (``signoff run signoff/gcr_eco.toml --only
+lock,design,bench,mutants,coverage``, run tb-02) killed 27 of 30 over all
+modules and 18 of 20 in control logic, with survivors 0, 13, 18, 97 and 99
+(104 set aside), at 98.36% of lines and 97.47% of branches. Mutant 9 is
+killed by the reads after the host release. No drawn mutant falls on the
+revision 2 lines of the host port, so the draw says nothing of the new
+logic. Nine mutants of those lines were therefore made by hand in scratch
 copies of the RTL, which are not kept: the reset lost, a reset to 1, the
 wrong ``hwdata`` bit, no hold-off, the wrong enable in the term, next-state
 values in the term, the read-back stuck at 0, the read-back from the current
@@ -660,12 +701,16 @@ cleared by ``hresetn``, only ``host_reset_in_video_reset`` fails (``read of
 
 Not covered in revision 2:
 
-* An update-done event that meets the fall of ``rst_n`` in the
-  synchronizers. The interface leaves open whether such an event is seen, so
-  ``update_with_video_reset`` lets the event reach the status first.
-* ``hresetn`` held low until after the indicator clears.
-* The first nine hand-made mutants above were run before the two newer
-  cases were added, and were not run again.
+* An update-done event lost because ``rst_n`` fell too early; only the
+  reporting side of that boundary is a committed case.
+* A clear of ``UPDATE_DONE`` that meets the reset's own toggle change.
+* A video access made inside the six settling cycles after the release in
+  ``host_reset_over_indicator``.
+* The IRQ_STATUS read of ``UPDATE_DONE`` alone before a video reset, which
+  the earlier version of ``update_with_video_reset`` made while the update
+  ended 17 ``hclk`` cycles ahead of the reset.
+* The hand-made mutants of the revision 2 lines and the three before them
+  were run on the cases of their time and were not run again.
 
 Release checks
 ~~~~~~~~~~~~~~
