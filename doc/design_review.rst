@@ -367,9 +367,11 @@ sound:
        set, ``irq_update`` low throughout, one rise after the indicator
        clears, a fall after one write of 1 and a video write answering OKAY),
        with cases ``clear_against_set``, ``reset_while_pending``,
-       ``update_with_video_reset`` (both interrupt terms set in one window)
-       and ``host_reset_in_video_reset``; ``make rev2-bench-rev1`` shows
-       each case failing on revision 1
+       ``update_meets_video_reset`` (both interrupt terms set in one window,
+       with the update's event meeting the fall of ``rst_n``),
+       ``host_reset_in_video_reset`` and ``host_reset_over_indicator``;
+       ``make rev2-bench-rev1`` shows each case that it lists failing on
+       revision 1
    * - E2
      - The frozen start was make's rebuild of release 1.1, not the layout
        that was released. After a tool update that moves one host cell,
