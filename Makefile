@@ -229,6 +229,7 @@ signoff: finish views rev2-views gcr16-layout
 	@mkdir -p build/signoff
 	$(MAKE) --no-print-directory check-rtl
 	$(MAKE) --no-print-directory check-rev2-def
+	$(MAKE) --no-print-directory check-gcr16-def
 	signoff run signoff/gcr.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/gcr > build/signoff_gcr.log 2>&1 & \
 	  base=$$!; \
 	  signoff run signoff/gcr_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/gcr_eco \
@@ -351,6 +352,7 @@ ci:
 	$(call ci_step,rev2-def,$(MAKE) check-rev2-def && $(MAKE) check-rev2-def-fault)
 	$(call ci_step,gcr16-route,$(MAKE) DESIGN=gcr16 finish)
 	$(call ci_step,gcr16-routed-checks,$(MAKE) DESIGN=gcr16 ci-routed)
+	$(call ci_step,gcr16-def,$(MAKE) check-gcr16-def && $(MAKE) check-gcr16-def-fault)
 	$(call ci_step,gcr16-floorplan,$(MAKE) DESIGN=gcr16 check-floorplan-run && $(MAKE) gcr16-check-floorplan-small)
 	$(call ci_background,rev2-equivalence,grep -q '^PASS rev2-eco' $(CI_RESULTS) && $(MAKE) equivalence-rev2)
 	$(call ci_signoff,early,$(MAKE) early,$(BUILD)/early.log,PARTIAL)
