@@ -261,8 +261,8 @@ The project needs the installed tools listed in [tools/README.rst](tools/README.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: `rtl/` against release 1.1 and that check's fault run; lock, design, bench, mutants and coverage of `gcr`, revision 2 and `gcr16`; synthesis of `gcr` and `gcr16`; `gcr`'s flow at full size to the final database with its slack and router checks; the base check's fault run; revision 2's ECO stage with its router and slack checks, and its DEF digest with that check's fault run; `gcr16`'s flow to its final database with its slack and router checks, its floorplan check and the check's run on an outline that is too small; the early sign-off on the placed design; the floorplan and chain check; the scan shift run; the spare report and its fault check; the reset report; equivalence of synthesis, layout and revision 2's ECO netlist; the four-state check of `gcr16` and both revisions; revision 2's new cases run on revision 1, where each must fail |
-| `make signoff` | the layouts and views of `gcr`, revision 2 and `gcr16` rebuilt to GDS, the `rtl/` and revision 2 digest checks, the three whole sign-offs (`gcr` and revision 2 side by side, then `gcr16`) and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` for those runs) |
+| `make ci` | the test command: `rtl/` against release 1.1 and that check's fault run; lock, design, bench, mutants and coverage of `gcr`, revision 2 and `gcr16`; synthesis of `gcr` and `gcr16`; `gcr`'s flow at full size to the final database with its slack and router checks; the base check's fault run; revision 2's ECO stage with its router and slack checks, and its DEF digest with that check's fault run; `gcr16`'s flow to its final database with its slack and router checks, its DEF digest with that check's fault run, its floorplan check and the check's run on an outline that is too small; the early sign-off on the placed design; the floorplan and chain check; the scan shift runs of `gcr` and `gcr16`; the spare report and its fault check; the reset report; equivalence of synthesis, layout and revision 2's ECO netlist; the four-state check of `gcr16` and both revisions; revision 2's new cases run on revision 1, where each must fail |
+| `make signoff` | the layouts and views of `gcr`, revision 2 and `gcr16` rebuilt to GDS, the `rtl/`, revision 2 and `gcr16` digest checks, the three whole sign-offs (`gcr` and revision 2 side by side, then `gcr16`) and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` for those runs) |
 | `make finish` | the flow to the final database `build/gcr/6_final.odb` and its GDS, ECO round included |
 | `make views` | the hand-off views in `build/gcr/views/`: GDS, LEF, slow, typical and fast Liberty, scan netlist, SPEF of three corners, SDC of both modes |
 | `make update-views` | copies the LEF and the slow and fast Liberty into `views/` after a layout change |
@@ -281,10 +281,14 @@ The project needs the installed tools listed in [tools/README.rst](tools/README.
 | `make check-rtl` | `rtl/` against the digests of release 1.1's RTL in `eco/release-1.1-rtl.sha256` (`make check-rtl-fault`: three bad copies, each of which it must stop) |
 | `make check-rev2-def` | revision 2's final DEF against the digest in `eco/release-1.2.sha256` (`make check-rev2-def-fault`: a changed copy, which it must stop) |
 | `make drc-extra-rev2` | the deck's extra rules on revision 2's GDS |
+| `make drc-extra-gcr16` | the deck's extra rules on `gcr16`'s GDS |
+| `make check-gcr16-def` | `gcr16`'s final DEF against the digest in `gcr16/release-1.3.sha256` (`make check-gcr16-def-fault`: a changed copy, which it must stop) |
 | `make gcr16-sources` | `gcr16`'s RTL and testbenches in `build/gcr16/` from `rtl/`, `tb/` and the patches of `eco/` and `gcr16/` |
 | `make finish DESIGN=gcr16` | `gcr16`'s flow to its final database and GDS in `build/gcr16/` (any stage takes `DESIGN=gcr16`) |
 | `make gcr16-layout` | `gcr16`'s final database and hand-off views (`make gcr16-update-views` copies them into `views/gcr16/`) |
-| `make gcr16-checks` | the own checks on `gcr16`'s layout: floorplan and chains, stage slack placed and routed, insertion, utilization, views, spares and their fault check, reset tree, the floorplan check on a too small outline, scan shift |
+| `make gcr16-checks` | the own checks on `gcr16`'s layout: floorplan and chains, stage slack placed and routed, insertion, utilization, views, spares and their fault check, reset tree, the floorplan check on a too small outline and on a faulty floorplan, scan shift |
+| `make gcr16-scan-sim` | the scan shift run on `gcr16`'s netlist |
+| `make gcr16-picture` | `gcr16`'s layout picture |
 | `make gcr16-bench` | `gcr16`'s twelve testbench runs in the simulator |
 | `make picture` | the layout picture above |
 | `make place` | synthesis, floorplan, scan swap and placement into `build/gcr/` |
