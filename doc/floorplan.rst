@@ -698,9 +698,12 @@ gcr16-route-02 every one passes but the view check.
   ``gcr``'s 1.13%, because the dense grid over the host strip and the solver
   covers a larger part of the smaller core.
 * The scan shift run passes all 16 chains, 626 or 627 flops on each ``clk``
-  chain and 328 on the ``hclk`` chain.
+  chain and 328 on the ``hclk`` chain. Since release 1.3 it simulates
+  ``gcr16``'s netlist under its own top name, with the chain count of its
+  report (signoff-10).
 
-The picture shows gcr16-route-02's final database (``make gcr16-picture``).
+The picture shows gcr16-route-02's final database (``make gcr16-picture``),
+whose DEF signoff-10 rebuilt with the same digest.
 
 .. image:: images/gcr16_layout.png
    :alt: gcr16 layout with cells coloured by unit
