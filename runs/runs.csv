@@ -83,3 +83,4 @@ drc-extra-03,16,DRC,,,,,0,,,release-1.3.rst,"the deck's extra rules on gcr16's G
 tb-01,16,function,,,,,,,,,"signoff run signoff/gcr16.toml --only lock,design,bench,mutants,coverage -j 4 with the reads after the host release in irq_counters: 28 of 30 mutants (mutant 9 killed by irq_counters), 18 of 20 in control logic, survivors 0, 17, 97, 99; 98.36% lines, 97.47% branches"
 tb-02,40,function,,,,,,,,,"signoff run --only lock,design,bench,mutants,coverage -j 4 on d7ad196 for gcr, gcr_eco and gcr16: all pass; gcr 27 of 30 mutants (survivors 0, 13, 18, 97, 99), 98.22% lines, 97.30% branches; revision 2 27 of 30 (the same survivors), 98.36%, 97.47%; gcr16 28 of 30 (0, 17, 97, 99), 98.36%, 97.47%; 18 of 20 in control logic on each; mutant 9 killed by irq_counters on all three"
 signoff-10,40,sign-off,0.878,,0.093,,0,108533,3124897,signoff-10.rst,"make signoff SIGNOFF_FLAGS=--record on a clean clone of bf08aa1: SIGNOFF PASS gcr (30 passed), gcr_eco (31) and gcr16 (30) in 67 minutes; runs/signoff.csv rewritten unchanged; own checks pass but the listed misses; gcr16 setup +0.716 ns, hold +0.088 ns, 32.19 mW"
+release-04,16,sign-off,0.716,,0.088,,0,54403,1054865,release-1.3.rst,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 3d0296a (release 1.3): SIGNOFF PASS gcr (31 passed), gcr_eco (32) and gcr16 (31) in 67 minutes, every figure equal to signoff-10; rtl/, release 1.1, revision 2 and gcr16 digests match; own checks pass but the listed misses; gcr16 die 2,974,794 um2, 32.19 mW, IR 0.047%"
