@@ -84,3 +84,4 @@ tb-01,16,function,,,,,,,,,"signoff run signoff/gcr16.toml --only lock,design,ben
 tb-02,40,function,,,,,,,,,"signoff run --only lock,design,bench,mutants,coverage -j 4 on d7ad196 for gcr, gcr_eco and gcr16: all pass; gcr 27 of 30 mutants (survivors 0, 13, 18, 97, 99), 98.22% lines, 97.30% branches; revision 2 27 of 30 (the same survivors), 98.36%, 97.47%; gcr16 28 of 30 (0, 17, 97, 99), 98.36%, 97.47%; 18 of 20 in control logic on each; mutant 9 killed by irq_counters on all three"
 signoff-10,40,sign-off,0.878,,0.093,,0,108533,3124897,signoff-10.rst,"make signoff SIGNOFF_FLAGS=--record on a clean clone of bf08aa1: SIGNOFF PASS gcr (30 passed), gcr_eco (31) and gcr16 (30) in 67 minutes; runs/signoff.csv rewritten unchanged; own checks pass but the listed misses; gcr16 setup +0.716 ns, hold +0.088 ns, 32.19 mW"
 release-04,16,sign-off,0.716,,0.088,,0,54403,1054865,release-1.3.rst,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 3d0296a (release 1.3): SIGNOFF PASS gcr (31 passed), gcr_eco (32) and gcr16 (31) in 67 minutes, every figure equal to signoff-10; rtl/, release 1.1, revision 2 and gcr16 digests match; own checks pass but the listed misses; gcr16 die 2,974,794 um2, 32.19 mW, IR 0.047%"
+ci-10,40,CI,0.873,0.000,0.093,,0,,,,"clean clone of 492a876 with an empty home folder (.ci/run): 32 passed and 0 failed in 20 minutes, with gcr16's DEF digest, its fault run and gcr16's scan shift run added"

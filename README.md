@@ -26,36 +26,43 @@ light grey, and the spare cell clusters are drawn in black.
 
 | Block | State | Figures from |
 |---|---|---|
-| `gcr` release 1.1 | signed off, released (commit `545442c`) | release-03, and signoff-09 below |
-| `gcr` revision 2, release 1.2 | signed off, released (commit `ab6a92c`) | release-03, and signoff-09 below |
-| `gcr16` | RTL frozen (commit `ec82d95`), routed to GDS and signed off once; not released, its outline not yet a locked goal | gcr16-signoff-06 on `7881eca`, and signoff-09 below |
+| `gcr` release 1.1 | signed off, released (commit `545442c`); its layout rebuilds unchanged in release 1.3 | release-04 |
+| `gcr` revision 2, release 1.2 | signed off, released (commit `ab6a92c`); its layout rebuilds unchanged in release 1.3 | release-04 |
+| `gcr16` | signed off, released as part of release 1.3 (commit `3d0296a`); RTL frozen at `ec82d95`, outline a locked goal | release-04 |
 
-Release 1.2 is **signed off**: the release run release-03, a
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit `ab6a92c`
-in the project's place with an empty build folder, rebuilt release 1.1 and
-revision 2 from synthesis to GDS and ended with
-
-    SIGNOFF PASS gcr: 31 passed; not applicable: frozen, levels, faults
-    SIGNOFF PASS gcr_eco: 32 passed; not applicable: levels, faults
-
-after the recorded run signoff-08 on `42295aa` had given SIGNOFF PASS for
-both (30 and 31 passed). The records are
-[runs/release-1.2.rst](runs/release-1.2.rst) and
-[runs/signoff-08.rst](runs/signoff-08.rst). The own checks pass on both
-layouts in the same run, except the listed misses below.
-
-Since then the shared flow files, the make includes and the sign-off
-configurations changed for `gcr16`. `make signoff` on a clean clone of
-commit `f1c955b` (signoff-09, 72 minutes; [runs/signoff-09.rst](runs/signoff-09.rst))
-held `rtl/` to release 1.1 and revision 2's final DEF to release 1.2's
-recorded digest, rebuilt all three layouts and ended with
+Release 1.3 is **signed off**: the release run release-04, a
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit `3d0296a`
+in the project's place with an empty build folder, held `rtl/` to release
+1.1, revision 2's final DEF to release 1.2 and `gcr16`'s final DEF to the
+digest recorded for release 1.3, rebuilt all three layouts with their views
+and ended with
 
     SIGNOFF PASS gcr: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS gcr_eco: 32 passed; not applicable: levels, faults
     SIGNOFF PASS gcr16: 31 passed; not applicable: frozen, levels, faults
 
-Its own checks pass on all three layouts except the listed misses below.
-Later commits change only documents and run records.
+after the recorded run signoff-10 on `bf08aa1` had given SIGNOFF PASS for
+all three. The records are [runs/release-1.3.rst](runs/release-1.3.rst)
+and the sign-off rows of [runs/signoff.csv](runs/signoff.csv). The own
+checks pass on all three layouts in the same run, except the listed misses
+below, so `make signoff` exits 2, as at every release since 1.1.
+
+Release 1.3 changes no RTL and no layout of `gcr`: `rtl/` is release
+1.1's, and the final DEFs of release 1.1 and revision 2 rebuild with their
+recorded digests. It adds `gcr16` and closes test gaps on every level:
+
+* Reads at the first `hclk` edges after `hresetn` rises are specified
+  (Payette-GCR interface, Counters) and tested in `irq_counters`. They kill
+  mutant 9 of the sign-off's draw (the `SAT_COUNT` synchronizer's bit 6
+  left without reset) on all three levels.
+* Revision 2's `reset_irq` run has an update-done event that meets the fall
+  of `rst_n` in the synchronizers and a host reset that outlasts the video
+  reset indicator, each shown failing on hand-made mutants, and it covers
+  25,700 samples in two states instead of 35,600.
+* Every `ID` read compares the whole word with the case folder's `ID`
+  (revision 2 has its own host files in `tests/cases_rev2`), with no force.
+* The scan shift run takes the design's top and chain count from make, and
+  runs `gcr16`'s netlist under its own name.
 
 ### Revision 2 (release 1.2)
 
@@ -102,7 +109,9 @@ writes), revision 2's registers and `ID` 0x4743_10_02. The adder tree has
 two stages of two levels, and the freed register sits on the output path
 after rounding and saturation, so the output delay stays 523 cycles
 ([doc/specification.rst](doc/specification.rst),
-[doc/interface.rst](doc/interface.rst)).
+[doc/interface.rst](doc/interface.rst)). It is pin for pin a drop-in for
+`gcr`; what a chip takes from its own data is in
+[doc/integration.rst](doc/integration.rst), The 16-lane block gcr16.
 
 Its RTL is built in `build/gcr16/rtl` by `make gcr16-sources` from `rtl/`,
 revision 2's patch and the derivative's patches in `gcr16/`, each applied
@@ -113,14 +122,14 @@ for the shared history copy and the table's end. The layout is the common
 flow with `DESIGN=gcr16` and the block's settings and floorplan in
 `flow/gcr16` ([doc/floorplan.rst](doc/floorplan.rst), Derivative gcr16).
 
-The RTL was frozen at `ec82d95`, and the outline fixed from its synthesis
-is 2112.39 x 1408.26 um (`die_area_um2` 2.97479e+06 in gcr16-signoff-06).
-The whole sign-off gcr16-signoff-06, with `--record`, on a clean rebuild of
-`7881eca` ended with
-
-    SIGNOFF PASS gcr16: 30 passed; not applicable: frozen, levels, faults, record
-
-([runs/gcr16-signoff-06.rst](runs/gcr16-signoff-06.rst)).
+The RTL was frozen at `ec82d95`. The outline fixed from its synthesis,
+2112.39 x 1408.26 um, is a locked goal of the specification
+(`die_area_um2` from 2,974,750 to 2,974,850 um2), and the release run reads
+2,974,794 um2. Its final DEF has the digest in `gcr16/release-1.3.sha256`, recorded
+from signoff-10's clean rebuild and equal to the earlier builds'. The
+deck's extra rules ran once on its GDS (`make drc-extra-gcr16`,
+drc-extra-03): 862 rules, 0 markers; density was not checked, as on the
+other levels.
 
 Its routed layout is pictured in [doc/images/gcr16_layout.png](doc/images/gcr16_layout.png).
 
@@ -133,123 +142,110 @@ Its routed layout is pictured in [doc/images/gcr16_layout.png](doc/images/gcr16_
   setup arc with the other data inputs at the library's 2.507 ns slew limit
   (views-04). No model figure is optimistic, and the fast model passes.
 * `gcr16-check-views`: `gcr16`'s slow model misses the same check by
-  12 ps on the same `haddr[1]` arc, with the same cause (gcr16-route-02).
+  12 ps on the same `haddr[1]` arc, with the same cause.
 * `rev2-report-spares`: after revision 2, the host strip's north-east rows
   near (755, 1763) um lie 283 to 308 um from a free spare of six types,
   over the 250 um reach; a further change there takes its spares from
   clusters 62, 100 or 65.
 
-The sign-off's `rtl` check proves every output, clock and reset, and leaves
-the next states of 1,961 datapath registers and one SRAM address bit to 64
-random runs of 20,000 cycles (filter lanes, transform, solver; none in the
-host unit), on both revisions. `equiv` proves every point. On `gcr16` it
-leaves 645 filter lane registers of 9,660 to the same random runs
-(gcr16-signoff-06).
+The sign-off's `rtl` check proves every output, clock and reset. It leaves
+the next states of 1,959 datapath registers of release 1.1 (1,961 of
+revision 2) and one SRAM address bit to 64 random runs of 20,000 cycles
+(filter lanes, transform, solver; none in the host unit), and on `gcr16`
+645 filter lane registers of 9,660, with no difference. `equiv` proves
+every point on all three (release-04).
 
-### Open for `gcr16`
+### Noticed and left
 
-* Its outline (2112.39 x 1408.26 um) is not yet a locked goal, and it has
-  no release; closure work and a release follow.
-* Spare cells take 1.31% of the cell area against the plan's 1.1%, because
-  the spare grid over the host strip and the solver covers more of the
-  smaller core (every type within 250 um of every row).
-* The stage-slack spread was 1.004 ns, 4 ps over the limit, on the first
-  placed database (gcr16-place-01), and is 0.934 ns placed and 0.520 ns
-  routed since the floorplan change of gcr16-route-02.
-* The clock tree and ECO round run the common scripts with the block's
-  settings; `gcr16` has no clock or ECO script of its own.
-* The deck's extra rules and density were not run on its GDS.
+* `gcr16`'s spare cells take 1.31% of the cell area against the plan's
+  1.1%, because the spare grid over the host strip and the solver covers
+  more of the smaller core (every type within 250 um of every row).
+* `gcr16`'s stage-slack margin at placement is thin: 0.934 ns against the
+  1.0 ns limit, after a first placed database at 1.004 ns (gcr16-place-01).
+  Routed it is 0.520 ns.
+* `gcr16`'s clock tree and ECO round run the common scripts with the
+  block's settings; it has no clock or ECO script of its own.
+* `gcr16`'s 32 scan port buffers stand about 380 um north of their pins,
+  because no rows remain under the capture SRAM's halo. The shift budgets
+  hold them, and no check looks at the distance.
+* Test gaps that remain are listed in the verification plan: among them the
+  lost side of an update-done event that meets `rst_n`, a clear of
+  `UPDATE_DONE` that meets the reset's own toggle change, and two interface
+  statements after `hresetn` that rest on the RTL and a scratch probe.
+  Release 1.1's own bench does not run revision 2's `reset_irq` cases,
+  although its logic for them is the same.
+* `reset_irq` loads the transform tables only in four states, so the
+  sign-off's two-state bench and gate runs do not load them.
 
 | Item | State |
 |---|---|
 | Specification, interface, model, RTL, testbench | done; release 1.1's eleven bench runs, revision 2's twelve and `gcr16`'s twelve pass, bit-exact |
-| Coverage, mutants, gate simulation | pass in release-03 on both revisions (revision 2: 98.4% lines, 97.5% branches; 26/30 and 18/20 mutants; 24 gate runs on the synthesis and ECO netlists); `gcr16` in gcr16-signoff-06: 98.4% lines, 97.5% branches, 27/30 and 18/20 mutants, 24 gate runs |
-| Synthesis, floorplan, scan, spare cells, reset tree, clock tree, routing, ECO round, GDS | done at 40 lanes (route-09); revision 2 by the ECO stage (eco-04); `gcr16` at 16 lanes (gcr16-route-02) |
-| Timing, electrical, rtl, equivalence, crossings, DRC, LVS, antenna, grid, IR, power, frozen | pass in release-03; `gcr16`'s in gcr16-signoff-06 (frozen not applicable) |
-| The deck's extra rules | pass on release 1.1's GDS (`make drc-extra`, 862 rules, 0 markers) and on revision 2's (`make drc-extra-rev2`, drc-extra-02, 0 markers); not run on `gcr16`'s; density not checked |
+| Coverage, mutants, gate simulation | pass in release-04 on all three levels (the figures in Targets and results; 24 gate runs each, on the synthesis and final netlists) |
+| Synthesis, floorplan, scan, spare cells, reset tree, clock tree, routing, ECO round, GDS | done at 40 lanes (route-09); revision 2 by the ECO stage (eco-04); `gcr16` at 16 lanes (gcr16-route-02), each rebuilt in release-04 |
+| Timing, electrical, rtl, equivalence, crossings, DRC, LVS, antenna, grid, IR, power, frozen | pass in release-04 (frozen applies to revision 2 alone) |
+| The deck's extra rules | pass on release 1.1's GDS (`make drc-extra`, drc-extra-01), revision 2's (`make drc-extra-rev2`, drc-extra-02) and `gcr16`'s (`make drc-extra-gcr16`, drc-extra-03), 862 rules and 0 markers each; density not checked on any |
 | Hand-off views | release 1.1's in `views/`, revision 2's in `views/rev2/`, `gcr16`'s in `views/gcr16/`, each held equal to the rebuilt ones by its configuration; the slow models miss our own view check by one figure |
 | Integration notes | [doc/integration.rst](doc/integration.rst) |
 
 ## Targets and results
 
-Each figure names its run. Release 1.2's and 1.1's sign-off figures come
-from release-03 on commit `ab6a92c` (signoff-08 on `42295aa` recorded the
-same); release 1.0's from signoff-06 on route-06.
+Every figure below comes from the release run release-04 on commit `3d0296a`
+(`make signoff SIGNOFF_FLAGS=--release`, clean clone, empty build folder):
+the sign-off's report where it gives the figure, and the own checks of the
+same run otherwise. signoff-10 on `bf08aa1` recorded the same figures. Release
+1.0's figures are in [runs/release-1.0.rst](runs/release-1.0.rst).
 
-| Target | Limit | Release 1.2 (release-03) | Release 1.1 (release-03) | Release 1.0 (signoff-06) |
-|---|---|---|---|---|
-| Output rate | 8 cycles per sample | 8 (bench `workload`) | 8 | 8 |
-| Update time | under 60,000 cycles | 52,820 at placement, 48,971 at an update (bench) | same | same |
-| Output delay | 64 sample periods plus at most 18 cycles, fixed | 523 cycles, fixed (bench) | same | same |
-| Bit-exact to the model | every sample | every sample in 12 runs | every sample in 11 runs | same |
-| Cells | about 105,000 (estimate) | 87,869 synthesized; 108,533 placed without fill (none added) | 87,854 synthesized, 108,533 placed | 87,854 synthesized, 108,505 placed |
-| Setup, slow corner, 108 MHz | no negative slack | +0.878 ns (shift mode +2.324 ns) | +0.878 ns (shift +2.324 ns) | +0.862 ns (shift +2.612 ns) |
-| Hold, fast corner | no negative slack | +0.093 ns | +0.093 ns | +0.015 ns |
-| clk insertion delay | at most 2.7 ns | 1.953 ns slow, 1.244 typical, 0.848 fast | same | 2.036, 1.295, 0.875 ns |
-| Utilization at the outline | 62% | 62.11% at the floorplan; 67.39% routed | same | 62.11%; 67.04% routed |
-| Aspect ratio | 1.5:1, wider than tall | 1.500 (2664.165 x 1776.110 um) | same | same |
-| Static IR drop | within 3% per rail | 0.513 mV (0.043%) on VDD, 0.431 mV on VSS, at 350 landing points per net | 0.507 mV (0.042%), 0.431 mV | 0.47 mV (0.039%) |
-| Stage slack balance | within 1.0 ns | 0.613 ns spread (1.566 to 2.179 ns) | same | 0.575 ns |
-| Signals on Metal1 to Metal5 | no higher layer | met, 0 router and 0 DRC violations | same | same |
-| Scan | full scan, 16 chains | 20,479 flops shift clean, the new register among them | 20,479 flops, 114 of them spares | 20,365 flops |
-| Power at the workload | (reported) | 67.96 mW | 67.96 mW | 67.1 mW |
+| Target | Limit (`gcr16`'s where it differs) | `gcr` release 1.1 and 1.2 | `gcr16` |
+|---|---|---|---|
+| Output rate | 8 cycles per sample | 8 (bench `workload`) | 8 |
+| Update time | under 60,000 cycles | 52,820 at placement, 48,971 at an update (bench) | 49,502 at placement (bench) |
+| Output delay | 64 sample periods plus at most 18 cycles, fixed | 523 cycles, fixed (bench) | 523 cycles, fixed |
+| Bit-exact to the model | every sample | every sample in 11 runs / 12 runs | every sample in 12 runs |
+| Cells | about 105,000; `gcr16` about 70,000 and at most 140,000 (estimates) | 87,854 / 87,869 synthesized; 108,533 placed without fill | 43,954 synthesized; 54,403 placed without fill |
+| Setup, slow corner, 108 MHz | no negative slack | +0.878 ns (shift mode +2.324 ns) | +0.716 ns (shift mode +1.507 ns) |
+| Hold | no negative slack | +0.093 ns fast, +0.286 ns slow | +0.088 ns fast, +0.304 ns slow |
+| clk insertion delay | at most 2.7 ns | 1.953 ns slow, 1.244 typical, 0.848 fast | 1.874 ns slow, 1.195 typical, 0.807 fast |
+| Utilization at the outline | 62% | 62.11% at the floorplan; 67.39% routed | 62.23% at the floorplan; 66.58% routed |
+| Aspect ratio | 1.5:1, wider than tall | 1.500 (2664.165 x 1776.110 um) | 1.500 (2112.39 x 1408.26 um) |
+| Die area | `gcr16`: 2,974,750 to 2,974,850 um2 (locked) | 4,731,850 um2 | 2,974,794 um2 |
+| Static IR drop | within 3% per rail | 0.507 / 0.513 mV (0.042% / 0.043%) on VDD, 0.431 mV (0.036%) on VSS, at 350 landing points per net | 0.560 mV (0.047%) on VDD, 0.406 mV (0.034%) on VSS, at 216 and 196 landing points |
+| Stage slack balance | within 1.0 ns | 0.613 ns spread (1.566 to 2.179 ns) | 0.520 ns routed (1.219 to 1.738 ns); 0.934 ns placed |
+| Signals on Metal1 to Metal5 | no higher layer | met, 0 router and 0 DRC violations | met, 0 router and 0 DRC violations |
+| Scan | full scan, 16 chains | 20,479 flops shift clean, 114 of them spares | 9,719 flops shift clean, `hclk` flops on chain 15 |
+| Power at the workload | (reported) | 67.96 mW | 32.19 mW |
+| Coverage | 90% of lines and of branches | 98.22% / 98.36% lines, 97.30% / 97.47% branches | 98.36% lines, 97.47% branches |
+| Mutants caught | 85% of all, 70% in control logic | 27 of 30 and 18 of 20 on both | 28 of 30 and 18 of 20 |
 
-`gcr16`'s figures come from gcr16-signoff-06 on `7881eca` where the
-sign-off gives them, and from the flow's own reports of gcr16-route-02
-(commit `e2f0234`, the same layout) otherwise.
+Where release 1.1 and revision 2 differ, the figure is given as 1.1 / 1.2.
+The revision 2 register and `irq_update` meet hold at the fast corner
+without a buffer (+0.22 and +0.30 ns in the ECO stage's report, eco-04).
 
-| Target | Limit | `gcr16` |
-|---|---|---|
-| Output rate | 8 cycles per sample | 8 (bench `workload`) |
-| Update time | under 60,000 cycles | 49,502 at placement (bench) |
-| Output delay | 64 sample periods plus at most 18 cycles, fixed | 523 cycles, fixed (bench) |
-| Bit-exact to the model | every sample | every sample in 12 runs |
-| Cells | about 70,000 at 16 lanes (estimate); at most 140,000 | 43,954 synthesized; 50,598 placed, 54,410 final without fill |
-| Setup, slow corner, 108 MHz | no negative slack | +0.716 ns (shift mode +1.507 ns) |
-| Hold, fast corner | no negative slack | +0.088 ns |
-| clk insertion delay | at most 2.7 ns | 1.874 ns slow, 1.195 typical, 0.807 fast |
-| Utilization at the outline | 62% | 62.23% at the floorplan; 66.58% routed |
-| Aspect ratio | 1.5:1, wider than tall | 1.500 (2112.39 x 1408.26 um) |
-| Static IR drop | within 3% per rail | 0.56 mV (0.047%) on VDD, 0.41 mV (0.034%) on VSS, at 216 and 196 landing points |
-| Stage slack balance | within 1.0 ns | 0.520 ns spread routed; 0.934 ns placed (1.004 ns on the first placed database, gcr16-place-01) |
-| Signals on Metal1 to Metal5 | no higher layer | met, 0 router and 0 DRC violations |
-| Scan | full scan, 16 chains | 9,719 flops shift clean, `hclk` flops on chain 15 |
-| Power at the workload | (reported) | 32.19 mW |
-
-Own checks (insertion, stage slack, utilization, floorplan, scan shift,
-four-state) ran on both layouts in release-03 (`make signoff`). The
-revision 2 register and `irq_update` meet hold at the fast corner without
-a buffer (+0.22 and +0.30 ns in the ECO stage's report).
-
-The landing CI run on `40f4bb4`, the first with each make's own stamp
-scratch file (`7266a4e`), passed in 1,312 s (ci-07). With `gcr16`'s steps
-added, a clean-clone CI run with an empty home folder on `29c759b` passed
-all 29 steps in 21 minutes (ci-08), and on `692a1a2`, with `gcr16`'s
-four-state check added, all 30 in 19 minutes (ci-09). Later commits change
-only documents and run records.
+A clean-clone CI run with an empty home folder on `492a876` (release 1.3's
+commit with the later document commits) passed all 32 steps in 20 minutes
+(ci-10), among them `gcr16`'s DEF digest and its fault run and `gcr16`'s
+scan shift run. Earlier: ci-09 on `692a1a2`, 30 of 30 in 19 minutes. Later
+commits change only documents and run records.
 
 ## Release
 
-Release 1.2 is commit `ab6a92c` (release-03, verdicts above;
-[runs/release-1.2.rst](runs/release-1.2.rst)). Later commits add `gcr16`
-and change flow files and make includes that `gcr` shares with it. From
-them release 1.1's final DEF and revision 2's still rebuild with their
-recorded digests, and both still sign off (signoff-09).
+Release 1.3 is commit `3d0296a` (release-04, verdicts above;
+[runs/release-1.3.rst](runs/release-1.3.rst)). It holds release 1.1 and
+revision 2 as they were released and adds `gcr16`. `make signoff` rebuilds
+all three from synthesis, runs revision 2's ECO, signs off the three
+configurations and runs the own checks, after holding `rtl/` to release
+1.1's digests and the final DEFs of revision 2 and `gcr16` to
+`eco/release-1.2.sha256` and `gcr16/release-1.3.sha256`.
 
-* Release 1.2: `make signoff` rebuilds release 1.1, runs the ECO and signs
-  off both (and `gcr16`), after holding revision 2's final DEF to the digest
-  in `eco/release-1.2.sha256`; `make rev2-eco rev2-views` gives revision 2's database and views
-  alone (`build/rev2/`).
+* `gcr16` alone: `make gcr16-layout` and `signoff run signoff/gcr16.toml`
+  (`build/gcr16/`).
+* Release 1.2: `make rev2-eco rev2-views` gives revision 2's database and
+  views alone (`build/rev2/`); [runs/release-1.2.rst](runs/release-1.2.rst).
 * Release 1.1 (commit `545442c`, [runs/release-1.1.rst](runs/release-1.1.rst))
   is rebuilt from the same checkout: `make finish views` and
   `signoff run signoff/gcr.toml`. Its final DEF then has the digest in
   `eco/release-1.1.sha256`.
 * Release 1.0 is commit `ae8fe87` ([runs/release-1.0.rst](runs/release-1.0.rst));
   check out that commit and run `make signoff` there.
-
-`gcr16` has no release yet. Its RTL freeze is `ec82d95`, and it is rebuilt
-and signed off from this checkout with `make gcr16-layout` and `signoff run
-signoff/gcr16.toml`, or as part of `make signoff`.
 
 No release is tagged; releases are named by commit.
 
