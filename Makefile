@@ -367,6 +367,7 @@ ci:
 	$(call ci_step,gcr16-four-state,$(MAKE) gcr16-sources && $(MAKE) xcheck SIM_DESIGN=gcr16/design.json SIM_BUILD=build/gcr16/xcheck XCHECK_BENCH=build/gcr16/tb/gcr_xcheck_tb.sv)
 	$(call ci_step,rev2-four-state,$(MAKE) xcheck SIM_DESIGN=eco/design.json SIM_BUILD=$(REV2)/bench)
 	$(call ci_step,rev2-bench-on-rev1,$(MAKE) rev2-bench-rev1)
+	$(call ci_step,power-windows,$(MAKE) check-power-windows && $(MAKE) check-power-windows-fault)
 	$(call ci_background_wait,rev2-equivalence,)
 	$(call ci_background_wait,function-rev2,PASS|OPEN|PARTIAL)
 	$(call ci_background_wait,function-gcr16,PASS|OPEN|PARTIAL)

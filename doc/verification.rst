@@ -284,6 +284,56 @@ Figure                       Measured as
 The summary also gives the shortest and longest data phase of an OKAY
 transfer to the video domain, which the case generator's timing depends on.
 
+Workload phases
+---------------
+
+The workload's activity is compressed against a receiver's. Its taps stay
+at zero for more than half the run, and its captures run back to back, 8
+fields of every 8, where a receiver captures about 1% of its samples. The
+sign-off's power over the whole run is therefore split into windows of the
+same run. ``power/windows.py`` derives them for revision 2 and ``gcr16``
+and writes one power configuration per window into ``signoff/phases``
+(``make power-windows``). ``make check-power-windows`` holds the committed
+configurations to the generator's output.
+
+The bounds follow from the testbench's timing. It runs ``clk`` at 9.260 ns,
+because it rounds half the period to 10 ps, and drives the strobe of input
+sample ``n`` at the falling edge that ends ``clk`` cycle 64 + 8n, at
+9.26 x (65 + 8n) ns. Every bound is such an edge, so each window holds whole
+``clk`` cycles.
+
+=============  ============================  ==============================  ============================
+Window         Samples                       Revision 2 (ns)                 ``gcr16`` (ns)
+=============  ============================  ==============================  ============================
+whole          the run                       0 to the end (8,246,298.54)     0 to the end (8,246,298.54)
+zero taps      reset and 0 to 62,033         0 to 4,596,080.62               0 to 4,596,080.62
+adapted        62,034 to the end             4,596,080.62 to the end         4,596,080.62 to the end
+filtering      108,966 to 110,501 (rev. 2),  8,072,803.18 to 8,186,590.06    8,069,247.34 to 8,186,590.06
+only           108,918 to 110,501 (gcr16)
+tail           110,502 to the end            8,186,590.06 to the end         8,186,590.06 to the end
+=============  ============================  ==============================  ============================
+
+The script derives each bound as follows and stops where a condition fails.
+
+* Zero taps ends at the first sample whose expected output differs from its
+  input in the case files (``tests/cases`` and ``tests/cases16``). The model
+  places it at the second bank swap, since the first swap after the placement
+  loads zero taps.
+* Filtering only starts at the first strobe after the last tap write of the
+  fourth update. That write comes ``UPDATE_CYCLES`` ``clk`` cycles after the
+  output strobe of the capture's last sample (sample 102,779), 48,971 cycles
+  at 40 lanes and 48,587 at 16. It ends before the fourth bank swap at sample
+  110,502. The script checks that no host action, video reset, field start
+  or capture falls inside it.
+* ``ENABLE`` stays set after the fourth update, so the swap at sample 110,502
+  arms a fifth capture, which starts on the same field and accumulates from
+  sample 110,518. The tail from that swap to the end of the run therefore
+  holds a capture and the last host reads, and is reported apart.
+
+The end of the run, 8,246,298.54 ns, is the ``workload_ns`` of the whole
+run's power check. The generator's video equals the case files' video, so
+the windows are those of the committed cases.
+
 Four-state check after reset
 ----------------------------
 
