@@ -284,7 +284,7 @@ check-floorplan-run: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 
 # TOOL CHECK
 # Every program that the make includes call, and the kit and platform folders, must be on this machine.
-TOOLS := make python3 klayout openroad verilator $(SIGNOFF) $(SYNTHESIS) $(LAYOUT) poppy $(EQCHECK)
+TOOLS := make python3 klayout openroad sta verilator $(SIGNOFF) $(SYNTHESIS) $(LAYOUT) poppy $(EQCHECK)
 check-tools:
 	@missing=0; \
 	  for tool in $(TOOLS); do command -v $$tool > /dev/null 2>&1 || { echo "FAIL tools: $$tool is missing"; missing=1; }; done; \
