@@ -53,3 +53,8 @@ define power_phase_runs
 	    build/phases/$(1)-$$window/report.json $(1)-$$window || status=1; \
 	done; exit $$status
 endef
+
+# The record's tables of one level, from its window runs and their splits (make power-split PHASE=...).
+.PHONY: power-tables
+power-tables:
+	@for level in $(PHASE_LEVELS); do echo "$$level"; $(PYTHON) power/tables.py $$level || exit 1; done

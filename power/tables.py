@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import json
+import os
+import sys
+
+WINDOWS = ["whole", "zero", "adapted", "filtering", "tail"]
+KINDS = [("internal", "internal_power_mw"), ("switching", "switching_power_mw"), ("leakage", "leakage_power_mw")]
+CLASSES = [("clock", "clock_power_mw"), ("sequential", "sequential_power_mw"),
+           ("combinational", "combinational_power_mw"), ("macro", "macro_power_mw")]
+
+
+def rst_table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def run_figures(folder):
+    path = os.path.join(folder, "report.json")
+    check = json.load(open(path))["checks"]["power"]
+    if check["status"] != "pass":
+        raise SystemExit("%s: the power check did not pass" % path)
+    return {name: figure["value"] for name, figure in check["figures"].items()}
+
+
+def split_rows(folder, table):
+    path = os.path.join(folder, "split", "split.csv")
+    with open(path) as stream:
+        rows = [row for row in csv.DictReader(stream) if row["table"] == table]
+    if not rows:
+        raise SystemExit("%s: no %s table" % (path, table))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--phases", default="build/phases")
+    parser.add_argument("level", choices=["rev2", "gcr16"])
+    arguments = parser.parse_args()
+    folders = {window: os.path.join(arguments.phases, "%s-%s" % (arguments.level, window)) for window in WINDOWS}
+    figures = {window: run_figures(folder) for window, folder in folders.items()}
+
+    header = ["Figure (mW)"] + WINDOWS
+    rows = [["power"] + ["%.2f" % figures[w]["power_mw"] for w in WINDOWS]]
+    rows += [[kind] + ["%.2f" % figures[w][key] for w in WINDOWS] for kind, key in KINDS]
+    rows += [[name] + ["%.2f" % figures[w][key] for w in WINDOWS] for name, key in CLASSES]
+    rows += [["window (us)"] + ["%.1f" % (figures[w]["workload_ns"] / 1000.0) for w in WINDOWS]]
+    print(rst_table(header, rows))
+    print()
+
+    for table, title in (("unit", "Unit"), ("class", "Cell class")):
+        values = {}
+        order = []
+        for window in WINDOWS:
+            for row in split_rows(folders[window], table):
+                if row["name"] not in values:
+                    order.append(row["name"])
+                    values[row["name"]] = {}
+                values[row["name"]][window] = float(row["total_mw"])
+        rows = [[name] + ["%.2f" % values[name].get(w, 0.0) for w in WINDOWS] for name in order]
+        print(rst_table(["%s (mW)" % title] + WINDOWS, rows))
+        print()
+
+    largest = split_rows(folders["adapted"], "largest")
+    names = {row["name"] for row in largest}
+    cells = {}
+    with open(os.path.join(folders["adapted"], "power", "instances.tsv")) as stream:
+        for line in stream:
+            fields = line.split("\t")
+            if fields[0] in names:
+                cells[fields[0]] = fields[1]
+    rows = [[row["name"], cells[row["name"]], "%.3f" % float(row["total_mw"])] for row in largest]
+    print(rst_table(["Instance (adapted)", "Cell", "mW"], rows))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
