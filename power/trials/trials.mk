@@ -74,3 +74,12 @@ check:
 	$(TRIAL_CHECK_RUN) flow/report_stage_slack.tcl > $(TRIAL_BUILD)/stage_slack.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL)' $(TRIAL_BUILD)/stage_slack.log || { echo "FAIL stage slack: no verdict"; status=1; }; \
 	exit $$status
+
+# CLOCK TREE BY GATE
+# Tree cells of clk with the gate above each, its loads and net length, in TRIAL_BUILD/tree.tsv, and the sinks,
+# leaves, fanout and leaf wire of each gate's tree.
+.PHONY: tree
+tree:
+	GCR_RESULTS=$(TRIAL_BUILD) TRIAL_DB=$(TRIAL_DB) TRIAL_OUT=$(TRIAL_BUILD)/tree.tsv $(LAYOUT) -exit power/trials/report_tree.tcl \
+	  > $(TRIAL_BUILD)/tree.log 2>&1 || { tail -20 $(TRIAL_BUILD)/tree.log; exit 1; }
+	@sed -n '/^group/,$$p' $(TRIAL_BUILD)/tree.log
