@@ -2,7 +2,7 @@
 
 TRIALS := build/lane-trials
 TRIAL_DIR := power/trials/lane
-TRIAL_NAMES := merged select single tapside
+TRIAL_NAMES := merged select single tapside singletap
 TRIAL_THREADS := 4
 # The layout scripts set their own thread count, so each placement is held to four cores instead.
 TRIAL_CORES ?= 0-3
@@ -15,6 +15,7 @@ pipeline_merged := one_stage
 pipeline_select := no_operand
 pipeline_single := single_stage
 pipeline_tapside := one_stage
+pipeline_singletap := single_stage
 
 .PHONY: lane-trials lane-trials-sources lane-trials-synth lane-trials-stages lane-trials-bench lane-trials-bench-all
 .PHONY: lane-trials-placed lane-trials-power lane-trials-split lane-trials-mutants
@@ -107,6 +108,20 @@ $(TRIALS)/%/layout/6_final.def: $(TRIALS)/%/layout/3_place.odb
 	  GCR_DESIGN=gcr GCR_RESULTS=$(dir $@) taskset -c $(TRIAL_CORES) $(LAYOUT) -exit $${stage%%:*} \
 	    > $(dir $@)$${stage##*:}.log 2>&1 || { tail -20 $(dir $@)$${stage##*:}.log; exit 1; }; \
 	done
+
+# Stage slack on the final database with ideal clocks, and the project's insertion report at each corner.
+$(TRIALS)/%/stage_slack_final.log: $(TRIALS)/%/layout/6_final.def $(TRIAL_DIR)/stage_slack.tcl
+	TRIAL_DB=$(TRIALS)/$*/layout/6_final.odb TRIAL_SYNTH=$(TRIALS)/$*/layout TRIAL_PIPELINE=$(pipeline_$*) \
+	  taskset -c $(TRIAL_CORES) $(LAYOUT) -exit $(TRIAL_DIR)/stage_slack.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+	@grep -E '^(stage|spread)' $@
+
+$(TRIALS)/%/insertion.log: $(TRIALS)/%/layout/6_final.def
+	@for corner in slow typical fast; do \
+	  GCR_CHECK_DB=$(TRIALS)/$*/layout/6_final.odb GCR_CORNER=$$corner GCR_DESIGN=gcr GCR_RESULTS=$(TRIALS)/$*/layout \
+	    taskset -c $(TRIAL_CORES) $(LAYOUT) -exit flow/report_insertion.tcl > $(TRIALS)/$*/layout/insertion_$$corner.log 2>&1; \
+	  grep -E '^(PASS|FAIL)' $(TRIALS)/$*/layout/insertion_$$corner.log || echo "FAIL insertion $$corner: no verdict"; \
+	done > $@
+	@cat $@; ! grep -q '^FAIL' $@
 
 lane-trials-placed: $(TRIALS)/rev2/stage_slack_placed.log $(TRIALS)/merged/stage_slack_placed.log \
   $(TRIALS)/tapside/stage_slack_placed.log
