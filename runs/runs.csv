@@ -85,3 +85,15 @@ tb-02,40,function,,,,,,,,,"signoff run --only lock,design,bench,mutants,coverage
 signoff-10,40,sign-off,0.878,,0.093,,0,108533,3124897,signoff-10.rst,"make signoff SIGNOFF_FLAGS=--record on a clean clone of bf08aa1: SIGNOFF PASS gcr (30 passed), gcr_eco (31) and gcr16 (30) in 67 minutes; runs/signoff.csv rewritten unchanged; own checks pass but the listed misses; gcr16 setup +0.716 ns, hold +0.088 ns, 32.19 mW"
 release-04,16,sign-off,0.716,,0.088,,0,54403,1054865,release-1.3.rst,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 3d0296a (release 1.3): SIGNOFF PASS gcr (31 passed), gcr_eco (32) and gcr16 (31) in 67 minutes, every figure equal to signoff-10; rtl/, release 1.1, revision 2 and gcr16 digests match; own checks pass but the listed misses; gcr16 die 2,974,794 um2, 32.19 mW, IR 0.047%"
 ci-10,40,CI,0.873,0.000,0.093,,0,,,,"clean clone of 492a876 with an empty home folder (.ci/run): 32 passed and 0 failed in 20 minutes, with gcr16's DEF digest, its fault run and gcr16's scan shift run added"
+power-01,40,power,,,,,,,,power-01.rst,"make power-phases-rev2 on ba5a60a's configurations: the power check on revision 2's final DEF (sha256 173e5371...) over five workload windows: 67.96 mW whole (release-04's figure), 57.94 zero taps, 82.89 adapted, 76.97 filtering only, 79.41 tail; split by unit, class and clock network with make power-split"
+power-02,16,power,,,,,,,,power-01.rst,"make power-phases-gcr16: the same on gcr16's final DEF (0adf5e2b...): 32.19 mW whole (release-04's figure), 27.95 zero taps, 38.29 adapted, 32.91 filtering only, 36.07 tail"
+trial-base,40,final,0.742,,0.079,,0,110100,,power-01.rst,"scratch layout of revision 2's RTL with release 1.1's flow (power/trials): 83.705 mW adapted, 77.773 filtering only, clock tree 16.58 mW; insertion 2.141/1.353/0.906 ns; stage-slack spread 0.524 ns; cells without fill"
+trial-cts-cluster,40,final,0.758,,0.081,,0,111297,,power-01.rst,"trial-base's placement with a 120 um sink cluster span: 80.416 mW adapted (-3.29), 74.690 filtering only (-3.08); 3,618 tree cells; insertion 2.098/1.327/0.896 ns; spread 0.466 ns"
+trial-cts-leaf,40,final,0.779,,0.089,,0,110999,,power-01.rst,"120 um clusters on two-drive leaf buffers: 77.537 mW adapted (-6.17), 71.878 filtering only (-5.89); clock tree 10.97 mW; insertion 2.347/1.495/1.013 ns; spread 0.566 ns; about 2,000 more hold buffers"
+trial-recover-base,40,final,0.488,,0.080,,0,110177,,power-01.rst,"power recovery by downsizing after routing on trial-base: 83.531 mW adapted (-0.17), 77.619 filtering only (-0.15); about 1,850 cells resized; spread 0.830 ns"
+trial-recover-cts-leaf,40,final,0.569,,0.093,,0,111214,,power-01.rst,"the same on trial-cts-leaf: 77.357 mW adapted (-0.18 against it), 71.713 filtering only; spread 0.918 ns"
+lane-merged,40,final,0.745,,0.087,,,,,power-01.rst,"scratch RTL trial, one multiplier stage per lane (1,473 fewer flops): 51.716 mW zero taps, 71.289 adapted; locked testbench passes with 523 cycles; mutants 27/30 and 18/20"
+lane-tapside,40,final,0.719,,0.096,,,,,power-01.rst,"as lane-merged with the tap kept on the recoded side: 49.147 mW zero taps (-9.26 against trial-base), 70.744 adapted (-12.96), 65.081 filtering only (-12.69); mutants 27/30 and 18/20; stage spread 0.323 ns (ideal clocks, estimate)"
+lane-single,40,final,0.591,,0.078,,,,,power-01.rst,"operand registers and one multiplier stage removed (2,482 fewer flops): 43.363 mW zero taps, 61.419 adapted, 55.871 filtering only; multiplier stage slack 0.74 ns at placement"
+lane-singletap,40,final,0.675,,0.088,,,,,power-01.rst,"as lane-single with the tap recoded: 39.342 mW zero taps, 60.190 adapted, 54.835 filtering only; stage spread 1.164 ns on the final database (estimate), over the 1.0 ns limit"
+lane-select,40,placement,,,,,,,,power-01.rst,"operand registers removed (1,009 fewer flops), taken to placement only: stage spread 0.459 ns, worst multiplier stage 0.847 ns with ideal clocks"
