@@ -580,3 +580,77 @@ floorplan notes, Derivative gcr16.
        (``make check-rev2-def``), seen to fail on a DEF with one coordinate
        1 nm larger in ``make check-rev2-def-fault``. A clean clone rebuilt
        from an empty build folder gave the recorded digest.
+
+Power recovery ``gcr_lp``
+-------------------------
+
+The plan for ``gcr_lp``, revision 2 laid out again on every layer for less
+power in release 1.1's outline, was reviewed before any design work against
+the requirements, the plan and the released project. It had set a 10% cut
+of the whole workload's power. P1 to P3 showed that target to rest on
+measures already in the design or gaining only while the taps are zero, so
+the target was withdrawn until revision 2's power had been split, and the
+measures are now costed on that split (run record of power-01) before a target is
+locked on the adapted phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - The memory measure (a select only on an access, no unused read) is
+       already in the RTL: every SRAM select is registered from its access
+       condition, and the capture and transform SRAMs run on gated clocks.
+       The history reads left feed window heads that are all used, and
+       skipping those of a zero-tap window gives wrong outputs for up to 32
+       samples after the next swap.
+     - serious
+     - The measure is dropped and counted at 0 mW, and head reads are never
+       skipped.
+     - power-01: the SRAMs take 4.52 mW of 82.89 adapted, 3.35 mW of it the
+       two history copies; the transform and capture take 0.02 and 0.03 mW
+       in the filtering-only window, behind their gates.
+   * - P2
+     - The workload keeps every tap at zero for its first 62,034 of 111,322
+       samples and captures back to back, so holding zero products gains
+       about 5 mW there and nothing in a receiver with adapted taps.
+     - serious
+     - The workload is split into zero-tap, adapted and filtering-only
+       windows, the target is set on the adapted phase, and every measure is
+       costed per phase.
+     - power-01 and power-02 over five windows (``signoff/phases``); held
+       zero products gain about 2 mW net in the zero-tap phase and nothing
+       adapted (estimate in power-01).
+   * - P3
+     - The named measures leave the largest pool untouched: about 3,970
+       flops clocked in every cycle in the lanes, the adder tree and the
+       accumulator.
+     - serious
+     - The candidates include fewer lane pipeline registers, the clock
+       tree, sizing and the multiplier structure, each costed on the split.
+     - the costed table of power-01: the 3,966 such flops take 29.56 mW
+       adapted (25.86 mW in the lanes, with 5.87 mW of leaf buffers), and
+       one multiplier stage less saves 12.96 mW (lane-tapside).
+   * - P4
+     - Revision 2 catches 27 of 30 drawn mutants against a bar of 26, and
+       new power enables are what the control draw targets; two undecided
+       enable mutants fail the sign-off with a locked testbench.
+     - serious
+     - Each new enable is a single register beside its gate with nothing
+       else loading it, and the mutant draw runs on the patched RTL before
+       any layout.
+     - open until ``gcr_lp``'s RTL. The lane trials without new enables
+       (lane-merged, lane-tapside) keep 27 of 30 and 18 of 20.
+   * - P5
+     - A zero-tap flag computed from the active bank reads zero one edge
+       after the bank loads, so the first output after a swap is wrong.
+     - minor
+     - The flag is computed from the shadow bank and loaded on the same edge
+       as the active bank.
+     - open; held zero products are not proposed for ``gcr_lp``
+       (run record of power-01), so no flag is planned.

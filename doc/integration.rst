@@ -135,6 +135,40 @@ the sign-off's workload (68.0 mW on route-09, 67.1 mW on route-06). The chip's T
 pads and the package add their own drop, so the chip must hold the sum of
 its share and the block's 3% within its total budget.
 
+Power by phase
+--------------
+
+The sign-off's workload is compressed: its taps stay at zero for more than
+half the run, and it captures the reference line in every field where a
+receiver captures about 1% of its samples. A chip's budget should therefore
+take the phases below rather than the whole-run figure. Filtering only is
+a receiver's steady state, with adapted taps and the capture, transform and
+solver idle. The adapted phase adds back-to-back captures and updates, and
+bounds what the block draws while it adapts. The zero-tap phase runs from
+reset to the first non-zero taps, with the table loads, two captures, the
+window placement and the first update.
+
+=========================  ==============  ==============  ==================
+Phase (typical corner,     Revision 2      ``gcr16``       Run
+108 MHz)
+=========================  ==============  ==============  ==================
+whole workload             67.96 mW        32.19 mW        release-04, and
+                                                           power-01, power-02
+zero taps                  57.94 mW        27.95 mW        power-01, power-02
+adapted                    82.89 mW        38.29 mW        power-01, power-02
+filtering only             76.97 mW        32.91 mW        power-01, power-02
+=========================  ==============  ==============  ==================
+
+The figures are the sign-off's power check on the released final layouts
+over windows of the workload run (Payette-GCR verification, Workload
+phases), with parasitics extracted and activity from a simulation without
+cell delays, so glitch power is not counted. Release 1.1's layout differs
+from revision 2's only by the ECO's wires, and its whole-run figure is the
+same to 0.01 mW (release-04). Leakage is 0.03 mW on revision 2 and
+0.02 mW on ``gcr16``. About half of the block's power is in the clock
+network, 39 to 44 mW on revision 2 with the flops' clock pins, so it is
+drawn as long as ``clk`` runs, whatever the video.
+
 Clocks
 ------
 
