@@ -30,6 +30,11 @@ light grey, and the spare cell clusters are drawn in black.
 | `gcr` revision 2, release 1.2 | signed off, released (commit `ab6a92c`); its layout rebuilds unchanged in release 1.3 | release-04 |
 | `gcr16` | signed off, released as part of release 1.3 (commit `3d0296a`); RTL frozen at `ec82d95`, outline a locked goal | release-04 |
 
+The power of revision 2 and `gcr16` is split by workload phase, unit and
+cell class, and the measures for a low-power revision 2 (`gcr_lp`) are
+costed (power-01 and power-02, under Power below). `gcr_lp` itself is not
+started, and no released figure changed.
+
 Release 1.3 is **signed off**: the release run release-04, a
 `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit `3d0296a`
 in the project's place with an empty build folder, held `rtl/` to release
@@ -212,7 +217,7 @@ same run otherwise. signoff-10 on `bf08aa1` recorded the same figures. Release
 | Stage slack balance | within 1.0 ns | 0.613 ns spread (1.566 to 2.179 ns) | 0.520 ns routed (1.219 to 1.738 ns); 0.934 ns placed |
 | Signals on Metal1 to Metal5 | no higher layer | met, 0 router and 0 DRC violations | met, 0 router and 0 DRC violations |
 | Scan | full scan, 16 chains | 20,479 flops shift clean, 114 of them spares | 9,719 flops shift clean, `hclk` flops on chain 15 |
-| Power at the workload | (reported) | 67.96 mW | 32.19 mW |
+| Power at the workload | (reported) | 67.96 mW, whole run (phases under Power) | 32.19 mW, whole run |
 | Coverage | 90% of lines and of branches | 98.22% / 98.36% lines, 97.30% / 97.47% branches | 98.36% lines, 97.47% branches |
 | Mutants caught | 85% of all, 70% in control logic | 27 of 30 and 18 of 20 on both | 28 of 30 and 18 of 20 |
 
@@ -225,6 +230,43 @@ commit with the later document commits) passed all 32 steps in 20 minutes
 (ci-10), among them `gcr16`'s DEF digest and its fault run and `gcr16`'s
 scan shift run. Earlier: ci-09 on `692a1a2`, 30 of 30 in 19 minutes. Later
 commits change only documents and run records.
+
+## Power
+
+The sign-off's power check ran on the released final layouts of revision 2
+and `gcr16` over windows of the workload run (power-01 and power-02, on the
+configurations of `ba5a60a`; [runs/power-01.rst](runs/power-01.rst)). The
+whole-run figures repeat release-04's. The workload keeps every tap at zero
+for its first 62,034 samples and captures back to back, so the adapted
+phase is the demanding one and filtering only is a receiver's steady state.
+The windows are derived in the Payette-GCR verification, Workload phases.
+
+| Window (typical corner) | Revision 2 | `gcr16` |
+|---|---|---|
+| Whole run | 67.96 mW | 32.19 mW |
+| Zero taps (samples 0 to 62,033) | 57.94 mW | 27.95 mW |
+| Adapted (62,034 to the end) | 82.89 mW | 38.29 mW |
+| Filtering only (108,966 / 108,918 to 110,501) | 76.97 mW | 32.91 mW |
+
+In revision 2's adapted phase the window lanes take 35.43 mW, the clock
+tree 16.23, the FIR lanes 7.90, the adder tree and accumulator 6.74 and the
+history 4.50. The flops on the ungated clock take 46% of the total, and the
+clock network with the flops' clock pins 41.3 mW. The record costs seven
+measures for `gcr_lp` on scratch trials of revision 2's RTL. It proposes
+one multiplier stage per lane (-12.96 mW adapted, lane-tapside), a clock
+tree of wider clusters on two-drive leaves (-6.17 mW, trial-cts-leaf),
+clock gates on the enable registers that load at most once per frame
+(about -5 mW, estimate) and spare flops behind a held-off gate (about
+-0.5 mW). Together they should bring the adapted phase to about 61 mW, and
+67 mW is the highest that we would lock as a goal.
+
+`make power-phases` runs the ten window runs (4 to 8 minutes each, four at
+a time), `make power-split PHASE=rev2-adapted` splits one of them by unit,
+cell class and clock network, and `make power-tables` prints the record's
+tables. These stay out of CI, because each run repeats the gate-level
+workload and they measure rather than gate a change. CI holds the
+configurations in `signoff/phases` to their generator (`make
+check-power-windows` and its fault run).
 
 ## Release
 
@@ -257,7 +299,7 @@ The project needs the installed tools listed in [tools/README.rst](tools/README.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: `rtl/` against release 1.1 and that check's fault run; lock, design, bench, mutants and coverage of `gcr`, revision 2 and `gcr16`; synthesis of `gcr` and `gcr16`; `gcr`'s flow at full size to the final database with its slack and router checks; the base check's fault run; revision 2's ECO stage with its router and slack checks, and its DEF digest with that check's fault run; `gcr16`'s flow to its final database with its slack and router checks, its DEF digest with that check's fault run, its floorplan check and the check's run on an outline that is too small; the early sign-off on the placed design; the floorplan and chain check; the scan shift runs of `gcr` and `gcr16`; the spare report and its fault check; the reset report; equivalence of synthesis, layout and revision 2's ECO netlist; the four-state check of `gcr16` and both revisions; revision 2's new cases run on revision 1, where each must fail |
+| `make ci` | the test command: `rtl/` against release 1.1 and that check's fault run; lock, design, bench, mutants and coverage of `gcr`, revision 2 and `gcr16`; synthesis of `gcr` and `gcr16`; `gcr`'s flow at full size to the final database with its slack and router checks; the base check's fault run; revision 2's ECO stage with its router and slack checks, and its DEF digest with that check's fault run; `gcr16`'s flow to its final database with its slack and router checks, its DEF digest with that check's fault run, its floorplan check and the check's run on an outline that is too small; the early sign-off on the placed design; the floorplan and chain check; the scan shift runs of `gcr` and `gcr16`; the spare report and its fault check; the reset report; equivalence of synthesis, layout and revision 2's ECO netlist; the four-state check of `gcr16` and both revisions; revision 2's new cases run on revision 1, where each must fail; the power windows against their generator and that check's fault run |
 | `make signoff` | the layouts and views of `gcr`, revision 2 and `gcr16` rebuilt to GDS, the `rtl/`, revision 2 and `gcr16` digest checks, the three whole sign-offs (`gcr` and revision 2 side by side, then `gcr16`) and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` for those runs) |
 | `make finish` | the flow to the final database `build/gcr/6_final.odb` and its GDS, ECO round included |
 | `make views` | the hand-off views in `build/gcr/views/`: GDS, LEF, slow, typical and fast Liberty, scan netlist, SPEF of three corners, SDC of both modes |
@@ -286,6 +328,10 @@ The project needs the installed tools listed in [tools/README.rst](tools/README.
 | `make gcr16-scan-sim` | the scan shift run on `gcr16`'s netlist |
 | `make gcr16-picture` | `gcr16`'s layout picture |
 | `make gcr16-bench` | `gcr16`'s twelve testbench runs in the simulator |
+| `make power-windows` | the power configurations of each workload window in `signoff/phases`, from `power/windows.py` (`make check-power-windows`: the committed ones against it; `make check-power-windows-fault`: a moved window, which it must stop) |
+| `make power-phases` | the sign-off's power check on revision 2's and `gcr16`'s final layouts over each window, in `build/phases/` |
+| `make power-split PHASE=rev2-adapted` | one window run split by unit, cell class and clock network, with the clock gates' enable shares (`make power-split-fault`: four bad inputs, each of which it must stop) |
+| `make power-tables` | the tables of runs/power-01.rst from the window runs and their splits |
 | `make picture` | the layout picture above |
 | `make place` | synthesis, floorplan, scan swap and placement into `build/gcr/` |
 | `make bench` | every testbench run in the simulator |
