@@ -97,3 +97,4 @@ lane-tapside,40,final,0.719,,0.096,,,,,power-01.rst,"as lane-merged with the tap
 lane-single,40,final,0.591,,0.078,,,,,power-01.rst,"operand registers and one multiplier stage removed (2,482 fewer flops): 43.363 mW zero taps, 61.419 adapted, 55.871 filtering only; multiplier stage slack 0.74 ns at placement"
 lane-singletap,40,final,0.675,,0.088,,,,,power-01.rst,"as lane-single with the tap recoded: 39.342 mW zero taps, 60.190 adapted, 54.835 filtering only; stage spread 1.164 ns on the final database (estimate), over the 1.0 ns limit"
 lane-select,40,placement,,,,,,,,power-01.rst,"operand registers removed (1,009 fewer flops), taken to placement only: stage spread 0.459 ns, worst multiplier stage 0.847 ns with ideal clocks"
+ci-11,40,CI,0.873,0.000,0.093,,0,,,,"clean clone of e9e6bb5 with an empty home folder (.ci/run): 33 passed and 0 failed in 23 minutes, with the power windows against their generator and that check's fault run added"

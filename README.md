@@ -225,11 +225,11 @@ Where release 1.1 and revision 2 differ, the figure is given as 1.1 / 1.2.
 The revision 2 register and `irq_update` meet hold at the fast corner
 without a buffer (+0.22 and +0.30 ns in the ECO stage's report, eco-04).
 
-A clean-clone CI run with an empty home folder on `492a876` (release 1.3's
-commit with the later document commits) passed all 32 steps in 20 minutes
-(ci-10), among them `gcr16`'s DEF digest and its fault run and `gcr16`'s
-scan shift run. Earlier: ci-09 on `692a1a2`, 30 of 30 in 19 minutes. Later
-commits change only documents and run records.
+A clean-clone CI run with an empty home folder on `e9e6bb5` passed all 33
+steps in 23 minutes (ci-11), among them the power windows against their
+generator and that check's fault run. Earlier: ci-10 on `492a876` (release
+1.3's commit with later document commits), 32 of 32 in 20 minutes. Later
+commits change only run records and the README.
 
 ## Power
 
