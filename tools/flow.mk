@@ -124,28 +124,29 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def: $(BUILD)/stamps/eco
 
 # HAND-OFF VIEWS
 # One session for each corner, as a timing view written with several corners loaded takes the slow clock to
-# output delays into the fast view. Views take the design's name: gcr.sdc holds the functional mode and
+# output delays into the fast view. Views take the top module's name: gcr.sdc holds the functional mode and
 # gcr_shift.sdc scan shift, both resolved with the slow corner's SPEF.
 VIEWS := $(BUILD)/views
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_shift.sdc &: $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEW_SCRIPTS)
+VIEW_CELL := $(DESIGN_TOP)
+$(VIEWS)/$(VIEW_CELL).lef $(VIEWS)/$(VIEW_CELL).v $(VIEWS)/$(VIEW_CELL).sdc $(VIEWS)/$(VIEW_CELL)_shift.sdc &: $(BUILD)/6_final.odb $(VIEWS)/$(VIEW_CELL)_slow.spef $(VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS)
 	GCR_VIEW=abstract $(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
 
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/6_final.odb $(VIEW_SCRIPTS)
+$(VIEWS)/$(VIEW_CELL)_%.lib $(VIEWS)/$(VIEW_CELL)_%.spef: $(BUILD)/6_final.odb $(VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS)
 	GCR_VIEW=$* $(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
 # CHECKED ABSTRACT
 # make views builds every view and checks the abstract.
-views: $(VIEWS)/check_abstract.log $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_typical.lib \
-  $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).gds
+views: $(VIEWS)/check_abstract.log $(VIEWS)/$(VIEW_CELL)_slow.lib $(VIEWS)/$(VIEW_CELL)_fast.lib $(VIEWS)/$(VIEW_CELL)_typical.lib \
+  $(VIEWS)/$(VIEW_CELL)_shift.sdc $(VIEWS)/$(VIEW_CELL).gds
 
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
+$(VIEWS)/$(VIEW_CELL).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(VIEWS)
 	ln -f $< $@ 2>/dev/null || cp $< $@
 
-$(VIEWS)/check_abstract.log: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v flow/check_abstract.tcl
-	GCR_DESIGN=$(DESIGN) GCR_RESULTS=$(BUILD) tclsh flow/check_abstract.tcl $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v > $@.new 2>&1 \
+$(VIEWS)/check_abstract.log: $(VIEWS)/$(VIEW_CELL).lef $(VIEWS)/$(VIEW_CELL).v flow/check_abstract.tcl
+	GCR_DESIGN=$(DESIGN) GCR_RESULTS=$(BUILD) tclsh flow/check_abstract.tcl $(VIEWS)/$(VIEW_CELL).lef $(VIEWS)/$(VIEW_CELL).v > $@.new 2>&1 \
 	  || { grep -v '^PASS' $@.new; exit 1; }
 	mv $@.new $@
 
@@ -157,7 +158,7 @@ COMMITTED_VIEWS ?= views
 .PHONY: update-views
 update-views: views
 	@mkdir -p $(COMMITTED_VIEWS)
-	@for view in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib; do \
+	@for view in $(VIEW_CELL).lef $(VIEW_CELL)_slow.lib $(VIEW_CELL)_fast.lib; do \
 	  head -1 $(VIEWS)/$$view | grep -q 'Written by make views' || { echo "$$view: its first line does not name make views"; exit 1; }; \
 	  cp $(VIEWS)/$$view $(COMMITTED_VIEWS)/$$view; done
 
@@ -172,9 +173,9 @@ power-sources: $(BUILD)/6_final.odb
 # The abstract's pins and layers, then the port arcs of the slow and fast timing views against the block's own
 # timing of the same paths, with the views' parasitics and constraints.
 .PHONY: check-views
-check-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+check-views: $(VIEWS)/$(VIEW_CELL).lef $(VIEWS)/$(VIEW_CELL).v $(VIEWS)/$(VIEW_CELL)_slow.lib $(VIEWS)/$(VIEW_CELL)_fast.lib
 	@status=0; \
-	GCR_DESIGN=$(DESIGN) GCR_RESULTS=$(BUILD) tclsh flow/check_abstract.tcl $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v > $(VIEWS)/check_abstract.log 2>&1 || status=1; \
+	GCR_DESIGN=$(DESIGN) GCR_RESULTS=$(BUILD) tclsh flow/check_abstract.tcl $(VIEWS)/$(VIEW_CELL).lef $(VIEWS)/$(VIEW_CELL).v > $(VIEWS)/check_abstract.log 2>&1 || status=1; \
 	grep -E '^FAIL|all passed' $(VIEWS)/check_abstract.log || { echo "FAIL abstract: no verdict"; status=1; }; \
 	for corner in slow fast; do \
 	  GCR_VIEW=$$corner GCR_SIDE=block $(LAYOUT_RUN) flow/compare_views.tcl > $(VIEWS)/compare_block_$$corner.log 2>&1 \
