@@ -24,9 +24,17 @@ foreach inst [$block getInsts] {
 # TREE
 # Each cell of the tree drives at most eight loads, the Liberty fanout limit, so sink clusters hold eight.
 # Skew is bounded because the builder otherwise spends it on data paths, against the insertion delay cap.
+# A block may name its own leaf buffer and a slew aim at the clock pins.
+set leaf_options {}
+if {[info exists cts_leaf_buffer]} {
+  lappend leaf_options -sink_clustering_buffer $cts_leaf_buffer
+}
+if {[info exists cts_clock_pin_slew]} {
+  set_max_transition -clock_path $cts_clock_pin_slew [all_clocks]
+}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -max_skew $cts_max_skew
+  -max_skew $cts_max_skew {*}$leaf_options
 
 # The spare flops have their clock now and stay out of repair from here on.
 set_dont_touch [get_cells spare_*_flop_*]

@@ -36,12 +36,19 @@ $(TRIALS)/rev2/tb/gcr_tb.sv: tb/gcr_tb.sv eco/gcr_tb.patch
 	patch -s --fuzz=0 -o - $< eco/gcr_tb.patch > $@ || { rm -f $@; exit 1; }
 
 # TRIAL COPIES
-# Each trial is revision 2's RTL with the trial's patches applied exactly.
+# Each trial is revision 2's RTL with the trial's patches applied exactly. The tapside trial's patches became
+# gcr_lp's lane pipeline and stand in gcr_lp/lane.
+patches_merged := $(TRIAL_DIR)/merged
+patches_select := $(TRIAL_DIR)/select
+patches_single := $(TRIAL_DIR)/single
+patches_tapside := gcr_lp/lane
+patches_singletap := $(TRIAL_DIR)/singletap
+
 define trial_rtl
-$(TRIALS)/$(1)/rtl/%.sv: $(TRIALS)/rev2/rtl/%.sv $$$$(wildcard $(TRIAL_DIR)/$(1)/$$$$*.patch)
+$(TRIALS)/$(1)/rtl/%.sv: $(TRIALS)/rev2/rtl/%.sv $$$$(wildcard $(patches_$(1))/$$$$*.patch)
 	@mkdir -p $$(dir $$@)
-	@if [ -f $(TRIAL_DIR)/$(1)/$$*.patch ]; then \
-	  patch -s --fuzz=0 --reject-file=- -o - $$< $(TRIAL_DIR)/$(1)/$$*.patch > $$@ || { rm -f $$@; exit 1; }; \
+	@if [ -f $(patches_$(1))/$$*.patch ]; then \
+	  patch -s --fuzz=0 --reject-file=- -o - $$< $(patches_$(1))/$$*.patch > $$@ || { rm -f $$@; exit 1; }; \
 	  else cp $$< $$@; fi
 endef
 $(foreach trial,$(TRIAL_NAMES),$(eval $(call trial_rtl,$(trial))))
