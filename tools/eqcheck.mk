@@ -30,7 +30,7 @@ eq_run = $(EQ_BUILD)/$(1)
 define eq_reference
 	@rm -rf $(call eq_run,$(1))
 	@mkdir -p $(call eq_run,$(1))/in
-	$(SYNTHESIS) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) $(if $(LANES),-G LANES=$(LANES)) $(2) \
+	$(SYNTHESIS) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQ_LIBS)) $(if $(LANES),-G LANES=$(LANES)) $(2) \
 	  -o $(call eq_run,$(1))/in/ref.v --findings $(call eq_run,$(1))/in/ref.findings $(RTL_FILES) \
 	  > $(call eq_run,$(1))/ref.log 2>&1 || { tail -20 $(call eq_run,$(1))/ref.log; exit 1; }
 	cp -r $(BUILD)/stages $(call eq_run,$(1))/in/stages
@@ -42,8 +42,8 @@ define eq_job
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(DESIGN)'"; \
-	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
 	  echo "liberty_files: [$(subst $(EQ_SPACE),$(EQ_COMMA) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
@@ -162,8 +162,8 @@ equivalence-layout: $$(EQUIVALENCE_DB) $$(BUILD)/1_synth.v | $(EQ_BUILD)
 	  cp $(call eq_run,layout)/in/net.v $(call eq_run,layout)/in/stages/cloned.v; \
 	  mv $$hints $$hints.synthesis; \
 	  { grep -v '^guide ' $$hints.synthesis; \
-	    echo "middle folded folded.v $(DESIGN)"; \
-	    echo "middle cloned cloned.v $(DESIGN)"; \
+	    echo "middle folded folded.v $(DESIGN_TOP)"; \
+	    echo "middle cloned cloned.v $(DESIGN_TOP)"; \
 	    echo "chain folded cloned"; \
 	    echo "link A folded"; \
 	    grep '^guide ' $$hints.synthesis; \

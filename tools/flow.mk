@@ -272,8 +272,10 @@ check-utilization-run: $(CHECK_DB)
 	  grep -E '^(PASS|FAIL)' $(BUILD)/utilization.log || { echo "FAIL utilization: no verdict"; status=1; }; exit $$status
 
 # CHECKS
-$(BUILD)/early.log: $(BUILD)/3_place.odb signoff/gcr.toml FORCE
-	$(SIGNOFF) run signoff/gcr.toml --early $(BUILD)/3_place.def > $@ 2>&1; status=$$?; tail -5 $@; exit $$status
+# Each level's early run takes its own configuration.
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+$(BUILD)/early.log: $(BUILD)/3_place.odb $(SIGNOFF_CONFIG) FORCE
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def > $@ 2>&1; status=$$?; tail -5 $@; exit $$status
 
 # The frozen outline's utilization is judged on the floorplan, the rest on both databases.
 check-floorplan-run: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
