@@ -257,14 +257,56 @@ foreach {name box density} $regions {
 if {$clock_x < $channel_x0 || $clock_x > $channel_x1} {
   error "clock pin at $clock_x um lies outside the channel $channel_x0 to $channel_x1 um"
 }
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_x 0] -force_to_die_boundary
 
-set history_x0 [lindex [macro_box [lindex $history 0]] 0]
-set_io_pin_constraint -pin_names [get_ports {vin_* rst_n}] -region left:[expr {round($band_y0)}]-[expr {round($band_y1)}]
-set_io_pin_constraint -pin_names [get_ports {vout_*}] -region right:[expr {round($band_y0)}]-[expr {round($band_y1)}]
-set_io_pin_constraint -pin_names [get_ports {h* irq_update}] -region top:[expr {round($core_x0)}]-[expr {round($host_x1)}]
-set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region bottom:[expr {round($core_x0)}]-[expr {round($history_x0 - $macro_halo)}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Signal pins of an abstract, as name, layer and rectangle in um.
+proc abstract_pins {path} {
+  set input [open $path r]
+  set lines [split [read $input] \n]
+  close $input
+  set pins {}
+  set name ""
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> found]} {
+      set name $found
+      set signal 1
+    } elseif {$name ne "" && [regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line]} {
+      set signal 0
+    } elseif {$name ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set pin_layer $layer
+    } elseif {$name ne "" && $signal && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      lappend pins [list $name $pin_layer $x0 $y0 $x1 $y1]
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> found] && $found eq $name} {
+      set name ""
+    }
+  }
+  return $pins
+}
+
+if {[info exists pin_reference]} {
+  # A drop-in block keeps every signal pin of the reference abstract at its place and on its layer.
+  set reference_pins [abstract_pins $pin_reference]
+  set ports [lsort [lmap term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    $term getName
+  }]]
+  if {[lsort [lmap pin $reference_pins { lindex $pin 0 }]] ne $ports} {
+    error "the signal pins of $pin_reference are not the netlist's [llength $ports] ports"
+  }
+  foreach pin $reference_pins {
+    lassign $pin name layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  }
+} else {
+  place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_x 0] -force_to_die_boundary
+
+  set history_x0 [lindex [macro_box [lindex $history 0]] 0]
+  set_io_pin_constraint -pin_names [get_ports {vin_* rst_n}] -region left:[expr {round($band_y0)}]-[expr {round($band_y1)}]
+  set_io_pin_constraint -pin_names [get_ports {vout_*}] -region right:[expr {round($band_y0)}]-[expr {round($band_y1)}]
+  set_io_pin_constraint -pin_names [get_ports {h* irq_update}] -region top:[expr {round($core_x0)}]-[expr {round($host_x1)}]
+  set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region bottom:[expr {round($core_x0)}]-[expr {round($history_x0 - $macro_halo)}]
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 # SCAN AND POWER
 source [file join [file dirname [info script]] scan.tcl]

@@ -16,3 +16,7 @@ set cts_cluster_diameter 120.0
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_leaf_buffer sg13g2_buf_2
 set cts_clock_pin_slew 0.18
+
+# PINS
+# Every signal pin stands where release 1.1's committed abstract has it.
+set pin_reference [file normalize [file join [file dirname [info script]] .. .. views gcr.lef]]
