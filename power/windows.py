@@ -17,6 +17,7 @@ from gcr_model import FIRST_STROBE, OUTPUT_DELAY, SAMPLE_CYCLES, FIELD_FLAG, HOS
 LEVELS = {
     "rev2": {"lanes": 40, "config": "signoff/gcr_eco.toml", "cases": "tests/cases"},
     "gcr16": {"lanes": 16, "config": "signoff/gcr16.toml", "cases": "tests/cases16"},
+    "gcr_lp": {"lanes": 40, "config": "signoff/gcr_lp_phase.toml", "cases": "tests/cases"},
 }
 
 # BENCH CLOCK
