@@ -25,7 +25,7 @@ equal_rename := $(subst $(equal_space),|,$(EQUAL_MODULES))
 
 $(EQUAL_REV2)/%.sv: rtl/%.sv $$(wildcard eco/$$*.patch)
 	@mkdir -p $(dir $@)
-	@if [ -f eco/$*.patch ]; then patch -s --fuzz=0 -o $@.patched $< eco/$*.patch || { rm -f $@.patched; exit 1; }; \
+	@if [ -f eco/$*.patch ]; then patch -s --fuzz=0 -o - $< eco/$*.patch > $@.patched || { rm -f $@.patched; exit 1; }; \
 	else cp $< $@.patched; fi
 	@sed -E 's/\b($(equal_rename))\b/rev2_\1/g' $@.patched > $@ && rm -f $@.patched
 	@grep -q '^module rev2_$*\b' $@ || { echo "equal: $@ has no module rev2_$*"; rm -f $@; exit 1; }

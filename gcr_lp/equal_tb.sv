@@ -119,7 +119,9 @@ module gcr_equal_tb;
 
   // FILTER STIMULUS
 
-  logic reset_n = 1'b0;
+  // Both resets start high and fall at the first rising edge. A reset that is low from time zero has no
+  // falling edge, so registers on a gated clock would keep their start values.
+  logic reset_n = 1'b1;
   logic in_strobe = 1'b0;
   logic [9:0] in_data = '0;
   logic [2:0] in_flags = '0;
@@ -141,7 +143,7 @@ module gcr_equal_tb;
 
   // LANE PAIR STIMULUS
 
-  logic lane_reset_n = 1'b0;
+  logic lane_reset_n = 1'b1;
   logic lane_data_enable = 1'b0;
   logic lane_active_enable = 1'b0;
   logic lane_shadow_enable = 1'b0;
