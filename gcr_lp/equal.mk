@@ -49,20 +49,30 @@ gcr_lp-equal: $$(EQUAL_BUILD)/verilated/gcr_equal_tb
 	*) echo "equal: FAIL"; false ;; esac
 
 # FAULT RUN
-# A mutant of the new lane takes the lower five tap bits as signed, so every tap with bit 4 set is 32 short in
-# the low term. The run passes only if the check stops on a mismatch, and not on a build fault or a crash.
+# Two mutants, each in a copy of its own: the new lane takes the lower five tap bits as signed, so that every
+# tap with bit 4 set is 32 short in the low term, and the output stage takes out_data from the rounding logic
+# instead of round_data. The run passes only if the check stops each of them on a mismatch, and not on a
+# build fault or a crash.
 EQUAL_FAULT := $(EQUAL_ROOT)/fault
+equal_mutant_lane := gcr_lane.sv s/\$$signed({1.b0, operand_tap\[4:0\]})/$$signed(operand_tap[4:0])/
+equal_mutant_output := gcr_filter.sv s/out_data <= round_data;/out_data <= output_value;/
+
+# $(call equal_mutant_run,NAME,FILE,SED)
+define equal_mutant_run
+	@mkdir -p $(EQUAL_FAULT)/$(1)/rtl
+	@cp $(EQUAL_NEW_FILES) $(EQUAL_FAULT)/$(1)/rtl/
+	@sed '$(3)' $(EQUAL_RTL)/$(2) > $(EQUAL_FAULT)/$(1)/rtl/$(2)
+	@! cmp -s $(EQUAL_RTL)/$(2) $(EQUAL_FAULT)/$(1)/rtl/$(2) \
+	  || { echo "FAIL equal fault: mutant $(1) did not apply to $(EQUAL_RTL)/$(2)"; exit 1; }
+	@diff $(EQUAL_RTL)/$(2) $(EQUAL_FAULT)/$(1)/rtl/$(2) | grep '^[<>]'; true
+	@if $(MAKE) --no-print-directory gcr_lp-equal EQUAL_RTL=$(EQUAL_FAULT)/$(1)/rtl > $(EQUAL_FAULT)/$(1)/run.log 2>&1; \
+	then cat $(EQUAL_FAULT)/$(1)/run.log; echo "FAIL equal fault: mutant $(1) passed"; exit 1; fi
+	@grep -E '^EQUAL FAIL' $(EQUAL_FAULT)/$(1)/run.log
+	@grep -q '^MISMATCH ' $(EQUAL_FAULT)/$(1)/run.log && grep -q '^EQUAL FAIL ' $(EQUAL_FAULT)/$(1)/run.log \
+	  || { tail -n 20 $(EQUAL_FAULT)/$(1)/run.log; echo "FAIL equal fault: mutant $(1) failed without a mismatch"; exit 1; }
+	@echo "PASS equal fault: mutant $(1) of $(EQUAL_RTL)/$(2) was stopped"
+endef
+
 gcr_lp-equal-fault: $$(EQUAL_NEW_FILES)
-	@mkdir -p $(EQUAL_FAULT)/rtl
-	@cp $(EQUAL_NEW_FILES) $(EQUAL_FAULT)/rtl/
-	@sed 's/\$$signed({1.b0, operand_tap\[4:0\]})/$$signed(operand_tap[4:0])/' $(EQUAL_RTL)/gcr_lane.sv \
-	  > $(EQUAL_FAULT)/rtl/gcr_lane.sv
-	@! cmp -s $(EQUAL_RTL)/gcr_lane.sv $(EQUAL_FAULT)/rtl/gcr_lane.sv \
-	  || { echo "FAIL equal fault: the mutant did not apply to $(EQUAL_RTL)/gcr_lane.sv"; exit 1; }
-	@diff $(EQUAL_RTL)/gcr_lane.sv $(EQUAL_FAULT)/rtl/gcr_lane.sv | grep '^[<>]'; true
-	@if $(MAKE) --no-print-directory gcr_lp-equal EQUAL_RTL=$(EQUAL_FAULT)/rtl > $(EQUAL_FAULT)/run.log 2>&1; then \
-	  cat $(EQUAL_FAULT)/run.log; echo "FAIL equal fault: the mutant passed"; exit 1; fi
-	@grep -E '^(MISMATCH|EQUAL)' $(EQUAL_FAULT)/run.log
-	@grep -q '^MISMATCH ' $(EQUAL_FAULT)/run.log && grep -q '^EQUAL FAIL ' $(EQUAL_FAULT)/run.log \
-	  || { tail -n 20 $(EQUAL_FAULT)/run.log; echo "FAIL equal fault: the check failed without a mismatch"; exit 1; }
-	@echo "PASS equal fault: the mutant of $(EQUAL_RTL)/gcr_lane.sv was stopped"
+	$(call equal_mutant_run,lane,$(word 1,$(equal_mutant_lane)),$(wordlist 2,20,$(equal_mutant_lane)))
+	$(call equal_mutant_run,output,$(word 1,$(equal_mutant_output)),$(wordlist 2,20,$(equal_mutant_output)))
