@@ -6,7 +6,7 @@ import sys
 
 # COSTS
 # The enable register and the gate of each new group, from a flop clocked in every cycle with constant data and
-# the kit's clock gate in the lane-only layout's split. A gate that already stands costs nothing more.
+# the kit's clock gate in the lane-only layout's split, for each new gate of a row.
 ENABLE_FLOP_W = 4.7e-6
 GATE_W = 2.1e-6
 FLOP_CELLS = re.compile(r"^sg13g2_s?dfrbpq?_\d$")
@@ -34,11 +34,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("instances", help="instances.tsv of a power run")
     parser.add_argument("clock_power", help="clock_power.txt of its split")
-    parser.add_argument("gates", help="gate table: gate, registers (pattern), load_share, new")
+    parser.add_argument("gates", help="gate table: gate, registers (pattern), load_share, new_gates")
     arguments = parser.parse_args()
 
     instances = read_table(arguments.instances, ["instance", "cell", "internal_w"])
-    gates = read_table(arguments.gates, ["gate", "registers", "load_share", "new"])
+    gates = read_table(arguments.gates, ["gate", "registers", "load_share", "new_gates"])
     share_w, group_flops = leaf_share(arguments.clock_power)
     print("leaf share %.3f uW per flop (ungated clk tree cells and nets over %d flops)" % (share_w * 1e6, group_flops))
     print("%-44s %6s %10s %10s %10s" % ("gate", "flops", "flops mW", "load share", "saving mW"))
@@ -58,8 +58,7 @@ def main():
         idle = 1.0 - float(gate["load_share"])
         internal_w = sum(float(row["internal_w"]) for row in flops)
         saving_w = (internal_w + share_w * len(flops)) * idle
-        if gate["new"] == "yes":
-            saving_w -= ENABLE_FLOP_W + GATE_W
+        saving_w -= int(gate["new_gates"]) * (ENABLE_FLOP_W + GATE_W)
         total_flops += len(flops)
         total_w += saving_w
         print("%-44s %6d %10.4f %10.4f %10.4f" % (gate["gate"], len(flops), internal_w * 1e3, 1.0 - idle, saving_w * 1e3))
