@@ -62,3 +62,4 @@ endef
 .PHONY: power-tables
 power-tables:
 	@for level in $(PHASE_LEVELS); do echo "$$level"; $(PYTHON) power/tables.py $$level || exit 1; done
+	@echo "rev2 and gcr_lp"; $(PYTHON) power/tables.py rev2 --beside gcr_lp

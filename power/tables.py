@@ -38,11 +38,41 @@ def split_rows(folder, table):
     return rows
 
 
+def split_values(folder, table):
+    return {row["name"]: float(row["total_mw"]) for row in split_rows(folder, table)}
+
+
+# Two levels side by side: power by window, then the split by unit and by cell class in each window.
+def beside(phases, levels):
+    folders = {(level, window): os.path.join(phases, "%s-%s" % (level, window)) for level in levels for window in WINDOWS}
+    figures = {key: run_figures(folder) for key, folder in folders.items()}
+    first, second = levels
+    rows = [[window] + ["%.2f" % figures[(level, window)]["power_mw"] for level in levels]
+            + ["%+.2f" % (figures[(second, window)]["power_mw"] - figures[(first, window)]["power_mw"])] for window in WINDOWS]
+    print(rst_table(["Window (mW)", first, second, "change"], rows))
+    print()
+    for table, title in (("unit", "Unit"), ("class", "Cell class")):
+        values = {key: split_values(folder, table) for key, folder in folders.items()}
+        order = []
+        for key in sorted(values, key=lambda key: (levels.index(key[0]), WINDOWS.index(key[1]))):
+            order += [name for name in values[key] if name not in order]
+        windows = [window for window in WINDOWS if window != "tail"]
+        header = ["%s (mW)" % title] + ["%s %s" % (window, level) for window in windows for level in levels]
+        rows = [[name] + ["%.2f" % values[(level, window)].get(name, 0.0) for window in windows for level in levels]
+                for name in order]
+        print(rst_table(header, rows))
+        print()
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--phases", default="build/phases")
-    parser.add_argument("level", choices=["rev2", "gcr16"])
+    parser.add_argument("--beside", metavar="LEVEL", help="a second level, printed beside the first")
+    parser.add_argument("level", choices=["rev2", "gcr16", "gcr_lp"])
     arguments = parser.parse_args()
+    if arguments.beside:
+        return beside(arguments.phases, [arguments.level, arguments.beside])
     folders = {window: os.path.join(arguments.phases, "%s-%s" % (arguments.level, window)) for window in WINDOWS}
     figures = {window: run_figures(folder) for window, folder in folders.items()}
 
