@@ -644,13 +644,66 @@ locked on the adapted phase.
      - Each new enable is a single register beside its gate with nothing
        else loading it, and the mutant draw runs on the patched RTL before
        any layout.
-     - open until ``gcr_lp``'s RTL. The lane trials without new enables
-       (lane-merged, lane-tapside) keep 27 of 30 and 18 of 20.
+     - the mutant draw on ``gcr_lp``'s patched RTL before its layout
+       (gcr_lp-mutants-03, on 11c2210): 27 of 30 and 16 of 20, lines
+       98.48% and branches 97.61%. Survivor 93 is an enable mutant whose
+       proof was not settled (an extra load that takes the value already
+       held), and 102 a lost reset of ``refuse_count`` that the locked
+       testbench does not read; both are listed in ``signoff/pending``.
    * - P5
      - A zero-tap flag computed from the active bank reads zero one edge
        after the bank loads, so the first output after a swap is wrong.
      - minor
      - The flag is computed from the shadow bank and loaded on the same edge
        as the active bank.
-     - open; held zero products are not proposed for ``gcr_lp``
-       (run record of power-01), so no flag is planned.
+     - no measure: ``gcr_lp`` holds no zero products and has no zero-tap
+       flag, so nothing is left to cover.
+
+The measures chosen from the split and the goal of 67.0 mW over the adapted
+phase were reviewed again against the budgets, with the requirements, the
+plan and the released project to read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P6
+     - The lane pipeline and the clock tree were said to reach 65.8 to 66.6
+       mW alone, but they were never laid out together, and two layouts of
+       the same RTL differ by 0.8 mW, so that combination could read 67.4
+       mW.
+     - serious
+     - The goal rests on the enable gating as well. Measures 1 and 2 are
+       laid out together first and measured, and measure 3 is costed on
+       that layout.
+     - gcr_lp-lane-02, measures 1 and 2 in release 1.1's pins, read 65.625
+       mW adapted. The gates were costed on its split at 2.58 mW
+       (``power/gate_cost.py``) and measured at 1.54 mW less on
+       gcr_lp-route-02 (64.085 mW). The mutant draw ran on the gating patch
+       before that layout.
+   * - P7
+     - The gating estimate counted each flop's leaf share from the released
+       four-drive leaves, which the clock tree measure already takes, and
+       its pool held ``history_address``, the solver's ``cycle_count`` and
+       ``out_data``, which load too often.
+     - minor
+     - Measure 3 is costed on the new tree's leaf share, on registers that
+       load in at most a quarter of the cycles, with ``round_data`` in place
+       of ``out_data``.
+     - the split of gcr_lp-lane-02: 1.887 uW of tree cells and nets per
+       flop of the ungated clock. The 445 gated flops (specification,
+       Clock gates) exclude the three registers named.
+   * - P8
+     - One gate for each spare flop's cluster costs about what it saves, and
+       one gate for all of them makes a die-wide subtree.
+     - serious
+     - The spares stay on the ungated clock as in release 1.1.
+     - the spare report of gcr_lp-route-03: 107 clusters, 1,612 cells,
+       1.22% of the cell area, every row within 250 um of a free spare of
+       each type, the 107 ``clk`` spare flops on the ungated clock.
+

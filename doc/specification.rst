@@ -183,20 +183,20 @@ bypass of the latest outputs for the shortest delays.
 Pipeline and delay
 ~~~~~~~~~~~~~~~~~~
 
-=======================================  =========  =========
-Stage (one register each)                ``gcr``    ``gcr16``
-=======================================  =========  =========
-Input register at the port               1          1
-Broadcast register                       1          1
-Operand register (one-hot select)        1          1
-Multiplier                               2          2
-Adder tree                               3          2
-Accumulator                              1          1
-Round and saturate                       1          1
-Output path after saturation             0          1
-Output register at the port              1          1
-Total                                    11         11
-=======================================  =========  =========
+=======================================  =========  =========  ==========
+Stage (one register each)                ``gcr``    ``gcr16``  ``gcr_lp``
+=======================================  =========  =========  ==========
+Input register at the port               1          1          1
+Broadcast register                       1          1          1
+Operand register (one-hot select)        1          1          1
+Multiplier                               2          2          1
+Adder tree                               3          2          3
+Accumulator                              1          1          1
+Round and saturate                       1          1          1
+Output path after saturation             0          1          1
+Output register at the port              1          1          1
+Total                                    11         11         11
+=======================================  =========  =========  ==========
 
 Sixteen products need only four adder levels. Over three stages, one or two
 stages would hold a single level and gain an estimated 1.5 to 3 ns of slack
@@ -562,3 +562,110 @@ above holds for both blocks.
 
 The window recursion keeps its rule. An output is back in the window
 registers within 24 cycles of its own first product.
+
+Low-power implementation ``gcr_lp``
+-----------------------------------
+
+``gcr_lp`` is revision 2 implemented again, on every layer, for less power
+once the taps have adapted. Its ports, clocks, resets, modes, scan chains,
+register map, ``ID`` (0x4743_28_02) and output delay are revision 2's, and
+its function is revision 2's in every cycle at every port. It keeps release
+1.1's outline, pin places and macro places, so a chip takes it in place of
+``gcr`` by its views, whose cell name is ``gcr``. The ID names the register
+map and function, which do not change, so a chip tells the two
+implementations apart by its own records.
+
+``make gcr_lp-sources`` builds the RTL in ``build/gcr_lp/rtl`` from
+``rtl/``, revision 2's patch, the lane pipeline of ``gcr_lp/lane`` and the
+clock gates of ``gcr_lp``, applied in that order with no fuzz. ``rtl/``
+stays as release 1.1 was released.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+In ``gcr`` each lane multiplies in two stages. The first multiplies the
+operand by the upper nine tap bits and holds the operand and the lower five
+bits, and the second adds the smaller product. ``gcr_lp`` forms the whole
+product in one stage from the operand registers. The upper nine and the
+lower five tap bits are still multiplied apart and summed, so the tap stays
+the recoded operand of the multiplier, as in the trial that measured it
+(lane-tapside). This removes ``partial_high``, ``held_data`` and
+``held_tap_low`` from every lane, 1,473 flops that were clocked in every
+cycle.
+
+The register taken out of the lanes stands after rounding and saturation.
+``round_data``, ``round_strobe``, ``round_flags`` and ``round_saturated``
+load when the frame ends, now in slot 5, and the output registers load from
+them in the next cycle. The output delay stays 523 cycles, and the capture
+and the saturation count see every output in the same cycle as in
+``gcr``, so the update timing above holds unchanged.
+
+Clock gates
+~~~~~~~~~~~
+
+Registers of eight or more flops on the free ``clk`` that load in at most a
+quarter of the cycles sit behind gates of their own, through the wrapper
+``gcr_clock_gate``. Each enable is one register beside its gate that
+nothing else reads. It is set one cycle ahead of the load, from the
+condition that loaded the register in revision 2, so the register loads in
+the same cycles with the same values. Where that condition comes from
+another unit, the unit exports its next-cycle form on a new internal port.
+A gated register keeps no hold multiplexer, so a stuck enable changes what
+it holds. Each gate's test enable is ``scan_en``, so shift clocks every
+flop, and the gated flops stay on the 16 chains. The enable share below is
+the share of ``clk`` cycles in which the enable is high over the adapted
+phase (run gcr_lp-route-02's power check).
+
+=====================================  ===================================================  =====  =========================================  =======
+Gate (under ``u_filter``, ``u_solver``  Registers                                            Flops  Enable condition, one cycle ahead          Enable
+or ``u_host``)                                                                                                                                 share
+=====================================  ===================================================  =====  =========================================  =======
+``u_delay_fetch_gate``                 ``delay_fetch``                                      80     bank swap decision, and during reset       0.001%
+``g_head_gate[0]``                     staged heads of windows 0 and 1                      24     next slot is 3                             12.5%
+``g_head_gate[1]``                     staged heads of windows 2 and 3                      24     next slot is 4                             12.5%
+``u_round_gate``                       ``round_data``, ``round_history``, staged heads of   46     next slot is 5, the frame end              12.5%
+                                       windows 4 and 5
+``u_flag_gate`` (as in ``gcr``)        ``broadcast_sample`` and ``frame_count`` added       20     input strobe                               12.5%
+``u_main_tap_gate``                    ``main_tap``, ``refused``                            19     main tap read ready                        0.001%
+``u_update_cycles_gate``               ``update_cycles``                                    16     last tap write of an update or placement   0.001%
+``u_delay_value_gate``                 ``delay_value``, ``delay_window``                    13     next state writes the delays               0%
+``u_tap_value_gate``                   ``tap_value``                                        14     tap write                                  0.162%
+``u_host_gate``                        ``host_write``, ``host_address``, ``host_data``      26     host's tap store table start               0%
+``g_win_delay[0]`` to ``[7]``          ``win_delay`` of each window (10 each)               80     host delay write to the window, end of     0%
+                                                                                                   its placement pass, and during reset
+``u_cap_offset_gate``                  ``cap_offset``                                       11     register write to the capture offset       0%
+``u_win_delay_gate``                   ``win_delay_value``                                  10     register write to a window delay           0%
+``u_table_gate``                       ``table_write``, ``table_select``, ``table_address``,  46     table access in range and not refused      0.29%
+                                       ``table_write_data``, ``table_from_solver``
+``u_discard_gate``                     ``discard_count``                                    8      discarded capture                          0%
+``u_refuse_gate``                      ``refuse_count``                                     8      refused update                             0%
+Total                                                                                       445
+=====================================  ===================================================  =====  =========================================  =======
+
+The host's ``win_delay_write`` and ``win_delay_index`` and the solver's
+``refuse_event`` give way to the new enables. The window delays and the
+delay fetch reset to non-zero values, while a gated register of the
+two-state testbench sees no clock edge in a reset held from power-up. Their
+enables are therefore set by the reset, so the gates pass clock edges during
+reset, and the first edge after it loads the reset values again. Synthesis
+builds such an enable from a resettable flop and an inverter.
+
+Some registers of the pool stay on the free clock, for the reasons below.
+
+* ``history_address`` loads in 3 of 8 cycles and the solver's
+  ``cycle_count`` in about a quarter of the run.
+* ``out_data``, the accumulator, ``tap_index``, ``memory_data`` and
+  ``index`` load in every cycle.
+* The filter's ``shadow_value`` (14 flops) and ``delay_shadow`` (80) load on
+  the solver's tap and delay writes in the same cycle. Gating them needs the
+  writes one cycle ahead at the filter's ports, which the equal-function
+  check drives in the load cycle.
+* The solver's ``force_delay`` (80) needs the host's load, enable and
+  restart, the capture's end and the solver's own next state one cycle
+  ahead, which is a second copy of the sequencer.
+* ``resp_read_pair`` (10) and the tap store's ``memory_address`` (9) need a
+  second copy of the sequencer's index and phase logic.
+* The three Gray counters' ``source_gray`` (48) and the handshake's held
+  ``result`` (33) are crossing sources, and their loads are not known one
+  cycle ahead inside their own units.
+* Registers under eight flops that share no gate.

@@ -879,6 +879,82 @@ layout's (floorplan notes), and the stage-slack limit was missed by 4 ps on
 the first placed database (gcr16-place-01) before the floorplan change of
 gcr16-route-02.
 
+Low-power implementation gcr_lp
+-------------------------------
+
+``gcr_lp`` is verified by revision 2's testbench, unchanged, built in
+``build/gcr_lp/tb`` from ``tb/gcr_tb.sv`` and revision 2's patch, with
+revision 2's cases. ``gcr_lp/design.json`` lists the same twelve runs.
+``make gcr_lp-bench`` runs them two-state in the simulator, and
+``make gcr_lp-xcheck`` runs the four-state check after reset.
+
+The new lanes are not register-equivalent to revision 2's, so equal
+function rests on the locked testbench and on a check of our own,
+``make gcr_lp-equal``. It runs ``gcr_lp``'s filter beside revision 2's, whose
+modules are renamed ``rev2_*`` in a scratch copy, on the same random
+stimulus for 1.1 million ``clk`` cycles with a fixed seed (20260102).
+
+* Both filters get samples and flags with a strobe every eighth cycle, tap
+  writes in four profiles (mostly zero, small, extremes and uniform, with
+  zero and both full-scale values), tap clears, bank swaps, window delay
+  writes from 3 to 992 and resets in mid-run.
+* Every output port of the filter and every lane's data output is compared
+  in every cycle.
+* Each lane's product is compared with revision 2's one cycle later, since
+  the new lane forms it one cycle earlier. The comparison skips the cycle
+  of a reset and the one after, where both products are cleared.
+* A FIR lane (lane 5) and a window lane (lane 39) of each side are also
+  driven at their own ports with random selects, shadow writes, swaps and
+  data, with zero and full-scale operands in every cycle.
+
+The run ends with one verdict line and stops at the first difference with
+its cycle and both values. On 11c2210 it compared 104,495,074 values in
+about 6 s (``EQUAL PASS seed 20260102, 1100000 cycles``), over 3,246 swaps,
+8 resets and 284,525 tap writes (112,770 zero, 9,758 at 0x1fff and 9,689 at
+0x2000). ``make gcr_lp-equal-fault`` must see it fail on two hand-made
+mutants, a lane whose lower tap bits are taken as signed (stopped at cycle
+16) and ``out_data`` taken from the rounding logic instead of
+``round_data`` (stopped at cycle 528). Both run in CI.
+
+It is a simulation over random stimulus, not a proof. It leaves out scan
+shift, other lane counts, strobes that do not come every eighth cycle,
+window delays outside 3 to 992, and the solver and host, whose new gates
+rest on the locked testbench alone. Between 47% and 61% of its outputs
+saturate, so about 53,000 outputs are compared at full value.
+
+Each new clock gate was also checked in scratch probes on all twelve runs
+(not committed), which compared every gated register with a copy built the
+revision 2 way and every enable with revision 2's load condition, with no
+difference but the planned extra loads after reset.
+
+The mutant draw ran on the patched RTL before its layout
+(``signoff run signoff/gcr_lp.toml --only design,bench,coverage,mutants``).
+
+=================  ==========  =======  =============  ============  ==================================
+Run                RTL         Gates    All modules    Control       Survivors
+=================  ==========  =======  =============  ============  ==================================
+gcr_lp-mutants-01  b505915     8        27 of 30       17 of 20      0, 13, 18, 93, 98, 100
+gcr_lp-mutants-02  e134487     22       27 of 30       16 of 20      0, 13, 18, 93, 98, 100, 102
+gcr_lp-mutants-03  11c2210     22       27 of 30       16 of 20      0, 13, 18, 93, 98, 100, 102
+=================  ==========  =======  =============  ============  ==================================
+
+gcr_lp-mutants-03 read 98.48% of lines and 97.61% of branches. Survivors 0,
+13, 18, 98 and 100 are revision 2's kinds, and ``signoff/pending`` gives
+each with its reason. Two are new:
+
+====  ==================================================================
+#     Mutant and why no test sees it
+====  ==================================================================
+93    ``swap_pending`` stuck at 0 in the delay fetch's enable: the fetch
+      loads once more while a swap is pending, and ``delay_shadow`` cannot
+      change then, so it loads the value already held. The proof was not
+      settled, and no test can kill an equivalent mutant
+102   ``refuse_count`` never reset: the testbench refuses an update only
+      in ``bfp`` and never resets the video domain after a refusal before
+      reading ``REFUSE_COUNT``. A run that does would kill it, but the
+      testbench is locked
+====  ==================================================================
+
 Continuous integration
 ----------------------
 
