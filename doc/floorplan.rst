@@ -707,3 +707,70 @@ whose DEF signoff-10 rebuilt with the same digest.
 
 .. image:: images/gcr16_layout.png
    :alt: gcr16 layout with cells coloured by unit
+
+Low-power implementation gcr_lp
+-------------------------------
+
+``gcr_lp`` runs the common flow with ``gcr``'s floorplan and settings
+(``make DESIGN=gcr_lp finish``), in release 1.1's outline with the same
+macro places, regions, lane groups, spare grid, video reset tree, scan
+stitching and power grid. ``flow/gcr_lp/config.tcl`` changes three things.
+
+* Pins. Every signal pin is placed where release 1.1's committed abstract
+  (``views/gcr.lef``) has it, layer and rectangle, in place of the pin
+  placer's choice inside each edge's band. The first layout of the lane
+  pipeline alone (gcr_lp-lane-01) had 29 of 162 pins elsewhere on their
+  edges, because the placer follows the new netlist's placement.
+  ``make gcr_lp-check-pins`` compares the final DEF with that abstract to
+  the database unit, supplies included, and its fault run must see a pin
+  moved by one track, a pin on another layer, a missing pin and a cut-off
+  file fail.
+* Filter stages. The stage-slack report takes one multiplier stage, from
+  the operand registers to the lane product.
+* Clock tree. Sink clusters span 120 um in place of 60 um, on two-drive leaf
+  buffers, with a clock-pin slew aim of 0.18 ns. A leaf of eight registers
+  is some 35 fF, which the two-drive buffer turns in about 0.13 ns at the
+  slow corner, above the libraries' 84 ps aim. The tree builder takes at
+  most twice its aim, and 139 ps at the slow corner reads about 85 ps at the
+  typical one, under the sign-off's 150 ps on clock pins. The settings are
+  those of trial-cts-leaf.
+
+Each new clock gate drives one tree buffer beside it, as the existing gates
+do, and its subtree is built and balanced with the rest. On gcr_lp-route-03
+the own checks give these figures.
+
+===================================  =========================  =========================
+Check                                gcr_lp-route-03            Limit
+===================================  =========================  =========================
+``clk`` insertion, slow, typ., fast  2.288, 1.452, 0.978 ns     2.7 ns
+Stage-slack spread, placed, routed   0.440 ns, 0.359 ns         1.0 ns
+Utilization after routing            64.04%                     61% to 70%
+Utilization at the floorplan         59.57%                     62% +/- 1% (missed)
+Spares                               107 clusters, 1,612        every row within 250 um
+                                     cells, 1.22% of the cell   of a free spare of each
+                                     area                       type
+Video reset tree                     3,153 buffers, deepest     as planned
+                                     chain 9, spread 0.186 ns,
+                                     removal slack +0.757 ns
+Scan                                 16 chains, 19,023 flops    balanced, ``hclk`` alone
+Pins                                 162 at release 1.1's       all
+                                     place, edge and layer
+===================================  =========================  =========================
+
+The utilization at the floorplan misses the requirements' 62% because the
+outline is release 1.1's, sized for ``gcr``'s cells, and ``gcr_lp`` has
+1,473 fewer flops in its lanes. The core is not shrunk, since the block
+must stay a drop-in, and the design is not padded, so the miss is listed in
+``signoff/pending``.
+
+The first full layout (gcr_lp-route-01) found the video reset net with a
+single load, an inverter pair that synthesis had shared with enables that
+took the reset as data, and built no tree on it (37 buffers deep, 2.78 ns of
+spread). The enables are now set by the reset instead (specification, Clock
+gates), and the tree is built as for ``gcr``.
+
+The picture shows gcr_lp-route-03's final database (``make
+gcr_lp-picture``).
+
+.. image:: images/gcr_lp_layout.png
+   :alt: gcr_lp layout with cells coloured by unit

@@ -587,3 +587,90 @@ limits and misses, and the fast model passes.
 west edge (``VDD`` at x = 17.6 um and ``VSS`` at x = 24.4 um, about 23 um
 long near y = 382 um). They need no landing point (floorplan notes,
 Derivative gcr16).
+
+The low-power block ``gcr_lp``
+------------------------------
+
+``gcr_lp`` is revision 2 laid out again for less power (Payette-GCR
+specification, Low-power implementation). It is a drop-in for ``gcr`` of
+either revision. A chip keeps its connections, constraints, supply landing
+points, register map and software, and takes the views and the clock and
+test figures below from ``gcr_lp``'s own data. Its views keep the cell name
+``gcr``. The figures come from gcr_lp-signoff-02 and the own checks on
+gcr_lp-route-03 unless another run is named.
+
+What makes it a drop-in
+~~~~~~~~~~~~~~~~~~~~~~~
+
+===============================  ==================================================
+Item                             In ``gcr_lp``
+===============================  ==================================================
+Die and core                     release 1.1's, 2664.165 x 1776.110 um
+Pins                             every signal pin at release 1.1's place, edge and
+                                 layer, held by ``make gcr_lp-check-pins`` against
+                                 the committed release 1.1 abstract (162 pins with
+                                 the supplies)
+SRAMs                            the same eight macros at release 1.1's places and
+                                 orientations
+Supplies                         the same TopMetal1 straps, and the same 350
+                                 landing points on each net, computed again on
+                                 ``gcr_lp``'s database
+Function                         revision 2's in every cycle at every port, with
+                                 ``ID`` 0x4743_28_02, the 523-cycle output delay
+                                 and revision 2's interrupt
+Constraints                      ``gcr``'s files unchanged, both modes
+Routing layers                   signals on Metal1 to Metal5, TopMetal2 free
+===============================  ==================================================
+
+What differs
+~~~~~~~~~~~~
+
+===============================  ============================  =========================
+Item                             ``gcr`` (release 1.1, 1.2)     ``gcr_lp``
+===============================  ============================  =========================
+``clk`` insertion delay, latest  1.953, 1.244, 0.848 ns        2.288, 1.452, 0.978 ns
+(slow, typical, fast)
+``clk`` insertion delay,         1.754, 1.106, 0.738 ns        2.001, 1.267, 0.851 ns
+earliest (slow, typical, fast)
+Flops on the scan chains         20,479                        19,023
+Flops a chain                    1,343 or 1,344 on ``clk``,    1,246 or 1,247 on ``clk``,
+                                 328 on ``hclk``               329 on ``hclk``
+Setup, slow, functional          +0.878 ns                     +0.802 ns
+Hold, fast, functional           +0.093 ns                     +0.080 ns
+Power, adapted phase             82.89 mW (revision 2)         64.08 mW
+===============================  ============================  =========================
+
+The clock tree has larger leaf clusters on smaller buffers, so ``clk``
+arrives about 0.3 ns later at the slow corner, still under the 2.7 ns limit.
+A chip that balanced its front end and comb filter to ``gcr`` must balance
+them again to ``gcr_lp``'s latency, which its timing models carry. The
+tester's shift count follows the chain lengths above.
+
+Power by phase
+~~~~~~~~~~~~~~
+
+=========================  ==============  ==============  ================================
+Phase (typical corner,     Revision 2      ``gcr_lp``      Runs
+108 MHz)
+=========================  ==============  ==============  ================================
+whole workload             67.96 mW        51.36 mW        power-01, power-03
+zero taps                  57.94 mW        42.67 mW        power-01, power-03
+adapted                    82.89 mW        64.08 mW        power-01, power-03,
+                                                           gcr_lp-signoff-02
+filtering only             76.97 mW        58.72 mW        power-01, power-03
+=========================  ==============  ==============  ================================
+
+Glitch power is not counted (Power by phase above), and the one-stage lanes
+glitch more than two-stage ones, so ``gcr_lp``'s real saving is smaller by
+an amount that was not measured. Leakage is 0.03 mW.
+
+Views to use
+~~~~~~~~~~~~
+
+``make gcr_lp-views`` writes the views into ``build/gcr_lp/views`` under
+``gcr``'s file names. The abstract and the slow and fast timing models are
+committed in ``views/gcr_lp``, and the sign-off holds them equal to the
+built ones. ``gcr``'s views must not stand in for ``gcr_lp``'s, since every
+arc and the clock latency differ. The slow model misses our view check on
+three host address arcs, by up to 13 ps against the 10 ps tolerance, for
+the cause given under Known limits and misses, and the fast model passes.
