@@ -98,3 +98,13 @@ lane-single,40,final,0.591,,0.078,,,,,power-01.rst,"operand registers and one mu
 lane-singletap,40,final,0.675,,0.088,,,,,power-01.rst,"as lane-single with the tap recoded: 39.342 mW zero taps, 60.190 adapted, 54.835 filtering only; stage spread 1.164 ns on the final database (estimate), over the 1.0 ns limit"
 lane-select,40,placement,,,,,,,,power-01.rst,"operand registers removed (1,009 fewer flops), taken to placement only: stage spread 0.459 ns, worst multiplier stage 0.847 ns with ideal clocks"
 ci-11,40,CI,0.873,0.000,0.093,,0,,,,"clean clone of e9e6bb5 with an empty home folder (.ci/run): 33 passed and 0 failed in 23 minutes, with the power windows against their generator and that check's fault run added"
+gcr_lp-lane-01,40,final,0.775,0.000,0.096,,0,,,gcr_lp-01.rst,"gcr_lp's lane pipeline (gcr_lp/lane) with 120 um clusters on two-drive leaves, pins left to the pin placer: 65.539 mW adapted, but 29 of 162 pins off release 1.1's places, so the floorplan now takes every pin from release 1.1's abstract"
+gcr_lp-lane-02,40,final,0.796,0.000,0.074,,0,105985,,gcr_lp-01.rst,"as gcr_lp-lane-01 with release 1.1's pins: 65.625 mW adapted (measures 1 and 2); insertion 2.123/1.341/0.894 ns; stage spread 0.465 ns routed, 0.614 ns placed; leaf share 1.887 uW per ungated flop; gates costed on its split at 2.58 mW"
+gcr_lp-mutants-01,40,function,,,,,,,,gcr_lp-01.rst,"signoff --only design,bench,coverage,mutants on b505915 (8 new gates, 256 flops): 27/30 and 17/20, survivors 0, 13, 18, 93, 98 and 100; lines 98.42%, branches 97.52%"
+gcr_lp-route-01,40,final,0.796,0.000,0.084,,0,,,gcr_lp-01.rst,"b505915: 65.066 mW adapted; no video reset tree (the enables took the reset as data, one load on the root net); gcr_lp-signoff-01 on it passed 30 items, failed only on the record"
+gcr_lp-mutants-02,40,function,,,,,,,,gcr_lp-01.rst,"on e134487 (22 new gates, 445 flops): 27/30 and 16/20, new survivor 102 (refuse_count never reset)"
+gcr_lp-mutants-03,40,function,,,,,,,,gcr_lp-01.rst,"on 11c2210 (enables set by the reset): 27/30 and 16/20, survivors 0, 13, 18, 93, 98, 100 and 102; lines 98.48%, branches 97.61%"
+gcr_lp-route-02,40,final,0.793,0.000,0.086,,0,103543,,gcr_lp-01.rst,"11c2210 in a folder of its own: 64.085 mW adapted; reset tree spread 0.186 ns; insertion 2.288/1.452/0.978 ns; stage spread 0.359 ns routed, 0.440 ns placed"
+gcr_lp-route-03,40,final,0.793,0.000,0.086,,0,103543,2000800,gcr_lp-01.rst,"the same flow in build/gcr_lp, final DEF equal to gcr_lp-route-02's (d1afe3a9..., gcr_lp/release-1.4.sha256); own checks pass but the floorplan utilization (59.57% at release 1.1's outline) and the slow view check (13 ps), both listed"
+gcr_lp-signoff-02,40,sign-off,0.802,,0.080,,0,,2000800,gcr_lp-01.rst,"signoff run signoff/gcr_lp.toml on gcr_lp-route-03: 30 passed, failed only on the record (no --record yet); 64.085 mW adapted; IR 0.052% VDD, 0.044% VSS"
+power-03,40,power,,,,,,,,power-03.rst,"the power check on gcr_lp-route-03 over five windows: whole 51.36, zero 42.67, adapted 64.08, filtering only 58.72, tail 61.11 mW (revision 2: 67.96, 57.94, 82.89, 76.97, 79.41)"
