@@ -29,11 +29,12 @@ light grey, and the spare cell clusters are drawn in black.
 | `gcr` release 1.1 | signed off, released (commit `545442c`); its layout rebuilds unchanged in release 1.3 | release-04 |
 | `gcr` revision 2, release 1.2 | signed off, released (commit `ab6a92c`); its layout rebuilds unchanged in release 1.3 | release-04 |
 | `gcr16` | signed off, released as part of release 1.3 (commit `3d0296a`); RTL frozen at `ec82d95`, outline a locked goal | release-04 |
+| `gcr_lp` | revision 2 laid out again for less power in release 1.1's outline; its whole sign-off passes every item but the record (gcr_lp-signoff-02 on `040f8c6`'s layout), and release 1.4 has not been run | gcr_lp-signoff-02, power-03 |
 
-The power of revision 2 and `gcr16` is split by workload phase, unit and
-cell class, and the measures for a low-power revision 2 (`gcr_lp`) are
-costed (power-01 and power-02, under Power below). `gcr_lp` itself is not
-started, and no released figure changed.
+`gcr_lp` reads 64.08 mW over the workload's adapted phase against the
+locked 67.0 mW and revision 2's 82.89 mW, with one multiplier stage per
+lane, a clock tree of 120 um clusters on two-drive leaves and 22 new clock
+gates on 445 flops (Power below). Its record and release run are open.
 
 Release 1.3 is **signed off**: the release run release-04, a
 `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit `3d0296a`
