@@ -614,7 +614,8 @@ locked on the adapted phase.
        skipped.
      - power-01: the SRAMs take 4.52 mW of 82.89 adapted, 3.35 mW of it the
        two history copies; the transform and capture take 0.02 and 0.03 mW
-       in the filtering-only window, behind their gates.
+       in the filtering-only window, behind their gates. ``gcr_lp``'s SRAMs
+       read the same 4.52 mW (power-03).
    * - P2
      - The workload keeps every tap at zero for its first 62,034 of 111,322
        samples and captures back to back, so holding zero products gains
@@ -625,7 +626,9 @@ locked on the adapted phase.
        costed per phase.
      - power-01 and power-02 over five windows (``signoff/phases``); held
        zero products gain about 2 mW net in the zero-tap phase and nothing
-       adapted (estimate in power-01).
+       adapted (estimate in power-01). ``gcr_lp``'s goal is locked on the
+       adapted phase, and power-03 reports its other windows (42.67 mW zero
+       taps, 58.72 mW filtering only).
    * - P3
      - The named measures leave the largest pool untouched: about 3,970
        flops clocked in every cycle in the lanes, the adder tree and the
@@ -635,7 +638,9 @@ locked on the adapted phase.
        tree, sizing and the multiplier structure, each costed on the split.
      - the costed table of power-01: the 3,966 such flops take 29.56 mW
        adapted (25.86 mW in the lanes, with 5.87 mW of leaf buffers), and
-       one multiplier stage less saves 12.96 mW (lane-tapside).
+       one multiplier stage less saves 12.96 mW (lane-tapside). In
+       ``gcr_lp`` (power-03) the window and FIR lanes read 32.92 mW adapted
+       against revision 2's 43.33 mW.
    * - P4
      - Revision 2 catches 27 of 30 drawn mutants against a bar of 26, and
        new power enables are what the control draw targets; two undecided
