@@ -1018,6 +1018,27 @@ and revision 2's four-state check. ``gcr16-four-state`` came after it, in
 commit ``bbe8c0b``, and ci-09 (a clean clone of ``692a1a2``, 19 minutes)
 passed all 30 steps.
 
+``gcr_lp`` adds eight steps in the foreground and two in the background.
+``gcr_lp-route`` runs its flow at full size to the final database (110 s in
+ci-12), ``gcr_lp-routed-checks`` its slack and router checks,
+``gcr_lp-floorplan`` its floorplan check, ``gcr_lp-pins`` the pin check
+and its fault run, ``gcr_lp-early`` the early sign-off on its placed DEF,
+``gcr_lp-equal-function`` the equal-function check and its fault run, and
+``gcr_lp-four-state`` its four-state check. Its function run (``--only
+lock,design,bench,mutants,coverage``) starts in the background at the
+beginning beside the other levels', and the equivalence proof of its final
+netlist starts in the background once its route has passed. ci-12, a clean
+clone of ``d794b8a`` with an empty home folder, passed 41 steps with one
+``OPEN`` (``gcr_lp-floorplan``, the utilization at release 1.1's outline)
+in 23.8 minutes.
+
+The fourth layout did not push the run past 30 minutes, so the levels share
+the cores as before. The layout stages run one level at a time in the
+foreground on the flow's 8 threads, while the four function runs (4 threads
+each) and the two equivalence proofs (4 threads each) run beside them. The
+function runs take most of their time in the mutant draw, and ``gcr_lp``'s
+ended 10 minutes after it started, well inside the foreground's time.
+
 Equivalence
 ~~~~~~~~~~~
 
