@@ -108,3 +108,4 @@ gcr_lp-route-02,40,final,0.793,0.000,0.086,,0,103543,,gcr_lp-01.rst,"11c2210 in 
 gcr_lp-route-03,40,final,0.793,0.000,0.086,,0,103543,2000800,gcr_lp-01.rst,"the same flow in build/gcr_lp, final DEF equal to gcr_lp-route-02's (d1afe3a9..., gcr_lp/release-1.4.sha256); own checks pass but the floorplan utilization (59.57% at release 1.1's outline) and the slow view check (13 ps), both listed"
 gcr_lp-signoff-02,40,sign-off,0.802,,0.080,,0,,2000800,gcr_lp-01.rst,"signoff run signoff/gcr_lp.toml on gcr_lp-route-03: 30 passed, failed only on the record (no --record yet); 64.085 mW adapted; IR 0.052% VDD, 0.044% VSS"
 power-03,40,power,,,,,,,,power-03.rst,"the power check on gcr_lp-route-03 over five windows: whole 51.36, zero 42.67, adapted 64.08, filtering only 58.72, tail 61.11 mW (revision 2: 67.96, 57.94, 82.89, 76.97, 79.41)"
+ci-12,40,CI,0.873,0.000,0.093,,0,,,,"clean clone of d794b8a with an empty home folder (.ci/run): 41 passed, 0 failed and 1 open (gcr_lp-floorplan, listed) in 23.8 minutes, with gcr_lp's function run, route, routed checks, equivalence, floorplan, pins, early run, equal-function and four-state checks added; gcr_lp's final DEF has the recorded digest"
