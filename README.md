@@ -149,6 +149,18 @@ Its routed layout is pictured in [doc/images/gcr16_layout.png](doc/images/gcr16_
   (views-04). No model figure is optimistic, and the fast model passes.
 * `gcr16-check-views`: `gcr16`'s slow model misses the same check by
   12 ps on the same `haddr[1]` arc, with the same cause.
+* `gcr_lp-check-views`: `gcr_lp`'s slow model misses the same check on
+  three host address arcs (`haddr[11]` by 13 ps, `haddr[10]` and `haddr[1]`
+  by 12 ps), with the same cause. The fast model passes.
+* `gcr_lp-floorplan`: the floorplan check reads 59.57% utilization at the
+  floorplan against the requirements' 62% +/- 1%. `gcr_lp` keeps release
+  1.1's outline, the locked goal that makes it a drop-in, with 1,473 fewer
+  lane flops, and is not padded. It places at 64.04%, and every other
+  floorplan item passes.
+* `gcr_lp-mutant-93`, `gcr_lp-mutant-102` and `gcr_lp-mutant-survivors`:
+  the survivors of `gcr_lp`'s draw, which passes its bars (27 of 30, 16 of
+  20). 93 is an equivalent enable mutant, and 102 a lost reset of
+  `refuse_count` that only a testbench change could show.
 * `rev2-report-spares`: after revision 2, the host strip's north-east rows
   near (755, 1763) um lie 283 to 308 um from a free spare of six types,
   over the 250 um reach; a further change there takes its spares from
@@ -163,6 +175,24 @@ every point on all three (release-04).
 
 ### Noticed and left
 
+* `gcr_lp`'s clock gates saved 1.54 mW on its layout against the 2.58 mW
+  costed on the lane-only split; the gap, of the order of two layouts'
+  difference, was not traced.
+* About 274 flops of the gating pool stay on the free clock, where the load
+  condition is not known one cycle ahead without a second copy of the
+  solver's sequencer, or where the register is a crossing source
+  (Payette-GCR specification, Clock gates). The filter's `shadow_value` and
+  `delay_shadow` (94 flops) would need the equal-function check to drive
+  the writes one cycle ahead.
+* The equal-function check of `gcr_lp` is a random simulation, not a proof,
+  and covers the filter and its lanes. The new gates in the solver and host
+  rest on the locked testbench and on scratch probes that were not
+  committed.
+* `gcr_lp`'s `clk` arrives about 0.3 ns later than `gcr`'s (2.288 ns slow),
+  so a chip balanced to `gcr` must balance again to `gcr_lp`'s models.
+* The two enables set by the reset (delay fetch, window delays) are a
+  resettable flop and an inverter, so the gate's enable pin is one inverter
+  away from its register.
 * `gcr16`'s spare cells take 1.31% of the cell area against the plan's
   1.1%, because the spare grid over the host strip and the solver covers
   more of the smaller core (every type within 250 um of every row).
@@ -235,38 +265,46 @@ commits change only run records and the README.
 ## Power
 
 The sign-off's power check ran on the released final layouts of revision 2
-and `gcr16` over windows of the workload run (power-01 and power-02, on the
-configurations of `ba5a60a`; [runs/power-01.rst](runs/power-01.rst)). The
-whole-run figures repeat release-04's. The workload keeps every tap at zero
-for its first 62,034 samples and captures back to back, so the adapted
-phase is the demanding one and filtering only is a receiver's steady state.
-The windows are derived in the Payette-GCR verification, Workload phases.
+and `gcr16`, and on `gcr_lp`'s, over windows of the workload run (power-01,
+power-02 and power-03; [runs/power-01.rst](runs/power-01.rst),
+[runs/power-03.rst](runs/power-03.rst)). The workload keeps every tap at
+zero for its first 62,034 samples and captures back to back, so the
+adapted phase is the demanding one and filtering only is a receiver's
+steady state. The windows are derived in the Payette-GCR verification,
+Workload phases. `gcr_lp`'s goal, at most 67.0 mW, is locked on the adapted
+phase.
 
-| Window (typical corner) | Revision 2 | `gcr16` |
-|---|---|---|
-| Whole run | 67.96 mW | 32.19 mW |
-| Zero taps (samples 0 to 62,033) | 57.94 mW | 27.95 mW |
-| Adapted (62,034 to the end) | 82.89 mW | 38.29 mW |
-| Filtering only (108,966 / 108,918 to 110,501) | 76.97 mW | 32.91 mW |
+| Window (typical corner) | Revision 2 | `gcr_lp` | `gcr16` |
+|---|---|---|---|
+| Whole run | 67.96 mW | 51.36 mW | 32.19 mW |
+| Zero taps (samples 0 to 62,033) | 57.94 mW | 42.67 mW | 27.95 mW |
+| Adapted (62,034 to the end) | 82.89 mW | **64.08 mW** | 38.29 mW |
+| Filtering only (108,966 / 108,918 to 110,501) | 76.97 mW | 58.72 mW | 32.91 mW |
 
-In revision 2's adapted phase the window lanes take 35.43 mW, the clock
-tree 16.23, the FIR lanes 7.90, the adder tree and accumulator 6.74 and the
-history 4.50. The flops on the ungated clock take 46% of the total, and the
-clock network with the flops' clock pins 41.3 mW. The record costs seven
-measures for `gcr_lp` on scratch trials of revision 2's RTL. It proposes
-one multiplier stage per lane (-12.96 mW adapted, lane-tapside), a clock
-tree of wider clusters on two-drive leaves (-6.17 mW, trial-cts-leaf),
-clock gates on the enable registers that load at most once per frame
-(about -5 mW, estimate) and spare flops behind a held-off gate (about
--0.5 mW). Together they should bring the adapted phase to about 61 mW, and
-67 mW is the highest that we would lock as a goal.
+`gcr_lp` takes three measures from the split of revision 2:
 
-`make power-phases` runs the ten window runs (4 to 8 minutes each, four at
-a time), `make power-split PHASE=rev2-adapted` splits one of them by unit,
-cell class and clock network, and `make power-tables` prints the record's
-tables. These stay out of CI, because each run repeats the gate-level
-workload and they measure rather than gate a change. CI holds the
-configurations in `signoff/phases` to their generator (`make
+* one multiplier stage per lane with the tap on the recoded side, and an
+  output stage after rounding that keeps the 523-cycle delay (1,473 fewer
+  flops clocked in every cycle);
+* a clock tree of 120 um sink clusters on two-drive leaves with a 0.18 ns
+  clock-pin slew aim;
+* 22 new clock gates on 445 flops of enable registers that load in at most
+  a quarter of the cycles, each enabled by a register of its own one cycle
+  ahead (Payette-GCR specification, Clock gates).
+
+The first two alone read 65.625 mW (gcr_lp-lane-02). The gates were costed
+on that split at 2.58 mW and brought 1.54 mW (gcr_lp-route-02). Against
+revision 2 the window lanes fall by 9.0 mW adapted, the FIR lanes by 1.4 mW
+and the clock tree's buffers by 6.6 mW. Glitch power is not counted, since
+the activity comes from a simulation without cell delays, and the one-stage
+lanes glitch more.
+
+`make power-phases` runs the window runs of revision 2 and `gcr16`, and
+`make power-phases-gcr_lp` those of `gcr_lp` (4 to 8 minutes each), `make
+power-split PHASE=gcr_lp-adapted` splits one of them by unit, cell class
+and clock network, and `make power-tables` prints the records' tables. These
+stay out of CI, because each run repeats the gate-level workload. CI holds
+the configurations in `signoff/phases` to their generator (`make
 check-power-windows` and its fault run).
 
 ## Release
@@ -300,8 +338,8 @@ The project needs the installed tools listed in [tools/README.rst](tools/README.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: `rtl/` against release 1.1 and that check's fault run; lock, design, bench, mutants and coverage of `gcr`, revision 2 and `gcr16`; synthesis of `gcr` and `gcr16`; `gcr`'s flow at full size to the final database with its slack and router checks; the base check's fault run; revision 2's ECO stage with its router and slack checks, and its DEF digest with that check's fault run; `gcr16`'s flow to its final database with its slack and router checks, its DEF digest with that check's fault run, its floorplan check and the check's run on an outline that is too small; the early sign-off on the placed design; the floorplan and chain check; the scan shift runs of `gcr` and `gcr16`; the spare report and its fault check; the reset report; equivalence of synthesis, layout and revision 2's ECO netlist; the four-state check of `gcr16` and both revisions; revision 2's new cases run on revision 1, where each must fail; the power windows against their generator and that check's fault run |
-| `make signoff` | the layouts and views of `gcr`, revision 2 and `gcr16` rebuilt to GDS, the `rtl/`, revision 2 and `gcr16` digest checks, the three whole sign-offs (`gcr` and revision 2 side by side, then `gcr16`) and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` for those runs) |
+| `make ci` | the test command: `rtl/` against release 1.1 and that check's fault run; lock, design, bench, mutants and coverage of `gcr`, revision 2 and `gcr16`; synthesis of `gcr` and `gcr16`; `gcr`'s flow at full size to the final database with its slack and router checks; the base check's fault run; revision 2's ECO stage with its router and slack checks, and its DEF digest with that check's fault run; `gcr16`'s flow to its final database with its slack and router checks, its DEF digest with that check's fault run, its floorplan check and the check's run on an outline that is too small; the early sign-off on the placed design; the floorplan and chain check; the scan shift runs of `gcr` and `gcr16`; the spare report and its fault check; the reset report; equivalence of synthesis, layout and revision 2's ECO netlist; the four-state check of `gcr16` and both revisions; revision 2's new cases run on revision 1, where each must fail; the power windows against their generator and that check's fault run; for `gcr_lp` its function run, its flow to the final database with slack and router checks, equivalence of its final netlist, its floorplan check, the pin check and its fault run, the early sign-off, the equal-function check and its fault run, and its four-state check |
+| `make signoff` | the layouts and views of `gcr`, revision 2, `gcr16` and `gcr_lp` rebuilt to GDS, the `rtl/`, revision 2, `gcr16` and `gcr_lp` digest checks, the four whole sign-offs (`gcr` and revision 2 side by side, then `gcr16` and `gcr_lp`) and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` for those runs) |
 | `make finish` | the flow to the final database `build/gcr/6_final.odb` and its GDS, ECO round included |
 | `make views` | the hand-off views in `build/gcr/views/`: GDS, LEF, slow, typical and fast Liberty, scan netlist, SPEF of three corners, SDC of both modes |
 | `make update-views` | copies the LEF and the slow and fast Liberty into `views/` after a layout change |
@@ -329,14 +367,25 @@ The project needs the installed tools listed in [tools/README.rst](tools/README.
 | `make gcr16-scan-sim` | the scan shift run on `gcr16`'s netlist |
 | `make gcr16-picture` | `gcr16`'s layout picture |
 | `make gcr16-bench` | `gcr16`'s twelve testbench runs in the simulator |
+| `make gcr_lp-sources` | `gcr_lp`'s RTL and testbenches in `build/gcr_lp/` from `rtl/`, `tb/` and the patches of `eco/`, `gcr_lp/lane/` and `gcr_lp/` (`GCR_LP_MEASURES=lane`: the lane pipeline alone, in `build/gcr_lp-lane/`) |
+| `make finish DESIGN=gcr_lp` | `gcr_lp`'s flow to its final database and GDS in `build/gcr_lp/` (any stage takes `DESIGN=gcr_lp`) |
+| `make gcr_lp-layout gcr_lp-views` | `gcr_lp`'s final database and hand-off views with the cell name `gcr` (`make gcr_lp-update-views` copies them into `views/gcr_lp/`) |
+| `make gcr_lp-checks` | the own checks on `gcr_lp`'s layout: floorplan and chains, stage slack placed and routed, insertion, utilization, views, spares and their fault check, reset tree, pins, scan shift, four-state |
+| `make gcr_lp-check-pins` | every pin of `gcr_lp`'s final DEF against release 1.1's abstract `views/gcr.lef` (`make gcr_lp-check-pins-fault`: moved, removed and cut-off copies, each of which it must stop) |
+| `make gcr_lp-equal` | `gcr_lp`'s filter and lanes against revision 2's over 1.1 million random cycles (`make gcr_lp-equal-fault`: two hand-made mutants, each of which it must stop) |
+| `make gcr_lp-bench gcr_lp-xcheck` | `gcr_lp`'s twelve testbench runs and its four-state check |
+| `make check-gcr_lp-def` | `gcr_lp`'s final DEF against the digest in `gcr_lp/release-1.4.sha256` (`make check-gcr_lp-def-fault`: a changed copy, which it must stop) |
+| `make gcr_lp-lane-route gcr_lp-lane-power` | the lane pipeline with the new clock tree alone, laid out and measured over the adapted phase |
+| `make gcr_lp-picture` | `gcr_lp`'s layout picture |
 | `make power-windows` | the power configurations of each workload window in `signoff/phases`, from `power/windows.py` (`make check-power-windows`: the committed ones against it; `make check-power-windows-fault`: a moved window, which it must stop) |
-| `make power-phases` | the sign-off's power check on revision 2's and `gcr16`'s final layouts over each window, in `build/phases/` |
+| `make power-phases` | the sign-off's power check on revision 2's and `gcr16`'s final layouts over each window, in `build/phases/` (`make power-phases-gcr_lp`: `gcr_lp`'s) |
 | `make power-split PHASE=rev2-adapted` | one window run split by unit, cell class and clock network, with the clock gates' enable shares (`make power-split-fault`: four bad inputs, each of which it must stop) |
-| `make power-tables` | the tables of runs/power-01.rst from the window runs and their splits |
+| `make power-tables` | the tables of runs/power-01.rst and runs/power-03.rst from the window runs and their splits |
+| `python3 power/gate_cost.py` | the new clock gates of `gcr_lp/gates.tsv` costed on a power run's split |
 | `make picture` | the layout picture above |
 | `make place` | synthesis, floorplan, scan swap and placement into `build/gcr/` |
 | `make bench` | every testbench run in the simulator |
-| `signoff run signoff/gcr.toml` | the whole sign-off of release 1.1 (`signoff/gcr_eco.toml`: revision 2's; `signoff/gcr16.toml`: `gcr16`'s) |
+| `signoff run signoff/gcr.toml` | the whole sign-off of release 1.1 (`signoff/gcr_eco.toml`: revision 2's; `signoff/gcr16.toml`: `gcr16`'s; `signoff/gcr_lp.toml`: `gcr_lp`'s) |
 
 `build/` is a work folder and is not committed.
 
