@@ -47,3 +47,19 @@ gcr_eco,setup_slack_ns,0.878376
 gcr_eco,synth_cells,87869
 gcr_eco,timed_endpoints,121407
 gcr_eco,wire_length_um,6.33011e+06
+gcr_lp,bench_cycles_per_sample,8
+gcr_lp,bench_output_delay_cycles,523
+gcr_lp,bench_update_cycles,52820
+gcr_lp,cell_area_um2,2.00084e+06
+gcr_lp,core_area_um2,4.63708e+06
+gcr_lp,die_area_um2,4.73185e+06
+gcr_lp,excepted_endpoints,36830
+gcr_lp,exceptions,22
+gcr_lp,hold_slack_ns,0.079797
+gcr_lp,max_delays_ns,9.259
+gcr_lp,period_ns,9.259
+gcr_lp,power_mw,64.0847
+gcr_lp,setup_slack_ns,0.80193
+gcr_lp,synth_cells,84140
+gcr_lp,timed_endpoints,112709
+gcr_lp,wire_length_um,5.84405e+06
