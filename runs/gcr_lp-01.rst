@@ -140,8 +140,12 @@ reset reports, the insertion delay and the stage slack pass.
 Mutants and the equal-function check
 ------------------------------------
 
-The mutant draw ran on each patch before its layout (Payette-GCR
-verification, Low-power implementation gcr_lp). Each passed its bars:
+The mutant draw ran on each patch (Payette-GCR verification, Low-power
+implementation gcr_lp). gcr_lp-mutants-01 was still running when
+gcr_lp-route-01 started, and gcr_lp-mutants-02 had passed before the
+layouts of 11c2210, which only gave two enables and their marker a reset;
+that patch's own draw, gcr_lp-mutants-03, ran after gcr_lp-route-02. Each
+passed its bars:
 27 of 30 and 17 of 20 on b505915, and 27 of 30 and 16 of 20 on e134487 and
 11c2210, with the new survivors 93 (an equivalent enable mutant) and 102 (a
 lost reset of ``refuse_count`` that the locked testbench never reads).
