@@ -649,8 +649,10 @@ locked on the adapted phase.
      - Each new enable is a single register beside its gate with nothing
        else loading it, and the mutant draw runs on the patched RTL before
        any layout.
-     - the mutant draw on ``gcr_lp``'s patched RTL before its layout
-       (gcr_lp-mutants-03, on 11c2210): 27 of 30 and 16 of 20, lines
+     - the mutant draws on ``gcr_lp``'s patched RTL: gcr_lp-mutants-02 on
+       e134487 passed before the final patch was laid out, and
+       gcr_lp-mutants-03 on that patch (11c2210, which gave two enables a
+       reset) ran after its first layout: 27 of 30 and 16 of 20, lines
        98.48% and branches 97.61%. Survivor 93 is an enable mutant whose
        proof was not settled (an extra load that takes the value already
        held), and 102 a lost reset of ``refuse_count`` that the locked

@@ -927,8 +927,11 @@ Each new clock gate was also checked in scratch probes on all twelve runs
 revision 2 way and every enable with revision 2's load condition, with no
 difference but the planned extra loads after reset.
 
-The mutant draw ran on the patched RTL before its layout
+The mutant draw ran on each patch of the clock gates
 (``signoff run signoff/gcr_lp.toml --only design,bench,coverage,mutants``).
+The first draw was still running when the first layout started, and the
+last, on a patch that only gave two enables a reset, ran after that
+patch's first layout. The one before it had passed before.
 
 =================  ==========  =======  =============  ============  ==================================
 Run                RTL         Gates    All modules    Control       Survivors
