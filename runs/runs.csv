@@ -111,3 +111,4 @@ power-03,40,power,,,,,,,,power-03.rst,"the power check on gcr_lp-route-03 over f
 ci-12,40,CI,0.873,0.000,0.093,,0,,,,"clean clone of d794b8a with an empty home folder (.ci/run): 41 passed, 0 failed and 1 open (gcr_lp-floorplan, listed) in 23.8 minutes, with gcr_lp's function run, route, routed checks, equivalence, floorplan, pins, early run, equal-function and four-state checks added; gcr_lp's final DEF has the recorded digest"
 drc-extra-04,40,DRC,,,,,0,,,release-1.4.rst,"the deck's extra rules on gcr_lp's GDS (make drc-extra-gcr_lp on build/gcr_lp, DEF sha256 d1afe3a9...): 862 rules, 0 markers, 3861 s; gds/wires and gds/cells pass; SRAMs are black boxes; density not checked; it ran beside the record run signoff-11 and took the memory that the OOM killer then freed by stopping signoff-11's gcr_eco run"
 signoff-11,40,sign-off,0.802,,0.080,,0,,2000840,signoff-11.rst,"make signoff SIGNOFF_FLAGS=--record on a clean clone of 906962f (85 minutes): SIGNOFF PASS gcr, gcr16 and gcr_lp (29 passed, lock not applicable outside the project's place); revision 2's run was stopped by the OOM killer beside drc-extra-04 and passed alone in the same clone (30 passed); gcr_lp's figures added to runs/signoff.csv; own checks pass but the listed misses"
+release-05,40,sign-off,0.802,,0.080,,0,103543,2000840,release-1.4.rst,"make signoff SIGNOFF_FLAGS=--release on a clean clone of e4d48c9 (release 1.4) in the project's place: SIGNOFF PASS gcr (31), gcr_eco (32), gcr16 (31) and gcr_lp (31) in 78 minutes; rtl/, release 1.1, revision 2, gcr16 and gcr_lp digests match; own checks pass but the listed misses; gcr_lp 64.085 mW adapted"
