@@ -3,6 +3,9 @@ set view $::env(GCR_VIEW)
 set side $::env(GCR_SIDE)
 set view_dir $results_dir/views
 set constraints_dir [file join [file dirname [info script]] .. constraints]
+if {[info exists ::env(GCR_CONSTRAINTS)]} {
+  set constraints_dir [file normalize $::env(GCR_CONSTRAINTS)]
+}
 set model_lib $view_dir/${design}_$view.lib
 set block_figures $view_dir/compare_block_$view.tsv
 

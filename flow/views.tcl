@@ -3,6 +3,9 @@ set view $::env(GCR_VIEW)
 set view_dir $results_dir/views
 set final_db $results_dir/6_final.odb
 set constraints_dir [file join [file dirname [info script]] .. constraints]
+if {[info exists ::env(GCR_CONSTRAINTS)]} {
+  set constraints_dir [file normalize $::env(GCR_CONSTRAINTS)]
+}
 file mkdir $view_dir
 
 # The first line of every written view names its generator in place of the tool's stamp, so that the copies

@@ -1,0 +1,98 @@
+{
+  "top": "gcr",
+  "files": [
+    "build/gcr_fast/rtl/gcr_sram_1024x16.sv",
+    "build/gcr_fast/rtl/gcr_sram_1024x32.sv",
+    "build/gcr_fast/rtl/gcr_sram_1024x64.sv",
+    "build/gcr_fast/rtl/gcr_sram_512x16.sv",
+    "build/gcr_fast/rtl/gcr_sram_512x32.sv",
+    "build/gcr_fast/rtl/gcr_clock_gate.sv",
+    "build/gcr_fast/rtl/gcr_sync.sv",
+    "build/gcr_fast/rtl/gcr_reset_sync.sv",
+    "build/gcr_fast/rtl/gcr_video_in.sv",
+    "build/gcr_fast/rtl/gcr_lane.sv",
+    "build/gcr_fast/rtl/gcr_adder_tree.sv",
+    "build/gcr_fast/rtl/gcr_filter.sv",
+    "build/gcr_fast/rtl/gcr_capture.sv",
+    "build/gcr_fast/rtl/gcr_butterfly.sv",
+    "build/gcr_fast/rtl/gcr_transform.sv",
+    "build/gcr_fast/rtl/gcr_solver.sv",
+    "build/gcr_fast/rtl/gcr_handshake.sv",
+    "build/gcr_fast/rtl/gcr_gray_sync.sv",
+    "build/gcr_fast/rtl/gcr_host.sv",
+    "build/gcr_fast/rtl/gcr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.474,
+      "target_ns": 8.474
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "gcr_tb",
+    "files": [
+      "build/gcr_fast/tb/gcr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases",
+      "tests/cases_rev2"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=taps",
+      "+test=short_windows",
+      "+test=edges",
+      "+test=capture_faults",
+      "+test=bfp",
+      "+test=tables",
+      "+test=video_reset",
+      "+test=host_reset",
+      "+test=irq_counters",
+      "+test=restart",
+      "+test=reset_irq"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/gcr_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x16_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/gcr_fast/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
