@@ -28,8 +28,10 @@ GLOBAL_ROUTE_SCRIPTS := $(LAYOUT_SETUP) flow/global_route.tcl
 ROUTE_SCRIPTS := $(LAYOUT_SETUP) flow/route.tcl
 FINISH_SCRIPTS := $(LAYOUT_SETUP) flow/finish.tcl
 ECO_SCRIPTS := $(LAYOUT_SETUP) $(ECO_SCRIPT)
-VIEW_SCRIPTS := $(LAYOUT_SETUP) flow/views.tcl constraints/func.sdc constraints/shift.sdc
-LAYOUT_RUN := GCR_DESIGN=$(DESIGN) GCR_RESULTS=$(BUILD) $(LAYOUT) -exit
+# A speed grade keeps its own constraints in constraints/<design>.
+CONSTRAINTS := $(firstword $(wildcard constraints/$(DESIGN)) constraints)
+VIEW_SCRIPTS := $(LAYOUT_SETUP) flow/views.tcl $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc
+LAYOUT_RUN := GCR_DESIGN=$(DESIGN) GCR_RESULTS=$(BUILD) GCR_CONSTRAINTS=$(CONSTRAINTS) $(LAYOUT) -exit
 
 # CONTENT STAMPS
 # A stage reruns only when the hash of its inputs changes, whatever their dates. The stamp file is rewritten
@@ -46,7 +48,7 @@ endef
 FORCE:
 
 $(BUILD)/stamps/synth: FORCE
-	$(call stamp,$@,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/func.sdc,LANES=$(LANES))
+	$(call stamp,$@,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS)/func.sdc,LANES=$(LANES))
 
 $(BUILD)/stamps/floorplan: $(BUILD)/1_synth.v FORCE
 	$(call stamp,$@,$(BUILD)/1_synth.v $(BUILD)/1_synth.sdc $(FLOORPLAN_SCRIPTS))
@@ -77,7 +79,7 @@ endef
 
 # SYNTHESIS
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
-	$(SYNTHESIS) tools/synth.tcl $(BUILD) $(or $(LANES),rtl) constraints/func.sdc $(DESIGN_TOP) $(RTL_FILES) > $(BUILD)/1_synth.log 2>&1 \
+	$(SYNTHESIS) tools/synth.tcl $(BUILD) $(or $(LANES),rtl) $(CONSTRAINTS)/func.sdc $(DESIGN_TOP) $(RTL_FILES) > $(BUILD)/1_synth.log 2>&1 \
 	  || { cp $(BUILD)/1_synth.log $(BUILD)/1_synth.failed.log; tail -20 $(BUILD)/1_synth.log; exit 1; }
 	$(call keep_log,$(BUILD)/1_synth.log,$<)
 
