@@ -239,6 +239,51 @@ report-reset: $(CHECK_DB)
 	  sed -n '/^reset root\|^buffers\|^deepest\|^arrival\|^recovery\|^FAIL/p' $(BUILD)/reset.log | tee $(BUILD)/6_final_reset.rpt; \
 	  grep -q '^recovery' $(BUILD)/6_final_reset.rpt || { echo "FAIL reset: no report"; status=1; }; exit $$status
 
+# The video reset's root net may drive only flops' reset pins and the tree's buffers, down to the last reset
+# pin. It passes only on a PASS line and exit 0; the log goes to build/reset-root, named after the level.
+RESET_ROOT_BUILD ?= build/reset-root
+RESET_ROOT_LOG ?= $(RESET_ROOT_BUILD)/$(notdir $(BUILD)).log
+.PHONY: check-reset-root check-reset-root-fault
+check-reset-root: $(CHECK_DB)
+	@mkdir -p $(dir $(RESET_ROOT_LOG))
+	@GCR_CHECK_DB=$(CHECK_DB) $(LAYOUT_RUN) flow/check_reset_root.tcl > $(RESET_ROOT_LOG) 2>&1; status=$$?; \
+	  grep -E '^(not a reset load|PASS reset root|FAIL reset root)' $(RESET_ROOT_LOG); \
+	  grep -q -E '^(PASS|FAIL) reset root' $(RESET_ROOT_LOG) \
+	    || { tail -5 $(RESET_ROOT_LOG); echo "FAIL reset root: no verdict on $(CHECK_DB)"; status=1; }; \
+	  grep -q '^PASS reset root' $(RESET_ROOT_LOG) || status=1; exit $$status
+
+# The check must fail on three copies of the database: an inverter on the root that drives one leaf's reset
+# pins, a flop's data pin on the root, and the tree behind two inverters. A copy cut short must fail unread.
+RESET_ROOT_FAULT := $(RESET_ROOT_BUILD)/fault
+check-reset-root-fault: $(CHECK_DB)
+	@mkdir -p $(RESET_ROOT_FAULT)
+	@GCR_CHECK_DB=$(CHECK_DB) GCR_FAULT_DIR=$(RESET_ROOT_FAULT) $(LAYOUT_RUN) flow/reset_root_fault.tcl \
+	  > $(RESET_ROOT_FAULT)/fault.log 2>&1 \
+	  || { tail -5 $(RESET_ROOT_FAULT)/fault.log; echo "FAIL reset root check: no faulty database"; exit 1; }
+	@grep '^fault ' $(RESET_ROOT_FAULT)/fault.log
+	@for fault in inverter data tree; do \
+	  if $(MAKE) --no-print-directory check-reset-root CHECK_DB=$(RESET_ROOT_FAULT)/$$fault.odb \
+	    RESET_ROOT_LOG=$(RESET_ROOT_FAULT)/$$fault.log > $(RESET_ROOT_FAULT)/$$fault.make.log 2>&1; then \
+	    echo "FAIL reset root check: the $$fault fault passed"; exit 1; fi; \
+	  echo "$$fault:"; grep -E '^(not a reset load|FAIL)' $(RESET_ROOT_FAULT)/$$fault.make.log | sed 's/^/  /'; \
+	done
+	@grep -q '^not a reset load: reset_root_fault_inverter/A (sg13g2_inv_1), net .*, depth 0$$' $(RESET_ROOT_FAULT)/inverter.log \
+	  || { echo "FAIL reset root check: the inverter on the root is not listed"; exit 1; }
+	@flop=$$(sed -n 's|^fault data: \(.*\)/D on .*|\1|p' $(RESET_ROOT_FAULT)/fault.log); \
+	  grep -q -F "not a reset load: $$flop/D (" $(RESET_ROOT_FAULT)/data.log \
+	  || { echo "FAIL reset root check: the data pin on the root is not listed"; exit 1; }
+	@grep -q '^FAIL reset root .*no tree buffer, no reset pin' $(RESET_ROOT_FAULT)/tree.log \
+	  && grep -q '^not a reset load: reset_root_fault_gate_1/A ' $(RESET_ROOT_FAULT)/tree.log \
+	  || { echo "FAIL reset root check: the missing tree is not reported"; exit 1; }
+	@head -c 100000000 $(CHECK_DB) > $(RESET_ROOT_FAULT)/truncated.odb
+	@if $(MAKE) --no-print-directory check-reset-root CHECK_DB=$(RESET_ROOT_FAULT)/truncated.odb \
+	  RESET_ROOT_LOG=$(RESET_ROOT_FAULT)/truncated.log > $(RESET_ROOT_FAULT)/truncated.make.log 2>&1; then \
+	  echo "FAIL reset root check: a truncated database passed"; exit 1; fi
+	@echo "truncated:"; grep '^FAIL' $(RESET_ROOT_FAULT)/truncated.make.log | sed 's/^/  /'
+	@grep -q '^FAIL reset root: no verdict on ' $(RESET_ROOT_FAULT)/truncated.make.log \
+	  || { echo "FAIL reset root check: the truncated database did not fail unread"; exit 1; }
+	@echo "PASS reset root check: the inverter, the data pin, the missing tree and the truncated copy each fail"
+
 # Placement again with every broadcast register left single, from the same floorplan, so that the clone
 # report can set the copies against the slack that repair alone reaches.
 NOCLONE := $(BUILD)-noclone
