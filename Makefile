@@ -203,7 +203,7 @@ rev2-checks: $(REV2)/6_final.odb
 	  flow/check_floorplan.tcl > $(REV2)/check_place.log 2>&1 || status=1; \
 	grep -E '^(PASS|MISS|INFO|floorplan check)' $(REV2)/check_place.log; \
 	$(MAKE) --no-print-directory -k check-insertion check-stage-slack check-utilization check-views report-spares \
-	  BUILD=$(REV2) CHECK_DB=$(REV2)/6_final.odb $(if $(wildcard $(REV2_SIGNOFF_SPEF)),SIGNOFF_SPEF=$(REV2_SIGNOFF_SPEF)) \
+	  check-reset-root BUILD=$(REV2) CHECK_DB=$(REV2)/6_final.odb $(if $(wildcard $(REV2_SIGNOFF_SPEF)),SIGNOFF_SPEF=$(REV2_SIGNOFF_SPEF)) \
 	  $(REV2_KEEP) || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(REV2)/6_final.odb SCAN_REPORT=$(REV2_BASE)/3_place_chains.rpt \
 	  SCAN_BUILD=$(REV2)/scan || status=1; \
@@ -246,6 +246,7 @@ signoff: finish views rev2-views gcr16-layout gcr_lp-layout
 	  tail -40 build/signoff_gcr_lp.log; \
 	  $(MAKE) -k check-floorplan check-insertion check-stage-slack check-utilization check-views scan-sim xcheck \
 	    SIGNOFF_SPEF=build/signoff/gcr/parasitics/slow_1p08V_125C.spef || status=1; \
+	  $(MAKE) -k check-reset-root -o $(BUILD)/6_final.odb || status=1; \
 	  $(MAKE) -k rev2-checks || status=1; \
 	  $(MAKE) -k gcr16-checks || status=1; \
 	  $(MAKE) -k gcr16-sources xcheck SIM_DESIGN=gcr16/design.json SIM_BUILD=build/gcr16/xcheck \

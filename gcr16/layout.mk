@@ -92,7 +92,7 @@ gcr16-checks:
 	$(GCR16_RUN) check-floorplan-run || status=1; \
 	$(GCR16_RUN) gcr16-stage-slack-place || status=1; \
 	$(GCR16_RUN) -k check-insertion-run check-stage-slack-run check-utilization-run check-views report-spares \
-	  check-report-spares report-reset $(GCR16_KEEP) || status=1; \
+	  check-report-spares report-reset check-reset-root $(GCR16_KEEP) || status=1; \
 	$(GCR16_RUN) gcr16-check-floorplan-small || status=1; \
 	$(GCR16_RUN) gcr16-check-floorplan-fault || status=1; \
 	$(GCR16_RUN) gcr16-scan-sim || status=1; \

@@ -79,7 +79,7 @@ gcr_lp-checks:
 	$(GCR_LP_RUN) check-floorplan-run || status=1; \
 	$(GCR_LP_RUN) gcr_lp-stage-slack-place || status=1; \
 	$(GCR_LP_RUN) -k check-insertion-run check-stage-slack-run check-utilization-run check-views report-spares \
-	  check-report-spares report-reset $(GCR_LP_KEEP) || status=1; \
+	  check-report-spares report-reset check-reset-root check-reset-root-fault $(GCR_LP_KEEP) || status=1; \
 	$(MAKE) --no-print-directory gcr_lp-check-pins || status=1; \
 	$(GCR_LP_RUN) gcr_lp-scan-sim || status=1; \
 	$(MAKE) --no-print-directory gcr_lp-xcheck || status=1; \
