@@ -109,7 +109,8 @@ foreach entry $sram_clocks {
     error "no leaf of [$net getName] can take [$sram getName]"
   }
   set name "[$sram getName]_clock"
-  set buffer [odb::dbInst_create $block [$chosen getMaster] ${name}_buffer]
+  set master [expr {[info exists sram_clock_buffer] ? [[ord::get_db] findMaster $sram_clock_buffer] : [$chosen getMaster]}]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
   [$buffer findITerm A] connect $parent
   set sram_net [odb::dbNet_create $block $name]
   $sram_net setSigType CLOCK
@@ -161,6 +162,25 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $results_dir/1_synth.sdc
 estimate_parasitics -placement
+
+# A block may clock its SRAMs ahead of their read registers, and aim at a slew of its own at their clock pins.
+if {[info exists sram_clock_lead]} {
+  source [file join [file dirname [info script]] sram_clock_lead.tcl]
+}
+if {[info exists sram_clock_pin_slew]} {
+  foreach entry $sram_clocks {
+    set clock_pin [[lindex $entry 0] findITerm A_CLK]
+    set name "[[lindex $entry 0] getName]/A_CLK"
+    if {[get_property [get_pins $name] slew_max] > $sram_clock_pin_slew} {
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [$iterm getInst] swapMaster [[ord::get_db] findMaster $sram_clock_strong_buffer]
+        }
+      }
+    }
+  }
+  estimate_parasitics -placement
+}
 
 report_clock_latency -clock clk -corner slow > $results_dir/4_cts_latency_before_repair.rpt
 

@@ -90,6 +90,11 @@ foreach group $groups {
   odb::dbRegion_destroy $region
 }
 
+# A block may place each SRAM read register in front of the pin that drives it.
+if {[info exists read_register_placement] && $read_register_placement} {
+  source [file join [file dirname [info script]] read_registers.tcl]
+}
+
 source [file join [file dirname [info script]] clone.tcl]
 source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
