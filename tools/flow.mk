@@ -22,8 +22,8 @@ ECO_SCRIPT := $(call block_script,eco.tcl)
 LAYOUT_SETUP := flow/config.tcl flow/setup.tcl $(wildcard flow/$(DESIGN)/config.tcl)
 FLOORPLAN_SCRIPTS := $(LAYOUT_SETUP) $(FLOORPLAN_SCRIPT) flow/scan.tcl flow/pdn.tcl
 PLACE_SCRIPTS := $(LAYOUT_SETUP) flow/place.tcl flow/lane_groups.tcl flow/clone.tcl flow/spares.tcl flow/scan_chains.tcl \
-  flow/reset_tree.tcl
-CTS_SCRIPTS := $(LAYOUT_SETUP) $(CTS_SCRIPT)
+  flow/reset_tree.tcl $(if $(filter gcr_fast,$(DESIGN)),flow/read_registers.tcl)
+CTS_SCRIPTS := $(LAYOUT_SETUP) $(CTS_SCRIPT) $(if $(filter gcr_fast,$(DESIGN)),flow/sram_clock_lead.tcl)
 GLOBAL_ROUTE_SCRIPTS := $(LAYOUT_SETUP) flow/global_route.tcl
 ROUTE_SCRIPTS := $(LAYOUT_SETUP) flow/route.tcl
 FINISH_SCRIPTS := $(LAYOUT_SETUP) flow/finish.tcl
