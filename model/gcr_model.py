@@ -18,10 +18,38 @@ FIRST_STROBE = 64
 SAMPLE_CYCLES = 8
 OUTPUT_DELAY = 523
 ROUND_STAGE = OUTPUT_DELAY - 1
-HCLK = 20.0 / 9.259
 UPDATE_SAMPLES = 7500
 CLEAR_FRAMES = 80
 START_SLACK = 8                  # the bench starts an action within one sample of its strobe
+
+# CLOCK RATIO
+# The bounds below that hold hclk cycles were counted in clk cycles at the released period. At a shorter clk
+# period each hclk cycle spans more clk cycles, so every such upper bound grows in proportion, rounded up,
+# which covers any mix of the two clocks in it. Lower bounds only lengthen, so they stay.
+# The pacing of a case, the longest time from one action's start to the next one's, can be kept at the period
+# the case was scheduled at (paced_at_ns). The model then takes the actions where the testbench starts them,
+# and the testbench itself fails a timed action that starts late.
+RELEASED_PERIOD_NS = 9.259
+HCLK_PERIOD_NS = 20.0
+HCLK = HCLK_PERIOD_NS / RELEASED_PERIOD_NS      # clk cycles per hclk cycle
+HCLK_SCALE = 1.0
+PACING_SCALE = 1.0
+
+
+def set_clk_period(period_ns, paced_at_ns=None):
+    global HCLK, HCLK_SCALE, PACING_SCALE
+    HCLK = HCLK_PERIOD_NS / period_ns
+    HCLK_SCALE = RELEASED_PERIOD_NS / period_ns
+    PACING_SCALE = RELEASED_PERIOD_NS / (paced_at_ns or period_ns)
+
+
+def hclk_bound(cycles):
+    return int(math.ceil(cycles * HCLK_SCALE))
+
+
+def pacing_bound(cycles):
+    return int(math.ceil(cycles * PACING_SCALE))
+
 
 # UPDATE LENGTH
 # clk cycles from the output strobe of the capture's last sample to the last tap written to the shadow banks
@@ -149,20 +177,20 @@ def duration(action):
         return 0, 0
     kind = action.kind
     if kind in ("host", "bad"):
-        return 4, 7
+        return 4, pacing_bound(7)
     if kind == "unmapped":
-        return 4, 40
+        return 4, pacing_bound(40)
     if action.resp != OKAY:
-        return 4, 40
-    return 12, 40
+        return 4, pacing_bound(40)
+    return 12, pacing_bound(40)
 
 
 def effect_window(action):
     if action.op == IRQ_CHECK:
         return -2, 4
     if action.kind == "host":
-        return 0, 7
-    return 2, 133
+        return 0, hclk_bound(7)
+    return 2, 16 * SAMPLE_CYCLES + hclk_bound(5)
 
 
 class Timing:
@@ -215,7 +243,7 @@ def schedule(actions):
         if action.op in (VIDEO_RESET, HOST_RESET):
             late_free_before = late_free
             early_free = timing.release[0]
-            late_free = timing.release[1] + 3
+            late_free = timing.release[1] + hclk_bound(3)
         if action.op == HOST_RESET:
             release = timing.release
             next_edge = 1
@@ -598,7 +626,7 @@ class HostPort:
         self.host_resets = []
 
     def add_video_reset(self, low, release):
-        clear = release + (14 if self.late else 8)
+        clear = release + (hclk_bound(14) if self.late else 8)
         self.indicator.append((low, clear))
         self.events.append((low, 0, "indicator set", 0))
         self.events.append((clear, 0, "indicator clear", 0))
@@ -617,7 +645,7 @@ class HostPort:
         enable = 0
         in_reset = False
         indicator = False
-        lag = 3 if self.late else 0
+        lag = hclk_bound(3) if self.late else 0
         for cycle, _, kind, value in self.events:
             if kind == "toggle" and not in_reset:
                 update_done = 1
@@ -657,7 +685,7 @@ class HostPort:
         if edge <= REFILL_EDGES:
             return [(0, 0xFFFFFFFF)]
         sampled = (release[0] + (edge - REFILL_EDGES - 1) * HCLK, release[1] + (edge - REFILL_EDGES) * HCLK)
-        return [(counter_value(history, sampled[0] - 8), 0xFFFFFFFF),
+        return [(counter_value(history, sampled[0] - hclk_bound(8)), 0xFFFFFFFF),
                 (counter_value(history, sampled[1]), 0xFFFFFFFF)]
 
     # The crossing counts as busy until the port has settled after hresetn, and from then on until the video
@@ -677,7 +705,7 @@ class HostPort:
         for low, clear in self.indicator:
             if low <= cycle < clear:
                 return counter_value(history, low - 1)
-        return counter_value(history, cycle - (8 if self.late else 0))
+        return counter_value(history, cycle - (hclk_bound(8) if self.late else 0))
 
 
 # SIMULATION
@@ -695,7 +723,7 @@ def indicator_windows(actions, timings, late):
     for action, timing in zip(actions, timings):
         if action.op == VIDEO_RESET:
             low, release = timing.low[0], timing.release[0]
-            windows.append((low, release, release + (14 if late else 8)))
+            windows.append((low, release, release + (hclk_bound(14) if late else 8)))
     return windows
 
 
@@ -855,7 +883,7 @@ def simulate(lanes, video, actions, late, tables=None, revision=1):
     result.updates = video_domain.responses
 
     # HOST PORT
-    host.build(video_domain.host_events, 16 + 14)
+    host.build(video_domain.host_events, 16 + hclk_bound(14))
     for index, first, last in host_reads:
         action = actions[index]
         if action.op == IRQ_CHECK:
@@ -870,7 +898,7 @@ def simulate(lanes, video, actions, late, tables=None, revision=1):
         elif action.address in COUNTERS:
             history = video_domain.counter_history[COUNTERS[action.address]]
             values = []
-            for cycle in (first - 8, last):
+            for cycle in (first - hclk_bound(8), last):
                 value = host.counter(history, cycle)
                 values.append(None if value is None else (value, 0xFFFFFFFF))
         elif action.address == HOST_STATUS:
