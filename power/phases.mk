@@ -3,13 +3,13 @@
 # configuration of its own under signoff/phases and a build folder of its own. The windows come from the
 # workload case through power/windows.py. Each run repeats the gate-level workload, about 15 minutes, so the
 # runs stay out of CI and make signoff.
-PHASE_LEVELS := rev2 gcr16 gcr_lp
+PHASE_LEVELS := rev2 gcr16 gcr_lp gcr_fast
 PHASE_WINDOWS := whole zero adapted filtering tail
 PHASE_JOBS ?= 4
 PHASE_THREADS ?= 4
 
 .PHONY: power-windows check-power-windows check-power-windows-fault power-phases power-phases-rev2 power-phases-gcr16
-.PHONY: power-phases-gcr_lp
+.PHONY: power-phases-gcr_lp power-phases-gcr_fast
 
 power-windows:
 	$(PYTHON) power/windows.py --write signoff/phases
@@ -43,6 +43,9 @@ power-phases-gcr16: gcr16-sources
 
 power-phases-gcr_lp: gcr_lp-sources
 	$(call power_phase_runs,gcr_lp)
+
+power-phases-gcr_fast: gcr_fast-sources
+	$(call power_phase_runs,gcr_fast)
 
 # Runs the windows of one level PHASE_JOBS at a time and prints each verdict and power figure.
 define power_phase_runs

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import math
 import os
 import sys
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "tests"))
@@ -13,24 +15,58 @@ import gcr_model
 from gcr_model import FIRST_STROBE, OUTPUT_DELAY, SAMPLE_CYCLES, FIELD_FLAG, HOST_RESET, VIDEO_RESET, END
 
 # LEVELS
-# Each level's sign-off configuration, its lanes and the folder whose workload case its testbench reads.
+# Each level's design file, sign-off configuration, lanes and the folder whose workload case its testbench reads.
+# Where the locked limits fix the adapted window, its start must be theirs. gcr_fast's phase base holds its
+# locked limits less that window, and must hold them unchanged.
 LEVELS = {
-    "rev2": {"lanes": 40, "config": "signoff/gcr_eco.toml", "cases": "tests/cases"},
-    "gcr16": {"lanes": 16, "config": "signoff/gcr16.toml", "cases": "tests/cases16"},
-    "gcr_lp": {"lanes": 40, "config": "signoff/gcr_lp_phase.toml", "cases": "tests/cases"},
+    "rev2": {"design": "eco/design.json", "lanes": 40, "config": "signoff/gcr_eco.toml", "cases": "tests/cases"},
+    "gcr16": {"design": "gcr16/design.json", "lanes": 16, "config": "signoff/gcr16.toml", "cases": "tests/cases16"},
+    "gcr_lp": {"design": "gcr_lp/design.json", "lanes": 40, "config": "signoff/gcr_lp_phase.toml",
+               "cases": "tests/cases", "window": "signoff/gcr_lp.limits.toml"},
+    "gcr_fast": {"design": "gcr_fast/design.json", "lanes": 40, "config": "signoff/gcr_fast_phase.toml",
+                 "cases": "tests/cases", "window": "signoff/gcr_fast.limits.toml", "restated": True},
 }
 
+
 # BENCH CLOCK
-# The testbench rounds half the clk period to 10 ps, so 9.259 ns runs as 9.260 ns. Sample n's strobe is driven
-# at the falling edge that ends clk cycle 64 + 8n. A window bounded by such edges holds whole clk cycles, since
-# the design's registers load on the rising edges between them.
-PERIOD_NS = 9.259
-HALF_NS = math.floor(PERIOD_NS * 50.0 + 0.5) / 100.0
-BENCH_PERIOD_NS = 2.0 * HALF_NS
+# The testbench rounds half the level's clk period to 10 ps, so 9.259 ns runs as 9.260 ns and 8.474 ns as
+# 8.480 ns. Sample n's strobe is driven at the falling edge that ends clk cycle 64 + 8n. A window bounded by such
+# edges holds whole clk cycles, since the design's registers load on the rising edges between them.
+def clk_period_ns(level):
+    with open(os.path.join(ROOT, level["design"])) as stream:
+        return json.load(stream)["clocks"][0]["period_ns"]
 
 
-def strobe_ns(sample):
-    return round(BENCH_PERIOD_NS * (FIRST_STROBE + SAMPLE_CYCLES * sample + 1), 3)
+def bench_period_ns(level):
+    return 2.0 * math.floor(clk_period_ns(level) * 50.0 + 0.5) / 100.0
+
+
+def strobe_ns(level, sample):
+    return round(bench_period_ns(level) * (FIRST_STROBE + SAMPLE_CYCLES * sample + 1), 3)
+
+
+# LOCKED LIMITS
+def read_toml(path):
+    with open(os.path.join(ROOT, path), "rb") as stream:
+        return tomllib.load(stream)
+
+
+def check_window(name, level, adapted_ns):
+    locked = read_toml(level["window"])["power"]["from_ns"]
+    if abs(locked - adapted_ns) > 0.0005:
+        raise SystemExit("%s: the adapted window starts at %.3f ns, %s at %.3f ns"
+                         % (name, adapted_ns, level["window"], locked))
+
+
+def check_restated(name, level):
+    locked = read_toml(level["window"])
+    del locked["power"]["from_ns"]
+    locked["goal"] = [goal for goal in locked["goal"] if goal["figure"] != "power_mw"]
+    base = read_toml(level["config"])
+    for key, value in locked.items():
+        if base.get(key) != value:
+            raise SystemExit("%s: %s of %s differs from %s less its window" % (name, key, level["config"],
+                                                                               level["window"]))
 
 
 def read_hex(path):
@@ -57,7 +93,10 @@ def first_filtered_sample(folder):
 
 
 # GENERATOR
+# The case keeps the pacing that it was scheduled with at the released period, as its testbench runs it. The
+# model takes the level's clk period for every other hclk bound.
 def workload_events(level):
+    gcr_model.set_clk_period(clk_period_ns(level), gcr_model.RELEASED_PERIOD_NS)
     gen_cases.Case.revision = 2
     case = gen_cases.RUNS["workload"](level["lanes"])
     video = case.render()
@@ -109,13 +148,18 @@ def windows(name):
     if any(quiet <= m < last_swap for m in captures):
         raise SystemExit("%s: a capture starts in the filtering window" % name)
 
+    if "window" in level:
+        check_window(name, level, strobe_ns(level, adapted))
+    if level.get("restated"):
+        check_restated(name, level)
+
     return {
         "whole": (None, None, "the whole run"),
-        "zero": (0.0, strobe_ns(adapted), "reset and samples 0 to %d, every tap zero" % (adapted - 1)),
-        "adapted": (strobe_ns(adapted), None, "samples %d to the end" % adapted),
-        "filtering": (strobe_ns(quiet), strobe_ns(last_swap),
+        "zero": (0.0, strobe_ns(level, adapted), "reset and samples 0 to %d, every tap zero" % (adapted - 1)),
+        "adapted": (strobe_ns(level, adapted), None, "samples %d to the end" % adapted),
+        "filtering": (strobe_ns(level, quiet), strobe_ns(level, last_swap),
                       "samples %d to %d, adapted taps, no capture, update or host access" % (quiet, last_swap - 1)),
-        "tail": (strobe_ns(last_swap), None,
+        "tail": (strobe_ns(level, last_swap), None,
                  "samples %d to the end, the last swap, a capture started by it and the last host reads" % last_swap),
     }, {
         "adapted": adapted, "outputs": outputs, "swaps": swaps, "captures": captures, "completes": completes,
@@ -146,11 +190,11 @@ def main():
     parser.add_argument("--write", metavar="FOLDER", help="write a configuration for each window there")
     parser.add_argument("levels", nargs="*", default=list(LEVELS))
     arguments = parser.parse_args()
-    print("bench clk period %.3f ns, sample n strobed at %.3f * (%d + %d n) ns"
-          % (BENCH_PERIOD_NS, BENCH_PERIOD_NS, FIRST_STROBE + 1, SAMPLE_CYCLES))
     for name in arguments.levels:
         level = LEVELS[name]
         found, events = windows(name)
+        print("%s: bench clk period %.3f ns, sample n strobed at %.3f * (%d + %d n) ns"
+              % (name, bench_period_ns(level), bench_period_ns(level), FIRST_STROBE + 1, SAMPLE_CYCLES))
         print("%s: %d samples, %d outputs checked; swaps at %s; captures from %s; last capture ends at %d; "
               "last tap write in clk cycle %d"
               % (name, events["samples"], events["outputs"], events["swaps"], events["captures"],
