@@ -36,6 +36,11 @@ proc read_constraints {keep_commands drop_commands} {
   set lines {}
   foreach line [split $text \n] {
     set command [lindex [regexp -inline {^\s*([a-z_]+)} $line] 1]
+    # A speed grade's period variable stands before the clocks that use it.
+    if {[regexp {^set clk_period } $line]} {
+      lappend lines $line
+      continue
+    }
     if {$command in $drop_commands || ([llength $keep_commands] && $command ni $keep_commands)} {
       continue
     }
