@@ -216,21 +216,24 @@ endif
 # The whole sign-off on the layouts and views rebuilt from this checkout, then the project's own checks.
 # SIGNOFF_FLAGS may add --record or --release. Release 1.1 and revision 2 are signed off side by side, each run
 # on half the cores, and gcr16 and gcr_lp after them in the same way, since three runs together would not fit
-# the memory. Revision 2's and gcr16's final DEFs must first be their releases', and rtl/ release 1.1's.
+# the memory; gcr_fast runs last, alone on every core. The final DEFs of revision 2, gcr16 and gcr_lp must first
+# be their releases', and rtl/ release 1.1's.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 7
+SIGNOFF_ALONE_THREADS ?= 14
 .PHONY: gcr16-layout
 gcr16-layout:
 	$(MAKE) --no-print-directory DESIGN=gcr16 finish
 	$(MAKE) --no-print-directory gcr16-views
 
-signoff: finish views rev2-views gcr16-layout gcr_lp-layout
+signoff: finish views rev2-views gcr16-layout gcr_lp-layout gcr_fast-layout
 	@mkdir -p build/signoff
 	$(MAKE) --no-print-directory check-rtl
 	$(MAKE) --no-print-directory check-rev2-def
 	$(MAKE) --no-print-directory check-gcr16-def
 	$(MAKE) --no-print-directory check-gcr_lp-def
 	$(MAKE) --no-print-directory gcr_lp-views
+	$(MAKE) --no-print-directory gcr_fast-views
 	signoff run signoff/gcr.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/gcr > build/signoff_gcr.log 2>&1 & \
 	  base=$$!; \
 	  signoff run signoff/gcr_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/gcr_eco \
@@ -242,8 +245,10 @@ signoff: finish views rev2-views gcr16-layout gcr_lp-layout
 	  signoff run signoff/gcr_lp.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/gcr_lp \
 	    > build/signoff_gcr_lp.log 2>&1 & \
 	  low=$$!; wait $$small || status=1; wait $$low || status=1; \
+	  signoff run signoff/gcr_fast.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_ALONE_THREADS) --out build/signoff/gcr_fast \
+	    > build/signoff_gcr_fast.log 2>&1 || status=1; \
 	  tail -40 build/signoff_gcr.log; tail -40 build/signoff_gcr_eco.log; tail -40 build/signoff_gcr16.log; \
-	  tail -40 build/signoff_gcr_lp.log; \
+	  tail -40 build/signoff_gcr_lp.log; tail -40 build/signoff_gcr_fast.log; \
 	  $(MAKE) -k check-floorplan check-insertion check-stage-slack check-utilization check-views scan-sim xcheck \
 	    SIGNOFF_SPEF=build/signoff/gcr/parasitics/slow_1p08V_125C.spef || status=1; \
 	  $(MAKE) -k check-reset-root -o $(BUILD)/6_final.odb || status=1; \
@@ -252,8 +257,9 @@ signoff: finish views rev2-views gcr16-layout gcr_lp-layout
 	  $(MAKE) -k gcr16-sources xcheck SIM_DESIGN=gcr16/design.json SIM_BUILD=build/gcr16/xcheck \
 	    XCHECK_BENCH=build/gcr16/tb/gcr_xcheck_tb.sv || status=1; \
 	  $(MAKE) -k gcr_lp-checks || status=1; \
+	  $(MAKE) -k gcr_fast-checks || status=1; \
 	  tail -1 build/signoff_gcr.log; tail -1 build/signoff_gcr_eco.log; tail -1 build/signoff_gcr16.log; \
-	  tail -1 build/signoff_gcr_lp.log; exit $$status
+	  tail -1 build/signoff_gcr_lp.log; tail -1 build/signoff_gcr_fast.log; exit $$status
 
 # CONTINUOUS INTEGRATION
 # Every step runs whatever the others gave, prints PASS or FAIL with its time, and the last line counts them.
@@ -271,6 +277,8 @@ CI_FUNCTION_GCR16_RUN := signoff run signoff/gcr16.toml --only lock,design,bench
   --out $(CI_DIR)/function-gcr16 -j $(CI_THREADS)
 CI_FUNCTION_GCR_LP_RUN := signoff run signoff/gcr_lp.toml --only lock,design,bench,mutants,coverage \
   --out $(CI_DIR)/function-gcr_lp -j $(CI_THREADS)
+CI_FUNCTION_GCR_FAST_RUN := signoff run signoff/gcr_fast.toml --only lock,design,bench,mutants,coverage \
+  --out $(CI_DIR)/function-gcr_fast -j $(CI_THREADS)
 CI_LANES_RTL := $(or $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/gcr.sv),rtl)
 CI_DB_place := $(BUILD)/3_place.odb
 CI_DB_cts := $(BUILD)/4_cts.odb
@@ -349,6 +357,7 @@ ci:
 	$(call ci_background,function-rev2,$(MAKE) --no-print-directory rev2-sources && $(CI_FUNCTION_REV2_RUN))
 	$(call ci_background,function-gcr16,$(MAKE) --no-print-directory gcr16-sources && $(CI_FUNCTION_GCR16_RUN))
 	$(call ci_background,function-gcr_lp,$(MAKE) --no-print-directory gcr_lp-sources && $(CI_FUNCTION_GCR_LP_RUN))
+	$(call ci_background,function-gcr_fast,$(MAKE) --no-print-directory gcr_fast-sources && $(CI_FUNCTION_GCR_FAST_RUN))
 	$(call ci_step,rtl-release-1.1,$(MAKE) check-rtl && $(MAKE) check-rtl-fault)
 	$(call ci_signoff,function,$(CI_FUNCTION_RUN),$(CI_DIR)/function.log,PASS|OPEN|PARTIAL)
 	$(call ci_synthesis,synthesis-$(CI_LANES_RTL),$(BUILD))
@@ -374,6 +383,14 @@ ci:
 	$(call ci_signoff,gcr_lp-early,$(MAKE) DESIGN=gcr_lp early,build/gcr_lp/early.log,PARTIAL)
 	$(call ci_step,gcr_lp-equal-function,$(MAKE) gcr_lp-equal && $(MAKE) gcr_lp-equal-fault)
 	$(call ci_step,gcr_lp-four-state,$(MAKE) gcr_lp-xcheck)
+	$(call ci_step,gcr_fast-route,$(MAKE) DESIGN=gcr_fast finish)
+	$(call ci_step,gcr_fast-routed-checks,$(MAKE) DESIGN=gcr_fast ci-routed)
+	$(call ci_background,gcr_fast-equivalence,grep -q '^PASS gcr_fast-route' $(CI_RESULTS) && $(MAKE) gcr_fast-equivalence)
+	$(call ci_step,gcr_fast-floorplan,$(MAKE) DESIGN=gcr_fast check-floorplan-run)
+	$(call ci_step,gcr_fast-pins,$(MAKE) gcr_lp-check-pins PIN_DEF=build/gcr_fast/6_final.def)
+	$(call ci_signoff,gcr_fast-early,$(MAKE) DESIGN=gcr_fast early,build/gcr_fast/early.log,PARTIAL)
+	$(call ci_step,gcr_fast-model,$(MAKE) gcr_fast-model)
+	$(call ci_step,gcr_fast-four-state,$(MAKE) gcr_fast-xcheck)
 	$(call ci_background,rev2-equivalence,grep -q '^PASS rev2-eco' $(CI_RESULTS) && $(MAKE) equivalence-rev2)
 	$(call ci_signoff,early,$(MAKE) early,$(BUILD)/early.log,PARTIAL)
 	$(call ci_step,check-floorplan,$(MAKE) check-floorplan)
@@ -381,6 +398,7 @@ ci:
 	$(call ci_step,gcr16-scan-shift,$(MAKE) gcr16-scan-sim)
 	$(call ci_step,spares,$(MAKE) report-spares check-report-spares)
 	$(call ci_step,reset-tree,$(MAKE) report-reset)
+	$(call ci_step,reset-root,$(MAKE) check-reset-root && $(MAKE) check-reset-root BUILD=$(REV2) CHECK_DB=$(REV2)/6_final.odb $(REV2_KEEP) && $(MAKE) DESIGN=gcr16 check-reset-root && $(MAKE) DESIGN=gcr_lp check-reset-root && $(MAKE) DESIGN=gcr_fast check-reset-root && $(MAKE) DESIGN=gcr_lp check-reset-root-fault)
 	$(call ci_step,equivalence-synthesis,$(MAKE) equivalence-synth)
 	$(call ci_step,equivalence,test -s $(CI_LAST_DB) && $(MAKE) equivalence-layout EQUIVALENCE_DB=$$(cat $(CI_LAST_DB)))
 	$(call ci_step,four-state,$(MAKE) xcheck)
@@ -393,6 +411,8 @@ ci:
 	$(call ci_background_wait,function-gcr16,PASS|OPEN|PARTIAL)
 	$(call ci_background_wait,gcr_lp-equivalence,)
 	$(call ci_background_wait,function-gcr_lp,PASS|OPEN|PARTIAL)
+	$(call ci_background_wait,gcr_fast-equivalence,)
+	$(call ci_background_wait,function-gcr_fast,PASS|OPEN|PARTIAL)
 	@passed=$$(grep -c '^PASS' $(CI_RESULTS)); failed=$$(grep -c '^FAIL' $(CI_RESULTS)); \
 	  open=$$(grep -c '^OPEN' $(CI_RESULTS)); echo "open items listed in signoff/pending: $$open"; \
 	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
