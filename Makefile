@@ -232,6 +232,7 @@ signoff: finish views rev2-views gcr16-layout gcr_lp-layout gcr_fast-layout
 	$(MAKE) --no-print-directory check-rev2-def
 	$(MAKE) --no-print-directory check-gcr16-def
 	$(MAKE) --no-print-directory check-gcr_lp-def
+	$(MAKE) --no-print-directory check-gcr_fast-def
 	$(MAKE) --no-print-directory gcr_lp-views
 	$(MAKE) --no-print-directory gcr_fast-views
 	signoff run signoff/gcr.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/gcr > build/signoff_gcr.log 2>&1 & \
@@ -389,7 +390,8 @@ ci:
 	$(call ci_step,gcr_fast-floorplan,$(MAKE) DESIGN=gcr_fast check-floorplan-run)
 	$(call ci_step,gcr_fast-pins,$(MAKE) gcr_lp-check-pins PIN_DEF=build/gcr_fast/6_final.def)
 	$(call ci_signoff,gcr_fast-early,$(MAKE) DESIGN=gcr_fast early,build/gcr_fast/early.log,PARTIAL)
-	$(call ci_step,gcr_fast-model,$(MAKE) gcr_fast-model)
+	$(call ci_step,gcr_fast-model,$(MAKE) gcr_fast-model && $(MAKE) gcr_fast-model-fault)
+	$(call ci_step,gcr_fast-model-pacing,$(MAKE) gcr_fast-model-pacing)
 	$(call ci_step,gcr_fast-four-state,$(MAKE) gcr_fast-xcheck)
 	$(call ci_background,rev2-equivalence,grep -q '^PASS rev2-eco' $(CI_RESULTS) && $(MAKE) equivalence-rev2)
 	$(call ci_signoff,early,$(MAKE) early,$(BUILD)/early.log,PARTIAL)

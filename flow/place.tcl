@@ -105,7 +105,16 @@ detailed_placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+# A block may set its SRAM reads aside here, since no repair shortens an access and a margin that they cannot
+# reach would stop repair of every other path.
+if {[info exists place_repair_skips_sram_reads] && $place_repair_skips_sram_reads} {
+  set sram_cells [get_cells [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]]
+  set_false_path -setup -from $sram_cells
+  repair_timing -setup -setup_margin $setup_margin
+  unset_path_exceptions -setup -from $sram_cells
+} else {
+  repair_timing -setup -setup_margin $setup_margin
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement
