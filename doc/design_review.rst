@@ -714,3 +714,93 @@ plan and the released project to read.
        1.22% of the cell area, every row within 250 um of a free spare of
        each type, the 107 ``clk`` spare flops on the ungated clock.
 
+
+Speed grade ``gcr_fast``
+------------------------
+
+The plan for ``gcr_fast``, ``gcr_lp`` closed at 118 MHz, was reviewed before
+any design work against the budgets and the locked limits, by reading the
+requirements, the plan, the released project, the SRAM Liberty files and the
+worst ``clk`` endpoints of the rebuilt release 1.1 and ``gcr_lp`` layouts at
+9.259 ns. The rows below give each finding with the run or test that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - An earlier clock at an SRAM was weighed against its input hold
+       times, while it adds hold at ``A_ADDR``, ``A_DIN`` and ``A_BM`` and
+       costs setup there instead, where every input keeps more than 1.1 ns
+       at 8.474 ns.
+     - serious
+     - The earlier SRAM clock is the first skew measure, each lead set from
+       that macro's input setup slack (less 1.0 ns, at most 0.5 ns). Late
+       read registers are the second resort, and were not needed.
+     - gcr_fast-route-04 and -05: each SRAM's clock pin latency beside its
+       read registers' (leads of 0.21 to 0.59 ns at the slow corner), with
+       the setup and hold at the SRAM inputs at both corners (setup 2.4 ns
+       or more slow, hold 0.134 to 0.189 ns fast); runs/gcr_fast-01.rst.
+   * - S2
+     - The locked testbench assumes 2.16 ``clk`` cycles per ``hclk`` cycle:
+       at 8.48 ns ``reset_irq`` fails on its fixed long video reset of 2,162
+       cycles (916 ``hclk`` edges, not 1,000). The generator's crossing
+       bound of 40 ``clk`` cycles becomes 42.4 at the new ratio.
+     - serious
+     - ``gcr_fast/tb/gcr_tb.patch`` sets the long reset from the period
+       (2,162 cycles at 9.26 ns, 2,362 at 8.48 ns) and changes nothing
+       else. The model runs at the new ratio on the locked stimulus.
+     - ``make gcr_fast-bench`` passes all twelve runs at 8.474 ns and at
+       9.259 ns, and reset_irq fails at 8.474 ns without the patch.
+       ``make gcr_fast-model`` gives the locked 512,071 outputs and 4,905
+       host reads at 8.48 ns with the pacing kept. With the pacing scaled
+       too the model refuses every run (``gcr_fast-model-pacing``, listed).
+   * - S3
+     - The released constraints write 9.259 ns into the scan budgets and
+       the crossings' maximum delays in both modes.
+     - serious
+     - ``constraints/gcr_fast`` holds both modes, each derived from one
+       ``clk_period`` variable. The released files stay as they are.
+     - the sign-off's constraint items on ``gcr_fast`` (signoff-12).
+   * - S4
+     - A read register that ends a scan chain is a port register, held
+       within 0.5 ns of the mean arrival, and the tree step hangs each
+       SRAM's clock pin on a copy of its read registers' leaf, so a late
+       leaf moves the SRAM with it.
+     - serious
+     - The lead moves the SRAM's own clock buffer up the tree after the
+       tree step, and no read register is clocked late.
+     - the latency report of gcr_fast-route-04 (``4_cts_sram_lead.rpt``)
+       and the sign-off's port-register skew item (signoff-12).
+   * - S5
+     - The read margin was taken from release 1.1's layout, while
+       ``gcr_lp``'s reads sit at +0.008 ns at 8.474 ns and need about
+       8.25 ns with no wire and no skew.
+     - minor
+     - The specification derives the read budget from access, derate,
+       setup, wire and skew. The SRAM clock pins get a slew aim of their own.
+     - gcr_fast-place-01 and route-01 (``gcr_lp``'s settings: reads at
+       +0.117 ns routed), and the read budget of route-05 (specification,
+       SRAM read budget).
+   * - S6
+     - The port figures of the endpoint list were counted from the ideal
+       clock edge, while the constraints count from the mean arrival.
+     - minor
+     - The port paths are read from the flow's own reports.
+     - gcr_fast-place-01's port groups: video inputs +1.95 ns, video outputs
+       +2.52 ns, scan inputs +2.36 ns, scan outputs +2.26 ns at placement;
+       +2.6, +2.7, +3.0 and +2.5 ns routed (route-05).
+   * - S7
+     - The window generator fixed the bench period at 9.259 ns, so it could
+       not write ``gcr_fast``'s windows.
+     - minor
+     - ``power/windows.py`` takes each level's period from its design file.
+     - ``make check-power-windows`` in CI, which holds the five
+       ``gcr_fast`` windows (adapted from 4,208,937.760 ns) and leaves every
+       released window unchanged.

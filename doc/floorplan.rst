@@ -774,3 +774,64 @@ gcr_lp-picture``).
 
 .. image:: images/gcr_lp_layout.png
    :alt: gcr_lp layout with cells coloured by unit
+
+Speed grade gcr_fast
+--------------------
+
+``gcr_fast`` runs the common flow with ``gcr_lp``'s floorplan and settings
+(``make DESIGN=gcr_fast finish``) and the constraints of
+``constraints/gcr_fast``, in release 1.1's outline, pins and macro places.
+``flow/gcr_fast/config.tcl`` adds the three read measures of the
+specification (SRAM read budget) and one placement setting. Each measure was
+laid out alone on top of the last, and ``make gcr_fast-measure
+MEASURES=...`` builds any of them again with the same result
+(runs/gcr_fast-01.rst).
+
+* Read registers. After global placement each SRAM read register is set in
+  front of the pin that loads it, at the halo's edge, in as many rows as the
+  pin pitch needs, before cloning and scan stitching.
+* SRAM clock pins. Each takes an eight-drive buffer of its own, or a
+  sixteen-drive one where the slew at placement exceeds 40 ps.
+* SRAM clock lead. After the tree is built and the constraints are read
+  again, each SRAM's clock buffer moves up its tree by buffered nets until
+  the SRAM leads its read registers by its input setup slack less 1.0 ns, at
+  most 0.5 ns, and never past a clock gate. ``4_cts_sram_lead.rpt`` lists
+  each SRAM's lead, levels and net.
+* Placement repair. Placement repairs register paths to 0.6 ns with the SRAM
+  reads set aside. On route-04 the placed estimate read the adder tree's
+  second stage at +0.476 ns and its third at +1.517 ns, a spread of 1.04 ns,
+  although the routed spread was 0.27 ns. Repair to 0.6 ns at placement
+  brings the placed spread to 0.18 ns. Without the SRAM reads set aside, the
+  reads, which repair cannot shorten, stop it early and the spread grew to
+  1.63 ns (trial gcr_fast-margin-01).
+
+On gcr_fast-route-05 the own checks give these figures.
+
+===================================  =========================  =========================
+Check                                gcr_fast-route-05          Limit
+===================================  =========================  =========================
+``clk`` insertion, slow, typ., fast  2.316, 1.477, 1.007 ns     2.7 ns
+Stage-slack spread, placed, routed   0.178 ns, 0.401 ns         1.0 ns
+Utilization after routing            64.41%                     61% to 70%
+Utilization at the floorplan         59.69%                     62% +/- 1% (missed)
+Spares                               107 clusters, 1,612        every row within 250 um
+                                     cells, 1.21% of the cell   of a free spare of each
+                                     area                       type
+Video reset tree                     3,154 buffers, deepest     as planned
+                                     chain 10, spread 0.173 ns,
+                                     removal slack +0.784 ns
+Reset root                           17,665 reset pins, no      reset pins and tree
+                                     other load                 buffers only
+Scan                                 16 chains, 19,028 flops    balanced, ``hclk`` alone
+Pins                                 162 at release 1.1's       all
+                                     place, edge and layer
+===================================  =========================  =========================
+
+The utilization at the floorplan misses 62% for ``gcr_lp``'s reason and is
+listed in ``signoff/pending``.
+
+The picture shows gcr_fast-route-05's final database (``make
+gcr_fast-picture``).
+
+.. image:: images/gcr_fast_layout.png
+   :alt: gcr_fast layout with cells coloured by unit

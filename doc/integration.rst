@@ -674,3 +674,49 @@ built ones. ``gcr``'s views must not stand in for ``gcr_lp``'s, since every
 arc and the clock latency differ. The slow model misses our view check on
 three host address arcs, by up to 13 ps against the 10 ps tolerance, for
 the cause given under Known limits and misses, and the fast model passes.
+
+The speed grade ``gcr_fast``
+----------------------------
+
+``gcr_fast`` is ``gcr_lp`` closed at 118 MHz (Payette-GCR specification,
+Speed grade). It is a drop-in for ``gcr`` and ``gcr_lp`` in the same way as
+``gcr_lp``: the same die, pins (162, held by the pin check), SRAM places,
+supply straps and landing points, register map and function. A decoder that
+samples at 14.75 MS/s runs ``clk`` at 118 MHz, and one at 13.5 MS/s runs it
+at 108 MHz, with the same block and the same views. The figures come from
+the sign-off and own checks of gcr_fast-route-05 (signoff-12) unless
+another run is named.
+
+Timing models at 118 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gcr_fast-views`` writes the views into ``build/gcr_fast/views``. The
+abstract and the slow and fast timing models are committed in
+``views/gcr_fast``, written from ``constraints/gcr_fast`` with ``clk`` at
+8.474 ns. A chip that runs the block at 108 MHz uses the same models with its
+own clock. The budgets in ns (video, AHB) do not change with the clock, the
+scan port budget is looser there, and hold does not depend on the period.
+The slow model misses our view check on ``haddr[1]`` by 14 ps against the
+10 ps tolerance, for the cause given under Known limits and misses, and the
+fast model passes.
+
+=====================================  ====================  ====================  ====================
+Item                                   ``gcr`` (1.1, 1.2)    ``gcr_lp`` (1.4)      ``gcr_fast`` (1.5)
+=====================================  ====================  ====================  ====================
+``clk`` period signed off              9.259 ns              9.259 ns              8.474 ns
+``clk`` insertion, latest              1.953, 1.244,         2.288, 1.452,         2.316, 1.477,
+(slow, typical, fast)                  0.848 ns              0.978 ns              1.007 ns
+``clk`` insertion, earliest            1.754, 1.106,         2.001, 1.267,         1.509, 0.960,
+(slow, typical, fast)                  0.738 ns              0.851 ns              0.659 ns (SRAM pins)
+Setup, slow, functional                +0.878 ns             +0.802 ns             +0.363 ns
+Hold, fast, functional                 +0.093 ns             +0.080 ns             +0.079 ns
+Flops on the scan chains               20,479                19,023                19,028
+Power, adapted phase                   82.89 mW (rev. 2)     64.08 mW at 108 MHz   70.20 mW at 118 MHz
+=====================================  ====================  ====================  ====================
+
+The SRAM clock pins of ``gcr_fast`` lead their read registers by 0.2 to
+0.6 ns (specification, SRAM read budget), so the earliest ``clk`` arrivals
+are at the SRAMs. The latest arrival is ``gcr_lp``'s plus 28 ps at the slow
+corner, so a chip that balanced its front end and comb filter to
+``gcr_lp`` keeps that balance within 30 ps. Against ``gcr`` the latest
+arrival is 0.36 ns later at the slow corner.

@@ -669,3 +669,109 @@ Some registers of the pool stay on the free clock, for the reasons below.
   ``result`` (33) are crossing sources, and their loads are not known one
   cycle ahead inside their own units.
 * Registers under eight flops that share no gate.
+
+Speed grade ``gcr_fast``
+------------------------
+
+``gcr_fast`` is ``gcr_lp`` closed at 118 MHz (``clk`` at 8.474 ns), so that
+one block serves decoders that sample 625-line video at the square-pixel
+rate of 14.75 MS/s, eight clocks per sample, and those at 13.5 MS/s and
+108 MHz. Its ports, clocks, resets, modes, scan chains, register map, ``ID``
+(0x4743_28_02), output delay and cycle counts are ``gcr_lp``'s, and its
+function is revision 2's in every cycle at every port. It keeps release
+1.1's outline, pin places and macro places, and its views carry the cell
+name ``gcr``.
+
+``make gcr_fast-sources`` builds the RTL in ``build/gcr_fast/rtl`` from
+``rtl/``, revision 2's patch and ``gcr_lp``'s lane and gate patches, applied
+in that order with no fuzz. No timing report called for a patch of
+``gcr_fast``'s own, so its RTL equals ``gcr_lp``'s file for file.
+
+Reach at both rates
+~~~~~~~~~~~~~~~~~~~
+
+The taps and delays are counted in samples, so the reach in time follows the
+sample rate.
+
+========================  ================  =================  ================
+Filter                    Samples           13.5 MS/s, 108 MHz  14.75 MS/s, 118 MHz
+========================  ================  =================  ================
+FIR, pre-ghost            64                4.74 us            4.34 us
+IIR windows, post-ghost   3 to 1023         0.22 to 75.8 us    0.20 to 69.4 us
+========================  ================  =================  ================
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/gcr_fast`` holds both modes. Each file sets ``clk_period`` to
+8.474 ns once and derives from it the clock, the scan port budgets (40% of
+the period, 3.39 ns) and every crossing's maximum delay, in the shift mode
+too. The video and host budgets stay in ns (video in 3.7 ns, out 4.2 ns,
+AHB 9 and 10 ns), since the front end and the comb filter keep their own
+timing. The released constraints keep 9.259 ns for the other levels.
+
+SRAM read budget
+~~~~~~~~~~~~~~~~
+
+Every SRAM output is registered at the wrapper, and no logic follows the
+access, so a read path is the access, one wire and the register's setup.
+The budget of the worst 1024-deep reads at the slow corner on extracted
+wires (run gcr_fast-route-05) is below. The access includes the 5% late
+derate.
+
+==========================================  ==============  ==============
+Item                                        Spectrum        Capture
+==========================================  ==============  ==============
+Access, clock pin to ``A_DOUT``             7.697 ns        7.671 ns
+Wire to the read register                   0.001 ns        0.001 ns
+Register setup (scan flop)                  0.323 ns        0.329 ns
+Setup uncertainty                           0.280 ns        0.280 ns
+Needed with no skew                         8.301 ns        8.281 ns
+Margin at 8.474 ns with no skew             +0.173 ns       +0.193 ns
+Register clock after the SRAM clock         +0.313 ns       +0.005 ns
+Common clock path credit                    +0.132 ns       +0.163 ns
+Slack                                       +0.618 ns       +0.360 ns
+==========================================  ==============  ==============
+
+The access grows with the load on ``A_DOUT`` (about 60 ps from 5 to 30 fF on
+the 1024x64) and with the clock slew at the macro (60 ps from 8 ps to
+0.19 ns). Three measures keep the reads inside the period, in this order.
+
+* Each read register stands in front of the SRAM pin that loads it, just
+  outside the halo (``flow/read_registers.tcl``). The 232 read wires run
+  61 um on average and 128 um at most, halo included.
+* Each SRAM clock pin is driven by an eight-drive buffer of its own at the
+  halo's edge, swapped for a sixteen-drive one where the slew still exceeds
+  40 ps at placement. The slews at the eight pins read 40 to 55 ps on
+  extracted wires.
+* Each SRAM is clocked ahead of its read registers
+  (``flow/sram_clock_lead.tcl``). The lead aimed at is the macro's input
+  setup slack less 1.0 ns, at most 0.5 ns. The SRAM's clock buffer is moved
+  up the tree one buffered net at a time until its pin arrives that far
+  ahead of its read registers' mean. It never climbs past a clock gate, so
+  a gated SRAM stays gated. The capture memory's tree starts at its gate
+  one level up, so its lead stays at 0.21 ns, against 0.53 to 0.59 ns on
+  the other seven.
+
+The earlier clock costs setup at the SRAM inputs, which keep 2.4 ns or more
+at the slow corner, and adds to their hold. No read register was clocked late, so none of them
+moves off the mean arrival that the scan chain ends are held to.
+
+Testbench at 8.474 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+The testbench runs ``clk`` at 8.48 ns, as it rounds the half period to
+10 ps. The locked testbench assumes 2.16 ``clk`` cycles per ``hclk`` cycle
+in one place: its long video reset is 2,162 ``clk`` cycles, which is over
+1,000 ``hclk`` cycles only at 9.26 ns. ``gcr_fast/tb/gcr_tb.patch``,
+applied after revision 2's, makes it the shortest 8n + 2 cycles that last
+over 1,000 ``hclk`` cycles at the bench period. That is 2,162 cycles at
+9.26 ns, as released, and 2,362 at 8.48 ns. The patch changes nothing else.
+
+The model runs at the new ratio on the locked cases' stimulus (``make
+gcr_fast-model``) and gives the locked outputs and host reads. It does so
+with the host pacing that the cases were scheduled with at 9.259 ns. With
+the pacing scaled to 8.48 ns as well, the model refuses every run, because
+the locked schedule then leaves a crossing and its idle cycle 16.96
+``hclk`` cycles against the model's bound of 18 (listed in
+``signoff/pending`` as ``gcr_fast-model-pacing``).
