@@ -61,8 +61,10 @@ define power_phase_runs
 	done; exit $$status
 endef
 
-# The record's tables of one level, from its window runs and their splits (make power-split PHASE=...).
+# The record's tables of each level, from its window runs and their splits (make power-split PHASE=...), and two
+# pairs of levels side by side. gcr_lp beside gcr_fast adds both on gcr_fast's bench clock.
 .PHONY: power-tables
 power-tables:
 	@for level in $(PHASE_LEVELS); do echo "$$level"; $(PYTHON) power/tables.py $$level || exit 1; done
 	@echo "rev2 and gcr_lp"; $(PYTHON) power/tables.py rev2 --beside gcr_lp
+	@echo "gcr_lp and gcr_fast"; $(PYTHON) power/tables.py gcr_lp --beside gcr_fast

@@ -18,6 +18,8 @@ POWER_DB_gcr_lp := build/gcr_lp/6_final.odb
 POWER_DESIGN_gcr_lp := gcr_lp
 POWER_DB_gcr_lp-lane := build/gcr_lp-lane/6_final.odb
 POWER_DESIGN_gcr_lp-lane := gcr_lp
+POWER_DB_gcr_fast := build/gcr_fast/6_final.odb
+POWER_DESIGN_gcr_fast := gcr_fast
 CLOCK_SINKS = $(POWER_SPLIT_BUILD)/$(LEVEL)/clock_sinks.tsv
 
 # The clock power runs in the sign-off's own timer. The router's timer cannot read a sign-off run's database,
@@ -29,7 +31,7 @@ POWER_TIMER := sta -no_init
 
 # CLOCK SINKS
 clock-sinks:
-	@test -n "$(POWER_DB_$(LEVEL))" || { echo "clock-sinks: LEVEL must be rev2, gcr16, gcr_lp or gcr_lp-lane, not '$(LEVEL)'"; exit 1; }
+	@test -n "$(POWER_DB_$(LEVEL))" || { echo "clock-sinks: LEVEL must be rev2, gcr16, gcr_lp, gcr_lp-lane or gcr_fast, not '$(LEVEL)'"; exit 1; }
 	@test -f $(POWER_DB_$(LEVEL)) || { echo "clock-sinks: no database $(POWER_DB_$(LEVEL))"; exit 1; }
 	@mkdir -p $(POWER_SPLIT_BUILD)/$(LEVEL)
 	@GCR_DESIGN=$(POWER_DESIGN_$(LEVEL)) GCR_RESULTS=$(POWER_SPLIT_BUILD)/$(LEVEL) GCR_CHECK_DB=$(POWER_DB_$(LEVEL)) \

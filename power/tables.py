@@ -5,6 +5,8 @@ import json
 import os
 import sys
 
+from windows import LEVELS, bench_period_ns
+
 WINDOWS = ["whole", "zero", "adapted", "filtering", "tail"]
 KINDS = [("internal", "internal_power_mw"), ("switching", "switching_power_mw"), ("leakage", "leakage_power_mw")]
 CLASSES = [("clock", "clock_power_mw"), ("sequential", "sequential_power_mw"),
@@ -51,6 +53,9 @@ def beside(phases, levels):
             + ["%+.2f" % (figures[(second, window)]["power_mw"] - figures[(first, window)]["power_mw"])] for window in WINDOWS]
     print(rst_table(["Window (mW)", first, second, "change"], rows))
     print()
+    periods = [bench_period_ns(LEVELS[level]) for level in levels]
+    if periods[0] != periods[1]:
+        scaled(folders, figures, levels, periods)
     for table, title in (("unit", "Unit"), ("class", "Cell class")):
         values = {key: split_values(folder, table) for key, folder in folders.items()}
         order = []
@@ -65,11 +70,59 @@ def beside(phases, levels):
     return 0
 
 
+# LEVELS ON DIFFERENT CLOCKS
+# Dynamic power goes with the clock rate, so the first level is also shown at the second's bench clock, and each
+# window as energy per clk cycle. Every figure is scaled by the clk ratio, leakage and the hclk domain too, although
+# both levels run hclk at 20 ns, so the host port's scaled figure comes out high by about that ratio.
+def scaled(folders, figures, levels, periods):
+    first, second = levels
+    ratio = periods[0] / periods[1]
+    for window in WINDOWS:
+        cycles = [figures[(level, window)]["workload_ns"] / period for level, period in zip(levels, periods)]
+        if abs(cycles[0] - cycles[1]) > 0.5:
+            raise SystemExit("%s window: %.1f clk cycles in %s, %.1f in %s"
+                             % (window, cycles[0], first, cycles[1], second))
+
+    rows = []
+    for window in WINDOWS:
+        energies = [figures[(level, window)]["power_mw"] * period for level, period in zip(levels, periods)]
+        rows.append([window] + ["%.1f" % energy for energy in energies]
+                    + ["%+.1f" % (energies[1] - energies[0]), "%+.2f%%" % (100.0 * (energies[1] / energies[0] - 1.0))])
+    print(rst_table(["Window (pJ per cycle)", first, second, "change", "share"], rows))
+    print()
+
+    # FIGURES, UNITS AND CLASSES
+    names = [("power", "power_mw")] + KINDS + CLASSES
+    values = {key: {name: figures[key][figure] for name, figure in names} for key in figures}
+    order = [name for name, figure in names]
+    for table in ("unit", "class"):
+        for key, folder in folders.items():
+            values[key].update(split_values(folder, table))
+        for level in levels:
+            order += [name for name in split_values(folders[(level, "adapted")], table) if name not in order]
+
+    def change(name, window):
+        return values[(second, window)].get(name, 0.0) - ratio * values[(first, window)].get(name, 0.0)
+
+    at = "%s at %.2f ns" % (first, periods[1])
+    rows = [[name] + ["%+.2f" % change(name, window) for window in WINDOWS] for name in order]
+    print(rst_table(["Against %s (mW)" % at] + WINDOWS, rows))
+    print()
+    rows = []
+    for name in order:
+        adapted = values[(first, "adapted")].get(name, 0.0)
+        rows.append([name, "%.2f" % adapted, "%.2f" % (ratio * adapted),
+                     "%.2f" % values[(second, "adapted")].get(name, 0.0), "%+.2f" % change(name, "adapted")])
+    print(rst_table(["Adapted (mW)", first, at, second, "change"], rows))
+    print()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--phases", default="build/phases")
-    parser.add_argument("--beside", metavar="LEVEL", help="a second level, printed beside the first")
-    parser.add_argument("level", choices=["rev2", "gcr16", "gcr_lp"])
+    parser.add_argument("--beside", metavar="LEVEL", choices=list(LEVELS),
+                        help="a second level, printed beside the first")
+    parser.add_argument("level", choices=list(LEVELS))
     arguments = parser.parse_args()
     if arguments.beside:
         return beside(arguments.phases, [arguments.level, arguments.beside])
