@@ -88,7 +88,7 @@ def scaled(folders, figures, levels, periods):
         energies = [figures[(level, window)]["power_mw"] * period for level, period in zip(levels, periods)]
         rows.append([window] + ["%.1f" % energy for energy in energies]
                     + ["%+.1f" % (energies[1] - energies[0]), "%+.2f%%" % (100.0 * (energies[1] / energies[0] - 1.0))])
-    print(rst_table(["Window (pJ per cycle)", first, second, "change", "share"], rows))
+    print(rst_table(["Window (pJ per cycle)", first, second, "change", "relative"], rows))
     print()
 
     # FIGURES, UNITS AND CLASSES
