@@ -112,3 +112,4 @@ ci-12,40,CI,0.873,0.000,0.093,,0,,,,"clean clone of d794b8a with an empty home f
 drc-extra-04,40,DRC,,,,,0,,,release-1.4.rst,"the deck's extra rules on gcr_lp's GDS (make drc-extra-gcr_lp on build/gcr_lp, DEF sha256 d1afe3a9...): 862 rules, 0 markers, 3861 s; gds/wires and gds/cells pass; SRAMs are black boxes; density not checked; it ran beside the record run signoff-11 and took the memory that the OOM killer then freed by stopping signoff-11's gcr_eco run"
 signoff-11,40,sign-off,0.802,,0.080,,0,,2000840,signoff-11.rst,"make signoff SIGNOFF_FLAGS=--record on a clean clone of 906962f (85 minutes): SIGNOFF PASS gcr, gcr16 and gcr_lp (29 passed, lock not applicable outside the project's place); revision 2's run was stopped by the OOM killer beside drc-extra-04 and passed alone in the same clone (30 passed); gcr_lp's figures added to runs/signoff.csv; own checks pass but the listed misses"
 release-05,40,sign-off,0.802,,0.080,,0,103543,2000840,release-1.4.rst,"make signoff SIGNOFF_FLAGS=--release on a clean clone of e4d48c9 (release 1.4) in the project's place: SIGNOFF PASS gcr (31), gcr_eco (32), gcr16 (31) and gcr_lp (31) in 78 minutes; rtl/, release 1.1, revision 2, gcr16 and gcr_lp digests match; own checks pass but the listed misses; gcr_lp 64.085 mW adapted"
+power-04,40,power,,,,,,,,power-04.rst,"make power-phases-gcr_fast, one window at a time on 4 threads (33 minutes), and make power-split on each: the power check on gcr_fast-route-05 (DEF sha256 3c081f3f...) over five windows at the 8.48 ns bench clock: whole 56.18, zero 46.60, adapted 70.20 (the sign-off's 70.196 repeated), filtering only 64.28, tail 66.89 mW; against gcr_lp's power-03 scaled by 9.26/8.48: +0.09, +0.00, +0.22, +0.16, +0.17 mW, mostly combinational (+0.26 mW adapted); glitch power not counted"
