@@ -958,6 +958,86 @@ each with its reason. Two are new:
       testbench is locked
 ====  ==================================================================
 
+Speed grade gcr_fast
+--------------------
+
+``gcr_fast`` builds ``gcr_lp``'s RTL unchanged (Payette-GCR specification,
+Speed grade), so the equal-function check of ``gcr_lp`` against revision 2
+holds for it, and no check of its own was added for the RTL. The testbench
+runs at the level's period, 8.474 ns, which it rounds to 8.48 ns.
+
+The locked testbench's long video reset in ``reset_irq`` is a fixed 2,162
+``clk`` cycles, which is 916 ``hclk`` edges at 8.48 ns, and the run fails
+its own check of 1,000 there::
+
+  ERROR at 29113.101 ns: long_video_reset: rst_n was low for 916 hclk edges, not 1,000
+
+``gcr_fast/tb/gcr_tb.patch`` makes the length the shortest 8n + 2 cycles
+over 1,000 ``hclk`` cycles at the bench period: 2,162 at 9.26 ns and 2,362
+at 8.48 ns. The patch changes nothing else, and ``reset_irq``'s log at
+9.259 ns equals the unpatched one but for the testbench's path.
+
+==========================================  =========================  ======
+Run                                         Result                     Time
+==========================================  =========================  ======
+``make gcr_fast-bench`` (8.474 ns)          12 of 12 pass              83 s
+``make gcr_fast-bench BENCH_PERIOD=9.259``  12 of 12 pass              97 s
+``reset_irq`` at 8.474 ns without the patch fails as above             5 s
+``make gcr_fast-model``                     11 runs, 512,071 outputs   9 s
+                                            and 4,905 host reads equal
+``make gcr_fast-model-fault``               a changed output and a     6 s
+                                            changed read both stop it
+``make gcr_fast-model-pacing``              refused in all 11 runs     --
+                                            (listed)
+==========================================  =========================  ======
+
+``make gcr_fast-model`` runs the model at 20/8.48 ``clk`` cycles per ``hclk``
+cycle on the locked cases (``tests/cases`` with ``tests/cases_rev2``'s host
+files) and compares its outputs and reads with the locked expected files.
+Every bound of the model that holds ``hclk`` time grows with the ratio. The
+check keeps the host pacing that the cases were scheduled with at 9.259 ns,
+since a timed action of the bench starts at its sample's strobe whatever the
+clock. With the pacing scaled as well the model refuses every run, the
+locked schedule then leaving a crossing and its idle cycle 16.96 ``hclk``
+cycles against the model's bound of 18. The testbench stops any timed action
+that starts late, and none did at 8.474 ns, but that covers the bench's one
+``hclk`` phase, so the item stays listed as ``gcr_fast-model-pacing``.
+
+The sign-off's mutant draw on ``gcr_fast`` is ``gcr_lp``'s draw on the same
+RTL, with the same seven survivors (listed as ``gcr_fast-mutant-survivors``).
+
+Reset root check
+----------------
+
+``make check-reset-root`` (``flow/check_reset_root.tcl``) walks the video
+reset's root net, the output of the test-mode multiplexer after the reset
+synchronizer, through the reset tree's own buffers, on the database that
+``CHECK_DB`` names. It fails on any load other than a flop's ``RESET_B`` or a
+tree buffer's input, on a net with other than one driver, on a tree buffer
+that drives nothing or cannot be reached from the root, on a tree that
+reaches no reset pin, and on a database it cannot read. ``gcr_lp``'s first
+gated layout lost its reset tree to an enable that took the reset as data,
+and no check failed then.
+
+=================  ======================================================
+Database           Verdict
+=================  ======================================================
+``gcr``            PASS, 19,117 reset pins, 3,154 tree buffers, depth 10
+revision 2         PASS, 19,117 reset pins, 3,154 tree buffers, depth 10
+``gcr16``          PASS, 8,416 reset pins, 1,842 tree buffers, depth 10
+``gcr_lp``         PASS, 17,660 reset pins, 3,153 tree buffers, depth 9
+``gcr_fast``       PASS, 17,665 reset pins, 3,154 tree buffers, depth 10
+=================  ======================================================
+
+``make check-reset-root-fault`` writes three faulty copies of ``gcr_lp``'s
+database (an inverter on the root driving one leaf's reset pins, as in the
+trap, a flop's ``D`` on the root, and the tree behind two inverters) and a
+truncated one, and passes only when each fails. ``gcr_lp``'s placed database
+of commit ``b505915``, built again in a scratch folder, fails it too, naming
+the shared inverter. The check covers the video reset only. ``hresetn``
+has no planned tree and feeds a multiplexer's data pin on purpose, and a
+reset pin fed from elsewhere without touching the root would not be seen.
+
 Continuous integration
 ----------------------
 
@@ -1035,8 +1115,21 @@ clone of ``d794b8a`` with an empty home folder, passed 41 steps with one
 ``OPEN`` (``gcr_lp-floorplan``, the utilization at release 1.1's outline)
 in 23.8 minutes.
 
-The fourth layout did not push the run past 30 minutes, so the levels share
-the cores as before. The layout stages run one level at a time in the
+``gcr_fast`` adds nine steps in the foreground and two in the background,
+as ``gcr_lp`` does: its route, routed checks, floorplan, pins, early run,
+model check with its fault run, the listed pacing run and four-state check,
+with its function run and the equivalence proof of its final netlist in the
+background. ``reset-root`` runs the reset root check on all five levels'
+final databases and its fault run. ci-13, a clean clone of ``caec3e9`` with
+an empty home folder, passed 50 steps with three ``OPEN`` (``gcr_lp-floorplan``,
+``gcr_fast-floorplan`` and ``gcr_fast-model-pacing``, all listed) in 36.8
+minutes, while the last 45 minutes of the recorded sign-off signoff-12 ran on
+the same machine. ``gcr_fast-route`` took 164 s of it.
+
+The fifth layout adds about five minutes on an idle machine (its route, early
+run and checks), so the levels share the cores as before. ci-13's time over
+30 minutes comes from the sign-off that shared its cores; a run alone was
+not timed. The layout stages run one level at a time in the
 foreground on the flow's 8 threads, while the four function runs (4 threads
 each) and the two equivalence proofs (4 threads each) run beside them. The
 function runs take most of their time in the mutant draw, and ``gcr_lp``'s

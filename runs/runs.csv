@@ -113,3 +113,6 @@ drc-extra-04,40,DRC,,,,,0,,,release-1.4.rst,"the deck's extra rules on gcr_lp's 
 signoff-11,40,sign-off,0.802,,0.080,,0,,2000840,signoff-11.rst,"make signoff SIGNOFF_FLAGS=--record on a clean clone of 906962f (85 minutes): SIGNOFF PASS gcr, gcr16 and gcr_lp (29 passed, lock not applicable outside the project's place); revision 2's run was stopped by the OOM killer beside drc-extra-04 and passed alone in the same clone (30 passed); gcr_lp's figures added to runs/signoff.csv; own checks pass but the listed misses"
 release-05,40,sign-off,0.802,,0.080,,0,103543,2000840,release-1.4.rst,"make signoff SIGNOFF_FLAGS=--release on a clean clone of e4d48c9 (release 1.4) in the project's place: SIGNOFF PASS gcr (31), gcr_eco (32), gcr16 (31) and gcr_lp (31) in 78 minutes; rtl/, release 1.1, revision 2, gcr16 and gcr_lp digests match; own checks pass but the listed misses; gcr_lp 64.085 mW adapted"
 power-04,40,power,,,,,,,,power-04.rst,"make power-phases-gcr_fast, one window at a time on 4 threads (33 minutes), and make power-split on each: the power check on gcr_fast-route-05 (DEF sha256 3c081f3f...) over five windows at the 8.48 ns bench clock: whole 56.18, zero 46.60, adapted 70.20 (the sign-off's 70.196 repeated), filtering only 64.28, tail 66.89 mW; against gcr_lp's power-03 scaled by 9.26/8.48: +0.09, +0.00, +0.22, +0.16, +0.17 mW, mostly combinational (+0.26 mW adapted); glitch power not counted"
+gcr_fast-route-05,40,sign-off,0.363,,0.079,,0,,2017960,gcr_fast-01.rst,"gcr_fast at 8.474 ns: read registers at their SRAM pins, SRAM clock buffers with a 40 ps slew aim, SRAM clocks ahead of their read registers by input setup slack less 1.0 ns (at most 0.5 ns), placement repair to 0.6 ns with the reads set aside; 70.196 mW adapted; route-01 with gcr_lp's settings read +0.117 ns"
+ci-13,40,CI,,,,,,,,,"make ci via .ci/run on a clean clone of caec3e9 with an empty home folder: 50 passed, 0 failed, 3 open (gcr_lp-floorplan, gcr_fast-floorplan, gcr_fast-model-pacing, listed), 36.8 minutes beside signoff-12"
+signoff-12,40,sign-off,0.363,,0.079,,0,,2017960,signoff-12.rst,"make signoff SIGNOFF_FLAGS=--record on a clean clone of cfef005 in the project's place (136 minutes, beside power-04 and ci-13): SIGNOFF PASS on gcr, gcr_eco, gcr16, gcr_lp and gcr_fast; all digests held; gcr_fast's figures added to runs/signoff.csv; own checks pass but the listed misses"

@@ -47,6 +47,22 @@ gcr_eco,setup_slack_ns,0.878376
 gcr_eco,synth_cells,87869
 gcr_eco,timed_endpoints,121407
 gcr_eco,wire_length_um,6.33011e+06
+gcr_fast,bench_cycles_per_sample,8
+gcr_fast,bench_output_delay_cycles,523
+gcr_fast,bench_update_cycles,52820
+gcr_fast,cell_area_um2,2.01796e+06
+gcr_fast,core_area_um2,4.63708e+06
+gcr_fast,die_area_um2,4.73185e+06
+gcr_fast,excepted_endpoints,36840
+gcr_fast,exceptions,22
+gcr_fast,hold_slack_ns,0.078553
+gcr_fast,max_delays_ns,8.474
+gcr_fast,period_ns,8.474
+gcr_fast,power_mw,70.1959
+gcr_fast,setup_slack_ns,0.363213
+gcr_fast,synth_cells,84595
+gcr_fast,timed_endpoints,112739
+gcr_fast,wire_length_um,5.83391e+06
 gcr_lp,bench_cycles_per_sample,8
 gcr_lp,bench_output_delay_cycles,523
 gcr_lp,bench_update_cycles,52820

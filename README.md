@@ -11,7 +11,11 @@ derivative `gcr16` is the same block at 16 lanes (two windows), pin for pin
 a drop-in, with seven SRAMs and its own outline. `gcr_lp` is revision 2
 laid out again for less power in release 1.1's outline and pins, a drop-in
 for `gcr` ([its layout picture](doc/images/gcr_lp_layout.png), floorplan
-notes, Low-power implementation gcr_lp).
+notes, Low-power implementation gcr_lp). `gcr_fast` is `gcr_lp` closed at
+118 MHz, so that one block serves decoders that sample at 14.75 MS/s
+(square pixels, 625 lines) as well as at 13.5 MS/s, in the same outline and
+pins ([its layout picture](doc/images/gcr_fast_layout.png), floorplan
+notes, Speed grade gcr_fast).
 
 ![Routed layout, cells coloured by unit](doc/images/layout.png)
 
@@ -29,10 +33,33 @@ light grey, and the spare cell clusters are drawn in black.
 
 | Block | State | Figures from |
 |---|---|---|
-| `gcr` release 1.1 | signed off, released (commit `545442c`); its layout rebuilds unchanged in release 1.4 | release-05 |
-| `gcr` revision 2, release 1.2 | signed off, released (commit `ab6a92c`); its layout rebuilds unchanged in release 1.4 | release-05 |
-| `gcr16` | signed off, released in release 1.3 (commit `3d0296a`); its layout rebuilds unchanged in release 1.4 | release-05 |
-| `gcr_lp` | signed off, released as release 1.4 (commit `e4d48c9`): revision 2 laid out again for less power, a drop-in for `gcr` in release 1.1's outline and pins | release-05, power-03 |
+| `gcr` release 1.1 | signed off, released (commit `545442c`); its layout rebuilds unchanged in release 1.5 | signoff-12 |
+| `gcr` revision 2, release 1.2 | signed off, released (commit `ab6a92c`); its layout rebuilds unchanged in release 1.5 | signoff-12 |
+| `gcr16` | signed off, released in release 1.3 (commit `3d0296a`); its layout rebuilds unchanged in release 1.5 | signoff-12 |
+| `gcr_lp` | signed off, released as release 1.4 (commit `e4d48c9`); its layout rebuilds unchanged in release 1.5 | signoff-12, power-03 |
+| `gcr_fast` | signed off in the recorded run signoff-12 (commit `cfef005`), to be released as release 1.5: `gcr_lp` closed at 118 MHz (8.474 ns), a drop-in for `gcr` in release 1.1's outline and pins | signoff-12, gcr_fast-01, power-04 |
+
+`gcr_fast` meets 8.474 ns with +0.363 ns of setup at the slow corner and
++0.079 ns of hold at the fast one, and reads 70.20 mW over the adapted
+phase on the 8.48 ns bench clock against the locked 73.0 mW (`gcr_lp`'s
+64.08 mW scaled by 118/108 is 69.98 mW). Its RTL is `gcr_lp`'s unchanged.
+The SRAM reads set the period: the 1024-deep macros take 7.7 ns to their
+outputs at the slow corner, and a read needs 8.30 ns with no skew. Three
+measures in the layout give them +0.36 ns or more: read registers placed in
+front of their SRAM pins, an SRAM clock buffer of its own with a 40 ps slew
+aim, and each SRAM clocked 0.2 to 0.6 ns ahead of its read registers, the
+lead set from that SRAM's input setup slack (Payette-GCR specification,
+Speed grade; [runs/gcr_fast-01.rst](runs/gcr_fast-01.rst)). The locked
+testbench passes all twelve runs at 8.474 ns with one patch of `gcr_fast`'s
+own, which sets the long video reset of `reset_irq` from the period.
+
+The recorded run signoff-12, a `make signoff SIGNOFF_FLAGS=--record` on a
+clean clone of `cfef005` in the project's place with an empty build folder,
+held `rtl/` to release 1.1 and the final DEFs of releases 1.1 to 1.4 and
+`gcr_fast` to their recorded digests, rebuilt all five layouts with their
+views and gave SIGNOFF PASS on `gcr`, `gcr_eco`, `gcr16`, `gcr_lp` and
+`gcr_fast` ([runs/signoff-12.rst](runs/signoff-12.rst)). The release run of
+release 1.5 follows on the commit that holds its records.
 
 `gcr_lp` reads 64.08 mW over the workload's adapted phase against the
 locked 67.0 mW and revision 2's 82.89 mW, with one multiplier stage per
@@ -185,6 +212,19 @@ Its routed layout is pictured in [doc/images/gcr16_layout.png](doc/images/gcr16_
   the survivors of `gcr_lp`'s draw, which passes its bars (27 of 30, 16 of
   20). 93 is an equivalent enable mutant, and 102 a lost reset of
   `refuse_count` that only a testbench change could show.
+* `gcr_fast-check-views`: `gcr_fast`'s slow model misses the same check on
+  `haddr[1]` by 14 ps, with the same cause. The fast model passes.
+* `gcr_fast-floorplan`: 59.69% utilization at the floorplan, for
+  `gcr_lp`'s reason. It places at 64.41%.
+* `gcr_fast-model-pacing`: the model at the 8.48 ns bench ratio gives the
+  locked outputs and reads only with the host pacing that the cases were
+  scheduled with at 9.259 ns (`make gcr_fast-model`). With the pacing
+  scaled as well it refuses every run, because the locked schedule leaves a
+  crossing and its idle cycle 16.96 `hclk` cycles against its bound of 18.
+  The testbench stops any timed action that starts late, and none did at
+  8.474 ns, which covers the bench's one `hclk` phase.
+* `gcr_fast-mutant-survivors`: `gcr_fast`'s draw is `gcr_lp`'s on the same
+  RTL, with the same seven survivors.
 * `rev2-report-spares`: after revision 2, the host strip's north-east rows
   near (755, 1763) um lie 283 to 308 um from a free spare of six types,
   over the 250 um reach; a further change there takes its spares from
@@ -199,6 +239,28 @@ every point on all three (release-04).
 
 ### Noticed and left
 
+* `gcr_fast`'s capture memory leads its read registers by 0.21 ns only,
+  because its clock tree starts at its clock gate one level above the
+  SRAM's buffer and the lead never climbs past a gate. Its reads, at
+  +0.36 ns, are the level's worst path. A second buffer after the gate, or
+  late read registers, would give more; neither was needed.
+* The SRAM clock lead hangs three SRAMs (both histories and the tap store)
+  on one tree net, `clknet_leaf_7_clk`, whose buffer stands 380 to 830 um
+  from their clock buffers (1.9 mm of wire on the net), and the
+  transform's four on its gated root net, 640 to 1,340 um away (3.2 mm).
+  The sign-off's slew, load and timing items pass on them, and no own check
+  looks at the branches. A repeater at each branch's far end would shorten
+  the nets that the rest of those subtrees share.
+* Placing the read registers gained little (66 to 61 um of wire on average),
+  because the 40 um halo is most of each wire.
+* The slew aim of 40 ps at the SRAM clock pins holds on the placement
+  estimate. Extracted, the pins read 40 to 55 ps.
+* Placement repair to 0.6 ns (the placed stage-slack fix) upsizes and
+  buffers register paths that the tree step's repair would have reached
+  anyway; its power was not split out of the 70.20 mW.
+* The reset root check covers the video reset alone. `hresetn` has no
+  planned tree, and a reset pin fed from elsewhere without touching the root
+  would not be seen.
 * `gcr_lp`'s clock gates saved 1.54 mW on its layout against the 2.58 mW
   costed on the lane-only split; the gap, of the order of two layouts'
   difference, was not traced.
@@ -301,12 +363,21 @@ steady state. The windows are derived in the Payette-GCR verification,
 Workload phases. `gcr_lp`'s goal, at most 67.0 mW, is locked on the adapted
 phase.
 
-| Window (typical corner) | Revision 2 | `gcr_lp` | `gcr16` |
-|---|---|---|---|
-| Whole run | 67.96 mW | 51.36 mW | 32.19 mW |
-| Zero taps (samples 0 to 62,033) | 57.94 mW | 42.67 mW | 27.95 mW |
-| Adapted (62,034 to the end) | 82.89 mW | **64.08 mW** | 38.29 mW |
-| Filtering only (108,966 / 108,918 to 110,501) | 76.97 mW | 58.72 mW | 32.91 mW |
+| Window (typical corner) | Revision 2 | `gcr_lp` | `gcr16` | `gcr_fast` at 118 MHz |
+|---|---|---|---|---|
+| Whole run | 67.96 mW | 51.36 mW | 32.19 mW | 56.18 mW |
+| Zero taps (samples 0 to 62,033) | 57.94 mW | 42.67 mW | 27.95 mW | 46.60 mW |
+| Adapted (62,034 to the end) | 82.89 mW | **64.08 mW** | 38.29 mW | **70.20 mW** |
+| Filtering only (108,966 / 108,918 to 110,501) | 76.97 mW | 58.72 mW | 32.91 mW | 64.28 mW |
+| Tail | 79.41 mW | 61.11 mW | 36.07 mW | 66.89 mW |
+
+`gcr_fast`'s windows hold the same `clk` cycles on the 8.48 ns bench clock
+(power-04, [runs/power-04.rst](runs/power-04.rst)). Its goal, at most
+73.0 mW adapted, is `gcr_lp`'s 67.0 mW at the same energy per cycle.
+`gcr_lp`'s adapted power scaled to that clock is 69.98 mW, so the closure
+costs 0.22 mW (0.31% per cycle), mostly in combinational logic of the adder
+tree, the FIR lanes and the test logic. About 0.09 mW of the scaling is
+`hclk`'s, which stays at 50 MHz.
 
 `gcr_lp` takes three measures from the split of revision 2:
 
@@ -369,8 +440,8 @@ The project needs the installed tools listed in [tools/README.rst](tools/README.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: `rtl/` against release 1.1 and that check's fault run; lock, design, bench, mutants and coverage of `gcr`, revision 2 and `gcr16`; synthesis of `gcr` and `gcr16`; `gcr`'s flow at full size to the final database with its slack and router checks; the base check's fault run; revision 2's ECO stage with its router and slack checks, and its DEF digest with that check's fault run; `gcr16`'s flow to its final database with its slack and router checks, its DEF digest with that check's fault run, its floorplan check and the check's run on an outline that is too small; the early sign-off on the placed design; the floorplan and chain check; the scan shift runs of `gcr` and `gcr16`; the spare report and its fault check; the reset report; equivalence of synthesis, layout and revision 2's ECO netlist; the four-state check of `gcr16` and both revisions; revision 2's new cases run on revision 1, where each must fail; the power windows against their generator and that check's fault run; for `gcr_lp` its function run, its flow to the final database with slack and router checks, equivalence of its final netlist, its floorplan check, the pin check and its fault run, the early sign-off, the equal-function check and its fault run, and its four-state check |
-| `make signoff` | the layouts and views of `gcr`, revision 2, `gcr16` and `gcr_lp` rebuilt to GDS, the `rtl/`, revision 2, `gcr16` and `gcr_lp` digest checks, the four whole sign-offs (`gcr` and revision 2 side by side, then `gcr16` and `gcr_lp`) and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` for those runs) |
+| `make ci` | the test command: `rtl/` against release 1.1 and that check's fault run; lock, design, bench, mutants and coverage of `gcr`, revision 2 and `gcr16`; synthesis of `gcr` and `gcr16`; `gcr`'s flow at full size to the final database with its slack and router checks; the base check's fault run; revision 2's ECO stage with its router and slack checks, and its DEF digest with that check's fault run; `gcr16`'s flow to its final database with its slack and router checks, its DEF digest with that check's fault run, its floorplan check and the check's run on an outline that is too small; the early sign-off on the placed design; the floorplan and chain check; the scan shift runs of `gcr` and `gcr16`; the spare report and its fault check; the reset report; equivalence of synthesis, layout and revision 2's ECO netlist; the four-state check of `gcr16` and both revisions; revision 2's new cases run on revision 1, where each must fail; the power windows against their generator and that check's fault run; for `gcr_lp` its function run, its flow to the final database with slack and router checks, equivalence of its final netlist, its floorplan check, the pin check and its fault run, the early sign-off, the equal-function check and its fault run, and its four-state check; for `gcr_fast` its function run, its flow to the final database with slack and router checks, equivalence of its final netlist, its floorplan check, the pin check, the early sign-off, the model check with its fault run, the listed pacing run and its four-state check; the reset root check on all five levels and its fault run |
+| `make signoff` | the layouts and views of `gcr`, revision 2, `gcr16`, `gcr_lp` and `gcr_fast` rebuilt to GDS, the `rtl/`, revision 2, `gcr16`, `gcr_lp` and `gcr_fast` digest checks, the five whole sign-offs (`gcr` and revision 2 side by side, then `gcr16` and `gcr_lp`, then `gcr_fast` alone) and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` for those runs) |
 | `make finish` | the flow to the final database `build/gcr/6_final.odb` and its GDS, ECO round included |
 | `make views` | the hand-off views in `build/gcr/views/`: GDS, LEF, slow, typical and fast Liberty, scan netlist, SPEF of three corners, SDC of both modes |
 | `make update-views` | copies the LEF and the slow and fast Liberty into `views/` after a layout change |
@@ -408,15 +479,26 @@ The project needs the installed tools listed in [tools/README.rst](tools/README.
 | `make check-gcr_lp-def` | `gcr_lp`'s final DEF against the digest in `gcr_lp/release-1.4.sha256` (`make check-gcr_lp-def-fault`: a changed copy, which it must stop) |
 | `make gcr_lp-lane-route gcr_lp-lane-power` | the lane pipeline with the new clock tree alone, laid out and measured over the adapted phase |
 | `make gcr_lp-picture` | `gcr_lp`'s layout picture |
+| `make gcr_fast-sources` | `gcr_fast`'s RTL and testbenches in `build/gcr_fast/` from `rtl/`, `tb/` and the patches of `eco/`, `gcr_lp/lane/`, `gcr_lp/` and `gcr_fast/tb/` |
+| `make finish DESIGN=gcr_fast` | `gcr_fast`'s flow to its final database and GDS in `build/gcr_fast/`, with `constraints/gcr_fast` (any stage takes `DESIGN=gcr_fast`) |
+| `make gcr_fast-layout gcr_fast-views` | `gcr_fast`'s final database and hand-off views with the cell name `gcr` (`make gcr_fast-update-views` copies them into `views/gcr_fast/`) |
+| `make gcr_fast-checks` | the own checks on `gcr_fast`'s layout: floorplan and chains, stage slack placed and routed, insertion, utilization, views, spares and their fault check, reset tree and reset root, pins, scan shift, four-state |
+| `make gcr_fast-bench` | `gcr_fast`'s twelve testbench runs at 8.474 ns (`BENCH_PERIOD=9.259`: at the released period) |
+| `make gcr_fast-model` | the model at the 8.48 ns bench ratio on the locked cases against the locked outputs and reads (`make gcr_fast-model-fault`: a changed output and read, which it must stop; `make gcr_fast-model-pacing`: with the pacing scaled too, a listed miss) |
+| `make gcr_fast-path-groups gcr_fast-sram-reads CHECK_DB=...` | the worst slack of each path group, and every SRAM read wire with each SRAM's clock lead and input setup and hold, on a database of `gcr_fast` (`GROUP_CORNER=fast` for the fast corner) |
+| `make gcr_fast-measure MEASURES="place slew"` | `gcr_fast` laid out with only the read measures named (`none` for `gcr_lp`'s settings), in a folder of its own |
+| `make check-gcr_fast-def` | `gcr_fast`'s final DEF against the digest in `gcr_fast/release-1.5.sha256` (`make check-gcr_fast-def-fault`: a changed copy, which it must stop) |
+| `make gcr_fast-picture` | `gcr_fast`'s layout picture |
+| `make check-reset-root` | the video reset's root net drives only reset pins and the reset tree's buffers, on `CHECK_DB` (`make check-reset-root-fault`: four bad databases, each of which it must stop) |
 | `make power-windows` | the power configurations of each workload window in `signoff/phases`, from `power/windows.py` (`make check-power-windows`: the committed ones against it; `make check-power-windows-fault`: a moved window, which it must stop) |
-| `make power-phases` | the sign-off's power check on revision 2's and `gcr16`'s final layouts over each window, in `build/phases/` (`make power-phases-gcr_lp`: `gcr_lp`'s) |
+| `make power-phases` | the sign-off's power check on revision 2's and `gcr16`'s final layouts over each window, in `build/phases/` (`make power-phases-gcr_lp` and `make power-phases-gcr_fast`: those levels') |
 | `make power-split PHASE=rev2-adapted` | one window run split by unit, cell class and clock network, with the clock gates' enable shares (`make power-split-fault`: four bad inputs, each of which it must stop) |
-| `make power-tables` | the tables of runs/power-01.rst and runs/power-03.rst from the window runs and their splits |
+| `make power-tables` | the tables of runs/power-01.rst, runs/power-03.rst and runs/power-04.rst from the window runs and their splits |
 | `python3 power/gate_cost.py` | the new clock gates of `gcr_lp/gates.tsv` costed on a power run's split |
 | `make picture` | the layout picture above |
 | `make place` | synthesis, floorplan, scan swap and placement into `build/gcr/` |
 | `make bench` | every testbench run in the simulator |
-| `signoff run signoff/gcr.toml` | the whole sign-off of release 1.1 (`signoff/gcr_eco.toml`: revision 2's; `signoff/gcr16.toml`: `gcr16`'s; `signoff/gcr_lp.toml`: `gcr_lp`'s) |
+| `signoff run signoff/gcr.toml` | the whole sign-off of release 1.1 (`signoff/gcr_eco.toml`: revision 2's; `signoff/gcr16.toml`: `gcr16`'s; `signoff/gcr_lp.toml`: `gcr_lp`'s; `signoff/gcr_fast.toml`: `gcr_fast`'s) |
 
 `build/` is a work folder and is not committed.
 
