@@ -298,15 +298,16 @@ clones-before: $(NOCLONE)/3_place.odb $(BUILD)/3_place.odb
 	  || { cat $(BUILD)/3_place_clones_gain.rpt; exit 1; }
 
 # The deck's extra rules, which the sign-off's configuration leaves out, on the final GDS alone. The setting
-# stands in the common configuration, so a copy of it is included in place of the committed one.
+# stands in the common configuration (DRC_EXTRA_COMMON), so a copy of it is included in place of the committed one.
 DRC_EXTRA_CONFIG ?= signoff/gcr.toml
 DRC_EXTRA_GDS ?= $(BUILD)/6_final.gds
 DRC_EXTRA_BUILD ?= build/drc-extra
+DRC_EXTRA_COMMON ?= signoff/gcr_common.toml
 drc-extra: $(DRC_EXTRA_GDS)
 	@mkdir -p $(DRC_EXTRA_BUILD)
-	sed 's/^extra_rules = false/extra_rules = true/' signoff/gcr_common.toml > $(DRC_EXTRA_BUILD)/common.toml
+	sed 's/^extra_rules = false/extra_rules = true/' $(DRC_EXTRA_COMMON) > $(DRC_EXTRA_BUILD)/common.toml
 	grep -q '^extra_rules = true' $(DRC_EXTRA_BUILD)/common.toml
-	sed 's|"signoff/gcr_common.toml"|"$(DRC_EXTRA_BUILD)/common.toml"|' $(DRC_EXTRA_CONFIG) > $(DRC_EXTRA_BUILD)/config.toml
+	sed 's|"$(DRC_EXTRA_COMMON)"|"$(DRC_EXTRA_BUILD)/common.toml"|' $(DRC_EXTRA_CONFIG) > $(DRC_EXTRA_BUILD)/config.toml
 	grep -q '"$(DRC_EXTRA_BUILD)/common.toml"' $(DRC_EXTRA_BUILD)/config.toml
 	$(SIGNOFF) run $(DRC_EXTRA_BUILD)/config.toml --only drc --out $(DRC_EXTRA_BUILD)/run > $(DRC_EXTRA_BUILD)/drc.log 2>&1; status=$$?; \
 	  tail -5 $(DRC_EXTRA_BUILD)/drc.log; exit $$status
