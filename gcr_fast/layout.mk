@@ -101,6 +101,15 @@ gcr_fast-checks:
 	$(MAKE) --no-print-directory gcr_fast-xcheck || status=1; \
 	exit $$status
 
+# EXTRA RULES ON GCR_FAST
+# The deck's extra rules on gcr_fast's final GDS, with its own common configuration, as drc-extra-gcr_lp does for
+# gcr_lp. Density is not checked.
+.PHONY: drc-extra-gcr_fast
+drc-extra-gcr_fast:
+	$(MAKE) --no-print-directory drc-extra DESIGN=gcr_fast DRC_EXTRA_CONFIG=signoff/gcr_fast.toml \
+	  DRC_EXTRA_COMMON=signoff/gcr_fast_common.toml DRC_EXTRA_GDS=$(GCR_FAST_BUILD)/6_final.gds \
+	  DRC_EXTRA_BUILD=build/drc-extra-gcr_fast $(GCR_FAST_KEEP)
+
 # RELEASE 1.5 FINAL DEF
 # Every layer of gcr_fast is its own, so its final DEF gets a digest of its own at release (gcr_fast/release-1.5.sha256,
 # written by make record-gcr_fast-def on a clean rebuild of the release commit). GCR_FAST_DEF may name another DEF.
