@@ -1129,7 +1129,11 @@ the same machine. ``gcr_fast-route`` took 164 s of it.
 The fifth layout adds about five minutes on an idle machine (its route, early
 run and checks), so the levels share the cores as before. ci-13's time over
 30 minutes comes from the sign-off that shared its cores; a run alone was
-not timed. The layout stages run one level at a time in the
+not timed. ci-14, a clean clone of ``955c11d`` on the machine that release
+1.5's release run used, passed the same 50 steps with the same three
+``OPEN`` in 58.4 minutes, beside the last 29 minutes of the release run
+release-06 and all of the extra-rules run drc-extra-05; it too was not
+timed alone. The layout stages run one level at a time in the
 foreground on the flow's 8 threads, while the four function runs (4 threads
 each) and the two equivalence proofs (4 threads each) run beside them. The
 function runs take most of their time in the mutant draw, and ``gcr_lp``'s

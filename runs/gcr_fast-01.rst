@@ -158,6 +158,18 @@ route-04   +0.349     +0.087     1.041 (miss) 0.273        --
 route-05   +0.363     +0.079     0.178        0.401        70.196 mW
 =========  =========  =========  ===========  ===========  ==========
 
+The ECO stage on route-05's routed database read hold at -0.005 ns on
+extracted wires (36 endpoints at the fast corner) and repaired it with
+1,793 hold buffers and one resize, rerouting 3,647 nets::
+
+  eco start: setup 0.363 ns, hold -0.005 ns, slew 0, capacitance 0, fanout 0
+  eco: 1793 cells added, 3647 nets rerouted
+  eco end: setup 0.364 ns, hold 0.078 ns, slew 0, capacitance 0, fanout 0
+
+route-01's ECO added 852 cells and route-04's 1,248, against 585 on
+``gcr_lp``'s released layout. Why the count grew with the measures was not
+traced.
+
 Setup and hold of route-04 and route-05 are the sign-off's (``--only
 slack,electrical`` and ``--only power,slack,electrical``), route-01's the
 flow's final report. Power is the sign-off's check over the locked adapted

@@ -33,11 +33,11 @@ light grey, and the spare cell clusters are drawn in black.
 
 | Block | State | Figures from |
 |---|---|---|
-| `gcr` release 1.1 | signed off, released (commit `545442c`); its layout rebuilds unchanged in release 1.5 | signoff-12 |
-| `gcr` revision 2, release 1.2 | signed off, released (commit `ab6a92c`); its layout rebuilds unchanged in release 1.5 | signoff-12 |
-| `gcr16` | signed off, released in release 1.3 (commit `3d0296a`); its layout rebuilds unchanged in release 1.5 | signoff-12 |
-| `gcr_lp` | signed off, released as release 1.4 (commit `e4d48c9`); its layout rebuilds unchanged in release 1.5 | signoff-12, power-03 |
-| `gcr_fast` | signed off in the recorded run signoff-12 (commit `cfef005`), to be released as release 1.5: `gcr_lp` closed at 118 MHz (8.474 ns), a drop-in for `gcr` in release 1.1's outline and pins | signoff-12, gcr_fast-01, power-04 |
+| `gcr` release 1.1 | signed off, released (commit `545442c`); its layout rebuilds unchanged in release 1.5 | release-06 |
+| `gcr` revision 2, release 1.2 | signed off, released (commit `ab6a92c`); its layout rebuilds unchanged in release 1.5 | release-06 |
+| `gcr16` | signed off, released in release 1.3 (commit `3d0296a`); its layout rebuilds unchanged in release 1.5 | release-06 |
+| `gcr_lp` | signed off, released as release 1.4 (commit `e4d48c9`); its layout rebuilds unchanged in release 1.5 | release-06, power-03 |
+| `gcr_fast` | signed off, released as release 1.5 (commit `832df6a`): `gcr_lp` closed at 118 MHz (8.474 ns), a drop-in for `gcr` in release 1.1's outline and pins | release-06, gcr_fast-01, power-04 |
 
 `gcr_fast` meets 8.474 ns with +0.363 ns of setup at the slow corner and
 +0.079 ns of hold at the fast one, and reads 70.20 mW over the adapted
@@ -53,22 +53,29 @@ Speed grade; [runs/gcr_fast-01.rst](runs/gcr_fast-01.rst)). The locked
 testbench passes all twelve runs at 8.474 ns with one patch of `gcr_fast`'s
 own, which sets the long video reset of `reset_irq` from the period.
 
-The recorded run signoff-12, a `make signoff SIGNOFF_FLAGS=--record` on a
-clean clone of `cfef005` in the project's place with an empty build folder,
-held `rtl/` to release 1.1 and the final DEFs of releases 1.1 to 1.4 and
-`gcr_fast` to their recorded digests, rebuilt all five layouts with their
-views and gave SIGNOFF PASS on `gcr`, `gcr_eco`, `gcr16`, `gcr_lp` and
-`gcr_fast` ([runs/signoff-12.rst](runs/signoff-12.rst)). The release run of
-release 1.5 follows on the commit that holds its records.
+Release 1.5 is **signed off**: the release run release-06, a
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit `832df6a`
+in the project's place with an empty build folder, held `rtl/` to release
+1.1 and the final DEFs of revision 2, `gcr16`, `gcr_lp` and `gcr_fast` to
+their recorded digests, rebuilt all five layouts with their views and ended
+with
 
-`gcr_lp` reads 64.08 mW over the workload's adapted phase against the
-locked 67.0 mW and revision 2's 82.89 mW, with one multiplier stage per
-lane, a clock tree of 120 um clusters on two-drive leaves and 22 new clock
-gates on 445 flops (Power below). Its function is revision 2's in every
-cycle, held by the locked testbench and by an equal-function check of its
-filter against revision 2's.
+    SIGNOFF PASS gcr: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS gcr_eco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS gcr16: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS gcr_lp: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS gcr_fast: 31 passed; not applicable: frozen, levels, faults
 
-Release 1.4 is **signed off**: the release run release-05, a
+after the recorded run signoff-12 on `cfef005`. The records are
+[runs/release-1.5.rst](runs/release-1.5.rst), [runs/signoff-12.rst](runs/signoff-12.rst),
+[runs/gcr_fast-01.rst](runs/gcr_fast-01.rst) and the sign-off rows of
+[runs/signoff.csv](runs/signoff.csv). The own checks pass on all five
+layouts in the same run, except the listed misses below, so `make signoff`
+exits 2, as at every release since 1.1. Release 1.5 changes no RTL in
+`rtl/` and no layout of releases 1.1 to 1.4, whose final DEFs rebuild with
+their recorded digests.
+
+Release 1.4 was signed off by the release run release-05, a
 `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit `e4d48c9`
 in the project's place with an empty build folder, held `rtl/` to release
 1.1 and the final DEFs of revision 2, `gcr16` and `gcr_lp` to their
@@ -258,6 +265,10 @@ every point on all three (release-04).
 * Placement repair to 0.6 ns (the placed stage-slack fix) upsizes and
   buffers register paths that the tree step's repair would have reached
   anyway; its power was not split out of the 70.20 mW.
+* `gcr_fast`'s ECO stage inserts 1,793 hold buffers on the routed database
+  (hold from -0.005 to +0.078 ns), against 852 with `gcr_lp`'s settings
+  (route-01) and 585 on `gcr_lp`; why the count grew with the read measures
+  was not traced.
 * The reset root check covers the video reset alone. `hresetn` has no
   planned tree, and a reset pin fed from elsewhere without touching the root
   would not be seen.
@@ -301,55 +312,59 @@ every point on all three (release-04).
 
 | Item | State |
 |---|---|
-| Specification, interface, model, RTL, testbench | done; release 1.1's eleven bench runs, revision 2's twelve, `gcr16`'s twelve and `gcr_lp`'s twelve pass, bit-exact; `gcr_lp`'s filter equals revision 2's over 1.1 million random cycles (`make gcr_lp-equal`) |
-| Coverage, mutants, gate simulation | pass in release-05 on all four levels (the figures in Targets and results; 24 gate runs each, on the synthesis and final netlists) |
-| Synthesis, floorplan, scan, spare cells, reset tree, clock tree, routing, ECO round, GDS | done at 40 lanes (route-09); revision 2 by the ECO stage (eco-04); `gcr16` at 16 lanes (gcr16-route-02); `gcr_lp` (gcr_lp-route-03); each rebuilt in release-05 |
-| Timing, electrical, rtl, equivalence, crossings, DRC, LVS, antenna, grid, IR, power, frozen | pass in release-05 (frozen applies to revision 2 alone) |
-| The deck's extra rules | pass on release 1.1's GDS (`make drc-extra`, drc-extra-01), revision 2's (`make drc-extra-rev2`, drc-extra-02), `gcr16`'s (`make drc-extra-gcr16`, drc-extra-03) and `gcr_lp`'s (`make drc-extra-gcr_lp`, drc-extra-04), 862 rules and 0 markers each; density not checked on any |
-| Hand-off views | release 1.1's in `views/`, revision 2's in `views/rev2/`, `gcr16`'s in `views/gcr16/`, `gcr_lp`'s in `views/gcr_lp/` (cell name `gcr`), each held equal to the rebuilt ones by its configuration; the slow models miss our own view check by one figure (`gcr_lp`'s by three) |
+| Specification, interface, model, RTL, testbench | done; release 1.1's eleven bench runs, revision 2's twelve, `gcr16`'s twelve, `gcr_lp`'s twelve and `gcr_fast`'s twelve (with its testbench patch, at 8.474 and 9.259 ns) pass, bit-exact; the model gives the locked outputs at `gcr_fast`'s clock ratio with the cases' pacing (`make gcr_fast-model`); `gcr_lp`'s filter equals revision 2's over 1.1 million random cycles (`make gcr_lp-equal`) |
+| Coverage, mutants, gate simulation | pass in release-06 on all five levels (the figures in Targets and results; 24 gate runs each, on the synthesis and final netlists) |
+| Synthesis, floorplan, scan, spare cells, reset tree, clock tree, routing, ECO round, GDS | done at 40 lanes (route-09); revision 2 by the ECO stage (eco-04); `gcr16` at 16 lanes (gcr16-route-02); `gcr_lp` (gcr_lp-route-03); `gcr_fast` (gcr_fast-route-05); each rebuilt in release-06 |
+| Timing, electrical, rtl, equivalence, crossings, DRC, LVS, antenna, grid, IR, power, frozen | pass in release-06 (frozen applies to revision 2 alone) |
+| The deck's extra rules | pass on release 1.1's GDS (`make drc-extra`, drc-extra-01), revision 2's (`make drc-extra-rev2`, drc-extra-02), `gcr16`'s (`make drc-extra-gcr16`, drc-extra-03) and `gcr_lp`'s (`make drc-extra-gcr_lp`, drc-extra-04), 862 rules and 0 markers each; on `gcr_fast`'s (`make drc-extra-gcr_fast`, drc-extra-05) five of six rule runs ended with 0 errors and the sixth had not ended, so it has no verdict; density not checked on any |
+| Hand-off views | release 1.1's in `views/`, revision 2's in `views/rev2/`, `gcr16`'s in `views/gcr16/`, `gcr_lp`'s in `views/gcr_lp/` and `gcr_fast`'s in `views/gcr_fast/` (cell name `gcr`), each held equal to the rebuilt ones by its configuration; the slow models miss our own view check by one figure (`gcr_lp`'s by three) |
 | Integration notes | [doc/integration.rst](doc/integration.rst) |
 
 ## Targets and results
 
-Every figure below comes from the release run release-05 on commit `e4d48c9`
+Every figure below comes from the release run release-06 on commit `832df6a`
 (`make signoff SIGNOFF_FLAGS=--release`, clean clone, empty build folder):
 the sign-off's report where it gives the figure, and the own checks of the
-same run otherwise. `gcr_lp`'s whole-run power comes from power-03 on the
-same layout. signoff-11 on `906962f` recorded the same figures. Release
+same run otherwise. The whole-run power of `gcr_lp` and `gcr_fast` comes
+from power-03 and power-04 on the same layouts. signoff-12 on `cfef005`
+recorded the same figures, and release-05 the same for the first four
+levels. Release
 1.0's figures are in [runs/release-1.0.rst](runs/release-1.0.rst).
 
-| Target | Limit (`gcr16`'s where it differs) | `gcr` release 1.1 and 1.2 | `gcr16` | `gcr_lp` |
-|---|---|---|---|---|
-| Output rate | 8 cycles per sample | 8 (bench `workload`) | 8 | 8 |
-| Update time | under 60,000 cycles | 52,820 at placement, 48,971 at an update (bench) | 49,502 at placement (bench) | 52,820 at placement (bench) |
-| Output delay | 64 sample periods plus at most 18 cycles, fixed | 523 cycles, fixed (bench) | 523 cycles, fixed | 523 cycles, fixed |
-| Bit-exact to the model | every sample | every sample in 11 runs / 12 runs | every sample in 12 runs | every sample in 12 runs |
-| Cells | about 105,000; `gcr16` about 70,000 and at most 140,000 (estimates) | 87,854 / 87,869 synthesized; 108,533 placed without fill | 43,954 synthesized; 54,403 placed without fill | 84,140 synthesized; 103,543 placed without fill |
-| Setup, slow corner, 108 MHz | no negative slack | +0.878 ns (shift mode +2.324 ns) | +0.716 ns (shift mode +1.507 ns) | +0.802 ns (shift mode +2.256 ns) |
-| Hold | no negative slack | +0.093 ns fast, +0.286 ns slow | +0.088 ns fast, +0.304 ns slow | +0.080 ns fast, +0.228 ns slow |
-| clk insertion delay | at most 2.7 ns | 1.953 ns slow, 1.244 typical, 0.848 fast | 1.874 ns slow, 1.195 typical, 0.807 fast | 2.288 ns slow, 1.452 typical, 0.978 fast |
-| Utilization at the outline | 62% | 62.11% at the floorplan; 67.39% routed | 62.23% at the floorplan; 66.58% routed | 59.57% at the floorplan (listed miss); 64.04% routed |
-| Aspect ratio | 1.5:1, wider than tall | 1.500 (2664.165 x 1776.110 um) | 1.500 (2112.39 x 1408.26 um) | 1.500 (2664.165 x 1776.110 um) |
-| Die area | `gcr16`: 2,974,750 to 2,974,850 um2; `gcr_lp`: 4,731,800 to 4,731,900 um2 (locked) | 4,731,850 um2 | 2,974,794 um2 | 4,731,850 um2 |
-| Static IR drop | within 3% per rail | 0.507 / 0.513 mV (0.042% / 0.043%) on VDD, 0.431 mV (0.036%) on VSS, at 350 landing points per net | 0.560 mV (0.047%) on VDD, 0.406 mV (0.034%) on VSS, at 216 and 196 landing points | 0.622 mV (0.052%) on VDD, 0.530 mV (0.044%) on VSS, at 350 landing points per net |
-| Stage slack balance | within 1.0 ns | 0.613 ns spread (1.566 to 2.179 ns) | 0.520 ns routed (1.219 to 1.738 ns); 0.934 ns placed | 0.359 ns routed (1.306 to 1.665 ns); 0.440 ns placed |
-| Signals on Metal1 to Metal5 | no higher layer | met, 0 router and 0 DRC violations | met, 0 router and 0 DRC violations | met, 0 router and 0 DRC violations |
-| Scan | full scan, 16 chains | 20,479 flops shift clean, 114 of them spares | 9,719 flops shift clean, `hclk` flops on chain 15 | 19,023 flops shift clean, `hclk` flops on chain 15 |
-| Power at the workload | (reported) | 67.96 mW, whole run (phases under Power) | 32.19 mW, whole run | 64.08 mW adapted (locked: at most 67.0 mW); 51.36 mW whole run |
-| Coverage | 90% of lines and of branches | 98.22% / 98.36% lines, 97.30% / 97.47% branches | 98.36% lines, 97.47% branches | 98.48% lines, 97.61% branches |
-| Mutants caught | 85% of all, 70% in control logic | 27 of 30 and 18 of 20 on both | 28 of 30 and 18 of 20 | 27 of 30 and 16 of 20 |
+| Target | Limit (`gcr16`'s where it differs) | `gcr` release 1.1 and 1.2 | `gcr16` | `gcr_lp` | `gcr_fast` |
+|---|---|---|---|---|---|
+| Output rate | 8 cycles per sample | 8 (bench `workload`) | 8 | 8 | 8 |
+| Update time | under 60,000 cycles | 52,820 at placement, 48,971 at an update (bench) | 49,502 at placement (bench) | 52,820 at placement (bench) | 52,820 at placement (bench) |
+| Output delay | 64 sample periods plus at most 18 cycles, fixed | 523 cycles, fixed (bench) | 523 cycles, fixed | 523 cycles, fixed | 523 cycles, fixed |
+| Bit-exact to the model | every sample | every sample in 11 runs / 12 runs | every sample in 12 runs | every sample in 12 runs | every sample in 12 runs (patched bench) |
+| Cells | about 105,000; `gcr16` about 70,000 and at most 140,000 (estimates) | 87,854 / 87,869 synthesized; 108,533 placed without fill | 43,954 synthesized; 54,403 placed without fill | 84,140 synthesized; 103,543 placed without fill | 84,595 synthesized; 105,627 placed without fill |
+| Setup, slow corner, 108 MHz (`gcr_fast`: 118 MHz) | no negative slack | +0.878 ns (shift mode +2.324 ns) | +0.716 ns (shift mode +1.507 ns) | +0.802 ns (shift mode +2.256 ns) | +0.363 ns at 118 MHz (8.474 ns; shift mode +1.849 ns) |
+| Hold | no negative slack | +0.093 ns fast, +0.286 ns slow | +0.088 ns fast, +0.304 ns slow | +0.080 ns fast, +0.228 ns slow | +0.079 ns fast, +0.259 ns slow |
+| clk insertion delay | at most 2.7 ns | 1.953 ns slow, 1.244 typical, 0.848 fast | 1.874 ns slow, 1.195 typical, 0.807 fast | 2.288 ns slow, 1.452 typical, 0.978 fast | 2.316 ns slow, 1.477 typical, 1.007 fast |
+| Utilization at the outline | 62% | 62.11% at the floorplan; 67.39% routed | 62.23% at the floorplan; 66.58% routed | 59.57% at the floorplan (listed miss); 64.04% routed | 59.69% at the floorplan (listed miss); 64.41% routed |
+| Aspect ratio | 1.5:1, wider than tall | 1.500 (2664.165 x 1776.110 um) | 1.500 (2112.39 x 1408.26 um) | 1.500 (2664.165 x 1776.110 um) | 1.500 (2664.165 x 1776.110 um) |
+| Die area | `gcr16`: 2,974,750 to 2,974,850 um2; `gcr_lp` and `gcr_fast`: 4,731,800 to 4,731,900 um2 (locked) | 4,731,850 um2 | 2,974,794 um2 | 4,731,850 um2 | 4,731,850 um2 |
+| Static IR drop | within 3% per rail | 0.507 / 0.513 mV (0.042% / 0.043%) on VDD, 0.431 mV (0.036%) on VSS, at 350 landing points per net | 0.560 mV (0.047%) on VDD, 0.406 mV (0.034%) on VSS, at 216 and 196 landing points | 0.622 mV (0.052%) on VDD, 0.530 mV (0.044%) on VSS, at 350 landing points per net | 0.83 mV (0.069%) on VDD, 0.53 mV (0.044%) on VSS, at 350 landing points per net |
+| Stage slack balance | within 1.0 ns | 0.613 ns spread (1.566 to 2.179 ns) | 0.520 ns routed (1.219 to 1.738 ns); 0.934 ns placed | 0.359 ns routed (1.306 to 1.665 ns); 0.440 ns placed | 0.401 ns routed (1.012 to 1.413 ns); 0.178 ns placed |
+| Signals on Metal1 to Metal5 | no higher layer | met, 0 router and 0 DRC violations | met, 0 router and 0 DRC violations | met, 0 router and 0 DRC violations | met, 0 router and 0 DRC violations |
+| Scan | full scan, 16 chains | 20,479 flops shift clean, 114 of them spares | 9,719 flops shift clean, `hclk` flops on chain 15 | 19,023 flops shift clean, `hclk` flops on chain 15 | 19,028 flops shift clean, `hclk` flops on chain 15 |
+| Power at the workload | (reported) | 67.96 mW, whole run (phases under Power) | 32.19 mW, whole run | 64.08 mW adapted (locked: at most 67.0 mW); 51.36 mW whole run | 70.20 mW adapted at 118 MHz (locked: at most 73.0 mW); 56.18 mW whole run |
+| Coverage | 90% of lines and of branches | 98.22% / 98.36% lines, 97.30% / 97.47% branches | 98.36% lines, 97.47% branches | 98.48% lines, 97.61% branches | 98.28% lines, 97.45% branches |
+| Mutants caught | 85% of all, 70% in control logic | 27 of 30 and 18 of 20 on both | 28 of 30 and 18 of 20 | 27 of 30 and 16 of 20 | 27 of 30 and 16 of 20 |
 
 Where release 1.1 and revision 2 differ, the figure is given as 1.1 / 1.2.
 The revision 2 register and `irq_update` meet hold at the fast corner
 without a buffer (+0.22 and +0.30 ns in the ECO stage's report, eco-04).
 
-A clean-clone CI run with an empty home folder on `d794b8a` passed all 41
-steps in 23.8 minutes, with one step open (`gcr_lp-floorplan`, listed in
-`signoff/pending`) (ci-12). It adds `gcr_lp`'s function run, flow to the
-final database, routed checks, equivalence, floorplan check, pin check,
-early run, equal-function check and four-state check. Earlier: ci-11 on
-`e9e6bb5`, 33 of 33 in 23 minutes. Later commits change only documents and
-run records.
+A clean-clone CI run with an empty home folder on `955c11d` passed 50
+steps with three open (`gcr_lp-floorplan`, `gcr_fast-floorplan` and
+`gcr_fast-model-pacing`, listed in `signoff/pending`) in 58.4 minutes,
+while the release run release-06 shared the machine for its first 29
+minutes and the extra-rules run drc-extra-05 for all of it (ci-14). A run
+alone was not timed. Earlier: ci-13 on `caec3e9`, the same 50 passed and
+three open in 36.8 minutes beside signoff-12; ci-12 on `d794b8a`, 41 passed
+and one open in 23.8 minutes. Later commits change only documents and run
+records.
 
 ## Power
 
@@ -407,15 +422,18 @@ check-power-windows` and its fault run).
 
 ## Release
 
-Release 1.4 is commit `e4d48c9` (release-05, verdicts above;
-[runs/release-1.4.rst](runs/release-1.4.rst)). It holds releases 1.1 to
-1.3 as they were released and adds `gcr_lp`. `make signoff` rebuilds all
-four from synthesis, runs revision 2's ECO, signs off the four
+Release 1.5 is commit `832df6a` (release-06, verdicts above;
+[runs/release-1.5.rst](runs/release-1.5.rst)). It holds releases 1.1 to
+1.4 as they were released and adds `gcr_fast`. `make signoff` rebuilds all
+five from synthesis, runs revision 2's ECO, signs off the five
 configurations and runs the own checks, after holding `rtl/` to release
-1.1's digests and the final DEFs of revision 2, `gcr16` and `gcr_lp` to
-`eco/release-1.2.sha256`, `gcr16/release-1.3.sha256` and
-`gcr_lp/release-1.4.sha256`.
+1.1's digests and the final DEFs of revision 2, `gcr16`, `gcr_lp` and
+`gcr_fast` to `eco/release-1.2.sha256`, `gcr16/release-1.3.sha256`,
+`gcr_lp/release-1.4.sha256` and `gcr_fast/release-1.5.sha256`.
 
+* `gcr_fast` alone: `make gcr_fast-layout gcr_fast-views` and
+  `signoff run signoff/gcr_fast.toml` (`build/gcr_fast/`).
+* Release 1.4 is commit `e4d48c9` ([runs/release-1.4.rst](runs/release-1.4.rst)).
 * `gcr_lp` alone: `make gcr_lp-layout gcr_lp-views` and
   `signoff run signoff/gcr_lp.toml` (`build/gcr_lp/`).
 * Release 1.3 is commit `3d0296a` ([runs/release-1.3.rst](runs/release-1.3.rst)).
@@ -461,6 +479,7 @@ The project needs the installed tools listed in [tools/README.rst](tools/README.
 | `make check-rev2-def` | revision 2's final DEF against the digest in `eco/release-1.2.sha256` (`make check-rev2-def-fault`: a changed copy, which it must stop) |
 | `make drc-extra-rev2` | the deck's extra rules on revision 2's GDS |
 | `make drc-extra-gcr16` | the deck's extra rules on `gcr16`'s GDS |
+| `make drc-extra-gcr_lp drc-extra-gcr_fast` | the deck's extra rules on `gcr_lp`'s and `gcr_fast`'s GDS, each with its own common configuration (`DRC_EXTRA_COMMON`) |
 | `make check-gcr16-def` | `gcr16`'s final DEF against the digest in `gcr16/release-1.3.sha256` (`make check-gcr16-def-fault`: a changed copy, which it must stop) |
 | `make gcr16-sources` | `gcr16`'s RTL and testbenches in `build/gcr16/` from `rtl/`, `tb/` and the patches of `eco/` and `gcr16/` |
 | `make finish DESIGN=gcr16` | `gcr16`'s flow to its final database and GDS in `build/gcr16/` (any stage takes `DESIGN=gcr16`) |
