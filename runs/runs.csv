@@ -118,4 +118,4 @@ ci-13,40,CI,,,,,,,,,"make ci via .ci/run on a clean clone of caec3e9 with an emp
 signoff-12,40,sign-off,0.363,,0.079,,0,,2017960,signoff-12.rst,"make signoff SIGNOFF_FLAGS=--record on a clean clone of cfef005 in the project's place (136 minutes, beside power-04 and ci-13): SIGNOFF PASS on gcr, gcr_eco, gcr16, gcr_lp and gcr_fast; all digests held; gcr_fast's figures added to runs/signoff.csv; own checks pass but the listed misses"
 release-06,40,sign-off,0.363,,0.079,,0,105627,2017960,release-1.5.rst,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 832df6a (release 1.5) in the project's place: SIGNOFF PASS gcr (31), gcr_eco (32), gcr16 (31), gcr_lp (31) and gcr_fast (31) in 250 minutes, beside drc-extra-05 from minute 112 and ci-14 from minute 221; rtl/, release 1.1, revision 2, gcr16, gcr_lp and gcr_fast digests match; own checks pass but the listed misses; gcr_fast 70.196 mW adapted, figures equal to signoff-12's"
 ci-14,40,CI,,,,,,,,,"make ci via .ci/run on a clean clone of 955c11d with an empty home folder: 50 passed, 0 failed, 3 open (gcr_lp-floorplan, gcr_fast-floorplan, gcr_fast-model-pacing, listed), 58.4 minutes beside release-06's last 29 minutes and drc-extra-05"
-drc-extra-05,40,DRC,,,,,,,,release-1.5.rst,"the deck's extra rules on gcr_fast's GDS (make drc-extra-gcr_fast on 955c11d, with the GDS, DEF, netlist and database of release-06's build, DEF sha256 3c081f3f...): five of its six rule runs ended with 0 errors each; the sixth had run 136 minutes and not ended when this row was written, so the run has no verdict and is not a pass; density not checked"
+drc-extra-05,40,DRC,,,,,0,,,release-1.5.rst,"the deck's extra rules on gcr_fast's GDS (make drc-extra-gcr_fast on 955c11d, with the GDS, DEF, netlist and database of release-06's build, DEF sha256 3c081f3f...): 862 rules, 0 markers, 10224 s, beside release-06 and ci-14 (its longest rule run alone took 8301 s); gds/wires and gds/cells pass; SRAMs are black boxes; density not checked"

@@ -316,7 +316,7 @@ every point on all three (release-04).
 | Coverage, mutants, gate simulation | pass in release-06 on all five levels (the figures in Targets and results; 24 gate runs each, on the synthesis and final netlists) |
 | Synthesis, floorplan, scan, spare cells, reset tree, clock tree, routing, ECO round, GDS | done at 40 lanes (route-09); revision 2 by the ECO stage (eco-04); `gcr16` at 16 lanes (gcr16-route-02); `gcr_lp` (gcr_lp-route-03); `gcr_fast` (gcr_fast-route-05); each rebuilt in release-06 |
 | Timing, electrical, rtl, equivalence, crossings, DRC, LVS, antenna, grid, IR, power, frozen | pass in release-06 (frozen applies to revision 2 alone) |
-| The deck's extra rules | pass on release 1.1's GDS (`make drc-extra`, drc-extra-01), revision 2's (`make drc-extra-rev2`, drc-extra-02), `gcr16`'s (`make drc-extra-gcr16`, drc-extra-03) and `gcr_lp`'s (`make drc-extra-gcr_lp`, drc-extra-04), 862 rules and 0 markers each; on `gcr_fast`'s (`make drc-extra-gcr_fast`, drc-extra-05) five of six rule runs ended with 0 errors and the sixth had not ended, so it has no verdict; density not checked on any |
+| The deck's extra rules | pass on release 1.1's GDS (`make drc-extra`, drc-extra-01), revision 2's (`make drc-extra-rev2`, drc-extra-02), `gcr16`'s (`make drc-extra-gcr16`, drc-extra-03), `gcr_lp`'s (`make drc-extra-gcr_lp`, drc-extra-04) and `gcr_fast`'s (`make drc-extra-gcr_fast`, drc-extra-05), 862 rules and 0 markers each; density not checked on any |
 | Hand-off views | release 1.1's in `views/`, revision 2's in `views/rev2/`, `gcr16`'s in `views/gcr16/`, `gcr_lp`'s in `views/gcr_lp/` and `gcr_fast`'s in `views/gcr_fast/` (cell name `gcr`), each held equal to the rebuilt ones by its configuration; the slow models miss our own view check by one figure (`gcr_lp`'s by three) |
 | Integration notes | [doc/integration.rst](doc/integration.rst) |
 
