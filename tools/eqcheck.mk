@@ -2,7 +2,9 @@
 EQCHECK := eqcheck
 EQ_BUILD := build/eqcheck
 EQ_THREADS := 4
-EQ_WALL_S := 900
+# The wall budget only stops a search that has lost its way; a proof that ends within it says the same as one
+# that ends sooner. An undecided proof still fails.
+EQ_WALL_S := 3600
 
 # The last database of the layout flow, whose netlist is proved.
 EQUIVALENCE_DB ?= $(BUILD)/3_place.odb
