@@ -163,11 +163,12 @@ $(REV2)/6_final.odb $(REV2)/6_final.def &: $(REV2)/stamps/eco
 
 # EQUIVALENCE OF REVISION 2
 # The ECO's netlist against the patched RTL, with the resynthesized RTL's stages as hints. The hints reach the
-# ECO's netlist only in part, so the proof takes some 15 minutes and gets twice the usual budget.
+# ECO's netlist only in part, so the proof takes about 8 minutes alone and has been seen to need far more on a
+# loaded machine; it has the usual budget.
 .PHONY: equivalence-rev2
 equivalence-rev2: $(REV2)/6_final.odb
 	$(MAKE) --no-print-directory equivalence-layout BUILD=$(REV2_SYNTH) DESIGN_JSON=eco/design.json \
-	  EQUIVALENCE_DB=$(REV2)/6_final.odb EQ_BUILD=build/eqcheck-rev2 EQ_WALL_S=1800 -o $(REV2)/6_final.odb
+	  EQUIVALENCE_DB=$(REV2)/6_final.odb EQ_BUILD=build/eqcheck-rev2 -o $(REV2)/6_final.odb
 
 $(REV2)/6_final.gds: $(REV2)/6_final.def flow/merge_gds.py
 	klayout -b -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ > $(REV2)/6_final_gds.log 2>&1 \
@@ -342,6 +343,12 @@ define ci_background
 	@rm -f $(CI_DIR)/$(1).status; ( { $(2); } > $(CI_DIR)/$(1).log 2>&1; echo $$? > $(CI_DIR)/$(1).status ) &
 endef
 
+# A background proof that follows another waits for that one's status, so that no two background proofs
+# share the cores.
+define ci_after
+while [ ! -f $(CI_DIR)/$(1).status ]; do sleep 10; done;
+endef
+
 define ci_background_wait
 	@start=$$(date +%s); \
 	while [ ! -f $(CI_DIR)/$(1).status ]; do sleep 10; done; \
@@ -386,14 +393,14 @@ ci:
 	$(call ci_step,gcr_lp-four-state,$(MAKE) gcr_lp-xcheck)
 	$(call ci_step,gcr_fast-route,$(MAKE) DESIGN=gcr_fast finish)
 	$(call ci_step,gcr_fast-routed-checks,$(MAKE) DESIGN=gcr_fast ci-routed)
-	$(call ci_background,gcr_fast-equivalence,grep -q '^PASS gcr_fast-route' $(CI_RESULTS) && $(MAKE) gcr_fast-equivalence)
+	$(call ci_background,gcr_fast-equivalence,$(call ci_after,gcr_lp-equivalence) grep -q '^PASS gcr_fast-route' $(CI_RESULTS) && $(MAKE) gcr_fast-equivalence)
 	$(call ci_step,gcr_fast-floorplan,$(MAKE) DESIGN=gcr_fast check-floorplan-run)
 	$(call ci_step,gcr_fast-pins,$(MAKE) gcr_lp-check-pins PIN_DEF=build/gcr_fast/6_final.def)
 	$(call ci_signoff,gcr_fast-early,$(MAKE) DESIGN=gcr_fast early,build/gcr_fast/early.log,PARTIAL)
 	$(call ci_step,gcr_fast-model,$(MAKE) gcr_fast-model && $(MAKE) gcr_fast-model-fault)
 	$(call ci_step,gcr_fast-model-pacing,$(MAKE) gcr_fast-model-pacing)
 	$(call ci_step,gcr_fast-four-state,$(MAKE) gcr_fast-xcheck)
-	$(call ci_background,rev2-equivalence,grep -q '^PASS rev2-eco' $(CI_RESULTS) && $(MAKE) equivalence-rev2)
+	$(call ci_background,rev2-equivalence,$(call ci_after,gcr_fast-equivalence) grep -q '^PASS rev2-eco' $(CI_RESULTS) && $(MAKE) equivalence-rev2)
 	$(call ci_signoff,early,$(MAKE) early,$(BUILD)/early.log,PARTIAL)
 	$(call ci_step,check-floorplan,$(MAKE) check-floorplan)
 	$(call ci_step,scan-shift,$(MAKE) scan-sim)
