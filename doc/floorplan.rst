@@ -807,25 +807,25 @@ MEASURES=...`` builds any of them again with the same result
 
 On gcr_fast-route-05 the own checks give these figures.
 
-===================================  =========================  =========================
-Check                                gcr_fast-route-05          Limit
-===================================  =========================  =========================
-``clk`` insertion, slow, typ., fast  2.316, 1.477, 1.007 ns     2.7 ns
-Stage-slack spread, placed, routed   0.178 ns, 0.401 ns         1.0 ns
-Utilization after routing            64.41%                     61% to 70%
-Utilization at the floorplan         59.69%                     62% +/- 1% (missed)
-Spares                               107 clusters, 1,612        every row within 250 um
-                                     cells, 1.21% of the cell   of a free spare of each
-                                     area                       type
-Video reset tree                     3,154 buffers, deepest     as planned
+===================================  ===========================  =========================
+Check                                gcr_fast-route-05            Limit
+===================================  ===========================  =========================
+``clk`` insertion, slow, typ., fast  2.316, 1.477, 1.007 ns       2.7 ns
+Stage-slack spread, placed, routed   0.178 ns, 0.401 ns           1.0 ns
+Utilization after routing            64.41%                       61% to 70%
+Utilization at the floorplan         59.69%                       62% +/- 1% (missed)
+Spares                               107 clusters, 1,612          every row within 250 um
+                                     cells, 1.21% of the cell     of a free spare of each
+                                     area                         type
+Video reset tree                     3,154 buffers, deepest       as planned
                                      chain 10, spread 0.173 ns,
                                      removal slack +0.784 ns
-Reset root                           17,665 reset pins, no      reset pins and tree
-                                     other load                 buffers only
-Scan                                 16 chains, 19,028 flops    balanced, ``hclk`` alone
-Pins                                 162 at release 1.1's       all
+Reset root                           17,665 reset pins, no        reset pins and tree
+                                     other load                   buffers only
+Scan                                 16 chains, 19,028 flops      balanced, ``hclk`` alone
+Pins                                 162 at release 1.1's         all
                                      place, edge and layer
-===================================  =========================  =========================
+===================================  ===========================  =========================
 
 The utilization at the floorplan misses 62% for ``gcr_lp``'s reason and is
 listed in ``signoff/pending``.

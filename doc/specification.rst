@@ -617,8 +617,8 @@ the share of ``clk`` cycles in which the enable is high over the adapted
 phase (run gcr_lp-route-02's power check).
 
 =====================================  ===================================================  =====  =========================================  =======
-Gate (under ``u_filter``, ``u_solver``  Registers                                            Flops  Enable condition, one cycle ahead          Enable
-or ``u_host``)                                                                                                                                 share
+Gate (under ``u_filter``,              Registers                                            Flops  Enable condition, one cycle ahead          Enable
+``u_solver`` or ``u_host``)                                                                                                                   share
 =====================================  ===================================================  =====  =========================================  =======
 ``u_delay_fetch_gate``                 ``delay_fetch``                                      80     bank swap decision, and during reset       0.001%
 ``g_head_gate[0]``                     staged heads of windows 0 and 1                      24     next slot is 3                             12.5%
@@ -635,8 +635,9 @@ or ``u_host``)                                                                  
                                                                                                    its placement pass, and during reset
 ``u_cap_offset_gate``                  ``cap_offset``                                       11     register write to the capture offset       0%
 ``u_win_delay_gate``                   ``win_delay_value``                                  10     register write to a window delay           0%
-``u_table_gate``                       ``table_write``, ``table_select``, ``table_address``,  46     table access in range and not refused      0.29%
-                                       ``table_write_data``, ``table_from_solver``
+``u_table_gate``                       ``table_write``, ``table_select``,                   46     table access in range and not refused      0.29%
+                                       ``table_address``, ``table_write_data``,
+                                       ``table_from_solver``
 ``u_discard_gate``                     ``discard_count``                                    8      discarded capture                          0%
 ``u_refuse_gate``                      ``refuse_count``                                     8      refused update                             0%
 Total                                                                                       445
@@ -693,12 +694,12 @@ Reach at both rates
 The taps and delays are counted in samples, so the reach in time follows the
 sample rate.
 
-========================  ================  =================  ================
-Filter                    Samples           13.5 MS/s, 108 MHz  14.75 MS/s, 118 MHz
-========================  ================  =================  ================
-FIR, pre-ghost            64                4.74 us            4.34 us
-IIR windows, post-ghost   3 to 1023         0.22 to 75.8 us    0.20 to 69.4 us
-========================  ================  =================  ================
+========================  ================  ===================  ====================
+Filter                    Samples           13.5 MS/s, 108 MHz   14.75 MS/s, 118 MHz
+========================  ================  ===================  ====================
+FIR, pre-ghost            64                4.74 us              4.34 us
+IIR windows, post-ghost   3 to 1023         0.22 to 75.8 us      0.20 to 69.4 us
+========================  ================  ===================  ====================
 
 Constraints
 ~~~~~~~~~~~

@@ -149,14 +149,14 @@ repair only::
 Summary
 -------
 
-=========  =========  =========  ===========  ===========  ==========
-Run        Setup      Hold       Spread       Spread       Adapted
-           slow       fast       placed       routed       power
-=========  =========  =========  ===========  ===========  ==========
-route-01   +0.117     +0.082     --           --           --
-route-04   +0.349     +0.087     1.041 (miss) 0.273        --
-route-05   +0.363     +0.079     0.178        0.401        70.196 mW
-=========  =========  =========  ===========  ===========  ==========
+=========  =========  =========  =============  ===========  ==========
+Run        Setup      Hold       Spread         Spread       Adapted
+           slow       fast       placed         routed       power
+=========  =========  =========  =============  ===========  ==========
+route-01   +0.117     +0.082     --             --           --
+route-04   +0.349     +0.087     1.041 (miss)   0.273        --
+route-05   +0.363     +0.079     0.178          0.401        70.196 mW
+=========  =========  =========  =============  ===========  ==========
 
 The ECO stage on route-05's routed database read hold at -0.005 ns on
 extracted wires (36 endpoints at the fast corner) and repaired it with

@@ -65,7 +65,7 @@ transform (120 with the address bit) and the solver (4); none is in the
 host unit, so the new register, ``irq_update`` and ``hrdata`` are proved.
 
 Release 1.1's sign-off (``signoff/gcr.toml``) in the same run
-------------------------------------------------------------
+-------------------------------------------------------------
 
 31 items passed, as in release-02. The rebuilt final DEF has release 1.1's
 digest, and the ``rebuilt`` check held ``views/`` equal to the views just
