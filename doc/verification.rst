@@ -784,8 +784,9 @@ The ECO's netlist is proved equal to the patched RTL by ``make
 equivalence-rev2``, in the same way as release 1.1's layout netlist, with
 the resynthesized RTL's stages as hints. Those hints reach the ECO's netlist
 only in part, because the ECO's netlist keeps release 1.1's synthesis, so
-the proof took 870 s of 900 on eco-04 and now has a budget of 1,800 s. With
-release 1.1's stages as hints it took 1,331 s. Registers are free in this
+the proof took 870 s of 900 on eco-04. With release 1.1's stages as hints
+it took 1,331 s. It is the slowest of the proofs, and its budget of 1,800 s
+ran out in CI run ci-15 on a loaded machine (Equivalence, below). Registers are free in this
 proof, so it pairs no register by name; the sign-off's ``equiv`` and
 ``rtl`` checks compare register by register and pair the spare flop with
 ``irq_enable_reset``.
@@ -977,19 +978,19 @@ over 1,000 ``hclk`` cycles at the bench period: 2,162 at 9.26 ns and 2,362
 at 8.48 ns. The patch changes nothing else, and ``reset_irq``'s log at
 9.259 ns equals the unpatched one but for the testbench's path.
 
-==========================================  =========================  ======
-Run                                         Result                     Time
-==========================================  =========================  ======
-``make gcr_fast-bench`` (8.474 ns)          12 of 12 pass              83 s
-``make gcr_fast-bench BENCH_PERIOD=9.259``  12 of 12 pass              97 s
-``reset_irq`` at 8.474 ns without the patch fails as above             5 s
-``make gcr_fast-model``                     11 runs, 512,071 outputs   9 s
-                                            and 4,905 host reads equal
-``make gcr_fast-model-fault``               a changed output and a     6 s
-                                            changed read both stop it
-``make gcr_fast-model-pacing``              refused in all 11 runs     --
-                                            (listed)
-==========================================  =========================  ======
+============================================  ===========================  ======
+Run                                           Result                       Time
+============================================  ===========================  ======
+``make gcr_fast-bench`` (8.474 ns)            12 of 12 pass                83 s
+``make gcr_fast-bench BENCH_PERIOD=9.259``    12 of 12 pass                97 s
+``reset_irq`` at 8.474 ns without the patch   fails as above               5 s
+``make gcr_fast-model``                       11 runs, 512,071 outputs     9 s
+                                              and 4,905 host reads equal
+``make gcr_fast-model-fault``                 a changed output and a       6 s
+                                              changed read both stop it
+``make gcr_fast-model-pacing``                refused in all 11 runs       --
+                                              (listed)
+============================================  ===========================  ======
 
 ``make gcr_fast-model`` runs the model at 20/8.48 ``clk`` cycles per ``hclk``
 cycle on the locked cases (``tests/cases`` with ``tests/cases_rev2``'s host
@@ -1135,9 +1136,21 @@ not timed. ci-14, a clean clone of ``955c11d`` on the machine that release
 release-06 and all of the extra-rules run drc-extra-05; it too was not
 timed alone. The layout stages run one level at a time in the
 foreground on the flow's 8 threads, while the four function runs (4 threads
-each) and the two equivalence proofs (4 threads each) run beside them. The
-function runs take most of their time in the mutant draw, and ``gcr_lp``'s
-ended 10 minutes after it started, well inside the foreground's time.
+each) run beside them. The function runs take most of their time in the
+mutant draw, and ``gcr_lp``'s ended 10 minutes after it started, well
+inside the foreground's time. The background proofs of ``gcr_lp``,
+``gcr_fast`` and revision 2 (4 threads each) run one after another, each
+waiting for the one before it, beside the foreground's steps, so that at
+most two proofs share the cores with release 1.1's in the foreground.
+ci-15, the CI run on ``69c49df``, had them running side by side and failed
+``rev2-equivalence`` on its wall budget (Equivalence, below). ci-16, a
+clean clone of ``8ca4191`` with an empty home folder and the proofs in
+sequence, passed 50 steps with the same three ``OPEN`` in 56.7 minutes
+alone on the machine (ci-15 took 73.2 minutes). Its background proofs took
+389 s (``gcr_lp``), 436 s (``gcr_fast``) and 519 s (revision 2), and
+release 1.1's 520 s. The time over the aim of 30 minutes is mostly the
+function run of ``gcr`` in the foreground (1,016 s), the five layouts with
+their early runs, and release 1.1's proof in the foreground.
 
 Equivalence
 ~~~~~~~~~~~
@@ -1169,7 +1182,7 @@ equivalence-layout``. The second takes its database from ``EQUIVALENCE_DB``,
 which CI sets to the last one that the flow reached and which defaults to
 ``3_place.odb``.
 
-The wall budget is 900 s, and only exit 0 passes. An undecided proof fails
+The wall budget is 3,600 s, and only exit 0 passes. An undecided proof fails
 like a difference, and both print their open points or differences. The
 check was seen to fail on a synthesized netlist in which one NAND gate of
 the host port was made a NOR gate: it ended not equivalent, with a
@@ -1187,7 +1200,28 @@ a placed database with two copies added by a test    undecided: the search   1,8
 script, folded hint, budget 1,800 s, loaded machine  ended at 1,050 s and
                                                      the check of its proof
                                                      did not finish
+revision 2's ECO netlist, CI run ci-15 on 69c49df,   undecided at 1,800 s    1,800 s
+budget 1,800 s, loaded machine
+revision 2's ECO netlist from ci-14's build, budget  equivalent              480 s
+1,800 s, alone on 4 threads (eq-probe-01)
+the same, budget 900 s, beside eq-probe-03           undecided at 900 s      900 s
+(eq-probe-02)
+the same, budget 1,800 s, 8 threads, beside          equivalent              556 s
+eq-probe-02 (eq-probe-03)
 ===================================================  ======================  ========
+
+Revision 2's proof of its ECO netlist is the slowest, because its hints
+reach that netlist only in part. In ci-15 it ran beside ``gcr_fast``'s
+proof, release 1.1's proof, the early runs and the scan runs, and ended
+undecided on the wall budget of 1,800 s, although its report says that the
+hints had given the proof. The same job took 480 s alone. Beside another
+proof with a budget of 900 s, its first hinted step ended without a proof
+in its share of the budget, and the proof was undecided. The time a proof
+needs therefore depends on how the cores are shared, and not only on the
+netlist. Every proof now has 3,600 s, and in CI the background proofs of
+``gcr_lp``, ``gcr_fast`` and revision 2 run one after another, so that at
+most two proofs share the cores. A proof that ends within the budget claims
+the same as one that ends sooner.
 
 With register copies the proof is slow and not yet reliable. Its report
 shows the search first trying the synthesis hints alone until that share of

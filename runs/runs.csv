@@ -119,3 +119,8 @@ signoff-12,40,sign-off,0.363,,0.079,,0,,2017960,signoff-12.rst,"make signoff SIG
 release-06,40,sign-off,0.363,,0.079,,0,105627,2017960,release-1.5.rst,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 832df6a (release 1.5) in the project's place: SIGNOFF PASS gcr (31), gcr_eco (32), gcr16 (31), gcr_lp (31) and gcr_fast (31) in 250 minutes, beside drc-extra-05 from minute 112 and ci-14 from minute 221; rtl/, release 1.1, revision 2, gcr16, gcr_lp and gcr_fast digests match; own checks pass but the listed misses; gcr_fast 70.196 mW adapted, figures equal to signoff-12's"
 ci-14,40,CI,,,,,,,,,"make ci via .ci/run on a clean clone of 955c11d with an empty home folder: 50 passed, 0 failed, 3 open (gcr_lp-floorplan, gcr_fast-floorplan, gcr_fast-model-pacing, listed), 58.4 minutes beside release-06's last 29 minutes and drc-extra-05"
 drc-extra-05,40,DRC,,,,,0,,,release-1.5.rst,"the deck's extra rules on gcr_fast's GDS (make drc-extra-gcr_fast on 955c11d, with the GDS, DEF, netlist and database of release-06's build, DEF sha256 3c081f3f...): 862 rules, 0 markers, 10224 s, beside release-06 and ci-14 (its longest rule run alone took 8301 s); gds/wires and gds/cells pass; SRAMs are black boxes; density not checked"
+ci-15,40,CI,,,,,,,,,"make ci via .ci/run on a clean checkout of 69c49df with an empty home folder: 49 passed, 1 failed, 3 open (listed), 73.2 minutes; rev2-equivalence ended undecided on its wall budget of 1,800 s while its report said that the hints had given the proof, beside gcr_fast's and release 1.1's proofs and the early runs"
+eq-probe-01,40,equivalence,,,,,,,,,"revision 2's ECO netlist proof, ci-14's job and inputs, budget 1,800 s, 4 threads, alone: equivalent in 480 s (2,694 CPU-seconds, 5.6 GB)"
+eq-probe-02,40,equivalence,,,,,,,,,"the same job with a budget of 900 s, beside eq-probe-03: undecided at 900 s (the first hinted step did not end in its share of the budget)"
+eq-probe-03,40,equivalence,,,,,,,,,"the same job on 8 threads, budget 1,800 s, beside eq-probe-02: equivalent in 556 s (8.7 GB)"
+ci-16,40,CI,,,,,,,,,"make ci via .ci/run on a clean clone of 8ca4191 with an empty home folder, alone on the machine: 50 passed, 0 failed, 3 open (gcr_lp-floorplan, gcr_fast-floorplan, gcr_fast-model-pacing, listed), 56.7 minutes; the background proofs ran one after another at 3,600 s budgets: gcr_lp 389 s, gcr_fast 436 s, revision 2 519 s"

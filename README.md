@@ -356,15 +356,18 @@ Where release 1.1 and revision 2 differ, the figure is given as 1.1 / 1.2.
 The revision 2 register and `irq_update` meet hold at the fast corner
 without a buffer (+0.22 and +0.30 ns in the ECO stage's report, eco-04).
 
-A clean-clone CI run with an empty home folder on `955c11d` passed 50
-steps with three open (`gcr_lp-floorplan`, `gcr_fast-floorplan` and
-`gcr_fast-model-pacing`, listed in `signoff/pending`) in 58.4 minutes,
-while the release run release-06 shared the machine for its first 29
-minutes and the extra-rules run drc-extra-05 for all of it (ci-14). A run
-alone was not timed. Earlier: ci-13 on `caec3e9`, the same 50 passed and
-three open in 36.8 minutes beside signoff-12; ci-12 on `d794b8a`, 41 passed
-and one open in 23.8 minutes. Later commits change only documents and run
-records.
+A clean-clone CI run with an empty home folder on `8ca4191`, alone on the
+machine, passed 50 steps with three open (`gcr_lp-floorplan`,
+`gcr_fast-floorplan` and `gcr_fast-model-pacing`, listed in
+`signoff/pending`) in 56.7 minutes (ci-16). The CI run on `69c49df` failed
+one step (ci-15): revision 2's equivalence proof ended undecided on its
+wall budget of 1,800 s beside CI's other proofs and runs, while the same job took 480 s
+alone. Every proof now has 3,600 s, and in CI the background proofs of
+`gcr_lp`, `gcr_fast` and revision 2 run one after another (in ci-16: 389,
+436 and 519 s), so at most two proofs share the cores (verification plan,
+Equivalence). Earlier: ci-14 on `955c11d`, the same 50 passed and three
+open in 58.4 minutes beside release-06 and drc-extra-05. Later commits
+change only documents and run records.
 
 ## Power
 
