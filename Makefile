@@ -343,8 +343,8 @@ define ci_background
 	@rm -f $(CI_DIR)/$(1).status; ( { $(2); } > $(CI_DIR)/$(1).log 2>&1; echo $$? > $(CI_DIR)/$(1).status ) &
 endef
 
-# A background proof that follows another waits for that one's status, so that no two background proofs
-# share the cores.
+# A proof that follows another waits for that one's status, so that no two proofs share the cores: a proof's
+# search slows far more than its share of the cores when it has to share them.
 define ci_after
 while [ ! -f $(CI_DIR)/$(1).status ]; do sleep 10; done;
 endef
@@ -409,6 +409,7 @@ ci:
 	$(call ci_step,reset-tree,$(MAKE) report-reset)
 	$(call ci_step,reset-root,$(MAKE) check-reset-root && $(MAKE) check-reset-root BUILD=$(REV2) CHECK_DB=$(REV2)/6_final.odb $(REV2_KEEP) && $(MAKE) DESIGN=gcr16 check-reset-root && $(MAKE) DESIGN=gcr_lp check-reset-root && $(MAKE) DESIGN=gcr_fast check-reset-root && $(MAKE) DESIGN=gcr_lp check-reset-root-fault)
 	$(call ci_step,equivalence-synthesis,$(MAKE) equivalence-synth)
+	@$(call ci_after,rev2-equivalence)
 	$(call ci_step,equivalence,test -s $(CI_LAST_DB) && $(MAKE) equivalence-layout EQUIVALENCE_DB=$$(cat $(CI_LAST_DB)))
 	$(call ci_step,four-state,$(MAKE) xcheck)
 	$(call ci_step,gcr16-four-state,$(MAKE) gcr16-sources && $(MAKE) xcheck SIM_DESIGN=gcr16/design.json SIM_BUILD=build/gcr16/xcheck XCHECK_BENCH=build/gcr16/tb/gcr_xcheck_tb.sv)
