@@ -1139,9 +1139,10 @@ foreground on the flow's 8 threads, while the four function runs (4 threads
 each) run beside them. The function runs take most of their time in the
 mutant draw, and ``gcr_lp``'s ended 10 minutes after it started, well
 inside the foreground's time. The background proofs of ``gcr_lp``,
-``gcr_fast`` and revision 2 (4 threads each) run one after another, each
-waiting for the one before it, beside the foreground's steps, so that at
-most two proofs share the cores with release 1.1's in the foreground.
+``gcr_fast`` and revision 2 (4 threads each) run one after another beside
+the foreground's steps, each waiting for the one before it, and release
+1.1's proof in the foreground waits for them, so that no two proofs run at
+once.
 ci-15, the CI run on ``69c49df``, had them running side by side and failed
 ``rev2-equivalence`` on its wall budget (Equivalence, below). ci-16, a
 clean clone of ``8ca4191`` with an empty home folder and the proofs in
@@ -1208,6 +1209,11 @@ the same, budget 900 s, beside eq-probe-03           undecided at 900 s      900
 (eq-probe-02)
 the same, budget 1,800 s, 8 threads, beside          equivalent              556 s
 eq-probe-02 (eq-probe-03)
+the same, budget 3,600 s, three copies side by side  equivalent in each      2,543 s,
+on 4 threads each (eq-probe-04 to 06)                                        2,462 s,
+                                                                             562 s
+the same, budget 3,600 s, two copies side by side    equivalent in each      2,348 s,
+on 4 threads each (eq-probe-07 and 08)                                       2,797 s
 ===================================================  ======================  ========
 
 Revision 2's proof of its ECO netlist is the slowest, because its hints
@@ -1218,12 +1224,16 @@ hints had given the proof. The same job took 480 s alone. Beside another
 proof with a budget of 900 s, its first hinted step ended without a proof
 in its share of the budget, and the proof was undecided. The time a proof
 needs therefore depends on how the cores are shared, and not only on the
-netlist. Every proof now has 3,600 s, and in CI the background proofs of
-``gcr_lp``, ``gcr_fast`` and revision 2 run one after another, so that at
-most two proofs share the cores. A proof that ends within the budget claims
-the same as one that ends sooner.
+netlist. Copies of the same job run side by side mostly took 2,300 to
+2,800 s, with a longer search and 9 to 16 GB against 5.6 GB alone, and only
+one of five ended near the time alone. Every proof now has 3,600 s, and in
+CI the proofs run one after another, each waiting for the one before it, so
+that no two proofs share the cores. A proof that ends within the budget
+claims the same as one that ends sooner. The budget is 1.3 times the
+slowest shared run seen, so a CI runner that shares its cores with other
+work has little margin.
 
-With register copies the proof is slow and not yet reliable. Its report
-shows the search first trying the synthesis hints alone until that share of
-the budget runs out, and only then the folded netlist. The current flow
-makes no copy, as no listed register drives more than 8 loads.
+With register copies the proof is slow. Its report shows the search first
+trying the synthesis hints alone until that share of the budget runs out,
+and only then the folded netlist. The flows of all five levels copy
+registers, and 477 to 482 copies were folded in ci-16's proofs.

@@ -124,3 +124,8 @@ eq-probe-01,40,equivalence,,,,,,,,,"revision 2's ECO netlist proof, ci-14's job 
 eq-probe-02,40,equivalence,,,,,,,,,"the same job with a budget of 900 s, beside eq-probe-03: undecided at 900 s (the first hinted step did not end in its share of the budget)"
 eq-probe-03,40,equivalence,,,,,,,,,"the same job on 8 threads, budget 1,800 s, beside eq-probe-02: equivalent in 556 s (8.7 GB)"
 ci-16,40,CI,,,,,,,,,"make ci via .ci/run on a clean clone of 8ca4191 with an empty home folder, alone on the machine: 50 passed, 0 failed, 3 open (gcr_lp-floorplan, gcr_fast-floorplan, gcr_fast-model-pacing, listed), 56.7 minutes; the background proofs ran one after another at 3,600 s budgets: gcr_lp 389 s, gcr_fast 436 s, revision 2 519 s"
+eq-probe-04,40,equivalence,,,,,,,,,"revision 2's ECO netlist proof, ci-14's job and inputs, budget 3,600 s, 4 threads, three copies side by side (with eq-probe-05 and 06): equivalent in 2,543 s, 16.2 GB"
+eq-probe-05,40,equivalence,,,,,,,,,"the second of the three copies: equivalent in 2,462 s, 16.4 GB"
+eq-probe-06,40,equivalence,,,,,,,,,"the third of the three copies: equivalent in 562 s, 4.1 GB"
+eq-probe-07,40,equivalence,,,,,,,,,"the same job, budget 3,600 s, 4 threads, two copies side by side (with eq-probe-08): equivalent in 2,348 s, 16.1 GB"
+eq-probe-08,40,equivalence,,,,,,,,,"the second of the two copies: equivalent in 2,797 s, 9.5 GB"

@@ -309,6 +309,12 @@ every point on all three (release-04).
   although its logic for them is the same.
 * `reset_irq` loads the transform tables only in four states, so the
   sign-off's two-state bench and gate runs do not load them.
+* An equivalence proof slows far more than its share of the cores when
+  another proof runs beside it: revision 2's took 480 s alone and 2,348 to
+  2,797 s in four of five runs side by side (eq-probe-04 to 08). CI runs
+  the proofs one at a time, and the budget of 3,600 s is 1.3 times the
+  slowest shared run, so a runner that shares its cores with other work
+  has little margin.
 
 | Item | State |
 |---|---|
