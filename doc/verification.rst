@@ -1151,7 +1151,11 @@ alone on the machine (ci-15 took 73.2 minutes). Its background proofs took
 389 s (``gcr_lp``), 436 s (``gcr_fast``) and 519 s (revision 2), and
 release 1.1's 520 s. The time over the aim of 30 minutes is mostly the
 function run of ``gcr`` in the foreground (1,016 s), the five layouts with
-their early runs, and release 1.1's proof in the foreground.
+their early runs, and release 1.1's proof in the foreground. ci-17, a clean
+clone of ``46718a6`` with release 1.1's proof also waiting, passed the same
+50 steps with the same three ``OPEN`` in 57.4 minutes alone on the machine,
+with the four proofs one at a time: 353 s (``gcr_lp``), 375 s
+(``gcr_fast``), 435 s (revision 2) and 448 s (release 1.1).
 
 Equivalence
 ~~~~~~~~~~~

@@ -129,3 +129,4 @@ eq-probe-05,40,equivalence,,,,,,,,,"the second of the three copies: equivalent i
 eq-probe-06,40,equivalence,,,,,,,,,"the third of the three copies: equivalent in 562 s, 4.1 GB"
 eq-probe-07,40,equivalence,,,,,,,,,"the same job, budget 3,600 s, 4 threads, two copies side by side (with eq-probe-08): equivalent in 2,348 s, 16.1 GB"
 eq-probe-08,40,equivalence,,,,,,,,,"the second of the two copies: equivalent in 2,797 s, 9.5 GB"
+ci-17,40,CI,,,,,,,,,"make ci via .ci/run on a clean clone of 46718a6 with an empty home folder, alone on the machine: 50 passed, 0 failed, 3 open (gcr_lp-floorplan, gcr_fast-floorplan, gcr_fast-model-pacing, listed), 57.4 minutes; the four layout proofs ran one at a time: gcr_lp 353 s, gcr_fast 375 s, revision 2 435 s, release 1.1 448 s"
