@@ -67,7 +67,9 @@ two-cycle ERROR response and changes nothing. Addresses that map no register
 read as zero, ignore writes and answer OKAY. Writes to read-only registers
 are ignored. Host registers answer with no wait state. Video registers and
 table data cross to ``clk`` and hold ``hreadyout`` low until the crossing
-returns, usually 13 to 15 ``hclk`` cycles. Such an access answers OKAY when
+returns. With ``clk`` at 108 MHz and ``hclk`` at 50 MHz, a video register
+access takes 6 or 7 ``hclk`` wait states and a table data access 8 to 12.
+Such an access answers OKAY when
 the video domain performed it and ERROR when it did not (video reset, or a
 table access while adaptation runs).
 
@@ -131,7 +133,8 @@ not build read zero and ignore writes (windows 2 to 7 in ``gcr16``).
 
 ``BUSY`` is set while the solver clears the tap store after a reset or a
 ``RESTART``, from the end of a capture until its swap, and from a ``LOAD``
-until its swap. ``CLEARING`` marks the clear alone.
+until its swap. A response that the main tap check refuses has no swap, so
+``BUSY`` falls at the refusal. ``CLEARING`` marks the clear alone.
 
 Tables
 ------
@@ -153,15 +156,18 @@ Sel    Table           ``gcr``      ``gcr16``      Entry
 FIR tap ``i`` is tap-store entry ``i`` and tap ``j`` of window ``w`` is entry
 ``64 + 32 w + j``. An entry beyond the table, and every entry of
 ``TABLE_SEL`` 3, reads zero and ignores writes. Such an access answers OKAY
-and advances ``TABLE_ADDR``. In ``gcr16`` the tap store table ends at entry
-127, so entries 128 to 2047 read zero and ignore writes.
+and advances ``TABLE_ADDR``, unless ``ENABLE`` or ``BUSY`` is set. The ERROR
+rule above comes first, whatever the select and the entry. In ``gcr16`` the
+tap store table ends at entry 127, so entries 128 to 2047 read zero and
+ignore writes.
 
 The host loads the twiddles as ``tr = round(16384 cos(2 pi k / 2048))`` and
 ``ti = round(-16384 sin(2 pi k / 2048))``. For a reference ``g`` (the
-difference signal that the eight-field sum leaves, 2048 samples) with
-transform ``G``, the spectrum is ``Q[k] = 2^(S+1) / G[k]`` in bins where the
-reference has energy and zero elsewhere, with ``S`` chosen so that every part
-fits in 16 bits. Then an echo-free channel gives ``v[0]`` near 32,768.
+signal that one field adds to the capture, 2048 samples, so that the
+eight-field sum is ``8 g``) with transform ``G``, the spectrum is ``Q[k] =
+2^(S+1) / G[k]`` in bins where the reference has energy and zero elsewhere,
+with ``S`` chosen so that every part fits in 16 bits. Then an echo-free
+channel gives ``v[0]`` near 32,768.
 
 Interrupt
 ---------
@@ -191,8 +197,8 @@ The reset's own return of the toggle is never reported. From the edge at
 which ``VIDEO_RESET`` is set, no update-done event of the interrupted update
 comes, during the reset or after the indicator clears, so a write of 1 to
 ``UPDATE_DONE`` from then on clears it for good. ``UPDATE_COUNT`` holds
-while the indicator is set and reads 0 once it clears. This holds in every
-revision.
+while the indicator is set and then reads 0, at the edges that Counters
+gives. This holds in every revision.
 
 ``irq_update`` is a register. At each ``hclk`` edge it takes the value below,
 formed from the register values before that edge.
@@ -262,6 +268,22 @@ While the indicator is set, the copies hold 0 and follow once it clears, as
 after ``rst_n``. ``IRQ_STATUS[1]`` and ``HOST_STATUS[0]`` then read 1 from
 edge 1.
 
+After a video reset the edges are counted in the same way from the release
+of ``rst_n``: edge ``n`` is the ``n``-th rising ``hclk`` edge at which
+``rst_n`` is high, and the indicator clears at edge 5 (Resets). With
+``hresetn`` high throughout:
+
+=================  ====================================================================
+Register           Read at edge ``n`` after the release of ``rst_n``
+=================  ====================================================================
+``UPDATE_COUNT``   the value held before the reset at edges 5 and 6, and 0 from edge 7
+                   until the counter advances
+``FIELD_COUNT``    as ``UPDATE_COUNT``
+``SAT_COUNT``      as ``UPDATE_COUNT``
+``HOST_STATUS``    [0] reads 1 up to edge 5 and 0 from edge 6. [1] reads 1 up to edge 9
+                   and 0 from edge 10 when no access was in flight
+=================  ====================================================================
+
 Where requests meet
 -------------------
 
@@ -272,8 +294,9 @@ Table write against a transform read            never meet: the table access ans
 Tap read or write against a tap update          never meet: the table access answers ERROR
 Register write against its use                  each value is sampled when used (``CAP_OFFSET``
                                                 at each reference line start, ``SPEC_SHIFT``
-                                                when the product starts, ``MU`` when the update
-                                                starts); a write in that same cycle is used
+                                                when the product starts, ``MU`` when the tap
+                                                sweep starts, after the transform and the main
+                                                tap check); a write in that same cycle is used
                                                 next time
 Interrupt set against its clear                 set wins
 Update-done event against the start of a        reported once, at least one ``hclk`` edge before
@@ -286,11 +309,24 @@ clearing (revision 2)                           the write's data phase and the e
                                                 field that starts, and a capture in progress is
                                                 discarded
 ``RESTART`` while an update runs                the update finishes with its swap, then the
-                                                clear runs
+                                                clear runs; no capture starts at the swap's
+                                                field start, and the first capture starts at
+                                                the first field start at least 80 samples after
+                                                the swap
+``RESTART`` while an update runs whose          the clear runs at the refusal
+response is then refused
+``RESTART`` during a capture                    the capture is abandoned and no discard is
+                                                counted; the next capture follows as after any
+                                                ``RESTART``
+``RESTART`` while a ``LOAD`` waits for its      the swap still comes, with the loaded taps and
+swap                                            delays, and the clear runs after it, as for an
+                                                update
 ``LOAD`` while adaptation runs                  ignored: ``LOAD`` is taken only when ``ENABLE`` is
                                                 clear before and after the write and ``BUSY`` is
                                                 low; a ``LOAD`` written with ``RESTART`` waits
-                                                for the clear
+                                                for the clear when ``BUSY`` is low, and is
+                                                ignored while ``BUSY`` is set (an update
+                                                running with ``ENABLE`` clear)
 ``ENABLE`` cleared during a capture             the capture is abandoned, not counted
 Two accesses to the crossing                    taken in order; the second waits
 ==============================================  =================================================
@@ -330,7 +366,9 @@ After each reset ends:
   ``hclk`` edge with ``hresetn`` high is taken. For six ``hclk`` cycles after
   that edge the host port starts no crossing, so that it never reads an
   acknowledge from before the video side saw the host reset. A video access
-  in that time waits. The registers that follow the ``clk`` domain read 0
+  in that time waits, unless the video reset indicator is set. The
+  indicator's rule comes first, and such an access answers ERROR at once.
+  The registers that follow the ``clk`` domain read 0
   at the first edges after the release (Counters).
 * After its own reset the video side takes no request until it has seen the
   host port's video reset indicator rise and clear again, so a request raised

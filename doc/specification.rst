@@ -331,9 +331,10 @@ tap store (Q1.15) becomes
 
    t' = sat(t - floor(v[n] / 2^MU), 16)
 
-where ``n`` is the tap's response index and ``MU`` the register value at the
-start of the update. The residual is the response with its sign turned, so
-the tap moves against each echo it sees. The new taps are rounded to 14 bits
+where ``n`` is the tap's response index and ``MU`` the register value when
+the tap sweep starts, after the transform and the main tap check. The
+residual is the response with its sign turned, so the tap moves against
+each echo it sees. The new taps are rounded to 14 bits
 and loaded into the lanes' shadow banks.
 
 Adaptation sequence
@@ -349,18 +350,22 @@ All field starts below are output field starts.
    response) or the check and the update (later ones). This is one update,
    and it takes fewer than 60,000 cycles from the capture's last sample.
 4. The lanes swap banks, and placed window delays take effect, at the first
-   field start after the update ends. No capture starts between the end of
-   an update and its swap. The next capture starts at the field start that
-   performs the swap, so it sees only the new taps.
+   field start after the update ends. The field-start sample is the first
+   output formed with the new taps and delays. No capture starts between the
+   end of an update and its swap. The next capture starts at the field start
+   that performs the swap, so it sees only the new taps. After a ``RESTART``
+   written during the update, no capture starts there, and the first one
+   starts at the first field start at least 80 samples after the swap.
 5. An update that ends in a swap toggles the update-done event and advances
-   ``UPDATE_COUNT``. Placement swaps too, with zero taps, and counts as an
-   update. A refused response swaps nothing, and the next capture starts at
+   ``UPDATE_COUNT`` at its swap. Placement swaps too, with zero taps, and
+   counts as an update. A refused response swaps nothing, and the next capture starts at
    the next field start.
 6. Clearing ``ENABLE`` abandons a capture in progress. A transform or update
    already running finishes, with its swap. ``BUSY`` reads 1 until then.
 
 ``LOAD`` copies the tap store and the ``WIN_DELAY`` registers into the lanes,
-rounded as above, and swaps at the next field start. It is taken only while
+rounded as above, and swaps at the next field start, whose sample is the
+first output formed with the loaded taps and delays. It is taken only while
 adaptation is stopped.
 
 Update timing
@@ -425,6 +430,8 @@ Write to a clk-domain register                     within 16 samples of its addr
                                                    after the write
 Update or placement: swap, next capture            first field start at least 7,500
                                                    samples after the capture's last sample
+``RESTART`` during an update: first capture        first field start at least 80 samples
+                                                   after the swap
 Refused response: next capture                     same as an update
 Discarded capture: restart                         at the discarding field start
 =================================================  ======================================
