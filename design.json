@@ -47,7 +47,8 @@
       "+test=video_reset",
       "+test=host_reset",
       "+test=irq_counters",
-      "+test=restart"
+      "+test=restart",
+      "+test=reset_release"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1024,6 +1024,56 @@ def run_restart(lanes):
     return case
 
 
+def release_on_edge(case, edge):
+    # rst_n falls 7 cycles after the strobe of the cursor's sample, clear of the output strobes, and is held
+    # so that the strobe two samples later is sampled at rising clk edge `edge` with rst_n high
+    offset = 7
+    length = -(offset + edge - 1) % SAMPLE_CYCLES
+    if length < 2:
+        length += SAMPLE_CYCLES
+    assert 3 <= (offset - OUTPUT_DELAY) % SAMPLE_CYCLES <= 5
+    sample = case.cursor
+    case.act(Action(sample, VIDEO_RESET, offset, length))
+    low = FIRST_STROBE + SAMPLE_CYCLES * sample + offset
+    case.video_resets.append((low, low + length))
+    case.clear_end = sample + (offset + length) // SAMPLE_CYCLES + CLEAR_FRAMES + 4
+    strobe = sample + (offset + length + edge - 1) // SAMPLE_CYCLES
+    assert FIRST_STROBE + SAMPLE_CYCLES * strobe == low + length + edge - 1
+    return strobe
+
+
+def run_reset_release(lanes):
+    case = Case("reset_release", lanes)
+    case.add_field(reference=False)
+    case.startup()
+
+    # Three short video resets, released so that a strobe carrying a field start is sampled at the first,
+    # second and third rising clk edge with rst_n high. Only the third is taken.
+    edges = {}
+    for edge in (1, 2, 3):
+        case.at(case.video_end - 2)
+        strobe = release_on_edge(case, edge)
+        case.add_field(FIELD if edge < 3 else 600, reference=False)
+        edges[edge] = strobe
+        case.at(case.idle() + 4)
+        case.read(IRQ_STATUS, want=2)
+        case.write(IRQ_STATUS, 2)
+        case.read(IRQ_STATUS, want=0)
+        case.at(max(case.idle(), strobe + AFTER_FIELD))
+        case.read(FIELD_COUNT, want=1 if edge == 3 else 0)
+        case.log.append("release with a strobe at edge %d: sample %d" % (edge, strobe))
+    case.end(case.video_end - 100, new_field=False)
+
+    def third_edge_taken(result):
+        outputs = set(m for m, y in result.outputs)
+        for edge, strobe in edges.items():
+            if (strobe in outputs) != (edge == 3) or strobe + 1 not in outputs:
+                raise ModelError("reset_release: strobe at edge %d, sample %d, taken %s"
+                                 % (edge, strobe, strobe in outputs))
+    case.checks.append(third_edge_taken)
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "taps": run_taps,
@@ -1036,6 +1086,7 @@ RUNS = {
     "host_reset": run_host_reset,
     "irq_counters": run_irq_counters,
     "restart": run_restart,
+    "reset_release": run_reset_release,
 }
 
 
