@@ -81,6 +81,8 @@ class TransformResult:
         self.product_peak = 0
         self.forward_halving = []
         self.inverse_halving = []
+        self.residual = False
+        self.kept_bins = 0
 
     @property
     def scale(self):
@@ -91,7 +93,49 @@ class TransformResult:
 
     @property
     def main_tap(self):
-        return self.value(0)
+        return main_tap(self)
+
+    @property
+    def main_tap_register(self):
+        return sat(main_tap(self), 18)
+
+    @property
+    def accepted(self):
+        return main_tap_accepted(self)
+
+
+# MAIN PATH
+# Revisions 1 and 2 take the channel's whole response through the spectrum, with the main path at v[0]. From
+# revision 3 the product takes the echo-free channel's product away in every kept bin, so the response is the
+# residual echo, and the main tap is m + 16N with m the residual's v[0] in 18 bits and N the kept bins.
+RESIDUAL_REVISION = 3
+
+
+def residual_product(revision):
+    return revision >= RESIDUAL_REVISION
+
+
+def echo_free_term(spectrum_word, shift, exponent_forward):
+    if not spectrum_word & 0xFFFFFFFF or shift + 4 < exponent_forward:
+        return 0
+    return 1 << (shift + 4 - exponent_forward)
+
+
+def kept_bins(spectrum_words):
+    return sum(1 for word in spectrum_words if word & 0xFFFFFFFF)
+
+
+def main_tap(result):
+    if result.residual:
+        return sat(result.value(0), 18) + 16 * result.kept_bins
+    return result.value(0)
+
+
+def main_tap_accepted(result):
+    if result.residual:
+        bound = 8 * result.kept_bins
+        return -bound <= sat(result.value(0), 18) <= bound
+    return MAIN_TAP_LOW <= result.value(0) <= MAIN_TAP_HIGH
 
 
 def twiddle_factors(twiddle_words):
@@ -162,11 +206,13 @@ def spectrum_product(real, imag, spectrum_words, shift, result):
     out_real = [0] * POINTS
     out_imag = [0] * POINTS
     saturated = False
+    result.kept_bins = kept_bins(spectrum_words)
     for k in range(POINTS):
         qr, qi = split_word(spectrum_words[k])
         xr = real[k]
         xi = imag[k]
-        pr = rhu(xr * qr - xi * qi, shift)
+        removed = echo_free_term(spectrum_words[k], shift, result.exponent_forward) if result.residual else 0
+        pr = rhu(xr * qr - xi * qi - removed, shift)
         pi = rhu(xr * qi + xi * qr, shift)
         if not (-32768 <= pr <= 32767 and -32768 <= pi <= 32767):
             saturated = True
@@ -226,9 +272,10 @@ def inverse_transform(real, imag, factors, peak, result):
     return [real[BIT_REVERSE[n]] for n in range(POINTS)]
 
 
-def transform(capture, twiddle_words, spectrum_words, shift):
+def transform(capture, twiddle_words, spectrum_words, shift, residual=False):
     result = TransformResult()
     result.capture = list(capture)
+    result.residual = residual
     factors = twiddle_factors(twiddle_words)
     real, imag = forward_transform(capture, factors, result)
     result.forward = (real, imag)
@@ -373,11 +420,12 @@ def host_twiddles():
     return words
 
 
-def host_spectrum(reference, threshold=1e-3):
+def host_spectrum(reference, threshold=1e-3, measure="peak"):
     import numpy
     spectrum = numpy.fft.fft(numpy.array(reference, dtype=float))
     magnitude = numpy.abs(spectrum)
-    used = magnitude > threshold * magnitude.max()
+    level = magnitude.max() if measure == "peak" else math.sqrt((magnitude ** 2).mean())
+    used = magnitude > threshold * level
     inverse = numpy.zeros(POINTS, dtype=complex)
     inverse[used] = 1.0 / spectrum[used]
     largest = max(numpy.abs(inverse.real).max(), numpy.abs(inverse.imag).max())

@@ -8,9 +8,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from gcr_datapath import (DELAY_MAX, DELAY_MIN, broadband_reference, FIR_TAPS, MAIN_TAP_HIGH, MAIN_TAP_LOW, POINTS, SIGNS,
-                          WINDOW_TAPS, Filter, host_spectrum, host_twiddles, join_word, lane_tap,
-                          place_windows, rhu, sat, signed16, taps_for, transform,
+from gcr_datapath import (DELAY_MAX, DELAY_MIN, broadband_reference, FIR_TAPS, POINTS, SIGNS,
+                          WINDOW_TAPS, Filter, TransformResult, host_spectrum, host_twiddles, join_word,
+                          lane_tap, place_windows, residual_product, rhu, sat, signed16, taps_for, transform,
                           update_taps, windows_for, wrap)
 
 # BENCH TIMING
@@ -280,8 +280,9 @@ def frame_cycle(frame):
 
 # VIDEO DOMAIN
 class VideoDomain:
-    def __init__(self, lanes, samples, flags, tables, late, trace):
+    def __init__(self, lanes, samples, flags, tables, late, trace, revision=1):
         self.lanes = lanes
+        self.revision = revision
         self.windows = windows_for(lanes)
         self.tap_count = taps_for(lanes)
         self.samples = samples
@@ -328,6 +329,7 @@ class VideoDomain:
         self.swap_kind = None
         self.capture_words = None
         self.blind_until = -1
+        self.restart_pending = False
         self.frame = frame
 
     # EVENTS TOWARD THE HOST
@@ -410,14 +412,29 @@ class VideoDomain:
                 self.pending_delays[window] = min(max(data & 0x3FF, DELAY_MIN), DELAY_MAX)
 
     def restart(self, frame):
+        # an update or a LOAD keeps its swap, and the clear follows it
         if self.solver_state != "idle" or self.swap_kind is not None:
-            raise ModelError("RESTART while an update or a swap is pending is not modelled")
+            self.restart_pending = True
+            self.trace.append(("restart pending", frame))
+            return
+        self.clear(frame)
+        self.trace.append(("restart", frame))
+
+    def clear(self, frame):
         self.store = [0] * self.tap_count
         self.filter.clear_taps()
         self.placed = False
         self.capture_state = "armed" if self.enable else "off"
         self.clearing_until = frame + (CLEAR_FRAMES if self.late else 1)
-        self.trace.append(("restart", frame))
+
+    # The clear behind a swap reaches the lanes at the next frame, so the swap sample still has the new taps.
+    # With ENABLE set, the first capture waits for a field start at least 80 samples after the swap.
+    def clear_behind(self, frame):
+        self.restart_pending = False
+        self.clear(frame)
+        if self.enable:
+            self.blind_until = max(self.blind_until, frame + CLEAR_FRAMES)
+        self.trace.append(("clear", frame))
 
     def load(self, frame, clearing=False):
         if self.enable or self.busy or clearing:
@@ -508,9 +525,9 @@ class VideoDomain:
         twiddles = self.tables["twiddles"]
         if None in spectrum or None in twiddles:
             raise ModelError("transform reads a table entry that was never loaded")
-        result = transform(self.capture_words, twiddles, spectrum, self.spec_shift)
+        result = transform(self.capture_words, twiddles, spectrum, self.spec_shift, residual_product(self.revision))
         self.exponent = result.exponent_forward | result.exponent_inverse << 8
-        self.main_tap = sat(result.main_tap, 18)
+        self.main_tap = result.main_tap_register
         self.fft_saturated |= result.saturated
         record = {"frame": m, "result": result, "mu": self.mu, "shift": self.spec_shift}
         self.solver_state = "swap"
@@ -524,13 +541,15 @@ class VideoDomain:
             self.swap_kind = "update"
             record["kind"] = "placement"
             record["delays"] = delays
-        elif not MAIN_TAP_LOW <= result.main_tap <= MAIN_TAP_HIGH:
+        elif not result.accepted:
             self.refused = True
             self.refuse_count = (self.refuse_count + 1) & 0xFF
             self.busy = False
             self.solver_state = "idle"
             if self.enable:
                 self.capture_state = "armed"
+            if self.restart_pending:
+                self.clear_behind(m)
             record["kind"] = "refused"
         else:
             self.refused = False
@@ -552,7 +571,7 @@ class VideoDomain:
             self.host_events.append((self.event_cycle(m), "toggle", self.toggle))
             self.busy = False
             self.solver_state = "idle"
-            if self.enable:
+            if self.enable and not self.restart_pending:
                 self.capture_state = "armed"
         else:
             self.busy = False
@@ -569,7 +588,8 @@ class VideoDomain:
             raise ModelError("field start at sample %d within 80 samples of ENABLE, RESTART or LOAD" % m)
         if flag & FIELD_FLAG and self.solver_state == "computing":
             raise ModelError("field start at sample %d while an update may still run" % m)
-        if flag & FIELD_FLAG and self.swap_kind is not None:
+        swapped = flag & FIELD_FLAG and self.swap_kind is not None
+        if swapped:
             self.swap(m)
         output, saturated = self.filter.step(m)
         self.outputs.append((m, output))
@@ -579,6 +599,8 @@ class VideoDomain:
             self.count("field", m)
             self.phase = (self.phase + 1) & 7
         self.capture_step(m, output, flag)
+        if swapped and self.restart_pending:
+            self.clear_behind(m)
         if m & 1023 == 0:
             self.filter.trim()
 
@@ -727,7 +749,7 @@ def indicator_windows(actions, timings, late):
     return windows
 
 
-# ID[7:0] is the revision: 0x01 for release 1.1, 0x02 for revision 2 and gcr16.
+# ID[7:0] is the revision: 0x01 for release 1.1, 0x02 for revision 2 and gcr16, 0x03 for revision 3.
 def id_value(lanes, revision=1):
     return 0x4743 << 16 | lanes << 8 | revision
 
@@ -740,7 +762,7 @@ def simulate(lanes, video, actions, late, tables=None, revision=1):
     if tables is None:
         tables = {"spectrum": [None] * POINTS, "twiddles": [None] * 512}
     result = Result(len(actions))
-    video_domain = VideoDomain(lanes, samples, flags, tables, late, result.trace)
+    video_domain = VideoDomain(lanes, samples, flags, tables, late, result.trace, revision)
     host = HostPort(late)
     resets = indicator_windows(actions, timings, late)
     for low, release, clear in resets:
@@ -1100,6 +1122,47 @@ def selftest():
     close = all(abs(v - e) < 0.005 * 32768 for v, e in zip(values, expected))
     check(close, "echo response %s against %s" % (values, expected), failures)
 
+    # the same channel's residual, with the echo-free product taken away
+    result = transform(capture, twiddles, spectrum, shift, residual=True)
+    values = [result.value(n) for n in (0, 300, POINTS - 20)]
+    expected = [0, 8192, -4096]
+    close = all(abs(v - e) < 0.005 * 32768 for v, e in zip(values, expected))
+    check(close and result.accepted and abs(result.main_tap - 32768) < 0.005 * 32768,
+          "residual echo response %s against %s, main tap %d" % (values, expected, result.main_tap), failures)
+
+    # a band-limited reference: the whole response shows the main path's side lobes, the residual does not
+    limited = [0] * POINTS
+    for n in range(800):
+        limited[64 + n] = int(round(45 * math.sin(math.pi * 0.62 * n * n / 1600)))
+    limited_spectrum, limited_shift = host_spectrum(limited, 0.2, "rms")
+    kept = sum(1 for word in limited_spectrum if word)
+    capture = [8 * v for v in limited]
+    whole = transform(capture, twiddles, limited_spectrum, limited_shift)
+    result = transform(capture, twiddles, limited_spectrum, limited_shift, residual=True)
+    lobes = max(abs(whole.value(n)) for n in range(3, 1024))
+    residue = max(abs(result.value(n)) for n in range(POINTS))
+    check(lobes > 1000 and residue <= 64 and result.accepted and abs(result.main_tap - 16 * kept) <= 64,
+          "band-limited reference, %d bins: side lobes %d in the whole response, %d in the residual, "
+          "main tap %d against 16 N = %d" % (kept, lobes, residue, result.main_tap, 16 * kept), failures)
+
+    # main tap check bounds of each revision
+    result = TransformResult()
+    result.response = [0] * POINTS
+    outcomes = []
+    for value in (16383, 16384, 49152, 49153):
+        result.response[0] = value
+        outcomes.append(result.accepted)
+    result.residual = True
+    result.kept_bins = 100
+    for value in (-801, -800, 800, 801):
+        result.response[0] = value
+        outcomes.append(result.accepted)
+    result.kept_bins = 2048
+    result.response[0] = 140000
+    register = result.main_tap_register
+    check(outcomes == [False, True, True, False] * 2 and register == 131071,
+          "main tap check %s, MAIN_TAP %d at the 18-bit limit" % (outcomes, register), failures)
+
     # placement on a known response
     response = [0] * POINTS
     response[0] = 16000
@@ -1130,6 +1193,26 @@ def selftest():
         float_out[m] = value
     error = max(abs(o - f) for o, f in zip(outputs, float_out))
     check(error <= 1.0, "filter within %.2f of the floating-point recursion" % error, failures)
+
+    # RESTART behind a LOAD: the swap sample has the loaded taps and the next sample zero taps
+    video = [generator.randint(-200, 200) for _ in range(400)]
+    flags = [0] * 400
+    flags[200] = FIELD_FLAG | LINE_FLAG
+    domain = VideoDomain(16, video, flags, {}, False, [], 3)
+    domain.store[10] = 9000
+    reference = Filter(16, video)
+    reference.load_shadow(domain.store, reference.delays)
+    reference.swap()
+    loaded = [reference.step(m)[0] for m in range(201)]
+    for m in range(300):
+        if m in (50, 60):
+            domain.write_register(CTRL, 4 if m == 50 else 2, m, FIRST_STROBE + SAMPLE_CYCLES * m)
+        domain.process_frame(m)
+    outputs = [y for _, y in domain.outputs]
+    one_set = outputs[200] == loaded[200] != video[200]
+    zero = outputs[:200] + outputs[201:] == video[:200] + video[201:300]
+    check(one_set and zero, "RESTART behind a LOAD: swap sample %d with the loaded taps %d, input %d; zero taps "
+          "elsewhere %s" % (outputs[200], loaded[200], video[200], zero), failures)
 
     print("selftest: %d failures" % len(failures))
     return 1 if failures else 0
