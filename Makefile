@@ -464,4 +464,4 @@ ci-routed: $(BUILD)/6_final.rpt
 	  exit $$status
 
 # Release checks of revision 2 and the derivative gcr16's sources and layout.
-include $(wildcard eco/*.mk gcr16/*.mk gcr_lp/*.mk gcr_fast/*.mk power/*.mk)
+include $(wildcard eco/*.mk gcr16/*.mk gcr_lp/*.mk gcr_fast/*.mk power/*.mk rev3/*.mk)
