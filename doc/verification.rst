@@ -146,6 +146,18 @@ Run                 Content                                                     
                     the first eight ``hclk`` edges after two host releases
 ``restart``         two updates, then ``RESTART`` with a new echo: the tap        S1
                     store cleared and windows placed anew at new delays
+``delay_clamp``     revision 3 folders only: ``WIN_DELAY`` written with 0, 1,
+                    2, 993, 1000 and 1023 reads 3 or 992 after the ``LOAD``,
+                    and taps at every seventh position filter at those delays
+``echo_free``       revision 3 folders only: an echo-free channel with a chirp
+                    reference band-limited to 0.62 of Nyquist, then on a
+                    pedestal that makes the forward transform halve six
+                    times; ``MAIN_TAP`` reads ``16 N``, no response is
+                    refused and the taps stay zero. Then a full-band chirp
+                    with echoes at 829 and -15, where window 0 must cover 829
+``restart_swap``    revision 3 folders only: ``RESTART`` 1 and 60 samples
+                    after a ``LOAD`` and during an update with non-zero FIR
+                    taps; the swap sample alone has the new taps
 ==================  ============================================================  ==============
 
 Reads after the host release

@@ -9,9 +9,9 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from gcr_datapath import (FIR_TAPS, POINTS, SIGNS, WINDOW_TAPS, broadband_reference, host_spectrum,
-                          host_twiddles, join_word, lane_tap, rhu, sat, taps_for, transform,
-                          windows_for)
+from gcr_datapath import (FIR_TAPS, POINTS, SIGNS, WINDOW_TAPS, broadband_reference, echo_free_term,
+                          host_spectrum, host_twiddles, join_word, lane_tap, residual_product, rhu,
+                          signed16, taps_for, transform, windows_for)
 from gcr_model import (CAP_OFFSET, CTRL, CYCLES_READ, DISCARD_COUNT, EITHER, END, ERROR, EXPONENT,
                        FIELD_COUNT, FIELD_FLAG, FIRST_STROBE, HOST_RESET, HOST_STATUS, ID, IRQ_CHECK,
                        IRQ_ENABLE, IRQ_STATUS, LINE_FLAG, MAIN_TAP, MU, OKAY, OUTPUT_DELAY, READ,
@@ -106,9 +106,10 @@ class Case:
             self.add_field(length)
         return self.video_end
 
-    def capture(self):
-        starts = [self.add_field() for _ in range(7)]
-        starts.append(self.add_field(LONG_FIELD))
+    def capture(self, reference=True):
+        # reference may be a signal of its own for the capture's fields
+        starts = [self.add_field(reference=reference) for _ in range(7)]
+        starts.append(self.add_field(LONG_FIELD, reference=reference))
         last = starts[-1] + self.cap_offset + POINTS - 1
         return starts[0], last, self.video_end
 
@@ -295,7 +296,8 @@ class Case:
             if field.reference:
                 sign = SIGNS[field.phase]
                 base = start + self.cap_offset
-                for n, value in enumerate(self.reference):
+                signal = field.reference if isinstance(field.reference, list) else self.reference
+                for n, value in enumerate(signal):
                     if value and base + n < end:
                         transmitted[base + n] += sign * value
         samples = apply_channel(transmitted, self.channels)
@@ -326,15 +328,16 @@ def apply_channel(transmitted, channels):
     return samples
 
 
-def setup_adaptation(case, mu):
+def setup_adaptation(case, mu, spectrum=SPECTRUM, shift=SHIFT):
     case.add_field()
     case.startup()
     case.write(IRQ_ENABLE, 1)
-    case.load_transform_tables(SPECTRUM, TWIDDLES)
-    case.write(MU, mu)
-    case.write(SPEC_SHIFT, SHIFT)
+    case.load_transform_tables(spectrum, TWIDDLES)
+    if mu is not None:
+        case.write(MU, mu)
+    case.write(SPEC_SHIFT, shift)
     case.write(CAP_OFFSET, case.cap_offset)
-    case.read(SPEC_SHIFT, want=SHIFT)
+    case.read(SPEC_SHIFT, want=shift)
 
 
 def after_swap(case, swap, updates):
@@ -547,7 +550,7 @@ def run_capture_faults(lanes):
     return case
 
 
-def bfp_entry(real, imag, target, shift):
+def bfp_entry(real, imag, target, shift, exponent, residual):
     magnitude = real * real + imag * imag
     ideal_real = int(round(target * (1 << shift) * real / magnitude))
     ideal_imag = int(round(-target * (1 << shift) * imag / magnitude))
@@ -558,19 +561,21 @@ def bfp_entry(real, imag, target, shift):
             qi = ideal_imag + step_imag
             if max(abs(qr), abs(qi)) > 32767:
                 continue
-            pr = rhu(real * qr - imag * qi, shift)
+            removed = echo_free_term(join_word(qr, qi), shift, exponent) if residual else 0
+            pr = rhu(real * qr - imag * qi - removed, shift)
             pi = rhu(real * qi + imag * qr, shift)
             if pr == target and abs(pi) < target and (best is None or abs(pi) < best[0]):
                 best = (abs(pi), qr, qi)
     return None if best is None else join_word(best[1], best[2])
 
 
-def bfp_spectrum(forward, bins, target):
+def bfp_spectrum(forward, bins, target, residual):
     # the largest spectrum shift at which every bin's product hits the target
+    real, imag = forward.forward
     for shift in range(31, -1, -1):
         words = [0] * POINTS
         for k in bins:
-            words[k] = bfp_entry(forward[0][k], forward[1][k], target, shift)
+            words[k] = bfp_entry(real[k], imag[k], target, shift, forward.exponent_forward, residual)
         if None not in words:
             return words, shift
     raise ValueError("no spectrum entry gives a product of %d" % target)
@@ -583,14 +588,15 @@ def run_bfp(lanes):
     # meet only in the last inverse stage, so 16,384 in both saturates there
     # and no stage halves.
     capture = [8 * v for v in REFERENCE]
-    forward = transform(capture, TWIDDLES, [0] * POINTS, 0).forward
-    magnitude = [math.hypot(r, i) for r, i in zip(*forward)]
+    residual = residual_product(case.revision)
+    forward = transform(capture, TWIDDLES, [0] * POINTS, 0)
+    magnitude = [math.hypot(r, i) for r, i in zip(*forward.forward)]
     halving_bin = max(range(20, 200), key=lambda k: magnitude[k])
-    halving, halving_shift = bfp_spectrum(forward, [halving_bin], 16385)
-    exact, exact_shift = bfp_spectrum(forward, [0, 1], 16384)
+    halving, halving_shift = bfp_spectrum(forward, [halving_bin], 16385, residual)
+    exact, exact_shift = bfp_spectrum(forward, [0, 1], 16384, residual)
     results = []
     for words, shift in ((halving, halving_shift), (exact, exact_shift)):
-        result = transform(capture, TWIDDLES, words, shift)
+        result = transform(capture, TWIDDLES, words, shift, residual)
         results.append(result)
         case.log.append("product peak %d, shift %d, exponents %d/%d, main tap %d, saturated %s"
                         % (result.product_peak, shift, result.exponent_forward, result.exponent_inverse,
@@ -599,7 +605,7 @@ def run_bfp(lanes):
     assert not results[0].saturated
     assert results[1].product_peak == 16384 and results[1].exponent_inverse == 0
     assert results[1].saturated and not results[1].product_saturated
-    assert not 16384 <= results[1].main_tap <= 49152
+    assert not results[1].accepted
 
     case.add_field()
     case.startup()
@@ -611,7 +617,7 @@ def run_bfp(lanes):
     case.stop_after(last)
     case.at(swap + AFTER_FIELD)
     case.read(EXPONENT, want=results[0].exponent_forward | results[0].exponent_inverse << 8)
-    case.read(MAIN_TAP, mask=0x3FFFF, want=sat(results[0].main_tap, 18) & 0x3FFFF)
+    case.read(MAIN_TAP, mask=0x3FFFF, want=results[0].main_tap_register & 0x3FFFF)
     case.read(STATUS, want=0x2)
     case.read(UPDATE_COUNT, want=1)
 
@@ -629,7 +635,7 @@ def run_bfp(lanes):
     case.stop_after(last)
     case.at(last + 7600)
     case.read(EXPONENT, want=results[1].exponent_forward | results[1].exponent_inverse << 8)
-    case.read(MAIN_TAP, mask=0x3FFFF, want=sat(results[1].main_tap, 18) & 0x3FFFF)
+    case.read(MAIN_TAP, mask=0x3FFFF, want=results[1].main_tap_register & 0x3FFFF)
     case.read(STATUS, want=0x2 | 0x4 | 0x8)
     case.read(REFUSE_COUNT, want=1)
     case.read(UPDATE_COUNT, want=1)
@@ -1074,6 +1080,283 @@ def run_reset_release(lanes):
     return case
 
 
+# REVISION 3 RUNS
+CHIRP_LENGTH = 800
+CHIRP_AMPLITUDE = 45
+CHIRP_BAND = 0.62                 # of the Nyquist frequency
+SPECTRUM_FLOOR = 0.2              # of the rms bin magnitude
+ECHO_FREE_UPDATES = 4
+PEDESTAL = 200                    # lifts the forward transform's exponent to 6
+PEDESTAL_EDGE = 50
+CLAMPED_WRITES = (0, 1023, 1, 1000, 2, 993)
+
+
+def chirp_reference(band, envelope=False):
+    # linear sweep from 0 to band times the Nyquist frequency, starting 64 samples into the capture
+    reference = [0] * POINTS
+    for n in range(CHIRP_LENGTH):
+        level = CHIRP_AMPLITUDE
+        if envelope:
+            level *= 0.5 - 0.5 * math.cos(2 * math.pi * (n + 0.5) / CHIRP_LENGTH)
+        reference[64 + n] = int(round(level * math.sin(math.pi * band * n * n / (2 * CHIRP_LENGTH))))
+    return reference
+
+
+def pedestal_reference():
+    reference = chirp_reference(CHIRP_BAND)
+    for n in range(CHIRP_LENGTH):
+        edge = min(n + 0.5, CHIRP_LENGTH - n - 0.5, PEDESTAL_EDGE) / PEDESTAL_EDGE
+        reference[64 + n] += int(round(PEDESTAL * (0.5 - 0.5 * math.cos(math.pi * edge))))
+    return reference
+
+
+def chirp_setup(case, band, envelope=False, mu=None):
+    case.reference = chirp_reference(band, envelope)
+    spectrum, shift = host_spectrum(case.reference, SPECTRUM_FLOOR, "rms")
+    setup_adaptation(case, mu, spectrum, shift)
+    case.log.append("chirp to %.2f of Nyquist%s: %d bins kept, spectrum shift %d"
+                    % (band, " under a raised cosine" if envelope else "", sum(1 for w in spectrum if w), shift))
+    return spectrum
+
+
+def adapt(case, responses, done=0, reference=True):
+    # responses after the done ones, every one accepted, with ENABLE cleared after the last capture
+    enable = case.enable()
+    case.fill_to(enable + AFTER_WRITE)
+    first, last, swap = case.capture(reference)
+    for response in range(done + 1, done + responses + 1):
+        if response == done + responses:
+            case.stop_after(last)
+        after_swap(case, swap, response)
+        case.read(REFUSE_COUNT, want=0)
+        if response < done + responses:
+            first, last, swap = case.capture(reference)
+    return swap
+
+
+def run_delay_clamp(lanes):
+    case = Case("delay_clamp", lanes)
+    case.add_field(400)
+    case.startup()
+    windows = case.windows
+    generator = random.Random(23)
+
+    # every seventh tap of each window, with the loop gain held to 0.73 so that the recursion stays small
+    level = 24000 // (5 * windows) & ~3
+    taps = []
+    for w in range(windows):
+        signs = [1 if (w + j // 7) % 2 == 0 else -1 for j in range(WINDOW_TAPS)]
+        taps.append([signs[j] * level if j % 7 == 0 else 0 for j in range(WINDOW_TAPS)])
+    in_force = [3 + 32 * w for w in range(windows)]
+    case.at(200)
+    for phase in range(3):
+        written = [CLAMPED_WRITES[(w + 2 * phase) % len(CLAMPED_WRITES)] for w in range(windows)]
+        clamped = [min(max(value, 3), 992) for value in written]
+
+        # zero taps with the written delays, read back as the delays in force
+        for w in range(windows):
+            case.write(WIN_DELAY + 4 * w, written[w])
+        for w in range(windows):
+            case.read(WIN_DELAY + 4 * w, want=in_force[w])
+        if phase:
+            for w in range(windows):
+                case.table(2, FIR_TAPS + WINDOW_TAPS * w, [0] * WINDOW_TAPS)
+        load = case.write(CTRL, 4, timed=True, note="LOAD zero taps")
+        swap = case.fill_to(load + AFTER_WRITE)
+        case.add_field(10)
+        case.at(swap + AFTER_FIELD)
+        for w in range(8):
+            case.read(WIN_DELAY + 4 * w, want=clamped[w] if w < windows else 0)
+        in_force = clamped
+
+        # window taps at the clamped delays, with impulses and noise that reach past delay 1023
+        for w in range(windows):
+            case.table(2, FIR_TAPS + WINDOW_TAPS * w, [tap & 0xFFFF for tap in taps[w]])
+        load = case.write(CTRL, 4, timed=True, note="LOAD window taps")
+        swap = case.fill_to(load + AFTER_WRITE)
+        case.add_field(10)
+        case.at(swap + AFTER_FIELD)
+        for w in range(8):
+            case.read(WIN_DELAY + 4 * w, want=clamped[w] if w < windows else 0)
+        case.override(swap - 100, [generator.randint(-60, 60) for _ in range(1400)])
+        for offset, value in ((20, 450), (300, -450), (700, 400)):
+            case.override(swap + offset, [value])
+        case.at(swap + 1300)
+        case.log.append("written %s, in force %s from %d" % (written, clamped, swap))
+    case.end(case.cursor + 200)
+    return case
+
+
+def run_echo_free(lanes, responses=ECHO_FREE_UPDATES + 1, mu=None, band=CHIRP_BAND, envelope=False, more=True):
+    case = Case("echo_free", lanes)
+    spectrum = chirp_setup(case, band, envelope, mu)
+    adapt(case, responses)
+    case.read_table(2, 0, [None] * case.tap_count)
+    kept = [sum(1 for word in spectrum if word)] * responses
+    if more:
+        kept += pedestal_updates(case, responses)
+        placement = echo_placement(case, responses + 2)
+    case.end(case.cursor + 200)
+
+    # The residual of an echo-free channel is rounding alone, so every response is accepted, the main tap
+    # stays by 16 N and the taps stay by zero.
+    def residual_only(result):
+        records = result.updates[:len(kept)]
+        for record, bins in zip(records, kept):
+            main = record["result"].main_tap_register
+            if record["kind"] == "refused" or abs(main - 16 * bins) > 64:
+                raise ModelError("echo_free: %s at %d with main tap %d against 16 N = %d"
+                                 % (record["kind"], record["frame"], main, 16 * bins))
+        if more and records[-1]["result"].exponent_forward < 5:
+            raise ModelError("echo_free: the pedestal's forward transform halves only %d times"
+                             % records[-1]["result"].exponent_forward)
+        largest = max(abs(tap) for tap in records[-1].get("store", [0]))
+        if len(records) != len(kept) or largest > 64:
+            raise ModelError("echo_free: %d responses, a tap reaches %d" % (len(records), largest))
+        if more:
+            placement(result)
+    case.checks.append(residual_only)
+    return case
+
+
+def pedestal_updates(case, done):
+    # The same chirp on a pedestal makes the forward transform halve six times, so the echo-free product
+    # is a quarter of a product step and its removal must come before the rounding.
+    signal = pedestal_reference()
+    spectrum, shift = host_spectrum(signal, SPECTRUM_FLOOR, "rms")
+    case.table(0, 0, spectrum)
+    case.write(SPEC_SHIFT, shift)
+    adapt(case, 2, done, signal)
+    case.read_table(2, 0, [None] * case.tap_count)
+    kept = sum(1 for word in spectrum if word)
+    case.log.append("chirp on a pedestal of %d: %d bins kept, spectrum shift %d" % (PEDESTAL, kept, shift))
+    return [kept] * 2
+
+
+def echo_placement(case, done):
+    # A full-band chirp under a raised cosine drops bins at both band edges, so the main path's own
+    # response has side lobes by delay 0. After a RESTART the first window must go to the post-echo at 829.
+    signal = chirp_reference(1.0, envelope=True)
+    spectrum, shift = host_spectrum(signal, SPECTRUM_FLOOR, "rms")
+    case.table(0, 0, spectrum)
+    case.write(SPEC_SHIFT, shift)
+    case.write(CTRL, 2, timed=True, note="RESTART")
+    case.channel(case.cursor, {829: 38, -15: 36})
+    case.at(case.clear_end)
+    adapt(case, 2, done, signal)
+    case.read_table(2, 0, [None] * case.tap_count)
+    case.log.append("chirp to 1.00 of Nyquist under a raised cosine with echoes at 829 and -15: %d bins kept, "
+                    "spectrum shift %d" % (sum(1 for word in spectrum if word), shift))
+
+    def window_on_echo(result):
+        delays = [record["delays"] for record in result.updates if record["kind"] == "placement"][-1]
+        if not delays[0] <= 829 < delays[0] + WINDOW_TAPS:
+            raise ModelError("echo_free: window 0 at %d does not cover the echo at 829 (%s)" % (delays[0], delays))
+    return window_on_echo
+
+
+def output_with_taps(samples, m, store, delays, old_delays, swap):
+    # Output m from the given taps over history that zero taps wrote (4x), each window operand fetched
+    # with the delay in force for its frame.
+    accumulator = samples[m] << 15
+    for i in range(FIR_TAPS):
+        accumulator += lane_tap(store[i]) * 4 * samples[m + 64 - i]
+    for w in range(len(delays)):
+        for j in range(WINDOW_TAPS):
+            delay = delays[w] if m - j >= swap else old_delays[w]
+            accumulator += lane_tap(store[FIR_TAPS + WINDOW_TAPS * w + j]) * 4 * samples[m - j - delay]
+    return max(-512, min(511, rhu(accumulator, 15)))
+
+
+def swap_then_zero(samples, outputs, swap, store, delays, old_delays, name):
+    expected = output_with_taps(samples, swap, store, delays, old_delays, swap)
+    if expected == samples[swap] or outputs[swap] != expected:
+        raise ModelError("%s: swap sample %d gives %d, the swapped-in taps %d, zero taps %d"
+                         % (name, swap, outputs[swap], expected, samples[swap]))
+    for m in list(range(swap - 20, swap)) + list(range(swap + 1, swap + 400)):
+        if outputs[m] != samples[m]:
+            raise ModelError("%s: sample %d gives %d with zero taps in force, not %d"
+                             % (name, m, outputs[m], samples[m]))
+
+
+def run_restart_swap(lanes):
+    case = Case("restart_swap", lanes)
+    case.channel(0, {-20: -26, 150: 51})
+    setup_adaptation(case, mu=0)
+    windows = case.windows
+    generator = random.Random(31)
+
+    # LOAD, then RESTART 1 or 60 samples later: the loaded taps form the swap sample alone
+    store = [0] * case.tap_count
+    for index, value in ((5, 3000), (20, -2500), (44, 4000), (63, 1500)):
+        store[index] = value
+    for w in range(windows):
+        store[FIR_TAPS + WINDOW_TAPS * w + 2 * w] = 2000 if w % 2 == 0 else -2000
+    delays = [40 + 110 * w for w in range(windows)]
+    loads = []
+    in_force = [3 + 32 * w for w in range(windows)]
+    for lead in (1, 60):
+        for w in range(windows):
+            case.write(WIN_DELAY + 4 * w, delays[w])
+        case.table(2, 0, [value & 0xFFFF for value in store])
+        load = case.write(CTRL, 4, timed=True, note="LOAD")
+        case.at(load + lead)
+        restart = case.write(CTRL, 2, timed=lead > 1, note="RESTART behind the LOAD")
+        swap = case.fill_to(restart + AFTER_WRITE)
+        case.add_field(10)
+        case.override(swap - 1100, [generator.randint(-150, 150) for _ in range(1600)])
+        case.clear_end = swap + AFTER_FIELD + CLEAR_FRAMES
+        case.at(case.clear_end)
+        case.read(STATUS, want=0)
+        for w in range(8):
+            case.read(WIN_DELAY + 4 * w, want=delays[w] if w < windows else 0)
+        case.read_table(2, 0, [0] * case.tap_count)
+        loads.append((swap, list(in_force)))
+        in_force = list(delays)
+        case.at(swap + 700)
+        case.log.append("LOAD at %d, RESTART at %d, swap at %d" % (load, restart, swap))
+
+    # RESTART while an update runs: the update's FIR and window taps form the swap sample alone
+    enable = case.enable()
+    case.fill_to(enable + AFTER_WRITE)
+    first, last, swap = case.capture()
+    after_swap(case, swap, 1)
+    first, last, update_swap = case.capture()
+    case.at(last + 200)
+    case.write(CTRL, 2, timed=True, note="RESTART while the update runs")
+    case.override(update_swap - 1100, [generator.randint(-150, 150) for _ in range(1600)])
+    case.clear_end = update_swap + AFTER_FIELD + CLEAR_FRAMES
+    case.at(update_swap + AFTER_FIELD)
+    case.irq(1)
+    case.read(IRQ_STATUS, want=1)
+    case.write(IRQ_STATUS, 1)
+    case.irq(0)
+    case.at(max(case.idle(), case.clear_end))
+    case.cycles()
+    case.read(UPDATE_COUNT, want=2)
+    case.read(STATUS, want=0)
+    case.read(REFUSE_COUNT, want=0)
+    for w in range(8):
+        case.read(WIN_DELAY + 4 * w)
+    case.read_table(2, 0, [0] * case.tap_count)
+    case.end(update_swap + 1200)
+    case.log.append("RESTART at %d, update swap at %d" % (last + 200, update_swap))
+
+    def one_tap_set(result):
+        video = case.render()
+        samples = [signed16(word << 6) >> 6 for word in video]
+        outputs = dict(result.outputs)
+        for swap, old_delays in loads:
+            swap_then_zero(samples, outputs, swap, store, delays, old_delays, "restart_swap LOAD")
+        update = [record for record in result.updates if record["kind"] == "update"][-1]
+        placed = update["delays_in_force"]
+        if not any(update["store"][:FIR_TAPS]):
+            raise ModelError("restart_swap: the update leaves every FIR tap at zero")
+        swap_then_zero(samples, outputs, update_swap, update["store"], placed, placed, "restart_swap update")
+    case.checks.append(one_tap_set)
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "taps": run_taps,
@@ -1087,7 +1370,13 @@ RUNS = {
     "irq_counters": run_irq_counters,
     "restart": run_restart,
     "reset_release": run_reset_release,
+    "delay_clamp": run_delay_clamp,
+    "echo_free": run_echo_free,
+    "restart_swap": run_restart_swap,
 }
+
+# Runs of the faults that revision 3 mends go into its own case folders only.
+FIRST_REVISION = {"delay_clamp": 3, "echo_free": 3, "restart_swap": 3}
 
 
 # REPORT
@@ -1188,9 +1477,11 @@ def main():
     parser.add_argument("--revision", type=int, default=1, help="ID[7:0] that the cases expect")
     parser.add_argument("--host-only", action="store_true",
                         help="write host.hex alone, for a revision whose video and outputs are another folder's")
-    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    parser.add_argument("runs", nargs="*", help="every run of the revision when none is named")
     arguments = parser.parse_args()
     Case.revision = arguments.revision
+    if not arguments.runs:
+        arguments.runs = [name for name in RUNS if FIRST_REVISION.get(name, 1) <= arguments.revision]
     total = 0
     began = time.time()
     print("reference: %d samples, spectrum shift %d" % (sum(1 for v in REFERENCE if v), SHIFT))
