@@ -514,15 +514,15 @@ Not covered
 Coverage and mutants
 --------------------
 
-The sign-off's coverage and mutant checks run the same eleven runs. On the
-commit that added the reset-edge and held-LOAD cases they gave 97.7% of
-lines and 96.9% of branches, 26 of 30 mutants over all modules and 16 of 20
-in control logic (runs so3 and so5 of that commit). Before those two cases
-the draw over all modules stood at 25 of 30, and the two survivors they
-answer were a lost LOAD during a clear and the reset synchronizer's bypass.
-On the final RTL, the whole sign-off signoff-06 read 98.2% of lines and
-97.3% of branches, and signoff-07 and the release run of release 1.1 read
-the same.
+The sign-off's coverage and mutant checks run the testbench's runs, twelve
+on release 1.1. On the commit that added the reset-edge and held-LOAD cases
+they gave 97.7% of lines and 96.9% of branches, 26 of 30 mutants over all
+modules and 16 of 20 in control logic (runs so3 and so5 of that commit).
+Before those two cases the draw over all modules stood at 25 of 30, and the
+two survivors they answer were a lost LOAD during a clear and the reset
+synchronizer's bypass. On the final RTL, the whole sign-off signoff-06 read
+98.2% of lines and 97.3% of branches, and signoff-07 and the release run of
+release 1.1 read the same.
 
 The whole sign-off on route-06 (signoff-06) drew 30 mutants over all
 modules and 20 in control logic from the final RTL and killed 26 and 18, as
@@ -542,9 +542,6 @@ Mutant     Change                                                      Reading
                                                                        ``irq_counters`` (tb-02)
 13         the tap store's macro enable stuck at 1                     extra reads while idle, whose data the
                                                                        solver never uses
-18         the reset synchronizer bypassed for one window lane         the lane's registers are held by gated
-                                                                       clocks that stay closed in the two cycles
-                                                                       that the bypass gains
 96         the start of the ``UPDATE_CYCLES`` count inverted           not a survivor any more: killed in run
            (drawn in mutants-cycles)                                   mutants-cycles by the exact check of op
                                                                        06 reads, where ``edges`` read 1 against
@@ -588,6 +585,36 @@ release 1.1 with the testbench of commit ``d7ad196`` (tb-02) killed 27 of 30
 over all modules, mutant 9 among them, and 18 of 20 in control logic, with
 survivors 0, 13, 18, 97 and 99, at 98.22% of lines and 97.30% of
 branches.
+
+Mutant 18 sticks ``test_mode`` at 1 in the reset synchronizer. There is one
+synchronizer, and its output resets every ``clk`` register, so with the
+mutant the video domain leaves reset on the rising edge of ``rst_n`` itself
+and takes the strobe sampled at the first rising ``clk`` edge with ``rst_n``
+high, where the interface takes the one at the third (Payette-GCR interface,
+Resets). The sign-off names the mutant by the first lane that the reset net
+reaches (``u_filter.g_window[0].g_quarter[0].u_lane.reset_n``). No run placed
+a strobe on those edges until ``reset_release``. It releases three short
+video resets so that a strobe with a field start is sampled at the first,
+second and third edge in turn, and only the third may be taken: no output
+comes for the first two strobes, and ``FIELD_COUNT`` reads 0 after the first
+two releases and 1 after the third. The generator checks that the model's
+outputs follow that rule. On the mutant the run fails at the first
+release, and again at the second (at 311,247 and 312,373 ns)::
+
+  ERROR at 158346.000 ns: vout_strobe high in clk cycle 17099, where no output is due
+  ERROR at 159473.101 ns: host.hex entry 8 (op 02 at 010): read 00000001, expected 00000000 under mask ffffffff
+
+With ``reset_release`` as its twelfth run, the draw on release 1.1
+(mutants-18-gcr) killed 28 of 30 over all modules and 18 of 20 in control
+logic, with survivors 0, 13, 97 and 99. The bench lists of revision 2,
+``gcr16``, ``gcr_lp`` and ``gcr_fast`` already hold twelve runs, the
+sign-off's limit, so the run is not in them, and the mutant survives their
+draws (mutants-18-rev2, mutants-18-gcr_lp, mutants-18-gcr_fast, and
+mutants-18-gcr16, where it is number 17). On each of those levels
+``reset_release`` fails in the same way, at the same cycles, both on a copy
+of the RTL with the mutant and on the sign-off's own mutant build of that
+draw (``gcr_fast`` at 8.474 ns, from 145,008 ns), and it passes on every
+level's own RTL.
 
 Revision 2
 ----------
@@ -867,8 +894,9 @@ the five survivors of gcr16-signoff-06 we found no test:
       only in a read within a few ``hclk`` cycles of ``hresetn``, which
       the specification left open. Killed since the interface gives those
       reads (Reads after the host release)
-17    one lane's reset taken from ``rst_n`` in test mode: it releases two
-      cycles early, while that lane's clock gates are still held
+17    ``test_mode`` stuck at 1 in the reset synchronizer, mutant 18 of
+      the other levels: ``reset_release`` fails on it, but the bench
+      already lists twelve runs (Coverage and mutants)
 97    the sweep's ``index < TAPS`` bound stuck at 1: it only adds
       accesses to tap store rows 128 to 130, which no host access reaches
 99    the update pipeline's clock enable stuck on: every register behind
