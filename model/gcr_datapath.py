@@ -82,14 +82,26 @@ class TransformResult:
         self.forward_halving = []
         self.inverse_halving = []
         self.residual = False
+        self.shift = 0
+        self.kept = None
         self.kept_bins = 0
+        self.gain_sum = 0
+        self.gain_bias = 0
+        self.gain_main = 0
 
     @property
     def scale(self):
         return self.exponent_forward + self.exponent_inverse
 
+    @property
+    def fraction(self):
+        return RESIDUAL_FRACTION if self.residual else 0
+
+    # v[n] in tap units; from revision 3 it may have fraction bits, and is then a float
     def value(self, index):
-        return self.response[index] << self.scale
+        if self.scale >= self.fraction:
+            return self.response[index] << (self.scale - self.fraction)
+        return math.ldexp(self.response[index], self.scale - self.fraction)
 
     @property
     def main_tap(self):
@@ -106,35 +118,55 @@ class TransformResult:
 
 # MAIN PATH
 # Revisions 1 and 2 take the channel's whole response through the spectrum, with the main path at v[0]. From
-# revision 3 the product takes the echo-free channel's product away in every kept bin, so the response is the
-# residual echo, and the main tap is m + 16N with m the residual's v[0] in 18 bits and N the kept bins.
+# revision 3 a gain pass measures the main path's gain over the kept bins and the product takes it away, so the
+# response is the residual echo with eight more fraction bits, and the main tap M comes from the gain pass.
 RESIDUAL_REVISION = 3
+RESIDUAL_FRACTION = 8
+RESIDUAL_MIN_SHIFT = 8
 
 
 def residual_product(revision):
     return revision >= RESIDUAL_REVISION
 
 
-def echo_free_term(spectrum_word, shift, exponent_forward):
-    if not spectrum_word & 0xFFFFFFFF or shift + 4 < exponent_forward:
-        return 0
-    return 1 << (shift + 4 - exponent_forward)
+def shifted(value, step):
+    return value << step if step >= 0 else value >> -step
 
 
-def kept_bins(spectrum_words):
-    return sum(1 for word in spectrum_words if word & 0xFFFFFFFF)
+def kept_bin(word, gain, shift, exponent_forward):
+    if not word & 0xFFFFFFFF:
+        return False
+    level = shift + 4 - exponent_forward
+    if level < 0:
+        return gain >= 1
+    return 4 * gain >= 1 << level
+
+
+def gain_pass(real, imag, spectrum_words, shift, exponent_forward):
+    gains = []
+    kept = []
+    for k in range(POINTS):
+        qr, qi = split_word(spectrum_words[k])
+        gain = real[k] * qr - imag[k] * qi
+        gains.append(gain)
+        kept.append(kept_bin(spectrum_words[k], gain, shift, exponent_forward))
+    count = sum(kept)
+    total = sum(gain for gain, keep in zip(gains, kept) if keep)
+    bias = total // count if count else 0
+    main = shifted(total, exponent_forward - shift)
+    return gains, kept, count, total, bias, main
 
 
 def main_tap(result):
     if result.residual:
-        return sat(result.value(0), 18) + 16 * result.kept_bins
+        return result.gain_main
     return result.value(0)
 
 
 def main_tap_accepted(result):
     if result.residual:
-        bound = 8 * result.kept_bins
-        return -bound <= sat(result.value(0), 18) <= bound
+        count = result.kept_bins
+        return result.shift >= RESIDUAL_MIN_SHIFT and count > 0 and 8 * count <= result.gain_main <= 24 * count
     return MAIN_TAP_LOW <= result.value(0) <= MAIN_TAP_HIGH
 
 
@@ -206,13 +238,22 @@ def spectrum_product(real, imag, spectrum_words, shift, result):
     out_real = [0] * POINTS
     out_imag = [0] * POINTS
     saturated = False
-    result.kept_bins = kept_bins(spectrum_words)
+    bias = [0] * POINTS
+    if result.residual:
+        gains, kept, count, total, gain_bias, main = gain_pass(real, imag, spectrum_words, shift,
+                                                              result.exponent_forward)
+        result.kept = kept
+        result.kept_bins = count
+        result.gain_sum = total
+        result.gain_bias = gain_bias
+        result.gain_main = main
+        bias = [gain_bias if keep else 0 for keep in kept]
+        shift = max(shift - RESIDUAL_FRACTION, 0)
     for k in range(POINTS):
         qr, qi = split_word(spectrum_words[k])
         xr = real[k]
         xi = imag[k]
-        removed = echo_free_term(spectrum_words[k], shift, result.exponent_forward) if result.residual else 0
-        pr = rhu(xr * qr - xi * qi - removed, shift)
+        pr = rhu(xr * qr - xi * qi - bias[k], shift)
         pi = rhu(xr * qi + xi * qr, shift)
         if not (-32768 <= pr <= 32767 and -32768 <= pi <= 32767):
             saturated = True
@@ -276,6 +317,7 @@ def transform(capture, twiddle_words, spectrum_words, shift, residual=False):
     result = TransformResult()
     result.capture = list(capture)
     result.residual = residual
+    result.shift = shift
     factors = twiddle_factors(twiddle_words)
     real, imag = forward_transform(capture, factors, result)
     result.forward = (real, imag)
@@ -314,11 +356,10 @@ def response_index(tap, delays):
 
 
 def update_taps(store, result, delays, mu):
-    scale = result.scale
+    step = result.scale - result.fraction - mu
     response = result.response
     for tap in range(len(store)):
-        value = response[response_index(tap, delays)] << scale
-        store[tap] = sat(store[tap] - (value >> mu), 16)
+        store[tap] = sat(store[tap] - shifted(response[response_index(tap, delays)], step), 16)
 
 
 # FILTER

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from gcr_datapath import (DELAY_MAX, DELAY_MIN, broadband_reference, FIR_TAPS, POINTS, SIGNS,
                           WINDOW_TAPS, Filter, TransformResult, host_spectrum, host_twiddles, join_word,
-                          lane_tap, place_windows, residual_product, rhu, sat, signed16, taps_for, transform,
+                          gain_pass, lane_tap, place_windows, residual_product, rhu, sat, signed16, taps_for, transform,
                           update_taps, windows_for, wrap)
 
 # BENCH TIMING
@@ -532,6 +532,11 @@ class VideoDomain:
         record = {"frame": m, "result": result, "mu": self.mu, "shift": self.spec_shift}
         self.solver_state = "swap"
         if not self.placed:
+            # The check reads only later responses, but a shift below 8 is said to refuse any response, and
+            # N = 0 leaves the product without its gain, so the model does not guess what placement does then.
+            if result.residual and (result.shift < 8 or not result.kept_bins):
+                raise ModelError("placement response at sample %d with SPEC_SHIFT %d and N = %d"
+                                 % (m, result.shift, result.kept_bins))
             delays = place_windows(result.response, self.windows)
             self.placed = True
             self.refused = False
@@ -1122,28 +1127,79 @@ def selftest():
     close = all(abs(v - e) < 0.005 * 32768 for v, e in zip(values, expected))
     check(close, "echo response %s against %s" % (values, expected), failures)
 
-    # the same channel's residual, with the echo-free product taken away
+    # the same channel's residual, with the main path's measured gain taken away
     result = transform(capture, twiddles, spectrum, shift, residual=True)
     values = [result.value(n) for n in (0, 300, POINTS - 20)]
     expected = [0, 8192, -4096]
     close = all(abs(v - e) < 0.005 * 32768 for v, e in zip(values, expected))
-    check(close and result.accepted and abs(result.main_tap - 32768) < 0.005 * 32768,
-          "residual echo response %s against %s, main tap %d" % (values, expected, result.main_tap), failures)
+    check(close and result.accepted and result.kept_bins == POINTS and abs(result.main_tap - 32768) < 0.005 * 32768,
+          "residual echo response %s against %s, N %d, main tap %d"
+          % (["%.1f" % v for v in values], expected, result.kept_bins, result.main_tap), failures)
 
     # a band-limited reference: the whole response shows the main path's side lobes, the residual does not
     limited = [0] * POINTS
     for n in range(800):
         limited[64 + n] = int(round(45 * math.sin(math.pi * 0.62 * n * n / 1600)))
     limited_spectrum, limited_shift = host_spectrum(limited, 0.2, "rms")
-    kept = sum(1 for word in limited_spectrum if word)
+    loaded = sum(1 for word in limited_spectrum if word)
     capture = [8 * v for v in limited]
     whole = transform(capture, twiddles, limited_spectrum, limited_shift)
     result = transform(capture, twiddles, limited_spectrum, limited_shift, residual=True)
     lobes = max(abs(whole.value(n)) for n in range(3, 1024))
     residue = max(abs(result.value(n)) for n in range(POINTS))
-    check(lobes > 1000 and residue <= 64 and result.accepted and abs(result.main_tap - 16 * kept) <= 64,
-          "band-limited reference, %d bins: side lobes %d in the whole response, %d in the residual, "
-          "main tap %d against 16 N = %d" % (kept, lobes, residue, result.main_tap, 16 * kept), failures)
+    check(lobes > 1000 and residue <= 64 and result.accepted and result.kept_bins == loaded
+          and abs(result.main_tap - 16 * loaded) <= 64,
+          "band-limited reference, %d bins kept: side lobes %d in the whole response, %.1f in the residual, "
+          "main tap %d against 16 N = %d" % (result.kept_bins, lobes, residue, result.main_tap, 16 * loaded),
+          failures)
+
+    # the same reference at a gain of 0.7 with an echo: the residual keeps the echo alone
+    gained = [0] * POINTS
+    for n in range(POINTS):
+        gained[n] += 0.7 * capture[n]
+        gained[(n + 400) % POINTS] += 0.15 * capture[n]
+    gained = [int(round(v)) for v in gained]
+    whole = transform(gained, twiddles, limited_spectrum, limited_shift)
+    result = transform(gained, twiddles, limited_spectrum, limited_shift, residual=True)
+    echo = max(range(3, 1024), key=lambda n: abs(result.value(n)))
+    others = max(abs(result.value(n)) for n in range(POINTS) if abs(n - 400) > 40 and n < 2048 - 40 and n > 40)
+    main_lobes = max(abs(whole.value(n)) for n in range(3, 40))
+    check(echo == 400 and result.accepted and abs(result.main_tap - 0.7 * 16 * loaded) < 0.01 * 16 * loaded
+          and others < 0.02 * abs(result.value(400)) and main_lobes > 1000,
+          "gain 0.7 with an echo of 0.15 at 400: largest residual %.0f at %d, elsewhere %.0f, main path lobes %d "
+          "in the whole response, main tap %d against 0.7 * 16 N = %.0f"
+          % (result.value(echo), echo, others, main_lobes, result.main_tap, 0.7 * 16 * loaded), failures)
+
+    # gain pass: the keep threshold, floor divisions and bins with a spectrum word but no capture energy
+    real = [0] * POINTS
+    imag = [0] * POINTS
+    words = [0] * POINTS
+    shift_s, exponent = 10, 2
+    threshold = 1 << (shift_s + 4 - exponent)
+    for k, gain in enumerate((threshold // 4, threshold // 4 - 1, threshold, 3 * threshold, 0, -threshold)):
+        real[k] = gain
+        words[k] = join_word(1, 0)
+    words[6] = join_word(0, 5)
+    imag[6] = 0
+    _, kept, count, total, bias, main = gain_pass(real, imag, words, shift_s, exponent)
+    expected_total = threshold // 4 + threshold + 3 * threshold
+    low_kept = gain_pass([1, 0] + [0] * (POINTS - 2), imag, [join_word(1, 0)] * 2 + [0] * (POINTS - 2), 2, 7)
+    check(kept[:7] == [True, False, True, True, False, False, False] and count == 3 and total == expected_total
+          and bias == expected_total // 3 and main == expected_total >> (shift_s - exponent)
+          and low_kept[2] == 1 and gain_pass(real, imag, [0] * POINTS, shift_s, exponent)[2] == 0,
+          "gain pass: kept %s, N %d, A %d, b %d, M %d; below the threshold's fraction a >= 1 keeps %d bin"
+          % (kept[:7], count, total, bias, main, low_kept[2]), failures)
+
+    # residual tap update: v[n] / 2^MU has fraction bits here and is floored
+    result = TransformResult()
+    result.residual = True
+    result.response = [0] * POINTS
+    result.response[FIR_TAPS - 64 + POINTS - FIR_TAPS] = -3
+    result.response[POINTS - FIR_TAPS + 1] = 5
+    result.exponent_forward, result.exponent_inverse = 3, 4
+    store = [100, 100] + [0] * 6
+    update_taps(store, result, [], 1)
+    check(store[:2] == [101, 99], "residual update with step 2^-2: taps %s (101, 99)" % store[:2], failures)
 
     # main tap check bounds of each revision
     result = TransformResult()
@@ -1154,13 +1210,21 @@ def selftest():
         outcomes.append(result.accepted)
     result.residual = True
     result.kept_bins = 100
-    for value in (-801, -800, 800, 801):
-        result.response[0] = value
+    result.shift = 8
+    for value in (799, 800, 2400, 2401):
+        result.gain_main = value
         outcomes.append(result.accepted)
+    result.gain_main = 1600
+    result.shift = 7
+    outcomes.append(result.accepted)
+    result.shift = 8
+    result.kept_bins = 0
+    result.gain_main = 0
+    outcomes.append(result.accepted)
     result.kept_bins = 2048
-    result.response[0] = 140000
+    result.gain_main = 140000
     register = result.main_tap_register
-    check(outcomes == [False, True, True, False] * 2 and register == 131071,
+    check(outcomes == [False, True, True, False] * 2 + [False, False] and register == 131071,
           "main tap check %s, MAIN_TAP %d at the 18-bit limit" % (outcomes, register), failures)
 
     # placement on a known response

@@ -9,9 +9,9 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from gcr_datapath import (FIR_TAPS, POINTS, SIGNS, WINDOW_TAPS, broadband_reference, echo_free_term,
-                          host_spectrum, host_twiddles, join_word, lane_tap, residual_product, rhu,
-                          signed16, taps_for, transform, windows_for)
+from gcr_datapath import (FIR_TAPS, POINTS, RESIDUAL_FRACTION, RESIDUAL_MIN_SHIFT, SIGNS, WINDOW_TAPS,
+                          broadband_reference, host_spectrum, host_twiddles, join_word, kept_bin, lane_tap,
+                          residual_product, rhu, signed16, taps_for, transform, windows_for)
 from gcr_model import (CAP_OFFSET, CTRL, CYCLES_READ, DISCARD_COUNT, EITHER, END, ERROR, EXPONENT,
                        FIELD_COUNT, FIELD_FLAG, FIRST_STROBE, HOST_RESET, HOST_STATUS, ID, IRQ_CHECK,
                        IRQ_ENABLE, IRQ_STATUS, LINE_FLAG, MAIN_TAP, MU, OKAY, OUTPUT_DELAY, READ,
@@ -550,10 +550,18 @@ def run_capture_faults(lanes):
     return case
 
 
-def bfp_entry(real, imag, target, shift, exponent, residual):
+def bfp_entry(real, imag, target, shift, exponent, residual, keep=False):
+    # From revision 3 the real part of a lone kept bin is its own gain and gives zero, so the target goes to
+    # the imaginary part, with the bin kept or left out as asked.
     magnitude = real * real + imag * imag
-    ideal_real = int(round(target * (1 << shift) * real / magnitude))
-    ideal_imag = int(round(-target * (1 << shift) * imag / magnitude))
+    if residual:
+        scale = 1 << max(shift - RESIDUAL_FRACTION, 0)
+        gain = (1 << max(shift + 4 - exponent, 0)) if keep else 0
+        ideal_real = int(round((gain * real + target * scale * imag) / magnitude))
+        ideal_imag = int(round((target * scale * real - gain * imag) / magnitude))
+    else:
+        ideal_real = int(round(target * (1 << shift) * real / magnitude))
+        ideal_imag = int(round(-target * (1 << shift) * imag / magnitude))
     best = None
     for step_real in range(-40, 41):
         for step_imag in range(-40, 41):
@@ -561,21 +569,32 @@ def bfp_entry(real, imag, target, shift, exponent, residual):
             qi = ideal_imag + step_imag
             if max(abs(qr), abs(qi)) > 32767:
                 continue
-            removed = echo_free_term(join_word(qr, qi), shift, exponent) if residual else 0
-            pr = rhu(real * qr - imag * qi - removed, shift)
-            pi = rhu(real * qi + imag * qr, shift)
-            if pr == target and abs(pi) < target and (best is None or abs(pi) < best[0]):
-                best = (abs(pi), qr, qi)
+            if residual:
+                word = join_word(qr, qi)
+                product = real * qr - imag * qi
+                if kept_bin(word, product, shift, exponent) != keep:
+                    continue
+                shift_product = max(shift - RESIDUAL_FRACTION, 0)
+                pr = 0 if keep else rhu(product, shift_product)
+                pi = rhu(real * qi + imag * qr, shift_product)
+                hit, other = pi, pr
+            else:
+                pr = rhu(real * qr - imag * qi, shift)
+                pi = rhu(real * qi + imag * qr, shift)
+                hit, other = pr, pi
+            if hit == target and abs(other) < target and (best is None or abs(other) < best[0]):
+                best = (abs(other), qr, qi)
     return None if best is None else join_word(best[1], best[2])
 
 
-def bfp_spectrum(forward, bins, target, residual):
+def bfp_spectrum(forward, bins, target, residual, keep=False):
     # the largest spectrum shift at which every bin's product hits the target
     real, imag = forward.forward
-    for shift in range(31, -1, -1):
+    lowest = RESIDUAL_MIN_SHIFT if residual and keep else 0
+    for shift in range(31, lowest - 1, -1):
         words = [0] * POINTS
         for k in bins:
-            words[k] = bfp_entry(real[k], imag[k], target, shift, forward.exponent_forward, residual)
+            words[k] = bfp_entry(real[k], imag[k], target, shift, forward.exponent_forward, residual, keep)
         if None not in words:
             return words, shift
     raise ValueError("no spectrum entry gives a product of %d" % target)
@@ -592,7 +611,7 @@ def run_bfp(lanes):
     forward = transform(capture, TWIDDLES, [0] * POINTS, 0)
     magnitude = [math.hypot(r, i) for r, i in zip(*forward.forward)]
     halving_bin = max(range(20, 200), key=lambda k: magnitude[k])
-    halving, halving_shift = bfp_spectrum(forward, [halving_bin], 16385, residual)
+    halving, halving_shift = bfp_spectrum(forward, [halving_bin], 16385, residual, keep=True)
     exact, exact_shift = bfp_spectrum(forward, [0, 1], 16384, residual)
     results = []
     for words, shift in ((halving, halving_shift), (exact, exact_shift)):
