@@ -55,7 +55,10 @@ draw below, it fails at the first two releases::
 
 The whole bench of every level passes: release 1.1 with ``reset_release`` as
 its twelfth run, and the twelve runs of revision 2, ``gcr16``, ``gcr_lp`` and
-``gcr_fast`` (8.474 ns).
+``gcr_fast`` (8.474 ns). On release 1.1 the sign-off's ``lock``, ``design``
+and ``bench`` pass with the twelve runs (15 s for the bench), and its
+coverage reads 98.22% of lines and 97.30% of branches, as before the run
+was added.
 
 The draws ran one at a time with ``signoff run signoff/NAME.toml --only
 mutants -j 6`` on the sources of ``a6e0cc4``:
@@ -93,4 +96,4 @@ What is left
   outputs and 4,917 host reads equal), and with the pacing scaled
   (``make gcr_fast-model-pacing``) the model accepts ``reset_release`` and
   refuses the other eleven runs, so that listed run still fails.
-* Coverage was not run again on any level.
+* Coverage was not run again on the levels whose bench lists did not change.

@@ -130,7 +130,7 @@ eq-probe-06,40,equivalence,,,,,,,,,"the third of the three copies: equivalent in
 eq-probe-07,40,equivalence,,,,,,,,,"the same job, budget 3,600 s, 4 threads, two copies side by side (with eq-probe-08): equivalent in 2,348 s, 16.1 GB"
 eq-probe-08,40,equivalence,,,,,,,,,"the second of the two copies: equivalent in 2,797 s, 9.5 GB"
 ci-17,40,CI,,,,,,,,,"make ci via .ci/run on a clean clone of 46718a6 with an empty home folder, alone on the machine: 50 passed, 0 failed, 3 open (gcr_lp-floorplan, gcr_fast-floorplan, gcr_fast-model-pacing, listed), 57.4 minutes; the four layout proofs ran one at a time: gcr_lp 353 s, gcr_fast 375 s, revision 2 435 s, release 1.1 448 s"
-mutants-18-bench,40,function,,,,,,,,mutants-18.rst,"reset_release (three video resets with a field-start strobe at the first, second and third clk edge with rst_n high) on a6e0cc4: passes on release 1.1, revision 2, gcr16, gcr_lp and gcr_fast (8.474 ns) and fails on a copy of each with test_mode stuck at 1 in gcr_reset_sync (vout_strobe in clk cycle 17099 where no output is due, FIELD_COUNT 1 against 0); whole benches pass: release 1.1 12 of 12, revision 2, gcr16, gcr_lp and gcr_fast 12 of 12 each"
+mutants-18-bench,40,function,,,,,,,,mutants-18.rst,"reset_release (three video resets with a field-start strobe at the first, second and third clk edge with rst_n high) on a6e0cc4: passes on release 1.1, revision 2, gcr16, gcr_lp and gcr_fast (8.474 ns) and fails on a copy of each with test_mode stuck at 1 in gcr_reset_sync (vout_strobe in clk cycle 17099 where no output is due, FIELD_COUNT 1 against 0); whole benches pass: release 1.1 12 of 12, revision 2, gcr16, gcr_lp and gcr_fast 12 of 12 each; release 1.1's signoff --only lock,design,bench passes and --only coverage reads 98.22% lines, 97.30% branches"
 mutants-18-gcr,40,function,,,,,,,,mutants-18.rst,"signoff run signoff/gcr.toml --only mutants -j 6 with reset_release as the twelfth run: 28 of 30 and 18 of 20 in control logic (104 set aside), survivors 0, 13, 97, 99; mutant 18 caught by reset_release; 407 s"
 mutants-18-rev2,40,function,,,,,,,,mutants-18.rst,"signoff run signoff/gcr_eco.toml --only mutants -j 6, bench list unchanged at the sign-off's limit of twelve runs: 27 of 30 and 18 of 20 (104 set aside), survivors 0, 13, 18, 97, 99; reset_release fails on the draw's own build of mutant 18; 473 s"
 mutants-18-gcr16,16,function,,,,,,,,mutants-18.rst,"signoff run signoff/gcr16.toml --only mutants -j 6, twelve runs: 28 of 30 and 18 of 20 (100 set aside), survivors 0, 17, 97, 99; 17 is the same test_mode mutant, and reset_release fails on the draw's own build of it; 285 s"
