@@ -47,8 +47,7 @@
       "+test=video_reset",
       "+test=host_reset",
       "+test=irq_counters",
-      "+test=restart",
-      "+test=reset_release"
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -121,7 +121,10 @@ Run                 Content                                                     
                     swap, so the next capture sees only the new taps; gives
                     the figures and the activity for power
 ``taps``            a distinct value on every FIR and window tap, loaded by       R3
-                    ``LOAD``, isolated impulses and noise
+                    ``LOAD``, isolated impulses and noise. In the revision 3
+                    folders, ``WIN_DELAY`` written with 0, 1, 2, 993, 1000 and
+                    1023 then reads 3 or 992 after the ``LOAD``, and taps at
+                    every seventh position filter at those delays
 ``short_windows``   windows at delays 3, 4 and 5 in every read slot of both       R2
                     history copies
 ``edges``           echoes at delays 3, 1023 and -64, window placement on every   R1, S5
@@ -129,14 +132,26 @@ Run                 Content                                                     
 ``capture_faults``  ``ENABLE`` cleared in a capture, a field without its          R10
                     reference line, a field start inside a capture, a second
                     reference line, a ``SEQ_PHASE`` write in a capture
-``bfp``             product peaks of exactly 16,384 and of 16,385                 R11
+``bfp``             product peaks of exactly 16,384 and of 16,385. In the         R11
+                    revision 3 folders, the gain pass after them: a spectrum
+                    of zeros (``N`` = 0) and ``SPEC_SHIFT`` 7 with ``N`` and
+                    ``M`` in range are refused; an echo-free chirp with the
+                    spectrum also set in 335 bins without energy keeps
+                    none of them, reads ``MAIN_TAP`` 16 ``N`` and leaves the
+                    taps by zero; a pedestal that makes the forward transform
+                    halve six times with a pre-echo of 0.1, taken out over
+                    two updates; a main path gain of 0.7 with echoes of 0.15
+                    at 829 and 0.06 at 400, where placement covers both
 ``tables``          full loads and read-back of the spectrum, twiddles and tap    R4, R9
                     store, entries past the tap store, half-word and
                     misaligned accesses
 ``video_reset``     ``rst_n`` alone in mid-traffic after an update, a long pulse  R6, R7, R8,
                     with a write in flight, a pulse shorter than one ``hclk``     S2
                     period, accesses inside the reset indicator, indicators
-                    that rise asynchronously
+                    that rise asynchronously; at its end three short resets
+                    released so that a field-start strobe is sampled at the
+                    first, second and third rising ``clk`` edge with ``rst_n``
+                    high, of which only the third is taken
 ``host_reset``      ``hresetn`` alone with a register write and a table write in  R6, R8, S3
                     flight, neighbours of the table word read back, the first
                     transfer after the release
@@ -145,19 +160,10 @@ Run                 Content                                                     
                     saturation count, 106 saturated outputs and then reads at
                     the first eight ``hclk`` edges after two host releases
 ``restart``         two updates, then ``RESTART`` with a new echo: the tap        S1
-                    store cleared and windows placed anew at new delays
-``delay_clamp``     revision 3 folders only: ``WIN_DELAY`` written with 0, 1,
-                    2, 993, 1000 and 1023 reads 3 or 992 after the ``LOAD``,
-                    and taps at every seventh position filter at those delays
-``echo_free``       revision 3 folders only: an echo-free channel with a chirp
-                    reference band-limited to 0.62 of Nyquist, then on a
-                    pedestal that makes the forward transform halve six
-                    times; ``MAIN_TAP`` reads ``16 N``, no response is
-                    refused and the taps stay zero. Then a full-band chirp
-                    with echoes at 829 and -15, where window 0 must cover 829
-``restart_swap``    revision 3 folders only: ``RESTART`` 1 and 60 samples
-                    after a ``LOAD`` and during an update with non-zero FIR
-                    taps; the swap sample alone has the new taps
+                    store cleared and windows placed anew at new delays. In
+                    the revision 3 folders, ``RESTART`` 1 and 60 samples after
+                    a ``LOAD`` and during an update with non-zero FIR taps,
+                    where the swap sample alone has the new taps
 ==================  ============================================================  ==============
 
 Reads after the host release

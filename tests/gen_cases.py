@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from gcr_datapath import (FIR_TAPS, POINTS, RESIDUAL_FRACTION, RESIDUAL_MIN_SHIFT, SIGNS, WINDOW_TAPS,
                           broadband_reference, host_spectrum, host_twiddles, join_word, kept_bin, lane_tap,
-                          residual_product, rhu, signed16, taps_for, transform, windows_for)
+                          residual_product, rhu, signed16, split_word, taps_for, transform, windows_for)
 from gcr_model import (CAP_OFFSET, CTRL, CYCLES_READ, DISCARD_COUNT, EITHER, END, ERROR, EXPONENT,
                        FIELD_COUNT, FIELD_FLAG, FIRST_STROBE, HOST_RESET, HOST_STATUS, ID, IRQ_CHECK,
                        IRQ_ENABLE, IRQ_STATUS, LINE_FLAG, MAIN_TAP, MU, OKAY, OUTPUT_DELAY, READ,
@@ -88,6 +88,7 @@ class Case:
         self.checks = []
         self.length = None
         self.clear_end = CLEAR_FRAMES + 4
+        self.responses = 0
 
     # VIDEO
     def add_field(self, length=FIELD, reference=True, ref_line=True, extra_ref=()):
@@ -402,8 +403,14 @@ def run_taps(lanes):
         case.override(sample, [value])
     generator = random.Random(3)
     case.override(swap + 4500, [generator.randint(-200, 200) for _ in range(300)])
-    case.end(swap + 5600)
     case.log.append("impulses at %s" % ", ".join(str(s) for s, _ in impulses))
+    if mended(case):
+        case.at(swap + 5600)
+        case.table(2, 0, [0] * FIR_TAPS)
+        delay_clamp(case, True)
+        case.end(case.cursor + 200)
+    else:
+        case.end(swap + 5600)
     return case
 
 
@@ -659,8 +666,10 @@ def run_bfp(lanes):
     case.read(REFUSE_COUNT, want=1)
     case.read(UPDATE_COUNT, want=1)
     case.cycles()
-    case.end(case.cursor + 200)
     case.log.append("bin %d holds 16,385, bins 0 and 1 hold 16,384" % halving_bin)
+    if mended(case):
+        gain_pass_parts(case, exact, [halving_bin, 0, 1])
+    case.end(case.cursor + 200)
     return case
 
 
@@ -838,7 +847,9 @@ def run_video_reset(lanes):
     case.read(STATUS, want=0)
     if shared_copy(lanes):
         stale_history(case)
-    case.end(case.cursor + 400)
+    case.at(case.idle() + 20)
+    case.fill_to(case.cursor + 200)
+    reset_releases(case)
     return case
 
 
@@ -1039,10 +1050,13 @@ def run_restart(lanes):
     first, last, swap = case.capture()
     case.stop_after(last)
     after_swap(case, swap, 3)
-    case.end(swap + 1500)
+    if mended(case):
+        case.at(swap + 1500)
+        restart_swaps(case, 3)
+    case.end(max(case.cursor, swap + 1500))
 
     def placed_on_echoes(result):
-        first, second = [r["delays"] for r in result.updates if r["kind"] == "placement"]
+        first, second = [r["delays"] for r in result.updates if r["kind"] == "placement"][:2]
         assert any(d <= 150 < d + WINDOW_TAPS for d in first), first
         assert any(d <= 600 < d + WINDOW_TAPS for d in second), second
     case.checks.append(placed_on_echoes)
@@ -1067,11 +1081,7 @@ def release_on_edge(case, edge):
     return strobe
 
 
-def run_reset_release(lanes):
-    case = Case("reset_release", lanes)
-    case.add_field(reference=False)
-    case.startup()
-
+def reset_releases(case):
     # Three short video resets, released so that a strobe carrying a field start is sampled at the first,
     # second and third rising clk edge with rst_n high. Only the third is taken.
     edges = {}
@@ -1093,28 +1103,38 @@ def run_reset_release(lanes):
         outputs = set(m for m, y in result.outputs)
         for edge, strobe in edges.items():
             if (strobe in outputs) != (edge == 3) or strobe + 1 not in outputs:
-                raise ModelError("reset_release: strobe at edge %d, sample %d, taken %s"
-                                 % (edge, strobe, strobe in outputs))
+                raise ModelError("%s: strobe at edge %d, sample %d, taken %s"
+                                 % (case.name, edge, strobe, strobe in outputs))
     case.checks.append(third_edge_taken)
-    return case
 
 
-# REVISION 3 RUNS
+# REVISION 3 PARTS
+# The faults that revision 3 mends and the cases of its gain pass are parts of the runs that carry the same
+# kind of stimulus, so that every level's bench keeps its twelve runs.
+MENDED_REVISION = 3
 CHIRP_LENGTH = 800
 CHIRP_AMPLITUDE = 45
 CHIRP_BAND = 0.62                 # of the Nyquist frequency
 SPECTRUM_FLOOR = 0.2              # of the rms bin magnitude
-ECHO_FREE_UPDATES = 4
+EMPTY_FLOOR = 0.05                # of the rms bin magnitude, below which the reference has no energy
 PEDESTAL = 200                    # lifts the forward transform's exponent to 6
 PEDESTAL_EDGE = 50
+WEAK_AMPLITUDE = 4                # small enough for a spectrum at a shift below 8
+LOW_SHIFT = 7
 CLAMPED_WRITES = (0, 1023, 1, 1000, 2, 993)
+MAIN_GAIN = -77                   # the main path at 179 / 256, a gain of 0.7
+REFUSED_STATUS = 0x2 | 0x4 | 0x8
 
 
-def chirp_reference(band, envelope=False):
+def mended(case):
+    return case.revision >= MENDED_REVISION
+
+
+def chirp_reference(band, envelope=False, amplitude=CHIRP_AMPLITUDE):
     # linear sweep from 0 to band times the Nyquist frequency, starting 64 samples into the capture
     reference = [0] * POINTS
     for n in range(CHIRP_LENGTH):
-        level = CHIRP_AMPLITUDE
+        level = amplitude
         if envelope:
             level *= 0.5 - 0.5 * math.cos(2 * math.pi * (n + 0.5) / CHIRP_LENGTH)
         reference[64 + n] = int(round(level * math.sin(math.pi * band * n * n / (2 * CHIRP_LENGTH))))
@@ -1129,34 +1149,244 @@ def pedestal_reference():
     return reference
 
 
-def chirp_setup(case, band, envelope=False, mu=None):
-    case.reference = chirp_reference(band, envelope)
-    spectrum, shift = host_spectrum(case.reference, SPECTRUM_FLOOR, "rms")
-    setup_adaptation(case, mu, spectrum, shift)
-    case.log.append("chirp to %.2f of Nyquist%s: %d bins kept, spectrum shift %d"
-                    % (band, " under a raised cosine" if envelope else "", sum(1 for w in spectrum if w), shift))
+def bin_magnitudes(reference):
+    import numpy
+    magnitude = numpy.abs(numpy.fft.fft(numpy.array(reference, dtype=float)))
+    return magnitude, math.sqrt((magnitude ** 2).mean())
+
+
+def spectrum_at_shift(reference, shift):
+    # the interface's spectrum at a shift that the case chooses, not the largest that fits
+    import numpy
+    spectrum = numpy.fft.fft(numpy.array(reference, dtype=float))
+    magnitude, rms = bin_magnitudes(reference)
+    words = [0] * POINTS
+    for k in range(POINTS):
+        if magnitude[k] > SPECTRUM_FLOOR * rms:
+            inverse = 2.0 ** (shift + 1) / spectrum[k]
+            real, imag = int(round(inverse.real)), int(round(inverse.imag))
+            if max(abs(real), abs(imag)) > 32767:
+                raise ValueError("spectrum bin %d does not fit at shift %d" % (k, shift))
+            words[k] = join_word(real, imag)
+    return words
+
+
+def load_spectrum(case, old, new):
+    # only the runs of bins that change, each behind its own TABLE_ADDR write
+    changed = [k for k in range(POINTS) if old[k] != new[k]]
+    case.write(TABLE_SEL, 0)
+    while changed:
+        first = changed[0]
+        last = first
+        while changed and changed[0] <= last + 4:
+            last = changed.pop(0)
+        case.write(TABLE_ADDR, first)
+        for k in range(first, last + 1):
+            case.write(TABLE_DATA, new[k])
+    return list(new)
+
+
+def adapt(case, responses, updates, refusals=0, reference=True):
+    # accepted responses, with ENABLE cleared after the last capture; gives their indices among the responses
+    start_adaptation(case)
+    first, last, swap = case.capture(reference)
+    for response in range(responses):
+        if response == responses - 1:
+            case.stop_after(last)
+        after_swap(case, swap, updates + response + 1)
+        case.read(REFUSE_COUNT, want=refusals)
+        if response < responses - 1:
+            first, last, swap = case.capture(reference)
+    case.responses += responses
+    return list(range(case.responses - responses, case.responses))
+
+
+def start_adaptation(case):
+    # a field start that the video holds already must not fall inside the ENABLE write's window
+    if case.idle() - AFTER_FIELD < case.video_end < case.idle() + AFTER_WRITE:
+        case.at(case.video_end + AFTER_FIELD)
+    enable = case.enable()
+    case.fill_to(enable + AFTER_WRITE)
+
+
+def refused_response(case, refusals, updates, reference=True, note=""):
+    start_adaptation(case)
+    first, last, swap = case.capture(reference)
+    case.stop_after(last)
+    case.at(last + 7600)
+    case.read(MAIN_TAP, mask=0x3FFFF, note=note)
+    case.read(STATUS, want=REFUSED_STATUS, note=note)
+    case.read(REFUSE_COUNT, want=refusals)
+    case.read(UPDATE_COUNT, want=updates)
+    case.responses += 1
+    return case.responses - 1
+
+
+def largest_tap(record):
+    return max(abs(tap) for tap in record["store"])
+
+
+def gain_pass_parts(case, spectrum, bins):
+    # bfp leaves its spectrum with three words, a placement and one refusal
+    case.responses = 2
+    case.write(IRQ_ENABLE, 1)
+    spectrum = empty_spectrum(case, spectrum, 2)
+    spectrum = low_shift(case, spectrum, 3)
+    spectrum = echo_free(case, spectrum, 1, 3)
+    spectrum = strong_reference(case, spectrum, 3, 3)
+    gain_placement(case, spectrum, 5, 3)
+
+
+def empty_spectrum(case, spectrum, refusals):
+    spectrum = load_spectrum(case, spectrum, [0] * POINTS)
+    index = refused_response(case, refusals, 1, note="spectrum of zeros")
+
+    def refused_with_no_bin(result):
+        record = result.updates[index]
+        transform_result = record["result"]
+        if record["kind"] != "refused" or transform_result.kept_bins:
+            raise ModelError("%s: spectrum of zeros gives %s with N = %d"
+                             % (case.name, record["kind"], transform_result.kept_bins))
+        case.log.append("spectrum of zeros: N %d, M %d, refused" % (transform_result.kept_bins,
+                                                                    transform_result.main_tap))
+    case.checks.append(refused_with_no_bin)
     return spectrum
 
 
-def adapt(case, responses, done=0, reference=True):
-    # responses after the done ones, every one accepted, with ENABLE cleared after the last capture
-    enable = case.enable()
-    case.fill_to(enable + AFTER_WRITE)
-    first, last, swap = case.capture(reference)
-    for response in range(done + 1, done + responses + 1):
-        if response == done + responses:
-            case.stop_after(last)
-        after_swap(case, swap, response)
-        case.read(REFUSE_COUNT, want=0)
-        if response < done + responses:
-            first, last, swap = case.capture(reference)
-    return swap
+def low_shift(case, spectrum, refusals):
+    # A weak chirp has a spectrum that fits at a shift of 7, where N and M pass the check, so the shift
+    # alone refuses the response.
+    reference = chirp_reference(CHIRP_BAND, amplitude=WEAK_AMPLITUDE)
+    spectrum = load_spectrum(case, spectrum, spectrum_at_shift(reference, LOW_SHIFT))
+    case.write(SPEC_SHIFT, LOW_SHIFT)
+    case.read(SPEC_SHIFT, want=LOW_SHIFT)
+    index = refused_response(case, refusals, 1, reference, note="SPEC_SHIFT 7")
+
+    def refused_by_shift(result):
+        record = result.updates[index]
+        transform_result = record["result"]
+        count = transform_result.kept_bins
+        main = transform_result.main_tap
+        if record["kind"] != "refused" or not count or not 8 * count <= main <= 24 * count:
+            raise ModelError("%s: SPEC_SHIFT %d gives %s with N = %d, M = %d"
+                             % (case.name, LOW_SHIFT, record["kind"], count, main))
+        case.log.append("SPEC_SHIFT %d, chirp of amplitude %d: N %d, M %d within %d to %d, refused"
+                        % (LOW_SHIFT, WEAK_AMPLITUDE, count, main, 8 * count, 24 * count))
+    case.checks.append(refused_by_shift)
+    return spectrum
 
 
-def run_delay_clamp(lanes):
-    case = Case("delay_clamp", lanes)
-    case.add_field(400)
-    case.startup()
+def echo_free(case, spectrum, updates, refusals):
+    # An echo-free channel through a band-limited chirp, with the spectrum also set in the bins where the
+    # chirp has no energy. Those bins must not be kept, M must read 16 N and the taps must stay by zero.
+    reference = chirp_reference(CHIRP_BAND)
+    words, shift = host_spectrum(reference, SPECTRUM_FLOOR, "rms")
+    loaded = [k for k in range(POINTS) if words[k]]
+    magnitude, rms = bin_magnitudes(reference)
+    levels = sorted(abs(complex(*split_word(words[k]))) for k in loaded)
+    filler = join_word(int(round(levels[len(levels) // 2])), 0)
+    empty = [k for k in range(POINTS) if not words[k] and magnitude[k] < EMPTY_FLOOR * rms]
+    for k in empty:
+        words[k] = filler
+    spectrum = load_spectrum(case, spectrum, words)
+    case.write(SPEC_SHIFT, shift)
+    indices = adapt(case, 2, updates, refusals, reference)
+    case.read_table(2, 0, [None] * case.tap_count)
+
+    def empty_bins_left_out(result):
+        for index in indices:
+            record = result.updates[index]
+            transform_result = record["result"]
+            kept = [k for k in empty if transform_result.kept[k]]
+            main = transform_result.main_tap
+            if (record["kind"] != "update" or kept or transform_result.kept_bins != len(loaded)
+                    or abs(main - 16 * len(loaded)) > 64 or largest_tap(record) > 64):
+                raise ModelError("%s: echo-free %s with %d empty bins kept, N = %d, M = %d, largest tap %d"
+                                 % (case.name, record["kind"], len(kept), transform_result.kept_bins, main,
+                                    largest_tap(record)))
+            case.log.append("echo-free chirp, %d bins loaded and %d with no energy: N %d, M %d (16 N = %d), "
+                            "largest tap %d" % (len(loaded), len(empty), transform_result.kept_bins, main,
+                                                16 * len(loaded), largest_tap(record)))
+    case.checks.append(empty_bins_left_out)
+    return spectrum
+
+
+def strong_reference(case, spectrum, updates, refusals):
+    # The chirp on a pedestal halves six times in the forward transform. A pre-echo must still show in the
+    # residual and be taken out over two updates at MU 0.
+    reference = pedestal_reference()
+    words, shift = host_spectrum(reference, SPECTRUM_FLOOR, "rms")
+    spectrum = load_spectrum(case, spectrum, words)
+    case.write(SPEC_SHIFT, shift)
+    case.write(MU, 0)
+    delay = -20
+    case.channel(case.cursor, {delay: 26})
+    indices = adapt(case, 2, updates, refusals, reference)
+    case.read_table(2, 0, [None] * case.tap_count)
+
+    def echo_taken_out(result):
+        index = POINTS + delay
+        tap = FIR_TAPS + delay
+        seen = []
+        for number, response in enumerate(indices, 1):
+            record = result.updates[response]
+            transform_result = record["result"]
+            seen.append(transform_result.value(index))
+            case.log.append("pedestal, echo 0.10 at %d: E_F %d, N %d, M %d, v[%d] %.1f, FIR tap %d %d after "
+                            "update %d, largest tap %d"
+                            % (delay, transform_result.exponent_forward, transform_result.kept_bins,
+                               transform_result.main_tap, delay, seen[-1], tap, record["store"][tap], number,
+                               largest_tap(record)))
+            if record["kind"] != "update" or transform_result.exponent_forward < 2:
+                raise ModelError("%s: pedestal response %s with E_F %d"
+                                 % (case.name, record["kind"], transform_result.exponent_forward))
+        if not seen[0] > 0 or abs(seen[1]) > 0.6 * seen[0]:
+            raise ModelError("%s: the pre-echo's residual goes from %.1f to %.1f" % (case.name, seen[0], seen[1]))
+    case.checks.append(echo_taken_out)
+    return spectrum
+
+
+def gain_placement(case, spectrum, updates, refusals):
+    # A full-band chirp under a raised cosine drops bins at both band edges, so the main path's response has
+    # side lobes by delay 0. At a gain of 0.7 they would stay in a residual that took out a unit gain, and
+    # placement must cover the echoes at 400 and 829 rather than those lobes.
+    reference = chirp_reference(1.0, envelope=True)
+    words, shift = host_spectrum(reference, SPECTRUM_FLOOR, "rms")
+    load_spectrum(case, spectrum, words)
+    case.write(SPEC_SHIFT, shift)
+
+    # RESTART clears the lanes within a window of samples, so the video is quiet around it
+    quiet_start = case.idle() + 50
+    restart = quiet_start + 1300
+    case.quiet(quiet_start, restart + 250)
+    case.at(restart)
+    case.write(CTRL, 2, timed=True, note="RESTART")
+    case.channel(restart, {0: MAIN_GAIN, 400: 15, 829: 38})
+    case.at(case.clear_end)
+    indices = adapt(case, 2, updates, refusals, reference)
+
+    def windows_on_echoes(result):
+        placement, update = [result.updates[index] for index in indices]
+        delays = placement["delays"]
+        gain = (256 + MAIN_GAIN) / 256.0
+        for record in (placement, update):
+            transform_result = record["result"]
+            count = transform_result.kept_bins
+            case.log.append("gain %.3f, echoes at 400 and 829: %s, N %d, M %d (%.3f of 16 N)%s"
+                            % (gain, record["kind"], count, transform_result.main_tap,
+                               transform_result.main_tap / (16.0 * count),
+                               ", starts %s" % delays if record is placement else ""))
+        covered = [echo for echo in (400, 829) if any(d <= echo < d + WINDOW_TAPS for d in delays)]
+        main = update["result"].main_tap
+        count = update["result"].kept_bins
+        if placement["kind"] != "placement" or update["kind"] != "update" or covered != [400, 829] \
+                or abs(main - gain * 16 * count) > 0.02 * 16 * count:
+            raise ModelError("%s: gain %.3f placed at %s, M %d against %.0f" % (case.name, gain, delays, main,
+                                                                                gain * 16 * count))
+    case.checks.append(windows_on_echoes)
+
+
+def delay_clamp(case, loaded=False):
     windows = case.windows
     generator = random.Random(23)
 
@@ -1167,7 +1397,6 @@ def run_delay_clamp(lanes):
         signs = [1 if (w + j // 7) % 2 == 0 else -1 for j in range(WINDOW_TAPS)]
         taps.append([signs[j] * level if j % 7 == 0 else 0 for j in range(WINDOW_TAPS)])
     in_force = [3 + 32 * w for w in range(windows)]
-    case.at(200)
     for phase in range(3):
         written = [CLAMPED_WRITES[(w + 2 * phase) % len(CLAMPED_WRITES)] for w in range(windows)]
         clamped = [min(max(value, 3), 992) for value in written]
@@ -1177,7 +1406,7 @@ def run_delay_clamp(lanes):
             case.write(WIN_DELAY + 4 * w, written[w])
         for w in range(windows):
             case.read(WIN_DELAY + 4 * w, want=in_force[w])
-        if phase:
+        if phase or loaded:
             for w in range(windows):
                 case.table(2, FIR_TAPS + WINDOW_TAPS * w, [0] * WINDOW_TAPS)
         load = case.write(CTRL, 4, timed=True, note="LOAD zero taps")
@@ -1202,76 +1431,6 @@ def run_delay_clamp(lanes):
             case.override(swap + offset, [value])
         case.at(swap + 1300)
         case.log.append("written %s, in force %s from %d" % (written, clamped, swap))
-    case.end(case.cursor + 200)
-    return case
-
-
-def run_echo_free(lanes, responses=ECHO_FREE_UPDATES + 1, mu=None, band=CHIRP_BAND, envelope=False, more=True):
-    case = Case("echo_free", lanes)
-    spectrum = chirp_setup(case, band, envelope, mu)
-    adapt(case, responses)
-    case.read_table(2, 0, [None] * case.tap_count)
-    kept = [sum(1 for word in spectrum if word)] * responses
-    if more:
-        kept += pedestal_updates(case, responses)
-        placement = echo_placement(case, responses + 2)
-    case.end(case.cursor + 200)
-
-    # The residual of an echo-free channel is rounding alone, so every response is accepted, the main tap
-    # stays by 16 N and the taps stay by zero.
-    def residual_only(result):
-        records = result.updates[:len(kept)]
-        for record, bins in zip(records, kept):
-            main = record["result"].main_tap_register
-            if record["kind"] == "refused" or abs(main - 16 * bins) > 64:
-                raise ModelError("echo_free: %s at %d with main tap %d against 16 N = %d"
-                                 % (record["kind"], record["frame"], main, 16 * bins))
-        if more and records[-1]["result"].exponent_forward < 5:
-            raise ModelError("echo_free: the pedestal's forward transform halves only %d times"
-                             % records[-1]["result"].exponent_forward)
-        largest = max(abs(tap) for tap in records[-1].get("store", [0]))
-        if len(records) != len(kept) or largest > 64:
-            raise ModelError("echo_free: %d responses, a tap reaches %d" % (len(records), largest))
-        if more:
-            placement(result)
-    case.checks.append(residual_only)
-    return case
-
-
-def pedestal_updates(case, done):
-    # The same chirp on a pedestal makes the forward transform halve six times, so the echo-free product
-    # is a quarter of a product step and its removal must come before the rounding.
-    signal = pedestal_reference()
-    spectrum, shift = host_spectrum(signal, SPECTRUM_FLOOR, "rms")
-    case.table(0, 0, spectrum)
-    case.write(SPEC_SHIFT, shift)
-    adapt(case, 2, done, signal)
-    case.read_table(2, 0, [None] * case.tap_count)
-    kept = sum(1 for word in spectrum if word)
-    case.log.append("chirp on a pedestal of %d: %d bins kept, spectrum shift %d" % (PEDESTAL, kept, shift))
-    return [kept] * 2
-
-
-def echo_placement(case, done):
-    # A full-band chirp under a raised cosine drops bins at both band edges, so the main path's own
-    # response has side lobes by delay 0. After a RESTART the first window must go to the post-echo at 829.
-    signal = chirp_reference(1.0, envelope=True)
-    spectrum, shift = host_spectrum(signal, SPECTRUM_FLOOR, "rms")
-    case.table(0, 0, spectrum)
-    case.write(SPEC_SHIFT, shift)
-    case.write(CTRL, 2, timed=True, note="RESTART")
-    case.channel(case.cursor, {829: 38, -15: 36})
-    case.at(case.clear_end)
-    adapt(case, 2, done, signal)
-    case.read_table(2, 0, [None] * case.tap_count)
-    case.log.append("chirp to 1.00 of Nyquist under a raised cosine with echoes at 829 and -15: %d bins kept, "
-                    "spectrum shift %d" % (sum(1 for word in spectrum if word), shift))
-
-    def window_on_echo(result):
-        delays = [record["delays"] for record in result.updates if record["kind"] == "placement"][-1]
-        if not delays[0] <= 829 < delays[0] + WINDOW_TAPS:
-            raise ModelError("echo_free: window 0 at %d does not cover the echo at 829 (%s)" % (delays[0], delays))
-    return window_on_echo
 
 
 def output_with_taps(samples, m, store, delays, old_delays, swap):
@@ -1298,10 +1457,7 @@ def swap_then_zero(samples, outputs, swap, store, delays, old_delays, name):
                              % (name, m, outputs[m], samples[m]))
 
 
-def run_restart_swap(lanes):
-    case = Case("restart_swap", lanes)
-    case.channel(0, {-20: -26, 150: 51})
-    setup_adaptation(case, mu=0)
+def restart_swaps(case, updates):
     windows = case.windows
     generator = random.Random(31)
 
@@ -1313,7 +1469,6 @@ def run_restart_swap(lanes):
         store[FIR_TAPS + WINDOW_TAPS * w + 2 * w] = 2000 if w % 2 == 0 else -2000
     delays = [40 + 110 * w for w in range(windows)]
     loads = []
-    in_force = [3 + 32 * w for w in range(windows)]
     for lead in (1, 60):
         for w in range(windows):
             case.write(WIN_DELAY + 4 * w, delays[w])
@@ -1330,8 +1485,7 @@ def run_restart_swap(lanes):
         for w in range(8):
             case.read(WIN_DELAY + 4 * w, want=delays[w] if w < windows else 0)
         case.read_table(2, 0, [0] * case.tap_count)
-        loads.append((swap, list(in_force)))
-        in_force = list(delays)
+        loads.append(swap)
         case.at(swap + 700)
         case.log.append("LOAD at %d, RESTART at %d, swap at %d" % (load, restart, swap))
 
@@ -1339,7 +1493,7 @@ def run_restart_swap(lanes):
     enable = case.enable()
     case.fill_to(enable + AFTER_WRITE)
     first, last, swap = case.capture()
-    after_swap(case, swap, 1)
+    after_swap(case, swap, updates + 1)
     first, last, update_swap = case.capture()
     case.at(last + 200)
     case.write(CTRL, 2, timed=True, note="RESTART while the update runs")
@@ -1352,28 +1506,32 @@ def run_restart_swap(lanes):
     case.irq(0)
     case.at(max(case.idle(), case.clear_end))
     case.cycles()
-    case.read(UPDATE_COUNT, want=2)
+    case.read(UPDATE_COUNT, want=updates + 2)
     case.read(STATUS, want=0)
     case.read(REFUSE_COUNT, want=0)
     for w in range(8):
         case.read(WIN_DELAY + 4 * w)
     case.read_table(2, 0, [0] * case.tap_count)
-    case.end(update_swap + 1200)
+    case.at(update_swap + 1200)
     case.log.append("RESTART at %d, update swap at %d" % (last + 200, update_swap))
 
     def one_tap_set(result):
         video = case.render()
         samples = [signed16(word << 6) >> 6 for word in video]
         outputs = dict(result.outputs)
-        for swap, old_delays in loads:
+
+        # the first LOAD swaps against the delays of the last placement, the second against its own
+        placed = [record for record in result.updates if record["kind"] == "placement" and record["frame"] < loads[0]]
+        old_delays = placed[-1]["delays"]
+        for swap in loads:
             swap_then_zero(samples, outputs, swap, store, delays, old_delays, "restart_swap LOAD")
+            old_delays = delays
         update = [record for record in result.updates if record["kind"] == "update"][-1]
-        placed = update["delays_in_force"]
+        in_force = update["delays_in_force"]
         if not any(update["store"][:FIR_TAPS]):
-            raise ModelError("restart_swap: the update leaves every FIR tap at zero")
-        swap_then_zero(samples, outputs, update_swap, update["store"], placed, placed, "restart_swap update")
+            raise ModelError("%s: the update leaves every FIR tap at zero" % case.name)
+        swap_then_zero(samples, outputs, update_swap, update["store"], in_force, in_force, "restart_swap update")
     case.checks.append(one_tap_set)
-    return case
 
 
 RUNS = {
@@ -1388,14 +1546,7 @@ RUNS = {
     "host_reset": run_host_reset,
     "irq_counters": run_irq_counters,
     "restart": run_restart,
-    "reset_release": run_reset_release,
-    "delay_clamp": run_delay_clamp,
-    "echo_free": run_echo_free,
-    "restart_swap": run_restart_swap,
 }
-
-# Runs of the faults that revision 3 mends go into its own case folders only.
-FIRST_REVISION = {"delay_clamp": 3, "echo_free": 3, "restart_swap": 3}
 
 
 # REPORT
@@ -1500,7 +1651,7 @@ def main():
     arguments = parser.parse_args()
     Case.revision = arguments.revision
     if not arguments.runs:
-        arguments.runs = [name for name in RUNS if FIRST_REVISION.get(name, 1) <= arguments.revision]
+        arguments.runs = list(RUNS)
     total = 0
     began = time.time()
     print("reference: %d samples, spectrum shift %d" % (sum(1 for v in REFERENCE if v), SHIFT))
