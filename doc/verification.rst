@@ -598,29 +598,35 @@ mutant the video domain leaves reset on the rising edge of ``rst_n`` itself
 and takes the strobe sampled at the first rising ``clk`` edge with ``rst_n``
 high, where the interface takes the one at the third (Payette-GCR interface,
 Resets). The sign-off names the mutant by the first lane that the reset net
-reaches (``u_filter.g_window[0].g_quarter[0].u_lane.reset_n``). No run placed
-a strobe on those edges until ``reset_release``. It releases three short
+reaches (``u_filter.g_window[0].g_quarter[0].u_lane.reset_n``). The end of
+``video_reset`` places a strobe on those edges. It releases three short
 video resets so that a strobe with a field start is sampled at the first,
 second and third edge in turn, and only the third may be taken: no output
 comes for the first two strobes, and ``FIELD_COUNT`` reads 0 after the first
 two releases and 1 after the third. The generator checks that the model's
-outputs follow that rule. On the mutant the run fails at the first
-release, and again at the second (at 311,247 and 312,373 ns)::
+outputs follow that rule. On the mutant the run fails at the first of
+these releases::
 
-  ERROR at 158346.000 ns: vout_strobe high in clk cycle 17099, where no output is due
-  ERROR at 159473.101 ns: host.hex entry 8 (op 02 at 010): read 00000001, expected 00000000 under mask ffffffff
+  ERROR at 3824417.040 ns: vout_strobe high in clk cycle 413003, where no output is due
+  ERROR at 3825533.101 ns: host.hex entry 2968 (op 02 at 010): read 00000001, expected 00000000 under mask ffffffff
 
-With ``reset_release`` as its twelfth run, the draw on release 1.1
-(mutants-18-gcr) killed 28 of 30 over all modules and 18 of 20 in control
-logic, with survivors 0, 13, 97 and 99. The bench lists of revision 2,
-``gcr16``, ``gcr_lp`` and ``gcr_fast`` already hold twelve runs, the
-sign-off's limit, so the run is not in them, and the mutant survives their
-draws (mutants-18-rev2, mutants-18-gcr_lp, mutants-18-gcr_fast, and
-mutants-18-gcr16, where it is number 17). On each of those levels
-``reset_release`` fails in the same way, at the same cycles, both on a copy
-of the RTL with the mutant and on the sign-off's own mutant build of that
-draw (``gcr_fast`` at 8.474 ns, from 145,008 ns), and it passes on every
-level's own RTL.
+The releases sit in ``video_reset`` because the sign-off's bench takes at
+most twelve runs and the levels' lists were full. The draws on commit
+``44e5ad6`` catch mutant 18 (17 in ``gcr16``) by ``video_reset`` on every
+level:
+
+============  =========  =========  ================================
+Level         All        Control    Survivors
+============  =========  =========  ================================
+release 1.1   28 of 30   18 of 20   0, 13, 97, 99
+revision 2    28 of 30   18 of 20   0, 13, 97, 99
+``gcr16``     29 of 30   18 of 20   0, 97, 99
+``gcr_lp``    28 of 30   16 of 20   0, 13, 93, 98, 100, 102
+``gcr_fast``  28 of 30   16 of 20   0, 13, 93, 98, 100, 102
+============  =========  =========  ================================
+
+The figures are from mutants-19-gcr, -rev2, -gcr16, -gcr_lp and -gcr_fast
+(``signoff run signoff/NAME.toml --only mutants -j 6``).
 
 Revision 2
 ----------
@@ -900,9 +906,6 @@ the five survivors of gcr16-signoff-06 we found no test:
       only in a read within a few ``hclk`` cycles of ``hresetn``, which
       the specification left open. Killed since the interface gives those
       reads (Reads after the host release)
-17    ``test_mode`` stuck at 1 in the reset synchronizer, mutant 18 of
-      the other levels: ``reset_release`` fails on it, but the bench
-      already lists twelve runs (Coverage and mutants)
 97    the sweep's ``index < TAPS`` bound stuck at 1: it only adds
       accesses to tap store rows 128 to 130, which no host access reaches
 99    the update pipeline's clock enable stuck on: every register behind
@@ -988,9 +991,10 @@ gcr_lp-mutants-02  e134487     22       27 of 30       16 of 20      0, 13, 18, 
 gcr_lp-mutants-03  11c2210     22       27 of 30       16 of 20      0, 13, 18, 93, 98, 100, 102
 =================  ==========  =======  =============  ============  ==================================
 
-gcr_lp-mutants-03 read 98.48% of lines and 97.61% of branches. Survivors 0,
-13, 18, 98 and 100 are revision 2's kinds, and ``signoff/pending`` gives
-each with its reason. Two are new:
+gcr_lp-mutants-03 read 98.48% of lines and 97.61% of branches. Survivor 18
+is caught since ``video_reset`` ends with the reset release (mutants-19-gcr_lp,
+above). Survivors 0, 13, 98 and 100 are revision 2's kinds, and
+``signoff/pending`` gives each with its reason. Two are new:
 
 ====  ==================================================================
 #     Mutant and why no test sees it
@@ -1051,7 +1055,7 @@ that starts late, and none did at 8.474 ns, but that covers the bench's one
 ``hclk`` phase, so the item stays listed as ``gcr_fast-model-pacing``.
 
 The sign-off's mutant draw on ``gcr_fast`` is ``gcr_lp``'s draw on the same
-RTL, with the same seven survivors (listed as ``gcr_fast-mutant-survivors``).
+RTL, with the same six survivors (listed as ``gcr_fast-mutant-survivors``).
 
 Reset root check
 ----------------

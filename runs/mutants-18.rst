@@ -97,3 +97,30 @@ What is left
   (``make gcr_fast-model-pacing``) the model accepts ``reset_release`` and
   refuses the other eleven runs, so that listed run still fails.
 * Coverage was not run again on the levels whose bench lists did not change.
+
+The run folded into ``video_reset``
+-----------------------------------
+
+Because the bench lists were full, the stimulus of ``reset_release`` was
+moved to the end of ``video_reset`` in every case folder (commit
+``44e5ad6``), with every earlier action and check of that run kept, and the
+separate run was taken out of release 1.1's list, which holds eleven runs
+again. The draws ran again on ``44e5ad6``, one at a time, with the same
+command:
+
+============  =========================  ==========================  ======
+Level         Draw                       Survivors                   Time
+============  =========================  ==========================  ======
+release 1.1   28/30, 18/20 (mutants-19)  0, 13, 97, 99               357 s
+revision 2    28/30, 18/20 (mutants-19)  0, 13, 97, 99               401 s
+``gcr16``     29/30, 18/20 (mutants-19)  0, 97, 99                   275 s
+``gcr_lp``    28/30, 16/20 (mutants-19)  0, 13, 93, 98, 100, 102     417 s
+``gcr_fast``  28/30, 16/20 (mutants-19)  0, 13, 93, 98, 100, 102     422 s
+============  =========================  ==========================  ======
+
+Mutant 18 (17 in ``gcr16``) is caught on every level, by ``video_reset``::
+
+  18,all,caught,test=video_reset,"rtl/gcr_reset_sync.sv:21: u_host.test_mode stuck at 1 ..."
+
+Coverage was not run again in these draws. The whole sign-off of each level
+runs the longer ``video_reset`` in its bench, coverage and gate items.

@@ -136,3 +136,8 @@ mutants-18-rev2,40,function,,,,,,,,mutants-18.rst,"signoff run signoff/gcr_eco.t
 mutants-18-gcr16,16,function,,,,,,,,mutants-18.rst,"signoff run signoff/gcr16.toml --only mutants -j 6, twelve runs: 28 of 30 and 18 of 20 (100 set aside), survivors 0, 17, 97, 99; 17 is the same test_mode mutant, and reset_release fails on the draw's own build of it; 285 s"
 mutants-18-gcr_lp,40,function,,,,,,,,mutants-18.rst,"signoff run signoff/gcr_lp.toml --only mutants -j 6, twelve runs: 27 of 30 and 16 of 20 (107 set aside), survivors 0, 13, 18, 93, 98, 100, 102; reset_release fails on the draw's own build of mutant 18; 545 s"
 mutants-18-gcr_fast,40,function,,,,,,,,mutants-18.rst,"signoff run signoff/gcr_fast.toml --only mutants -j 6, twelve runs: 27 of 30 and 16 of 20 (107 set aside), survivors 0, 13, 18, 93, 98, 100, 102; reset_release fails on the draw's own build of mutant 18 at 8.474 ns; 473 s"
+mutants-19-gcr,40,function,,,,,,,,mutants-18.rst,"signoff run signoff/gcr.toml --only mutants -j 6 on 44e5ad6, reset_release folded into video_reset: 28 of 30 and 18 of 20, survivors 0, 13, 97, 99; 357 s; the test_mode mutant caught by video_reset"
+mutants-19-rev2,40,function,,,,,,,,mutants-18.rst,"signoff run signoff/gcr_eco.toml --only mutants -j 6 on 44e5ad6, reset_release folded into video_reset: 28 of 30 and 18 of 20, survivors 0, 13, 97, 99; 401 s; the test_mode mutant caught by video_reset"
+mutants-19-gcr16,16,function,,,,,,,,mutants-18.rst,"signoff run signoff/gcr16.toml --only mutants -j 6 on 44e5ad6, reset_release folded into video_reset: 29 of 30 and 18 of 20, survivors 0, 97, 99 (17 caught); 275 s; the test_mode mutant caught by video_reset"
+mutants-19-gcr_lp,40,function,,,,,,,,mutants-18.rst,"signoff run signoff/gcr_lp.toml --only mutants -j 6 on 44e5ad6, reset_release folded into video_reset: 28 of 30 and 16 of 20, survivors 0, 13, 93, 98, 100, 102; 417 s; the test_mode mutant caught by video_reset"
+mutants-19-gcr_fast,40,function,,,,,,,,mutants-18.rst,"signoff run signoff/gcr_fast.toml --only mutants -j 6 on 44e5ad6, reset_release folded into video_reset: 28 of 30 and 16 of 20, survivors 0, 13, 93, 98, 100, 102; 422 s; the test_mode mutant caught by video_reset"

@@ -216,11 +216,9 @@ Its routed layout is pictured in [doc/images/gcr16_layout.png](doc/images/gcr16_
   lane flops, and is not padded. It places at 64.04%, and every other
   floorplan item passes.
 * `gcr_lp-mutant-93`, `gcr_lp-mutant-102` and `gcr_lp-mutant-survivors`:
-  the survivors of `gcr_lp`'s draw, which passes its bars (27 of 30, 16 of
+  the survivors of `gcr_lp`'s draw, which passes its bars (28 of 30, 16 of
   20). 93 is an equivalent enable mutant, and 102 a lost reset of
-  `refuse_count` that only a testbench change could show. 18, `test_mode`
-  stuck at 1 in the reset synchronizer, fails the `reset_release` run, but
-  the bench already lists the sign-off's limit of twelve runs.
+  `refuse_count` that only a testbench change could show.
 * `gcr_fast-check-views`: `gcr_fast`'s slow model misses the same check on
   `haddr[1]` by 14 ps, with the same cause. The fast model passes.
 * `gcr_fast-floorplan`: 59.69% utilization at the floorplan, for
@@ -233,8 +231,8 @@ Its routed layout is pictured in [doc/images/gcr16_layout.png](doc/images/gcr16_
   The testbench stops any timed action that starts late, and none did at
   8.474 ns, which covers the bench's one `hclk` phase.
 * `gcr_fast-mutant-survivors`: `gcr_fast`'s draw is `gcr_lp`'s on the same
-  RTL, with the same seven survivors for the same reasons
-  (mutants-18-gcr_fast).
+  RTL, with the same six survivors for the same reasons
+  (mutants-19-gcr_fast).
 * `rev2-report-spares`: after revision 2, the host strip's north-east rows
   near (755, 1763) um lie 283 to 308 um from a free spare of six types,
   over the 250 um reach; a further change there takes its spares from
@@ -359,7 +357,7 @@ levels. Release
 | Scan | full scan, 16 chains | 20,479 flops shift clean, 114 of them spares | 9,719 flops shift clean, `hclk` flops on chain 15 | 19,023 flops shift clean, `hclk` flops on chain 15 | 19,028 flops shift clean, `hclk` flops on chain 15 |
 | Power at the workload | (reported) | 67.96 mW, whole run (phases under Power) | 32.19 mW, whole run | 64.08 mW adapted (locked: at most 67.0 mW); 51.36 mW whole run | 70.20 mW adapted at 118 MHz (locked: at most 73.0 mW); 56.18 mW whole run |
 | Coverage | 90% of lines and of branches | 98.22% / 98.36% lines, 97.30% / 97.47% branches | 98.36% lines, 97.47% branches | 98.48% lines, 97.61% branches | 98.28% lines, 97.45% branches |
-| Mutants caught | 85% of all, 70% in control logic | 28 of 30 and 18 of 20 / 27 of 30 and 18 of 20 (mutants-18-gcr, mutants-18-rev2) | 28 of 30 and 18 of 20 (mutants-18-gcr16) | 27 of 30 and 16 of 20 (mutants-18-gcr_lp) | 27 of 30 and 16 of 20 (mutants-18-gcr_fast) |
+| Mutants caught | 85% of all, 70% in control logic | 28 of 30 and 18 of 20 on both (mutants-19-gcr, mutants-19-rev2) | 29 of 30 and 18 of 20 (mutants-19-gcr16) | 28 of 30 and 16 of 20 (mutants-19-gcr_lp) | 28 of 30 and 16 of 20 (mutants-19-gcr_fast) |
 
 Where release 1.1 and revision 2 differ, the figure is given as 1.1 / 1.2.
 The revision 2 register and `irq_update` meet hold at the fast corner
