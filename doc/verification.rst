@@ -1034,8 +1034,8 @@ Run                                           Result                       Time
 ``make gcr_fast-bench`` (8.474 ns)            12 of 12 pass                83 s
 ``make gcr_fast-bench BENCH_PERIOD=9.259``    12 of 12 pass                97 s
 ``reset_irq`` at 8.474 ns without the patch   fails as above               5 s
-``make gcr_fast-model``                       11 runs, 512,071 outputs     9 s
-                                              and 4,905 host reads equal
+``make gcr_fast-model``                       11 runs, 516,619 outputs     9 s
+                                              and 4,914 host reads equal
 ``make gcr_fast-model-fault``                 a changed output and a       6 s
                                               changed read both stop it
 ``make gcr_fast-model-pacing``                refused in all 11 runs       --
@@ -1043,8 +1043,8 @@ Run                                           Result                       Time
 ============================================  ===========================  ======
 
 ``make gcr_fast-model`` runs the model at 20/8.48 ``clk`` cycles per ``hclk``
-cycle on the locked cases (``tests/cases`` with ``tests/cases_rev2``'s host
-files) and compares its outputs and reads with the locked expected files.
+cycle on the committed cases (``tests/cases`` with ``tests/cases_rev2``'s host
+files) and compares its outputs and reads with the committed expected files.
 Every bound of the model that holds ``hclk`` time grows with the ratio. The
 check keeps the host pacing that the cases were scheduled with at 9.259 ns,
 since a timed action of the bench starts at its sample's strobe whatever the

@@ -224,9 +224,9 @@ Its routed layout is pictured in [doc/images/gcr16_layout.png](doc/images/gcr16_
 * `gcr_fast-floorplan`: 59.69% utilization at the floorplan, for
   `gcr_lp`'s reason. It places at 64.41%.
 * `gcr_fast-model-pacing`: the model at the 8.48 ns bench ratio gives the
-  locked outputs and reads only with the host pacing that the cases were
+  committed outputs and reads only with the host pacing that the cases were
   scheduled with at 9.259 ns (`make gcr_fast-model`). With the pacing
-  scaled as well it refuses every run, because the locked schedule leaves a
+  scaled as well it refuses every run, because the cases' schedule leaves a
   crossing and its idle cycle 16.96 `hclk` cycles against its bound of 18.
   The testbench stops any timed action that starts late, and none did at
   8.474 ns, which covers the bench's one `hclk` phase.
@@ -513,7 +513,7 @@ The project needs the installed tools listed in [tools/README.rst](tools/README.
 | `make gcr_fast-layout gcr_fast-views` | `gcr_fast`'s final database and hand-off views with the cell name `gcr` (`make gcr_fast-update-views` copies them into `views/gcr_fast/`) |
 | `make gcr_fast-checks` | the own checks on `gcr_fast`'s layout: floorplan and chains, stage slack placed and routed, insertion, utilization, views, spares and their fault check, reset tree and reset root, pins, scan shift, four-state |
 | `make gcr_fast-bench` | `gcr_fast`'s twelve testbench runs at 8.474 ns (`BENCH_PERIOD=9.259`: at the released period) |
-| `make gcr_fast-model` | the model at the 8.48 ns bench ratio on the locked cases against the locked outputs and reads (`make gcr_fast-model-fault`: a changed output and read, which it must stop; `make gcr_fast-model-pacing`: with the pacing scaled too, a listed miss) |
+| `make gcr_fast-model` | the model at the 8.48 ns bench ratio on the committed cases against their outputs and reads (`make gcr_fast-model-fault`: a changed output and read, which it must stop; `make gcr_fast-model-pacing`: with the pacing scaled too, a listed miss) |
 | `make gcr_fast-path-groups gcr_fast-sram-reads CHECK_DB=...` | the worst slack of each path group, and every SRAM read wire with each SRAM's clock lead and input setup and hold, on a database of `gcr_fast` (`GROUP_CORNER=fast` for the fast corner) |
 | `make gcr_fast-measure MEASURES="place slew"` | `gcr_fast` laid out with only the read measures named (`none` for `gcr_lp`'s settings), in a folder of its own |
 | `make check-gcr_fast-def` | `gcr_fast`'s final DEF against the digest in `gcr_fast/release-1.5.sha256` (`make check-gcr_fast-def-fault`: a changed copy, which it must stop) |
