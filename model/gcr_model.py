@@ -59,15 +59,17 @@ TRANSFORM_CYCLES = LOAD_PASS_CYCLES + 23 * BUTTERFLY_PASS_CYCLES + 2
 SWEEP_START_CYCLES = 1 + TRANSFORM_CYCLES + 7
 PLACE_PASS_CYCLES = 520
 TAP_WRITE_LATENCY = 7
+GAIN_PASS_CYCLES = 37            # from revision 3, the last gain sums and the division before the product
 
 
-def update_cycles(lanes, placement):
+def update_cycles(lanes, placement, revision=1):
     taps = taps_for(lanes)
     if placement:
         sweep = (PLACE_PASS_CYCLES + 1) * windows_for(lanes) + taps - 1 + TAP_WRITE_LATENCY
     else:
         sweep = 2 * (taps - 1) + TAP_WRITE_LATENCY
-    return SWEEP_START_CYCLES + sweep
+    gain = GAIN_PASS_CYCLES if residual_product(revision) else 0
+    return SWEEP_START_CYCLES + gain + sweep
 
 
 # Spread of the cycle at which a frame's control events happen, around the
@@ -542,7 +544,7 @@ class VideoDomain:
             self.refused = False
             self.pending_delays[:self.windows] = delays
             self.filter.load_shadow_zero(delays)
-            self.update_cycles = update_cycles(self.lanes, True)
+            self.update_cycles = update_cycles(self.lanes, True, self.revision)
             self.swap_kind = "update"
             record["kind"] = "placement"
             record["delays"] = delays
@@ -560,7 +562,7 @@ class VideoDomain:
             self.refused = False
             update_taps(self.store, result, self.filter.delays, self.mu)
             self.filter.load_shadow(self.store, self.filter.delays)
-            self.update_cycles = update_cycles(self.lanes, False)
+            self.update_cycles = update_cycles(self.lanes, False, self.revision)
             self.swap_kind = "update"
             record["kind"] = "update"
             record["store"] = list(self.store)
@@ -1226,6 +1228,12 @@ def selftest():
     register = result.main_tap_register
     check(outcomes == [False, True, True, False] * 2 + [False, False] and register == 131071,
           "main tap check %s, MAIN_TAP %d at the 18-bit limit" % (outcomes, register), failures)
+
+    # update lengths of the specification's table and closed forms
+    lengths = [update_cycles(40, False), update_cycles(40, True), update_cycles(40, False, 3),
+               update_cycles(40, True, 3), update_cycles(16, False, 3), update_cycles(16, True, 3)]
+    check(lengths == [48971, 52820, 49008, 52857, 48624, 49539],
+          "update and placement cycles %s" % lengths, failures)
 
     # placement on a known response
     response = [0] * POINTS
