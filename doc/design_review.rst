@@ -804,3 +804,102 @@ it.
      - ``make check-power-windows`` in CI, which holds the five
        ``gcr_fast`` windows (adapted from 4,208,937.760 ns) and leaves every
        released window unchanged.
+
+Revision 3
+----------
+
+Revision 3 changes the adaptation (Payette-GCR specification, Transform and
+Tap update), so the change was reviewed before its RTL by a reviewer who had
+only the requirements and the plan, with a bit-level model of the transform,
+capture, filter and solver written from the plan alone. The plan then under
+review took away a fixed echo-free product, ``2^(S + 4 - E_F)``, in every bin
+with ``Q[k] != 0``, and checked ``-8N <= m <= 8N`` on ``m = v[0]``. R9 is the
+fault that started the change, and R10 to R16 are the review's findings on
+that first plan. Runs named below are those of ``tests/cases_rev3`` and
+``tests/cases16_rev3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R9
+     - Through a spectrum with zero bins an echo-free channel gives the main
+       path's band-limited shape, not an impulse. A chirp band-limited to
+       0.62 of Nyquist, at ``MU`` = 4, took ``v[0]`` from 21,616 down to
+       16,500 over 30 updates, with taps of up to 11,986 and an output error
+       of 13.4 LSB rms on a channel with no echo, and a check that then
+       refused every response.
+     - serious
+     - The product takes away what a channel without echo gives, so the
+       response is the residual.
+     - ``bfp``, echo-free part: residual zero, taps at most 2 after two
+       updates, every response accepted.
+   * - R10
+     - With ``Q = 2^(S+1) / G`` and the shift by ``S``, the main path is
+       only ``2^(4 - E_F)`` steps of ``P`` in a bin, so a residual echo
+       under half a step rounds away. A chirp of amplitude 250 (``E_F`` = 2)
+       with echoes 0.15 at 829 and 0.14 at -15 stopped at taps of -1,813
+       and -1,790 against -4,915 and -4,588, with 11.0 LSB rms of error.
+     - serious
+     - The product shifts by ``S - 8``, which keeps eight more fraction bits
+       of the residual, and ``v`` is scaled by ``2^-8``. ``S`` must be 8 or
+       more.
+     - ``bfp``, pedestal part (``E_F`` = 6, pre-echo 0.10 at -20, ``MU`` =
+       0): ``v[-20]`` reads 1,838 and then 136, where the first plan's
+       residual of the same capture was zero.
+   * - R11
+     - A bin with ``Q != 0`` in which the capture has no energy keeps a
+       residual of ``-u`` that no tap can change, so the updates add it up
+       without end (taps of 12,531 after 150 updates, with 88 such bins). A
+       channel with a null does the same through a full-band spectrum.
+     - serious
+     - A bin counts in ``N``, ``A`` and the subtraction only when ``4 a[k]
+       >= 2^(S + 4 - E_F)``, a quarter of the reference's level.
+     - ``bfp``, part with the spectrum also set in 335 bins without energy:
+       ``N`` = 1,351, none of the 335, largest tap 1 and 2 after two
+       updates.
+   * - R12
+     - At a main path gain other than 1 the residual holds ``(gain - 1)``
+       times the echo-free shape, so placement still lands on its side
+       lobes. At gain 0.7, with echoes 0.15 at 829 and 0.06 at 400, the
+       windows went to 816 and 3 on a 16-lane block.
+     - serious
+     - A gain pass measures the mean real product ``b = floor(A / N)`` over
+       the kept bins, and the product takes ``b`` away, so the residual
+       holds no main path at any gain. The check reads the main tap ``M``
+       from ``A``.
+     - ``bfp``, gain part at 16 lanes: placement at 815 and 383, ``M`` 0.699
+       of ``16 N``, update accepted.
+   * - R13
+     - A spectrum of zeros gives ``N`` = 0 and ``m`` = 0, which the first
+       plan accepted, with a swap, a count and an interrupt.
+     - minor
+     - The check refuses ``N`` = 0.
+     - ``bfp``, part with a spectrum of zeros: refused.
+   * - R14
+     - With ``S + 4 < E_F`` the first plan took nothing away, but still
+       checked against ``N``, and accepted a response of rounding noise.
+     - minor
+     - The check refuses ``S`` below 8, and ``S + 4 > E_F`` then holds
+       always.
+     - ``bfp``, part at ``SPEC_SHIFT`` 7: refused by the shift alone.
+   * - R15
+     - The first plan called the product's sum exact without its width.
+       ``u`` reached ``2^35`` at ``S`` = 31.
+     - minor
+     - The plan gives ``a[k]`` as exact in 33 bits, and ``b`` is at most
+       ``2^31``.
+     - every adapting run, bit for bit against the model.
+   * - R16
+     - ``t - floor(v / 2^MU)`` is biased: a residual of -1 moves a tap by
+       +1 at every update, while +1 to +15 move nothing.
+     - minor
+     - Not changed. The update rule is older than this change and outside
+       it. With the residual exactly zero on an echo-free channel, the
+       bias acts only on rounding noise of the residual.
+     - none; listed in the README.

@@ -2,14 +2,17 @@ Payette-GCR interface
 =====================
 
 This is what the block shows at its ports and registers. The function behind
-them is in the Payette-GCR specification. Revision 1 is releases 1.0 and 1.1, and
-revision 2 is release 1.2. Revision 2 differs only in ``ID[7:0]``, in
-``IRQ_ENABLE[1]`` and in the interrupt, and each difference below names its
-revision.
+them is in the Payette-GCR specification. Revision 1 is releases 1.0 and
+1.1, and revision 2 is release 1.2. Revision 2 differs from revision 1 only
+in ``ID[7:0]``, in ``IRQ_ENABLE[1]`` and in the interrupt. Revision 3 mends
+three faults of revision 2 on every level (Payette-GCR specification,
+Revision 3). It differs in ``ID[7:0]``, in ``MAIN_TAP``, in the responses
+that it refuses, in the ``WIN_DELAY`` clamp and in the sample at which a
+clear's zero taps take effect. Each difference below names its revision.
 
 The 16-lane block ``gcr16`` has the same ports, timing at the ports and
-registers as ``gcr``, and behaves as revision 2 wherever the revisions
-differ. It builds fewer windows and taps, which shows in ``ID[15:8]``, in
+registers as ``gcr``, and behaves as revision 2, or as revision 3 in its
+revision 3, wherever the revisions differ. It builds fewer windows and taps, which shows in ``ID[15:8]``, in
 the ``WIN_DELAY`` registers and in the size of the tap store table.
 
 Ports
@@ -84,7 +87,10 @@ Address  Name               Kind  Reset    Fields
 0x000    ``ID``             RO    --       [31:16] 0x4743, [15:8] ``LANES``, [7:0] revision.
                                            It reads 0x4743_28_01 in ``gcr`` revision 1,
                                            0x4743_28_02 in ``gcr`` revision 2 and
-                                           0x4743_10_02 in ``gcr16``
+                                           0x4743_10_02 in ``gcr16``. Revision 3
+                                           reads 0x4743_28_03 in ``gcr``, ``gcr_lp``
+                                           and ``gcr_fast`` and 0x4743_10_03 in
+                                           ``gcr16``
 0x004    ``IRQ_STATUS``     W1C   0        [0] ``UPDATE_DONE``, [1] ``VIDEO_RESET``
 0x008    ``IRQ_ENABLE``     RW    0        [0] ``UPDATE_DONE`` drives ``irq_update``, [1]
                                            ``VIDEO_RESET`` drives it (revision 2 and
@@ -108,14 +114,18 @@ Address  Name               Kind  Reset    Fields
                                            written 1 and read 0
 0x104    ``MU``             RW    4        [3:0] update step is ``2^-MU`` of the response
 0x108    ``CAP_OFFSET``     RW    0        [10:0] capture start after the reference line start
-0x10C    ``SPEC_SHIFT``     RW    15       [4:0] shift ``S`` of the spectrum product
+0x10C    ``SPEC_SHIFT``     RW    15       [4:0] shift ``S`` of the spectrum product, 8 to 31 in
+                                           use (revision 3 refuses a response with ``S``
+                                           below 8)
 0x110    ``SEQ_PHASE``      RW    0        [2:0] sequence index of the current field
 0x114    ``STATUS``         RO    0        [0] ``BUSY``, [1] ``PLACED``, [2] ``FFT_SAT`` (sticky),
                                            [3] ``REFUSED`` (last response), [4] ``CLEARING``
 0x118    ``DISCARD_COUNT``  RO    0        [7:0] discarded captures, wraps
 0x11C    ``REFUSE_COUNT``   RO    0        [7:0] refused responses, wraps
 0x120    ``EXPONENT``       RO    0        [3:0] ``E_F``, [11:8] ``E_I`` of the last transform
-0x124    ``MAIN_TAP``       RO    0        [17:0] ``v[0]`` of the last response, saturated to 18 bits
+0x124    ``MAIN_TAP``       RO    0        [17:0] main tap ``M`` of the last response, saturated to
+                                           18 bits (specification, Transform);
+                                           ``v[0]`` in revisions 1 and 2
 0x128    ``UPDATE_CYCLES``  RO    0        [15:0] ``clk`` cycles of the last update or placement
                                            (specification, Update timing)
 0x140    ``WIN_DELAY[w]``   RW    3+32w    [9:0] delay of window ``w``, at 0x140 + 4w, w = 0 to 7
@@ -128,7 +138,8 @@ revision 2 does with ``IRQ_ENABLE[1]``.
 
 ``WIN_DELAY`` reads the delays in force in the lanes. A write sets the value
 that the next ``LOAD`` uses, and placement overwrites it. A written value
-below 3 is stored as 3 and one above 992 as 992. Windows that ``LANES`` does
+below 3 is stored as 3 and one above 992 as 992. Revisions 1 and 2 store
+the written value, and a ``LOAD`` uses it. Windows that ``LANES`` does
 not build read zero and ignore writes (windows 2 to 7 in ``gcr16``).
 
 ``BUSY`` is set while the solver clears the tap store after a reset or a
@@ -166,8 +177,15 @@ The host loads the twiddles as ``tr = round(16384 cos(2 pi k / 2048))`` and
 signal that one field adds to the capture, 2048 samples, so that the
 eight-field sum is ``8 g``) with transform ``G``, the spectrum is ``Q[k] =
 2^(S+1) / G[k]`` in bins where the reference has energy and zero elsewhere,
-with ``S`` chosen so that every part fits in 16 bits. Then an echo-free
-channel gives ``v[0]`` near 32,768.
+with ``S`` from 8 to 31 chosen so that every part fits in 16 bits. In
+revision 3 the block measures the main path's gain over the bins that the capture shows
+(Payette-GCR specification, Transform) and takes it out of the response,
+so a channel without echo gives a residual near zero and the taps stay
+near zero. ``MAIN_TAP`` then reads about ``16 N`` times the main path's
+gain, where ``N`` is the number of bins kept. A reference with energy in
+1,309 of the 2,048 bins reads about 20,944 at unit gain. In revisions 1
+and 2 the response is the whole channel's through the spectrum, and an
+echo-free channel gives ``v[0]`` near 32,768 times the share of bins kept.
 
 Interrupt
 ---------
@@ -294,7 +312,9 @@ Table write against a transform read            never meet: the table access ans
 Tap read or write against a tap update          never meet: the table access answers ERROR
 Register write against its use                  each value is sampled when used (``CAP_OFFSET``
                                                 at each reference line start, ``SPEC_SHIFT``
-                                                when the product starts, ``MU`` when the tap
+                                                when the last forward stage starts (in
+                                                revisions 1 and 2, when the product
+                                                starts), ``MU`` when the tap
                                                 sweep starts, after the transform and the main
                                                 tap check); a write in that same cycle is used
                                                 next time

@@ -288,18 +288,52 @@ forward stage 0 is the load, and that of inverse stage 10 is the product.
 ``E_F`` and ``E_I`` count the halving stages of each transform. Every
 saturation sets the sticky status bit ``FFT_SAT``.
 
-The product with the inverse reference spectrum ``Q[k]`` (bin ``k`` as the
-host loaded it) is, with ``S = SPEC_SHIFT``,
+The last forward stage also measures the main path. As it writes each
+output ``X[k]``, the transform forms the real part of its product with the
+inverse reference spectrum ``Q[k]`` (bin ``k`` as the host loaded it) before
+any rounding, ``a[k] = Xr*Qr - Xi*Qi``, which is exact in 33 bits. With ``S =
+SPEC_SHIFT``, bin ``k`` is kept when ``Q[k] != 0`` (either part) and ``4 *
+a[k] >= 2^(S + 4 - E_F)``, which is when the capture shows at least a
+quarter of the reference's level there. ``N`` is the number of kept bins (0
+to 2048) and ``A`` the sum of ``a[k]`` over them. After the stage's last
+write the transform forms, one quotient bit a cycle:
 
 .. code-block:: text
 
-   P[k] = ( sat(rhu(Xr*Qr - Xi*Qi, S), 16), sat(rhu(Xr*Qi + Xi*Qr, S), 16) )
+   b = floor(A / N)   (0 when N = 0)
+   M = floor(A * 2^(E_F - S))
+
+``b`` is the product that a channel without echo, at the gain measured over
+the kept bins, gives in every kept bin, and ``M`` is the main tap of the
+whole response in tap units (Q1.15). The product pass takes ``b`` away and
+keeps eight more fraction bits than the spectrum's shift alone:
+
+.. code-block:: text
+
+   P[k] = ( sat(rhu(a[k] - c[k], S - 8), 16), sat(rhu(Xr*Qi + Xi*Qr, S - 8), 16) )
+   c[k] = b for a kept bin, 0 otherwise
+
+For ``S`` below 8 the shift is 0 and the tap solver refuses the response.
 
 The response ``R[n]`` is the real part of the inverse transform's output
-``n`` (natural order). Its value in tap units (Q1.15) is ``v[n] = R[n] *
-2^(E_F + E_I)``. The host chooses the spectrum and ``SPEC_SHIFT`` so that an
-echo-free channel gives ``v[0]`` near 32,768 (the Payette-GCR interface gives the
-rule).
+``n`` (natural order). Its value in tap units is ``v[n] = R[n] * 2^(E_F +
+E_I - 8)``. ``v`` is the residual echo response: the channel's response
+through the spectrum less that of a channel without echo at the measured
+gain. The capture holds eight times the reference ``g``, so with the
+spectrum rule of the Payette-GCR interface (``Q[k] = 2^(S+1) / G[k]``)
+``a[k]`` is ``2^(S + 4 - E_F)`` times the channel's gain in bin ``k``. An
+echo-free channel at unit gain gives ``M = 16 N``, and at any gain it gives
+``P`` and ``v`` of zero up to rounding. Without ``b`` the response would
+show the main path's band-limited shape (``16 N`` at ``n`` = 0, with side
+lobes on both sides that depend on which bins are kept) as echo, and the
+taps would move against the main path's own side lobes at every update. A
+bin in which the capture is weaker than a quarter of the reference (outside
+the reference's band, or in a null of the channel) is left out of ``N``,
+``A`` and ``c``, because taking ``b`` away there would leave a residual
+that no tap can change, and the updates would add it up without end. Such a
+bin keeps its own product, at most a quarter of a kept bin's, so the
+updates drive the response there toward zero rather than toward the main
+path.
 
 Tap solver
 ----------
@@ -313,6 +347,9 @@ Window placement
 ~~~~~~~~~~~~~~~~
 
 The first response after a restart places the windows and changes no tap.
+It scores the residual, so the windows go to the echoes rather than to the
+main path's side lobes. Placement takes no check, so a response with ``S``
+below 8 or ``N`` = 0 places the windows as any other does.
 For every start ``d`` from 3 to 992 the score is ``S(d) = sum over j = 0..31
 of |R[d + j]|`` (with ``|-32768| = 32768``). Window 0 takes the start with the
 highest score, window 1 the highest among starts whose span does not overlap
@@ -322,14 +359,17 @@ scores as a running sum, one pass over the response for each window.
 Tap update
 ~~~~~~~~~~
 
-Every later response is first checked: it is refused, and counted in
-``REFUSE_COUNT``, unless ``16384 <= v[0] <= 49152`` (the main tap within 0.5 to
-1.5). A refused response changes nothing. Otherwise every tap ``t`` in the
-tap store (Q1.15) becomes
+Every later response is first checked. It is refused, and counted in
+``REFUSE_COUNT``, unless ``S >= 8``, ``N > 0`` and ``8 N <= M <= 24 N``,
+which holds when the main path's gain over the kept bins lies within 0.5
+to 1.5. With ``N`` = 2048 the bounds are 16,384 to 49,152. The check reads
+``M`` because ``b`` has taken the main tap out of ``v[0]``. A refused
+response changes nothing. Otherwise every tap ``t`` in the tap store
+(Q1.15) becomes
 
 .. code-block:: text
 
-   t' = sat(t - floor(v[n] / 2^MU), 16)
+   t' = sat(t - floor(v[n] / 2^MU), 16) = sat(t - floor(R[n] * 2^(E_F + E_I - 8 - MU)), 16)
 
 where ``n`` is the tap's response index and ``MU`` the register value when
 the tap sweep starts, after the transform and the main tap check. The
@@ -344,7 +384,11 @@ All field starts below are output field starts.
 
 1. After a video reset, and on every ``RESTART``, the solver writes zero to
    the whole tap store and both lane banks, and marks the windows unplaced.
-   New window delays take effect only while the active taps are zero.
+   The zero taps reach the active bank at the next frame start, as a swap
+   does, so every output is formed from one tap set. After a swap with a
+   ``RESTART`` behind it, the swap's field-start sample has the new taps and
+   the zero taps start with the next sample. New window delays take effect
+   only while the active taps are zero.
 2. While ``ENABLE`` is set, a capture starts at a field start.
 3. When a capture completes, the transform runs, then placement (first
    response) or the check and the update (later ones). This is one update,
@@ -384,12 +428,13 @@ Step                        Cycles                  Update    Placement
 ==========================  ======================  ========  =========
 Transform start             1                       1         1
 Transform                   1,028 + 23 * 2,056 + 2  48,318    48,318
+Gain sums and division      37                      37        37
 Main tap read and check     7                       7         7
 Window placement            520 W                             4,160
 Window delay writes         W                                 8
 Tap sweep                   update ``2T + 5``,      645       326
                             placement ``T + 6``
-Total at ``LANES`` = 40                             48,971    52,820
+Total at ``LANES`` = 40                             49,008    52,857
 ==========================  ======================  ========  =========
 
 The transform's load pass starts in the cycle after the transform start, reads
@@ -397,16 +442,18 @@ the capture at one word a cycle and takes 1,028 cycles. Each of the 23
 butterfly and product passes (11 forward stages, the product and 11 inverse
 stages) issues one operation every other cycle and writes its last result 9
 cycles after its last read. A pass starts reading in the cycle after the
-previous pass wrote its last word, so it takes 2,056 cycles. The done flag
+previous pass wrote its last word, so it takes 2,056 cycles. The product
+pass waits 37 cycles more after forward stage 10, for the last gain sums
+(4 cycles) and the division (33 cycles). The done flag
 rises 2 cycles after the last write of inverse stage 0. Placement steps
 through 512 response pairs per window, one a cycle, and needs 8 more cycles to
 empty its pipeline. The update sweep reads and writes the taps on alternate
 cycles, and the placement sweep loads zero taps at one a cycle. In both, the
 last tap reaches the shadow bank 7 cycles after its step of the sweep.
 
-In closed form an update takes ``48,331 + 2T`` cycles and a placement
-``48,332 + 521 W + T``. In ``gcr16`` (``T`` = 128, ``W`` = 2) that is
-48,587 and 49,502 cycles. Both stay under the 60,000 cycles of step 3 at
+In closed form an update takes ``48,368 + 2T`` cycles and a placement
+``48,369 + 521 W + T``. In ``gcr16`` (``T`` = 128, ``W`` = 2) that is
+48,624 and 49,539 cycles. Both stay under the 60,000 cycles of step 3 at
 every ``LANES``, and the longest is a placement at 40 lanes. The swap that follows
 waits for a field start and is not counted.
 
@@ -432,6 +479,8 @@ Update or placement: swap, next capture            first field start at least 7,
                                                    samples after the capture's last sample
 ``RESTART`` during an update: first capture        first field start at least 80 samples
                                                    after the swap
+``RESTART`` behind a pending swap: zero taps       from the sample after the swap; the
+                                                   clear is over 80 samples after the swap
 Refused response: next capture                     same as an update
 Discarded capture: restart                         at the discarding field start
 =================================================  ======================================
@@ -783,3 +832,50 @@ the pacing scaled to 8.48 ns as well, the model refuses every run, because
 the locked schedule then leaves a crossing and its idle cycle 16.96
 ``hclk`` cycles against the model's bound of 18 (listed in
 ``signoff/pending`` as ``gcr_fast-model-pacing``).
+
+Revision 3
+----------
+
+Revision 3 mends three faults of revision 2 on every delivered level:
+``gcr`` at 40 lanes, ``gcr16``, ``gcr_lp`` and ``gcr_fast``. ``ID[7:0]``
+reads 0x03. Ports, timing at the ports, register map, output delay and
+every other function stay as in revision 2, and each level keeps its own
+lanes, clock gates and outline.
+
+* Window delays. A ``WIN_DELAY`` write below 3 is stored as 3 and one above
+  992 as 992, so the register reads the clamped delay and a ``LOAD`` swaps
+  it in. Revisions 1 and 2 stored the written value, so a delay below 3 read
+  outputs that the history did not hold yet and one above 992 reached past
+  the history's 1,024 samples. The host port clamps at the write.
+* Residual response. The transform measures the main path over the kept
+  bins and takes it out of the product, and the check reads ``M`` (Transform
+  and Tap update above). In revisions 1 and 2 the product was
+  ``sat(rhu(Xr*Qr - Xi*Qi, S), 16)`` in every bin, ``v[n] = R[n] * 2^(E_F +
+  E_I)``, the check was ``16384 <= v[0] <= 49152`` and ``MAIN_TAP`` read
+  ``v[0]``. Through a spectrum with zero bins an echo-free channel then gave
+  the main path's band-limited shape, which the updates took as echo, so
+  the taps learnt to cancel part of the main path until the check refused
+  every response (Design review, Revision 3).
+* Held clear. The zero taps of a clear reach the active bank at the next
+  frame start, as a swap does (Adaptation sequence, step 1). In revisions 1
+  and 2 the filter copied the zeroed shadow bank in the cycle after the
+  clear reached it, so one output could mix two tap sets. A clear now takes
+  effect up to one sample later than in revision 2.
+
+The gain sums are formed while forward stage 10 writes its outputs, with
+two 16-bit multipliers of their own, and the division takes one quotient
+bit a cycle. A separate pass on the butterfly's multipliers would have cost
+2,088 cycles, and the locked testbench's ``reset_irq`` run places its
+update-done event for revision 2's update length, so it fails with an
+update that much longer. The fold adds 37 cycles to each update (Update
+timing) and 5,700 to 6,000 cells (574 of them registers) to the transform
+on each level. ``SPEC_SHIFT`` is taken when forward stage 10 starts, since the
+keep test needs it there.
+
+``make rev3-sources``, ``gcr16-rev3-sources``, ``gcr_lp-rev3-sources`` and
+``gcr_fast-rev3-sources`` build each level's revision 3 RTL in
+``build/rev3``, ``build/gcr16-rev3``, ``build/gcr_lp-rev3`` and
+``build/gcr_fast-rev3``. The patches of ``rev3/`` apply after the level's
+own, with no fuzz, and a patch of the same file in ``gcr_lp/rev3`` takes the
+place of the common one for ``gcr_lp`` and ``gcr_fast``. The testbench runs
+the cases of ``tests/cases_rev3`` and ``tests/cases16_rev3``.
