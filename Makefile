@@ -366,6 +366,8 @@ ci:
 	$(call ci_background,function-gcr16,$(MAKE) --no-print-directory gcr16-sources && $(CI_FUNCTION_GCR16_RUN))
 	$(call ci_background,function-gcr_lp,$(MAKE) --no-print-directory gcr_lp-sources && $(CI_FUNCTION_GCR_LP_RUN))
 	$(call ci_background,function-gcr_fast,$(MAKE) --no-print-directory gcr_fast-sources && $(CI_FUNCTION_GCR_FAST_RUN))
+	$(call ci_background,rev3-benches,$(MAKE) --no-print-directory rev3-bench gcr16-rev3-bench gcr_lp-rev3-bench gcr_fast-rev3-bench)
+	$(call ci_background,rev3-four-state,$(call ci_after,rev3-benches) $(MAKE) --no-print-directory rev3-xcheck gcr16-rev3-xcheck gcr_lp-rev3-xcheck gcr_fast-rev3-xcheck)
 	$(call ci_step,rtl-release-1.1,$(MAKE) check-rtl && $(MAKE) check-rtl-fault)
 	$(call ci_signoff,function,$(CI_FUNCTION_RUN),$(CI_DIR)/function.log,PASS|OPEN|PARTIAL)
 	$(call ci_synthesis,synthesis-$(CI_LANES_RTL),$(BUILD))
@@ -423,6 +425,8 @@ ci:
 	$(call ci_background_wait,function-gcr_lp,PASS|OPEN|PARTIAL)
 	$(call ci_background_wait,gcr_fast-equivalence,)
 	$(call ci_background_wait,function-gcr_fast,PASS|OPEN|PARTIAL)
+	$(call ci_background_wait,rev3-benches,)
+	$(call ci_background_wait,rev3-four-state,)
 	@passed=$$(grep -c '^PASS' $(CI_RESULTS)); failed=$$(grep -c '^FAIL' $(CI_RESULTS)); \
 	  open=$$(grep -c '^OPEN' $(CI_RESULTS)); echo "open items listed in signoff/pending: $$open"; \
 	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0

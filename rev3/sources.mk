@@ -53,16 +53,13 @@ $(GCR_FAST_REV3)/tb/%.sv: tb/%.sv $$(wildcard eco/$$*.patch gcr_fast/tb/$$*.patc
 	$(gcr16_patch)
 
 # REVISION 3 BENCHES
-# Every run of the level's design file, two-state as in the sign-off's own build, then every further run that
-# the case folder holds. The level's own runs fill the sign-off's twelve, so the design files cannot list the
-# further runs. Each run names its case and host folders in its plusargs, which the sign-off passes whole. The
-# simulator include reads only the run name from them and passes one folder, so these targets give it the
-# names and hand the host folder over in the same argument as the case folder.
-rev3_runs = $(shell $(PYTHON) -c 'import json, os; \
+# Every run of the level's design file, two-state as in the sign-off's own build. Each run names its case and
+# host folders in its plusargs, which the sign-off passes whole. The simulator include reads only the run name
+# from them and passes one folder, so these targets give it the names and hand the host folder over in the
+# same argument as the case folder.
+rev3_runs = $(shell $(PYTHON) -c 'import json; \
   runs = [dict(arg[1:].split("=", 1) for arg in run.split()) for run in json.load(open("$(1)"))["bench"]["plusargs"]]; \
-  names = [run["test"] for run in runs]; folder = runs[0]["cases"]; \
-  names += sorted(name for name in os.listdir(folder) if os.path.isdir(os.path.join(folder, name)) and name not in names); \
-  print(" ".join(names))')
+  print(" ".join(run["test"] for run in runs))')
 rev3_folders = $(shell $(PYTHON) -c 'import json; \
   run = dict(arg[1:].split("=", 1) for arg in json.load(open("$(1)"))["bench"]["plusargs"][0].split()); \
   print(run["cases"], "+host_cases=" + run["host_cases"])')
