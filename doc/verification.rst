@@ -1057,6 +1057,43 @@ that starts late, and none did at 8.474 ns, but that covers the bench's one
 The sign-off's mutant draw on ``gcr_fast`` is ``gcr_lp``'s draw on the same
 RTL, with the same six survivors (listed as ``gcr_fast-mutant-survivors``).
 
+Revision 3
+----------
+
+Revision 3's testbench is each level's own, on the cases of
+``tests/cases_rev3`` (40 lanes) and ``tests/cases16_rev3`` (16 lanes),
+which ``tests/gen_cases.py --revision 3`` writes from the model. The bench
+lists keep the sign-off's twelve runs, so each fault's part ends an
+existing run (run table above): the clamped window delays end ``taps``, the
+restarts behind a pending swap end ``restart``, and the echo-free channel
+and the gain pass's cases end ``bfp``. Each part was run on the released
+RTL of revision 2 and ``gcr16``, from scratch copies of the cases written
+with the released ``ID``, and fails there at its fault:
+
+==================  ===================================================================
+Part                First failure on revision 2
+==================  ===================================================================
+``taps``            ``host.hex entry 1012 (op 02 at 140): read 00000000, expected
+                    00000003``
+``restart``         ``sample 95544: output 3fe, expected 3e7``, at the three swap
+                    samples only
+``bfp``, echo-free  ``host.hex entry 2583 (op 02 at 140): read 00000003, expected
+                    0000027e`` (placement on the main path's side lobes)
+``bfp``, gain 0.7   window 0 at 4 where 815 is expected (run alone)
+==================  ===================================================================
+
+The part with a spectrum of zeros is refused on both revisions, so it does
+not tell them apart, and the parts at ``SPEC_SHIFT`` 7 and on a pedestal
+were not run alone on the released RTL. Every case file of the released
+folders was regenerated and is unchanged, but for the reset release at the
+end of ``video_reset``.
+
+On the RTL of commit ``46de58f`` and the cases of ``d7f92b1`` all twelve
+runs pass on all four levels (``gcr_fast`` at 8.474 ns), and the four-state
+checks pass. The trial layouts' sign-off runs give coverage and mutants for
+``gcr_lp`` and ``gcr_fast`` (runs/rev3-01.rst). ``gcr`` and ``gcr16`` had no
+draw on revision 3.
+
 Reset root check
 ----------------
 

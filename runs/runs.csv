@@ -141,3 +141,10 @@ mutants-19-rev2,40,function,,,,,,,,mutants-18.rst,"signoff run signoff/gcr_eco.t
 mutants-19-gcr16,16,function,,,,,,,,mutants-18.rst,"signoff run signoff/gcr16.toml --only mutants -j 6 on 44e5ad6, reset_release folded into video_reset: 29 of 30 and 18 of 20, survivors 0, 97, 99 (17 caught); 275 s; the test_mode mutant caught by video_reset"
 mutants-19-gcr_lp,40,function,,,,,,,,mutants-18.rst,"signoff run signoff/gcr_lp.toml --only mutants -j 6 on 44e5ad6, reset_release folded into video_reset: 28 of 30 and 16 of 20, survivors 0, 13, 93, 98, 100, 102; 417 s; the test_mode mutant caught by video_reset"
 mutants-19-gcr_fast,40,function,,,,,,,,mutants-18.rst,"signoff run signoff/gcr_fast.toml --only mutants -j 6 on 44e5ad6, reset_release folded into video_reset: 28 of 30 and 16 of 20, survivors 0, 13, 93, 98, 100, 102; 422 s; the test_mode mutant caught by video_reset"
+rev3-gcr_fast-01,40,final,0.350,0.000,0.080,,0,231313,,rev3-01.rst,"revision 3 of gcr_fast (RTL of 46de58f) on gcr_fast's released flow and settings in build/gcr_fast-rev3, 8 threads: setup +0.350 ns at 8.474 ns (capture memory read), hold +0.080 ns fast, +0.271 ns slow; 90,400 cells synthesized"
+rev3-gcr_lp-01,40,final,0.721,0.000,0.081,,0,232636,,rev3-01.rst,"revision 3 of gcr_lp on its released flow in build/gcr_lp-rev3: setup +0.721 ns, hold +0.081 ns fast, +0.292 ns slow; 90,074 cells synthesized"
+rev3-gcr16-01,16,final,0.705,0.000,0.087,,0,120210,,rev3-01.rst,"revision 3 of gcr16 on its released flow in build/gcr16-rev3: setup +0.705 ns, hold +0.087 ns fast, +0.299 ns slow; 49,619 cells synthesized"
+rev3-gcr-01,40,floorplan,,,,,,93844,,rev3-01.rst,"revision 3 of gcr on release 1.1's flow in build/rev3: the floorplan's region check stops (lane array 2,291 um and transform 411 um against the 2,644 um band; the gain sums grew the transform region from 257 um); a scratch copy with the transform region at density 0.65 routed at +0.745 ns setup, +0.087 ns hold, not committed"
+rev3-signoff-gcr_fast-01,40,sign-off,0.350,,0.080,,0,,,rev3-01.rst,"signoff run on rev3-gcr_fast-01 from a configuration in the build folder, on the cases before d7f92b1: bench failed on the 37 UPDATE_CYCLES that the model did not count, with coverage, mutants and goals; every physical check passed"
+rev3-signoff-gcr_fast-02,40,sign-off,0.350,,0.080,,0,,,rev3-01.rst,"signoff run on rev3-gcr_fast-01 with the cases of d7f92b1, -j 7: 29 passed, failed only record (no row), rebuilt N/A (no views); 98.76% lines, 97.75% branches, mutants 28/30 and 16/20 (new survivor 102, SPEC_SHIFT's load condition); IR 0.042%; 62.45 mW over the released window, not the adapted phase"
+rev3-signoff-gcr_lp-01,40,sign-off,0.726,,0.081,,0,,,rev3-01.rst,"signoff run on rev3-gcr_lp-01 with the cases of d7f92b1, -j 7: 29 passed, failed only record, rebuilt N/A; 98.76% lines, 97.75% branches, mutants 28/30 and 16/20; IR 0.061%; 57.33 mW over the released window, not the adapted phase"

@@ -38,6 +38,7 @@ light grey, and the spare cell clusters are drawn in black.
 | `gcr16` | signed off, released in release 1.3 (commit `3d0296a`); its layout rebuilds unchanged in release 1.5 | release-06 |
 | `gcr_lp` | signed off, released as release 1.4 (commit `e4d48c9`); its layout rebuilds unchanged in release 1.5 | release-06, power-03 |
 | `gcr_fast` | signed off, released as release 1.5 (commit `832df6a`): `gcr_lp` closed at 118 MHz (8.474 ns), a drop-in for `gcr` in release 1.1's outline and pins | release-06, gcr_fast-01, power-04 |
+| revision 3 of `gcr`, `gcr16`, `gcr_lp` and `gcr_fast` | RTL, model and testbench done and passing; trial layouts of `gcr16`, `gcr_lp` and `gcr_fast` route with positive slack, `gcr`'s stops at its floorplan; not the delivered layouts, **not signed off**, not released | rev3-01 |
 
 `gcr_fast` meets 8.474 ns with +0.363 ns of setup at the slow corner and
 +0.079 ns of hold at the fast one, and reads 70.20 mW over the adapted
@@ -127,6 +128,57 @@ recorded digests. It adds `gcr16` and closes test gaps on every level:
   (revision 2 has its own host files in `tests/cases_rev2`), with no force.
 * The scan shift run takes the design's top and chain count from make, and
   runs `gcr16`'s netlist under its own name.
+
+### Revision 3 (not yet released)
+
+Revision 3 mends three faults of revision 2 on every delivered level, with
+`ID[7:0]` 0x03 (Payette-GCR specification, Revision 3):
+
+* a `WIN_DELAY` write below 3 or above 992 is stored as 3 or 992, so the
+  register and a `LOAD` use the clamped delay;
+* the transform measures the main path's gain over the bins that the
+  capture shows and takes it out of the product, so the response is the
+  residual echo and an echo-free channel leaves the taps at zero, where
+  revision 2's taps learnt to cancel part of the main path until every
+  response was refused;
+* the zero taps of a clear reach the lanes at a frame start, so no output
+  mixes two tap sets.
+
+The adaptation change was reviewed before its RTL (Design review, Revision
+3). Its RTL is a patch set in `rev3/` (with `gcr_lp`'s own solver and host
+patches in `gcr_lp/rev3/`) applied after each level's patches, so every
+released level still rebuilds as released. The model gives revision 3 with
+`--revision 3`, and its cases are in `tests/cases_rev3` and
+`tests/cases16_rev3`, where each fault has its part in `taps`, `restart`
+or `bfp` that fails on the released RTL. All twelve runs pass on all four
+levels, and the four-state checks pass (`make rev3-bench gcr16-rev3-bench
+gcr_lp-rev3-bench gcr_fast-rev3-bench`, and the `-xcheck` targets; CI runs
+both). An update takes 37 cycles more than in revision 2 (49,008 and
+52,857 at 40 lanes), and the gain sums add 5,700 to 6,000 cells, 574 of
+them registers, to each level.
+
+Revision 3 is not laid out as the delivered layouts yet, and it is not
+signed off or released. The trial layouts of rev3-01 are:
+
+| Level | Setup, slow | Hold, fast | Result |
+|---|---|---|---|
+| `gcr_fast` (8.474 ns) | +0.350 ns | +0.080 ns | routed; its sign-off passes every check but `record` (no row) and `rebuilt` (no views) |
+| `gcr_lp` | +0.721 ns | +0.081 ns | routed; the same sign-off result |
+| `gcr16` | +0.705 ns | +0.087 ns | routed; sign-off not run |
+| `gcr` | | | stops at the floorplan: the transform region (411 um at the unit density) and the lane array (2,291 um) do not fit across the 2,644 um band |
+
+The two trial sign-offs read 98.76% of lines and 97.75% of branches, and
+28 of 30 mutants and 16 of 20 in control logic. Their one new survivor, 102,
+inverts the condition that takes `SPEC_SHIFT` at forward stage 10, which no
+case changes while an update runs
+([runs/rev3-01.rst](runs/rev3-01.rst)).
+
+Still to do: a case that writes `SPEC_SHIFT` during an update, a floorplan
+setting for `gcr`'s larger transform region, the
+revision 3 layouts taking the place of the released ones in the build, CI
+and `make signoff` (revision 2's ECO stage then leaves both, and stays
+runnable at commit `832df6a`), the whole sign-off of every level, and a
+release.
 
 ### Revision 2 (release 1.2)
 
@@ -247,6 +299,24 @@ every point on all three (release-04).
 
 ### Noticed and left
 
+* Revision 3's `bfp` run takes 45.5 s alone at 40 lanes, and each case
+  folder's runs together are well over the sign-off's 40 s, as the released
+  folders already were.
+* The model stops with an error on a placement response with `SPEC_SHIFT`
+  below 8 or no kept bin, which the RTL places as any other. No case has
+  one.
+* In revision 3 a bin with `Q != 0` that is not kept keeps its own product,
+  so the updates drive the response there toward zero. A model probe with
+  the spectrum set in bins without reference energy found residuals up to
+  164 at the median in-band `Q` and 1,028 at the largest.
+* The tap update's `floor` moves a tap by +1 for a residual of -1 and not
+  at all for +1 to +15 (Design review, R16). It is older than revision 3
+  and was not changed.
+* Revision 3's gain sums have two multipliers of their own, because a pass
+  on the butterfly's would make the update 2,088 cycles longer, which the
+  locked `reset_irq` run does not allow. They cost 5,700 to 6,000 cells.
+* The revision 3 bench targets hand the host folder over inside the case
+  folder's argument, because the simulator include passes one folder.
 * `gcr_fast`'s capture memory leads its read registers by 0.21 ns only,
   because its clock tree starts at its clock gate one level above the
   SRAM's buffer and the lead never climbs past a gate. Its reads, at
@@ -468,7 +538,7 @@ The project needs the installed tools listed in [tools/README.rst](tools/README.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: `rtl/` against release 1.1 and that check's fault run; lock, design, bench, mutants and coverage of `gcr`, revision 2 and `gcr16`; synthesis of `gcr` and `gcr16`; `gcr`'s flow at full size to the final database with its slack and router checks; the base check's fault run; revision 2's ECO stage with its router and slack checks, and its DEF digest with that check's fault run; `gcr16`'s flow to its final database with its slack and router checks, its DEF digest with that check's fault run, its floorplan check and the check's run on an outline that is too small; the early sign-off on the placed design; the floorplan and chain check; the scan shift runs of `gcr` and `gcr16`; the spare report and its fault check; the reset report; equivalence of synthesis, layout and revision 2's ECO netlist; the four-state check of `gcr16` and both revisions; revision 2's new cases run on revision 1, where each must fail; the power windows against their generator and that check's fault run; for `gcr_lp` its function run, its flow to the final database with slack and router checks, equivalence of its final netlist, its floorplan check, the pin check and its fault run, the early sign-off, the equal-function check and its fault run, and its four-state check; for `gcr_fast` its function run, its flow to the final database with slack and router checks, equivalence of its final netlist, its floorplan check, the pin check, the early sign-off, the model check with its fault run, the listed pacing run and its four-state check; the reset root check on all five levels and its fault run |
+| `make ci` | the test command: `rtl/` against release 1.1 and that check's fault run; lock, design, bench, mutants and coverage of `gcr`, revision 2 and `gcr16`; synthesis of `gcr` and `gcr16`; `gcr`'s flow at full size to the final database with its slack and router checks; the base check's fault run; revision 2's ECO stage with its router and slack checks, and its DEF digest with that check's fault run; `gcr16`'s flow to its final database with its slack and router checks, its DEF digest with that check's fault run, its floorplan check and the check's run on an outline that is too small; the early sign-off on the placed design; the floorplan and chain check; the scan shift runs of `gcr` and `gcr16`; the spare report and its fault check; the reset report; equivalence of synthesis, layout and revision 2's ECO netlist; the four-state check of `gcr16` and both revisions; revision 2's new cases run on revision 1, where each must fail; the power windows against their generator and that check's fault run; for `gcr_lp` its function run, its flow to the final database with slack and router checks, equivalence of its final netlist, its floorplan check, the pin check and its fault run, the early sign-off, the equal-function check and its fault run, and its four-state check; for `gcr_fast` its function run, its flow to the final database with slack and router checks, equivalence of its final netlist, its floorplan check, the pin check, the early sign-off, the model check with its fault run, the listed pacing run and its four-state check; the reset root check on all five levels and its fault run; revision 3's bench runs and four-state checks on all four levels |
 | `make signoff` | the layouts and views of `gcr`, revision 2, `gcr16`, `gcr_lp` and `gcr_fast` rebuilt to GDS, the `rtl/`, revision 2, `gcr16`, `gcr_lp` and `gcr_fast` digest checks, the five whole sign-offs (`gcr` and revision 2 side by side, then `gcr16` and `gcr_lp`, then `gcr_fast` alone) and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` for those runs) |
 | `make finish` | the flow to the final database `build/gcr/6_final.odb` and its GDS, ECO round included |
 | `make views` | the hand-off views in `build/gcr/views/`: GDS, LEF, slow, typical and fast Liberty, scan netlist, SPEF of three corners, SDC of both modes |
@@ -508,6 +578,8 @@ The project needs the installed tools listed in [tools/README.rst](tools/README.
 | `make check-gcr_lp-def` | `gcr_lp`'s final DEF against the digest in `gcr_lp/release-1.4.sha256` (`make check-gcr_lp-def-fault`: a changed copy, which it must stop) |
 | `make gcr_lp-lane-route gcr_lp-lane-power` | the lane pipeline with the new clock tree alone, laid out and measured over the adapted phase |
 | `make gcr_lp-picture` | `gcr_lp`'s layout picture |
+| `make rev3-sources gcr16-rev3-sources gcr_lp-rev3-sources gcr_fast-rev3-sources` | revision 3's RTL and testbenches of each level in `build/rev3`, `build/gcr16-rev3`, `build/gcr_lp-rev3` and `build/gcr_fast-rev3`, from the level's sources and the patches of `rev3/` and `gcr_lp/rev3/` |
+| `make rev3-bench gcr16-rev3-bench gcr_lp-rev3-bench gcr_fast-rev3-bench` | revision 3's twelve testbench runs of each level on `tests/cases_rev3` or `tests/cases16_rev3` (`gcr_fast` at 8.474 ns); the `-xcheck` targets run the four-state check |
 | `make gcr_fast-sources` | `gcr_fast`'s RTL and testbenches in `build/gcr_fast/` from `rtl/`, `tb/` and the patches of `eco/`, `gcr_lp/lane/`, `gcr_lp/` and `gcr_fast/tb/` |
 | `make finish DESIGN=gcr_fast` | `gcr_fast`'s flow to its final database and GDS in `build/gcr_fast/`, with `constraints/gcr_fast` (any stage takes `DESIGN=gcr_fast`) |
 | `make gcr_fast-layout gcr_fast-views` | `gcr_fast`'s final database and hand-off views with the cell name `gcr` (`make gcr_fast-update-views` copies them into `views/gcr_fast/`) |
