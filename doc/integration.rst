@@ -307,6 +307,13 @@ video reset, so that software can restore the video registers without
 polling ``HOST_STATUS``. The exact rules are in the Payette-GCR interface,
 Interrupt.
 
+Revision 3 (``ID[7:0]`` 0x03, not yet released) keeps revision 2's
+interrupt. A driver for it must set ``SPEC_SHIFT`` to 8 or more, since the
+block refuses every response below, and reads ``MAIN_TAP`` as the main
+tap over the kept bins, about ``16 N`` times the main path's gain, where
+revisions 1 and 2 gave ``v[0]`` (Payette-GCR interface, Registers and
+Tables).
+
 A driver must read ``ID[7:0]`` (0x01 for revision 1, 0x02 for revision 2)
 before it sets ``IRQ_ENABLE[1]``, and must write every undefined register bit
 as 0. A revision 1 driver that wrote ones to the undefined bits of
