@@ -148,3 +148,4 @@ rev3-gcr-01,40,floorplan,,,,,,93844,,rev3-01.rst,"revision 3 of gcr on release 1
 rev3-signoff-gcr_fast-01,40,sign-off,0.350,,0.080,,0,,,rev3-01.rst,"signoff run on rev3-gcr_fast-01 from a configuration in the build folder, on the cases before d7f92b1: bench failed on the 37 UPDATE_CYCLES that the model did not count, with coverage, mutants and goals; every physical check passed"
 rev3-signoff-gcr_fast-02,40,sign-off,0.350,,0.080,,0,,,rev3-01.rst,"signoff run on rev3-gcr_fast-01 with the cases of d7f92b1, -j 7: 29 passed, failed only record (no row), rebuilt N/A (no views); 98.76% lines, 97.75% branches, mutants 28/30 and 16/20 (new survivor 102, SPEC_SHIFT's load condition); IR 0.042%; 62.45 mW over the released window, not the adapted phase"
 rev3-signoff-gcr_lp-01,40,sign-off,0.726,,0.081,,0,,,rev3-01.rst,"signoff run on rev3-gcr_lp-01 with the cases of d7f92b1, -j 7: 29 passed, failed only record, rebuilt N/A; 98.76% lines, 97.75% branches, mutants 28/30 and 16/20; IR 0.061%; 57.33 mW over the released window, not the adapted phase"
+ci-18,40,CI,,,,,,,,,"make ci via .ci/run on a clean clone of 7923626 with an empty home folder, alone on the machine: 52 passed, 0 failed, 3 open (gcr_lp-floorplan, gcr_fast-floorplan, gcr_fast-model-pacing, listed), 36.7 minutes; revision 3 benches on gcr, gcr16, gcr_lp and gcr_fast and their four-state checks pass"

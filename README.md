@@ -433,12 +433,13 @@ Where release 1.1 and revision 2 differ, the figure is given as 1.1 / 1.2.
 The revision 2 register and `irq_update` meet hold at the fast corner
 without a buffer (+0.22 and +0.30 ns in the ECO stage's report, eco-04).
 
-A clean-clone CI run with an empty home folder on `46718a6`, alone on the
-machine, passed 50 steps with three open (`gcr_lp-floorplan`,
-`gcr_fast-floorplan` and `gcr_fast-model-pacing`, listed in
-`signoff/pending`) in 57.4 minutes (ci-17), with its four layout proofs
-run one at a time (353, 375, 435 and 448 s). ci-16 on `8ca4191` gave the
-same in 56.7 minutes. The CI run on `69c49df` failed
+A clean-clone CI run with an empty home folder on `7923626`, alone on the
+machine, passed 52 steps, revision 3's benches and four-state checks among
+them, with three open (`gcr_lp-floorplan`, `gcr_fast-floorplan` and
+`gcr_fast-model-pacing`, listed in `signoff/pending`) in 36.7 minutes
+(ci-18). The commits after it change documents and records only. ci-17 on
+`46718a6` passed 50 steps in 57.4 minutes, with its four layout proofs run
+one at a time (353, 375, 435 and 448 s). The CI run on `69c49df` failed
 one step (ci-15): revision 2's equivalence proof ended undecided on its
 wall budget of 1,800 s beside CI's other proofs and runs, while the same job took 480 s
 alone. Every proof now has 3,600 s, and in CI no two proofs run at once
