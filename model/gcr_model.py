@@ -60,6 +60,7 @@ SWEEP_START_CYCLES = 1 + TRANSFORM_CYCLES + 7
 PLACE_PASS_CYCLES = 520
 TAP_WRITE_LATENCY = 7
 GAIN_PASS_CYCLES = 37            # from revision 3, the last gain sums and the division before the product
+SHIFT_SPREAD = 2                 # samples either side of the cycle at which the transform takes SPEC_SHIFT
 
 
 def update_cycles(lanes, placement, revision=1):
@@ -70,6 +71,12 @@ def update_cycles(lanes, placement, revision=1):
         sweep = 2 * (taps - 1) + TAP_WRITE_LATENCY
     gain = GAIN_PASS_CYCLES if residual_product(revision) else 0
     return SWEEP_START_CYCLES + gain + sweep
+
+
+def shift_taken_cycles(revision=1):
+    # from revision 3 at the start of forward stage 10, before that at the start of the product
+    stages = 10 if residual_product(revision) else 11
+    return 1 + LOAD_PASS_CYCLES + stages * BUTTERFLY_PASS_CYCLES
 
 
 # Spread of the cycle at which a frame's control events happen, around the
@@ -328,6 +335,8 @@ class VideoDomain:
         self.accumulator = [0] * POINTS
         self.solver_state = "idle"
         self.solver_end = None
+        self.shift_frame = None
+        self.shift_taken = None
         self.swap_kind = None
         self.capture_words = None
         self.blind_until = -1
@@ -517,7 +526,16 @@ class VideoDomain:
         self.capture_state = "off"
         self.capture_words = [wrap(v, 16) for v in self.accumulator]
         self.solver_state = "computing"
-        self.solver_end = m + (UPDATE_SAMPLES - 1 if self.late else 1)
+
+        # The early run takes SPEC_SHIFT at the latest sample it may be taken at and the late run at the
+        # earliest, so that a write near that point gives two outcomes. No update ends before the shift is taken.
+        taken = m + shift_taken_cycles(self.revision) / SAMPLE_CYCLES
+        if self.late:
+            self.shift_frame = int(math.floor(taken)) - SHIFT_SPREAD
+        else:
+            self.shift_frame = int(math.ceil(taken)) + SHIFT_SPREAD
+        self.shift_taken = None
+        self.solver_end = m + UPDATE_SAMPLES - 1 if self.late else self.shift_frame
         self.busy = True
         self.trace.append(("complete", m))
 
@@ -527,11 +545,11 @@ class VideoDomain:
         twiddles = self.tables["twiddles"]
         if None in spectrum or None in twiddles:
             raise ModelError("transform reads a table entry that was never loaded")
-        result = transform(self.capture_words, twiddles, spectrum, self.spec_shift, residual_product(self.revision))
+        result = transform(self.capture_words, twiddles, spectrum, self.shift_taken, residual_product(self.revision))
         self.exponent = result.exponent_forward | result.exponent_inverse << 8
         self.main_tap = result.main_tap_register
         self.fft_saturated |= result.saturated
-        record = {"frame": m, "result": result, "mu": self.mu, "shift": self.spec_shift}
+        record = {"frame": m, "result": result, "mu": self.mu, "shift": self.shift_taken}
         self.solver_state = "swap"
         if not self.placed:
             # The check reads only later responses, but a shift below 8 is said to refuse any response, and
@@ -588,6 +606,8 @@ class VideoDomain:
     # FRAME
     def process_frame(self, m):
         self.frame = m
+        if self.solver_state == "computing" and self.shift_taken is None and m >= self.shift_frame:
+            self.shift_taken = self.spec_shift
         if self.solver_state == "computing" and m >= self.solver_end:
             self.finish_update(m)
         flag = self.flags[m]

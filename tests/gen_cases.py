@@ -1121,6 +1121,7 @@ PEDESTAL = 200                    # lifts the forward transform's exponent to 6
 PEDESTAL_EDGE = 50
 WEAK_AMPLITUDE = 4                # small enough for a spectrum at a shift below 8
 LOW_SHIFT = 7
+RUNNING_SHIFT_AFTER = 4500        # forward stage 10 starts at 2,764 samples past the capture, the check at 6,111
 CLAMPED_WRITES = (0, 1023, 1, 1000, 2, 993)
 MAIN_GAIN = -77                   # the main path at 179 / 256, a gain of 0.7
 REFUSED_STATUS = 0x2 | 0x4 | 0x8
@@ -1186,19 +1187,36 @@ def load_spectrum(case, old, new):
     return list(new)
 
 
-def adapt(case, responses, updates, refusals=0, reference=True):
+def adapt(case, responses, updates, refusals=0, reference=True, running_shift=None):
     # accepted responses, with ENABLE cleared after the last capture; gives their indices among the responses
     start_adaptation(case)
     first, last, swap = case.capture(reference)
     for response in range(responses):
         if response == responses - 1:
             case.stop_after(last)
+        if response == 0 and running_shift is not None:
+            shift = shift_while_running(case, last, running_shift)
         after_swap(case, swap, updates + response + 1)
         case.read(REFUSE_COUNT, want=refusals)
+        if response == 0 and running_shift is not None:
+            case.write(SPEC_SHIFT, shift)
+            case.read(SPEC_SHIFT, want=shift)
         if response < responses - 1:
             first, last, swap = case.capture(reference)
     case.responses += responses
     return list(range(case.responses - responses, case.responses))
+
+
+def shift_while_running(case, last, shift):
+    # A SPEC_SHIFT write while the update runs, long after forward stage 10 has taken the shift and long
+    # before the check, must not reach the check, M or the product. Gives the shift that the update took.
+    taken = [a.data for a in case.actions if a.op == WRITE and a.address == SPEC_SHIFT][-1]
+    case.at(last + RUNNING_SHIFT_AFTER)
+    case.write(SPEC_SHIFT, shift, timed=True, note="SPEC_SHIFT %d while the update runs" % shift)
+    case.read(SPEC_SHIFT, want=shift)
+    case.log.append("SPEC_SHIFT %d written %d samples after the capture's last sample, %d taken"
+                    % (shift, RUNNING_SHIFT_AFTER, taken))
+    return taken
 
 
 def start_adaptation(case):
@@ -1290,7 +1308,7 @@ def echo_free(case, spectrum, updates, refusals):
         words[k] = filler
     spectrum = load_spectrum(case, spectrum, words)
     case.write(SPEC_SHIFT, shift)
-    indices = adapt(case, 2, updates, refusals, reference)
+    indices = adapt(case, 2, updates, refusals, reference, running_shift=LOW_SHIFT)
     case.read_table(2, 0, [None] * case.tap_count)
 
     def empty_bins_left_out(result):
@@ -1299,7 +1317,8 @@ def echo_free(case, spectrum, updates, refusals):
             transform_result = record["result"]
             kept = [k for k in empty if transform_result.kept[k]]
             main = transform_result.main_tap
-            if (record["kind"] != "update" or kept or transform_result.kept_bins != len(loaded)
+            if (record["kind"] != "update" or record["shift"] != shift or kept
+                    or transform_result.kept_bins != len(loaded)
                     or abs(main - 16 * len(loaded)) > 64 or largest_tap(record) > 64):
                 raise ModelError("%s: echo-free %s with %d empty bins kept, N = %d, M = %d, largest tap %d"
                                  % (case.name, record["kind"], len(kept), transform_result.kept_bins, main,
