@@ -89,7 +89,10 @@ reset of ``refuse_count``, 102 in the released draw), and 102, new: the
 condition that loads ``SPEC_SHIFT`` at the start of forward stage 10
 inverted, so that the register follows ``SPEC_SHIFT`` in every other
 cycle. No case writes ``SPEC_SHIFT`` while an update runs, so the mutant
-goes unseen. A case that does would kill it.
+goes unseen. A case that does would kill it. The revision 3 ``bfp`` run now
+writes ``SPEC_SHIFT`` 7 while the first echo-free update runs, and a copy of
+the ``gcr_lp`` RTL with the mutant fails it there (the update is refused),
+but the draw was not run again, so 102 still counts as a survivor above.
 
 An earlier run on ``gcr_fast`` (rev3-signoff-gcr_fast-01), on the cases
 before ``d7f92b1``, failed its bench on the 37 ``UPDATE_CYCLES`` that the
