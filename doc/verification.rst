@@ -1092,7 +1092,16 @@ On the RTL of commit ``46de58f`` and the cases of ``d7f92b1`` all twelve
 runs pass on all four levels (``gcr_fast`` at 8.474 ns), and the four-state
 checks pass. The trial layouts' sign-off runs give coverage and mutants for
 ``gcr_lp`` and ``gcr_fast`` (runs/rev3-01.rst). ``gcr`` and ``gcr16`` had no
-draw on revision 3.
+draw on revision 3. The draws' one new survivor, 102, inverts the condition
+that takes ``SPEC_SHIFT`` at forward stage 10. ``bfp`` now writes
+``SPEC_SHIFT`` 7 at 4,500 samples after a capture's last sample, between the
+product and the check, and restores it after the update, and fails on a
+copy of ``gcr_lp``'s revision 3 RTL with the mutant::
+
+  ERROR at 11489973.101 ns: host.hex entry 5825 (op 06 at 128): read 0000ce79, expected 0000bf70 under mask ffffffff
+
+The draw was not run again. A write between the start of forward stage 10
+and the end of the product pass is in no case.
 
 Reset root check
 ----------------

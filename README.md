@@ -169,12 +169,13 @@ signed off or released. The trial layouts of rev3-01 are:
 
 The two trial sign-offs read 98.76% of lines and 97.75% of branches, and
 28 of 30 mutants and 16 of 20 in control logic. Their one new survivor, 102,
-inverts the condition that takes `SPEC_SHIFT` at forward stage 10, which no
-case changes while an update runs
+inverts the condition that takes `SPEC_SHIFT` at forward stage 10. Since
+then `bfp` writes `SPEC_SHIFT` while an update runs, and fails on a copy of
+the RTL with that mutant, but the draw was not run again
 ([runs/rev3-01.rst](runs/rev3-01.rst)).
 
-Still to do: a case that writes `SPEC_SHIFT` during an update, a floorplan
-setting for `gcr`'s larger transform region, the
+Still to do: the mutant draw again, a floorplan setting for `gcr`'s larger
+transform region, the
 revision 3 layouts taking the place of the released ones in the build, CI
 and `make signoff` (revision 2's ECO stage then leaves both, and stays
 runnable at commit `832df6a`), the whole sign-off of every level, and a
