@@ -71,10 +71,16 @@ read as zero, ignore writes and answer OKAY. Writes to read-only registers
 are ignored. Host registers answer with no wait state. Video registers and
 table data cross to ``clk`` and hold ``hreadyout`` low until the crossing
 returns. With ``clk`` at 108 MHz and ``hclk`` at 50 MHz, a video register
-access takes 6 or 7 ``hclk`` wait states and a table data access 8 to 12.
-Such an access answers OKAY when
-the video domain performed it and ERROR when it did not (video reset, or a
-table access while adaptation runs).
+access takes 6 or 7 ``hclk`` wait states, and so does a table data access to
+an entry with no table behind it (``TABLE_SEL`` 3, or an entry beyond the tap
+store), which is answered without a memory access. Any other table data
+access takes 8 to 12. The crossing is a request and acknowledge handshake,
+so an access whose address phase comes in the cycle in which the previous
+crossing access ends first waits for the handshake's return. A video
+register access, or one to an entry with no table behind it, then takes 8
+or 9 wait states. Such an access answers OKAY when the video domain
+performed it and ERROR when it did not (video reset, or a table access
+while adaptation runs).
 
 Registers
 ---------
