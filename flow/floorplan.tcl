@@ -175,10 +175,18 @@ set band_y1 [expr {[lindex [macro_box [lindex $spectrum 0]] 1] - $macro_halo}]
 set band_height [expr {$band_y1 - $band_y0}]
 
 set lane_width [expr {$unit_area(u_filter) / ($lane_density * $band_height)}]
-set transform_width [expr {$unit_area(u_transform) / ($unit_density * $band_height)}]
-if {$lane_width + $transform_width > $core_width} {
-  error "lane array ($lane_width um) and transform ($transform_width um) do not fit across the band"
+
+# The transform takes the east end at the unit density where the band has room for it, else all that the lane
+# array leaves but one lane channel, at a density no higher than the lane array's.
+set transform_density $unit_density
+set transform_room [expr {$core_width - $lane_width - $lane_channel}]
+if {$unit_area(u_transform) / ($unit_density * $band_height) > $transform_room} {
+  set transform_density [expr {$unit_area(u_transform) / ($transform_room * $band_height)}]
 }
+if {$transform_room <= 0 || $transform_density > $lane_density} {
+  error "lane array ($lane_width um) leaves $transform_room um of the band, too little for the transform"
+}
+set transform_width [expr {$unit_area(u_transform) / ($transform_density * $band_height)}]
 set lane_box [list $core_x0 $band_y0 [expr {$core_x0 + $lane_width}] $band_y1]
 set transform_box [list [expr {$core_x1 - $transform_width}] $band_y0 $core_x1 $band_y1]
 
@@ -235,7 +243,7 @@ set spine_box [list $core_x0 [expr {$band_y0 + $row_height_um}] [lindex $lane_bo
 set region_report {}
 set regions [list \
     u_filter $spine_box $unit_density \
-    u_transform $transform_box $unit_density \
+    u_transform $transform_box $transform_density \
     u_solver $solver_box $unit_density \
     u_host $host_box $unit_density]
 for {set group 0} {$group < $lane_group_count} {incr group} {
