@@ -552,11 +552,7 @@ class VideoDomain:
         record = {"frame": m, "result": result, "mu": self.mu, "shift": self.shift_taken}
         self.solver_state = "swap"
         if not self.placed:
-            # The check reads only later responses, but a shift below 8 is said to refuse any response, and
-            # N = 0 leaves the product without its gain, so the model does not guess what placement does then.
-            if result.residual and (result.shift < 8 or not result.kept_bins):
-                raise ModelError("placement response at sample %d with SPEC_SHIFT %d and N = %d"
-                                 % (m, result.shift, result.kept_bins))
+            # Placement takes no check, so SPEC_SHIFT below 8 or N = 0 places the windows too.
             delays = place_windows(result.response, self.windows)
             self.placed = True
             self.refused = False

@@ -1053,6 +1053,7 @@ def run_restart(lanes):
     if mended(case):
         case.at(swap + 1500)
         restart_swaps(case, 3)
+        unchecked_placements(case, 5)
     case.end(max(case.cursor, swap + 1500))
 
     def placed_on_echoes(result):
@@ -1121,6 +1122,7 @@ PEDESTAL = 200                    # lifts the forward transform's exponent to 6
 PEDESTAL_EDGE = 50
 WEAK_AMPLITUDE = 4                # small enough for a spectrum at a shift below 8
 LOW_SHIFT = 7
+LOW_SHIFT_ECHO = 700
 RUNNING_SHIFT_AFTER = 4500        # forward stage 10 starts at 2,764 samples past the capture, the check at 6,111
 CLAMPED_WRITES = (0, 1023, 1, 1000, 2, 993)
 MAIN_GAIN = -77                   # the main path at 179 / 256, a gain of 0.7
@@ -1553,6 +1555,74 @@ def restart_swaps(case, updates):
     case.checks.append(one_tap_set)
 
 
+def unchecked_placements(case, updates):
+    # restart_swaps leaves ENABLE cleared, zero taps in the lanes and five responses, none refused
+    case.responses = updates
+    spectrum = placement_without_bins(case, SPECTRUM, updates)
+    placement_at_low_shift(case, spectrum, updates + 1)
+
+
+def restart_quietly(case, gains=None):
+    # the lanes hold zero taps, so the clear's sample decides no output
+    restart = case.write(CTRL, 2, timed=True, note="RESTART")
+    if gains is not None:
+        case.channel(restart, gains)
+    case.at(case.clear_end)
+    case.read(STATUS, want=0)
+
+
+def placement_without_bins(case, spectrum, updates):
+    # A spectrum of zeros keeps no bin, and the first response after RESTART still places the windows.
+    restart_quietly(case)
+    spectrum = load_spectrum(case, spectrum, [0] * POINTS)
+    index = adapt(case, 1, updates)[0]
+
+    def placed_with_no_bin(result):
+        record = result.updates[index]
+        transform_result = record["result"]
+        # the delays read back must tell a placement from a refusal
+        if (record["kind"] != "placement" or transform_result.kept_bins
+                or record["delays"] == record["delays_in_force"][:len(record["delays"])]):
+            raise ModelError("%s: spectrum of zeros after RESTART gives %s with N = %d, delays %s"
+                             % (case.name, record["kind"], transform_result.kept_bins,
+                                record.get("delays", record["delays_in_force"])))
+        case.log.append("spectrum of zeros after RESTART: N %d, M %d, placed at %s"
+                        % (transform_result.kept_bins, transform_result.main_tap, record["delays"]))
+    case.checks.append(placed_with_no_bin)
+    return spectrum
+
+
+def placement_at_low_shift(case, spectrum, updates):
+    # The weak chirp of low_shift, now as the first response after RESTART: SPEC_SHIFT 7 refuses no
+    # placement, and the windows must still find the echo.
+    delay = LOW_SHIFT_ECHO
+    restart_quietly(case, {delay: 128})
+    reference = chirp_reference(CHIRP_BAND, amplitude=WEAK_AMPLITUDE)
+    spectrum = load_spectrum(case, spectrum, spectrum_at_shift(reference, LOW_SHIFT))
+    case.write(SPEC_SHIFT, LOW_SHIFT)
+    case.read(SPEC_SHIFT, want=LOW_SHIFT)
+    index = adapt(case, 1, updates, reference=reference)[0]
+
+    # back to the run's own shift
+    case.write(SPEC_SHIFT, SHIFT)
+    case.read(SPEC_SHIFT, want=SHIFT)
+
+    def placed_at_low_shift(result):
+        record = result.updates[index]
+        transform_result = record["result"]
+        delays = record.get("delays", [])
+        covered = any(d <= delay < d + WINDOW_TAPS for d in delays)
+        if (record["kind"] != "placement" or record["shift"] >= RESIDUAL_MIN_SHIFT or not covered
+                or delays == record["delays_in_force"]):
+            raise ModelError("%s: SPEC_SHIFT %d after RESTART gives %s at %s"
+                             % (case.name, record["shift"], record["kind"], delays))
+        case.log.append("SPEC_SHIFT %d after RESTART, chirp of amplitude %d, echo at %d: N %d, M %d, placed at %s"
+                        % (record["shift"], WEAK_AMPLITUDE, delay, transform_result.kept_bins,
+                           transform_result.main_tap, delays))
+    case.checks.append(placed_at_low_shift)
+    return spectrum
+
+
 RUNS = {
     "workload": run_workload,
     "taps": run_taps,
@@ -1615,8 +1685,9 @@ def echo_report(record):
     largest = max(indices, key=lambda n: abs(result.value(n)))
     delay = largest if largest < 1024 else largest - POINTS
     ratio = 10 * math.log10(energy / float(main * main)) if energy and main else float("-inf")
+    relative = result.value(largest) / float(main) if main else float("nan")
     return ("%-9s main tap %6d, echo energy %6.1f dB, largest %+.3f at delay %d"
-            % (record["kind"], main, ratio, result.value(largest) / float(main), delay))
+            % (record["kind"], main, ratio, relative, delay))
 
 
 def write_case(case, video, outputs, folder, host_only):
