@@ -1,14 +1,14 @@
 # GCR_FAST MODEL
-# The model runs each locked case at the bench clock of 8.48 ns, on the locked stimulus as revision 2's testbench
-# reads it (video from tests/cases, host actions from tests/cases_rev2), and must give every locked expected
-# output and host read. It refuses a case whose outputs, responses or reads would depend on where the hclk
+# The model runs each of revision 3's cases (tests/cases_rev3, the delivered RTL's) at the bench clock of 8.48 ns,
+# with the revision and lanes that the folder's ID gives, and must give every committed expected output and host
+# read. It refuses a case whose outputs, responses or reads would depend on where the hclk
 # events fall at the new ratio. The cases keep the pacing that they were scheduled with at 9.259 ns, which the
 # testbench holds them to: each of its case runs fails on a timed action that starts late.
 GCR_FAST_MODEL := build/gcr_fast-model
 GCR_FAST_MODEL_PERIOD ?= 8.48
 GCR_FAST_MODEL_PACED_AT ?= 9.259
-GCR_FAST_MODEL_CASES ?= tests/cases
-GCR_FAST_MODEL_HOSTS ?= tests/cases_rev2
+GCR_FAST_MODEL_CASES ?= tests/cases_rev3
+GCR_FAST_MODEL_HOSTS ?= tests/cases_rev3
 GCR_FAST_MODEL_RUNS ?=
 
 define GCR_FAST_MODEL_CHECK
@@ -38,10 +38,10 @@ def differences(name, found, locked):
     count = sum(1 for a, b in zip(found, locked) if a != b) + abs(len(found) - len(locked))
     for index, (a, b) in enumerate(zip(found, locked)):
         if a != b:
-            print("    first %s difference at line %d: model %s, locked %s" % (name, index + 1, a, b))
+            print("    first %s difference at line %d: model %s, committed %s" % (name, index + 1, a, b))
             break
     if len(found) != len(locked):
-        print("    %s: the model gives %d lines, the locked file %d" % (name, len(found), len(locked)))
+        print("    %s: the model gives %d lines, the committed file %d" % (name, len(found), len(locked)))
     return count
 
 
@@ -120,14 +120,14 @@ endef
 
 gcr_fast-model-fault:
 	@rm -rf $(GCR_FAST_MODEL)/fault && mkdir -p $(GCR_FAST_MODEL)/fault
-	@cp -r tests/cases $(GCR_FAST_MODEL)/fault/cases && cp -r tests/cases_rev2 $(GCR_FAST_MODEL)/fault/hosts
+	@cp -r tests/cases_rev3 $(GCR_FAST_MODEL)/fault/cases && cp -r tests/cases_rev3 $(GCR_FAST_MODEL)/fault/hosts
 # the 100th output's last digit to 1, or to 0 where it was not 0
 	@sed -i '101s/\(.\)$$/\1x/; 101s/0x$$/1/; 101s/[1-9a-f]x$$/0/' $(GCR_FAST_MODEL)/fault/cases/taps/expected.hex
 # the first read with a full mask and an expected value ending in 0 then expects bit 0 set
 	@sed -i '0,/^\(.\{6\}02.\{19\}\)0\(ffffffff\)/s//\11\2/' $(GCR_FAST_MODEL)/fault/hosts/taps/host.hex
-	@! diff -q tests/cases/taps/expected.hex $(GCR_FAST_MODEL)/fault/cases/taps/expected.hex > /dev/null \
+	@! diff -q tests/cases_rev3/taps/expected.hex $(GCR_FAST_MODEL)/fault/cases/taps/expected.hex > /dev/null \
 	  || { echo "FAIL: the expected copy was not changed"; exit 1; }
-	@! diff -q tests/cases_rev2/taps/host.hex $(GCR_FAST_MODEL)/fault/hosts/taps/host.hex > /dev/null \
+	@! diff -q tests/cases_rev3/taps/host.hex $(GCR_FAST_MODEL)/fault/hosts/taps/host.hex > /dev/null \
 	  || { echo "FAIL: the host copy was not changed"; exit 1; }
 	$(call gcr_fast_model_fault,GCR_FAST_MODEL_CASES=$(GCR_FAST_MODEL)/fault/cases,output,a changed output,1 outputs and 0 host lines)
 	$(call gcr_fast_model_fault,GCR_FAST_MODEL_HOSTS=$(GCR_FAST_MODEL)/fault/hosts,host,a changed read,0 outputs and 1 host lines)
