@@ -163,7 +163,9 @@ Run                 Content                                                     
                     store cleared and windows placed anew at new delays. In
                     the revision 3 folders, ``RESTART`` 1 and 60 samples after
                     a ``LOAD`` and during an update with non-zero FIR taps,
-                    where the swap sample alone has the new taps
+                    where the swap sample alone has the new taps, then two
+                    placements after ``RESTART`` that no check may refuse,
+                    one with no kept bin and one at ``SPEC_SHIFT`` 7
 ==================  ============================================================  ==============
 
 Reads after the host release
@@ -1034,8 +1036,8 @@ Run                                           Result                       Time
 ``make gcr_fast-bench`` (8.474 ns)            12 of 12 pass                83 s
 ``make gcr_fast-bench BENCH_PERIOD=9.259``    12 of 12 pass                97 s
 ``reset_irq`` at 8.474 ns without the patch   fails as above               5 s
-``make gcr_fast-model``                       11 runs, 516,619 outputs     9 s
-                                              and 4,914 host reads equal
+``make gcr_fast-model``                       11 runs, 892,173 outputs     14 s
+                                              and 6,804 host reads equal
 ``make gcr_fast-model-fault``                 a changed output and a       6 s
                                               changed read both stop it
 ``make gcr_fast-model-pacing``                refused in all 11 runs       --
@@ -1043,8 +1045,9 @@ Run                                           Result                       Time
 ============================================  ===========================  ======
 
 ``make gcr_fast-model`` runs the model at 20/8.48 ``clk`` cycles per ``hclk``
-cycle on the committed cases (``tests/cases`` with ``tests/cases_rev2``'s host
-files) and compares its outputs and reads with the committed expected files.
+cycle on revision 3's cases (``tests/cases_rev3``), the delivered RTL's, and
+compares its outputs and reads with the committed expected files. The table
+gives the check on the cases of commit ``362b4d2``.
 Every bound of the model that holds ``hclk`` time grows with the ratio. The
 check keeps the host pacing that the cases were scheduled with at 9.259 ns,
 since a timed action of the bench starts at its sample's strobe whatever the
@@ -1065,7 +1068,8 @@ Revision 3's testbench is each level's own, on the cases of
 which ``tests/gen_cases.py --revision 3`` writes from the model. The bench
 lists keep the sign-off's twelve runs, so each fault's part ends an
 existing run (run table above): the clamped window delays end ``taps``, the
-restarts behind a pending swap end ``restart``, and the echo-free channel
+restarts behind a pending swap and the placements that no check may refuse
+end ``restart``, and the echo-free channel
 and the gain pass's cases end ``bfp``. Each part was run on the released
 RTL of revision 2 and ``gcr16``, from scratch copies of the cases written
 with the released ``ID``, and fails there at its fault:
@@ -1102,6 +1106,42 @@ copy of ``gcr_lp``'s revision 3 RTL with the mutant::
 
 The draw was not run again. A write between the start of forward stage 10
 and the end of the product pass is in no case.
+
+Placement takes no check, so the first response after a ``RESTART`` places
+the windows even with ``SPEC_SHIFT`` below 8 or no kept bin. The model
+stopped on such a response until commit ``362b4d2``, and no case had one.
+``restart`` now ends with two such placements, each behind its own
+``RESTART`` with zero taps in the lanes, and the host reads ``UPDATE_COUNT``,
+``EXPONENT``, ``MAIN_TAP``, ``STATUS``, ``REFUSE_COUNT`` and every
+``WIN_DELAY`` after each swap:
+
+* A spectrum of zeros keeps no bin (``N`` = 0, ``M`` = 0), so the response
+  is zero and the windows go to the first starts (3, 35, ... 227 at 40
+  lanes, 3 and 35 at 16). The generator requires the placement to move the
+  windows away from the delays in force, so that a refused response would
+  read back differently.
+* The weak chirp of the ``SPEC_SHIFT`` 7 part of ``bfp``, with an echo of 0.5
+  at 700, is placed with ``N`` = 1,377 and ``M`` = 21,476. The generator
+  requires a window to cover the echo (window 0 at 683 on both folders).
+  ``SPEC_SHIFT`` is then restored to the run's 24.
+
+The generator stops when either part is not a placement, keeps a bin
+(first part) or is taken at a shift of 8 or more (second part). Each check
+was seen to stop a scratch copy of the generator, one that leaves the
+spectrum loaded and one that writes ``SPEC_SHIFT`` 8. The model before the
+mend stops on each part with::
+
+  placement response at sample 181432 with SPEC_SHIFT 24 and N = 0
+  placement response at sample 181432 with SPEC_SHIFT 7 and N = 1377
+
+The second message comes from a copy of the generator without the first
+part. On 16 lanes both stop at sample 178858. The run grows from 151,815 to
+219,069 samples. Run alone on ``gcr``'s two-state build, it took 20.5 s
+before and 29.5 s after on a quiet machine, and 22 to 24 s against 38 to
+43 s beside layout runs. The other runs and
+the released folders are unchanged. On the cases of ``362b4d2`` all twelve
+runs pass on all four levels (``make rev3-bench gcr16-rev3-bench
+gcr_lp-rev3-bench gcr_fast-rev3-bench``), and the four-state checks pass.
 
 Reset root check
 ----------------
