@@ -1135,7 +1135,12 @@ mend stops on each part with::
   placement response at sample 181432 with SPEC_SHIFT 7 and N = 1377
 
 The second message comes from a copy of the generator without the first
-part. On 16 lanes both stop at sample 178858. The run grows from 151,815 to
+part. On 16 lanes both stop at sample 178858. On a scratch copy of ``gcr``'s
+revision 3 RTL whose solver refuses a placement as it refuses a later
+response, ``restart`` fails at the first part (``host.hex entry 7020 (op 05
+at 000): irq_update 0, expected 1``, then its ``WIN_DELAY`` reads), and a
+scratch case with the second part alone fails the same way at entry 7022,
+which the unchanged RTL passes. The run grows from 151,815 to
 219,069 samples. Run alone on ``gcr``'s two-state build, it took 20.5 s
 before and 29.5 s after on a quiet machine, and 22 to 24 s against 38 to
 43 s beside layout runs. The other runs and
