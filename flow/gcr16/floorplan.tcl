@@ -177,9 +177,16 @@ set band_y1 [expr {[lindex [macro_box [lindex $spectrum 0]] 1] - $macro_halo}]
 set band_height [expr {$band_y1 - $band_y0}]
 
 set lane_width [expr {$unit_area(u_filter) / ($lane_density * $band_height)}]
-set transform_width [expr {$unit_area(u_transform) / ($unit_density * $band_height)}]
-# A misfit is reported and left for the floorplan check to judge, so that an outline that is too small still
-# gives a database to check.
+
+# The transform takes the east end at the unit density where the band has room for it, else all that the lane
+# array leaves but one lane channel, at a density no higher than the lane array's. A misfit is reported and left
+# for the floorplan check to judge, so that an outline that is too small still gives a database to check.
+set transform_density $unit_density
+set transform_room [expr {$core_width - $lane_width - $lane_channel}]
+if {$transform_room > 0 && $unit_area(u_transform) / ($unit_density * $band_height) > $transform_room} {
+  set transform_density [expr {min($lane_density, $unit_area(u_transform) / ($transform_room * $band_height))}]
+}
+set transform_width [expr {$unit_area(u_transform) / ($transform_density * $band_height)}]
 if {$lane_width + $transform_width > $core_width} {
   puts "floorplan: lane array ($lane_width um) and transform ($transform_width um) do not fit across the band"
 }
@@ -252,7 +259,7 @@ set spine_box [list $core_x0 [expr {$band_y0 + $row_height_um}] [lindex $lane_bo
 set region_report {}
 set regions [list \
     u_filter [list $spine_box] $unit_density \
-    u_transform [list $transform_box] $unit_density \
+    u_transform [list $transform_box] $transform_density \
     u_solver $solver_boxes $unit_density \
     u_host [list $host_box] $unit_density]
 for {set group 0} {$group < $lane_group_count} {incr group} {
