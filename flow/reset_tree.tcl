@@ -93,18 +93,60 @@ proc build_top {net loads depth} {
   }
 }
 
-set root_net [reset_root_net]
-set multiplexer ""
-set loads {}
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set multiplexer [$iterm getInst]
-    continue
+# Synthesis may have buffered the root net with buffers or inverter pairs. A buffer or inverter whose loads
+# all reach the reset in its own sense is folded into the tree, so the tree drives every reset pin itself. An
+# inverter with a load that would see the reset inverted stays, as a load of the tree.
+proc reset_fold {net inverted} {
+  set leaves {}
+  set folded {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set inverter [string match sg13g2_inv_* $master]
+    if {$inverter || [string match sg13g2_buf_* $master]} {
+      set output [$inst findITerm [expr {$inverter ? "Y" : "X"}]]
+      set found [reset_fold [$output getNet] [expr {$inverted ^ $inverter}]]
+      if {$found ne ""} {
+        lassign $found below cells
+        lappend leaves {*}$below
+        lappend folded {*}$cells $inst
+        continue
+      }
+    }
+    if {$inverted} {
+      return ""
+    }
+    lappend leaves $iterm
   }
+  return [list $leaves $folded]
+}
+
+set root_net [reset_root_net]
+set multiplexer [lindex [lmap iterm [$root_net getITerms] {
+  if {![$iterm isOutputSignal]} continue
+  $iterm getInst
+}] 0]
+lassign [reset_fold $root_net 0] leaves folded
+set loads {}
+foreach iterm $leaves {
   lassign [$iterm getAvgXY] found x y
   lappend loads [list $x $y $iterm]
   $iterm disconnect
 }
+foreach inst $folded {
+  set nets [lmap iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    $iterm getNet
+  }]
+  odb::dbInst_destroy $inst
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+puts "reset tree: [llength $folded] buffers and inverters of synthesis folded into the tree"
 
 # TRUNK
 # Repeaters at most a spacing apart along the path from the root buffer, first along x in the band, then
