@@ -1,3 +1,12 @@
+# DELIVERED REVISION
+# Every level is laid out, checked and signed off at revision 3. Its design files name the RTL copies that
+# rev3/sources.mk builds from the released sources, so a level's released design file is used only when named.
+DESIGN_JSON ?= $(if $(filter gcr,$(DESIGN)),rev3/design.json,$(DESIGN)/rev3/design.json)
+
+# gcr's committed views go to views/rev3, since views/gcr.lef is release 1.1's abstract, whose pins every later
+# layout of the block keeps.
+COMMITTED_VIEWS ?= views/rev3
+
 # Tool names and stage recipes stand in the make includes of tools/.
 include $(wildcard tools/*.mk)
 
@@ -109,6 +118,8 @@ rev2-synth: rev2-sources
 # BASE CHECK
 # The change is drawn for release 1.1's base layers, so it starts only from a rebuild whose final DEF has the
 # digest recorded from release 1.1's clean rebuild (eco/release-1.1.sha256). BASE_DEF may name another DEF.
+# build/gcr now holds revision 3's layout, so this check stops the ECO stage at this commit; revision 2's ECO,
+# its views and its checks run at commit 832df6a, which still builds release 1.1's layout.
 REV2_BASE := build/$(DESIGN)
 BASE_DEF ?= $(REV2_BASE)/6_final.def
 .PHONY: check-base
@@ -214,23 +225,21 @@ endif
 
 # LATER STAGES
 # SIGN-OFF
-# The whole sign-off on the layouts and views rebuilt from this checkout, then the project's own checks.
-# SIGNOFF_FLAGS may add --record or --release. Release 1.1 and revision 2 are signed off side by side, each run
-# on half the cores, and gcr16 and gcr_lp after them in the same way, since three runs together would not fit
-# the memory; gcr_fast runs last, alone on every core. The final DEFs of revision 2, gcr16 and gcr_lp must first
-# be their releases', and rtl/ release 1.1's.
+# The whole sign-off of the four delivered levels at revision 3, on the layouts and views rebuilt from this
+# checkout, then the project's own checks. SIGNOFF_FLAGS may add --record or --release. The runs go two at a
+# time, each on half the cores, since three together would not fit the memory: gcr beside gcr16, then gcr_lp
+# beside gcr_fast. rtl/ must first be release 1.1's, and each final DEF must have release 1.6's digest.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 7
-SIGNOFF_ALONE_THREADS ?= 14
 .PHONY: gcr16-layout
 gcr16-layout:
 	$(MAKE) --no-print-directory DESIGN=gcr16 finish
 	$(MAKE) --no-print-directory gcr16-views
 
-signoff: finish views rev2-views gcr16-layout gcr_lp-layout gcr_fast-layout
+signoff: finish views gcr16-layout gcr_lp-layout gcr_fast-layout
 	@mkdir -p build/signoff
 	$(MAKE) --no-print-directory check-rtl
-	$(MAKE) --no-print-directory check-rev2-def
+	$(MAKE) --no-print-directory check-gcr-def
 	$(MAKE) --no-print-directory check-gcr16-def
 	$(MAKE) --no-print-directory check-gcr_lp-def
 	$(MAKE) --no-print-directory check-gcr_fast-def
@@ -238,29 +247,25 @@ signoff: finish views rev2-views gcr16-layout gcr_lp-layout gcr_fast-layout
 	$(MAKE) --no-print-directory gcr_fast-views
 	signoff run signoff/gcr.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/gcr > build/signoff_gcr.log 2>&1 & \
 	  base=$$!; \
-	  signoff run signoff/gcr_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/gcr_eco \
-	    > build/signoff_gcr_eco.log 2>&1 & \
-	  eco=$$!; status=0; wait $$base || status=1; wait $$eco || status=1; \
 	  signoff run signoff/gcr16.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/gcr16 \
 	    > build/signoff_gcr16.log 2>&1 & \
-	  small=$$!; \
+	  small=$$!; status=0; wait $$base || status=1; wait $$small || status=1; \
 	  signoff run signoff/gcr_lp.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/gcr_lp \
 	    > build/signoff_gcr_lp.log 2>&1 & \
-	  low=$$!; wait $$small || status=1; wait $$low || status=1; \
-	  signoff run signoff/gcr_fast.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_ALONE_THREADS) --out build/signoff/gcr_fast \
-	    > build/signoff_gcr_fast.log 2>&1 || status=1; \
-	  tail -40 build/signoff_gcr.log; tail -40 build/signoff_gcr_eco.log; tail -40 build/signoff_gcr16.log; \
+	  low=$$!; \
+	  signoff run signoff/gcr_fast.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/gcr_fast \
+	    > build/signoff_gcr_fast.log 2>&1 & \
+	  fast=$$!; wait $$low || status=1; wait $$fast || status=1; \
+	  tail -40 build/signoff_gcr.log; tail -40 build/signoff_gcr16.log; \
 	  tail -40 build/signoff_gcr_lp.log; tail -40 build/signoff_gcr_fast.log; \
-	  $(MAKE) -k check-floorplan check-insertion check-stage-slack check-utilization check-views scan-sim xcheck \
+	  $(MAKE) -k check-floorplan check-insertion check-stage-slack check-utilization check-views scan-sim rev3-xcheck \
 	    SIGNOFF_SPEF=build/signoff/gcr/parasitics/slow_1p08V_125C.spef || status=1; \
 	  $(MAKE) -k check-reset-root -o $(BUILD)/6_final.odb || status=1; \
-	  $(MAKE) -k rev2-checks || status=1; \
 	  $(MAKE) -k gcr16-checks || status=1; \
-	  $(MAKE) -k gcr16-sources xcheck SIM_DESIGN=gcr16/design.json SIM_BUILD=build/gcr16/xcheck \
-	    XCHECK_BENCH=build/gcr16/tb/gcr_xcheck_tb.sv || status=1; \
+	  $(MAKE) -k gcr16-rev3-xcheck || status=1; \
 	  $(MAKE) -k gcr_lp-checks || status=1; \
 	  $(MAKE) -k gcr_fast-checks || status=1; \
-	  tail -1 build/signoff_gcr.log; tail -1 build/signoff_gcr_eco.log; tail -1 build/signoff_gcr16.log; \
+	  tail -1 build/signoff_gcr.log; tail -1 build/signoff_gcr16.log; \
 	  tail -1 build/signoff_gcr_lp.log; tail -1 build/signoff_gcr_fast.log; exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -273,8 +278,6 @@ CI_RESULTS := $(CI_DIR)/results
 CI_THREADS := 4
 CI_FUNCTION_RUN := signoff run signoff/gcr.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function \
   -j $(CI_THREADS)
-CI_FUNCTION_REV2_RUN := signoff run signoff/gcr_eco.toml --only lock,design,bench,mutants,coverage \
-  --out $(CI_DIR)/function-rev2 -j $(CI_THREADS)
 CI_FUNCTION_GCR16_RUN := signoff run signoff/gcr16.toml --only lock,design,bench,mutants,coverage \
   --out $(CI_DIR)/function-gcr16 -j $(CI_THREADS)
 CI_FUNCTION_GCR_LP_RUN := signoff run signoff/gcr_lp.toml --only lock,design,bench,mutants,coverage \
@@ -336,9 +339,9 @@ define ci_stage
 	$(call ci_report,$(1))
 endef
 
-# Revision 2's function run starts in the background beside release 1.1's, and its step waits for it at the end.
-# Revision 2's function run and its equivalence proof run in the background beside release 1.1's steps, and
-# each step waits for its run at the end. A sign-off run passes on exit 0 and one of the verdicts given.
+# The function runs of gcr16, gcr_lp and gcr_fast, the four-state checks and the layout proofs of gcr_lp and
+# gcr_fast run in the background beside gcr's steps, and each step waits for its run at the end. A sign-off run
+# passes on exit 0 and one of the verdicts given.
 define ci_background
 	@rm -f $(CI_DIR)/$(1).status; ( { $(2); } > $(CI_DIR)/$(1).log 2>&1; echo $$? > $(CI_DIR)/$(1).status ) &
 endef
@@ -362,14 +365,12 @@ endef
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_RESULTS) $(CI_LAST_DB) $(CI_STAGE_FAILED)
-	$(call ci_background,function-rev2,$(MAKE) --no-print-directory rev2-sources && $(CI_FUNCTION_REV2_RUN))
-	$(call ci_background,function-gcr16,$(MAKE) --no-print-directory gcr16-sources && $(CI_FUNCTION_GCR16_RUN))
-	$(call ci_background,function-gcr_lp,$(MAKE) --no-print-directory gcr_lp-sources && $(CI_FUNCTION_GCR_LP_RUN))
-	$(call ci_background,function-gcr_fast,$(MAKE) --no-print-directory gcr_fast-sources && $(CI_FUNCTION_GCR_FAST_RUN))
-	$(call ci_background,rev3-benches,$(MAKE) --no-print-directory rev3-bench gcr16-rev3-bench gcr_lp-rev3-bench gcr_fast-rev3-bench)
-	$(call ci_background,rev3-four-state,$(call ci_after,rev3-benches) $(MAKE) --no-print-directory rev3-xcheck gcr16-rev3-xcheck gcr_lp-rev3-xcheck gcr_fast-rev3-xcheck)
+	$(call ci_background,function-gcr16,$(MAKE) --no-print-directory gcr16-rev3-sources && $(CI_FUNCTION_GCR16_RUN))
+	$(call ci_background,function-gcr_lp,$(MAKE) --no-print-directory gcr_lp-rev3-sources && $(CI_FUNCTION_GCR_LP_RUN))
+	$(call ci_background,function-gcr_fast,$(MAKE) --no-print-directory gcr_fast-rev3-sources && $(CI_FUNCTION_GCR_FAST_RUN))
+	$(call ci_background,four-state,$(MAKE) --no-print-directory rev3-xcheck gcr16-rev3-xcheck gcr_lp-rev3-xcheck gcr_fast-rev3-xcheck)
 	$(call ci_step,rtl-release-1.1,$(MAKE) check-rtl && $(MAKE) check-rtl-fault)
-	$(call ci_signoff,function,$(CI_FUNCTION_RUN),$(CI_DIR)/function.log,PASS|OPEN|PARTIAL)
+	$(call ci_signoff,function,{ $(MAKE) --no-print-directory rev3-sources && $(CI_FUNCTION_RUN); },$(CI_DIR)/function.log,PASS|OPEN|PARTIAL)
 	$(call ci_synthesis,synthesis-$(CI_LANES_RTL),$(BUILD))
 	$(call ci_synthesis,synthesis-gcr16,build/gcr16,DESIGN=gcr16)
 	$(call ci_stage,place)
@@ -378,9 +379,7 @@ ci:
 	$(call ci_stage,route)
 	$(call ci_stage,finish)
 	$(call ci_step,routed-checks,test "$$(cat $(CI_LAST_DB) 2>/dev/null)" = $(CI_DB_finish) && $(MAKE) ci-routed)
-	$(call ci_step,rev2-base-check,$(MAKE) check-base-fault)
-	$(call ci_step,rev2-eco,test "$$(cat $(CI_LAST_DB) 2>/dev/null)" = $(CI_DB_finish) && $(MAKE) rev2-eco && $(MAKE) ci-rev2-routed)
-	$(call ci_step,rev2-def,$(MAKE) check-rev2-def && $(MAKE) check-rev2-def-fault)
+	$(call ci_step,gcr-def,$(MAKE) check-gcr-def && $(MAKE) check-gcr-def-fault)
 	$(call ci_step,gcr16-route,$(MAKE) DESIGN=gcr16 finish)
 	$(call ci_step,gcr16-routed-checks,$(MAKE) DESIGN=gcr16 ci-routed)
 	$(call ci_step,gcr16-def,$(MAKE) check-gcr16-def && $(MAKE) check-gcr16-def-fault)
@@ -392,7 +391,6 @@ ci:
 	$(call ci_step,gcr_lp-pins,$(MAKE) gcr_lp-check-pins && $(MAKE) gcr_lp-check-pins-fault)
 	$(call ci_signoff,gcr_lp-early,$(MAKE) DESIGN=gcr_lp early,build/gcr_lp/early.log,PARTIAL)
 	$(call ci_step,gcr_lp-equal-function,$(MAKE) gcr_lp-equal && $(MAKE) gcr_lp-equal-fault)
-	$(call ci_step,gcr_lp-four-state,$(MAKE) gcr_lp-xcheck)
 	$(call ci_step,gcr_fast-route,$(MAKE) DESIGN=gcr_fast finish)
 	$(call ci_step,gcr_fast-routed-checks,$(MAKE) DESIGN=gcr_fast ci-routed)
 	$(call ci_background,gcr_fast-equivalence,$(call ci_after,gcr_lp-equivalence) grep -q '^PASS gcr_fast-route' $(CI_RESULTS) && $(MAKE) gcr_fast-equivalence)
@@ -401,37 +399,30 @@ ci:
 	$(call ci_signoff,gcr_fast-early,$(MAKE) DESIGN=gcr_fast early,build/gcr_fast/early.log,PARTIAL)
 	$(call ci_step,gcr_fast-model,$(MAKE) gcr_fast-model && $(MAKE) gcr_fast-model-fault)
 	$(call ci_step,gcr_fast-model-pacing,$(MAKE) gcr_fast-model-pacing)
-	$(call ci_step,gcr_fast-four-state,$(MAKE) gcr_fast-xcheck)
-	$(call ci_background,rev2-equivalence,$(call ci_after,gcr_fast-equivalence) grep -q '^PASS rev2-eco' $(CI_RESULTS) && $(MAKE) equivalence-rev2)
 	$(call ci_signoff,early,$(MAKE) early,$(BUILD)/early.log,PARTIAL)
 	$(call ci_step,check-floorplan,$(MAKE) check-floorplan)
 	$(call ci_step,scan-shift,$(MAKE) scan-sim)
 	$(call ci_step,gcr16-scan-shift,$(MAKE) gcr16-scan-sim)
 	$(call ci_step,spares,$(MAKE) report-spares check-report-spares)
 	$(call ci_step,reset-tree,$(MAKE) report-reset)
-	$(call ci_step,reset-root,$(MAKE) check-reset-root && $(MAKE) check-reset-root BUILD=$(REV2) CHECK_DB=$(REV2)/6_final.odb $(REV2_KEEP) && $(MAKE) DESIGN=gcr16 check-reset-root && $(MAKE) DESIGN=gcr_lp check-reset-root && $(MAKE) DESIGN=gcr_fast check-reset-root && $(MAKE) DESIGN=gcr_lp check-reset-root-fault)
+	$(call ci_step,reset-root,$(MAKE) check-reset-root && $(MAKE) DESIGN=gcr16 check-reset-root && $(MAKE) DESIGN=gcr_lp check-reset-root && $(MAKE) DESIGN=gcr_fast check-reset-root && $(MAKE) DESIGN=gcr_lp check-reset-root-fault)
 	$(call ci_step,equivalence-synthesis,$(MAKE) equivalence-synth)
-	@$(call ci_after,rev2-equivalence)
+	@$(call ci_after,gcr_fast-equivalence)
 	$(call ci_step,equivalence,test -s $(CI_LAST_DB) && $(MAKE) equivalence-layout EQUIVALENCE_DB=$$(cat $(CI_LAST_DB)))
-	$(call ci_step,four-state,$(MAKE) xcheck)
-	$(call ci_step,gcr16-four-state,$(MAKE) gcr16-sources && $(MAKE) xcheck SIM_DESIGN=gcr16/design.json SIM_BUILD=build/gcr16/xcheck XCHECK_BENCH=build/gcr16/tb/gcr_xcheck_tb.sv)
-	$(call ci_step,rev2-four-state,$(MAKE) xcheck SIM_DESIGN=eco/design.json SIM_BUILD=$(REV2)/bench)
 	$(call ci_step,rev2-bench-on-rev1,$(MAKE) rev2-bench-rev1)
 	$(call ci_step,power-windows,$(MAKE) check-power-windows && $(MAKE) check-power-windows-fault)
-	$(call ci_background_wait,rev2-equivalence,)
-	$(call ci_background_wait,function-rev2,PASS|OPEN|PARTIAL)
 	$(call ci_background_wait,function-gcr16,PASS|OPEN|PARTIAL)
 	$(call ci_background_wait,gcr_lp-equivalence,)
 	$(call ci_background_wait,function-gcr_lp,PASS|OPEN|PARTIAL)
 	$(call ci_background_wait,gcr_fast-equivalence,)
 	$(call ci_background_wait,function-gcr_fast,PASS|OPEN|PARTIAL)
-	$(call ci_background_wait,rev3-benches,)
-	$(call ci_background_wait,rev3-four-state,)
+	$(call ci_background_wait,four-state,)
 	@passed=$$(grep -c '^PASS' $(CI_RESULTS)); failed=$$(grep -c '^FAIL' $(CI_RESULTS)); \
 	  open=$$(grep -c '^OPEN' $(CI_RESULTS)); echo "open items listed in signoff/pending: $$open"; \
 	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Revision 2's ECO: the router's check of the spliced wiring and the slack on extracted wires, as above.
+# Revision 2's ECO: the router's check of the spliced wiring and the slack on extracted wires, as above. It runs
+# at commit 832df6a, where release 1.1's layout is still built.
 ci-rev2-routed: $(REV2)/6_final.rpt
 	@pending=$$(cat signoff/pending 2>/dev/null); status=0; \
 	  for figure in setup_wns_slow hold_wns_fast hold_wns_slow; do \
@@ -467,5 +458,5 @@ ci-routed: $(BUILD)/6_final.rpt
 	    echo "ci-routed: $$violations router violations not listed"; status=1; else echo "ci-routed: $$violations router violations"; fi; \
 	  exit $$status
 
-# Release checks of revision 2 and the derivative gcr16's sources and layout.
+# Release checks of revision 2, revision 3 and the levels' sources and layouts.
 include $(wildcard eco/*.mk gcr16/*.mk gcr_lp/*.mk gcr_fast/*.mk power/*.mk rev3/*.mk)

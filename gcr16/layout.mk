@@ -117,22 +117,23 @@ drc-extra-gcr16:
 	$(MAKE) --no-print-directory drc-extra DESIGN=gcr16 DRC_EXTRA_CONFIG=signoff/gcr16.toml \
 	  DRC_EXTRA_GDS=$(GCR16_BUILD)/6_final.gds DRC_EXTRA_BUILD=build/drc-extra-gcr16 $(GCR16_KEEP)
 
-# RELEASE 1.3 FINAL DEF
+# RELEASE 1.6 FINAL DEF
 # gcr16 is built from patches on the released files, so a patch that applies differently or a shared flow change
-# would change release 1.3's layout unseen. Its final DEF must have the digest recorded from the release's
-# clean rebuild (gcr16/release-1.3.sha256, written by make record-gcr16-def). GCR16_DEF may name another DEF.
+# would change release 1.6's layout unseen. Its final DEF must have the digest recorded from the release's
+# rebuild (gcr16/release-1.6.sha256, written by make record-gcr16-def). GCR16_DEF may name another DEF. Release
+# 1.3's digest stays in gcr16/release-1.3.sha256.
 GCR16_DEF ?= $(GCR16_BUILD)/6_final.def
-GCR16_DEF_RECORD := gcr16/release-1.3.sha256
+GCR16_DEF_RECORD := gcr16/release-1.6.sha256
 .PHONY: check-gcr16-def check-gcr16-def-fault record-gcr16-def
 
 check-gcr16-def: $(GCR16_DEF)
 	@recorded=$$(awk 'NR == 1 && $$1 ~ /^[0-9a-f]{64}$$/ {print $$1}' $(GCR16_DEF_RECORD) 2>/dev/null); \
 	actual=$$(sha256sum < $(GCR16_DEF) | cut -d' ' -f1); \
 	if [ -z "$$recorded" ]; then echo "gcr16 def: no digest in $(GCR16_DEF_RECORD)"; exit 1; \
-	elif [ "$$recorded" = "$$actual" ]; then echo "gcr16 def: $(GCR16_DEF) is release 1.3's final DEF"; \
-	else echo "gcr16 def: $(GCR16_DEF) differs from release 1.3's final DEF ($$actual, recorded $$recorded)"; exit 1; fi
+	elif [ "$$recorded" = "$$actual" ]; then echo "gcr16 def: $(GCR16_DEF) is release 1.6's final DEF"; \
+	else echo "gcr16 def: $(GCR16_DEF) differs from release 1.6's final DEF ($$actual, recorded $$recorded)"; exit 1; fi
 
-# The check must stop a DEF that differs from release 1.3's in one coordinate (the first placed cell's x).
+# The check must stop a DEF that differs from release 1.6's in one coordinate (the first placed cell's x).
 check-gcr16-def-fault: $(GCR16_DEF)
 	@mkdir -p build/gcr16-def-fault
 	perl -pe 'if (!$$done && s/(PLACED \( )(\d+)/$$1 . ($$2 + 1)/e) { $$done = 1 }' $(GCR16_DEF) \

@@ -98,7 +98,7 @@ gcr_fast-checks:
 	  check-report-spares report-reset check-reset-root $(GCR_FAST_KEEP) || status=1; \
 	$(MAKE) --no-print-directory gcr_lp-check-pins PIN_DEF=$(GCR_FAST_BUILD)/6_final.def || status=1; \
 	$(GCR_FAST_RUN) gcr_fast-scan-sim || status=1; \
-	$(MAKE) --no-print-directory gcr_fast-xcheck || status=1; \
+	$(MAKE) --no-print-directory gcr_fast-rev3-xcheck || status=1; \
 	exit $$status
 
 # EXTRA RULES ON GCR_FAST
@@ -110,21 +110,22 @@ drc-extra-gcr_fast:
 	  DRC_EXTRA_COMMON=signoff/gcr_fast_common.toml DRC_EXTRA_GDS=$(GCR_FAST_BUILD)/6_final.gds \
 	  DRC_EXTRA_BUILD=build/drc-extra-gcr_fast $(GCR_FAST_KEEP)
 
-# RELEASE 1.5 FINAL DEF
-# Every layer of gcr_fast is its own, so its final DEF gets a digest of its own at release (gcr_fast/release-1.5.sha256,
-# written by make record-gcr_fast-def on a clean rebuild of the release commit). GCR_FAST_DEF may name another DEF.
+# RELEASE 1.6 FINAL DEF
+# Every layer of gcr_fast is its own, so its final DEF gets a digest of its own at release (gcr_fast/release-1.6.sha256,
+# written by make record-gcr_fast-def from the release's rebuild). GCR_FAST_DEF may name another DEF. Release
+# 1.5's digest stays in gcr_fast/release-1.5.sha256.
 GCR_FAST_DEF ?= $(GCR_FAST_BUILD)/6_final.def
-GCR_FAST_DEF_RECORD := gcr_fast/release-1.5.sha256
+GCR_FAST_DEF_RECORD := gcr_fast/release-1.6.sha256
 .PHONY: check-gcr_fast-def check-gcr_fast-def-fault record-gcr_fast-def
 
 check-gcr_fast-def: $(GCR_FAST_DEF)
 	@recorded=$$(awk 'NR == 1 && $$1 ~ /^[0-9a-f]{64}$$/ {print $$1}' $(GCR_FAST_DEF_RECORD) 2>/dev/null); \
 	actual=$$(sha256sum < $(GCR_FAST_DEF) | cut -d' ' -f1); \
 	if [ -z "$$recorded" ]; then echo "gcr_fast def: no digest in $(GCR_FAST_DEF_RECORD)"; exit 1; \
-	elif [ "$$recorded" = "$$actual" ]; then echo "gcr_fast def: $(GCR_FAST_DEF) is release 1.5's final DEF"; \
-	else echo "gcr_fast def: $(GCR_FAST_DEF) differs from release 1.5's final DEF ($$actual, recorded $$recorded)"; exit 1; fi
+	elif [ "$$recorded" = "$$actual" ]; then echo "gcr_fast def: $(GCR_FAST_DEF) is release 1.6's final DEF"; \
+	else echo "gcr_fast def: $(GCR_FAST_DEF) differs from release 1.6's final DEF ($$actual, recorded $$recorded)"; exit 1; fi
 
-# The check must stop a DEF that differs from release 1.5's in one coordinate (the first placed cell's x).
+# The check must stop a DEF that differs from release 1.6's in one coordinate (the first placed cell's x).
 check-gcr_fast-def-fault: $(GCR_FAST_DEF)
 	@mkdir -p build/gcr_fast-def-fault
 	perl -pe 'if (!$$done && s/(PLACED \( )(\d+)/$$1 . ($$2 + 1)/e) { $$done = 1 }' $(GCR_FAST_DEF) \

@@ -82,7 +82,7 @@ gcr_lp-checks:
 	  check-report-spares report-reset check-reset-root check-reset-root-fault $(GCR_LP_KEEP) || status=1; \
 	$(MAKE) --no-print-directory gcr_lp-check-pins || status=1; \
 	$(GCR_LP_RUN) gcr_lp-scan-sim || status=1; \
-	$(MAKE) --no-print-directory gcr_lp-xcheck || status=1; \
+	$(MAKE) --no-print-directory gcr_lp-rev3-xcheck || status=1; \
 	exit $$status
 
 # EXTRA RULES ON GCR_LP
@@ -91,21 +91,22 @@ drc-extra-gcr_lp:
 	$(MAKE) --no-print-directory drc-extra DESIGN=gcr_lp DRC_EXTRA_CONFIG=signoff/gcr_lp.toml \
 	  DRC_EXTRA_GDS=$(GCR_LP_BUILD)/6_final.gds DRC_EXTRA_BUILD=build/drc-extra-gcr_lp $(GCR_LP_KEEP)
 
-# RELEASE 1.4 FINAL DEF
-# Every layer of gcr_lp is its own, so its final DEF gets a digest of its own at release (gcr_lp/release-1.4.sha256,
-# written by make record-gcr_lp-def on a clean rebuild of the release commit). GCR_LP_DEF may name another DEF.
+# RELEASE 1.6 FINAL DEF
+# Every layer of gcr_lp is its own, so its final DEF gets a digest of its own at release (gcr_lp/release-1.6.sha256,
+# written by make record-gcr_lp-def from the release's rebuild). GCR_LP_DEF may name another DEF. Release
+# 1.4's digest stays in gcr_lp/release-1.4.sha256.
 GCR_LP_DEF ?= $(GCR_LP_BUILD)/6_final.def
-GCR_LP_DEF_RECORD := gcr_lp/release-1.4.sha256
+GCR_LP_DEF_RECORD := gcr_lp/release-1.6.sha256
 .PHONY: check-gcr_lp-def check-gcr_lp-def-fault record-gcr_lp-def
 
 check-gcr_lp-def: $(GCR_LP_DEF)
 	@recorded=$$(awk 'NR == 1 && $$1 ~ /^[0-9a-f]{64}$$/ {print $$1}' $(GCR_LP_DEF_RECORD) 2>/dev/null); \
 	actual=$$(sha256sum < $(GCR_LP_DEF) | cut -d' ' -f1); \
 	if [ -z "$$recorded" ]; then echo "gcr_lp def: no digest in $(GCR_LP_DEF_RECORD)"; exit 1; \
-	elif [ "$$recorded" = "$$actual" ]; then echo "gcr_lp def: $(GCR_LP_DEF) is release 1.4's final DEF"; \
-	else echo "gcr_lp def: $(GCR_LP_DEF) differs from release 1.4's final DEF ($$actual, recorded $$recorded)"; exit 1; fi
+	elif [ "$$recorded" = "$$actual" ]; then echo "gcr_lp def: $(GCR_LP_DEF) is release 1.6's final DEF"; \
+	else echo "gcr_lp def: $(GCR_LP_DEF) differs from release 1.6's final DEF ($$actual, recorded $$recorded)"; exit 1; fi
 
-# The check must stop a DEF that differs from release 1.4's in one coordinate (the first placed cell's x).
+# The check must stop a DEF that differs from release 1.6's in one coordinate (the first placed cell's x).
 check-gcr_lp-def-fault: $(GCR_LP_DEF)
 	@mkdir -p build/gcr_lp-def-fault
 	perl -pe 'if (!$$done && s/(PLACED \( )(\d+)/$$1 . ($$2 + 1)/e) { $$done = 1 }' $(GCR_LP_DEF) \

@@ -96,3 +96,9 @@ gcr_lp-rev3-xcheck: gcr_lp-rev3-sources
 
 gcr_fast-rev3-xcheck: gcr_fast-rev3-sources
 	$(call rev3_xcheck,gcr_fast/rev3/design.json,$(GCR_FAST_REV3))
+
+# DELIVERED LAYOUTS
+# A level's layout synthesizes the revision 3 copy that its design file names, so the copy is built first.
+ifneq ($(filter rev3/design.json gcr16/rev3/design.json gcr_lp/rev3/design.json gcr_fast/rev3/design.json,$(DESIGN_JSON)),)
+$(BUILD)/stamps/synth: $(if $(filter rev3/design.json,$(DESIGN_JSON)),rev3-sources,$(DESIGN_JSON:%/rev3/design.json=%-rev3-sources))
+endif

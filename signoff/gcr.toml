@@ -1,7 +1,10 @@
 include = ["signoff/gcr.limits.toml", "signoff/gcr_common.toml", "signoff/gcr_power.toml"]
-design = "design.json"
+design = "rev3/design.json"
 patience = 3
 
+# REVISION 3
+# The RTL is revision 3, built in build/rev3/rtl from release 1.1's rtl/ with the patches of eco/ and rev3/ by
+# make rev3-sources; its layout is built in build/gcr by make.
 [vars]
 layout = "build/gcr/6_final.def"
 
@@ -11,15 +14,16 @@ def = "$layout"
 gds = "build/gcr/6_final.gds"
 
 # VIEWS
-# The committed abstract and timing views, written by make views from the final database.
+# The committed abstract and timing views, written by make views from the final database and kept in views/rev3
+# by make update-views.
 [[rebuilt]]
-committed = "views/gcr.lef"
+committed = "views/rev3/gcr.lef"
 built = "build/gcr/views/gcr.lef"
 
 [[rebuilt]]
-committed = "views/gcr_slow.lib"
+committed = "views/rev3/gcr_slow.lib"
 built = "build/gcr/views/gcr_slow.lib"
 
 [[rebuilt]]
-committed = "views/gcr_fast.lib"
+committed = "views/rev3/gcr_fast.lib"
 built = "build/gcr/views/gcr_fast.lib"

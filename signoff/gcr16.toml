@@ -1,10 +1,10 @@
 include = ["signoff/gcr16.limits.toml", "signoff/gcr_common.toml", "signoff/gcr16_power.toml"]
-design = "gcr16/design.json"
+design = "gcr16/rev3/design.json"
 patience = 3
 
 # DERIVATIVE
-# gcr16's RTL is release 1.1's with revision 2's patch and the derivative's own patches, built in build/gcr16/rtl
-# by make gcr16-sources; its layout is built in build/gcr16 by make DESIGN=gcr16.
+# gcr16's RTL is release 1.1's with revision 2's patch, the derivative's own patches and revision 3's, built in
+# build/gcr16-rev3/rtl by make gcr16-rev3-sources; its layout is built in build/gcr16 by make DESIGN=gcr16.
 [files]
 synth = "build/gcr16/1_synth.v"
 def = "build/gcr16/6_final.def"

@@ -1,9 +1,9 @@
 include = ["signoff/gcr_fast.limits.toml", "signoff/gcr_fast_common.toml", "signoff/gcr_fast_power.toml"]
-design = "gcr_fast/design.json"
+design = "gcr_fast/rev3/design.json"
 patience = 3
 
 # SPEED GRADE
-# gcr_fast's RTL is gcr_lp's, built in build/gcr_fast/rtl by make gcr_fast-sources with gcr_fast's own patches; its
+# gcr_fast's RTL is gcr_lp's revision 3, built in build/gcr_fast-rev3/rtl by make gcr_fast-rev3-sources; its
 # layout is built in build/gcr_fast by make DESIGN=gcr_fast, with the constraints of constraints/gcr_fast.
 [files]
 synth = "build/gcr_fast/1_synth.v"

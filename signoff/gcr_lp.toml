@@ -1,10 +1,10 @@
 include = ["signoff/gcr_lp.limits.toml", "signoff/gcr_common.toml", "signoff/gcr_lp_power.toml"]
-design = "gcr_lp/design.json"
+design = "gcr_lp/rev3/design.json"
 patience = 3
 
 # LOW-POWER IMPLEMENTATION
-# gcr_lp's RTL is release 1.1's with revision 2's patch and gcr_lp's own patches, built in build/gcr_lp/rtl by
-# make gcr_lp-sources; its layout is built in build/gcr_lp by make DESIGN=gcr_lp.
+# gcr_lp's RTL is release 1.1's with revision 2's patch, gcr_lp's own patches and revision 3's, built in
+# build/gcr_lp-rev3/rtl by make gcr_lp-rev3-sources; its layout is built in build/gcr_lp by make DESIGN=gcr_lp.
 [files]
 synth = "build/gcr_lp/1_synth.v"
 def = "build/gcr_lp/6_final.def"
