@@ -34,7 +34,13 @@ Utilization at the outline        62.09%
 The core corner snaps to whole sites (0.48 um) and rows (3.78 um), which is
 why the core is slightly smaller than the die less twice the margin. Once the
 RTL is frozen the outline is fixed, and later changes of cell area show as a
-change of utilization, not of size.
+change of utilization, not of size. The frozen outline is 2664.165 x 1776.110
+um (run place-10). Revision 3's fixes add about 86,600 um2 of cells with scan
+(1,997,840 um2 in all, run rev3-02), so ``gcr`` now fills 63.98% of the core at
+the floorplan, outside the 62% +/- 1% that the floorplan check holds, and
+66.94% after placement and repair. The outline is not changed, since
+revision 3 must stay a drop-in for release 1.1, and the floorplan check's
+miss is listed as an open item.
 
 Tracks use the cell grid on Metal1 to Metal5: 0.48 um across the rows and
 0.42 um along them. Signals are routed on Metal2 to Metal5, with Metal1 for
@@ -97,16 +103,21 @@ Regions
 -------
 
 Each unit has a region sized from its cell area at a stated density: 70% for
-the filter as a whole and 55% for the rest. The figures in this section come
-from run route-05.
+the filter as a whole and 55% for the rest. The transform is the exception
+when the band is short. Revision 3's gain sums bring its cells to 226,528
+um2, which is 412 um of the band at 55%, and the lane array's 2,291 um leaves
+338 um after one 15 um lane channel. The transform then takes all of that
+width, at 67%, and the flow stops if this would exceed the lane array's 70%.
+``gcr_lp`` and ``gcr_fast`` have smaller lane arrays, so their transform
+stays at 55%. The figures in this section come from run rev3-02.
 
 ==============  ==================  ==================  =========  =================
 Unit            x um                y um                Density    Cell area um2
 ==============  ==================  ==================  =========  =================
-Filter          10.1 to 2302.7      387.8 to 1388.8     70%        1,606,421
-Transform       2397.0 to 2653.9    387.8 to 1388.8     55%        141,438
-Solver          1200.3 to 1660.6    11.3 to 417.5       55%        102,824
-Host port       10.1 to 755.8       1650.6 to 1765.3    55%        47,031
+Filter          10.1 to 2301.1      387.8 to 1388.8     70%        1,605,307
+Transform       2316.1 to 2653.9    387.8 to 1388.8     67%        226,528
+Solver          1200.3 to 1660.6    11.3 to 425.2       55%        104,782
+Host port       10.1 to 755.8       1648.5 to 1765.3    55%        47,895
 ==============  ==================  ==================  =========  =================
 
 The transform, solver and host regions are start places. The placer closes a
@@ -768,6 +779,14 @@ single load, an inverter pair that synthesis had shared with enables that
 took the reset as data, and built no tree on it (37 buffers deep, 2.78 ns of
 spread). The enables are now set by the reset instead (specification, Clock
 gates), and the tree is built as for ``gcr``.
+
+Revision 3's synthesis buffered the video reset with an inverter pair again,
+on ``gcr`` and ``gcr_lp``, this time with nothing but reset pins behind it,
+and the tree was again built to the pair's input alone (rev3-02). The tree
+script now folds synthesis's buffers and inverter pairs on the root net into
+the tree, so the tree drives every reset pin itself. An inverter that has a
+load which would see the reset inverted stays, as a load of the tree, and
+the reset root check then reports it.
 
 The picture shows gcr_lp-route-03's final database (``make
 gcr_lp-picture``).
