@@ -149,3 +149,7 @@ rev3-signoff-gcr_fast-01,40,sign-off,0.350,,0.080,,0,,,rev3-01.rst,"signoff run 
 rev3-signoff-gcr_fast-02,40,sign-off,0.350,,0.080,,0,,,rev3-01.rst,"signoff run on rev3-gcr_fast-01 with the cases of d7f92b1, -j 7: 29 passed, failed only record (no row), rebuilt N/A (no views); 98.76% lines, 97.75% branches, mutants 28/30 and 16/20 (new survivor 102, SPEC_SHIFT's load condition); IR 0.042%; 62.45 mW over the released window, not the adapted phase"
 rev3-signoff-gcr_lp-01,40,sign-off,0.726,,0.081,,0,,,rev3-01.rst,"signoff run on rev3-gcr_lp-01 with the cases of d7f92b1, -j 7: 29 passed, failed only record, rebuilt N/A; 98.76% lines, 97.75% branches, mutants 28/30 and 16/20; IR 0.061%; 57.33 mW over the released window, not the adapted phase"
 ci-18,40,CI,,,,,,,,,"make ci via .ci/run on a clean clone of 7923626 with an empty home folder, alone on the machine: 52 passed, 0 failed, 3 open (gcr_lp-floorplan, gcr_fast-floorplan, gcr_fast-model-pacing, listed), 36.7 minutes; revision 3 benches on gcr, gcr16, gcr_lp and gcr_fast and their four-state checks pass"
+rev3-02-gcr,40,final,0.664,0.000,0.080,,0,226186,,rev3-02.rst,"revision 3 of gcr as the delivered layout in build/gcr, 8 threads: transform region at 67% beside the lane array, pins from release 1.1's abstract, reset tree with synthesis's inverter pair folded; hold +0.295 ns slow; 93,844 cells synthesized; floorplan 63.98% (listed), routed 69.60%"
+rev3-02-gcr16,16,final,0.710,0.000,0.086,,0,120391,,rev3-02.rst,"revision 3 of gcr16 in build/gcr16: transform region at 57% clear of the lane groups; hold +0.281 ns slow; 49,619 cells synthesized; floorplan 65.13% (listed), routed 69.75%"
+rev3-02-gcr_lp,40,final,0.698,0.000,0.074,,0,230789,,rev3-02.rst,"revision 3 of gcr_lp in build/gcr_lp: reset tree with synthesis's inverter pair folded (the reset root check failed before); hold +0.278 ns slow; 90,074 cells synthesized; floorplan 61.45%, routed 66.11%"
+rev3-02-gcr_fast,40,final,0.350,0.000,0.080,,0,231313,,rev3-02.rst,"revision 3 of gcr_fast in build/gcr_fast at 8.474 ns: unchanged from rev3-gcr_fast-01 (no pair to fold); hold +0.271 ns slow; 90,400 cells synthesized; floorplan 61.52%, routed 66.23%"
