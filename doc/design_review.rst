@@ -758,9 +758,10 @@ it.
        else. The model runs at the new ratio on the locked stimulus.
      - ``make gcr_fast-bench`` passes all twelve runs at 8.474 ns and at
        9.259 ns, and reset_irq fails at 8.474 ns without the patch.
-       ``make gcr_fast-model`` gives the committed 516,619 outputs and
-       4,914 host reads at 8.48 ns with the pacing kept. With the pacing scaled
-       too the model refuses every run (``gcr_fast-model-pacing``, listed).
+       ``make gcr_fast-model`` gives revision 3's committed 892,173 outputs
+       and 6,804 host reads at 8.48 ns with the pacing kept (release 1.5's
+       cases gave 516,619 and 4,914). With the pacing scaled too the model
+       refuses every run (``gcr_fast-model-pacing``, listed).
    * - S3
      - The released constraints write 9.259 ns into the scan budgets and
        the crossings' maximum delays in both modes.
