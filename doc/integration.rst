@@ -5,23 +5,30 @@ Payette-GCR is a flat hard block for the video decoder in IHP SG13G2. It
 takes the front end's samples on its west edge, gives the cancelled samples
 to the comb filter on its east edge, and is programmed over AHB-Lite from the
 north. The clock, scan and test pins are on the south edge. The block holds
-eight single-port SRAMs and about 223,000 placed cells with fill, spare
-cells included.
+eight single-port SRAMs and 226,186 placed cells with fill, spare cells
+included (rev3-02).
 
-Every figure below names the run that gave it. Route-09 is the layout of
-release 1.1, signed off in signoff-07; route-06 was release 1.0's. The views
-and their checks were first made on route-04 (views-01), then on route-06
-(views-02) and route-09 (views-03). Route-09 keeps route-06's outline,
-supply grid and pins, and adds spare cells and a video reset tree.
+Revision 3 (``ID[7:0]`` 0x03) is the delivered revision of every level, and
+release 1.6 carries it. Every figure below names the run that gave it. The
+layouts are those of rev3-02, and the sign-off figures come from signoff-13,
+the whole sign-off of those layouts. Releases 1.1 to 1.5 are earlier
+releases: revision 1 and revision 2 of ``gcr``, and the first ``gcr16``,
+``gcr_lp`` and ``gcr_fast``. Their figures belong to their run records and
+do not describe the delivered block. The few that these notes still quote
+are named as an earlier release's.
 
-Release 1.2 is revision 2 of the block. It is a metal-only change on
-release 1.1's spare cells that adds one interrupt source and changes
-``ID[7:0]`` (Interrupt and revisions below), and it keeps release 1.1's
-cells, pins, outline and supply grid. The figures in these notes are
-release 1.1's.
+Revision 3's ``gcr`` is a new layout in release 1.1's outline, with release
+1.1's supply grid and every signal pin at release 1.1's place, edge and
+layer. Its cells, placement, clock tree and timing are its own, so a chip
+takes its views from ``views/rev3``. ``views/gcr.lef`` stays release 1.1's
+abstract, because it is the pin reference that ``gcr``, ``gcr_lp`` and
+``gcr_fast`` keep. The timing models beside it are release 1.1's, and those
+of ``views/rev2`` are revision 2's. Neither may stand in for revision 3's.
 
-The 16-lane block ``gcr16`` has the same pins in an outline of its own. The
-last section gives what differs for a chip that uses it.
+The 16-lane block ``gcr16``, the low-power block ``gcr_lp`` and the speed
+grade ``gcr_fast`` are revision 3 too, each in a layout of rev3-02 with views
+of its own. The last three sections give what differs for a chip that uses
+one of them.
 
 Outline and layers
 ------------------
@@ -36,7 +43,13 @@ Core                        2643.84 x 1753.92 um at (10.08, 11.34) um
 Signal routing              Metal1 to Metal5
 Supply grid                 Metal1 rails, Metal5 and TopMetal1 straps
 TopMetal2                   not used by the block, free for the chip
+Utilization (rev3-02)       63.98% of the core at the floorplan, cells with
+                            scan and macros, and 69.60% routed, fill left out
 ==========================  ===================================================
+
+The outline is release 1.1's and was fixed at RTL freeze. Revision 3's
+larger transform therefore raises the utilization at the floorplan above
+the 62% that the outline was sized for, a listed miss of rev3-02.
 
 The abstract obstructs the whole outline on Metal1 to Metal5 and TopMetal1.
 The chip may route over the block on TopMetal2 only.
@@ -45,9 +58,10 @@ Pins
 ----
 
 Every signal pin is a 0.2 x 0.72 um rectangle at the die edge. Positions are
-the pin centers along the edge, measured from the die origin, in route-06.
-The abstract that ``make views`` writes from the adopted layout gives each
-pin exactly.
+the pin centers along the edge, measured from the die origin. rev3-02 places
+every signal pin from release 1.1's abstract. The pin check finds all 162
+pins of its final DEF, supplies included, at release 1.1's place, edge and
+layer, and its abstract in ``views/rev3`` gives each pin exactly.
 
 =====  ======  ==================================================  ===============
 Edge   Layer   Pins                                                Along the edge
@@ -70,16 +84,17 @@ South  Metal2  ``clk``                                             1332.0 um
 
 ``hburst``, ``hprot`` and ``htrans[0]`` are not read (the slave takes single
 word transfers), and their pins sit together at the west end of the north
-edge. Every other input drives one cell beside its pin (a buffer, an inverter
-or a hold delay cell, on a few pins with an antenna diode), and every output
-is driven by one buffer or inverter.
+edge. In rev3-02 every other input drives one cell beside its pin, a buffer
+or on ``vin_data[7]`` a hold delay cell, and three video inputs also have an
+antenna diode. Every output is driven by one buffer.
 
 Supplies
 --------
 
 The block has one supply pair. Its supply pins are the vertical TopMetal1
 straps of its grid, 4 um wide, which run the height of the core from
-y = 11.1 to 1765.5 um.
+y = 11.1 to 1765.5 um. rev3-02's abstract has exactly release 1.1's supply
+shapes.
 
 ======  ========  ======================================  =====================
 Net     Straps    Strap centers                           Pitch
@@ -117,23 +132,22 @@ does not follow the cells.
 ===============================  ============  ============  ======  ==================
 Static drop, fed                 ``VDD``       ``VSS``       Limit   Run
 ===============================  ============  ============  ======  ==================
-over every TopMetal1 pin         0.69 mV,      0.57 mV,      3%      signoff-02
-                                 0.06%         0.05%                 (route-03)
-at the 350 landing points        0.47 mV,      0.44 mV,      3%      ir-03 (route-06)
-                                 0.04%         0.04%
-at every third chip strap only   0.67 mV,      0.65 mV,      3%      ir-02 (route-06)
-(140 points)                     0.06%         0.05%
-in the whole sign-off, at        at most       at most       3%      signoff-06 (route-06)
-the same points                  0.47 mV,      0.47 mV,
-                                 0.039%        0.039%
-in the whole sign-off, at        0.51 mV,      0.43 mV,      3%      signoff-07 (route-09)
-the same points                  0.042%        0.036%
+at the 350 landing points, in    1.39 mV,      0.44 mV,      3%      signoff-13
+the whole sign-off               0.116%        0.037%                (rev3-02)
+the same, release 1.1            0.51 mV,      0.43 mV,      3%      signoff-07
+                                 0.042%        0.036%                (route-09)
 ===============================  ============  ============  ======  ==================
 
+Revision 3's drop on ``VDD`` is nearly three times release 1.1's. Its worst
+point lies among the host port's table registers near the north edge, at
+(744, 1671) um.
+
 The drop is the block's own, from the landing points down, at the power of
-the sign-off's workload (68.0 mW on route-09, 67.1 mW on route-06). The chip's TopMetal2 grid, its
-pads and the package add their own drop, so the chip must hold the sum of
-its share and the block's 3% within its total budget.
+the sign-off's workload (66.66 mW in signoff-13). The chip's TopMetal2 grid, its pads
+and the package add their own drop, so the chip must hold the sum of its
+share and the block's 3% within its total budget. The drop over fewer
+landing points was studied on release 1.0's layout (ir-02) and is not
+repeated for revision 3.
 
 Power by phase
 --------------
@@ -141,16 +155,24 @@ Power by phase
 The sign-off's workload is compressed: its taps stay at zero for more than
 half the run, and it captures the reference line in every field where a
 receiver captures about 1% of its samples. A chip's budget should therefore
-take the phases below rather than the whole-run figure. Filtering only is
+take the phases rather than the whole-run figure. Filtering only is
 a receiver's steady state, with adapted taps and the capture, transform and
 solver idle. The adapted phase adds back-to-back captures and updates, and
 bounds what the block draws while it adapts. The zero-tap phase runs from
 reset to the first non-zero taps, with the table loads, two captures, the
 window placement and the first update.
 
+On revision 3 the sign-off's whole workload draws 66.66 mW on ``gcr`` and
+31.55 mW on ``gcr16`` at the typical corner, with 0.03 and 0.02 mW of
+leakage (signoff-13).
+
+The phases have not been measured on revision 3's layouts. The table gives
+them for the earlier releases, revision 2 of ``gcr`` (release 1.2) and
+release 1.3's ``gcr16``, as a guide to their ratios only.
+
 =========================  ==============  ==============  ==================
-Phase (typical corner,     Revision 2      ``gcr16``       Run
-108 MHz)
+Phase (typical corner,     ``gcr``,        ``gcr16``,      Run
+108 MHz)                   release 1.2     release 1.3
 =========================  ==============  ==============  ==================
 whole workload             67.96 mW        32.19 mW        release-04, and
                                                            power-01, power-02
@@ -159,15 +181,12 @@ adapted                    82.89 mW        38.29 mW        power-01, power-02
 filtering only             76.97 mW        32.91 mW        power-01, power-02
 =========================  ==============  ==============  ==================
 
-The figures are the sign-off's power check on the released final layouts
-over windows of the workload run (Payette-GCR verification, Workload
-phases), with parasitics extracted and activity from a simulation without
-cell delays, so glitch power is not counted. Release 1.1's layout differs
-from revision 2's only by the ECO's wires, and its whole-run figure is the
-same to 0.01 mW (release-04). Leakage is 0.03 mW on revision 2 and
-0.02 mW on ``gcr16``. About half of the block's power is in the clock
-network, 39 to 44 mW on revision 2 with the flops' clock pins, so it is
-drawn as long as ``clk`` runs, whatever the video.
+Every power figure is the sign-off's power check on a final layout over the
+workload run or a window of it (Payette-GCR verification, Workload phases),
+with parasitics extracted and activity from a simulation without cell
+delays, so glitch power is not counted. On release 1.2 about half of the
+block's power was in the clock network, 39 to 44 mW with the flops' clock
+pins, and it is drawn as long as ``clk`` runs, whatever the video.
 
 Clocks
 ------
@@ -188,35 +207,38 @@ insertion delay, which must stay at or below 2.7 ns at every corner, SRAM
 clock pins included. The figures are the latency from the ``clk`` pin,
 through the driving buffer that the constraints put on it, to every register
 and SRAM clock pin, with the 5% OCV derates and parasitics extracted as at
-sign-off (``make check-insertion``).
+sign-off. They come from ``make check-insertion`` on rev3-02's final
+database.
 
 ==================================  ============  ============  ============
 Insertion delay of ``clk``          slow          typical       fast
 ==================================  ============  ============  ============
-Latest register clock pin           1.953 ns      1.244 ns      0.848 ns
-Earliest register clock pin         1.754 ns      1.106 ns      0.738 ns
-SRAM clock pins                     1.804 to      1.130 to      0.754 to
-                                    1.935 ns      1.221 ns      0.822 ns
+Latest register clock pin           2.071 ns      1.325 ns      0.893 ns
+Earliest register clock pin         1.881 ns      1.176 ns      0.784 ns
+SRAM clock pins                     1.933 to      1.220 to      0.813 to
+                                    1.975 ns      1.254 ns      0.853 ns
+Latest pin, release 1.1 (route-09)  1.953 ns      1.244 ns      0.848 ns
 ==================================  ============  ============  ============
 
-These figures are from route-09, in signoff-07's ``make signoff``. At the
-slow corner the latest pins are the capture SRAM's read data registers and
-the earliest are FIR lane registers and spare flops at the west end. On
-route-06 the latest pin read 2.036, 1.295 and 0.875 ns, and on route-04
-(views-01) 2.323, 1.516 and 1.039 ns.
+At the slow corner the latest pins are the butterfly's product registers in
+the transform, and the earliest are spare flops and operand registers of
+window 7's lanes. The latest pin is 0.118 ns later than in release 1.1 at
+the slow corner, 0.081 ns at typical and 0.045 ns at fast. A chip that
+balanced its front end and comb filter to release 1.1 must therefore balance
+them again to revision 3's latency, which the views of ``views/rev3`` carry.
 
 The timing views carry the insertion delay as the clock pins'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so a chip that
 propagates its clocks sees the block's latency without further settings.
 Like every delay arc of the views, these leave out the driving buffer and
 the OCV derate, which the chip applies itself. At zero input slew the views
-of views-01 (route-04) read:
+of rev3-02 (``views/rev3``) read:
 
 ==========  =====================  =====================
 Clock pin   slow                   fast
 ==========  =====================  =====================
-``clk``     1.803 to 2.156 ns      0.794 to 0.969 ns
-``hclk``    0.513 to 0.535 ns      0.236 to 0.252 ns
+``clk``     1.732 to 1.913 ns      0.726 to 0.829 ns
+``hclk``    0.499 to 0.523 ns      0.226 to 0.246 ns
 ==========  =====================  =====================
 
 Nothing outside the block is balanced to ``hclk``.
@@ -224,9 +246,10 @@ Nothing outside the block is balanced to ``hclk``.
 Port budgets
 ------------
 
-Budgets count from the mean clock arrival at the block's registers, in both
-modes. Every input has an ``sg13g2_buf_4`` as its driver, every minimum
-delay is 0 ns, and the 5% OCV derates apply to cells and nets.
+Revision 3 keeps release 1.1's constraint files, so the budgets below are
+unchanged. Budgets count from the mean clock arrival at the block's
+registers, in both modes. Every input has an ``sg13g2_buf_4`` as its driver,
+every minimum delay is 0 ns, and the 5% OCV derates apply to cells and nets.
 
 Functional mode (``scan_en`` and ``test_mode`` low):
 
@@ -268,9 +291,9 @@ Reset          Domain       What it does alone
                             and twiddle tables keep their contents. The host
                             port keeps running, answers every video access
                             with ERROR while the video domain is in reset and
-                            sets ``IRQ_STATUS.VIDEO_RESET``. In revision 2,
-                            with ``IRQ_ENABLE[1]`` set, ``irq_update`` rises
-                            once after the reset.
+                            sets ``IRQ_STATUS.VIDEO_RESET``. From revision 2
+                            on, with ``IRQ_ENABLE[1]`` set, ``irq_update``
+                            rises once after the reset.
 ``hresetn``    ``hclk``     Every host register returns to its reset value and
                             ``irq_update`` falls. The video domain keeps
                             running and keeps its registers. An access in
@@ -290,12 +313,14 @@ and reach every flop of their domain.
 
 Inside the block the video reset leaves the test-mode multiplexer behind the
 synchronizer through a tree of its own (floorplan notes, review row R24): a
-trunk of 16x repeaters to the loads' centre, three halving levels and then
-groups of eight, so every one of the 19,117 clk flop resets sits exactly 10
-buffers below the multiplexer. In route-09 its arrivals at the slow corner
-lie within 0.243 ns of each other, with +5.905 ns of recovery and +0.846 ns
-of removal slack on the flow's extraction (``make report-reset``). The host
-reset keeps its repair buffering, because it reaches only the 328 host flops.
+trunk of 16x repeaters to the loads' centre, halving levels and then groups
+of eight. In rev3-02 the tree has 3,154 buffers and drives all 19,329 reset
+pins on ``clk``, with 10 buffers on its deepest chain. Its arrivals at the
+slow corner lie within 0.408 ns of each other, with +5.661 ns of recovery
+and +0.851 ns of removal slack on the flow's extraction (``make
+report-reset``). In release 1.1 (route-09) the spread was 0.243 ns. The host
+reset keeps its repair buffering, because it reaches only the host port's
+flops.
 
 Interrupt and revisions
 -----------------------
@@ -307,19 +332,18 @@ video reset, so that software can restore the video registers without
 polling ``HOST_STATUS``. The exact rules are in the Payette-GCR interface,
 Interrupt.
 
-Revision 3 (``ID[7:0]`` 0x03, not yet released) keeps revision 2's
-interrupt. A driver for it must set ``SPEC_SHIFT`` to 8 or more, since the
-block refuses every response below, and reads ``MAIN_TAP`` as the main
-tap over the kept bins, about ``16 N`` times the main path's gain, where
-revisions 1 and 2 gave ``v[0]`` (Payette-GCR interface, Registers and
-Tables).
+Revision 3 (``ID[7:0]`` 0x03, release 1.6) keeps revision 2's interrupt. A
+driver for it must set ``SPEC_SHIFT`` to 8 or more, since the block refuses
+every response below, and reads ``MAIN_TAP`` as the main tap over the kept
+bins, about ``16 N`` times the main path's gain, where revisions 1 and 2
+gave ``v[0]`` (Payette-GCR interface, Registers and Tables).
 
-A driver must read ``ID[7:0]`` (0x01 for revision 1, 0x02 for revision 2)
-before it sets ``IRQ_ENABLE[1]``, and must write every undefined register bit
-as 0. A revision 1 driver that wrote ones to the undefined bits of
-``IRQ_ENABLE`` would enable the new term on revision 2. If it then never
-cleared ``IRQ_STATUS[1]``, ``irq_update`` would stay high from the first
-video reset on.
+A driver must read ``ID[7:0]`` (0x01 for revision 1, 0x02 for revision 2,
+0x03 for revision 3) before it sets ``IRQ_ENABLE[1]``, and must write every
+undefined register bit as 0. A revision 1 driver that wrote ones to the
+undefined bits of ``IRQ_ENABLE`` would enable the new term on revision 2 or
+3. If it then never cleared ``IRQ_STATUS[1]``, ``irq_update`` would stay
+high from the first video reset on.
 
 With ``IRQ_ENABLE[1]`` set, a video reset looks as follows at
 ``irq_update``:
@@ -346,22 +370,27 @@ Scan
 
 The block has full scan with 16 chains, stitched by placed location so that
 both ends of every chain lie near the south edge. Chain ``k`` runs from
-``scan_in[k]`` to ``scan_out[k]``, each through one buffer. ``scan_en`` selects shift and is also the test enable of every
-clock gate, and ``test_mode`` must be high during test. The tester shifts
-both clocks at 25 MHz (40 ns).
+``scan_in[k]`` to ``scan_out[k]``, each through one buffer. ``scan_en``
+selects shift and is also the test enable of every clock gate, and
+``test_mode`` must be high during test. The tester shifts both clocks at 25
+MHz (40 ns).
 
 =====================================  ======  ===========  =======================
 Chains                                 Clock   Flops each   Run
 =====================================  ======  ===========  =======================
-0, 1, 3, 5, 6, 8, 10, 11, 13           clk     1,343        route-09
-2, 4, 7, 9, 12, 14                     clk     1,344        route-09
-15                                     hclk    328          route-09
+0 to 14                                clk     1,382        rev3-02
+15                                     hclk    329          rev3-02
 =====================================  ======  ===========  =======================
 
-The chains include the 114 spare flops (107 on ``clk``, 7 on ``hclk``), so
-a metal-only change that uses one leaves its chain whole.
+That is 21,059 flops, where release 1.1 had 20,479 on chains of 1,343 or
+1,344 and 328, so the tester's shift count changes. The chains include the
+114 spare flops (107 on ``clk``, 7 on ``hclk``), so a metal-only change that
+uses one leaves its chain whole.
 
-No chain crosses a clock domain and no chain ends on a synchronizer stage.
+No chain crosses a clock domain, and no chain's last flop, which drives its
+``scan_out`` pin, is a synchronizer stage (rev3-02). On ``gcr``, ``gcr16``
+and ``gcr_lp`` chain 15 begins at a stage of the host port's video reset
+synchronizer, which ``scan_in[15]`` loads like any other flop.
 The SRAMs are not on any chain. The scan shift simulation and what it leaves
 out are described in the Payette-GCR verification, Scan shift simulation.
 
@@ -370,6 +399,8 @@ Views
 
 ``make views`` builds every view from the final database into
 ``build/gcr/views``. Each corner is written in a session of its own.
+``make update-views`` copies revision 3's committed views into
+``views/rev3``.
 
 =====================  ============================================  ==========
 File                   Contents                                      Kept
@@ -390,9 +421,9 @@ File                   Contents                                      Kept
 ``gcr_shift.sdc``      scan shift
 =====================  ============================================  ==========
 
-The committed copies are in ``views/``, and the sign-off holds them equal to
-the ones just built (Liberty figures within 1% or 0.5 ps). Their first line
-names ``make views`` as their generator.
+The committed copies are in ``views/rev3``, and the sign-off holds them
+equal to the ones just built (Liberty figures within 1% or 0.5 ps). Their
+first line names ``make views`` as their generator.
 
 The SPEF files are extracted as the sign-off extracts. They use its rules
 file, the via resistances of the technology LEF and the rules' nominal
@@ -414,42 +445,44 @@ uncertainty.
 ===========================  =============================  =====================
 Check of the views           Result                         Run
 ===========================  =============================  =====================
-Abstract                     all items pass                 views-03 (route-09)
-Slow model against block     585 of 586 figures within      views-03 (route-09)
-                             10 ps, 1 at 11 ps
-Fast model against block     586 of 586 within 10 ps        views-03 (route-09)
-Views equal to the           3 of 3                         signoff-07 (route-09)
+Abstract                     all items pass                 rev3-02
+Slow model against block     583 of 586 figures within      rev3-02
+                             10 ps, 2 at 14 ps, 1 at 11 ps
+Fast model against block     586 of 586 within 10 ps        rev3-02
+Views equal to the           3 of 3                         signoff-13 (rev3-02)
 committed ones
 ===========================  =============================  =====================
 
 Known limits and misses
 -----------------------
 
-The whole sign-off passes on route-09 (signoff-07). These items are known
-limits, each with its figure and the run that gave it.
+The whole sign-off passes on rev3-02's ``gcr`` in signoff-13, with +0.671 ns
+of setup slack at the slow corner. These items are known limits, each with
+its figure and the run that gave it.
 
-* Hold at the fast corner is +0.093 ns beyond the constraints' 0.05 ns hold
-  uncertainty in signoff-07 (route-09), where release 1.0 had +0.015 ns. The
-  flow holds 0.03 ns of margin, and 0.1 ns at the SRAM inputs, in the ECO
-  round too. A chip that adds more skew than that at the block's ports must
-  repair hold at its own level.
-* One setup arc of the slow model (``haddr[1]`` rising) is 11 ps more
-  pessimistic than the block's own timing, so ``make check-views`` fails
-  at the slow corner, views-03 on route-09. No model figure is more
-  optimistic than the block's. The model writer times each input's setup
-  arcs with the other data inputs at the library's slew limit, and the
-  address and size bits share decode gates, so the setup arcs of those
-  ports are up to 11 ps pessimistic at the slow corner and 8 ps at the fast
-  one (views-04).
+* Hold at the fast corner is +0.077 ns beyond the constraints' 0.05 ns hold
+  uncertainty in signoff-13 (rev3-02), where release 1.1 had +0.093 ns
+  (signoff-07). The flow holds 0.03 ns of margin, and 0.1 ns at the SRAM
+  inputs, in the ECO round too. A chip that adds more skew than that at the
+  block's ports must repair hold at its own level.
+* Three setup arcs of the slow model (``haddr[10]`` and ``haddr[11]`` by
+  14 ps, ``haddr[1]`` by 11 ps, all rising) are more pessimistic than the
+  block's own timing, so ``make check-views`` fails at the slow corner in
+  rev3-02. No model figure is more optimistic than the block's. The model
+  writer times each input's setup arcs with the other data inputs at the
+  library's slew limit, and the address and size bits share decode gates
+  (views-04, on release 1.1). In rev3-02 those arcs are up to 14 ps
+  pessimistic at the slow corner and 8 ps at the fast one.
 * ``rst_n`` has setup arcs in the models, but the block bounds it only by a
   maximum delay of 9.259 ns that ignores the clock latency. The chip must
   keep that bound itself, and the port check does not compare ``rst_n``.
-* The models give the block an area of 4,272,524 um2. The footprint is the
-  die in the abstract, 4,731,861 um2.
-* The layout tool's extraction, from which the views' SPEF files come, reads
+* The models of rev3-02 give the block an area of 4,272,648 um2. The
+  footprint is the die in the abstract, 4,731,861 um2.
+* The layout tool's extraction, from which the views' SPEF files come, read
   1.3% more capacitance over all nets than the sign-off's extraction of the
   same layout with the same rules (3.8% at the median net), while the
-  resistance agrees within 0.5%, views-01.
+  resistance agreed within 0.5%. This was measured on route-04, a layout
+  before release 1.0 (views-01), and not repeated since.
 * The drop at the landing points assumes the chip's grid above them to be
   ideal, and feeds each point over a 4 x 4 um square rather than a via
   array.
@@ -462,13 +495,15 @@ The 16-lane block ``gcr16``
 ---------------------------
 
 ``gcr16`` is the block at 16 lanes, for receivers that need only two
-post-ghost windows. It carries revision 2's function from the start and is
-pin for pin a drop-in for ``gcr``. A chip that already integrates ``gcr``
-keeps its connections, constraints and test program, and takes the
-outline, the supply landing points and the views from ``gcr16``'s own data.
+post-ghost windows. At revision 3 it carries revision 3's function and has
+the same ports as ``gcr``. A chip that already integrates ``gcr`` keeps its
+connections, constraints and software, and takes the outline, the pin
+positions, the supply landing points, the chain lengths and the views from
+``gcr16``'s own data.
 
-The figures below come from the release run release-04 (``make signoff``
-on the release commit of release 1.3) unless another run is named.
+The figures below come from rev3-02 and signoff-13 unless another run is
+named. Release 1.3 was the first ``gcr16``, on revision 2 (release-04). The
+whole sign-off passes on rev3-02's ``gcr16`` in signoff-13.
 
 What stays as in ``gcr``
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -490,9 +525,9 @@ Insertion delay limit            at most 2.7 ns at every corner, SRAM clock pins
                                  included
 Output delay                     523 ``clk`` cycles from input strobe to output
                                  strobe, so the comb filter needs no retiming
-Resets                           as in Resets above, with revision 2's rules
+Resets                           as in Resets above
 Interrupt                        revision 2's (``IRQ_ENABLE[1]``), as in Interrupt
-                                 and revisions above; ``ID[7:0]`` reads 0x02
+                                 and revisions above; ``ID[7:0]`` reads 0x03
 Scan                             16 chains, chain 15 on ``hclk``, the same
                                  ``scan_en`` and ``test_mode`` use and 25 MHz shift
 Supply scheme                    one supply pair, TopMetal1 straps 4 um wide at a
@@ -506,14 +541,16 @@ What differs
 ~~~~~~~~~~~~
 
 ===============================  ============================  =========================
-Item                             ``gcr`` (release 1.1, 1.2)     ``gcr16``
+Item                             ``gcr``                       ``gcr16``
 ===============================  ============================  =========================
 Die                              2664.165 x 1776.110 um        2112.39 x 1408.26 um
                                  (4.732 mm2)                   (2.975 mm2)
 Core                             2643.84 x 1753.92 um          2091.84 x 1383.48 um
                                  at (10.08, 11.34) um          at (10.08, 11.34) um
-West pins, Metal3                1252.9 to 1388.9 um           601.0 to 905.1 um
-East pins, Metal3                732.9 to 1067.2 um            393.5 to 572.5 um
+Utilization, floorplan and       63.98%, 69.60%                65.13%, 69.83%
+routed
+West pins, Metal3                1252.9 to 1388.9 um           488.5 to 916.0 um
+East pins, Metal3                732.9 to 1067.2 um            388.5 to 512.8 um
 North pins, Metal2               10.1 to 756.0 um              10.1 to 283.7 um
                                  (``hclk`` at 752.2 um)        (``hclk`` at 276.0 um)
 South pins, Metal2               scan pins 10.1 to             scan pins 10.1 to
@@ -526,26 +563,46 @@ Post-ghost reach                 3 to 1023 samples, eight      3 to 1023 samples
 SRAMs                            eight: tap store 512x16,      seven: tap store 256x16,
                                  two history copies            one history copy
                                  1024x16                       1024x16
-Update time (bench)              48,971 cycles, 52,820 for     49,502 cycles for a
-                                 a placement                   placement
-``ID``                           0x4743_28_01 (revision        0x4743_10_02
-                                 1), 0x4743_28_02
-                                 (revision 2)
-``clk`` insertion delay          1.953, 1.244, 0.848 ns        1.874, 1.195, 0.807 ns
-(slow, typical, fast)
-Power at the workload            67.96 mW                      32.19 mW
+Update time (bench)              52,857 cycles for a           49,539 cycles for a
+                                 placement                     placement
+``ID``                           0x4743_28_03                  0x4743_10_03
+``clk`` insertion delay,         2.071, 1.325, 0.893 ns        1.809, 1.141, 0.764 ns
+latest (slow, typical, fast)
+``clk`` insertion delay,         1.881, 1.176, 0.784 ns        1.501, 0.946, 0.632 ns
+earliest (slow, typical, fast)
+Power at the workload            66.66 mW                      31.55 mW
+Setup, slow, functional          +0.671 ns                     +0.715 ns
+Hold, fast, functional           +0.077 ns                     +0.083 ns
 TopMetal1 straps                 35 ``VSS``, 35 ``VDD``        28 ``VSS``, 27 ``VDD``
 Landing points                   350 on each net               216 on ``VDD``, 196 on
                                                                ``VSS``
-Static drop at the points        0.042% ``VDD``,               0.047% ``VDD``,
-                                 0.036% ``VSS``                0.034% ``VSS``
-Flops on the scan chains         20,479                        9,719
+Static drop at the points        0.116% ``VDD``,               0.058% ``VDD``,
+                                 0.037% ``VSS``                0.037% ``VSS``
+Flops on the scan chains         21,059                        10,293
 ===============================  ============================  =========================
 
 The SRAMs that both blocks hold (capture 1024x32, transform banks 1024x32,
 spectrum 1024x64, twiddles 512x32) are the same macros. ``gcr16``'s scan
-chains 0 to 13 hold 626 flops each, chain 14 holds 627 and chain 15 on
-``hclk`` holds 328, so the tester's shift count differs from ``gcr``'s.
+chains 2, 5, 8, 11 and 14 hold 665 flops each, the other chains on ``clk``
+664 and chain 15 on ``hclk`` 328, so the tester's shift count differs from
+``gcr``'s and from release 1.3's (9,719 flops). ``gcr16``'s insertion delay
+was measured on rev3-02's final database with the flow's insertion report,
+as ``make check-insertion`` runs it.
+
+rev3-02 moved 42 of ``gcr16``'s 160 signal pins from their places in
+release 1.3:
+
+* all 15 west pins, the video inputs and ``rst_n``, which now span 488.5
+  to 916.0 um (``rst_n`` at 916.0 um),
+* all 14 east pins, the video outputs, now 388.5 to 512.8 um,
+* ``hsize[1]`` and ``hwdata[29]`` on the north edge, which swapped places
+  (211.7 and 213.6 um),
+* ``test_mode`` and ten ``scan_out`` bits on the south edge, reordered
+  within the same span.
+
+The die, the supply straps and the places of ``clk`` and ``hclk`` are
+release 1.3's. A chip that placed release 1.3's ``gcr16`` must route these
+pins again from the new abstract.
 
 Software sees these differences:
 
@@ -584,11 +641,13 @@ File                               Use                                 Kept
 =================================  ==================================  ==========
 
 ``gcr``'s views must not stand in for ``gcr16``'s: the outline, the pin
-positions, the strap positions and every arc differ. The sign-off holds the
-committed views equal to the ones just built (``rebuilt``). ``gcr16``'s slow
-model misses our view check on one arc (``haddr[1]`` setup, 12 ps
-pessimistic against the 10 ps tolerance) for the cause given under Known
-limits and misses, and the fast model passes.
+positions, the strap positions and every arc differ, and release 1.3's
+``gcr16`` views no longer fit. The sign-off holds the committed views equal
+to the ones just built (``rebuilt``). ``gcr16``'s slow model of rev3-02
+misses our view check on one arc (``haddr[1]`` setup, 12 ps pessimistic
+against the 10 ps tolerance) for the cause given under Known limits and
+misses, and the fast model passes. The check was run on rev3-02's views
+with the flow's comparison script, as ``make check-views`` runs it.
 
 ``gcr16`` also has two short TopMetal1 pieces in its supply pins near the
 west edge (``VDD`` at x = 17.6 um and ``VSS`` at x = 24.4 um, about 23 um
@@ -598,13 +657,15 @@ Derivative gcr16).
 The low-power block ``gcr_lp``
 ------------------------------
 
-``gcr_lp`` is revision 2 laid out again for less power (Payette-GCR
-specification, Low-power implementation). It is a drop-in for ``gcr`` of
-either revision. A chip keeps its connections, constraints, supply landing
-points, register map and software, and takes the views and the clock and
-test figures below from ``gcr_lp``'s own data. Its views keep the cell name
-``gcr``. The figures come from gcr_lp-signoff-02 and the own checks on
-gcr_lp-route-03 unless another run is named.
+``gcr_lp`` is ``gcr`` laid out again for less power (Payette-GCR
+specification, Low-power implementation), at revision 3 with revision 3's
+function. It is a drop-in for ``gcr`` of any revision. A chip keeps its
+connections, constraints, supply landing points, register map and software,
+and takes the views and the clock and test figures below from ``gcr_lp``'s
+own data. Its views keep the cell name ``gcr``. The figures come from
+rev3-02 and the own checks on its final database unless another run is
+named. Release 1.4 was the first ``gcr_lp``, on revision 2
+(gcr_lp-route-03, gcr_lp-signoff-02).
 
 What makes it a drop-in
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -614,17 +675,17 @@ Item                             In ``gcr_lp``
 ===============================  ==================================================
 Die and core                     release 1.1's, 2664.165 x 1776.110 um
 Pins                             every signal pin at release 1.1's place, edge and
-                                 layer, held by ``make gcr_lp-check-pins`` against
-                                 the committed release 1.1 abstract (162 pins with
-                                 the supplies)
-SRAMs                            the same eight macros at release 1.1's places and
-                                 orientations
+                                 layer, held by the pin check against the committed
+                                 release 1.1 abstract (162 pins with the supplies,
+                                 all in place on rev3-02's final DEF)
+SRAMs                            the same eight macros at ``gcr``'s places and
+                                 orientations (rev3-02)
 Supplies                         the same TopMetal1 straps, and the same 350
                                  landing points on each net, computed again on
                                  ``gcr_lp``'s database
-Function                         revision 2's in every cycle at every port, with
-                                 ``ID`` 0x4743_28_02, the 523-cycle output delay
-                                 and revision 2's interrupt
+Function                         revision 3's, as ``gcr``'s, in every cycle at every
+                                 port, with ``ID`` 0x4743_28_03, the 523-cycle
+                                 output delay and revision 2's interrupt
 Constraints                      ``gcr``'s files unchanged, both modes
 Routing layers                   signals on Metal1 to Metal5, TopMetal2 free
 ===============================  ==================================================
@@ -633,32 +694,41 @@ What differs
 ~~~~~~~~~~~~
 
 ===============================  ============================  =========================
-Item                             ``gcr`` (release 1.1, 1.2)     ``gcr_lp``
+Item                             ``gcr``                       ``gcr_lp``
 ===============================  ============================  =========================
-``clk`` insertion delay, latest  1.953, 1.244, 0.848 ns        2.288, 1.452, 0.978 ns
+``clk`` insertion delay, latest  2.071, 1.325, 0.893 ns        2.121, 1.332, 0.888 ns
 (slow, typical, fast)
-``clk`` insertion delay,         1.754, 1.106, 0.738 ns        2.001, 1.267, 0.851 ns
+``clk`` insertion delay,         1.881, 1.176, 0.784 ns        1.824, 1.130, 0.741 ns
 earliest (slow, typical, fast)
-Flops on the scan chains         20,479                        19,023
-Flops a chain                    1,343 or 1,344 on ``clk``,    1,246 or 1,247 on ``clk``,
-                                 328 on ``hclk``               329 on ``hclk``
-Setup, slow, functional          +0.878 ns                     +0.802 ns
-Hold, fast, functional           +0.093 ns                     +0.080 ns
-Power, adapted phase             82.89 mW (revision 2)         64.08 mW
+Utilization, floorplan and       63.98%, 69.60%                61.45%, 66.11%
+routed
+Flops on the scan chains         21,059                        19,598
+Flops a chain                    1,382 on ``clk``,             1,284 or 1,285 on ``clk``,
+                                 329 on ``hclk``               329 on ``hclk``
 ===============================  ============================  =========================
 
-The clock tree has larger leaf clusters on smaller buffers, so ``clk``
-arrives about 0.3 ns later at the slow corner, still under the 2.7 ns limit.
-A chip that balanced its front end and comb filter to ``gcr`` must balance
-them again to ``gcr_lp``'s latency, which its timing models carry. The
-tester's shift count follows the chain lengths above.
+At revision 3 ``gcr_lp``'s latest ``clk`` arrival is 0.050 ns later than
+``gcr``'s at the slow corner and within 10 ps of it at the typical and fast
+corners, all under the 2.7 ns limit. Release 1.4's ``gcr_lp`` had 2.288,
+1.452 and 0.978 ns (gcr_lp-route-03), so a chip that balanced its front end
+and comb filter to release 1.4 must balance them again to rev3-02's
+latency, which its timing models carry. The tester's shift count follows the
+chain lengths above.
 
 Power by phase
 ~~~~~~~~~~~~~~
 
+The sign-off holds ``gcr_lp``'s power over the locked adapted-phase window
+of the workload, from 4,596,081 ns to the end of the run, to 67.0 mW.
+signoff-13's figures of ``gcr_lp``, power, timing and drop, are not in these
+notes.
+
+The phases have not been measured on revision 3's layouts. The table gives
+them for the earlier releases, as a guide to the saving only.
+
 =========================  ==============  ==============  ================================
-Phase (typical corner,     Revision 2      ``gcr_lp``      Runs
-108 MHz)
+Phase (typical corner,     ``gcr``,        ``gcr_lp``,     Runs
+108 MHz)                   release 1.2     release 1.4
 =========================  ==============  ==============  ================================
 whole workload             67.96 mW        51.36 mW        power-01, power-03
 zero taps                  57.94 mW        42.67 mW        power-01, power-03
@@ -669,18 +739,19 @@ filtering only             76.97 mW        58.72 mW        power-01, power-03
 
 Glitch power is not counted (Power by phase above), and the one-stage lanes
 glitch more than two-stage ones, so ``gcr_lp``'s real saving is smaller by
-an amount that was not measured. Leakage is 0.03 mW.
+an amount that was not measured.
 
 Views to use
 ~~~~~~~~~~~~
 
 ``make gcr_lp-views`` writes the views into ``build/gcr_lp/views`` under
-``gcr``'s file names. The abstract and the slow and fast timing models are
-committed in ``views/gcr_lp``, and the sign-off holds them equal to the
-built ones. ``gcr``'s views must not stand in for ``gcr_lp``'s, since every
-arc and the clock latency differ. The slow model misses our view check on
-three host address arcs, by up to 13 ps against the 10 ps tolerance, for
-the cause given under Known limits and misses, and the fast model passes.
+``gcr``'s file names. The abstract and the slow and fast timing models of
+rev3-02 are committed in ``views/gcr_lp``, and the sign-off holds them equal
+to the built ones. ``gcr``'s views must not stand in for ``gcr_lp``'s, since
+every arc and the clock latency differ, and neither may release 1.4's. The
+slow model misses our view check on two host address arcs (``haddr[10]``
+and ``haddr[11]``), by 14 ps against the 10 ps tolerance, for the cause
+given under Known limits and misses, and the fast model passes (rev3-02).
 
 The speed grade ``gcr_fast``
 ----------------------------
@@ -690,40 +761,51 @@ Speed grade). It is a drop-in for ``gcr`` and ``gcr_lp`` in the same way as
 ``gcr_lp``: the same die, pins (162, held by the pin check), SRAM places,
 supply straps and landing points, register map and function. A decoder that
 samples at 14.75 MS/s runs ``clk`` at 118 MHz, and one at 13.5 MS/s runs it
-at 108 MHz, with the same block and the same views. The figures come from
-the sign-off and own checks of gcr_fast-route-05 (signoff-12) unless
-another run is named.
+at 108 MHz, with the same block and the same views. At revision 3 it carries
+revision 3's function, as ``gcr_lp`` does. The figures come from rev3-02 and
+the own checks on its final database unless another run is named. Release
+1.5 was the first ``gcr_fast``, on revision 2 (gcr_fast-route-05,
+signoff-12).
 
 Timing models at 118 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make gcr_fast-views`` writes the views into ``build/gcr_fast/views``. The
-abstract and the slow and fast timing models are committed in
+abstract and the slow and fast timing models of rev3-02 are committed in
 ``views/gcr_fast``, written from ``constraints/gcr_fast`` with ``clk`` at
 8.474 ns. A chip that runs the block at 108 MHz uses the same models with its
 own clock. The budgets in ns (video, AHB) do not change with the clock, the
 scan port budget is looser there, and hold does not depend on the period.
-The slow model misses our view check on ``haddr[1]`` by 14 ps against the
-10 ps tolerance, for the cause given under Known limits and misses, and the
-fast model passes.
+The slow model misses our view check on three host address arcs
+(``haddr[10]`` and ``haddr[11]`` by 15 ps, ``haddr[1]`` by 11 ps) against
+the 10 ps tolerance, for the cause given under Known limits and misses, and
+the fast model passes (rev3-02).
 
 =====================================  ====================  ====================  ====================
-Item                                   ``gcr`` (1.1, 1.2)    ``gcr_lp`` (1.4)      ``gcr_fast`` (1.5)
+Item (rev3-02)                         ``gcr``               ``gcr_lp``            ``gcr_fast``
 =====================================  ====================  ====================  ====================
-``clk`` period signed off              9.259 ns              9.259 ns              8.474 ns
-``clk`` insertion, latest              1.953, 1.244,         2.288, 1.452,         2.316, 1.477,
-(slow, typical, fast)                  0.848 ns              0.978 ns              1.007 ns
-``clk`` insertion, earliest            1.754, 1.106,         2.001, 1.267,         1.509, 0.960,
-(slow, typical, fast)                  0.738 ns              0.851 ns              0.659 ns (SRAM pins)
-Setup, slow, functional                +0.878 ns             +0.802 ns             +0.363 ns
-Hold, fast, functional                 +0.093 ns             +0.080 ns             +0.079 ns
-Flops on the scan chains               20,479                19,023                19,028
-Power, adapted phase                   82.89 mW (rev. 2)     64.08 mW at 108 MHz   70.20 mW at 118 MHz
+``clk`` period of the layout           9.259 ns              9.259 ns              8.474 ns
+``clk`` insertion, latest              2.071, 1.325,         2.121, 1.332,         2.116, 1.344,
+(slow, typical, fast)                  0.893 ns              0.888 ns              0.910 ns
+``clk`` insertion, earliest            1.881, 1.176,         1.824, 1.130,         1.195, 0.758,
+(slow, typical, fast)                  0.784 ns              0.741 ns              0.511 ns (SRAM pins)
+Utilization, floorplan and routed      63.98%, 69.60%        61.45%, 66.11%        61.52%, 66.23%
+Flops on the scan chains               21,059                19,598                19,609
 =====================================  ====================  ====================  ====================
 
 The SRAM clock pins of ``gcr_fast`` lead their read registers by 0.2 to
 0.6 ns (specification, SRAM read budget), so the earliest ``clk`` arrivals
-are at the SRAMs. The latest arrival is ``gcr_lp``'s plus 28 ps at the slow
-corner, so a chip that balanced its front end and comb filter to
-``gcr_lp`` keeps that balance within 30 ps. Against ``gcr`` the latest
-arrival is 0.36 ns later at the slow corner.
+are at the SRAMs. ``gcr_fast``'s chains 2, 5, 8, 11 and 14 hold 1,286 flops,
+the other chains on ``clk`` 1,285 and chain 15 on ``hclk`` 329. Its latest
+arrival is within 25 ps of ``gcr_lp``'s at every corner (5 ps earlier at
+the slow corner, 22 ps later at the fast one), so a chip that balanced its
+front end and comb filter to ``gcr_lp`` keeps that balance within 25 ps.
+Against ``gcr`` the latest arrival is 0.045 ns later at the slow corner.
+Release 1.5's ``gcr_fast`` had 2.316, 1.477 and 1.007 ns (gcr_fast-route-05),
+so a chip balanced to it must balance again to rev3-02's latency, about
+0.2 ns earlier at the slow corner.
+
+The sign-off holds ``gcr_fast``'s power over the locked adapted-phase window
+at 118 MHz, from 4,208,938 ns to the end of the workload run, to 73.0 mW,
+``gcr_lp``'s 67.0 mW at the same energy per cycle. signoff-13's figures of
+``gcr_fast``, power, timing and drop, are not in these notes.
