@@ -9,16 +9,27 @@ proc stop {message} {
 }
 
 # ROOT
-# The test-mode multiplexer behind the reset synchronizer's second stage drives the root net.
+# The test-mode multiplexer behind the reset synchronizer's second stage drives the root net. Hold repair may
+# put buffers or delay cells between the stage and the multiplexer, and those are walked through.
 set stage [$block findInst {u_reset_sync.stage[1]$_DFF_PN0_}]
 if {$stage eq "NULL"} {
   stop "no u_reset_sync.stage\[1\] register"
 }
 set multiplexers {}
-foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
-    lappend multiplexers $inst
+set stage_nets [list [[$stage findITerm Q] getNet]]
+while {[llength $stage_nets]} {
+  set net [lindex $stage_nets 0]
+  set stage_nets [lrange $stage_nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    } elseif {[string match sg13g2_mux2_* $master]} {
+      lappend multiplexers $inst
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master]} {
+      lappend stage_nets [[$inst findITerm X] getNet]
+    }
   }
 }
 if {[llength $multiplexers] != 1} {

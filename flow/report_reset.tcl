@@ -9,11 +9,22 @@ foreach corner {slow fast} {
 
 # ROOT
 # The test-mode multiplexer behind the reset synchronizer's second stage.
+# Hold repair may put buffers or delay cells between the stage and the multiplexer.
 set stage [$block findInst {u_reset_sync.stage[1]$_DFF_PN0_}]
 set root ""
-foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
-  if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
-    set root [[[$iterm getInst] findITerm X] getNet]
+set stage_nets [list [[$stage findITerm Q] getNet]]
+while {[llength $stage_nets] && $root eq ""} {
+  set net [lindex $stage_nets 0]
+  set stage_nets [lrange $stage_nets 1 end]
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    } elseif {[string match sg13g2_mux2_* $master]} {
+      set root [[[$iterm getInst] findITerm X] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master]} {
+      lappend stage_nets [[[$iterm getInst] findITerm X] getNet]
+    }
   }
 }
 if {$root eq ""} {
