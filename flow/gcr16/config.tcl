@@ -26,3 +26,7 @@ set filter_stages {
   tree_2 {u_filter.u_tree.first_sum*} {u_filter.u_tree.sum*}
   accumulator {u_filter.u_tree.sum*} {u_filter.accumulator*}
 }
+
+# PINS
+# Every signal pin stands where release 1.3's committed abstract has it, so that revision 3 is a drop-in for it.
+set pin_reference [file normalize [file join [file dirname [info script]] .. .. views gcr16 gcr16.lef]]

@@ -281,14 +281,19 @@ foreach {name boxes density} $regions {
 # Video in on the west and out on the east within the band, host pins over the host strip, scan pins in the
 # strip west of the capture SRAM, and the clock in the middle of the south edge. The scan pins need the whole
 # strip, up to the capture SRAM's edge, because its halo leaves only 20 um of sites.
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_x 0] -force_to_die_boundary
+# A revision keeps every signal pin of the reference abstract.
+if {[info exists pin_reference]} {
+  source [file join [file dirname [info script]] .. reference_pins.tcl]
+} else {
+  place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_x 0] -force_to_die_boundary
 
-set capture_x0 [lindex [macro_box [lindex $capture 0]] 0]
-set_io_pin_constraint -pin_names [get_ports {vin_* rst_n}] -region left:[expr {round($band_y0)}]-[expr {round($band_y1)}]
-set_io_pin_constraint -pin_names [get_ports {vout_*}] -region right:[expr {round($band_y0)}]-[expr {round($band_y1)}]
-set_io_pin_constraint -pin_names [get_ports {h* irq_update}] -region top:[expr {round($core_x0)}]-[expr {round($host_x1)}]
-set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region bottom:[expr {round($core_x0)}]-[expr {round($capture_x0)}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+  set capture_x0 [lindex [macro_box [lindex $capture 0]] 0]
+  set_io_pin_constraint -pin_names [get_ports {vin_* rst_n}] -region left:[expr {round($band_y0)}]-[expr {round($band_y1)}]
+  set_io_pin_constraint -pin_names [get_ports {vout_*}] -region right:[expr {round($band_y0)}]-[expr {round($band_y1)}]
+  set_io_pin_constraint -pin_names [get_ports {h* irq_update}] -region top:[expr {round($core_x0)}]-[expr {round($host_x1)}]
+  set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region bottom:[expr {round($core_x0)}]-[expr {round($capture_x0)}]
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 # SCAN AND POWER
 source [file join [file dirname [info script]] .. scan.tcl]
