@@ -99,15 +99,15 @@ gcr16-checks:
 	exit $$status
 
 # COMMITTED VIEWS
-# The abstract and the slow and fast timing views go to views/gcr16 by hand, as for gcr, after a change of the
-# layout.
+# The abstract and the slow and fast timing views go to views/gcr16/rev3 by hand, as for gcr, after a change of
+# the layout. views/gcr16 keeps release 1.3's, whose pins revision 3 keeps.
 .PHONY: gcr16-update-views
 gcr16-update-views: gcr16-views
-	@mkdir -p views/gcr16
+	@mkdir -p views/gcr16/rev3
 	@for view in gcr16.lef gcr16_slow.lib gcr16_fast.lib; do \
 	  head -1 $(GCR16_BUILD)/views/$$view | grep -q 'Written by make views' \
 	    || { echo "$$view: its first line does not name make views"; exit 1; }; \
-	  cp $(GCR16_BUILD)/views/$$view views/gcr16/$$view; done
+	  cp $(GCR16_BUILD)/views/$$view views/gcr16/rev3/$$view; done
 
 # EXTRA RULES ON GCR16
 # The deck's extra rules, which the sign-off's configuration leaves out, run once on the derivative's final GDS,

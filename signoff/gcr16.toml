@@ -13,13 +13,13 @@ gds = "build/gcr16/6_final.gds"
 # VIEWS
 # The committed abstract and timing views, written by make views DESIGN=gcr16 from the final database.
 [[rebuilt]]
-committed = "views/gcr16/gcr16.lef"
+committed = "views/gcr16/rev3/gcr16.lef"
 built = "build/gcr16/views/gcr16.lef"
 
 [[rebuilt]]
-committed = "views/gcr16/gcr16_slow.lib"
+committed = "views/gcr16/rev3/gcr16_slow.lib"
 built = "build/gcr16/views/gcr16_slow.lib"
 
 [[rebuilt]]
-committed = "views/gcr16/gcr16_fast.lib"
+committed = "views/gcr16/rev3/gcr16_fast.lib"
 built = "build/gcr16/views/gcr16_fast.lib"
