@@ -320,7 +320,7 @@ def main():
     reference_size = (reference_outline[2] - reference_outline[0], reference_outline[3] - reference_outline[1])
     if layout_size != reference_size:
         print(f"MISS  outline  layout {layout_size[0]:f} x {layout_size[1]:f}, "
-              f"release 1.1 {reference_size[0]:f} x {reference_size[1]:f}")
+              f"reference {reference_size[0]:f} x {reference_size[1]:f}")
 
     names = sorted(set(layout_pins) | set(reference_pins))
     layout_box = (Decimal(0), Decimal(0)) + layout_size
@@ -328,7 +328,7 @@ def main():
     differ = 0
     for name in names:
         if name not in reference_pins:
-            print(f"MISS  pins/{name}  not in release 1.1's abstract")
+            print(f"MISS  pins/{name}  not in the reference abstract")
         elif name not in layout_pins:
             print(f"MISS  pins/{name}  absent from the layout")
         elif layout_pins[name] is None:
@@ -340,17 +340,17 @@ def main():
             if layout_shapes == reference_shapes and layout_side == sides(reference_shapes, reference_box):
                 continue
             print(f"MISS  pins/{name}  layout {describe(layout_shapes, reference_shapes, layout_box)}, "
-                  f"release 1.1 {describe(reference_shapes, layout_shapes, reference_box)}")
+                  f"reference {describe(reference_shapes, layout_shapes, reference_box)}")
         differ += 1
 
     if differ:
         print(f"pin check: {differ} of {len(names)} pins differ")
         return 1
     if layout_size != reference_size:
-        print(f"pin check: {len(names)} pins compared, all at release 1.1's place and layer, "
+        print(f"pin check: {len(names)} pins compared, all at the reference's place and layer, "
               f"but the outline differs")
         return 1
-    print(f"pin check: {len(names)} pins compared, all at release 1.1's place, side and layer")
+    print(f"pin check: {len(names)} pins compared, all at the reference's place, side and layer")
     return 0
 
 

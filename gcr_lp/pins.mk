@@ -10,7 +10,7 @@ gcr_lp-check-pins:
 	@$(PYTHON) flow/check_pins.py $(PIN_DEF) $(PIN_REFERENCE) gcr
 
 # FAULT RUN
-# Release 1.1's own DEF must pass. Its copies must fail on exactly the pins changed: vin_data[5] one Metal3
+# gcr's own DEF, whose pins are release 1.1's, must pass. Its pins may be PLACED or FIXED. Its copies must fail on exactly the pins changed: vin_data[5] one Metal3
 # track up and clk on Metal4 (with vout_data[0] and vout_data[1] written again in orientations W and FS at the
 # same place, which must pass), vout_strobe removed, and a copy cut off inside the PINS section, which cannot
 # be read. The copies keep the header and PINS section only, which is all that the check reads. The base DEF is
@@ -29,16 +29,16 @@ gcr_lp-check-pins-fault:
 	  inside && /^    - / { pin = $$2 } \
 	  pin == "clk" && $$2 == "LAYER" { sub(/LAYER Metal2/, "LAYER Metal4") } \
 	  pin == "vin_data[5]" && $$2 == "LAYER" { layer = $$3 } \
-	  pin == "vin_data[5]" && $$2 == "PLACED" { \
+	  pin == "vin_data[5]" && ($$2 == "PLACED" || $$2 == "FIXED") { \
 	    if (!step[layer]) { print "no track step for " layer > "/dev/stderr"; exit 1 } \
 	    sub(/\( [0-9]+ [0-9]+ \)/, "( " $$4 " " ($$5 + step[layer]) " )") } \
 	  pin ~ /^vout_data\[[01]\]$$/ && $$2 == "LAYER" { layer = $$3; x1 = $$5; y1 = $$6; x2 = $$9; y2 = $$10; next } \
-	  pin ~ /^vout_data\[[01]\]$$/ && $$2 == "PLACED" && $$7 == "N" { \
+	  pin ~ /^vout_data\[[01]\]$$/ && ($$2 == "PLACED" || $$2 == "FIXED") && $$7 == "N" { \
 	    width = x2 - x1; height = y2 - y1; \
 	    if (pin == "vout_data[0]") { shape = "( 0 0 ) ( " height " " width " )"; turn = "W" } \
 	    else { shape = "( " (-width) " " (-height) " ) ( 0 0 )"; turn = "FS" } \
 	    print "        + LAYER " layer " " shape; \
-	    print "        + PLACED ( " ($$4 + x2) " " ($$5 + y1) " ) " turn " ;"; next } \
+	    print "        + " $$2 " ( " ($$4 + x2) " " ($$5 + y1) " ) " turn " ;"; next } \
 	  { print } \
 	  /^END PINS/ { print "END DESIGN"; exit }' $(PIN_FAULT_BASE) > $(PIN_FAULT)/moved.def
 	@awk '/^PINS / { inside = 1; print "PINS " $$2 - 1 " ;"; next } \
