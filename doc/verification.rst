@@ -1092,20 +1092,38 @@ were not run alone on the released RTL. Every case file of the released
 folders was regenerated and is unchanged, but for the reset release at the
 end of ``video_reset``.
 
-On the RTL of commit ``46de58f`` and the cases of ``d7f92b1`` all twelve
+On the RTL of commit ``46de58f`` and the cases of ``2959d85`` all twelve
 runs pass on all four levels (``gcr_fast`` at 8.474 ns), and the four-state
-checks pass. The trial layouts' sign-off runs give coverage and mutants for
-``gcr_lp`` and ``gcr_fast`` (runs/rev3-01.rst). ``gcr`` and ``gcr16`` had no
-draw on revision 3. The draws' one new survivor, 102, inverts the condition
-that takes ``SPEC_SHIFT`` at forward stage 10. ``bfp`` now writes
-``SPEC_SHIFT`` 7 at 4,500 samples after a capture's last sample, between the
-product and the check, and restores it after the update, and fails on a
-copy of ``gcr_lp``'s revision 3 RTL with the mutant::
+checks pass. The whole sign-off signoff-13 drew mutants on each level's
+revision 3 RTL:
+
+============  =========  =========  ====================
+Level         All        Control    Survivors
+============  =========  =========  ====================
+``gcr``       28 of 30   19 of 20   0, 13, 98
+``gcr16``     29 of 30   18 of 20   0, 98, 102
+``gcr_lp``    28 of 30   17 of 20   0, 13, 93, 99, 105
+``gcr_fast``  28 of 30   17 of 20   0, 13, 93, 99, 105
+============  =========  =========  ====================
+
+The draw numbers its mutants on each RTL of its own, so a number names a
+different mutant on another level. Every survivor is of a kind that
+revision 2's draws left (``signoff/pending`` gives each reason): a register
+never reset that is loaded in every cycle (0), the tap store's select or
+the sweep's index bound stuck at 1 (13, 98, 99), ``update_active`` stuck
+at 1 (102 on ``gcr16``), the equivalent delay fetch enable (93) and
+``refuse_count`` never reset (105, 102 in revision 2's draws). The trial
+draw's survivor that inverted the condition taking ``SPEC_SHIFT`` at
+forward stage 10 is caught, since ``bfp`` writes ``SPEC_SHIFT`` 7 at 4,500
+samples after a capture's last sample, between the product and the check,
+and restores it after the update. On a copy of ``gcr_lp``'s revision 3 RTL
+with that mutant ``bfp`` fails with::
 
   ERROR at 11489973.101 ns: host.hex entry 5825 (op 06 at 128): read 0000ce79, expected 0000bf70 under mask ffffffff
 
-The draw was not run again. A write between the start of forward stage 10
-and the end of the product pass is in no case.
+A write between the start of forward stage 10 and the end of the product
+pass is in no case. No case resets the video domain after a refusal and
+then reads ``REFUSE_COUNT``, which would catch 105.
 
 Placement takes no check, so the first response after a ``RESTART`` places
 the windows even with ``SPEC_SHIFT`` below 8 or no kept bin. The model
