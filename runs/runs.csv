@@ -153,3 +153,5 @@ rev3-02-gcr,40,final,0.664,0.000,0.080,,0,226186,,rev3-02.rst,"revision 3 of gcr
 rev3-02-gcr16,16,final,0.710,0.000,0.086,,0,120391,,rev3-02.rst,"revision 3 of gcr16 in build/gcr16: transform region at 57% clear of the lane groups; hold +0.281 ns slow; 49,619 cells synthesized; floorplan 65.13% (listed), routed 69.75%"
 rev3-02-gcr_lp,40,final,0.698,0.000,0.074,,0,230789,,rev3-02.rst,"revision 3 of gcr_lp in build/gcr_lp: reset tree with synthesis's inverter pair folded (the reset root check failed before); hold +0.278 ns slow; 90,074 cells synthesized; floorplan 61.45%, routed 66.11%"
 rev3-02-gcr_fast,40,final,0.350,0.000,0.080,,0,231313,,rev3-02.rst,"revision 3 of gcr_fast in build/gcr_fast at 8.474 ns: unchanged from rev3-gcr_fast-01 (no pair to fold); hold +0.271 ns slow; 90,400 cells synthesized; floorplan 61.52%, routed 66.23%"
+signoff-13,40,sign-off,0.671,,0.077,,0,116369,,signoff-13.rst,"make signoff SIGNOFF_FLAGS=--record in the working checkout from eab687c, -j 7 two at a time: SIGNOFF PASS on gcr, gcr16, gcr_lp and gcr_fast at revision 3 (30 passed each); gcr_lp 57.40 mW and gcr_fast 62.45 mW over the locked adapted windows; mutants gcr 28/30 19/20, gcr16 29/30 18/20, gcr_lp and gcr_fast 28/30 17/20; own checks pass but for the listed floorplan utilization of gcr and gcr16 and the view checks"
+signoff-14,16,sign-off,0.682,,0.087,,0,60836,,signoff-13.rst,"signoff run signoff/gcr16.toml --record -j 8 on 4a6e930, gcr16's layout with release 1.3's pins: SIGNOFF PASS, 30 passed; 31.18 mW whole run; IR 0.069%"
