@@ -27,7 +27,8 @@ of ``views/rev2`` are revision 2's. Neither may stand in for revision 3's.
 
 The 16-lane block ``gcr16``, the low-power block ``gcr_lp`` and the speed
 grade ``gcr_fast`` are revision 3 too, each in a layout of rev3-02 with views
-of its own. The last three sections give what differs for a chip that uses
+of its own (``gcr16``'s with release 1.3's pins, laid out again after
+rev3-02). The last three sections give what differs for a chip that uses
 one of them.
 
 Outline and layers
@@ -162,9 +163,9 @@ bounds what the block draws while it adapts. The zero-tap phase runs from
 reset to the first non-zero taps, with the table loads, two captures, the
 window placement and the first update.
 
-On revision 3 the sign-off's whole workload draws 66.66 mW on ``gcr`` and
-31.55 mW on ``gcr16`` at the typical corner, with 0.03 and 0.02 mW of
-leakage (signoff-13).
+On revision 3 the sign-off's whole workload draws 66.66 mW on ``gcr``
+(signoff-13) and 31.18 mW on ``gcr16`` (signoff-14) at the typical corner,
+with 0.03 and 0.02 mW of leakage.
 
 The phases have not been measured on revision 3's layouts. The table gives
 them for the earlier releases, revision 2 of ``gcr`` (release 1.2) and
@@ -501,9 +502,10 @@ connections, constraints and software, and takes the outline, the pin
 positions, the supply landing points, the chain lengths and the views from
 ``gcr16``'s own data.
 
-The figures below come from rev3-02 and signoff-13 unless another run is
-named. Release 1.3 was the first ``gcr16``, on revision 2 (release-04). The
-whole sign-off passes on rev3-02's ``gcr16`` in signoff-13.
+The figures below come from ``gcr16``'s final layout of revision 3, whose
+pins are release 1.3's (commit ``de1f162``), and its sign-off signoff-14,
+unless another run is named. Release 1.3 was the first ``gcr16``, on
+revision 2 (release-04). The whole sign-off passes on it in signoff-14.
 
 What stays as in ``gcr``
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -547,10 +549,10 @@ Die                              2664.165 x 1776.110 um        2112.39 x 1408.26
                                  (4.732 mm2)                   (2.975 mm2)
 Core                             2643.84 x 1753.92 um          2091.84 x 1383.48 um
                                  at (10.08, 11.34) um          at (10.08, 11.34) um
-Utilization, floorplan and       63.98%, 69.60%                65.13%, 69.83%
+Utilization, floorplan and       63.98%, 69.60%                65.13%, 69.69%
 routed
-West pins, Metal3                1252.9 to 1388.9 um           488.5 to 916.0 um
-East pins, Metal3                732.9 to 1067.2 um            388.5 to 512.8 um
+West pins, Metal3                1252.9 to 1388.9 um           601.0 to 905.1 um 
+East pins, Metal3                732.9 to 1067.2 um            393.5 to 572.5 um
 North pins, Metal2               10.1 to 756.0 um              10.1 to 283.7 um
                                  (``hclk`` at 752.2 um)        (``hclk`` at 276.0 um)
 South pins, Metal2               scan pins 10.1 to             scan pins 10.1 to
@@ -566,18 +568,18 @@ SRAMs                            eight: tap store 512x16,      seven: tap store 
 Update time (bench)              52,857 cycles for a           49,539 cycles for a
                                  placement                     placement
 ``ID``                           0x4743_28_03                  0x4743_10_03
-``clk`` insertion delay,         2.071, 1.325, 0.893 ns        1.809, 1.141, 0.764 ns
+``clk`` insertion delay,         2.071, 1.325, 0.893 ns        1.658, 1.047, 0.707 ns
 latest (slow, typical, fast)
-``clk`` insertion delay,         1.881, 1.176, 0.784 ns        1.501, 0.946, 0.632 ns
+``clk`` insertion delay,         1.881, 1.176, 0.784 ns        1.470, 0.919, 0.611 ns
 earliest (slow, typical, fast)
-Power at the workload            66.66 mW                      31.55 mW
-Setup, slow, functional          +0.671 ns                     +0.715 ns
-Hold, fast, functional           +0.077 ns                     +0.083 ns
+Power at the workload            66.66 mW                      31.18 mW
+Setup, slow, functional          +0.671 ns                     +0.682 ns
+Hold, fast, functional           +0.077 ns                     +0.087 ns
 TopMetal1 straps                 35 ``VSS``, 35 ``VDD``        28 ``VSS``, 27 ``VDD``
 Landing points                   350 on each net               216 on ``VDD``, 196 on
                                                                ``VSS``
-Static drop at the points        0.116% ``VDD``,               0.058% ``VDD``,
-                                 0.037% ``VSS``                0.037% ``VSS``
+Static drop at the points        0.116% ``VDD``,               0.069% ``VDD``,
+                                 0.037% ``VSS``                0.031% ``VSS``
 Flops on the scan chains         21,059                        10,293
 ===============================  ============================  =========================
 
@@ -589,20 +591,12 @@ chains 2, 5, 8, 11 and 14 hold 665 flops each, the other chains on ``clk``
 was measured on rev3-02's final database with the flow's insertion report,
 as ``make check-insertion`` runs it.
 
-rev3-02 moved 42 of ``gcr16``'s 160 signal pins from their places in
-release 1.3:
-
-* all 15 west pins, the video inputs and ``rst_n``, which now span 488.5
-  to 916.0 um (``rst_n`` at 916.0 um),
-* all 14 east pins, the video outputs, now 388.5 to 512.8 um,
-* ``hsize[1]`` and ``hwdata[29]`` on the north edge, which swapped places
-  (211.7 and 213.6 um),
-* ``test_mode`` and ten ``scan_out`` bits on the south edge, reordered
-  within the same span.
-
-The die, the supply straps and the places of ``clk`` and ``hclk`` are
-release 1.3's. A chip that placed release 1.3's ``gcr16`` must route these
-pins again from the new abstract.
+Every signal pin of ``gcr16`` stands at its place in release 1.3, since the
+floorplan places them from release 1.3's committed abstract
+(``views/gcr16/gcr16.lef``), and the die, the supply straps and the places
+of ``clk`` and ``hclk`` are release 1.3's. A chip that placed release 1.3's
+``gcr16`` keeps its routing to the block, and takes revision 3's timing
+models.
 
 Software sees these differences:
 
@@ -625,10 +619,10 @@ same form as ``gcr``'s (Views above). A chip uses:
 =================================  ==================================  ==========
 File                               Use                                 Kept
 =================================  ==================================  ==========
-``views/gcr16/gcr16.lef``          abstract for the chip's placement   committed
+``gcr16.lef``                      abstract for the chip's placement   committed
                                    and routing
-``views/gcr16/gcr16_slow.lib``,    timing models for the chip's        committed
-``views/gcr16/gcr16_fast.lib``     setup and hold
+``gcr16_slow.lib``,                timing models for the chip's        committed
+``gcr16_fast.lib``                 setup and hold
 ``gcr16_typical.lib``              timing at the typical corner        built
 ``gcr16.gds``                      the layout for the chip's GDS       built
 ``gcr16.v``                        scan netlist for the chip's         built
@@ -640,14 +634,14 @@ File                               Use                                 Kept
 ``gcr16_shift.sdc``                modes
 =================================  ==================================  ==========
 
+The committed views are in ``views/gcr16/rev3``. ``views/gcr16`` keeps
+release 1.3's, whose pins revision 3 keeps, but whose arcs are revision 2's.
 ``gcr``'s views must not stand in for ``gcr16``'s: the outline, the pin
-positions, the strap positions and every arc differ, and release 1.3's
-``gcr16`` views no longer fit. The sign-off holds the committed views equal
-to the ones just built (``rebuilt``). ``gcr16``'s slow model of rev3-02
-misses our view check on one arc (``haddr[1]`` setup, 12 ps pessimistic
-against the 10 ps tolerance) for the cause given under Known limits and
-misses, and the fast model passes. The check was run on rev3-02's views
-with the flow's comparison script, as ``make check-views`` runs it.
+positions, the strap positions and every arc differ. The sign-off holds the
+committed views equal to the ones just built (``rebuilt``). ``gcr16``'s
+slow model misses our view check on one arc (``haddr[1]`` setup, 11 ps
+pessimistic against the 10 ps tolerance, in signoff-13's own checks) for the
+cause given under Known limits and misses, and the fast model passes.
 
 ``gcr16`` also has two short TopMetal1 pieces in its supply pins near the
 west edge (``VDD`` at x = 17.6 um and ``VSS`` at x = 24.4 um, about 23 um
@@ -719,9 +713,10 @@ Power by phase
 ~~~~~~~~~~~~~~
 
 The sign-off holds ``gcr_lp``'s power over the locked adapted-phase window
-of the workload, from 4,596,081 ns to the end of the run, to 67.0 mW.
-signoff-13's figures of ``gcr_lp``, power, timing and drop, are not in these
-notes.
+of the workload, from 4,596,081 ns to the end of the run, to 67.0 mW, and
+revision 3 reads 57.40 mW there (signoff-13), with +0.705 ns of setup at the
+slow corner, +0.074 ns of hold at the fast one, and a static drop of 0.047%
+on ``VDD`` and 0.036% on ``VSS``.
 
 The phases have not been measured on revision 3's layouts. The table gives
 them for the earlier releases, as a guide to the saving only.
@@ -807,5 +802,7 @@ so a chip balanced to it must balance again to rev3-02's latency, about
 
 The sign-off holds ``gcr_fast``'s power over the locked adapted-phase window
 at 118 MHz, from 4,208,938 ns to the end of the workload run, to 73.0 mW,
-``gcr_lp``'s 67.0 mW at the same energy per cycle. signoff-13's figures of
-``gcr_fast``, power, timing and drop, are not in these notes.
+``gcr_lp``'s 67.0 mW at the same energy per cycle, and revision 3 reads
+62.45 mW there (signoff-13), with +0.350 ns of setup at 8.474 ns and the
+slow corner, +0.080 ns of hold at the fast one, and a static drop of 0.042%
+on ``VDD`` and 0.041% on ``VSS``.
