@@ -161,7 +161,8 @@ stops the stage. The digests of the released DEFs stay in
 `eco/release-1.2.sha256`, `gcr16/release-1.3.sha256`,
 `gcr_lp/release-1.4.sha256` and `gcr_fast/release-1.5.sha256`, and the
 released views in `views/` (release 1.1's abstract and models, also the pin
-reference) and `views/rev2/`.
+reference of `gcr`, `gcr_lp` and `gcr_fast`), `views/rev2/` and
+`views/gcr16/` (release 1.3's, the pin reference of `gcr16`).
 
 ### Open items (own checks, listed in `signoff/pending`)
 
@@ -480,7 +481,7 @@ The project needs the installed tools listed in [tools/README.rst](tools/README.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: `rtl/` against release 1.1 and that check's fault run; lock, design, bench, mutants and coverage of revision 3 of `gcr`, `gcr16`, `gcr_lp` and `gcr_fast`; synthesis of `gcr` and `gcr16`; `gcr`'s flow at full size to the final database with its slack and router checks, and its DEF digest with that check's fault run; for `gcr16` its flow to the final database with slack and router checks, its DEF digest with the check's fault run, its floorplan check and the check's run on an outline that is too small; the early sign-off on the placed design; the floorplan and chain check; the scan shift runs of `gcr` and `gcr16`; the spare report and its fault check; the reset report; equivalence of synthesis and layout; revision 2's new cases run on revision 1, where each must fail; the power windows against their generator and that check's fault run; for `gcr_lp` its flow with slack and router checks, equivalence of its final netlist, its floorplan check, the pin check and its fault run, the early sign-off and the equal-function check with its fault run; for `gcr_fast` the same without the equal-function check, and the model check with its fault run and the listed pacing run; the reset root check on all four levels and its fault run; the four-state checks of all four levels |
+| `make ci` | the test command: `rtl/` against release 1.1 and that check's fault run; lock, design, bench, mutants and coverage of revision 3 of `gcr`, `gcr16`, `gcr_lp` and `gcr_fast`; synthesis of `gcr` and `gcr16`; `gcr`'s flow at full size to the final database with its slack and router checks, its DEF digest with that check's fault run and its pins against release 1.1's abstract; for `gcr16` its flow to the final database with slack and router checks, its DEF digest with the check's fault run, its pins against release 1.3's abstract, its floorplan check and the check's run on an outline that is too small; the early sign-off on the placed design; the floorplan and chain check; the scan shift runs of `gcr` and `gcr16`; the spare report and its fault check; the reset report; equivalence of synthesis and layout; revision 2's new cases run on revision 1, where each must fail; the power windows against their generator and that check's fault run; for `gcr_lp` its flow with slack and router checks, equivalence of its final netlist, its floorplan check, the pin check and its fault run, the early sign-off and the equal-function check with its fault run; for `gcr_fast` the same without the equal-function check, and the model check with its fault run and the listed pacing run; the reset root check on all four levels and its fault run; the four-state checks of all four levels |
 | `make signoff` | the layouts and views of `gcr`, `gcr16`, `gcr_lp` and `gcr_fast` at revision 3 rebuilt to GDS, the `rtl/` and four DEF digest checks, the four whole sign-offs (`gcr` beside `gcr16`, then `gcr_lp` beside `gcr_fast`) and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` for those runs) |
 | `make finish` | `gcr`'s revision 3 flow to the final database `build/gcr/6_final.odb` and its GDS, ECO round included (its RTL copy is built first in `build/rev3/rtl`) |
 | `make views` | the hand-off views in `build/gcr/views/`: GDS, LEF, slow, typical and fast Liberty, scan netlist, SPEF of three corners, SDC of both modes |
@@ -500,7 +501,7 @@ The project needs the installed tools listed in [tools/README.rst](tools/README.
 | `make check-gcr-def check-gcr16-def check-gcr_lp-def check-gcr_fast-def` | each level's final DEF against release 1.6's digest in `rev3/`, `gcr16/`, `gcr_lp/` or `gcr_fast/release-1.6.sha256` (the `-fault` targets: a changed copy, which each must stop) |
 | `make gcr16-sources` | release 1.3's `gcr16` RTL and testbenches in `build/gcr16/` from `rtl/`, `tb/` and the patches of `eco/` and `gcr16/` |
 | `make finish DESIGN=gcr16` | `gcr16`'s flow to its final database and GDS in `build/gcr16/` (any stage takes `DESIGN=gcr16`) |
-| `make gcr16-layout` | `gcr16`'s final database and hand-off views (`make gcr16-update-views` copies them into `views/gcr16/`) |
+| `make gcr16-layout` | `gcr16`'s final database and hand-off views (`make gcr16-update-views` copies them into `views/gcr16/rev3/`; `views/gcr16/` keeps release 1.3's, the pin reference) |
 | `make gcr16-checks` | the own checks on `gcr16`'s layout: floorplan and chains, stage slack placed and routed, insertion, utilization, views, spares and their fault check, reset tree, the floorplan check on a too small outline and on a faulty floorplan, scan shift |
 | `make gcr16-scan-sim` | the scan shift run on `gcr16`'s netlist |
 | `make gcr16-picture` | `gcr16`'s layout picture |
