@@ -366,9 +366,12 @@ bench; an update that keeps the windows takes 49,008 cycles at 40 lanes and
 setup path is now the spectrum SRAM's read (`u_transform.u_spectrum`), and
 `gcr_fast`'s the capture memory's, as in release 1.5.
 
-CI (`make ci`, the README's test command) was run by `.ci/run` on a clean
-clone of `4a6e930` with an empty home folder (ci-19); its result is in
-[runs/runs.csv](runs/runs.csv). The earlier run ci-18 on `7923626` tested
+CI (`make ci`, the test command) ran by `.ci/run` on a clean clone of
+`4a6e930` with an empty home folder, beside the release run from its 17th
+minute (ci-19): 44 steps passed, 0 failed and three stayed open, all
+listed in `signoff/pending` (`check-floorplan`, `gcr16-floorplan`,
+`gcr_fast-model-pacing`), in 38.5 minutes. The commits after it change
+documents and run records only. The earlier run ci-18 on `7923626` tested
 the released levels' build, before revision 3 took their place.
 
 ## Power
