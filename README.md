@@ -40,7 +40,7 @@ and are drawn in light grey, and the spare cell clusters are drawn in black.
 | Block | State | Figures from |
 |---|---|---|
 | `gcr` revision 3 | signed off and recorded (SIGNOFF PASS in signoff-13); release 1.6 awaits its release run | rev3-02, signoff-13 |
-| `gcr16` revision 3 | signed off and recorded (SIGNOFF PASS in signoff-14, on its layout with release 1.3's pins); release 1.6 awaits its release run | rev3-02, signoff-13 |
+| `gcr16` revision 3 | signed off and recorded (SIGNOFF PASS in signoff-14, on its layout with release 1.3's pins); release 1.6 awaits its release run | rev3-02, signoff-14 |
 | `gcr_lp` revision 3 | signed off and recorded (SIGNOFF PASS in signoff-13); release 1.6 awaits its release run | rev3-02, signoff-13 |
 | `gcr_fast` revision 3 (118 MHz) | signed off and recorded (SIGNOFF PASS in signoff-13); release 1.6 awaits its release run | rev3-02, signoff-13 |
 | Releases 1.1 to 1.5 (revisions 1 and 2) | signed off and released at their commits (Earlier releases below); not rebuilt from this commit | release-06 |
