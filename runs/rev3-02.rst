@@ -98,3 +98,16 @@ on these databases pass but for the listed misses:
 The final DEFs' digests are recorded in ``rev3/``, ``gcr16/``, ``gcr_lp/``
 and ``gcr_fast/release-1.6.sha256``. The layout proofs of ``gcr_lp`` (before
 the fold) and ``gcr_fast`` passed, and the synthesis proof of ``gcr``.
+
+Cloning report
+--------------
+
+``make report-clones`` on ``gcr``'s final database lists 48 broadcast
+registers with 484 copies, and the placement without copies
+(``clones-before``) gives their paths a worst slack of 1.659 ns against
+2.795 ns with the copies::
+
+  registers 48, copies 484
+  worst: 1.659 ns single, 2.795 ns copied
+
+The report was not run on the other levels.
