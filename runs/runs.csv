@@ -156,3 +156,4 @@ rev3-02-gcr_fast,40,final,0.350,0.000,0.080,,0,231313,,rev3-02.rst,"revision 3 o
 signoff-13,40,sign-off,0.671,,0.077,,0,116369,,signoff-13.rst,"make signoff SIGNOFF_FLAGS=--record in the working checkout from eab687c, -j 7 two at a time: SIGNOFF PASS on gcr, gcr16, gcr_lp and gcr_fast at revision 3 (30 passed each); gcr_lp 57.40 mW and gcr_fast 62.45 mW over the locked adapted windows; mutants gcr 28/30 19/20, gcr16 29/30 18/20, gcr_lp and gcr_fast 28/30 17/20; own checks pass but for the listed floorplan utilization of gcr and gcr16 and the view checks"
 signoff-14,16,sign-off,0.682,,0.087,,0,60836,,signoff-13.rst,"signoff run signoff/gcr16.toml --record -j 8 on 4a6e930, gcr16's layout with release 1.3's pins: SIGNOFF PASS, 30 passed; 31.18 mW whole run; IR 0.069%"
 ci-19,40,CI,,,,,,,,,"make ci via .ci/run on a clean clone of 4a6e930 with an empty home folder, beside the release run release-07 from its 17th minute: 44 passed, 0 failed, 3 open (gcr16-floorplan, check-floorplan, gcr_fast-model-pacing, listed), 38.5 minutes; revision 3 on every level: function runs, layouts with DEF digests and pins, proofs of synthesis and of the gcr, gcr_lp and gcr_fast layouts, four-state checks"
+release-07,40,sign-off,0.671,,0.077,,0,116369,,release-1.6.rst,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 44810e1 with an empty build folder, beside ci-19 for its first 22 minutes: rtl/ release 1.1's, all four final DEFs at their release 1.6 digests, SIGNOFF PASS on gcr, gcr16, gcr_lp and gcr_fast (31 passed each, record within 2% of signoff-13 and -14); own checks pass but for the listed floorplan utilization of gcr and gcr16 and the view checks; about 105 minutes"

@@ -39,10 +39,10 @@ and are drawn in light grey, and the spare cell clusters are drawn in black.
 
 | Block | State | Figures from |
 |---|---|---|
-| `gcr` revision 3 | signed off and recorded (SIGNOFF PASS in signoff-13); release 1.6 awaits its release run | rev3-02, signoff-13 |
-| `gcr16` revision 3 | signed off and recorded (SIGNOFF PASS in signoff-14, on its layout with release 1.3's pins); release 1.6 awaits its release run | rev3-02, signoff-14 |
-| `gcr_lp` revision 3 | signed off and recorded (SIGNOFF PASS in signoff-13); release 1.6 awaits its release run | rev3-02, signoff-13 |
-| `gcr_fast` revision 3 (118 MHz) | signed off and recorded (SIGNOFF PASS in signoff-13); release 1.6 awaits its release run | rev3-02, signoff-13 |
+| `gcr` revision 3 | signed off and released in release 1.6 (commit `44810e1`, release-07) | rev3-02, signoff-13, release-07 |
+| `gcr16` revision 3 | signed off and released in release 1.6 (commit `44810e1`, release-07), on its layout with release 1.3's pins | rev3-02, signoff-14, release-07 |
+| `gcr_lp` revision 3 | signed off and released in release 1.6 (commit `44810e1`, release-07) | rev3-02, signoff-13, release-07 |
+| `gcr_fast` revision 3 (118 MHz) | signed off and released in release 1.6 (commit `44810e1`, release-07) | rev3-02, signoff-13, release-07 |
 | Releases 1.1 to 1.5 (revisions 1 and 2) | signed off and released at their commits (Earlier releases below); not rebuilt from this commit | release-06 |
 
 The whole sign-off of all four levels at revision 3, `make signoff
@@ -55,6 +55,9 @@ SIGNOFF_FLAGS=--record` (signoff-13), ended with
 
 and signoff-14 gave `gcr16` SIGNOFF PASS again on its final layout, whose
 pins were then set to release 1.3's ([runs/signoff-13.rst](runs/signoff-13.rst)).
+The release run release-07 on a clean clone of `44810e1` then gave SIGNOFF
+PASS on all four with the release bars, 31 passed each, its `record` items
+within 2% of those runs (Release below).
 `record` is not applicable in a recording run. The own checks pass but for
 the listed misses below, so `make signoff` exits 2, as at every release
 since 1.1. `gcr_lp` reads 57.40 mW over its locked adapted-phase window
@@ -452,9 +455,21 @@ check-power-windows` and its fault run).
 ## Release
 
 Release 1.6 is revision 3 on all four levels, in the outlines and pins of
-releases 1.1 (`gcr`, `gcr_lp`, `gcr_fast`) and 1.3 (`gcr16`). Its release
-run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of the release
-commit with an empty build folder, had not ended at this commit.
+releases 1.1 (`gcr`, `gcr_lp`, `gcr_fast`) and 1.3 (`gcr16`). It is commit
+`44810e1`, which holds the records of signoff-13 and signoff-14. The
+release run release-07, `make signoff SIGNOFF_FLAGS=--release` on a clean
+clone of that commit beside the project's checkout with an empty build
+folder, rebuilt all four levels from synthesis, found `rtl/` release 1.1's
+and every final DEF at its release 1.6 digest, and ended with
+
+    SIGNOFF PASS gcr: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS gcr16: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS gcr_lp: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS gcr_fast: 31 passed; not applicable: frozen, levels, faults
+
+([runs/release-1.6.rst](runs/release-1.6.rst)). Its own checks pass but for
+the listed misses, so `make signoff` exits 2. The commits after it change
+documents and run records only.
 
 `make signoff` rebuilds all four levels at revision 3 from synthesis with
 their views, holds `rtl/` to release 1.1's digests and each final DEF to
