@@ -9,9 +9,11 @@ eight single-port SRAMs and 226,186 placed cells with fill, spare cells
 included (rev3-02).
 
 Revision 3 (``ID[7:0]`` 0x03) is the delivered revision of every level, and
-release 1.6 carries it. Every figure below names the run that gave it. The
-layouts are those of rev3-02, and the sign-off figures come from signoff-13,
-the whole sign-off of those layouts. Releases 1.1 to 1.5 are earlier
+release 1.6 (commit ``44810e1``, signed off by release-07) carries it.
+Every figure below names the run that gave it. The layouts are those of
+rev3-02 (``gcr16``'s laid out again with release 1.3's pins), and the
+sign-off figures come from signoff-13 and signoff-14, the recorded sign-offs
+of those layouts, which release-07 repeated within 2%. Releases 1.1 to 1.5 are earlier
 releases: revision 1 and revision 2 of ``gcr``, and the first ``gcr16``,
 ``gcr_lp`` and ``gcr_fast``. Their figures belong to their run records and
 do not describe the delivered block. The few that these notes still quote
