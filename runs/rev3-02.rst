@@ -110,4 +110,18 @@ registers with 484 copies, and the placement without copies
   registers 48, copies 484
   worst: 1.659 ns single, 2.795 ns copied
 
-The report was not run on the other levels.
+On the other levels (``make DESIGN=<level> report-clones``):
+
+============  =========  ======  ======================  =====================
+Level         Registers  Copies  Worst, single           Worst, copied
+============  =========  ======  ======================  =====================
+``gcr``       48         484     1.659 ns                2.795 ns
+``gcr_lp``    48         478     1.817 ns                2.735 ns
+``gcr_fast``  48         489     1.111 ns                2.410 ns
+``gcr16``     48         176     --                      --
+============  =========  ======  ======================  =====================
+
+``gcr16``'s report of copies was run alone (``flow/report_clones.tcl``), since
+its placement without copies stops in ``flow/place.tcl`` at line 23, where
+a lane group region that it looks for is not in the floorplan of that run.
+That comparison was not mended.

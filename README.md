@@ -314,6 +314,10 @@ reference of `gcr`, `gcr_lp` and `gcr_fast`), `views/rev2/` and
   against release 1.1's 1.953 ns, `gcr_lp` and `gcr_fast` about 0.17 and
   0.20 ns earlier than releases 1.4 and 1.5. A chip balanced to a released
   level must balance again to revision 3's views.
+* `make DESIGN=gcr16 clones-before`, the placement without register copies
+  that the cloning report compares against, stops on a lane group region
+  that it does not find, so `gcr16`'s report lists its 48 registers and 176
+  copies without the comparison (rev3-02).
 * The spare report's fault run writes its planted-fault report over the
   real one (`6_final_spares.rpt`, `spares.txt`), so those files read FAIL
   after `make check-report-spares`; the check's own verdicts are right.
