@@ -31,7 +31,10 @@ ECO_SCRIPTS := $(LAYOUT_SETUP) $(ECO_SCRIPT)
 # A speed grade keeps its own constraints in constraints/<design>.
 CONSTRAINTS := $(firstword $(wildcard constraints/$(DESIGN)) constraints)
 VIEW_SCRIPTS := $(LAYOUT_SETUP) flow/views.tcl $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc
-LAYOUT_RUN := GCR_DESIGN=$(DESIGN) GCR_RESULTS=$(BUILD) GCR_CONSTRAINTS=$(CONSTRAINTS) $(LAYOUT) -exit
+# Every layout run takes the level's own settings (GCR_DESIGN), its constraints and a results folder:
+# $(call layout_run,FOLDER). LAYOUT_RUN writes to the level's build folder.
+layout_run = GCR_DESIGN=$(DESIGN) GCR_RESULTS=$(1) GCR_CONSTRAINTS=$(CONSTRAINTS) $(LAYOUT) -exit
+LAYOUT_RUN := $(call layout_run,$(BUILD))
 
 # CONTENT STAMPS
 # A stage reruns only when the hash of its inputs changes, whatever their dates. The stamp file is rewritten
@@ -284,13 +287,13 @@ check-reset-root-fault: $(CHECK_DB)
 	  || { echo "FAIL reset root check: the truncated database did not fail unread"; exit 1; }
 	@echo "PASS reset root check: the inverter, the data pin, the missing tree and the truncated copy each fail"
 
-# Placement again with every broadcast register left single, from the same floorplan, so that the clone
-# report can set the copies against the slack that repair alone reaches.
+# Placement again with every broadcast register left single, from the same floorplan and with the level's own
+# settings, so that the clone report can set the copies against the slack that repair alone reaches.
 NOCLONE := $(BUILD)-noclone
 $(NOCLONE)/3_place.odb: $(BUILD)/2_floorplan.odb $(PLACE_SCRIPTS)
 	@mkdir -p $(NOCLONE)
 	cp $(BUILD)/2_floorplan.odb $(BUILD)/1_synth.sdc $(NOCLONE)/
-	GCR_CLONING=off GCR_RESULTS=$(NOCLONE) $(LAYOUT) -exit flow/place.tcl > $(NOCLONE)/3_place.log 2>&1 \
+	GCR_CLONING=off $(call layout_run,$(NOCLONE)) flow/place.tcl > $(NOCLONE)/3_place.log 2>&1 \
 	  || { tail -20 $(NOCLONE)/3_place.log; exit 1; }
 
 clones-before: $(NOCLONE)/3_place.odb $(BUILD)/3_place.odb
