@@ -76,9 +76,10 @@ an entry with no table behind it (``TABLE_SEL`` 3, or an entry beyond the tap
 store), which is answered without a memory access. Any other table data
 access takes 8 to 12. The crossing is a request and acknowledge handshake,
 so an access whose address phase comes in the cycle in which the previous
-crossing access ends first waits for the handshake's return. A video
-register access, or one to an entry with no table behind it, then takes 8
-or 9 wait states. Such an access answers OKAY when the video domain
+crossing access ends, or in the cycle after, first waits for the
+handshake's return. A video register access, or one to an entry with no
+table behind it, then takes 8 or 9 wait states in the first case and 7 or 8
+in the second. Such an access answers OKAY when the video domain
 performed it and ERROR when it did not (video reset, or a table access
 while adaptation runs).
 
