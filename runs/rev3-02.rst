@@ -124,4 +124,6 @@ Level         Registers  Copies  Worst, single           Worst, copied
 ``gcr16``'s report of copies was run alone (``flow/report_clones.tcl``), since
 its placement without copies stops in ``flow/place.tcl`` at line 23, where
 a lane group region that it looks for is not in the floorplan of that run.
-That comparison was not mended.
+That comparison was not mended in this run. Its cause (the comparison
+placement ran with ``gcr``'s settings on every level) and the four reports
+again are in clones-01.

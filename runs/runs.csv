@@ -157,3 +157,7 @@ signoff-13,40,sign-off,0.671,,0.077,,0,116369,,signoff-13.rst,"make signoff SIGN
 signoff-14,16,sign-off,0.682,,0.087,,0,60836,,signoff-13.rst,"signoff run signoff/gcr16.toml --record -j 8 on 4a6e930, gcr16's layout with release 1.3's pins: SIGNOFF PASS, 30 passed; 31.18 mW whole run; IR 0.069%"
 ci-19,40,CI,,,,,,,,,"make ci via .ci/run on a clean clone of 4a6e930 with an empty home folder, beside the release run release-07 from its 17th minute: 44 passed, 0 failed, 3 open (gcr16-floorplan, check-floorplan, gcr_fast-model-pacing, listed), 38.5 minutes; revision 3 on every level: function runs, layouts with DEF digests and pins, proofs of synthesis and of the gcr, gcr_lp and gcr_fast layouts, four-state checks"
 release-07,40,sign-off,0.671,,0.077,,0,116369,,release-1.6.rst,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 44810e1 with an empty build folder, beside ci-19 for its first 22 minutes: rtl/ release 1.1's, all four final DEFs at their release 1.6 digests, SIGNOFF PASS on gcr, gcr16, gcr_lp and gcr_fast (31 passed each, record within 2% of signoff-13 and -14); own checks pass but for the listed floorplan utilization of gcr and gcr16 and the view checks; about 105 minutes"
+clones-01-gcr,40,place,,,,,,,,clones-01.rst,"make report-clones at dec39a0 on release 1.6's final database, comparison placement anew with gcr's settings: 48 registers, 31 copied with 484 copies; worst 1.659 ns single, 2.795 ns copied, 2.607 ns final; DEF digest as recorded"
+clones-01-gcr16,16,place,,,,,,,,clones-01.rst,"make DESIGN=gcr16 report-clones at dec39a0: the comparison placement completes with gcr16's 4 lane groups (rev3-02's stopped); 48 registers, 22 copied with 176 copies; worst 2.400 ns single, 2.607 ns copied (an uncopied register), 1.856 ns final; DEF digest as recorded"
+clones-01-gcr_lp,40,place,,,,,,,,clones-01.rst,"make DESIGN=gcr_lp report-clones at dec39a0 with gcr_lp's settings: 48 registers, 31 copied with 478 copies; worst 1.817 ns single, 2.735 ns copied, 2.662 ns final (as rev3-02); DEF digest as recorded"
+clones-01-gcr_fast,40,place,,,,,,,,clones-01.rst,"make DESIGN=gcr_fast report-clones at dec39a0 with gcr_fast's settings and constraints (read registers placed, 0.6 ns repair margin): 48 registers, 31 copied with 489 copies; worst 2.199 ns single (rev3-02: 1.111 ns with gcr's settings), 2.410 ns copied (an uncopied register), 1.869 ns final; DEF digest as recorded"

@@ -314,10 +314,6 @@ reference of `gcr`, `gcr_lp` and `gcr_fast`), `views/rev2/` and
   against release 1.1's 1.953 ns, `gcr_lp` and `gcr_fast` about 0.17 and
   0.20 ns earlier than releases 1.4 and 1.5. A chip balanced to a released
   level must balance again to revision 3's views.
-* `make DESIGN=gcr16 clones-before`, the placement without register copies
-  that the cloning report compares against, stops on a lane group region
-  that it does not find, so `gcr16`'s report lists its 48 registers and 176
-  copies without the comparison (rev3-02).
 * The spare report's fault run writes its planted-fault report over the
   real one (`6_final_spares.rpt`, `spares.txt`), so those files read FAIL
   after `make check-report-spares`; the check's own verdicts are right.
@@ -372,6 +368,26 @@ bench; an update that keeps the windows takes 49,008 cycles at 40 lanes and
 48,624 at 16 (Payette-GCR specification, Update timing). `gcr`'s worst
 setup path is now the spectrum SRAM's read (`u_transform.u_spectrum`), and
 `gcr_fast`'s the capture memory's, as in release 1.5.
+
+The cloning reports (`make DESIGN=<level> report-clones`, run clones-01 on
+the final databases of release 1.6 at commit `dec39a0`,
+[runs/clones-01.rst](runs/clones-01.rst), which gives each register with
+its fanout and slack before and after) set each level's copies against a
+placement of the same floorplan, with the level's own settings, in which
+every broadcast register stays single. Worst slow-corner slack of the
+broadcast registers' paths after the placement's repair, and on the final
+database:
+
+| Level | Registers | Copied, with copies | Single | With copies | Final |
+|---|---|---|---|---|---|
+| `gcr` | 48 | 31, 484 | 1.659 ns | 2.795 ns | 2.607 ns |
+| `gcr16` | 48 | 22, 176 | 2.400 ns | 2.607 ns | 1.856 ns |
+| `gcr_lp` | 48 | 31, 478 | 1.817 ns | 2.735 ns | 2.662 ns |
+| `gcr_fast` | 48 | 31, 489 | 2.199 ns | 2.410 ns | 1.869 ns |
+
+On `gcr16` and `gcr_fast` the worst path with copies is on a register that
+the flow did not copy; over the copied registers alone it is 4.640 and
+2.891 ns.
 
 CI (`make ci`, the test command) ran by `.ci/run` on a clean clone of
 `4a6e930` with an empty home folder, beside the release run from its 17th
