@@ -39,10 +39,10 @@ and are drawn in light grey, and the spare cell clusters are drawn in black.
 
 | Block | State | Figures from |
 |---|---|---|
-| `gcr` revision 3 | signed off and released in release 1.6 (commit `44810e1`, release-07) | rev3-02, signoff-13, release-07 |
-| `gcr16` revision 3 | signed off and released in release 1.6 (commit `44810e1`, release-07), on its layout with release 1.3's pins | rev3-02, signoff-14, release-07 |
-| `gcr_lp` revision 3 | signed off and released in release 1.6 (commit `44810e1`, release-07) | rev3-02, signoff-13, release-07 |
-| `gcr_fast` revision 3 (118 MHz) | signed off and released in release 1.6 (commit `44810e1`, release-07) | rev3-02, signoff-13, release-07 |
+| `gcr` revision 3 | signed off and released in release 1.6 (commit `44810e1`, release-07) | rev3-02, signoff-13, release-07, clones-01 |
+| `gcr16` revision 3 | signed off and released in release 1.6 (commit `44810e1`, release-07), on its layout with release 1.3's pins | rev3-02, signoff-14, release-07, clones-01 |
+| `gcr_lp` revision 3 | signed off and released in release 1.6 (commit `44810e1`, release-07) | rev3-02, signoff-13, release-07, clones-01 |
+| `gcr_fast` revision 3 (118 MHz) | signed off and released in release 1.6 (commit `44810e1`, release-07) | rev3-02, signoff-13, release-07, clones-01 |
 | Releases 1.1 to 1.5 (revisions 1 and 2) | signed off and released at their commits (Earlier releases below); not rebuilt from this commit | release-06 |
 
 The whole sign-off of all four levels at revision 3, `make signoff
@@ -390,12 +390,13 @@ the flow did not copy; over the copied registers alone it is 4.640 and
 2.891 ns.
 
 CI (`make ci`, the test command) ran by `.ci/run` on a clean clone of
-`4a6e930` with an empty home folder, beside the release run from its 17th
-minute (ci-19): 44 steps passed, 0 failed and three stayed open, all
+`dc2358d` with an empty home folder, beside the extra-rules runs of
+drc-extra-06 (ci-20): 44 steps passed, 0 failed and three stayed open, all
 listed in `signoff/pending` (`check-floorplan`, `gcr16-floorplan`,
-`gcr_fast-model-pacing`), in 38.5 minutes. The commits after it change
-documents and run records only. The earlier run ci-18 on `7923626` tested
-the released levels' build, before revision 3 took their place.
+`gcr_fast-model-pacing`), in 51.9 minutes. The commits after it change
+documents and run records only. The earlier run ci-19 on `4a6e930` passed
+the same steps in 38.5 minutes, with the machine shared with the release
+run.
 
 ## Power
 
@@ -489,7 +490,9 @@ and every final DEF at its release 1.6 digest, and ended with
 
 ([runs/release-1.6.rst](runs/release-1.6.rst)). Its own checks pass but for
 the listed misses, so `make signoff` exits 2. The commits after it change
-documents and run records only.
+documents and run records, and the make rule of the placement without
+copies that the cloning report compares against (`dec39a0`), which no step
+of the release build or sign-off runs.
 
 `make signoff` rebuilds all four levels at revision 3 from synthesis with
 their views, holds `rtl/` to release 1.1's digests and each final DEF to
