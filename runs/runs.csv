@@ -161,4 +161,8 @@ clones-01-gcr,40,place,,,,,,,,clones-01.rst,"make report-clones at dec39a0 on re
 clones-01-gcr16,16,place,,,,,,,,clones-01.rst,"make DESIGN=gcr16 report-clones at dec39a0: the comparison placement completes with gcr16's 4 lane groups (rev3-02's stopped); 48 registers, 22 copied with 176 copies; worst 2.400 ns single, 2.607 ns copied (an uncopied register), 1.856 ns final; DEF digest as recorded"
 clones-01-gcr_lp,40,place,,,,,,,,clones-01.rst,"make DESIGN=gcr_lp report-clones at dec39a0 with gcr_lp's settings: 48 registers, 31 copied with 478 copies; worst 1.817 ns single, 2.735 ns copied, 2.662 ns final (as rev3-02); DEF digest as recorded"
 clones-01-gcr_fast,40,place,,,,,,,,clones-01.rst,"make DESIGN=gcr_fast report-clones at dec39a0 with gcr_fast's settings and constraints (read registers placed, 0.6 ns repair margin): 48 registers, 31 copied with 489 copies; worst 2.199 ns single (rev3-02: 1.111 ns with gcr's settings), 2.410 ns copied (an uncopied register), 1.869 ns final; DEF digest as recorded"
-ci-20,40,CI,,,,,,,,,"make ci via .ci/run on a clean clone of dc2358d with an empty home folder, beside the extra-rules runs of drc-extra-06 (four started together; one part was stopped by the kernel for memory in its 16th minute and all four were stopped, then run two at a time): 44 passed, 0 failed, 3 open (gcr16-floorplan, gcr_fast-model-pacing, check-floorplan, listed), 51.9 minutes"
+ci-20,40,CI,,,,,,,,,"make ci via .ci/run on a clean clone of dc2358d with an empty home folder, beside the extra-rules runs of drc-extra-06 (four started together; one KLayout process was stopped by the kernel for memory and all four were stopped by hand, then run two at a time): 44 passed, 0 failed, 3 open (gcr16-floorplan, gcr_fast-model-pacing, check-floorplan, listed), 51.9 minutes"
+drc-extra-06-gcr,40,DRC,,,,,0,,,drc-extra-06.rst,"the deck's extra rules on revision 3's GDS of build/gcr (make drc-extra, DEF sha256 173c1a7f..., GDS streamed again from it by make): 862 rules, 0 markers, 4807 s beside drc-extra-06-gcr_fast; gds/wires and gds/cells pass; SRAMs are black boxes; density not checked"
+drc-extra-06-gcr16,16,DRC,,,,,0,,,drc-extra-06.rst,"make drc-extra-gcr16 on build/gcr16 (DEF sha256 28bd53e3...): 862 rules, 0 markers, 2345 s beside drc-extra-06-gcr and then drc-extra-06-gcr_lp; gds/wires and gds/cells pass; SRAMs are black boxes; density not checked"
+drc-extra-06-gcr_lp,40,DRC,,,,,0,,,drc-extra-06.rst,"make drc-extra-gcr_lp on build/gcr_lp (DEF sha256 5ace3371...): 862 rules, 0 markers, 3994 s, beside drc-extra-06-gcr16 for its first 5 minutes (its first start beside the other three levels and ci-20 was stopped when memory ran out); gds/wires and gds/cells pass; SRAMs are black boxes; density not checked"
+drc-extra-06-gcr_fast,40,DRC,,,,,0,,,drc-extra-06.rst,"make drc-extra-gcr_fast on build/gcr_fast (DEF sha256 287226e1...): 862 rules, 0 markers, 4729 s, beside ci-20 and drc-extra-06-gcr; gds/wires and gds/cells pass; SRAMs are black boxes; density not checked"

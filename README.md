@@ -39,10 +39,10 @@ and are drawn in light grey, and the spare cell clusters are drawn in black.
 
 | Block | State | Figures from |
 |---|---|---|
-| `gcr` revision 3 | signed off and released in release 1.6 (commit `44810e1`, release-07) | rev3-02, signoff-13, release-07, clones-01 |
-| `gcr16` revision 3 | signed off and released in release 1.6 (commit `44810e1`, release-07), on its layout with release 1.3's pins | rev3-02, signoff-14, release-07, clones-01 |
-| `gcr_lp` revision 3 | signed off and released in release 1.6 (commit `44810e1`, release-07) | rev3-02, signoff-13, release-07, clones-01 |
-| `gcr_fast` revision 3 (118 MHz) | signed off and released in release 1.6 (commit `44810e1`, release-07) | rev3-02, signoff-13, release-07, clones-01 |
+| `gcr` revision 3 | signed off and released in release 1.6 (commit `44810e1`, release-07) | rev3-02, signoff-13, release-07, clones-01, drc-extra-06 |
+| `gcr16` revision 3 | signed off and released in release 1.6 (commit `44810e1`, release-07), on its layout with release 1.3's pins | rev3-02, signoff-14, release-07, clones-01, drc-extra-06 |
+| `gcr_lp` revision 3 | signed off and released in release 1.6 (commit `44810e1`, release-07) | rev3-02, signoff-13, release-07, clones-01, drc-extra-06 |
+| `gcr_fast` revision 3 (118 MHz) | signed off and released in release 1.6 (commit `44810e1`, release-07) | rev3-02, signoff-13, release-07, clones-01, drc-extra-06 |
 | Releases 1.1 to 1.5 (revisions 1 and 2) | signed off and released at their commits (Earlier releases below); not rebuilt from this commit | release-06 |
 
 The whole sign-off of all four levels at revision 3, `make signoff
@@ -303,10 +303,6 @@ reference of `gcr`, `gcr_lp` and `gcr_fast`), `views/rev2/` and
 * The power windows of `signoff/phases` and `make power-phases*` name the
   released design files and were not run on revision 3's layouts. Revision
   3's power figures are the sign-off's over the locked windows.
-* The deck's extra rules (`make drc-extra`, `drc-extra-gcr16`,
-  `drc-extra-gcr_lp`, `drc-extra-gcr_fast`) were not run on revision 3's
-  GDS. They take up to three hours on one core each, and the sign-off's
-  configuration leaves them out.
 * `gcr`'s static drop on VDD rose to 0.116% (1.39 mV at the host's table
   write registers near (744, 1671) um), from release 1.1's 0.042%, still far
   under the 3% limit; the cause was not traced.
@@ -326,7 +322,8 @@ reference of `gcr`, `gcr_lp` and `gcr_fast`), `views/rev2/` and
 | Coverage, mutants, gate simulation | pass in signoff-13 on all four levels (figures in Targets and results; 24 gate runs each, on the synthesis and final netlists) |
 | Synthesis, floorplan, scan, spare cells, reset tree, clock tree, routing, ECO round, GDS | done at revision 3 on all four levels (rev3-02) |
 | Timing, electrical, rtl, equivalence, crossings, DRC, LVS, antenna, grid, IR, power | pass in signoff-13 on all four levels |
-| The deck's extra rules | not run on revision 3's GDS; they passed on the GDS of releases 1.1 to 1.5 (drc-extra-01 to 05, 862 rules and 0 markers each); density not checked on any |
+| The deck's extra rules | 862 rules and 0 markers on revision 3's GDS of all four levels (drc-extra-06, [runs/drc-extra-06.rst](runs/drc-extra-06.rst)), as on releases 1.1 to 1.5 (drc-extra-01 to 05); the SRAMs are black boxes; density not checked on any |
+| Cloning reports | every level's broadcast registers with fanout and slack before and after, against a placement without copies (clones-01; Targets and results) |
 | Hand-off views | `gcr`'s in `views/rev3/`, `gcr16`'s in `views/gcr16/rev3/`, `gcr_lp`'s in `views/gcr_lp/` and `gcr_fast`'s in `views/gcr_fast/` (cell name `gcr`), each held equal to the rebuilt ones by its configuration; `views/gcr.lef` (release 1.1) and `views/gcr16/` (release 1.3) stay as the pin references; the slow models miss our own view check by 11 to 15 ps on two or three arcs |
 | Integration notes | [doc/integration.rst](doc/integration.rst) |
 
