@@ -313,6 +313,12 @@ reference of `gcr`, `gcr_lp` and `gcr_fast`), `views/rev2/` and
 * The spare report's fault run writes its planted-fault report over the
   real one (`6_final_spares.rpt`, `spares.txt`), so those files read FAIL
   after `make check-report-spares`; the check's own verdicts are right.
+* The final GDS is streamed from the final DEF by a rule that goes by
+  dates, not content, unlike the layout's stages: in a fresh checkout the
+  merge script is newer than a kept DEF, so `make drc-extra` streamed
+  `gcr`'s GDS again from the same DEF (drc-extra-06). Each extra-rules run
+  also takes 15 to 20 GB of memory, so four at once do not fit on a 47 GB
+  machine beside CI.
 * CI no longer runs the released levels' function runs and four-state
   checks, or revision 2's ECO, proof and checks. Those run at `832df6a`.
 
