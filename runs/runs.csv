@@ -166,3 +166,4 @@ drc-extra-06-gcr,40,DRC,,,,,0,,,drc-extra-06.rst,"the deck's extra rules on revi
 drc-extra-06-gcr16,16,DRC,,,,,0,,,drc-extra-06.rst,"make drc-extra-gcr16 on build/gcr16 (DEF sha256 28bd53e3...): 862 rules, 0 markers, 2345 s beside drc-extra-06-gcr and then drc-extra-06-gcr_lp; gds/wires and gds/cells pass; SRAMs are black boxes; density not checked"
 drc-extra-06-gcr_lp,40,DRC,,,,,0,,,drc-extra-06.rst,"make drc-extra-gcr_lp on build/gcr_lp (DEF sha256 5ace3371...): 862 rules, 0 markers, 3994 s, beside drc-extra-06-gcr16 for its first 5 minutes (its first start beside the other three levels and ci-20 was stopped when memory ran out); gds/wires and gds/cells pass; SRAMs are black boxes; density not checked"
 drc-extra-06-gcr_fast,40,DRC,,,,,0,,,drc-extra-06.rst,"make drc-extra-gcr_fast on build/gcr_fast (DEF sha256 287226e1...): 862 rules, 0 markers, 4729 s, beside ci-20 and drc-extra-06-gcr; gds/wires and gds/cells pass; SRAMs are black boxes; density not checked"
+ci-21,40,CI,,,,,,,,,"make ci via .ci/run on a clean clone of 2718376 with an empty home folder, alone on the machine: 44 passed, 0 failed, 3 open (gcr16-floorplan, gcr_fast-model-pacing, check-floorplan, listed), 38.9 minutes (2,333 s); the clone with its build folder took 13 GB of disk. A CI run of the same commit had stopped at 1,339 s with 'No space left on device' in gcr_fast-route, rev2-bench-on-rev1 and power-windows, when the machine's disk held 8.7 GB free"

@@ -393,13 +393,12 @@ the flow did not copy; over the copied registers alone it is 4.640 and
 2.891 ns.
 
 CI (`make ci`, the test command) ran by `.ci/run` on a clean clone of
-`dc2358d` with an empty home folder, beside the extra-rules runs of
-drc-extra-06 (ci-20): 44 steps passed, 0 failed and three stayed open, all
-listed in `signoff/pending` (`check-floorplan`, `gcr16-floorplan`,
-`gcr_fast-model-pacing`), in 51.9 minutes. The commits after it change
-documents and run records only. The earlier run ci-19 on `4a6e930` passed
-the same steps in 38.5 minutes, with the machine shared with the release
-run.
+`2718376` with an empty home folder, alone on the machine (ci-21): 44 steps
+passed, 0 failed and three stayed open, all listed in `signoff/pending`
+(`check-floorplan`, `gcr16-floorplan`, `gcr_fast-model-pacing`), in 38.9
+minutes. The clone and its build folder took 13 GB of disk, so a runner
+needs that much free. The commits after it change documents and run
+records only.
 
 ## Power
 
